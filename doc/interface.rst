@@ -1,0 +1,819 @@
+Interface of the sparse coherence directory
+===========================================
+
+The directory is seen from two sides. The home agent sends requests and
+receives responses on four port pairs at the west edge, clocked by
+``core_clk``. The link layer receives recall messages and returns
+acknowledgments at the east edge, clocked by ``link_clk``. This document
+gives every port, message format and register, and the outcome of every case
+in which requests can meet on one line, set or resource. Where the order is
+left free, it says so.
+
+All numbers here are binding for verification. Bit ranges are written
+``[high:low]``.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 8 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock, 900 MHz
+   * - ``link_clk``
+     - in
+     - 1
+     - 
+     - link clock, 1.0 GHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``link_rst_n``
+     - in
+     - 1
+     - async
+     - link reset, active low
+   * - ``ha_req<i>_valid``, i = 0..3
+     - in
+     - 1
+     - core
+     - request valid
+   * - ``ha_req<i>_data``
+     - in
+     - 64
+     - core
+     - request, see `Request format`_
+   * - ``ha_req<i>_ready``
+     - out
+     - 1
+     - core
+     - the port takes a request at this edge if valid is also high
+   * - ``ha_rsp<i>_valid``
+     - out
+     - 1
+     - core
+     - response valid
+   * - ``ha_rsp<i>_data``
+     - out
+     - 64
+     - core
+     - response, see `Response format`_
+   * - ``ha_rsp<i>_ready``
+     - in
+     - 1
+     - core
+     - home agent takes the response at this edge if valid is also high
+   * - ``lk_rcl_valid``
+     - out
+     - 1
+     - link
+     - one recall message in this cycle; sent only with a credit
+   * - ``lk_rcl_data``
+     - out
+     - 64
+     - link
+     - recall message, see `Recall message`_
+   * - ``lk_rcl_credit``
+     - in
+     - 1
+     - link
+     - each cycle high returns one recall credit
+   * - ``lk_ack_valid``
+     - in
+     - 1
+     - link
+     - one acknowledgment flit in this cycle; sent only with a credit
+   * - ``lk_ack_data``
+     - in
+     - 32
+     - link
+     - acknowledgment flit, see `Acknowledgment flit`_
+   * - ``lk_ack_credit``
+     - out
+     - 1
+     - link
+     - each cycle high grants one acknowledgment credit
+   * - ``lk_active``
+     - out
+     - 1
+     - link
+     - high while the link side is out of reset
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - test mode: clock gates on, reset synchronizers bypassed
+   * - ``scan_in[19:0]``
+     - in
+     - 20
+     - 
+     - scan chain inputs, see `Scan chains`_
+   * - ``scan_out[19:0]``
+     - out
+     - 20
+     - 
+     - scan chain outputs
+
+Handshakes
+~~~~~~~~~~
+
+Request and response ports are valid/ready. A transfer happens at each
+rising edge of ``core_clk`` at which valid and ready are both high. Once the
+sender raises valid it keeps valid and data unchanged until the transfer. The
+block's ``ready`` outputs come straight from flip-flops and may fall in any
+cycle. The home agent may hold ``ha_rsp<i>_ready`` low for any number of
+cycles.
+
+The link ports use credits. The block sends a recall message only while it
+holds a recall credit, and spends one for each message. Each cycle in which
+``lk_rcl_credit`` is high returns one credit. The block holds no recall
+credit after any reset until the link layer returns them, and counts at most
+127 credits. The link layer sends an acknowledgment flit only while it holds
+an acknowledgment credit. Once ``lk_active`` rises, the block pulses
+``lk_ack_credit`` 16 times, in 16 consecutive ``link_clk`` cycles, for the 16
+entries of its acknowledgment FIFO. After that it pulses once for each entry
+that the core side has read. The pulse for a read entry comes at most 8
+``link_clk`` cycles after the read.
+
+Request format
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:60]``
+     - opcode
+   * - ``[59:26]``
+     - line address ``addr[33:0]``
+   * - ``[25:20]``
+     - requester, the agent number 0 to 63
+   * - ``[19:0]``
+     - tag, returned unchanged in the response
+
+A line address splits into slice ``addr[1:0]`` (request bits ``[27:26]``), set
+``addr[9:2]`` and tag ``addr[33:10]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - meaning
+   * - 0
+     - ``RD_SHARED``
+     - the requester wants a shared copy
+   * - 1
+     - ``RD_EXCL``
+     - the requester wants the only copy
+   * - 2
+     - ``EVICT``
+     - the requester has dropped its copy
+   * - 15
+     - ``CFG``
+     - configuration packet, see `Configuration packets`_
+   * - others
+     - 
+     - answered with ``ERROR``, reason 1; the directory is unchanged
+
+Response format
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:60]``
+     - code
+   * - ``[59:40]``
+     - tag of the request
+   * - ``[39:34]``
+     - requester of the request
+   * - ``[33:0]``
+     - payload
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - payload
+   * - 0
+     - ``GRANT_S``
+     - entry image
+   * - 1
+     - ``GRANT_E``
+     - entry image
+   * - 2
+     - ``DONE``
+     - entry image (``EVICT``), zero (configuration write or injection),
+       counters (counter read)
+   * - 3
+     - ``RETRY``
+     - ``[1:0]`` reason, other bits zero
+   * - 4
+     - ``ERROR``
+     - ``[1:0]`` reason, other bits zero
+
+The entry image describes the directory entry that the lookup found, before
+the lookup changed it, so that the home agent knows whom to snoop or
+invalidate. A response given by a completion lookup (the read that waited for
+a recall) instead shows the entry after the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - entry image field
+   * - ``[33:32]``
+     - state: 0 invalid (miss), 1 shared, 2 exclusive
+   * - ``[31]``
+     - format: 0 pointers, 1 coarse vector
+   * - ``[30:28]``
+     - pointer count, 0 to 4
+   * - ``[27:4]``
+     - sharer field: pointer j in ``[6j+5:6j]`` of the field, or the coarse
+       vector in ``[15:0]`` of the field with ``[23:16]`` zero
+   * - ``[3:1]``
+     - way of the entry in its set (the allocated way on a miss)
+   * - ``[0]``
+     - 1 if the response comes from a completion lookup
+
+On a miss the image is state 0, format 0, count 0, sharer field 0, and the
+way that was allocated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - retry reason
+     - case
+   * - 0
+     - the line is busy with a recall or eviction (``RD_EXCL``, ``EVICT``), or
+       every way of the set is busy
+   * - 1
+     - no free recall index in this slice
+   * - 2
+     - no deferred place left in this slice
+   * - 3
+     - a miss that needs a way: an eviction was started now, or one is
+       already in flight in the set
+
+.. list-table::
+   :header-rows: 1
+
+   * - error reason
+     - case
+   * - 0
+     - the line matches no healthy way and the set holds a way with an
+       uncorrectable error
+   * - 1
+     - unknown opcode
+   * - 2
+     - unknown configuration operation
+   * - 3
+     - the way that a completion lookup must update has an uncorrectable
+       error
+
+Directory entry
+---------------
+
+Each slice holds 256 sets of 8 ways. An entry is 57 data bits with a (64,57)
+SEC-DED code. The data bits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[56:33]``
+     - tag ``addr[33:10]``
+   * - ``[32:31]``
+     - state: 0 invalid, 1 shared, 2 exclusive
+   * - ``[30]``
+     - busy
+   * - ``[29]``
+     - format: 0 pointers, 1 coarse vector
+   * - ``[28:26]``
+     - pointer count
+   * - ``[25:24]``
+     - victim slot: the slot that holds the local recall index while busy,
+       and the last slot that was recalled otherwise
+   * - ``[23:0]``
+     - sharer field
+
+A valid entry has state 1 or 2. An exclusive entry has format 0, count 1 and
+its owner in pointer 0. A shared entry in pointer format holds its sharers in
+slots 0 to count-1, with no agent twice. In coarse format bit g of the vector
+stands for agents 4g to 4g+3, the count field keeps its last value and is not
+used.
+
+A busy entry is one of two kinds. A busy shared entry waits for the recall of
+one pointer (an overflow): the victim slot holds the 5-bit local recall index
+in its low bits. A busy invalid entry is a line whose eviction is in flight:
+its tag stays, and slot 0 holds the local recall index.
+
+The (64,57) code is a Hamming code over 63 positions with an overall parity
+bit. Check bit c (c = 0..5) sits at codeword position 2^c, data bits fill the
+other positions 1..63 in ascending order, and codeword bit 0 is the parity of
+all 64 bits. The stored word is codeword bits ``[63:0]``. A row of a memory
+holds two ways: way 2m in bits ``[63:0]`` and way 2m+1 in bits ``[127:64]``
+of memory m.
+
+Directory operation
+-------------------
+
+Each request is handled by the slice that ``addr[1:0]`` selects, in one
+lookup. A lookup reads the whole set, compares the tag against the eight
+ways, and writes the updated set back. Below, R is the requester and L the
+line.
+
+Hit on a healthy way that is not busy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request and entry
+     - new entry
+     - response
+   * - ``RD_SHARED``, R already a sharer or the owner
+     - unchanged
+     - ``GRANT_S``
+   * - ``RD_SHARED``, exclusive, owner X
+     - shared, pointers X, R, count 2
+     - ``GRANT_S``
+   * - ``RD_SHARED``, shared, pointers, count under 4
+     - R added in slot count, count + 1
+     - ``GRANT_S``
+   * - ``RD_SHARED``, shared, coarse
+     - R's group bit set
+     - ``GRANT_S``
+   * - ``RD_SHARED``, shared, pointers, count 4, convert region
+     - coarse, one bit for the group of each pointer and of R
+     - ``GRANT_S``
+   * - ``RD_SHARED``, shared, pointers, count 4, recall region
+     - busy; see `Recall on overflow`_
+     - none yet
+   * - ``RD_EXCL``
+     - exclusive, owner R, count 1, format 0, victim slot 0
+     - ``GRANT_E``
+   * - ``EVICT``, R the owner, or R the last pointer
+     - invalid, all fields zero
+     - ``DONE``
+   * - ``EVICT``, R in pointer slot j of several
+     - the last pointer moves into slot j, count - 1
+     - ``DONE``
+   * - ``EVICT``, coarse, or R not a sharer
+     - unchanged
+     - ``DONE``
+
+Miss (no healthy way matches):
+
+- ``EVICT``: ``DONE`` with a miss image, nothing allocated.
+- If the set holds a way with an uncorrectable error: ``ERROR`` reason 0.
+- ``RD_SHARED`` or ``RD_EXCL`` with an invalid, healthy, not busy way: the
+  lowest such way is allocated, as shared with pointer R (count 1) or as
+  exclusive owned by R, with victim slot 0. ``GRANT_S`` or ``GRANT_E`` with a
+  miss image.
+- No such way, and a way of the set is busy invalid (an eviction in flight):
+  ``RETRY`` reason 3.
+- No such way, every way busy: ``RETRY`` reason 0.
+- Otherwise an eviction starts if a local recall index is free (else
+  ``RETRY`` reason 1). The victim is the way that the set's pseudo-LRU bits
+  name if it is not busy, else the lowest way that is not busy. It becomes
+  busy invalid, keeping its tag, with its index in slot 0. An eviction
+  descriptor goes to the engine, and R gets ``RETRY`` reason 3 and resends.
+
+Hit on a busy way:
+
+- ``RD_SHARED``: deferred if the slice has a deferred place left (else
+  ``RETRY`` reason 2). It is answered when it replays after the recall.
+- ``RD_EXCL`` and ``EVICT``: ``RETRY`` reason 0.
+
+Pseudo-LRU
+~~~~~~~~~~
+
+Each set has 7 bits ``p[6:0]``, a tree over the eight ways. The victim way
+``{a, b, c}`` (a the most significant bit) is found by ``a = p[0]``,
+``b = p[1 + a]``, ``c = p[3 + 2a + b]``. Every lookup that grants a way (a
+hit, an allocation, and the completion lookup of an overflow) points the tree
+away from it: for way ``{a, b, c}`` it sets ``p[0] = !a``, ``p[1 + a] = !b``
+and ``p[3 + 2a + b] = !c``. Other lookups leave the bits alone. After reset
+every set's bits are 0.
+
+Recall on overflow
+~~~~~~~~~~~~~~~~~~
+
+A ``RD_SHARED`` that finds four pointers in a recall region, without R among
+them, needs a free local recall index (else ``RETRY`` reason 1). The victim
+slot is the entry's victim slot plus one, modulo 4. The entry becomes busy,
+the victim slot field takes the new slot, and that slot takes the index. An
+overflow descriptor goes to the engine, with the victim, R, the tag and the
+source port, and the read waits there. When all acknowledgments are in, the
+engine sends a completion. The completion lookup writes R into the victim
+slot, clears busy, and answers R with ``GRANT_S`` on the source port,
+showing the entry after the update with bit 0 of the payload set.
+
+An eviction completes alike: its completion lookup makes the way invalid
+with all fields zero. Nobody is answered, since the requester was retried.
+
+Deferred reads and replays
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice owns 16 deferred places and 32 recall indices. A deferred read
+takes a place until it replays. A completion lookup tells the engine that the
+index is done only if the slice has deferred a read on that index. The engine
+then replays every read deferred on it, in the order of deferral, as if it
+had just arrived, but ahead of new requests. A replay can be deferred again,
+retried, or start a new recall.
+
+Region policy
+~~~~~~~~~~~~~
+
+The ingress looks up ``addr[33:12]`` of each request in eight region
+registers. The lowest-numbered enabled region with base <= ``addr[33:12]`` <=
+limit gives the policy (0 convert, 1 recall). An address that no enabled
+region holds converts.
+
+Error correction
+~~~~~~~~~~~~~~~~
+
+Every lookup corrects single errors in all eight ways of the set, and the
+corrected ways are written back with the row. A way with an uncorrectable
+error (an even number of flipped bits with a non-zero syndrome, or a
+syndrome that names no position) is written back exactly as read. Its tag is
+not trusted and it never matches. A lookup that matches a healthy way goes
+ahead normally. A lookup that matches none is answered with ``ERROR`` reason
+0 while the set holds an uncorrectable way, except for a completion lookup,
+which always frees its index and tells the engine that it is done if needed.
+If the completion's own way is the uncorrectable one, the waiting requester
+gets ``ERROR`` reason 3. An uncorrectable way is neither allocated nor chosen
+as a victim, and stays until the next reset.
+
+Errors are counted per way and per read, only from reads whose data the
+lookup uses. A lookup of the same set right after another one takes the
+updated row from the forward register instead of the memory, and its read is
+not counted.
+
+Configuration packets
+---------------------
+
+A request with opcode 15 is a configuration packet. It goes to the slice
+that bits ``[27:26]`` select, like any request, and that slice answers it on
+the packet's own port once it has been applied. It takes a lookup slot in the
+slice but reads and writes no set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[59:57]``
+     - operation: 0 write region base, 1 write region limit, 2 inject
+       error, 3 read error counters; 4 to 7 are answered with ``ERROR``
+       reason 2
+   * - ``[56:54]``
+     - region number (operations 0 and 1)
+   * - ``[53]``
+     - policy, 1 for recall (operation 0)
+   * - ``[52]``
+     - enable (operation 0)
+   * - ``[51:30]``
+     - base or limit, ``addr[33:12]`` (operations 0 and 1)
+   * - ``[51:49]``
+     - way (operation 2)
+   * - ``[48:43]``
+     - first bit to flip, 0 to 63 (operation 2)
+   * - ``[42:37]``
+     - second bit to flip (operation 2)
+   * - ``[36]``
+     - 1 to flip the second bit too (operation 2)
+   * - ``[27:26]``
+     - slice that answers (and that is injected)
+   * - ``[19:0]``
+     - tag
+
+Other bits are ignored. The response is ``DONE`` with a zero payload, except
+for operation 3, whose payload holds the slice's corrected count in
+``[33:18]`` and its uncorrectable count in ``[17:2]``, with ``[1:0]`` zero.
+Both counters are 16 bits, saturate at 65,535, and are cleared only by reset.
+
+A region write applies to every request accepted at any port in a later cycle
+than the packet. A request accepted at another port in the same cycle sees
+the old setting. An injection applies to the next row write of that slice
+after the packet's own lookup: the two bits of the named way's stored word
+are inverted as it is written. Registers reset to zero: every region
+disabled, no injection armed, counters zero.
+
+Recall message
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:30]``
+     - line address
+   * - ``[29:24]``
+     - target agent
+   * - ``[23:17]``
+     - recall index ``{slice, local index}``
+   * - ``[16]``
+     - epoch of the index
+   * - ``[15]``
+     - kind: 0 overflow (the target drops its shared copy), 1 eviction
+   * - ``[14]``
+     - 1 if the message is sent again after a link reset
+   * - ``[13]``
+     - 1 if the evicted line was held exclusively (the owner writes back)
+   * - ``[12:6]``
+     - recipients of this recall, 1 to 64
+   * - ``[5:0]``
+     - this message's number among them, from 0
+
+An overflow recall has one recipient, the victim. An eviction goes to every
+pointer in slot order, or, in coarse format, to every agent of every marked
+group in ascending order. The engine issues at most one message per
+``core_clk`` cycle.
+
+Acknowledgment flit
+-------------------
+
+A flit holds two acknowledgment slots, slot 0 in ``[15:0]`` and slot 1 in
+``[31:16]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot bits
+     - field
+   * - ``[15]``
+     - valid
+   * - ``[14]``
+     - epoch
+   * - ``[13:7]``
+     - recall index
+   * - ``[6:0]``
+     - number of recipients acknowledged, 0 to 64
+
+The link layer may join the acknowledgments of several recipients of one
+recall into one slot. A slot whose index is not in flight, or whose epoch is
+not the index's current epoch, is dropped. A slot's count is taken off the
+index's owed count, and the recall completes when that reaches zero. A
+count above the owed count completes it too, and the excess is dropped.
+
+Rules for the agents and the link layer
+---------------------------------------
+
+The directory is correct only if the outside keeps these rules.
+
+- An agent acknowledges every recall message it receives, once, echoing its
+  index and epoch.
+- An agent with a shared read outstanding for the line acknowledges a recall
+  at once, and does not keep the copy that its grant brings later. With an
+  exclusive request outstanding it acknowledges after its grant or retry.
+- After ``lk_active`` rises the link layer returns no recall credit until its
+  recall buffer is empty and no acknowledgment of a message sent before the
+  reset can still arrive. While ``lk_active`` is low it drops every
+  acknowledgment it has not delivered.
+- The home agent resends a request answered with ``RETRY``.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two requests for one line or one set at different ports
+     - the request crossbar orders them, round-robin per slice; the order is
+       free. Each is handled in full before the next one's lookup uses the
+       entry
+   * - requests at one port
+     - looked up in the order accepted, for each slice; their responses
+       leave in that order for each slice
+   * - back-to-back lookups of one set
+     - the second sees the first's update
+   * - a read meeting a busy line
+     - deferred, replayed after the completion, in order of deferral
+   * - completion against deferral of the same line
+     - every deferral that the slice made before the completion lookup
+       replays after it
+   * - configuration packet mid-traffic
+     - as in `Configuration packets`_
+   * - acknowledgment of an earlier epoch
+     - dropped
+   * - retried request
+     - not performed; nothing changed but the pseudo-LRU bits, which a retry
+       does not touch
+   * - responses to different ports
+     - no order between them
+
+Resets
+------
+
+``core_rst_n`` and ``link_rst_n`` may fall at any time. Each is synchronized
+into both clock domains by two flip-flops, and every functional flip-flop
+resets synchronously. The core domain is in reset while ``core_rst_n`` is
+low. The link side is in reset while either reset is low.
+
+Each reset must stay low for at least 16 cycles of each clock (17.8 ns),
+which covers the two synchronizer stages, the reset register behind them,
+and the longest handshake of the crossing logic in the slower clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+     - first cycles after it ends
+   * - core alone
+     - all directory state, queues, engine and ingress cleared; the link side
+       is reset too
+     - ``ha_req<i>_ready`` stays low until every slice has written all 256
+       sets (about 270 cycles); ``ha_rsp<i>_valid`` low
+   * - link alone
+     - recall queue and acknowledgment FIFO flushed at both ends, credits
+       cleared; directory and engine contexts kept
+     - ``lk_active`` rises 4 ``link_clk`` cycles after the synchronized
+       reset ends, then the 16 credit pulses; every recall in flight is sent
+       again to all its recipients with the epoch toggled
+   * - both
+     - as core alone
+     - as core alone
+
+No port accepts a transfer while the logic behind it is in reset or
+initializing: ``ha_req<i>_ready`` is low, and ``lk_rcl_valid`` and
+``lk_ack_credit`` stay low while ``lk_active`` is low.
+
+Scan chains
+-----------
+
+``scan_in[4s+c]`` and ``scan_out[4s+c]`` (s, c = 0..3) are chain c of slice
+s. ``scan_in[18:16]`` and ``scan_out[18:16]`` are the top's own chains on
+``core_clk``, and ``scan_in[19]`` and ``scan_out[19]`` its chain on
+``link_clk``. In shift mode ``scan_en`` and ``scan_mode`` are high.
+
+Partition ports
+---------------
+
+The slice ``dir_slice`` is hardened and used four times. Every port is on
+``core_clk`` and registered inside the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``core_clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock and synchronous reset, active low
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the slice's chains
+   * - ``req_valid``, ``req_data``, ``req_port``, ``req_policy``
+     - in
+     - 1, 64, 2, 1
+     - request from the crossbar, its source port and its region policy
+   * - ``req_ready``
+     - out
+     - 1
+     - the slice takes a request
+   * - ``rsp_valid``, ``rsp_data``, ``rsp_port``
+     - out
+     - 1, 64, 2
+     - response and the port it goes to
+   * - ``rsp_ready``
+     - in
+     - 1
+     - the response crossbar takes it
+   * - ``rcl_valid``, ``rcl_data``
+     - out
+     - 1, 74
+     - recall descriptor
+   * - ``rcl_ready``
+     - in
+     - 1
+     - the engine takes it
+   * - ``def_valid``, ``def_data``
+     - out
+     - 1, 72
+     - deferred read or completion done, in order
+   * - ``def_ready``
+     - in
+     - 1
+     - the engine takes it
+   * - ``cpl_valid``, ``cpl_data``
+     - in
+     - 1, 73
+     - completion or replay from the engine
+   * - ``cpl_ready``
+     - out
+     - 1
+     - the slice takes it
+
+Recall descriptor ``rcl_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - overflow (kind 0)
+     - eviction (kind 1)
+   * - ``[73]``
+     - kind 0
+     - kind 1
+   * - ``[72:68]``
+     - local index
+     - local index
+   * - ``[67:34]``
+     - line address
+     - line address
+   * - ``[33:28]``
+     - victim
+     - ``[33]`` exclusive, ``[32:30]`` pointer count, ``[29]`` format
+   * - ``[27:22]``
+     - requester
+     - ``[28:5]`` sharer field
+   * - ``[21:2]``
+     - tag
+     - ``[4:0]`` zero
+   * - ``[1:0]``
+     - source port
+     - 
+
+Deferred read or done ``def_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - deferred read (kind 0)
+     - done (kind 1)
+   * - ``[71]``
+     - kind 0
+     - kind 1
+   * - ``[70:66]``
+     - local index it waits on
+     - local index
+   * - ``[65:2]``
+     - the request
+     - zero
+   * - ``[1:0]``
+     - source port
+     - zero
+
+Completion or replay ``cpl_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - completion
+     - replay
+   * - ``[72:71]``
+     - 2 overflow, 3 eviction
+     - 0
+   * - ``[70:66]``
+     - local index
+     - zero
+   * - ``[65:2]``
+     - ``[65:34]`` line ``addr[33:2]``, ``[33:28]`` victim, ``[27:22]``
+       requester, ``[21:2]`` tag (overflow; zero for an eviction)
+     - the request
+   * - ``[1:0]``
+     - source port (overflow)
+     - source port
+
+A slice starts a lookup only when its response queue and both engine-bound
+queues each have a free place for what the lookup may send. Its arbiter takes
+completions and replays from ``cpl_`` ahead of new requests. The engine takes
+one descriptor and one deferred read or done in the same cycle, each lane
+round-robin over the slices, and never makes a slice wait on a recall index.
