@@ -10,7 +10,8 @@ in which requests can meet on one line, set or resource. Where the order is
 left free, it says so.
 
 All numbers here are binding for verification. Bit ranges are written
-``[high:low]``.
+``[high:low]``. The formats are those of the eight-way slice; the six- and
+ten-way settings exist only for the trial synthesis that chose the ways.
 
 Top-level ports
 ---------------
@@ -113,12 +114,12 @@ Top-level ports
      - in
      - 1
      - 
-     - scan shift enable
+     - scan shift enable; also the test enable that forces every clock gate on
    * - ``scan_mode``
      - in
      - 1
      - 
-     - test mode: clock gates on, reset synchronizers bypassed
+     - test mode: reset synchronizers bypassed
    * - ``scan_in[19:0]``
      - in
      - 20
@@ -333,7 +334,9 @@ its tag stays, and slot 0 holds the local recall index.
 The (64,57) code is a Hamming code over 63 positions with an overall parity
 bit. Check bit c (c = 0..5) sits at codeword position 2^c, data bits fill the
 other positions 1..63 in ascending order, and codeword bit 0 is the parity of
-all 64 bits. The stored word is codeword bits ``[63:0]``. A row of a memory
+bits 63 to 1, so that the whole codeword has even parity. A single error gives
+odd parity and the syndrome names its position (zero for bit 0). A non-zero
+syndrome with even parity is an uncorrectable (double) error. The stored word is codeword bits ``[63:0]``. A row of a memory
 holds two ways: way 2m in bits ``[63:0]`` and way 2m+1 in bits ``[127:64]``
 of memory m.
 
@@ -414,7 +417,8 @@ Each set has 7 bits ``p[6:0]``, a tree over the eight ways. The victim way
 ``{a, b, c}`` (a the most significant bit) is found by ``a = p[0]``,
 ``b = p[1 + a]``, ``c = p[3 + 2a + b]``. Every lookup that grants a way (a
 hit, an allocation, and the completion lookup of an overflow) points the tree
-away from it: for way ``{a, b, c}`` it sets ``p[0] = !a``, ``p[1 + a] = !b``
+away from it. ``EVICT``, retries, deferrals, errors, the start of a recall or
+eviction and configuration packets grant no way. For way ``{a, b, c}`` it sets ``p[0] = !a``, ``p[1 + a] = !b``
 and ``p[3 + 2a + b] = !c``. Other lookups leave the bits alone. After reset
 every set's bits are 0.
 
@@ -457,8 +461,8 @@ Error correction
 
 Every lookup corrects single errors in all eight ways of the set, and the
 corrected ways are written back with the row. A way with an uncorrectable
-error (an even number of flipped bits with a non-zero syndrome, or a
-syndrome that names no position) is written back exactly as read. Its tag is
+error (a non-zero syndrome with even parity) is written back exactly as
+read. Its tag is
 not trusted and it never matches. A lookup that matches a healthy way goes
 ahead normally. A lookup that matches none is answered with ``ERROR`` reason
 0 while the set holds an uncorrectable way, except for a completion lookup,
@@ -609,8 +613,10 @@ Ordering
        free. Each is handled in full before the next one's lookup uses the
        entry
    * - requests at one port
-     - looked up in the order accepted, for each slice; their responses
-       leave in that order for each slice
+     - looked up in the order accepted, for each slice. Responses given at
+       the lookup leave in lookup order for each slice; a read that waits
+       for a recall or is deferred is answered later, after requests behind
+       it
    * - back-to-back lookups of one set
      - the second sees the first's update
    * - a read meeting a busy line
@@ -636,9 +642,13 @@ into both clock domains by two flip-flops, and every functional flip-flop
 resets synchronously. The core domain is in reset while ``core_rst_n`` is
 low. The link side is in reset while either reset is low.
 
-Each reset must stay low for at least 16 cycles of each clock (17.8 ns),
-which covers the two synchronizer stages, the reset register behind them,
-and the longest handshake of the crossing logic in the slower clock.
+Each reset must stay low for at least 16 cycles of each clock (17.8 ns in
+``func`` mode), which covers the two synchronizer stages, the reset register
+behind them, and the longest handshake of the crossing logic in the slower
+clock. A reset takes effect up to four cycles after it falls, and a request
+accepted in those cycles may be lost without a response. While ``lk_active``
+is low the block ignores ``lk_rcl_credit`` and ``lk_ack_valid``. In ``shift``
+mode the synchronizers are bypassed and both resets must be held high.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,205 @@
+Design review of the sparse coherence directory
+===============================================
+
+The plan of the directory was reviewed before design work, against the
+requirements and the plan alone. Every finding was shown on a concrete case
+that fails on the plan as it then stood, and the plan was corrected before
+the specification was written. A second review of the corrected plan looked
+at the protocol's races with the agents and the link layer.
+
+The tables give each failing case, its severity, the fix and the test or run
+that covers it. Testbench runs are named by their ``+test=`` argument, as in
+*Specification of the sparse coherence directory*, section Verification. A
+status of planned means that the test or run is part of the plan and has
+not run yet. At present none has run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - A completion is blocked behind a replay. Slice 0 has all 32 indices in
+       use. One completion frees an index, a new overflow takes it, and the
+       next replay of that recall waits in the ``cpl_`` register for an
+       index. Every later completion queues behind it, and only a completion
+       could free one, so the slice stops.
+     - high
+     - No lookup waits for a recall index. An overflow or eviction that finds
+       none is answered with retry, and admission reserves only the response
+       slot and the engine-bound slots.
+     - ``+test=recall`` with all 32 indices in use and two reads deferred on
+       one recall, then the other completions. Every request must be
+       answered. The same case in ``+test=review``
+     - planned
+   * - 2
+     - No acknowledgment credit is ever granted. The link layer clears its
+       credits while ``lk_active`` is low, and a credit was returned only for
+       each entry read from the acknowledgment FIFO. With no credit no entry
+       is written, so the first recall never completes.
+     - high
+     - The block pulses ``lk_ack_credit`` 16 times once ``lk_active`` rises,
+       then once for each entry read. It holds no recall credit until the
+       link layer returns its buffer depth.
+     - ``+test=resets`` and ``+test=link_reset``: the first recall after each
+       reset alone and after both completes, and the bench's link model
+       checks the credit counts
+     - planned
+   * - 3
+     - Re-issue after a link reset cannot tell which recipients still owe an
+       acknowledgment. An eviction recalls agents 3, 17, 40 and 62, two of
+       them answer, and the link resets. Sending nothing again leaves the
+       context stuck. Sending all four and counting the old answers completes
+       the recall while agents 40 and 62 still hold the line.
+     - high
+     - An epoch bit for each index, carried in the recall message and echoed
+       in the acknowledgment. A link reset re-issues every recipient of every
+       context in flight with the owed count reset and the epoch toggled, and
+       acknowledgments of the old epoch are dropped.
+     - ``+test=link_reset``: a link reset between the second and third
+       acknowledgment of a four-pointer eviction, then a stale
+       acknowledgment injected
+     - planned
+   * - 4
+     - Uncorrectable entries and double counting. A double error in way 5
+       turns pointer 17 into 23. A hit on way 2 re-encodes the whole row, the
+       bad pointer gets valid check bits, and agent 17 is never invalidated.
+       A single error read by two back-to-back lookups of one set is also
+       counted twice, though the second uses the forwarded row.
+     - medium
+     - Each way's raw word and error flags are kept through the pipeline. An
+       uncorrectable way is written back exactly as read. Errors are counted
+       only from reads that the forward does not replace.
+     - ``+test=ecc``: a double error followed by a hit on another way of the
+       set, and a single error read by two back-to-back lookups, with the
+       counters read back
+     - planned
+   * - 5
+     - The overflowing read has no place to wait. It took one of the slice's
+       16 deferred places, so the 17th overflow in a slice was retried and
+       recalls in flight stopped at 64 instead of 128.
+     - high
+     - The read waits in its recall context, which holds the line without
+       its slice bits, the victim, the requester and its tag in 64 bits. The
+       fields that change go to flops. The completion lookup puts the
+       requester in the victim's slot and answers it. Deferred places hold
+       only later readers.
+     - ``+test=workload`` with ``recalls_in_flight_max`` of 128, and
+       ``+test=recall`` with 17 overflows in one slice and no deferred read
+     - planned
+   * - 6
+     - The recall rate is capped at 0.33 to 0.5 a cycle. Each recall needed a
+       descriptor, a deferred read and a completion done through an engine
+       intake of one message a cycle, two writes of the context SRAM, and
+       three lookups.
+     - high
+     - Two lookups for each recall (with finding 5). The engine takes a
+       descriptor and a deferred read or done in the same cycle, writes the
+       context once, issues straight from the descriptor, and gets a done
+       only where the slice deferred a read on the index.
+     - ``+test=workload`` with ``recalls_per_kcycle`` of at least 990 while
+       every lookup is an overflow or a completion
+     - planned
+   * - 7
+     - The clock insertion and skew split. 295 + 300 = 595 ps nominal is
+       625 ps with the 5% late derate. Sinks 60 ps apart below 50 ps of common
+       trunk give 112 ps of derated skew.
+     - medium
+     - Nominal insertion of 270 ps in the top and 280 ps in a slice (578 ps
+       derated). Nominal skew of 30 ps in a slice and 30 ps across the slice
+       pins and spine leaves. The trunk runs unbranched to the die centre.
+     - the flat insertion and skew script ``scripts/clock_insertion.tcl``
+       at SS with derates, on every routed layout. The script is planned and
+       has not run
+     - planned
+   * - 8
+     - Head-of-line blocking. With one register per port, a request for a
+       busy slice holds its port while another slice idles, so random
+       addresses give about 1.6 requests a cycle instead of two.
+     - medium
+     - The two-a-cycle target is measured on traffic that offers each slice
+       one request every two cycles, and the specification gives the
+       random-address figure too. Per-slice ingress queues stay an option.
+     - ``+test=workload`` with ``responses_per_kcycle`` of at least 1,990 on
+       balanced traffic, and ``+test=random`` for its own figure
+     - planned
+   * - 9
+     - The outline at 8 ways. At 54% and the 91.8 um height the die is
+       364 x 228 um, about 1.6:1. Ten ways, with five SRAMs a slice, would
+       give 420 to 438 x 228 um.
+     - medium
+     - No change to the rule. Ways are set by the cell count nearest the size in
+       the requirements, and the outline decides only between two settings
+       that are about equally near. The specification derives the aspect and
+       states the gap.
+     - the trial synthesis record ``runs/way_trial.rst`` at 6, 8 and 10
+       ways, with the chosen setting and its outline
+     - planned
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - A recall overtakes the grant to its victim. Agent 17 reads a line and
+       is granted, and before the grant arrives an overflow picks agent 17
+       as its victim. The recall reaches agent 17 first, it has nothing to
+       drop and acknowledges, and then keeps the copy that the grant brings,
+       which the directory no longer tracks.
+     - high
+     - A rule for the agents. With a shared read outstanding for the line, an
+       agent acknowledges a recall at once and drops the copy that the later
+       grant brings. With an exclusive request outstanding, it acknowledges
+       after its grant or retry.
+     - the messages model, and a case in ``+test=review``
+     - fixed, planned
+   * - 2
+     - A write to a heavily read line can be retried for ever. While readers
+       keep the line busy with overflow recalls, every ``RD_EXCL`` meets a
+       busy entry and is answered with retry.
+     - medium
+     - None yet. The design has no fix for it.
+     - ``+test=review`` measures the retries of such a write
+     - open, planned
+   * - 3
+     - The one-bit epoch repeats after two link resets. An acknowledgment
+       sent under epoch 0 before the first reset is delayed past the second,
+       when the index is back at epoch 0, and is counted against the new
+       recall.
+     - high
+     - A rule for the link layer. After ``lk_active`` rises it returns no
+       recall credit until its recall buffer is empty and no acknowledgment
+       of an earlier message can still arrive.
+     - the messages model, and a case in ``+test=link_reset``
+     - fixed, planned
+   * - 4
+     - The uncorrectable-error rule either loses sharers or leaves a line
+       busy for ever. If lookups simply skip the bad way, a miss for the line
+       that it held allocates a fresh entry, and the sharers recorded in the
+       bad way are never invalidated. If every lookup of the set is answered
+       with an error instead, a completion there never frees its index or
+       releases its deferred reads.
+     - high
+     - Hits and completions in healthy ways go ahead. Only a lookup that
+       matches no healthy way gets ``ERROR``. A completion always frees its
+       index and releases its deferred reads, as *Interface of the sparse
+       coherence directory*, section Error correction, states.
+     - ``+test=ecc``
+     - fixed, planned

@@ -1,0 +1,654 @@
+Specification of the sparse coherence directory
+===============================================
+
+The sparse coherence directory is the directory of a node controller that
+joins four-socket boards into one coherent system of 64 agents. It tracks, for
+every cached line that it holds, which agents have a copy. The home agent
+sends requests on four ports at the west edge. A crossbar in the top level
+sends each request by address to one of four identical slices, and the slice
+answers on the port that the request came in on.
+
+A line with four sharers that gets a fifth is an overflow. In an address
+region configured for convert, the slice turns the entry into a coarse vector
+over groups of four agents. In a region configured for recall, it marks the
+line busy and asks one sharer to drop its copy. Recalls go out to the link
+layer at the east edge through a recall engine shared by the four slices, and
+the link layer's acknowledgments complete them. A miss in a full set evicts a
+line the same way, by recalling every sharer of the victim.
+
+The block is built in ASAP7 at 900 MHz and then taken to 940 MHz by a timing
+ECO on the frozen netlist. Ports, message formats, configuration registers and
+the outcome of each collision are given in *Interface of the sparse coherence
+directory*, which is binding for verification. This document gives the design
+behind it, with its budgets.
+
+Levels and names
+----------------
+
+The names below are fixed by the sign-off limits and must not change.
+
+===================  ==========================================================
+item                 name
+===================  ==========================================================
+top level            module and sign-off configuration ``dir_top``
+partition            module and sign-off configuration ``dir_slice``,
+                     instances ``u_slice0`` to ``u_slice3``
+core clock           ``core_clk`` at both levels, 900 MHz (940 MHz after the
+                     ECO)
+link clock           ``link_clk``, top only, 1.0 GHz, asynchronous to the core
+                     clock
+resets               ``core_rst_n`` and ``link_rst_n`` at the top, active low
+                     and asserted asynchronously. The partition gets a
+                     synchronous ``rst_n``
+modes                ``func`` and ``shift``
+home agent ports     prefix ``ha_``
+link layer ports     prefix ``lk_``
+scan ports           ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+===================  ==========================================================
+
+The 940 MHz revision is a variant of each level's sign-off configuration. It
+takes the same limits and adds its own period, port budgets and table of
+frozen items.
+
+Address and entry
+-----------------
+
+A 34-bit line address splits into slice ``addr[1:0]``, set ``addr[9:2]`` and
+tag ``addr[33:10]``. For example, line ``0x1_2345_6789`` goes to slice 1, set
+226, with tag ``0x48D159``. Low address bits select the slice so that
+consecutive lines spread over all four.
+
+Each slice holds 256 sets of 8 ways. An entry is 57 data bits (tag, state,
+busy, format, pointer count, victim slot and a 24-bit sharer field) under a
+(64,57) SEC-DED code. The sharer field holds either four 6-bit pointers or a
+16-bit coarse vector. A row of one 256x128 SRAM holds two ways, and the four
+SRAMs of a slice together return a whole set in one read. The bit layout and
+the code are in *Interface of the sparse coherence directory*, section
+Directory entry.
+
+A busy entry keeps the 5-bit local recall index in a pointer slot, because the
+engine's context already holds the victim. That way the entry needs no extra
+field for the index.
+
+Slice pipeline
+--------------
+
+Each slice starts one lookup every two cycles. The cycle after the read is
+free for the write of the updated row, which the single-port SRAMs need. The
+table counts edges from the read of lookup k.
+
+=============  ==============================  ================================
+edge or cycle  lookup k                        lookup k+1
+=============  ==============================  ================================
+E0             SRAM read of the set, PLRU
+               bits of the set read from
+               flops
+C0             218 ps access (typical view),
+               SEC-DED correction of 8
+               entries, corrected entries
+               registered with each way's raw
+               word and error flags
+C1             same-set forward, tag compare,
+               pointer match, add sharer,
+               victim choice, convert or
+               recall, busy marking, new row
+               and PLRU bits
+E2             new row registered              SRAM read of the set
+C2             SEC-DED encode of the updated   access and correction as in C0
+               row
+E3             row written, PLRU bits          corrected entries registered
+               committed
+C3                                             forward from k if the set is the
+                                               same, then as in C1
+E4                                             new row registered, read of
+                                               lookup k+2
+=============  ==============================  ================================
+
+Lookup k+1 reads at E2, one edge before k writes at E3. For the same set it
+therefore reads stale data. In its C1 it compares its set with k's and, on a
+match, takes k's registered row and PLRU bits in place of what it read. Lookup
+k+2 reads at E4, after the write, so one forward register is enough. The
+compare-and-forward must stay within one cycle, because it sits in front of
+the tag compare and the update logic. C1 is the slice's critical path, and its
+logic depth is kept to the 12 to 15 levels that 900 MHz allows at SS.
+
+C0 has room for the correction. The SRAM access is 240 ps with the 10% derate,
+which leaves about 830 ps of the 1,111 ps period for eight decoders and the
+register setup.
+
+For example, two reads of set 226 arrive back to back. The first finds three
+pointers and adds its requester as the fourth. The second reads the old row at
+E2, sees the set match in C3, takes the four-pointer row from the forward
+register, and in a recall region takes the overflow path instead of adding a
+fifth pointer to a stale row.
+
+Slice units
+~~~~~~~~~~~
+
+==================  ===========================================================
+unit                work
+==================  ===========================================================
+lookup              SRAM read, SEC-DED correction of eight ways, forward, tag
+                    compare
+update              pointer match, add sharer, victim choice, overflow decision
+                    (convert or recall), busy marking, recall descriptor, new
+                    row and its encoding
+pseudo-LRU          256 sets of 7 bits in flops, with read multiplexer and
+                    clock gates, and the same-set forward
+arbiter and queues  admission of completions, replays and new requests, the
+                    response register and the two engine-bound queues
+initialization      writes all 256 rows with invalid entries and correct check
+                    bits after reset
+==================  ===========================================================
+
+The arbiter takes, in order, completions from the engine, replays of deferred
+reads, and new requests from the crossbar. A lookup starts only when every
+message that it can produce already has a place: one response slot and one
+slot in each engine-bound queue. It never waits for a recall index. An
+overflow or eviction that finds no free local index is answered with retry
+instead. Every partition port is registered inside the slice.
+
+Top-level units
+---------------
+
+===================  ==========================================================
+unit                 work
+===================  ==========================================================
+ingress              four port registers and the eight region registers, which
+                     configuration packets write and which give each request
+                     its convert or recall policy
+request crossbar     4x4 by ``addr[1:0]``, round-robin for each slice. A slice
+                     takes one request every two cycles
+response crossbar    4x4 by source port, round-robin for each port
+recall engine        takes one recall descriptor and one deferred read or
+                     completion done in the same cycle, each lane round-robin
+                     over the slices. Issues one recall message a cycle, counts
+                     acknowledgments, and sends completions and replays back to
+                     the slice
+context memory       128x64 two-port SRAM by recall index ``{slice, local
+                     index}``, written once when the recall starts and read
+                     when it completes
+context flops        valid, kind, source port, epoch and owed count for each
+                     index
+deferred memory      64x64 two-port SRAM of read requests that met a busy line,
+                     with the index that each waits on in flops
+recall queue         64x64 two-clock SRAM, written on ``core_clk`` and read on
+                     ``link_clk``, with Gray pointers through two-flop
+                     synchronizers
+acknowledgment FIFO  16x32 in flops from link to core, with Gray pointers
+===================  ==========================================================
+
+An overflow context holds the line without its slice bits (32), the victim
+(6), the waiting requester (6) and its tag (20), which fill the 64-bit word.
+An eviction context holds the line, the sharer field, its format, the pointer
+count and whether the line was exclusive (61 bits). The fields that change on
+each acknowledgment are in flops, because the macro has one write port and the
+engine must take an acknowledgment each cycle.
+
+Recall and deferral flow
+------------------------
+
+Each slice owns 32 of the 128 recall indices and 16 of the 64 deferred places.
+No slice can run short because another slice holds the resources, and with all
+four slices recalling the engine reaches 128 recalls in flight.
+
+An overflow runs as follows. A read from agent 9 finds pointers 3, 17, 40 and
+62 in a recall region. The slice takes a free local index, picks the slot
+after the entry's last victim slot (say pointer 17), writes the index into
+that slot, marks the entry busy and sends an overflow descriptor. The read
+itself waits in the context, not in a deferred place. The engine writes the
+context, sends one recall message to agent 17 and sets the owed count to one.
+When the acknowledgment comes back, the engine sends a completion. The
+completion lookup writes agent 9 into the victim slot, clears busy and answers
+agent 9 with a grant. An overflow therefore costs two lookups.
+
+An eviction starts on a miss in a full set. The victim way becomes busy
+invalid with its index in slot 0, the requester is retried, and the engine
+sends one message to each sharer. Its completion lookup frees the way.
+
+While the line is busy, a later read to it is deferred if the slice has a
+place left. The deferred read goes to the engine on the ``def_`` lane. The
+completion lookup sends completion done on the same lane, behind every
+deferral of that line, but only if the slice has deferred a read on that
+index. The engine then replays the deferred reads in order of arrival, ahead
+of new requests. Any other request that meets a busy line is retried, as are a
+miss that needs an eviction, a miss in a set whose eviction is in flight, and
+a read with no deferred place left. Victim choice skips busy ways.
+
+The loop between slices and engine cannot deadlock. The engine never waits for
+a slice to take one message before it accepts another from that slice, no
+lookup waits for a recall index, and the recall queue only throttles issue. A
+completion therefore always reaches its slice, and each completion frees an
+index.
+
+The directory is correct only while the agents and the link layer keep the
+rules in *Interface of the sparse coherence directory*, section Rules for the
+agents and the link layer. Two of them close races that the directory cannot
+see. A recall can reach an agent before the grant of a read that the agent has
+outstanding for the same line, so the agent acknowledges at once and drops the
+copy that the grant brings. After a link reset the one-bit epoch repeats every
+second reset, so the link layer returns no recall credit until no
+acknowledgment from before the reset can still arrive.
+
+A link reset during recalls flushes the recall queue and the acknowledgment
+FIFO. Once ``lk_active`` rises, the engine sends every recall in flight again
+to all of its recipients, with the owed count reset and the index's epoch
+toggled, and drops acknowledgments of the old epoch. For example, an eviction
+recalls agents 3, 17, 40 and 62, and agents 3 and 17 have answered when the
+link resets. The engine sends all four messages again under the new epoch and
+waits for four new acknowledgments. A late acknowledgment from agent 40 under
+the old epoch is dropped.
+
+Throughput and latency
+----------------------
+
+Four slices, each with one lookup every two cycles, give two lookups a cycle.
+That is the request rate without overflow, and the workload run measures it on
+traffic that offers each slice one request every two cycles.
+
+An overflow recall costs two lookups. The two lookups a cycle therefore
+support one recall a cycle when every lookup of all four slices is an overflow
+or a completion. The engine matches that rate, since it takes a descriptor and
+a done in the same cycle, writes the context once and issues straight from the
+descriptor when the recall queue has room. By Little's law, 128 indices keep
+one recall a cycle going while the round trip from issue to completion is at
+most 128 core cycles (142 ns). An eviction sends one message for each
+recipient and takes one issue cycle for each.
+
+With uniformly random addresses the rate is lower. Each port has one register,
+and a request at its head waits while its slice is busy, even when the request
+behind it could go to an idle slice. This head-of-line blocking gives an
+estimate of about 1.6 requests a cycle from a queue model. The random-address
+run measures the figure. Per-slice ingress queues would remove the loss and
+stay an option if the top's size allows.
+
+A request without contention reaches its response port within 10 cycles of its
+acceptance:
+
+==============================  =======
+step                            cycles
+==============================  =======
+ingress register                1
+policy and request crossbar     1
+partition input register        1
+wait for the slice's read slot  0 or 1
+lookup (E0 to E2)               2
+response register               1
+response crossbar               1
+response port register          1
+total                           9 or 10
+==============================  =======
+
+Memories
+--------
+
+=========================  =======================  =====  ============  =====
+use                        macro                    count  size (um)     IR mW
+=========================  =======================  =====  ============  =====
+directory, four a slice    ``fakeram_256x128``      16     16.72 x 84.0  3.0
+recall context             ``fakeregfile_128x64``   1      8.36 x 33.6   1.5
+deferred reads             ``fakeregfile_64x64``    1      8.36 x 28.0   1.5
+recall queue, two clocks   ``fakeregfile_64x64``    1      8.36 x 28.0   1.5
+=========================  =======================  =====  ============  =====
+
+The IR column gives the power assumed for each macro in the static IR
+analysis. Each slice has four directory SRAMs, for ways 0-1, 2-3, 4-5 and 6-7.
+
+The block has 19 macros, four in each slice and three in the top. All macros
+have their pins on the left edge on M4, and their LEFs block M1 to M4 only,
+which leaves M5 and M6 free to cross them. The kit has only typical timing
+views of these macros. All SRAM paths therefore carry a 10% derate, and the
+SRAM timing figures here are estimates. Because the regfile's shipped
+simulation model has the wrong ports, the project models all three wrappers
+itself.
+
+Size
+----
+
+======================  ================  ======  ============
+level                   cells (estimate)  macros  limit
+======================  ================  ======  ============
+``dir_slice``, each     26,000            4       52,000 cells
+``dir_top``, own logic  16,000            3       32,000 cells
+whole block             120,000           19
+======================  ================  ======  ============
+
+The largest items in a slice are the PLRU (1,792 flops with their read
+multiplexer and clock gates), the eight SEC-DED decoders, and about 4,000
+flops in all, scan included.
+
+Ways per slice move the size most. The plan is 8, and the trial synthesis at
+6, 8 and 10 ways sets the one whose cell count comes nearest 26,000. Where two
+settings are about equally near, the one whose outline is nearer 2:1 is taken.
+Capacity follows the ways, and throughput does not.
+
+====  ===============  =============  ==================  ============
+ways  SRAMs per slice  macros in all  die (um, estimate)  aspect
+====  ===============  =============  ==================  ============
+6     3                15             290 to 308 x 228    1.3:1
+8     4                19             364 x 228           1.6:1
+10    5                23             420 to 438 x 228    1.8 to 1.9:1
+====  ===============  =============  ==================  ============
+
+Each SRAM adds 1,404 um2, or 28 um of slice width at the fixed height and 54%,
+and the range in each width comes from the logic that two more or two fewer
+ways need.
+
+Floorplan
+---------
+
+Utilization here means standard cells, taps and macros over the core area, as
+sign-off reports it. A slice holds about 2,900 um2 of cells and taps
+(estimate) and 5,620 um2 of SRAM, so at 54% its core is
+
+   (2,900 + 5,620) / 0.54 = 15,800 um2.
+
+The SRAMs stand in one row, and their 84 um height sets the slice at 340 rows
+of 0.27 um, or 91.8 um. The slice is then about 172 x 92 um.
+
+The four slices are two mirrored pairs around a spine that runs from the west
+edge to the east edge.
+
+============  ==========  ===========
+instance      place       orientation
+============  ==========  ===========
+``u_slice0``  north-west  R0
+``u_slice1``  south-west  MX
+``u_slice2``  north-east  MY
+``u_slice3``  south-east  R180
+============  ==========  ===========
+
+Across, the die holds two slices and three plain channels of 6 to 8 um, about
+364 um in all. Down, it holds two slices, the 40 um spine and a small margin,
+about 228 um. The die is therefore about 364 x 228 um, near 1.6:1.
+
+That is as near to the 2:1 target as 8 ways allow. The height cannot shrink,
+because each slice is one SRAM tall and the spine holds the 33.6 um context
+SRAM. At 228 um, 2:1 needs a die 456 um wide and slices of about 218 um. Such
+a slice would have 20,000 um2 of core for 8,520 um2 of content, which is 43%
+utilization against the 54% target. Only more content per slice, that is more
+ways, widens the outline at 54%.
+
+Inside a north slice the SRAMs stand west to east as S0 (MY, pins east), logic
+A, S1 (R0, pins west) and S2 (MY, pins east) back to back, logic B, and S3
+(R0, pins west). Logic A serves ways 0 to 3 and logic B ways 4 to 7. Each
+logic region faces the pins of its two SRAMs, and the 8-way merge crosses over
+S1 and S2 on M5 and M6. The slice pins sit on the edge that faces the spine,
+toward the die's vertical centre line, where the crossbars are.
+
+The spine holds, west to east, the home-agent port registers and the ingress,
+the two crossbars at the centre where the four slices' pins meet, the recall
+engine with the context and deferred SRAMs, and at the east end the recall
+queue SRAM and the link logic. No plain channel is wider than 12 um.
+
+About 530 home-agent pins stand on the west edge with ``core_clk``,
+``core_rst_n``, ``scan_en``, ``scan_mode`` and the core-clock scan ports.
+About 100 link pins stand on the east edge with ``link_clk``, ``link_rst_n``
+and the link-clock chain. Pins alternate between M4 and M6, both horizontal.
+Over the middle 100 um of the west edge that is one pin every 0.38 um on each
+layer, eight M4 or six M6 tracks apart.
+
+Clocks
+------
+
+``core_clk`` enters at the west end of the spine. A balanced trunk in the top
+reaches the four slice clock pins and the spine's leaves, and each slice
+builds the tree below its pin. The trunk runs unbranched from the port to the
+die centre before it fans out, so that most of it is common to every sink.
+Clock trees use LVT or SLVT buffers on M5 and M6 with double spacing. The
+insertion cap leaves little useful skew, so the trees are built balanced.
+
+Insertion and skew are measured at SS with the 5% late and early derates, from
+the top clock port to every flop and macro clock pin, partitions included.
+
+=======================================  =======  ==============  ======
+item                                     nominal  derated         limit
+=======================================  =======  ==============  ======
+insertion, port to slice pin             270 ps
+insertion, slice pin to sink             280 ps
+insertion, total                         550 ps   578 ps          595 ps
+skew inside a slice                      30 ps
+skew across slice pins and spine leaves  30 ps
+skew, flat                               60 ps    100 ps at most  100 ps
+=======================================  =======  ==============  ======
+
+The derated skew between a late sink of insertion I and an early sink of
+insertion I - s, with C of common trunk, is
+
+   1.05 (I - C) - 0.95 (I - s - C) = 0.10 (I - C) + 0.95 s.
+
+With I = 550 ps and s = 60 ps that is 112 ps - 0.10 C, so the common trunk
+must hold at least 120 ps of the insertion for the flat skew to stay within
+100 ps. Running the trunk unbranched to the die centre gives that.
+
+``link_clk`` enters at the east edge and serves only the east end of the
+spine. Its limit is 350 ps of insertion (333 ps nominal) and 80 ps of skew.
+With 30 ps of nominal skew the formula above stays within 80 ps for any
+uncommon insertion up to 515 ps. The insertion limit binds, not the skew.
+
+The home agent's and the link layer's trees have the same insertion as the
+block's, so port delays count from the mean clock arrival.
+
+Power
+-----
+
+Partitions route M1 to M6 and carry their supply on M6 straps, which are also
+their power pins. The top routes signals up to M7 and adds straps on M7, M8
+and M9. The bump array feeds M9 and is modelled as feed points on M9.
+
+The static drops of the two levels add, so the 3% allowed per rail is shared
+between them.
+
+=============  ======================================================
+level          static IR drop budget
+=============  ======================================================
+``dir_slice``  1.0% inside the slice
+``dir_top``    2.0% from the bumps to the slice pins and top cells
+total          3.0% per rail
+=============  ======================================================
+
+The analysis of each level uses the macro power given under Memories.
+
+Timing
+------
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+=======================================  ===========  ===========
+item                                     900 MHz      940 MHz
+=======================================  ===========  ===========
+``core_clk`` period                      1,111 ps     1,064 ps
+setup uncertainty, 3% of the period      33 ps        32 ps
+``ha_`` ports, outside the block         444 ps       425 ps
+``ha_`` ports, left inside the block     634 ps       607 ps
+``link_clk`` period                      1,000 ps     1,000 ps
+``link_clk`` setup uncertainty           30 ps        30 ps
+``lk_`` ports, outside the block         450 ps       450 ps
+``lk_`` ports, left inside the block     520 ps       520 ps
+hold uncertainty                         8 ps         8 ps
+shift mode, both clocks                  10,000 ps    10,000 ps
+shift mode, setup uncertainty            300 ps       300 ps
+=======================================  ===========  ===========
+
+The ``ha_`` budget outside the block is 40% of the core period. The share left
+inside the block is the period less the outside budget and the setup
+uncertainty, before the flop's own setup time. Every top-level port is
+registered near its pin. That share then covers the wire, its buffers and the
+register.
+
+SRAM paths carry the 10% derate on top of OCV. The base uses LVT for flops and
+clock trees and keeps SLVT under 15% of cells at each level, so that the ECO
+has room below the cap of 28% that holds at every level in both revisions.
+Long paths are fixed in the RTL, not left to the placer, until the placed
+slack at SS, with scan, clock gates, OCV and uncertainty in, is within 5% of
+the period. Every timing exception has a written reason in the constraints.
+
+Resets
+------
+
+Each reset port is synchronized into both clock domains by two flip-flops,
+followed by a reset register that drives the domain's synchronous reset. The
+core domain is in reset while ``core_rst_n`` is low. The link side holds only
+crossing and credit state and is in reset while either reset is low.
+
+====================  ===========================  ============================
+reset                 what is cleared              what is kept
+====================  ===========================  ============================
+``core_rst_n`` alone  all directory state,         nothing, and initialization
+                      queues, engine, ingress,     overwrites the SRAMs
+                      and the link side with it
+``link_rst_n`` alone  recall queue and             directory, engine contexts,
+                      acknowledgment FIFO at both  deferred reads
+                      ends, credits
+both                  as ``core_rst_n`` alone
+====================  ===========================  ============================
+
+Each reset must stay low for at least 16 cycles of each clock. The limit comes
+from the crossings, since a synchronous reset clears every pipeline register
+in one edge. Counted in the slower clock, the steps are:
+
+================================================================  ======
+step                                                              cycles
+================================================================  ======
+arrival of the asynchronous edge at the first synchronizer stage  1
+two synchronizer stages                                           2
+reset register                                                    1
+flush of the other side's Gray pointer through its synchronizer   2
+total before both ends of each crossing agree on empty            6
+================================================================  ======
+
+The crossings need six of the 16 cycles, and the rest is margin.
+
+The 16 cycles also cover the acknowledgment credit return, which can trail the
+core side's read of an entry by up to 8 ``link_clk`` cycles. All stages of
+that path are cleared before the reset ends, so no pulse owed from before the
+reset appears after ``lk_active`` rises. At 940 MHz 16 core cycles take 17.0
+ns, and the length in ns given in the interface covers both revisions.
+
+After ``core_rst_n`` rises, each slice writes all 256 rows with invalid
+entries and correct check bits, one row a cycle in all four SRAMs at once.
+With the synchronizer, the reset register and the pipeline, initialization
+takes about 270 cycles. The context and deferred memories need none, because
+their valid bits are flops.
+
+======================  =======================================================
+reset                   ports in the first cycle after it ends
+======================  =======================================================
+``core_rst_n`` or both  ``ha_req<i>_ready`` low until every slice is
+                        initialized, then high. ``ha_rsp<i>_valid`` low.
+                        ``lk_active``, ``lk_rcl_valid`` and ``lk_ack_credit``
+                        low
+``link_rst_n`` alone    home-agent ports work on. ``lk_active`` low, then high
+                        4 ``link_clk`` cycles after the synchronized reset
+                        ends, followed by the 16 acknowledgment credit pulses
+                        and the re-issue of every recall in flight once recall
+                        credits come back
+======================  =======================================================
+
+No port accepts a transfer while the logic behind it is in reset or
+initializing. ``ha_req<i>_ready`` is low, ``lk_rcl_valid`` and
+``lk_ack_credit`` stay low while ``lk_active`` is low, and the block holds no
+credit then. It ignores ``lk_rcl_credit`` and ``lk_ack_valid`` while
+``lk_active`` is low. The synchronizers delay the start of each reset by up to
+four cycles of the clock, and a request accepted in those cycles is lost with
+the rest of the state.
+
+Modes
+-----
+
+In ``func`` mode both clocks run at their full rates and scan is off.
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks run
+at 100 MHz from their ports. All clock gates are forced on through their test
+enable, and the reset synchronizers are bypassed so that the reset ports reach
+the flops directly. There are 20 chains: four in each slice, three in the top
+on ``core_clk`` and one on ``link_clk``. Chains never mix clock domains. With
+about 4,000 flops a slice, a slice chain is about 1,000 flops long (estimate).
+
+940 MHz revision
+----------------
+
+After netlist freeze the top speed bin moves to 940 MHz. The 900 MHz revision
+ships in the standard bin, and both are delivered. For the 940 MHz revision
+the RTL, netlist function, clock tree, floorplan, macros, pins and outlines
+are frozen. The base's RTL and scripts stay as they are, so that make still
+rebuilds its database, and the ECO is a script on that database with a
+separate sign-off configuration.
+
+Each round may resize, swap Vt and insert buffers. It adds no flops, and it
+adds or moves at most 3% of the instances of each level (about 780 in a slice
+and 480 in the top). Each round is proved equivalent to the frozen RTL. The
+port budgets of the home agent become 425 ps, and the insertion, skew and SLVT
+limits stay as in the base. Each round's record gives WNS and TNS before and
+after and the share of instances touched at each level.
+
+Verification
+------------
+
+The coherence protocol is model-checked before the slice and engine RTL are
+written. There are two Murphi models, run by ``make model`` outside CI.
+
+========  =====================================================================
+model     scope
+========  =====================================================================
+messages  home agent, slice, engine and link with two agents and two lines of
+          one set. The entry is cut to one pointer and the set to one way, so
+          that a second sharer overflows and a second line evicts. A message
+          that a state does not expect is an error. It covers grant against
+          recall order, link resets with the epoch, and retry of a write to a
+          line under repeated reads
+pipeline  the slice pipeline and the engine's context update cycle by cycle,
+          with the forward register, PLRU, busy marking and the deferred queue,
+          and only the stalls and bypasses given here
+========  =====================================================================
+
+Both check ownership, data, order and deadlock. A model that runs past five
+minutes is cut down, and this section then lists what it leaves out. Each
+counterexample becomes a testbench case. Neither model has run yet.
+
+The reference model is a SystemVerilog package that the self-checking
+top-level testbench uses as its scoreboard. The testbench is written from this
+specification and the interface, independently of the RTL. Its runs are
+selected with ``+test=``:
+
+==============  =========================  ====================================
+run             what it does               figure and target
+==============  =========================  ====================================
+``workload``    sustained traffic,         ``responses_per_kcycle`` at least
+                balanced over the slices,  1,990, ``recalls_per_kcycle`` at
+                then all overflows and     least 990, ``recalls_in_flight_max``
+                completions. Gives the     128
+                activity for power
+``idle``        single requests without    ``idle_latency_cycles`` at most 10
+                contention
+``random``      uniformly random           requests a cycle, reported
+                addresses
+``recall``      recall, eviction,          every request answered as the
+                deferral and replay        reference model says
+                order, index and deferred
+                place exhaustion
+``ecc``         error injection by         counts and responses as specified
+                configuration packet,
+                counters read back
+``link_reset``  link resets during         every recall completes once
+                recalls, stale
+                acknowledgments
+``resets``      each reset alone and       no transfer accepted in reset, every
+                both, in mid-traffic, at   port as specified after it
+                the minimum length, from
+                a random start state, in
+                each cycle of a transfer
+                between clocks, and an
+                access in the first cycle
+                after each
+``review``      the failing cases of the   as the reference model says
+                design review
+==============  =========================  ====================================
+
+Mutation testing starts once the testbench passes on the RTL, and coverage is
+collected from RTL freeze on. Sign-off runs the testbench on RTL and netlists,
+equivalence, clock-domain crossings, timing in both modes at both corners, the
+physical checks and static IR drop at each level. Short scripts of the project
+cover the rest: a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, flat timing
+across the hierarchy, and the flat clock insertion and skew measurement.
