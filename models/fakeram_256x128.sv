@@ -1,0 +1,24 @@
+// Behavioural model of the fakeram_256x128 macro
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [0:255];
+
+  // rd_out keeps its last value while ce_in is low and during a write
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
