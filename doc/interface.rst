@@ -150,7 +150,8 @@ an acknowledgment credit. Once ``lk_active`` rises, the block pulses
 ``lk_ack_credit`` 16 times, in 16 consecutive ``link_clk`` cycles, for the 16
 entries of its acknowledgment FIFO. After that it pulses once for each entry
 that the core side has read. The pulse for a read entry comes at most 8
-``link_clk`` cycles after the read.
+``link_clk`` cycles after the read, or after the first 16 pulses if the read
+falls among them.
 
 Request format
 --------------

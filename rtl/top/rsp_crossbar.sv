@@ -1,0 +1,132 @@
+// Response crossbar from the four slices to the four response ports
+//
+// Each port arbitrates round-robin among the slices whose response names it,
+// and loads the winner into its output register or, while the home agent
+// holds ready low, into one skid register behind it. A slice is granted only
+// while the skid register is free, so ha_rsp_ready reaches no further than the
+// load enables of the two registers.
+
+module rsp_crossbar (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Slice response ports
+  input  logic [3:0]       rsp_valid,
+  input  logic [3:0][63:0] rsp_data,
+  input  logic [3:0][1:0]  rsp_port,
+  output logic [3:0]       rsp_ready,
+
+  // Home agent response ports
+  output logic [3:0]       ha_rsp_valid,
+  output logic [3:0][63:0] ha_rsp_data,
+  input  logic [3:0]       ha_rsp_ready
+);
+
+  logic [3:0][3:0]  request;
+  logic [3:0][1:0]  pointer;
+  logic [3:0][1:0]  winner;
+  logic [3:0]       found;
+  logic [3:0]       granted;
+  logic [3:0][63:0] incoming;
+  logic [3:0]       skid_valid;
+  logic [3:0][63:0] skid_data;
+
+  // Requests by port
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        request[port][slice] = rsp_valid[slice] && (rsp_port[slice] == 2'(port));
+      end
+    end
+  end
+
+  // Round-robin choice from the pointer on
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      found[port] = 1'b0;
+      winner[port] = pointer[port];
+      for (int offset = 0; offset < 4; offset++) begin
+        if (!found[port] && request[port][2'(pointer[port] + 2'(offset))]) begin
+          found[port] = 1'b1;
+          winner[port] = 2'(pointer[port] + 2'(offset));
+        end
+      end
+      granted[port] = found[port] && !skid_valid[port];
+      incoming[port] = rsp_data[winner[port]];
+    end
+  end
+
+  // Slice handshakes
+  always_comb begin
+    rsp_ready = '0;
+    for (int port = 0; port < 4; port++) begin
+      if (granted[port]) begin
+        rsp_ready[winner[port]] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    logic head_free;
+
+    assign head_free = !ha_rsp_valid[port] || ha_rsp_ready[port];
+
+    // Pointer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer[port] <= '0;
+      end
+      else if (granted[port]) begin
+        pointer[port] <= winner[port] + 2'd1;
+      end
+      else if (found[port]) begin
+        pointer[port] <= winner[port];
+      end
+    end
+
+    // Output register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ha_rsp_valid[port] <= 1'b0;
+      end
+      else if (head_free) begin
+        ha_rsp_valid[port] <= skid_valid[port] || granted[port];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_free) begin
+        ha_rsp_data[port] <= skid_valid[port] ? skid_data[port] : incoming[port];
+      end
+    end
+
+    // Skid register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_valid[port] <= 1'b0;
+      end
+      else if (head_free) begin
+        skid_valid[port] <= 1'b0;
+      end
+      else if (granted[port]) begin
+        skid_valid[port] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!head_free && granted[port]) begin
+        skid_data[port] <= incoming[port];
+      end
+    end
+
+    // Checks
+    assert property (@(posedge clk) disable iff (!rst_n) (ha_rsp_valid[port] && !ha_rsp_ready[port]) |=> (ha_rsp_valid[port] && $stable(ha_rsp_data[port])));
+    assert property (@(posedge clk) disable iff (!rst_n) skid_valid[port] |-> ha_rsp_valid[port]);
+  end
+
+  // A slice names one port, so at most one port grants it
+  for (genvar slice = 0; slice < 4; slice++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) rsp_ready[slice] |-> rsp_valid[slice]);
+  end
+
+endmodule
