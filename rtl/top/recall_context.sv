@@ -1,0 +1,333 @@
+// Recall contexts of the recall engine
+//
+// The context memory holds the 64-bit context word of each recall index,
+// written with the first message of the recall and read when it completes or
+// is re-issued. The state that changes with the acknowledgments (in flight,
+// completion pending, epoch, owed count, kind, source port) sits in flops
+// beside it, and takes the start of a recall one cycle after its first
+// message, well before any acknowledgment can arrive. The read port serves
+// completions first and the re-issue walk otherwise.
+
+module recall_context (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               link_rise,
+
+  // Start of a recall or of its re-issue
+  input  logic               alloc_valid,
+  input  logic               alloc_empty,
+  input  logic               restart_valid,
+  input  logic [6:0]         start_index,
+  input  logic               start_kind,
+  input  logic [1:0]         start_source,
+  input  logic [6:0]         start_recipients,
+  input  logic [63:0]        start_context,
+
+  // Owed count updates from the acknowledgments
+  input  logic               write0_valid,
+  input  logic [6:0]         write0_index,
+  input  logic [6:0]         write0_owed,
+  input  logic               write0_done,
+  input  logic               write1_valid,
+  input  logic [6:0]         write1_index,
+  input  logic [6:0]         write1_owed,
+  input  logic               write1_done,
+
+  // Read requests
+  input  logic               pick_valid,
+  input  logic [6:0]         pick_index,
+  input  logic [127:0]       pick_hit,
+  input  logic               reissue_request,
+  input  logic [6:0]         reissue_index,
+  output logic               reissue_grant,
+
+  // State by index
+  output logic [127:0]       inflight,
+  output logic [127:0]       pending,
+  output logic [127:0]       epoch,
+  output logic [127:0][6:0]  owed,
+
+  // Read data
+  output logic               return_valid,
+  output logic               return_reissue,
+  output logic [6:0]         return_index,
+  output logic               return_kind,
+  output logic [1:0]         return_source,
+  output logic [63:0]        return_context
+);
+
+  // Start registered for the flop updates
+  logic       alloc_q;
+  logic       alloc_empty_q;
+  logic       restart_q;
+  logic [6:0] start_index_q;
+  logic       start_kind_q;
+  logic [1:0] start_source_q;
+  logic [6:0] start_recipients_q;
+  logic       start_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_q <= 1'b0;
+      restart_q <= 1'b0;
+    end
+    else begin
+      alloc_q <= alloc_valid;
+      restart_q <= restart_valid;
+    end
+  end
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (alloc_valid | restart_valid),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    alloc_empty_q <= alloc_empty;
+    start_index_q <= start_index;
+    start_kind_q <= start_kind;
+    start_source_q <= start_source;
+    start_recipients_q <= start_recipients;
+  end
+
+  // Decoded updates
+  logic [127:0] alloc_hit;
+  logic [127:0] set_hit;
+  logic [127:0] write0_hit;
+  logic [127:0] write1_hit;
+  logic [127:0] done_hit;
+  logic         set_valid;
+
+  assign set_valid = alloc_q | restart_q;
+  assign alloc_hit = {127'd0, alloc_q} << start_index_q;
+  assign set_hit = {127'd0, set_valid} << start_index_q;
+  assign write0_hit = {127'd0, write0_valid} << write0_index;
+  assign write1_hit = {127'd0, write1_valid} << write1_index;
+  assign done_hit = (write0_hit & {128{write0_done}}) | (write1_hit & {128{write1_done}});
+
+  // In flight and completion pending
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inflight <= '0;
+      pending <= '0;
+    end
+    else begin
+      inflight <= (inflight | (alloc_hit & {128{~alloc_empty_q}})) & ~done_hit;
+      pending <= (pending & ~pick_hit) | done_hit | (alloc_hit & {128{alloc_empty_q}});
+    end
+  end
+
+  // Epochs, toggled for every recall in flight at a link rise
+  logic epoch_clk;
+
+  clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (link_rise | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
+    if (!rst_n) begin
+      epoch <= '0;
+    end
+    else begin
+      epoch <= epoch ^ inflight;
+    end
+  end
+
+  // Owed count, kind and source port, one gated bank per index
+  logic [127:0]      kind;
+  logic [127:0][1:0] source;
+
+  for (genvar index = 0; index < 128; index++) begin : g_index
+    logic       bank_clk;
+    logic [6:0] owed_q;
+    logic       kind_q;
+    logic [1:0] source_q;
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (set_hit[index] | write0_hit[index] | write1_hit[index]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (set_hit[index]) begin
+        owed_q <= start_recipients_q;
+      end
+      else if (write0_hit[index]) begin
+        owed_q <= write0_owed;
+      end
+      else begin
+        owed_q <= write1_owed;
+      end
+      if (alloc_hit[index]) begin
+        kind_q <= start_kind_q;
+        source_q <= start_source_q;
+      end
+    end
+
+    assign owed[index] = owed_q;
+    assign kind[index] = kind_q;
+    assign source[index] = source_q;
+
+    owed_not_zero_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+      inflight[index] |-> (owed_q != 7'd0));
+  end
+
+  // Context memory write, registered in front of the macro
+  logic        write_enable_q;
+  logic [6:0]  write_address_q;
+  logic [63:0] write_data_q;
+  logic        write_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_enable_q <= 1'b0;
+    end
+    else begin
+      write_enable_q <= alloc_valid;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (alloc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address_q <= start_index;
+    write_data_q <= start_context;
+  end
+
+  // Read port, completions first
+  logic        read_valid;
+  logic        read_enable_q;
+  logic [6:0]  read_address_q;
+  logic        read_reissue_q;
+  logic        address_clk;
+
+  assign read_valid = pick_valid | reissue_request;
+  assign reissue_grant = reissue_request & ~pick_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable_q <= 1'b0;
+    end
+    else begin
+      read_enable_q <= read_valid;
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    read_address_q <= pick_valid ? pick_index : reissue_index;
+    read_reissue_q <= ~pick_valid;
+  end
+
+  logic [63:0] read_data;
+
+  rf_128x64 u_context_memory (
+    .clk   (clk),
+    .wen   (write_enable_q),
+    .waddr (write_address_q),
+    .wdata (write_data_q),
+    .ren   (read_enable_q),
+    .raddr (read_address_q),
+    .rdata (read_data)
+  );
+
+  // Read data stages
+  logic        access_valid;
+  logic        access_reissue;
+  logic [6:0]  access_index;
+  logic        access_kind;
+  logic [1:0]  access_source;
+  logic        access_clk;
+  logic        return_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      return_valid <= 1'b0;
+    end
+    else begin
+      access_valid <= read_enable_q;
+      return_valid <= access_valid;
+    end
+  end
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (read_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_reissue <= read_reissue_q;
+    access_index <= read_address_q;
+    access_kind <= kind[read_address_q];
+    access_source <= source[read_address_q];
+  end
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_reissue <= access_reissue;
+    return_index <= access_index;
+    return_kind <= access_kind;
+    return_source <= access_source;
+    return_context <= read_data;
+  end
+
+  // Checks
+  allocated_once: assert property (@(posedge clk) disable iff (!rst_n)
+    alloc_q |-> !(inflight[start_index_q] || pending[start_index_q]));
+
+  restart_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+    restart_q |-> inflight[start_index_q]);
+
+  single_start: assert property (@(posedge clk) disable iff (!rst_n)
+    !(alloc_valid && restart_valid));
+
+  write0_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+    write0_valid |-> inflight[write0_index]);
+
+  write1_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+    write1_valid |-> inflight[write1_index]);
+
+  writes_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    (write0_valid && write1_valid) |-> (write0_index != write1_index));
+
+  start_apart_from_writes: assert property (@(posedge clk) disable iff (!rst_n)
+    set_valid |-> !((write0_valid && write0_index == start_index_q) || (write1_valid && write1_index == start_index_q)));
+
+  pick_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    pick_valid |-> pending[pick_index]);
+
+  pick_hit_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    pick_hit == ({127'd0, pick_valid} << pick_index));
+
+  no_read_of_word_being_written: assert property (@(posedge clk) disable iff (!rst_n)
+    (read_enable_q && write_enable_q) |-> (read_address_q != write_address_q));
+
+endmodule
