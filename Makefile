@@ -1,0 +1,221 @@
+# Sparse coherence directory: synthesis and layout of the slice partition and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TMPDIR := /tmp
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Kit views
+# LVT and SLVT cells are mapped; the RVT buffer is only the ports' driver in
+# the constraints, and the RVT sequential view carries the instantiated
+# clock gate until the scan swap moves it to LVT.
+corner_libs = $(foreach vt,LVT SLVT,\
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+export SLOW_LIBS := $(call corner_libs,SS)
+export FAST_LIBS := $(call corner_libs,FF)
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,L SL R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells kept out of the netlist
+# DFFHQx4 has no scan twin, and no falling-edge, set/reset or latch cell
+# belongs in this design. Flops and clock gates stay LVT. Synthesis also
+# leaves out the adder cells: their sum outputs made slow parity trees in the
+# SEC-DED decoders at SS, where XOR gates placed 68 ps faster.
+NEVER_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R \
+	DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+SYNTH_DONT_USE := $(NEVER_USE) SDF* ICG* FAx1* HAxp5*
+export LAYOUT_DONT_USE := $(NEVER_USE)
+
+# Levels
+SLICE_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+WAYS ?= 8
+
+# Content stamps
+# A stage reruns only when the hash of its inputs and settings changes: the
+# stamp is rewritten only then, so its date moves only then.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+FORCE:
+
+.PHONY: all synth-slice synth-top floorplan-slice place-slice detail-slice place-top \
+	equiv-slice check-floorplan check-floorplan-slice check-floorplan-top views-slice trial pictures ci \
+	clean-slice clean-top FORCE
+all: detail-slice
+
+# ---------------------------------------------------------------- slice
+SLICE := $(BUILD)/dir_slice
+SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+SLICE_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef
+SLICE_LAYOUT_ENV = DESIGN=dir_slice SETTINGS=flow/settings/dir_slice.tcl \
+	SDC_FILE=constraints/dir_slice.func.sdc SDC_SCAN_FREE=1 \
+	MACRO_LEFS="$(SLICE_MACRO_LEFS)" MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
+	REPORTS=$(SLICE)/reports
+SLICE_SDC := constraints/dir_slice.func.sdc constraints/dir_slice.sdc constraints/derates.sdc
+SLICE_FLOW := flow/load.tcl flow/settings/dir_slice.tcl $(SLICE_SDC)
+
+synth-slice: $(SLICE)/synth/dir_slice.v
+
+$(SLICE)/stamps/synth.sha: FORCE
+	$(call stamp,$(SLICE_RTL) tools/synth.tcl $(SLICE_SDC),$(SLICE_RTL) $(WAYS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(SLICE)/synth/dir_slice.v: $(SLICE)/stamps/synth.sha
+	@mkdir -p $(@D)/reports && rm -rf $(@D)/stages
+	SYNTH_TOP=dir_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_PARAMS="WAYS=$(WAYS)" SYNTH_BLACKBOX="" \
+	SYNTH_SDC=constraints/dir_slice.func.sdc SDC_SCAN_FREE=1 SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D)/reports SYNTH_OUT=$@ \
+	MACRO_LIBS="$(SLICE_MACRO_LIBS)" MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
+	DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(@D))
+	@grep -h "^cells\|^area\|^worst" $(@D)/reports/results.txt
+
+# One layout stage: $(1) level folder, $(2) stage, $(3) script, $(4) input, $(5) environment
+define layout_stage
+$(1)/stamps/$(2).sha: $(4) FORCE
+	$$(call stamp,$(4) $(3) $$($(6)),$(5))
+
+$(1)/$(2).odb: $(1)/stamps/$(2).sha
+	@mkdir -p $(1)/logs $(1)/reports
+	$(5) $(if $(filter %.odb,$(4)),INPUT_DB=$(4),NETLIST=$(4)) OUTPUT_DB=$$@ \
+	$$(call layout,$(3),$(1)/logs/$(2).log)
+endef
+
+$(eval $(call layout_stage,$(SLICE),1_floorplan,flow/floorplan.tcl,$(SLICE)/synth/dir_slice.v,$(SLICE_LAYOUT_ENV),SLICE_FLOW))
+$(eval $(call layout_stage,$(SLICE),2_scan_swap,flow/scan_swap.tcl,$(SLICE)/1_floorplan.odb,$(SLICE_LAYOUT_ENV),SLICE_FLOW))
+$(eval $(call layout_stage,$(SLICE),3_pdn,flow/pdn.tcl,$(SLICE)/2_scan_swap.odb,$(SLICE_LAYOUT_ENV),SLICE_FLOW))
+$(eval $(call layout_stage,$(SLICE),4_global_place,flow/global_place.tcl,$(SLICE)/3_pdn.odb,$(SLICE_LAYOUT_ENV),SLICE_FLOW))
+$(eval $(call layout_stage,$(SLICE),5_scan_stitch,flow/scan_stitch.tcl,$(SLICE)/4_global_place.odb,$(SLICE_LAYOUT_ENV),SLICE_FLOW))
+$(eval $(call layout_stage,$(SLICE),6_detail_place,flow/detail_place.tcl,$(SLICE)/5_scan_stitch.odb,$(SLICE_LAYOUT_ENV),SLICE_FLOW))
+
+floorplan-slice: $(SLICE)/3_pdn.odb
+place-slice: $(SLICE)/5_scan_stitch.odb
+detail-slice: $(SLICE)/6_detail_place.odb
+
+clean-slice:
+	rm -rf $(SLICE)
+
+equiv-slice: $(SLICE)/equiv/pass
+
+$(SLICE)/equiv/pass: $(SLICE)/6_detail_place.odb
+	$(call equivalence,$(SLICE)/equiv,dir_slice,$(SLICE_RTL),WAYS=$(WAYS),$(SLICE)/6_detail_place.odb,$(SLICE)/synth/stages,core_clk,$(SLICE_MACRO_LIBS))
+	touch $@
+
+# ---------------------------------------------------------------- top
+# The slice is hardened: synthesis keeps it a black box, and layout takes the
+# views that the slice's placed database gives.
+TOP := $(BUILD)/dir_top
+TOP_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+TOP_MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
+TOP_SDC := constraints/dir_top.func.sdc constraints/dir_top.sdc constraints/derates.sdc
+TOP_FLOW := flow/load.tcl flow/settings/dir_top.tcl $(TOP_SDC) $(SLICE)/views/dir_slice.lef $(SLICE)/views/dir_slice_SS.lib
+TOP_LAYOUT_ENV = DESIGN=dir_top SETTINGS=flow/settings/dir_top.tcl \
+	SDC_FILE=constraints/dir_top.func.sdc SDC_SCAN_FREE=1 \
+	MACRO_LEFS="$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef" \
+	MACRO_LIBS="$(TOP_MACRO_LIBS) $(SLICE)/views/dir_slice_SS.lib" \
+	REPORTS=$(TOP)/reports
+
+synth-top: $(TOP)/synth/dir_top.v
+
+$(TOP)/stamps/synth.sha: FORCE
+	$(call stamp,$(TOP_RTL) tools/synth.tcl $(TOP_SDC),$(TOP_RTL) $(WAYS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(TOP)/synth/dir_top.v: $(TOP)/stamps/synth.sha
+	@mkdir -p $(@D)/reports && rm -rf $(@D)/stages
+	SYNTH_TOP=dir_top SYNTH_FILES="$(TOP_RTL)" SYNTH_PARAMS="" SYNTH_BLACKBOX="dir_slice" \
+	SYNTH_SDC=constraints/dir_top.func.sdc SDC_SCAN_FREE=1 SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D)/reports SYNTH_OUT=$@ \
+	MACRO_LIBS="$(TOP_MACRO_LIBS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(@D))
+	@grep -h "^cells\|^area\|^worst" $(@D)/reports/results.txt
+
+# Views of the placed slice for the top, one corner a session
+views-slice: $(SLICE)/views/dir_slice.lef $(foreach corner,SS TT FF,$(SLICE)/views/dir_slice_$(corner).lib)
+
+$(SLICE)/views/dir_slice.lef: $(SLICE)/6_detail_place.odb flow/slice_views.tcl
+	@mkdir -p $(@D)
+	$(SLICE_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$(@D)/views.odb VIEW=lef VIEWS=$(@D) SDC_NO_DRIVERS=1 \
+	$(call layout,flow/slice_views.tcl,$(SLICE)/logs/views_lef.log)
+
+$(SLICE)/views/dir_slice_%.lib: $(SLICE)/6_detail_place.odb flow/slice_views.tcl
+	@mkdir -p $(@D)
+	$(SLICE_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$(@D)/views.odb VIEW=$* VIEWS=$(@D) SDC_NO_DRIVERS=1 \
+	SLOW_LIBS="$(call corner_libs,$*)" \
+	$(call layout,flow/slice_views.tcl,$(SLICE)/logs/views_$*.log)
+
+$(eval $(call layout_stage,$(TOP),1_floorplan,flow/floorplan_top.tcl,$(TOP)/synth/dir_top.v,$(TOP_LAYOUT_ENV),TOP_FLOW))
+$(eval $(call layout_stage,$(TOP),2_scan_swap,flow/scan_swap.tcl,$(TOP)/1_floorplan.odb,$(TOP_LAYOUT_ENV),TOP_FLOW))
+$(eval $(call layout_stage,$(TOP),3_pdn,flow/pdn.tcl,$(TOP)/2_scan_swap.odb,$(TOP_LAYOUT_ENV),TOP_FLOW))
+$(eval $(call layout_stage,$(TOP),4_global_place,flow/global_place.tcl,$(TOP)/3_pdn.odb,$(TOP_LAYOUT_ENV),TOP_FLOW))
+$(eval $(call layout_stage,$(TOP),5_scan_stitch,flow/scan_stitch.tcl,$(TOP)/4_global_place.odb,$(TOP_LAYOUT_ENV),TOP_FLOW))
+$(eval $(call layout_stage,$(TOP),6_detail_place,flow/detail_place.tcl,$(TOP)/5_scan_stitch.odb,$(TOP_LAYOUT_ENV),TOP_FLOW))
+
+place-top: $(TOP)/6_detail_place.odb
+
+clean-top:
+	rm -rf $(TOP)
+
+# Floorplan and scan targets of a placed layout
+check_layout = DEF=$(1) SETTINGS=$(2) MACRO_LEFS="$(3)" $(PICTURE_TOOL) -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+check-floorplan-slice: $(SLICE)/6_detail_place.odb
+	$(call check_layout,$(SLICE)/6_detail_place.def,flow/settings/dir_slice.tcl,$(SLICE_MACRO_LEFS)) 2>&1 \
+	| tee $(SLICE)/reports/check_floorplan.rpt | { grep -v "^\[INFO\|^Notice" || true; }
+check-floorplan-top: $(TOP)/6_detail_place.odb
+	$(call check_layout,$(TOP)/6_detail_place.def,flow/settings/dir_top.tcl,$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef) 2>&1 \
+	| tee $(TOP)/reports/check_floorplan.rpt | { grep -v "^\[INFO\|^Notice" || true; }
+
+# ---------------------------------------------------------------- way trial
+TRIAL := $(BUILD)/trial
+TRIAL_WAYS := 6 8 10
+
+trial: $(TRIAL)/way_trial.csv
+
+$(TRIAL)/ways_%/dir_slice.v: $(SLICE_RTL) tools/synth.tcl $(SLICE_SDC)
+	@mkdir -p $(@D)/reports && rm -rf $(@D)/stages
+	SYNTH_TOP=dir_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_PARAMS="WAYS=$*" SYNTH_BLACKBOX="" \
+	SYNTH_SDC=constraints/dir_slice.func.sdc SDC_SCAN_FREE=1 SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D)/reports SYNTH_OUT=$@ \
+	MACRO_LIBS="$(SLICE_MACRO_LIBS)" MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
+	DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(@D))
+
+$(TRIAL)/way_trial.csv: $(foreach ways,$(TRIAL_WAYS),$(TRIAL)/ways_$(ways)/dir_slice.v) tools/trial_counts.tcl
+	tclsh tools/trial_counts.tcl $@ $(foreach ways,$(TRIAL_WAYS),$(ways):$(TRIAL)/ways_$(ways)/reports/cells.txt)
+	@column -s, -t $@
+
+# Pictures for the records, drawn by OpenROAD from the DEF
+picture = QT_QPA_PLATFORM=offscreen DEF=$(1) PICTURE=$(abspath $(2)) PICTURE_WIDTH=$(4) MACRO_LEFS="$(3)" \
+	$(PICTURE_TOOL) -no_splash -exit scripts/picture.tcl > $(BUILD)/$(notdir $(2)).log 2>&1 \
+	&& test -s $(2) || { tail $(BUILD)/$(notdir $(2)).log; exit 1; }
+
+pictures: $(SLICE)/6_detail_place.odb $(TOP)/6_detail_place.odb
+	$(call picture,$(SLICE)/6_detail_place.def,runs/dir_slice_placed.png,$(SLICE_MACRO_LEFS),800)
+	$(call picture,$(TOP)/6_detail_place.def,runs/dir_top_placed.png,$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef,1700)
+
+# ---------------------------------------------------------------- continuous integration
+# The slice's flow through placement, its equivalence with the RTL, the
+# floorplan check, and sign-off's source and early checks on both levels
+SIGNOFF := signoff
+ci: place-slice equiv-slice check-floorplan-slice $(TOP)/synth/dir_top.v
+	$(SIGNOFF) run signoff/dir_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dir_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dir_slice.toml --early $(SLICE)/6_detail_place.def
+	$(SIGNOFF) run signoff/dir_top.toml --early $(TOP)/synth/dir_top.v

@@ -1,0 +1,10 @@
+# Top level, scan shift: both clocks at 100 MHz
+
+set core_period 10000.0
+set link_period 10000.0
+set core_setup_uncertainty 300.0
+set link_setup_uncertainty 300.0
+set home_share 0.40
+set link_delay [expr {0.45 * $link_period}]
+set scan_value 1
+source constraints/dir_top.sdc

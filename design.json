@@ -1,0 +1,111 @@
+{
+  "top": "dir_top",
+  "files": [
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/rf_128x64.sv",
+    "rtl/lib/rf_64x64.sv",
+    "rtl/lib/rf_64x64_2clk.sv",
+    "rtl/lib/secded_decode.sv",
+    "rtl/lib/secded_encode.sv",
+    "rtl/lib/sram_256x128.sv",
+    "rtl/lib/sync_2ff.sv",
+    "rtl/lib/sync_fifo.sv",
+    "rtl/slice/dir_slice.sv",
+    "rtl/slice/slice_index_pool.sv",
+    "rtl/slice/slice_lookup.sv",
+    "rtl/slice/slice_output_queue.sv",
+    "rtl/slice/slice_plru_array.sv",
+    "rtl/slice/slice_plru_victim.sv",
+    "rtl/slice/slice_row_write.sv",
+    "rtl/slice/slice_way_match.sv",
+    "rtl/top/ack_fifo.sv",
+    "rtl/top/dir_ingress.sv",
+    "rtl/top/dir_top.sv",
+    "rtl/top/link_credit.sv",
+    "rtl/top/recall_ack.sv",
+    "rtl/top/recall_complete.sv",
+    "rtl/top/recall_context.sv",
+    "rtl/top/recall_deferred.sv",
+    "rtl/top/recall_engine.sv",
+    "rtl/top/recall_intake.sv",
+    "rtl/top/recall_issue.sv",
+    "rtl/top/recall_lane_grant.sv",
+    "rtl/top/recall_out_queue.sv",
+    "rtl/top/recall_queue.sv",
+    "rtl/top/recall_reissue.sv",
+    "rtl/top/recall_return.sv",
+    "rtl/top/req_crossbar.sv",
+    "rtl/top/reset_gen.sv",
+    "rtl/top/rsp_crossbar.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dir_tb",
+    "files": [
+      "tb/dir_ref_pkg.sv",
+      "tb/dir_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=random",
+      "+test=recall",
+      "+test=ecc",
+      "+test=link_reset",
+      "+test=resets",
+      "+test=review"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/dir_ref_pkg.sv",
+  "macros": [
+    "dir_slice",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dir_top.func.sdc",
+      "constraints/dir_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_responses_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

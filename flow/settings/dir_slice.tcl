@@ -1,0 +1,50 @@
+# Slice partition: floorplan and scan settings, by stage
+
+# Floorplan
+# The SRAM height fixes the core at 340 rows; the width follows from the
+# cell area at the planned utilization.
+set core_rows 340
+set core_margin 1.08
+set core_utilization 0.54
+# Repair and the clock tree add to the netlist's cells later
+set cell_growth 0.10
+set macro_master fakeram_256x128
+# West to east, with logic between the first and second and the third and fourth
+set macro_orients {MY R0 MY R0}
+set macro_flush north
+set macro_halo 2.0
+set channel_max 12.0
+set pin_edge bottom
+set pin_layer M5
+# Placed utilization, {pattern edge layers} of the pins, checked after placement
+set utilization_window {0.50 0.58}
+set pin_sides {
+  {* bottom {M5}}
+}
+
+# Power grid
+# Straps {layer width spacing pitch offset} above the M1 and M2 rails; the
+# M6 straps are the partition's supply pins.
+set grid_straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set grid_pin_layers {M6}
+set grid_top_layer M6
+set grid_cut_pitch {}
+# {name masters layers cut_pitch} of each macro grid
+set macro_grids {
+  {srams {fakeram_256x128} {M4 M5} {}}
+}
+
+# Placement
+set routing_layers M2-M6
+set place_density 0.62
+
+# Scan
+# Chains by clock port, the band height of the serpentine in um, and the
+# names of synchronizer first stages, which may not end a chain
+set scan_chain_map {core_clk {0 1 2 3}}
+set scan_band 9.72
+set sync_first_stage {*metastable*}
+set scan_enable_fanout 16

@@ -1,0 +1,69 @@
+# Top level: floorplan and scan settings, by stage
+
+# Floorplan
+# Two mirrored pairs of slices, a spine between the rows, plain channels at
+# the centre; the die follows from the slice's outline.
+set core_margin 1.08
+set spine_height 40.0
+set centre_channel 8.0
+set edge_gap 2.0
+set slice_master dir_slice
+# Quadrant and orientation of each slice
+set slice_places {
+  u_slice0 {west north R0}
+  u_slice1 {west south MX}
+  u_slice2 {east north MY}
+  u_slice3 {east south R180}
+}
+# SRAMs in the spine: {instance pattern, x from the die's centre in um}; a
+# negative x counts from the east edge of the core
+set regfile_places {
+  {*u_context_memory* 24.0}
+  {*u_deferred_memory* 40.0}
+  {*u_recall_queue* -36.0}
+}
+set regfile_orient R0
+set macro_halo 2.0
+set channel_max 12.0
+set macro_flush none
+# Ports by edge, {pattern edge layers}: the home agent, core clock, resets and
+# test at the west end of the spine, the link layer and its chain at the east
+set pin_sides {
+  {lk_* right {M4 M6}}
+  {link_* right {M4 M6}}
+  {scan_in\[19\] right {M4 M6}}
+  {scan_out\[19\] right {M4 M6}}
+  {* left {M4 M6}}
+}
+# The top's core follows from the slices, so its utilization only has a ceiling
+set utilization_window {0.0 0.90}
+
+# Power grid
+# Straps {layer width spacing pitch offset}: M5 and M6 in the spine as in the
+# slice, then M7 to M9 over the whole die, fed from the bumps on M9.
+set grid_straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.544 10.8 1.0}
+  {M8 1.6 1.6 21.6 2.0}
+  {M9 1.6 1.6 21.6 2.0}
+}
+set grid_pin_layers {M9}
+set grid_top_layer M9
+# V6 and V8 arrays need a wider cut pitch than pdngen's default
+set grid_cut_pitch {M7 {0.34 0.08} M9 0.114}
+set macro_grids {
+  {regfiles {fakeregfile_128x64 fakeregfile_64x64} {M4 M5} {}}
+  {slices {dir_slice} {M6 M7} {0.34 0.08}}
+}
+
+# Placement
+set routing_layers M2-M7
+set place_density 0.62
+
+# Scan
+# Chains 16 to 18 on core_clk and 19 on link_clk; the slices hold 0 to 15
+set scan_chain_map {core_clk {16 17 18} link_clk {19}}
+set scan_band 9.72
+set sync_first_stage {*metastable*}
+set scan_enable_fanout 16

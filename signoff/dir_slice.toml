@@ -1,0 +1,41 @@
+# Sign-off of the slice partition; the variant picks the revision
+include = ["signoff/dir_slice.limits.toml", "signoff/dir_slice.$variant.toml"]
+name = "dir_slice-$variant"
+design = "designs/dir_slice.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/dir_slice/synth/dir_slice.v"
+def = "build/dir_slice/final.def"
+gds = "build/dir_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are added by the layout flow after synthesis"
+
+# Partition port budgets: every slice port is registered inside, so the top
+# takes 60% of the period for its own register, the spine and the crossbars
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"

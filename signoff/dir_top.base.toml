@@ -1,0 +1,1 @@
+# 900 MHz base revision of the top: the locked limits alone
