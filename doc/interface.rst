@@ -10,8 +10,9 @@ in which requests can meet on one line, set or resource. Where the order is
 left free, it says so.
 
 All numbers here are binding for verification. Bit ranges are written
-``[high:low]``. The formats are those of the eight-way slice; the six- and
-ten-way settings exist only for the trial synthesis that chose the ways.
+``[high:low]``. The trial synthesis set the slice at ten ways (see the
+specification, section Size), and every format here is that of the ten-way
+slice.
 
 Top-level ports
 ---------------
@@ -234,11 +235,17 @@ Response format
    * - 4
      - ``ERROR``
      - ``[1:0]`` reason, other bits zero
+   * - 8
+     - ``GRANT_R``
+     - entry image after the update
+   * - others
+     - 
+     - never sent
 
-The entry image describes the directory entry that the lookup found, before
-the lookup changed it, so that the home agent knows whom to snoop or
-invalidate. A response given by a completion lookup (the read that waited for
-a recall) instead shows the entry after the update.
+``GRANT_R`` is the shared grant that a completion lookup gives the read that
+waited for a recall. The entry image of every other response describes the
+directory entry that the lookup found, before the lookup changed it, so that
+the home agent knows whom to snoop or invalidate.
 
 .. list-table::
    :header-rows: 1
@@ -254,10 +261,8 @@ a recall) instead shows the entry after the update.
    * - ``[27:4]``
      - sharer field: pointer j in ``[6j+5:6j]`` of the field, or the coarse
        vector in ``[15:0]`` of the field with ``[23:16]`` zero
-   * - ``[3:1]``
-     - way of the entry in its set (the allocated way on a miss)
-   * - ``[0]``
-     - 1 if the response comes from a completion lookup
+   * - ``[3:0]``
+     - way of the entry in its set, 0 to 9 (the allocated way on a miss)
 
 On a miss the image is state 0, format 0, count 0, sharer field 0, and the
 way that was allocated.
@@ -297,7 +302,7 @@ way that was allocated.
 Directory entry
 ---------------
 
-Each slice holds 256 sets of 8 ways. An entry is 57 data bits with a (64,57)
+Each slice holds 256 sets of 10 ways in five memories. An entry is 57 data bits with a (64,57)
 SEC-DED code. The data bits are:
 
 .. list-table::
@@ -339,13 +344,13 @@ bits 63 to 1, so that the whole codeword has even parity. A single error gives
 odd parity and the syndrome names its position (zero for bit 0). A non-zero
 syndrome with even parity is an uncorrectable (double) error. The stored word is codeword bits ``[63:0]``. A row of a memory
 holds two ways: way 2m in bits ``[63:0]`` and way 2m+1 in bits ``[127:64]``
-of memory m.
+of memory m (m = 0 to 4).
 
 Directory operation
 -------------------
 
 Each request is handled by the slice that ``addr[1:0]`` selects, in one
-lookup. A lookup reads the whole set, compares the tag against the eight
+lookup. A lookup reads the whole set, compares the tag against the ten
 ways, and writes the updated set back. Below, R is the requester and L the
 line.
 
@@ -414,14 +419,20 @@ Hit on a busy way:
 Pseudo-LRU
 ~~~~~~~~~~
 
-Each set has 7 bits ``p[6:0]``, a tree over the eight ways. The victim way
-``{a, b, c}`` (a the most significant bit) is found by ``a = p[0]``,
-``b = p[1 + a]``, ``c = p[3 + 2a + b]``. Every lookup that grants a way (a
-hit, an allocation, and the completion lookup of an overflow) points the tree
-away from it. ``EVICT``, retries, deferrals, errors, the start of a recall or
-eviction and configuration packets grant no way. For way ``{a, b, c}`` it sets ``p[0] = !a``, ``p[1 + a] = !b``
-and ``p[3 + 2a + b] = !c``. Other lookups leave the bits alone. After reset
-every set's bits are 0.
+Each set has 9 bits ``p[8:0]``, a tree over the ten ways. Bit ``p[0]``
+chooses between ways 0 to 7 (0) and ways 8 and 9 (1). Ways 0 to 7 form a
+tree of three levels: the way ``{a, b, c}`` (a the most significant bit) is
+found by ``a = p[1]``, ``b = p[2 + a]``, ``c = p[4 + 2a + b]``. Ways 8 and 9
+are chosen by ``p[8]``: way ``8 + p[8]``. So the victim is way
+``{p[1], b, c}`` when ``p[0]`` is 0, and way ``8 + p[8]`` when it is 1.
+
+Every lookup that grants a way (a hit, an allocation, and the completion
+lookup of an overflow) points the tree away from it. For way ``{a, b, c}``
+below 8 it sets ``p[0] = 1``, ``p[1] = !a``, ``p[2 + a] = !b`` and
+``p[4 + 2a + b] = !c``. For way ``8 + d`` it sets ``p[0] = 0`` and
+``p[8] = !d``. ``EVICT``, retries, deferrals, errors, the start of a recall
+or eviction and configuration packets grant no way and leave the bits alone.
+After reset every set's bits are 0, which names way 0.
 
 Recall on overflow
 ~~~~~~~~~~~~~~~~~~
@@ -433,8 +444,8 @@ the victim slot field takes the new slot, and that slot takes the index. An
 overflow descriptor goes to the engine, with the victim, R, the tag and the
 source port, and the read waits there. When all acknowledgments are in, the
 engine sends a completion. The completion lookup writes R into the victim
-slot, clears busy, and answers R with ``GRANT_S`` on the source port,
-showing the entry after the update with bit 0 of the payload set.
+slot, clears busy, and answers R with ``GRANT_R`` on the source port,
+showing the entry after the update.
 
 An eviction completes alike: its completion lookup makes the way invalid
 with all fields zero. Nobody is answered, since the requester was retried.
@@ -460,7 +471,7 @@ region holds converts.
 Error correction
 ~~~~~~~~~~~~~~~~
 
-Every lookup corrects single errors in all eight ways of the set, and the
+Every lookup corrects single errors in all ten ways of the set, and the
 corrected ways are written back with the row. A way with an uncorrectable
 error (a non-zero syndrome with even parity) is written back exactly as
 read. Its tag is
@@ -502,13 +513,13 @@ slice but reads and writes no set.
      - enable (operation 0)
    * - ``[51:30]``
      - base or limit, ``addr[33:12]`` (operations 0 and 1)
-   * - ``[51:49]``
-     - way (operation 2)
-   * - ``[48:43]``
+   * - ``[51:48]``
+     - way, 0 to 9 (operation 2; 10 to 15 inject nothing)
+   * - ``[47:42]``
      - first bit to flip, 0 to 63 (operation 2)
-   * - ``[42:37]``
+   * - ``[41:36]``
      - second bit to flip (operation 2)
-   * - ``[36]``
+   * - ``[35]``
      - 1 to flip the second bit too (operation 2)
    * - ``[27:26]``
      - slice that answers (and that is injected)
@@ -701,10 +712,11 @@ The slice ``dir_slice`` is hardened and used four times. Every port is on
      - in
      - 1, 1
      - clock and synchronous reset, active low
-   * - ``scan_en``, ``scan_mode``
+   * - ``scan_en``
      - in
-     - 1, 1
-     - scan controls
+     - 1
+     - scan shift enable and clock-gate test enable (the slice has no reset
+       synchronizer, so it needs no ``scan_mode``)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4, 4

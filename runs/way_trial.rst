@@ -45,16 +45,18 @@ that the SRAM height fixes. The top die puts two slices side by side with
      - 491 x 228
      - 2.15
 
-At synthesis, 10 ways comes nearest the specification's 26,000 cells
-(3% short, against 18% at 8 ways). Layout adds cells, though: the placed
-8-way slice already holds 23,705 cells without taps (port buffers and
-repair), and the clock tree and hold repair are still to come, which puts
-8 ways near 26,000 after layout and 10 ways near 30,000. Both settings keep
-the outline within 12% of 2:1 in opposite directions. We therefore leave the
-plan's 8 ways in place for layout, with four SRAMs per slice and 19 macros in
-all, and note that the choice rests on the placed count rather than the
-synthesized one.
+At synthesis, 10 ways comes nearest the specification's 26,000 cells: 869
+cells (3%) short, against 4,603 (18%) at 8 ways and 8,722 at 6 ways. The rule
+of the specification takes the count of this first synthesis, so the slice
+has 10 ways, five SRAMs, and the design 23 macros in all. The tie-break was
+not needed, but the outline agrees: 2.15:1 at 10 ways is nearer 2:1 than 1.78:1
+at 8 ways.
 
-The 8-way outline comes out 191 um wide, not 172 um as the plan estimated,
-because the scan flops and the allowance for repair add about 830 um2 to the
-2,900 um2 of the plan. The top die follows at about 398 x 234 um.
+Layout will add cells to every setting alike. The placed 8-way slice held
+23,705 cells without taps before the clock tree and hold repair (run
+``slice_place_latest`` in runs.csv), so the ten-way slice is expected near
+30,000 after layout, well inside the limit of twice the estimate.
+
+The interface formats follow the choice: the way field of a response is four
+bits, the pseudo-LRU tree has nine bits a set, and an injection names ways 0
+to 9. They are given in *Interface of the sparse coherence directory*.
