@@ -11,11 +11,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# The flow leaves scan_en and scan_mode free so that shift paths get repaired;
-# each sign-off mode holds them at its own value.
+# The flow leaves scan_en free so that shift paths get repaired; each
+# sign-off mode holds it at its own value.
 if {![info exists ::env(SDC_SCAN_FREE)]} {
   set_case_analysis $scan_value [get_ports scan_en]
-  set_case_analysis $scan_value [get_ports scan_mode]
 }
 
 # Drivers and loads
