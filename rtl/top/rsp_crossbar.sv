@@ -1,10 +1,13 @@
 // Response crossbar from the four slices to the four response ports
 //
-// Each port arbitrates round-robin among the slices whose response names it,
-// and loads the winner into its output register or, while the home agent
-// holds ready low, into one skid register behind it. A slice is granted only
-// while the skid register is free, so ha_rsp_ready reaches no further than the
-// load enables of the two registers.
+// Each slice's response first enters a two-entry queue, whose ready is the
+// slice's rsp_ready straight from the queue's count, so no arbitration runs
+// from a slice's rsp_valid back to its rsp_ready. Each port arbitrates
+// round-robin among the queue heads that name it, and loads the winner into
+// its output register or, while the home agent holds ready low, into one skid
+// register behind it. A queue head is granted only while the skid register is
+// free, so ha_rsp_ready reaches no further than the load enables of the two
+// registers.
 
 module rsp_crossbar (
   input  logic             clk,
@@ -30,12 +33,41 @@ module rsp_crossbar (
   logic [3:0][63:0] incoming;
   logic [3:0]       skid_valid;
   logic [3:0][63:0] skid_data;
+  logic [3:0]       queue_valid;
+  logic [3:0][63:0] queue_data;
+  logic [3:0][1:0]  queue_port;
+  logic [3:0]       queue_pop;
+
+  // Input queues
+  for (genvar slice = 0; slice < 4; slice++) begin : g_queue
+    logic       empty;
+    logic       full;
+    logic [1:0] count;
+
+    sync_fifo #(
+      .WIDTH (66),
+      .DEPTH (2)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (rsp_valid[slice] && rsp_ready[slice]),
+      .push_data ({rsp_port[slice], rsp_data[slice]}),
+      .pop       (queue_pop[slice]),
+      .pop_data  ({queue_port[slice], queue_data[slice]}),
+      .empty     (empty),
+      .full      (full),
+      .count     (count)
+    );
+
+    assign queue_valid[slice] = !empty;
+    assign rsp_ready[slice] = !full;
+  end
 
   // Requests by port
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       for (int slice = 0; slice < 4; slice++) begin
-        request[port][slice] = rsp_valid[slice] && (rsp_port[slice] == 2'(port));
+        request[port][slice] = queue_valid[slice] && (queue_port[slice] == 2'(port));
       end
     end
   end
@@ -52,16 +84,16 @@ module rsp_crossbar (
         end
       end
       granted[port] = found[port] && !skid_valid[port];
-      incoming[port] = rsp_data[winner[port]];
+      incoming[port] = queue_data[winner[port]];
     end
   end
 
-  // Slice handshakes
+  // Queue pops
   always_comb begin
-    rsp_ready = '0;
+    queue_pop = '0;
     for (int port = 0; port < 4; port++) begin
       if (granted[port]) begin
-        rsp_ready[winner[port]] = 1'b1;
+        queue_pop[winner[port]] = 1'b1;
       end
     end
   end
@@ -124,9 +156,9 @@ module rsp_crossbar (
     assert property (@(posedge clk) disable iff (!rst_n) skid_valid[port] |-> ha_rsp_valid[port]);
   end
 
-  // A slice names one port, so at most one port grants it
+  // A queue head names one port, so at most one port pops it
   for (genvar slice = 0; slice < 4; slice++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) rsp_ready[slice] |-> rsp_valid[slice]);
+    assert property (@(posedge clk) disable iff (!rst_n) queue_pop[slice] |-> queue_valid[slice]);
   end
 
 endmodule
