@@ -639,7 +639,10 @@ Ordering
    * - configuration packet mid-traffic
      - as in `Configuration packets`_
    * - acknowledgment of an earlier epoch
-     - dropped
+     - dropped when its epoch bit differs from the index's. The bit repeats
+       after two link resets, so an acknowledgment sent before both can be
+       counted; the link credit rule makes that harmless, because the agent
+       has dropped its copy and the index cannot have been reused
    * - retried request
      - not performed; nothing changed but the pseudo-LRU bits, which a retry
        does not touch
