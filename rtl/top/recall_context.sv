@@ -102,10 +102,10 @@ module recall_context (
   logic         set_valid;
 
   assign set_valid = alloc_q | restart_q;
-  assign alloc_hit = {127'd0, alloc_q} << start_index_q;
-  assign set_hit = {127'd0, set_valid} << start_index_q;
-  assign write0_hit = {127'd0, write0_valid} << write0_index;
-  assign write1_hit = {127'd0, write1_valid} << write1_index;
+  assign alloc_hit = alloc_q ? (128'd1 << start_index_q) : '0;
+  assign set_hit = set_valid ? (128'd1 << start_index_q) : '0;
+  assign write0_hit = write0_valid ? (128'd1 << write0_index) : '0;
+  assign write1_hit = write1_valid ? (128'd1 << write1_index) : '0;
   assign done_hit = (write0_hit & {128{write0_done}}) | (write1_hit & {128{write1_done}});
 
   // In flight and completion pending

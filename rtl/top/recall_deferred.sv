@@ -59,7 +59,7 @@ module recall_deferred (
 
   assign alloc = is_deferral & place_found;
   assign alloc_place = {deferred_slice, place};
-  assign alloc_hit = {63'd0, alloc} << alloc_place;
+  assign alloc_hit = alloc ? (64'd1 << alloc_place) : '0;
 
   always_comb begin
     for (int index = 0; index < 64; index++) begin
