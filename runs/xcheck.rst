@@ -119,6 +119,12 @@ kept in the build folder (the RTL itself was not changed), the top bench
 passed with 15 responses, 2 recall messages and 18 acknowledgment credits,
 and no assertion failed.
 
+The RTL then took that fix: the five decoders give zero unless their valid
+is high. On the fixed RTL all four runs pass::
+
+  PASS top_rtl: xcheck_top: PASS, 705 core and 783 link cycles checked after reset, 15 responses, 2 recall messages, 18 acknowledgment credits
+  unknown-value check: all passed
+
 Deliberate fault
 ----------------
 
