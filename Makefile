@@ -45,7 +45,7 @@ export LAYOUT_DONT_USE := $(NEVER_USE)
 # Levels
 SLICE_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
-WAYS ?= 8
+WAYS ?= 10
 
 # Content stamps
 # A stage reruns only when the hash of its inputs and settings changes: the
@@ -167,6 +167,9 @@ $(eval $(call layout_stage,$(TOP),4_global_place,flow/global_place.tcl,$(TOP)/3_
 $(eval $(call layout_stage,$(TOP),5_scan_stitch,flow/scan_stitch.tcl,$(TOP)/4_global_place.odb,$(TOP_LAYOUT_ENV),TOP_FLOW))
 $(eval $(call layout_stage,$(TOP),6_detail_place,flow/detail_place.tcl,$(TOP)/5_scan_stitch.odb,$(TOP_LAYOUT_ENV),TOP_FLOW))
 
+# The slice's views are inputs of every top stage, through the floorplan
+$(TOP)/stamps/1_floorplan.sha: $(SLICE)/views/dir_slice.lef $(SLICE)/views/dir_slice_SS.lib
+
 place-top: $(TOP)/6_detail_place.odb
 
 clean-top:
@@ -208,14 +211,49 @@ picture = QT_QPA_PLATFORM=offscreen DEF=$(1) PICTURE=$(abspath $(2)) PICTURE_WID
 
 pictures: $(SLICE)/6_detail_place.odb $(TOP)/6_detail_place.odb
 	$(call picture,$(SLICE)/6_detail_place.def,runs/dir_slice_placed.png,$(SLICE_MACRO_LEFS),800)
-	$(call picture,$(TOP)/6_detail_place.def,runs/dir_top_placed.png,$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef,1700)
+	$(call picture,$(TOP)/6_detail_place.def,runs/dir_top_placed.png,$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef,800)
+
+# ---------------------------------------------------------------- own checks
+# Scan shift through every chain of the placed netlists, the slice's netlist
+# linked into the top
+.PHONY: scan-shift xcheck unit
+scan-shift: $(SLICE)/6_detail_place.odb $(TOP)/6_detail_place.odb
+	@mkdir -p $(BUILD)/scan_shift
+	python3 scripts/scan_shift.py --work $(BUILD)/scan_shift --threads 4 \
+	--cells $(PLATFORM_DIR)/verilog/stdcell \
+	$(foreach macro,$(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS),--model models/$(basename $(notdir $(macro))).sv) \
+	$(SLICE)/6_detail_place.v $(TOP)/6_detail_place.v | tee $(BUILD)/scan_shift/scan_shift.rpt
+
+# No control output unknown after reset: RTL of both levels and the placed slice
+xcheck: $(SLICE)/6_detail_place.odb
+	tests/xcheck/run.sh $(BUILD)/xcheck $(SLICE)/6_detail_place.v
+
+# Unit benches of the library, the slice, the engine and the top's crossings
+unit:
+	BUILD_DIR=$(BUILD)/unit/lib tests/unit/lib/run.sh
+	BUILD_DIR=$(BUILD)/unit/slice tests/unit/slice/run.sh
+	BUILD_DIR=$(BUILD)/unit/engine tests/unit/engine/run.sh
+	BUILD_DIR=$(BUILD)/unit/top tests/unit/top/run.sh
 
 # ---------------------------------------------------------------- continuous integration
-# The slice's flow through placement, its equivalence with the RTL, the
-# floorplan check, and sign-off's source and early checks on both levels
+# The unit benches, the slice's flow through placement, its equivalence with
+# the RTL, the floorplan and unknown-value checks, and sign-off's source and
+# early checks on both levels. Each sign-off run is a target of its own with
+# its own folder, so that make -k ci runs them all and still fails if one
+# does.
 SIGNOFF := signoff
-ci: place-slice equiv-slice check-floorplan-slice $(TOP)/synth/dir_top.v
-	$(SIGNOFF) run signoff/dir_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/dir_top.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/dir_slice.toml --early $(SLICE)/6_detail_place.def
-	$(SIGNOFF) run signoff/dir_top.toml --early $(TOP)/synth/dir_top.v
+SIGNOFF_JOBS := 8
+CI_SIGNOFF := ci-source-slice ci-source-top ci-early-slice ci-early-top
+.PHONY: $(CI_SIGNOFF)
+.NOTPARALLEL: ci
+ci: unit place-slice equiv-slice check-floorplan-slice xcheck $(TOP)/synth/dir_top.v $(CI_SIGNOFF)
+
+$(CI_SIGNOFF): place-slice equiv-slice check-floorplan-slice $(TOP)/synth/dir_top.v
+ci-source-slice:
+	$(SIGNOFF) run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_source_slice
+ci-source-top:
+	$(SIGNOFF) run signoff/dir_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_source_top
+ci-early-slice:
+	$(SIGNOFF) run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE)/6_detail_place.def --out $(BUILD)/signoff/ci_early_slice
+ci-early-top:
+	$(SIGNOFF) run signoff/dir_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth/dir_top.v --out $(BUILD)/signoff/ci_early_top

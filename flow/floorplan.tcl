@@ -45,44 +45,57 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # SRAMs
 # One row, flush with the core's north edge, which leaves the channel along
-# the south edge to the pins. Two logic regions of equal width lie between
-# the first and second and the third and fourth macro.
-set macros [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} \
+# the south edge to the pins. The row's items are laid west to east: each
+# SRAM at its own width, each logic region at its share of the rest.
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst $macros {expr {[[$inst getMaster] getName] eq $macro_master ? $inst : [continue]}}]]
 if {[llength $macros] != [llength $macro_orients]} {
   error "found [llength $macros] $macro_master macros, the floorplan has places for [llength $macro_orients]"
 }
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
-set logic_width [expr {($core_width - [llength $macros] * $macro_width) / 2.0}]
-set core_left $core_margin
+set shares [tcl::mathop::+ {*}[lmap item $macro_row {expr {[string is double [lindex $item 1]] ? [lindex $item 1] : [continue]}}]]
+set logic_total [expr {$core_width - [llength $macros] * $macro_width}]
 set macro_y [expr {floor(($core_margin + $core_height - $macro_height) / 0.048) * 0.048}]
-set macro_x [list \
-  $core_left \
-  [expr {$core_left + $macro_width + $logic_width}] \
-  [expr {$core_left + 2 * $macro_width + $logic_width}] \
-  [expr {$core_left + $core_width - $macro_width}]]
-foreach inst $macros x $macro_x orient $macro_orients {
-  set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
-  place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
+set x $core_margin
+set next 0
+set spans {}
+foreach item $macro_row {
+  lassign $item name value
+  if {[string is double $value]} {
+    set width [expr {$logic_total * $value / $shares}]
+  } else {
+    set inst [lindex $macros $next]
+    incr next
+    set site_x [expr {$core_margin + ceil(($x - $core_margin) / $site_width - 1e-6) * $site_width}]
+    place_macro -macro_name [$inst getName] -location [list $site_x $macro_y] -orientation $value -exact
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] / double($dbu) - $x}]
+    puts [format "SRAM %s: %s %s at x %.3f" $name [$inst getName] $value $site_x]
+  }
+  dict set spans $name [list $x [expr {$x + $width}]]
+  set x [expr {$x + $width}]
 }
 
 # Channels under the SRAMs
-# The strip between each macro and the south edge stays free for the wires
-# from the pins; cells may still be legalized into it.
+# The strip between the row and the south edge stays free for the wires from
+# the pins. Each blockage reaches a halo past its SRAM's sides, so that the
+# placer does not pack the mouths where the strip opens into the logic.
 foreach inst $macros {
   set box [$inst getBBox]
-  set blockage [odb::dbBlockage_create $block [$box xMin] [expr {int($core_margin * $dbu)}] \
-    [$box xMax] [expr {[$box yMin] - int($macro_halo * $dbu)}]]
+  set halo [expr {int($macro_halo * $dbu)}]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, int($core_margin * $dbu))}] [expr {int($core_margin * $dbu)}] \
+    [expr {min([$box xMax] + $halo, int(($core_margin + $core_width) * $dbu))}] [expr {[$box yMin] - $halo}]]
   $blockage setSoft
 }
 
 # Pins
-# All pins face the spine, on the part of the south edge over logic B, with
-# the clock in the middle of it.
-set pin_low [expr {[lindex $macro_x 2]}]
-set pin_high [expr {[lindex $macro_x 3] - $macro_halo}]
+# All pins face the spine, on the span of the south edge that the settings
+# name, with the clock in the middle of it.
+set pin_low [expr {[lindex [dict get $spans [lindex $pin_span 0]] 0] + $macro_halo}]
+set pin_high [expr {[lindex [dict get $spans [lindex $pin_span 1]] 1] - $macro_halo}]
 set pin_names [lmap term [$block getBTerms] {$term getName}]
 set_io_pin_constraint -region $pin_edge:$pin_low-$pin_high -pin_names $pin_names
 place_pin -pin_name core_clk -layer $pin_layer -pin_size {0.024 0.192} -force_to_die_boundary \

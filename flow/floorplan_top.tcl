@@ -35,10 +35,11 @@ set spine_low [expr {$south + $slice_height}]
 set spine_high $north
 set macros {}
 dict for {name place} $slice_places {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $slice_master} {
+  set found [get_cells -quiet $name]
+  if {[llength $found] != 1 || [get_property [lindex $found 0] ref_name] ne $slice_master} {
     error "no $slice_master instance $name"
   }
+  set inst [sta::sta_to_db_inst [lindex $found 0]]
   lassign $place column row orient
   place_macro -macro_name $name -location [list [set $column] [set $row]] -orientation $orient
   $inst setPlacementStatus FIRM
@@ -49,21 +50,22 @@ if {$slices != [dict size $slice_places]} {
   error "$slices $slice_master instances, the floorplan has [dict size $slice_places] places"
 }
 
-# Spine SRAMs, by instance name, centred on the spine
+# Spine SRAMs
+# Each is the one macro that a query on its name finds, centred on the spine's
+# height, at its x from the settings. Every macro of the netlist that is no
+# slice must have a place.
 set centre [expr {$die_width / 2.0}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $slice_master} continue
-  set offset ""
-  foreach place $regfile_places {
-    lassign $place pattern x
-    if {[string match $pattern [$inst getName]]} {
-      set offset $x
-      break
-    }
+set placed_regfiles {}
+foreach place $regfile_places {
+  lassign $place pattern offset
+  set found [lmap cell [get_cells -quiet $pattern] {
+    set inst [sta::sta_to_db_inst $cell]
+    expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+  }]
+  if {[llength $found] != 1} {
+    error "'$pattern' finds [llength $found] macros, the spine has a place for one"
   }
-  if {$offset eq ""} {
-    error "[$inst getName] has no place in the spine"
-  }
+  set inst [lindex $found 0]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   set x [expr {$offset >= 0 ? $centre + $offset : $core_margin + $core_width + $offset}]
   set y [expr {($spine_low + $spine_high - $height) / 2.0}]
@@ -72,6 +74,12 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $regfile_orient -exact
   $inst setPlacementStatus FIRM
   lappend macros $inst
+  lappend placed_regfiles [$inst getName]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $slice_master && [$inst getName] ni $placed_regfiles} {
+    error "[$inst getName] has no place in the spine"
+  }
 }
 
 # Macro legality

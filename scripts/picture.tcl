@@ -6,8 +6,11 @@ foreach lef [list {*}$::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)
 }
 read_def $::env(DEF)
 
-# Cells, macros and pins; the supply straps would hide them
+# Macros, pins and the placement density; the supply straps would hide them.
+# At this width the viewer draws no single standard cell, so the density map
+# shows where they lie.
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Placement Density} true} \
   $::env(PICTURE)

@@ -15,6 +15,16 @@ gds = "build/dir_slice/final.gds"
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# The slice is tested where it stands, in the top's bench, which needs the
+# top's memories too
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dir_slice.func.sdc"]

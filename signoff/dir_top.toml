@@ -51,7 +51,6 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-against = "mean"
 
 [[timing.port]]
 name = "*"
@@ -60,4 +59,3 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-against = "mean"

@@ -6,16 +6,28 @@
 set core_rows 340
 set core_margin 1.08
 set core_utilization 0.54
-# Repair and the clock tree add to the netlist's cells later
-set cell_growth 0.10
+# Taps and repair added 7.5% to the netlist's cell area at placement
+set cell_growth 0.075
 set macro_master fakeram_256x128
-# West to east, with logic between the first and second and the third and fourth
-set macro_orients {MY R0 MY R0}
+# The SRAM row, west to east: {name orientation} for each SRAM, in the order
+# of its ways, and {name share} for each logic region, whose width is that
+# share of what the SRAMs leave. Each SRAM's pins face the region that decodes
+# its ways. Region B, in the middle, also holds the merge of the ten ways, the
+# decision cycle and the forward register, so its reach to A and to C is even.
+# Region C holds the port registers and output queues under the pins, at the
+# end that faces the die's centre.
+set macro_row {
+  {S0 MY} {A 0.31} {S1 R0} {S2 MY} {B 0.36} {S3 R0} {S4 MY} {C 0.33}
+}
+set macro_orients [lmap item $macro_row {expr {[string is double [lindex $item 1]] ? [continue] : [lindex $item 1]}}]
 set macro_flush north
 set macro_halo 2.0
 set channel_max 12.0
+# Pins on the south edge from the west side of S3 to the east end, the clock
+# in the middle of that span
 set pin_edge bottom
 set pin_layer M5
+set pin_span {S3 C}
 # Placed utilization, {pattern edge layers} of the pins, checked after placement
 set utilization_window {0.50 0.58}
 set pin_sides {
