@@ -10,8 +10,9 @@ at the protocol's races with the agents and the link layer.
 The tables give each failing case, its severity, the fix and the test or run
 that covers it. Testbench runs are named by their ``+test=`` argument, as in
 *Specification of the sparse coherence directory*, section Verification. A
-status of planned means that the test or run is part of the plan and has
-not run yet. At present none has run.
+status of planned means that the test or run is part of the plan and has no
+record yet. The trial synthesis and the protocol models have run, and their
+rows say so.
 
 First review
 ------------
@@ -138,11 +139,13 @@ First review
      - medium
      - No change to the rule. Ways are set by the cell count nearest the size in
        the requirements, and the outline decides only between two settings
-       that are about equally near. The specification derives the aspect and
-       states the gap.
-     - the trial synthesis record ``runs/way_trial.rst`` at 6, 8 and 10
-       ways, with the chosen setting and its outline
-     - planned
+       that are about equally near. The trial synthesis gave 17,278, 21,397
+       and 25,131 cells at 6, 8 and 10 ways, so 10 ways were taken, with
+       five SRAMs a slice and 23 macros. The placed die is 479.95 x
+       234.09 um, or 2.05:1.
+     - the run records *Way trial* and *Top, placement with the ten-way
+       slice*
+     - done
 
 Second review
 -------------
@@ -168,16 +171,20 @@ Second review
        agent acknowledges a recall at once and drops the copy that the later
        grant brings. With an exclusive request outstanding, it acknowledges
        after its grant or retry.
-     - the messages model, and a case in ``+test=review``
-     - fixed, planned
+     - the messages model, which gives a counterexample with the rule off
+       (``shared-ack`` and ``exclusive-ack``) and passes with it on, and a
+       case in ``+test=review``
+     - fixed, model passes, test planned
    * - 2
      - A write to a heavily read line can be retried for ever. While readers
        keep the line busy with overflow recalls, every ``RD_EXCL`` meets a
        busy entry and is answered with retry.
      - medium
      - None yet. The design has no fix for it.
-     - ``+test=review`` measures the retries of such a write
-     - open, planned
+     - the messages model (``writer-starved``), which finds a cycle back to
+       the first retry, and ``+test=review``, which measures the retries of
+       such a write
+     - open, model shows the cycle, test planned
    * - 3
      - The one-bit epoch repeats after two link resets. An acknowledgment
        sent under epoch 0 before the first reset is delayed past the second,
@@ -187,8 +194,10 @@ Second review
      - A rule for the link layer. After ``lk_active`` rises it returns no
        recall credit until its recall buffer is empty and no acknowledgment
        of an earlier message can still arrive.
-     - the messages model, and a case in ``+test=link_reset``
-     - fixed, planned
+     - the messages model, which gives a counterexample with the rule off
+       (``link-credit``) and passes with it on, and a case in
+       ``+test=link_reset``
+     - fixed, model passes, test planned
    * - 4
      - The uncorrectable-error rule either loses sharers or leaves a line
        busy for ever. If lookups simply skip the bad way, a miss for the line

@@ -32,6 +32,34 @@ SDC          the block's constraints for ``func`` and ``shift``
 The kit has only typical views of the SRAMs, so every SRAM path in these views
 carries a 10% derate and its timing is an estimate.
 
+Outline and pins
+----------------
+
+The block is 479.95 x 234.09 um and holds 23 macros: five 256x128 SRAMs in
+each slice and three two-port SRAMs in the spine.
+
+============================  ============  ======================================
+pins                          edge          layers
+============================  ============  ======================================
+``ha_*``, ``core_clk``,       west          M4 and M6, alternating
+``core_rst_n``, ``scan_en``,
+``scan_mode``, core-clock
+scan chains
+``lk_*``, ``link_clk``,       east          M4 and M6, alternating
+``link_rst_n``,
+``scan_in[19]``,
+``scan_out[19]``
+``dir_slice`` signals         spine side    M5, from the west side of S3 to the
+                                            end that faces the die's centre
+``dir_slice`` supply          over the      M6 straps
+                              slice
+============================  ============  ======================================
+
+The slice's edges are given for ``u_slice0`` (R0), where the spine side is
+the south edge. The other three are mirrored, so each slice's pins face the
+spine and the die's vertical centre line. The slice pins are internal to
+the block and matter only for flat timing and checks at the chip level.
+
 Clocks and resets
 -----------------
 
@@ -107,9 +135,10 @@ chains                 where                                     clock
 
 ``scan_out`` follows the same numbering. In ``shift`` mode ``scan_en`` and
 ``scan_mode`` are high, both clocks run at 100 MHz from their ports, and every
-clock gate inside is forced on through its test enable. The ``core_clk``
-chains have their ports on the west edge and the ``link_clk`` chain on the
-east edge. A slice chain holds about 1,000 flops (estimate).
+clock gate inside is forced on through its test enable. On the placed
+netlists a slice chain holds 1,276 or 1,277 flops,
+the top's ``core_clk`` chains 2,312 or 2,313 and its ``link_clk`` chain 686
+(*Scan shift check*).
 
 Power
 -----
@@ -122,8 +151,9 @@ package and bumps is outside the block's budget.
 
 The static IR drop is within 3% of the supply on each rail from the feed
 points to every cell, 2.0% in the top and 1.0% inside each slice. The analysis
-gives each 256x128 SRAM 3 mW and each two-port SRAM 1.5 mW. The top routes
-signals up to M7, so the chip routes no signals across the block.
+gives each of the 20 256x128 SRAMs 3 mW and each of the three two-port
+SRAMs 1.5 mW. The top routes signals up to M7, so the chip routes no signals
+across the block.
 
 Status
 ------

@@ -702,7 +702,9 @@ Partition ports
 ---------------
 
 The slice ``dir_slice`` is hardened and used four times. Every port is on
-``core_clk`` and registered inside the slice.
+``core_clk``. Every output comes from a flip-flop, and every input but the
+three readies goes straight into one. A ready input steers only the output
+queue behind its port, and its driver at the top is a flip-flop too.
 
 .. list-table::
    :header-rows: 1

@@ -39,11 +39,13 @@ link clock           ``link_clk``, top only, 1.0 GHz, asynchronous to the core
                      clock
 resets               ``core_rst_n`` and ``link_rst_n`` at the top, active low
                      and asserted asynchronously. The partition gets a
-                     synchronous ``rst_n``
+                     synchronous ``rst_n`` and registers it once more
 modes                ``func`` and ``shift``
 home agent ports     prefix ``ha_``
 link layer ports     prefix ``lk_``
-scan ports           ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+scan ports           ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` at
+                     the top. The partition has no reset synchronizer and no
+                     ``scan_mode``
 ===================  ==========================================================
 
 The 940 MHz revision is a variant of each level's sign-off configuration. It
@@ -58,13 +60,13 @@ tag ``addr[33:10]``. For example, line ``0x1_2345_6789`` goes to slice 1, set
 226, with tag ``0x48D159``. Low address bits select the slice so that
 consecutive lines spread over all four.
 
-Each slice holds 256 sets of 8 ways. An entry is 57 data bits (tag, state,
+Each slice holds 256 sets of 10 ways. An entry is 57 data bits (tag, state,
 busy, format, pointer count, victim slot and a 24-bit sharer field) under a
 (64,57) SEC-DED code. The sharer field holds either four 6-bit pointers or a
-16-bit coarse vector. A row of one 256x128 SRAM holds two ways, and the four
+16-bit coarse vector. A row of one 256x128 SRAM holds two ways, and the five
 SRAMs of a slice together return a whole set in one read. The bit layout and
 the code are in *Interface of the sparse coherence directory*, section
-Directory entry.
+Directory entry. The way count was set by the trial synthesis (see Size).
 
 A busy entry keeps the 5-bit local recall index in a pointer slot, because the
 engine's context already holds the victim. That way the entry needs no extra
@@ -84,42 +86,49 @@ E0             SRAM read of the set, PLRU
                bits of the set read from
                flops
 C0             218 ps access (typical view),
-               SEC-DED correction of 8
-               entries, corrected entries
-               registered with each way's raw
-               word and error flags
-C1             same-set forward, tag compare,
-               pointer match, add sharer,
-               victim choice, convert or
-               recall, busy marking, new row
-               and PLRU bits
-E2             new row registered              SRAM read of the set
-C2             SEC-DED encode of the updated   access and correction as in C0
-               row
-E3             row written, PLRU bits          corrected entries registered
+               SEC-DED correction of 10
+               ways, tag compare and pointer
+               match for each way, registered
+               with each way's raw word and
+               error flags
+C1             reduction of the match flags,
+               add sharer, victim choice,
+               convert or recall, busy
+               marking, new row and PLRU bits
+E2             new row registered in the       SRAM read of the set, set
+               write stage                     compared with k's
+C2             SEC-DED encode of the updated   access, or k's new row and PLRU
+               row                             bits from the write stage if the
+                                               set is the same, then
+                                               correction and match as in C0
+E3             row written, PLRU bits          per-way results registered
                committed
-C3                                             forward from k if the set is the
-                                               same, then as in C1
+C3                                             as in C1
 E4                                             new row registered, read of
                                                lookup k+2
 =============  ==============================  ================================
 
-Lookup k+1 reads at E2, one edge before k writes at E3. For the same set it
-therefore reads stale data. In its C1 it compares its set with k's and, on a
-match, takes k's registered row and PLRU bits in place of what it read. Lookup
-k+2 reads at E4, after the write, so one forward register is enough. The
-compare-and-forward must stay within one cycle, because it sits in front of
-the tag compare and the update logic. C1 is the slice's critical path, and its
-logic depth is kept to the 12 to 15 levels that 900 MHz allows at SS.
+Lookup k+1 reads at E2, one edge before k writes at E3, so for the same set
+it reads stale data. Its set is therefore compared with k's when it starts,
+and on a match its read cycle takes k's new row and PLRU bits from the write
+stage register in place of what the SRAM returns. Lookup k+2 reads at E4,
+after the write, so one forward register is enough. A forwarded read is not
+counted for errors.
 
-C0 has room for the correction. The SRAM access is 240 ps with the 10% derate,
-which leaves about 830 ps of the 1,111 ps period for eight decoders and the
-register setup.
+The read cycle is the slice's critical path. It runs from the SRAM output
+(240 ps with the 10% derate) through the syndrome, the correction and the
+24-bit tag compare of each way, 19 cells after the SRAM. That is more than
+the 12 to 15 levels a cycle usually holds at SS with LVT cells, but the
+placed slice meets it (see Timing). The margin has yet to cover the clock
+tree and routing. If it does not, the tag compare moves into the decision
+cycle. The decision cycle only
+reduces the ten ways' flags and selects, which keeps the wide merge out of
+the read cycle.
 
 For example, two reads of set 226 arrive back to back. The first finds three
 pointers and adds its requester as the fourth. The second reads the old row at
-E2, sees the set match in C3, takes the four-pointer row from the forward
-register, and in a recall region takes the overflow path instead of adding a
+E2, but its set matches, so in C2 it takes the four-pointer row from the write
+stage and in a recall region takes the overflow path instead of adding a
 fifth pointer to a stale row.
 
 Slice units
@@ -128,12 +137,12 @@ Slice units
 ==================  ===========================================================
 unit                work
 ==================  ===========================================================
-lookup              SRAM read, SEC-DED correction of eight ways, forward, tag
-                    compare
-update              pointer match, add sharer, victim choice, overflow decision
-                    (convert or recall), busy marking, recall descriptor, new
-                    row and its encoding
-pseudo-LRU          256 sets of 7 bits in flops, with read multiplexer and
+lookup              SRAM read, same-set forward, SEC-DED correction, tag
+                    compare and pointer match, each for ten ways
+update              add sharer, victim choice, overflow decision (convert or
+                    recall), busy marking, recall descriptor, new row and its
+                    encoding
+pseudo-LRU          256 sets of 9 bits in flops, with read multiplexer and
                     clock gates, and the same-set forward
 arbiter and queues  admission of completions, replays and new requests, the
                     response register and the two engine-bound queues
@@ -146,7 +155,17 @@ reads, and new requests from the crossbar. A lookup starts only when every
 message that it can produce already has a place: one response slot and one
 slot in each engine-bound queue. It never waits for a recall index. An
 overflow or eviction that finds no free local index is answered with retry
-instead. Every partition port is registered inside the slice.
+instead. Every partition output comes from a flip-flop and every input but the
+readies goes straight into one.
+
+The pseudo-LRU tree of a set is uneven, because ten is not a power of two.
+Its first bit chooses between ways 0 to 7 and ways 8 and 9, a three-level
+tree of seven bits covers ways 0 to 7, and one bit covers ways 8 and 9. Each
+grant points the first bit away from its own group, so a run of misses in a
+full set alternates between the two groups, and a line in way 8 or 9 is
+replaced about four times as often as one in ways 0 to 7. We accept that for
+the simple tree. The bits and their update are given in *Interface of the
+sparse coherence directory*, section Pseudo-LRU.
 
 Top-level units
 ---------------
@@ -159,7 +178,10 @@ ingress              four port registers and the eight region registers, which
                      its convert or recall policy
 request crossbar     4x4 by ``addr[1:0]``, round-robin for each slice. A slice
                      takes one request every two cycles
-response crossbar    4x4 by source port, round-robin for each port
+response crossbar    a two-entry queue for each slice, whose full flag drives
+                     the slice's ``rsp_ready``, then 4x4 by port, round-robin
+                     for each port, into the port register with one skid
+                     register behind it
 recall engine        takes one recall descriptor and one deferred read or
                      completion done in the same cycle, each lane round-robin
                      over the slices. Issues one recall message a cycle, counts
@@ -262,22 +284,29 @@ estimate of about 1.6 requests a cycle from a queue model. The random-address
 run measures the figure. Per-slice ingress queues would remove the loss and
 stay an option if the top's size allows.
 
-A request without contention reaches its response port within 10 cycles of its
-acceptance:
+A request without contention must reach its response port within 10 cycles
+of its acceptance. The steps are:
 
-==============================  =======
-step                            cycles
-==============================  =======
-ingress register                1
-policy and request crossbar     1
-partition input register        1
-wait for the slice's read slot  0 or 1
-lookup (E0 to E2)               2
-response register               1
-response crossbar               1
-response port register          1
-total                           9 or 10
-==============================  =======
+====================================  =======
+step                                  cycles
+====================================  =======
+ingress register                      1
+policy and request crossbar           1
+partition input register              1
+wait for the slice's read slot        0 or 1
+lookup (E0 to E2)                     2
+response register                     1
+response queue in the crossbar        1
+response crossbar                     1
+response port register                1
+total                                 10 or 11
+====================================  =======
+
+The response queues, which keep ``rsp_ready`` off the crossbar's
+arbitration, add one cycle. The testbench's ``idle`` run measured 10 cycles
+at most. Its requests are evenly spaced, so they may all meet the same phase
+of the read slot, and a request that waits for the slot can take 11 cycles
+by this count. The idle run must therefore offer requests in both phases.
 
 Memories
 --------
@@ -285,16 +314,17 @@ Memories
 =========================  =======================  =====  ============  =====
 use                        macro                    count  size (um)     IR mW
 =========================  =======================  =====  ============  =====
-directory, four a slice    ``fakeram_256x128``      16     16.72 x 84.0  3.0
+directory, five a slice    ``fakeram_256x128``      20     16.72 x 84.0  3.0
 recall context             ``fakeregfile_128x64``   1      8.36 x 33.6   1.5
 deferred reads             ``fakeregfile_64x64``    1      8.36 x 28.0   1.5
 recall queue, two clocks   ``fakeregfile_64x64``    1      8.36 x 28.0   1.5
 =========================  =======================  =====  ============  =====
 
 The IR column gives the power assumed for each macro in the static IR
-analysis. Each slice has four directory SRAMs, for ways 0-1, 2-3, 4-5 and 6-7.
+analysis. Each slice has five directory SRAMs, S0 to S4, for ways 0-1, 2-3,
+4-5, 6-7 and 8-9.
 
-The block has 19 macros, four in each slice and three in the top. All macros
+The block has 23 macros, five in each slice and three in the top. All macros
 have their pins on the left edge on M4, and their LEFs block M1 to M4 only,
 which leaves M5 and M6 free to cross them. The kit has only typical timing
 views of these macros. All SRAM paths therefore carry a 10% derate, and the
@@ -305,46 +335,92 @@ itself.
 Size
 ----
 
-======================  ================  ======  ============
-level                   cells (estimate)  macros  limit
-======================  ================  ======  ============
-``dir_slice``, each     26,000            4       52,000 cells
-``dir_top``, own logic  16,000            3       32,000 cells
-whole block             120,000           19
-======================  ================  ======  ============
+Ways per slice move the size most. The plan was 8, and the rule was to take
+the setting among 6, 8 and 10 whose cell count at the first synthesis comes
+nearest the slice estimate of 26,000, with the outline nearer 2:1 deciding
+between two settings about equally near. Capacity follows the ways, and
+throughput does not. The trial synthesis (run record *Way trial*) gave:
 
-The largest items in a slice are the PLRU (1,792 flops with their read
-multiplexer and clock gates), the eight SEC-DED decoders, and about 4,000
-flops in all, scan included.
+====  ===============  ======  ================  ============  ======
+ways  SRAMs per slice  cells   off 26,000        top die (um)  aspect
+====  ===============  ======  ================  ============  ======
+6     3                17,278  8,722 short       320 x 228     1.40:1
+8     4                21,397  4,603 short       406 x 228     1.78:1
+10    5                25,131  869 short (3%)    491 x 228     2.15:1
+====  ===============  ======  ================  ============  ======
 
-Ways per slice move the size most. The plan is 8, and the trial synthesis at
-6, 8 and 10 ways sets the one whose cell count comes nearest 26,000. Where two
-settings are about equally near, the one whose outline is nearer 2:1 is taken.
-Capacity follows the ways, and throughput does not.
+The die sizes in that table are the trial's estimates. Ten ways came
+nearest by the count alone, and the outline agrees, so the slice has ten
+ways and five SRAMs.
 
-====  ===============  =============  ==================  ============
-ways  SRAMs per slice  macros in all  die (um, estimate)  aspect
-====  ===============  =============  ==================  ============
-6     3                15             290 to 308 x 228    1.3:1
-8     4                19             364 x 228           1.6:1
-10    5                23             420 to 438 x 228    1.8 to 1.9:1
-====  ===============  =============  ==================  ============
+=====================  ========  =============  ============  ======  =============
+level                  estimate  synthesis      placed        macros  cells setting
+=====================  ========  =============  ============  ======  =============
+``dir_slice``, each    26,000    25,131 (1)     27,530 (2)    5       52,000
+``dir_top``, own       16,000    29,899 (3)     33,950 (4)    3       32,000
+whole block            120,000   130,423        144,070       23
+=====================  ========  =============  ============  ======  =============
 
-Each SRAM adds 1,404 um2, or 28 um of slice width at the fixed height and 54%,
-and the range in each width comes from the logic that two more or two fewer
-ways need.
+The counts are cells without taps or SRAMs, from (1) the run record *Way
+trial*, (2) run ``slice_ten_way`` in the run table, (3) the run record *Top,
+placement with the ten-way slice* and (4) run ``top_ten_way``. The cells
+setting is twice each estimate, and sign-off allows synthesized cells up to
+1.5 times it. The slice came out at its estimate. The top's own logic is
+1.9 times its estimate, mostly in flops (7,623 on its chains, most of them
+in the recall engine and the ingress). Its synthesis is still well inside
+the 48,000 cells that sign-off allows there.
+
+The largest items in a slice are the PLRU (2,304 flops with their read
+multiplexer and clock gates), the ten SEC-DED decoders, and 5,105 flops in
+all, scan included.
 
 Floorplan
 ---------
 
 Utilization here means standard cells, taps and macros over the core area, as
-sign-off reports it. A slice holds about 2,900 um2 of cells and taps
-(estimate) and 5,620 um2 of SRAM, so at 54% its core is
+sign-off reports it. The floorplan takes the synthesized cell area with the
+scan flops swapped in, adds 7.5% for the taps and repair that placement
+added, and counts the five SRAMs (7,022 um2). That gives about 4,410 um2 of
+cells and taps at 10 ways, so at 54% the slice core is
 
-   (2,900 + 5,620) / 0.54 = 15,800 um2.
+   (4,410 + 7,022) / 0.54 = 21,170 um2.
 
-The SRAMs stand in one row, and their 84 um height sets the slice at 340 rows
-of 0.27 um, or 91.8 um. The slice is then about 172 x 92 um.
+The SRAMs stand in one row, and their 84 um height sets the core at 340 rows
+of 0.27 um, or 91.8 um. The core is then 230.7 um wide, and with 1.08 um
+margins the slice is 232.85 x 93.96 um. Placed, it holds 53.8% (run
+``slice_ten_way``).
+
+Slice
+~~~~~
+
+In ``u_slice0`` the SRAMs stand flush with the north edge, west to east:
+
+::
+
+    S0 (MY) | A | S1 (R0) S2 (MY) | B | S3 (R0) S4 (MY) | C
+              ways 0-3            ways 4-7, merge      ways 8-9, ports
+
+Each SRAM's pins face the logic region that decodes its ways. Logic A takes
+the per-way work of ways 0 to 3 (syndrome, correction, tag compare, pointer
+match and the write encode), B that of ways 4 to 7, and C that of ways 8
+and 9. The ten ways meet in the decision cycle, which reduces the match
+flags, chooses the victim, builds the new row and holds the forward
+register. We put that merge in B because B is in the middle, so its reach
+to A and to C is about the same (about 85 um each way). Its wires cross
+S1 and S2 or S3 and S4 on M5 and M6. B also gets the largest share of the
+logic width (A 0.31, B 0.36, C 0.33).
+
+C holds the port registers and the output queues, at the end that faces the
+die's centre. The pins stand on M5 along the south edge, which faces the
+spine, from the west side of S3 to the east end (about 80 um for 375 pins),
+with the clock pin in the middle of that span. Between the SRAM row and the
+south edge is a channel of 7.8 um. Soft blockages cover it under each SRAM
+and a little past its sides, so that the placer leaves the channel to the
+wires from the pins. The supply runs on M5 and M6 straps, and the M6 straps
+are the slice's power pins.
+
+Top
+~~~
 
 The four slices are two mirrored pairs around a spine that runs from the west
 edge to the east edge.
@@ -358,28 +434,21 @@ instance      place       orientation
 ``u_slice3``  south-east  R180
 ============  ==========  ===========
 
-Across, the die holds two slices and three plain channels of 6 to 8 um, about
-364 um in all. Down, it holds two slices, the 40 um spine and a small margin,
-about 228 um. The die is therefore about 364 x 228 um, near 1.6:1.
+Across, the die holds two slices, an 8 um channel at the centre, 2 um from
+each slice to the core edge and 1.08 um margins, about 479.9 um in all. Down, it
+holds two slices, the 40 um spine and the same gaps, 234.1 um. On the track
+grid the die is 479.95 x 234.09 um, or 2.05:1, so the 2:1 target is met
+within 3%. Every slice's pins face the spine and the die's vertical centre
+line, where the crossbars are.
 
-That is as near to the 2:1 target as 8 ways allow. The height cannot shrink,
-because each slice is one SRAM tall and the spine holds the 33.6 um context
-SRAM. At 228 um, 2:1 needs a die 456 um wide and slices of about 218 um. Such
-a slice would have 20,000 um2 of core for 8,520 um2 of content, which is 43%
-utilization against the 54% target. Only more content per slice, that is more
-ways, widens the outline at 54%.
-
-Inside a north slice the SRAMs stand west to east as S0 (MY, pins east), logic
-A, S1 (R0, pins west) and S2 (MY, pins east) back to back, logic B, and S3
-(R0, pins west). Logic A serves ways 0 to 3 and logic B ways 4 to 7. Each
-logic region faces the pins of its two SRAMs, and the 8-way merge crosses over
-S1 and S2 on M5 and M6. The slice pins sit on the edge that faces the spine,
-toward the die's vertical centre line, where the crossbars are.
-
-The spine holds, west to east, the home-agent port registers and the ingress,
-the two crossbars at the centre where the four slices' pins meet, the recall
-engine with the context and deferred SRAMs, and at the east end the recall
-queue SRAM and the link logic. No plain channel is wider than 12 um.
+The spine's logic is placed by timing, without fences. In the placed top
+(run record *Top, placement with the ten-way slice*) the response crossbar's
+queues lie at the west end next to the ``ha_rsp`` ports, followed by the
+ingress, the request crossbar near the centre and the recall engine east of
+it. The context and deferred SRAMs stand 24 and 40 um east of the centre,
+and the recall queue SRAM 36 um from the east edge beside the
+acknowledgment FIFO and the link logic. No plain channel is wider than
+12 um.
 
 About 530 home-agent pins stand on the west edge with ``core_clk``,
 ``core_rst_n``, ``scan_en``, ``scan_mode`` and the core-clock scan ports.
@@ -483,12 +552,29 @@ Long paths are fixed in the RTL, not left to the placer, until the placed
 slack at SS, with scan, clock gates, OCV and uncertainty in, is within 5% of
 the period. Every timing exception has a written reason in the constraints.
 
+Placed with ideal clocks at SS, with OCV, scan, clock gates and uncertainty
+in, both levels meet the base clocks:
+
+================  ===============  =========  =======  =====  =====================
+level             clock            setup WNS  hold     SLVT   run
+================  ===============  =========  =======  =====  =====================
+``dir_slice``     ``core_clk``     +43 ps     +23 ps   8.8%   ``slice_ten_way``
+``dir_top``       ``core_clk``     +59 ps     +16 ps   7.3%   ``top_ten_way``
+``dir_top``       ``link_clk``     +170 ps                    ``top_ten_way``
+================  ===============  =========  =======  =====  =====================
+
+The runs are rows of the run table. The slice met only after two rounds of
+setup repair in detailed placement, and the top's slice views come from the
+slice before its clock tree, so the top's arcs are estimates. The clock
+tree, routing, the fast corner and flat timing have not run.
+
 Resets
 ------
 
 Each reset port is synchronized into both clock domains by two flip-flops,
-followed by a reset register that drives the domain's synchronous reset. The
-core domain is in reset while ``core_rst_n`` is low. The link side holds only
+followed by a reset register that drives the domain's synchronous reset. Each
+slice registers its ``rst_n`` once more before its own reset tree. The core
+domain is in reset while ``core_rst_n`` is low. The link side holds only
 crossing and credit state and is in reset while either reset is low.
 
 ====================  ===========================  ============================
@@ -526,7 +612,7 @@ reset appears after ``lk_active`` rises. At 940 MHz 16 core cycles take 17.0
 ns, and the length in ns given in the interface covers both revisions.
 
 After ``core_rst_n`` rises, each slice writes all 256 rows with invalid
-entries and correct check bits, one row a cycle in all four SRAMs at once.
+entries and correct check bits, one row a cycle in all five SRAMs at once.
 With the synchronizer, the reset register and the pipeline, initialization
 takes about 270 cycles. The context and deferred memories need none, because
 their valid bits are flops.
@@ -560,10 +646,13 @@ In ``func`` mode both clocks run at their full rates and scan is off.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks run
 at 100 MHz from their ports. All clock gates are forced on through their test
-enable, and the reset synchronizers are bypassed so that the reset ports reach
-the flops directly. There are 20 chains: four in each slice, three in the top
-on ``core_clk`` and one on ``link_clk``. Chains never mix clock domains. With
-about 4,000 flops a slice, a slice chain is about 1,000 flops long (estimate).
+enable, and the reset synchronizers of the top are bypassed (``scan_mode``),
+with both resets held high. The slice has no synchronizer, so it takes
+``scan_en`` alone. There are 20 chains: four in each slice, three in the top
+on ``core_clk`` and one on ``link_clk``. Chains never mix clock domains. On
+the placed netlists (run record *Scan shift check*) a slice chain holds 1,276
+or 1,277 flops, the top's ``core_clk`` chains 2,312 or 2,313 and its
+``link_clk`` chain 686.
 
 940 MHz revision
 ----------------
@@ -576,8 +665,8 @@ rebuilds its database, and the ECO is a script on that database with a
 separate sign-off configuration.
 
 Each round may resize, swap Vt and insert buffers. It adds no flops, and it
-adds or moves at most 3% of the instances of each level (about 780 in a slice
-and 480 in the top). Each round is proved equivalent to the frozen RTL. The
+adds or moves at most 3% of the instances of each level (about 830 in a slice
+and 1,020 in the top at the placed cell counts). Each round is proved equivalent to the frozen RTL. The
 port budgets of the home agent become 425 ps, and the insertion, skew and SLVT
 limits stay as in the base. Each round's record gives WNS and TNS before and
 after and the share of instances touched at each level.
@@ -585,26 +674,75 @@ after and the share of instances touched at each level.
 Verification
 ------------
 
-The coherence protocol is model-checked before the slice and engine RTL are
-written. There are two Murphi models, run by ``make model`` outside CI.
+The coherence protocol is model-checked with two Murphi models, run by
+``make model`` outside CI. Both check ownership, data, order and deadlock,
+and each counterexample is also a testbench case.
 
 ========  =====================================================================
 model     scope
 ========  =====================================================================
-messages  home agent, slice, engine and link with two agents and two lines of
-          one set. The entry is cut to one pointer and the set to one way, so
-          that a second sharer overflows and a second line evicts. A message
-          that a state does not expect is an error. It covers grant against
-          recall order, link resets with the epoch, and retry of a write to a
-          line under repeated reads
-pipeline  the slice pipeline and the engine's context update cycle by cycle,
-          with the forward register, PLRU, busy marking and the deferred queue,
-          and only the stalls and bypasses given here
+messages  home agent, one slice, engine, link and agents, with every lookup
+          one atomic step. Two agents and two lines of one set of one way,
+          entries of one pointer, one recall index, one deferred place and
+          two link resets, so that a second sharer overflows and a second
+          line evicts. A message that a state does not expect is an error
+pipeline  one slice cycle by cycle, with the forward register, PLRU bits,
+          busy marking and the engine's contexts, owed counts and deferred
+          memory, compared at every lookup with a sequential copy of the
+          directory
 ========  =====================================================================
 
-Both check ownership, data, order and deadlock. A model that runs past five
-minutes is cut down, and this section then lists what it leaves out. Each
-counterexample becomes a testbench case. Neither model has run yet.
+Both models pass with the design's rules (``messages`` with 7,383,424 states,
+a three-agent variant with 1,051,936, and ``pipeline`` with 6,033,588, each
+in under three minutes, as recorded in *Protocol models*, section Results).
+With a rule switched off, each fails as it should:
+
+- An agent that keeps the copy that a late grant brings after it has
+  acknowledged a recall holds a line that the directory no longer tracks.
+  The same happens if an agent with an exclusive read outstanding
+  acknowledges at once. The agent rule of the interface closes both.
+- A link layer that returns recall credits at once after a reset lets an
+  acknowledgment from before two resets, whose epoch bit has come round
+  again, complete a later recall on the reused index while an agent still
+  holds the line. The link credit rule closes it.
+- Without the same-set forward, the second of two back-to-back misses in a
+  set allocates the way that the first has just taken, and without the PLRU
+  forward it sees the old PLRU bits.
+
+The models also show two things that stay as they are. An acknowledgment
+sent before two link resets can still be counted under the link rule, which
+is harmless because the agent has dropped its copy and the index cannot be
+reused before it arrives. The testbench must accept that completion. And a
+writer can be retried for ever: while readers keep a line busy with
+overflow recalls, every ``RD_EXCL`` meets a busy entry and is retried, and
+the model finds a cycle back to the first retry on which every other request
+is answered. That is a liveness hole. The design has no fix for it, and the
+testbench measures how often the writer gets through instead of expecting a
+bound.
+
+The modeller had to decide what the interface does not say:
+
+- With one pointer an entry overflows also when its holder owns the line,
+  and that overflow writes the line back as an eviction would.
+- The home agent's snoops and data forwarding take place as atomic steps in
+  lookup order, after the snooped agents' earlier grants have arrived.
+  Without that order the model finds copies that only the home agent could
+  have kept or removed.
+- Agents acknowledge recall messages in the order received.
+- A free index keeps its epoch bit across a link reset, since only indices
+  in flight are toggled.
+- An agent with a shared read outstanding drops whatever grant answers it,
+  even one for a read deferred on the recall and replayed. That is safe but
+  costs the agent another read.
+
+The models leave out the coarse format and convert regions, configuration
+packets, error correction and the error responses, joined acknowledgments,
+core reset, and home-agent back pressure in the pipeline model. The pipeline
+model has no link reset, because with one it ran past five minutes, so
+epochs and re-issue are checked only in the messages model. Its liveness
+pass also ran past five minutes and is off. Rumur's liveness check shows
+only that a state with nothing outstanding can be reached, so neither model
+rules out a request retried for ever on a fair path.
 
 The reference model is a SystemVerilog package that the self-checking
 top-level testbench uses as its scoreboard. The testbench is written from this
