@@ -460,6 +460,29 @@ then replays every read deferred on it, in the order of deferral, as if it
 had just arrived, but ahead of new requests. A replay can be deferred again,
 retried, or start a new recall.
 
+Retry reservation
+~~~~~~~~~~~~~~~~~
+
+Without a guard, a write to a line that many agents read can be retried for
+ever: each completion clears busy, and the next replay or new read overflows
+and marks the line busy again long before the writer resends. A miss that
+needs an eviction can likewise keep losing the way that the eviction frees.
+Each slice therefore holds one reservation, a line and a requester.
+
+- A lookup that answers ``RD_EXCL`` with ``RETRY`` reason 0, or
+  ``RD_SHARED`` or ``RD_EXCL`` with ``RETRY`` reason 3, takes the reservation
+  for its line and requester if the slice holds none.
+- While it is held, the lookup of any other request (another requester, or
+  the reserved requester for another line; replays included) is answered
+  with ``RETRY`` where it would otherwise start a recall on the reserved line
+  (reason 0), or allocate a way or start an eviction in the reserved line's
+  set (reason 3). Everything else proceeds, and completions are never
+  held back.
+- The lookup that answers the reserved requester's request for the reserved
+  line with anything but ``RETRY`` releases it. So does reset, and so do
+  4,096 ``core_clk`` cycles after it was taken, so that a requester that
+  never resends cannot hold the set for ever.
+
 Region policy
 ~~~~~~~~~~~~~
 
