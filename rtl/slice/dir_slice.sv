@@ -501,6 +501,14 @@ module dir_slice #(
   logic [5:0]            inject_first_new;
   logic [5:0]            inject_second_new;
   logic                  inject_both_new;
+  logic                  reservation_held;
+  logic                  reservation_own;
+  logic                  reservation_line_other;
+  logic                  reservation_set_other;
+  logic                  reservation_take;
+  logic                  reservation_clear;
+  logic [31:0]           reserved_line;
+  logic [5:0]            reserved_requester;
 
   slice_lookup #(
     .WAYS (WAYS)
@@ -536,6 +544,10 @@ module dir_slice #(
     .index_deferred      (s1_index_deferred),
     .corrected_count     (corrected_count),
     .uncorrectable_count (uncorrectable_count),
+    .reservation_held       (reservation_held),
+    .reservation_own        (reservation_own),
+    .reservation_line_other (reservation_line_other),
+    .reservation_set_other  (reservation_set_other),
     .new_entry           (new_entry),
     .new_plru            (new_plru),
     .plru_commit         (plru_commit),
@@ -552,11 +564,30 @@ module dir_slice #(
     .defer_index         (defer_index),
     .defer_clear         (defer_clear),
     .place_release       (place_release),
+    .reservation_take    (reservation_take),
+    .reservation_clear   (reservation_clear),
     .inject_arm          (inject_arm),
     .inject_way          (inject_way_new),
     .inject_first        (inject_first_new),
     .inject_second       (inject_second_new),
     .inject_both         (inject_both_new)
+  );
+
+  // retry reservation
+  slice_reservation u_reservation (
+    .clk              (core_clk),
+    .rst_n            (reset_n),
+    .read_request     (s0_request),
+    .decision_valid   (s1_valid),
+    .decision_request (s1_request),
+    .take             (reservation_take),
+    .clear            (reservation_clear),
+    .held             (reservation_held),
+    .own              (reservation_own),
+    .line_other       (reservation_line_other),
+    .set_other        (reservation_set_other),
+    .line             (reserved_line),
+    .requester        (reserved_requester)
   );
 
   // recall indices
@@ -771,6 +802,90 @@ module dir_slice #(
     @(posedge core_clk) disable iff (!reset_n) !init_done |-> !req_ready && !cpl_ready;
   endproperty
   assert property (closed_during_sweep);
+
+  // reservation invariants
+  // The read cycle compares against the reservation registers, which only a
+  // decision cycle loads, so a read cycle never coincides with a decision.
+  property read_and_decision_apart;
+    @(posedge core_clk) disable iff (!reset_n) !(s0_valid && s1_valid);
+  endproperty
+  assert property (read_and_decision_apart);
+
+  // The flags come from the read cycle and must equal a compare made now.
+  logic decision_line_equal;
+  logic decision_requester_equal;
+
+  assign decision_line_equal = s1_request[59:28] == reserved_line;
+  assign decision_requester_equal = s1_request[25:20] == reserved_requester;
+
+  property reservation_flags_current;
+    @(posedge core_clk) disable iff (!reset_n)
+      s1_valid |-> reservation_own == (reservation_held && decision_line_equal && decision_requester_equal)
+                && reservation_line_other == (reservation_held && decision_line_equal && !decision_requester_equal)
+                && reservation_set_other == (reservation_held && s1_set == reserved_line[7:0]
+                                             && !(decision_line_equal && decision_requester_equal));
+  endproperty
+  assert property (reservation_flags_current);
+
+  logic [3:0] rsp_push_code;
+
+  assign rsp_push_code = rsp_push_data[63:60];
+
+  property no_recall_on_reserved_line_for_others;
+    @(posedge core_clk) disable iff (!reset_n)
+      (rcl_push && !rcl_push_data[73] && reservation_held && rcl_push_data[67:36] == reserved_line)
+      |-> rcl_push_data[27:22] == reserved_requester;
+  endproperty
+  assert property (no_recall_on_reserved_line_for_others);
+
+  property no_eviction_in_reserved_set_for_others;
+    @(posedge core_clk) disable iff (!reset_n)
+      (rcl_push && rcl_push_data[73] && reservation_held && s1_set == reserved_line[7:0]) |-> reservation_own;
+  endproperty
+  assert property (no_eviction_in_reserved_set_for_others);
+
+  property no_allocation_in_reserved_set_for_others;
+    @(posedge core_clk) disable iff (!reset_n)
+      (s1_valid && s1_row && !s1_completion && !(|s1_hit) && rsp_push
+       && (rsp_push_code == 4'd0 || rsp_push_code == 4'd1) && reservation_held && s1_set == reserved_line[7:0])
+      |-> reservation_own;
+  endproperty
+  assert property (no_allocation_in_reserved_set_for_others);
+
+  property guarded_retry_changes_nothing;
+    @(posedge core_clk) disable iff (!reset_n)
+      (s1_valid && reservation_set_other && rsp_push && rsp_push_code == 4'd3)
+      |-> !plru_commit && !index_take && !rcl_push && new_entry == s1_entry;
+  endproperty
+  assert property (guarded_retry_changes_nothing);
+
+  property completion_never_retried;
+    @(posedge core_clk) disable iff (!reset_n)
+      (s1_valid && s1_completion) |-> !(rsp_push && rsp_push_code == 4'd3) && !reservation_take;
+  endproperty
+  assert property (completion_never_retried);
+
+  property take_on_write_or_way_retry;
+    @(posedge core_clk) disable iff (!reset_n)
+      reservation_take |-> rsp_push && rsp_push_code == 4'd3
+                           && (rsp_push_data[1:0] == 2'd3 || (rsp_push_data[1:0] == 2'd0 && s1_read_exclusive));
+  endproperty
+  assert property (take_on_write_or_way_retry);
+
+  property every_write_or_way_retry_takes_when_free;
+    @(posedge core_clk) disable iff (!reset_n)
+      (s1_valid && s1_row && !s1_completion && (s1_read_shared || s1_read_exclusive) && !reservation_held
+       && rsp_push && rsp_push_code == 4'd3
+       && (rsp_push_data[1:0] == 2'd3 || (rsp_push_data[1:0] == 2'd0 && s1_read_exclusive)))
+      |-> reservation_take;
+  endproperty
+  assert property (every_write_or_way_retry_takes_when_free);
+
+  property released_by_own_answer;
+    @(posedge core_clk) disable iff (!reset_n)
+      (s1_valid && s1_row && reservation_own && rsp_push && rsp_push_code != 4'd3) |=> !reservation_held;
+  endproperty
+  assert property (released_by_own_answer);
 
   property deferred_mark_needs_busy_index;
     @(posedge core_clk) disable iff (!reset_n) defer_mark |-> index_in_use[defer_index];

@@ -43,6 +43,10 @@ module slice_lookup #(
   input  logic                   index_deferred,
   input  logic [15:0]            corrected_count,
   input  logic [15:0]            uncorrectable_count,
+  input  logic                   reservation_held,
+  input  logic                   reservation_own,
+  input  logic                   reservation_line_other,
+  input  logic                   reservation_set_other,
 
   output logic [WAYS-1:0][56:0]  new_entry,
   output logic [NODES-1:0]       new_plru,
@@ -60,6 +64,8 @@ module slice_lookup #(
   output logic [4:0]             defer_index,
   output logic                   defer_clear,
   output logic                   place_release,
+  output logic                   reservation_take,
+  output logic                   reservation_clear,
   output logic                   inject_arm,
   output logic [3:0]             inject_way,
   output logic [5:0]             inject_first,
@@ -278,7 +284,7 @@ module slice_lookup #(
         hit_entry_new[w] = shared_added;
       end else if (!policy_recall) begin
         hit_entry_new[w] = converted;
-      end else if (index_available) begin
+      end else if (index_available && !reservation_line_other) begin
         hit_entry_new[w] = overflowed;
       end else begin
         hit_entry_new[w] = entry[w];
@@ -299,11 +305,11 @@ module slice_lookup #(
 
   assign hit_full = |(hit & case_full);
   assign overflow_start = set_request & read_shared & any_hit & ~hit_busy & hit_full
-                        & policy_recall & index_available;
+                        & policy_recall & index_available & ~reservation_line_other;
   assign eviction_start = read_request & ~any_hit & ~any_bad & ~any_free & ~any_busy_invalid
-                        & ~all_busy & index_available;
+                        & ~all_busy & index_available & ~reservation_set_other;
   assign defer = set_request & read_shared & hit_busy & (place_available | replay);
-  assign allocate_way = (read_request & ~any_hit & ~any_bad) ? free_first : '0;
+  assign allocate_way = (read_request & ~any_hit & ~any_bad & ~reservation_set_other) ? free_first : '0;
   assign evict_way = eviction_start ? victim : '0;
   assign allocated = {line_tag, read_exclusive ? 2'd2 : 2'd1, 1'b0, 1'b0, 3'd1, 2'd0, 18'd0, requester};
 
@@ -402,9 +408,9 @@ module slice_lookup #(
       if (read_exclusive) begin
         code = GRANT_E;
       end else if (read_shared && hit_full && policy_recall) begin
-        respond = ~index_available;
+        respond = ~index_available | reservation_line_other;
         code = RETRY;
-        payload = 34'd1;
+        payload = index_available ? 34'd0 : 34'd1;
       end else if (read_shared) begin
         code = GRANT_S;
       end
@@ -413,6 +419,9 @@ module slice_lookup #(
       payload = 34'd0;
     end else if (evict) begin
       payload = 34'd0;
+    end else if (any_free && reservation_set_other) begin
+      code = RETRY;
+      payload = 34'd3;
     end else if (any_free) begin
       code = read_exclusive ? GRANT_E : GRANT_S;
       payload = miss_image;
@@ -474,6 +483,21 @@ module slice_lookup #(
   assign defer_index = hit_busy_index;
   assign defer_clear = valid & completion & index_deferred;
   assign place_release = valid & replay;
+
+  // retry reservation
+  // A write that meets a busy line and a miss that has no way to take are the
+  // retries that take it. The retries that the reservation itself causes come
+  // only while it is held, so they never take it.
+  logic write_behind_busy;
+  logic miss_without_way;
+  logic retry_taking;
+
+  assign write_behind_busy = read_exclusive & any_hit & hit_busy;
+  assign miss_without_way = ~any_hit & ~any_bad & ~any_free
+                          & (any_busy_invalid | (all_busy ? read_exclusive : index_available));
+  assign retry_taking = read_request & (write_behind_busy | miss_without_way);
+  assign reservation_take = valid & ~reservation_held & retry_taking;
+  assign reservation_clear = valid & row_access & reservation_own & respond & (code != RETRY);
 
   // error injection
   assign inject_arm = valid & configuration & (configuration_operation == 3'd2);

@@ -254,6 +254,29 @@ module tb_dir_slice;
     end
   endtask
 
+  task automatic next_rcl(output logic [73:0] seen);
+    int waited;
+    waited = 0;
+    while (rcl_log.size() == 0 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    #0.1;
+    if (rcl_log.size() != 0) begin
+      seen = rcl_log.pop_front();
+    end else begin
+      $display("FAIL no recall descriptor");
+      errors++;
+      seen = '0;
+    end
+  endtask
+
+  task automatic drain_response();
+    while (rsp_log.size() == 0) @(posedge core_clk);
+    void'(rsp_log.pop_front());
+    void'(rsp_cycle.pop_front());
+  endtask
+
   task automatic check(string name, logic condition);
     if (!condition) begin
       $display("FAIL %s", name);
@@ -282,6 +305,16 @@ module tb_dir_slice;
   logic        way_exclusive[10];
   logic [5:0]  way_agent[10];
   int          victim_order[16] = '{0, 8, 4, 9, 2, 8, 6, 9, 1, 8, 5, 9, 3, 8, 7, 9};
+  logic [33:0] line_r;
+  logic [33:0] line_s;
+  logic [33:0] line_x;
+  logic [33:0] line_y;
+  logic [33:0] line_z;
+  logic [73:0] descriptor;
+  logic [14:0] plru_before;
+  int          evicted_way;
+  int          taken_cycle;
+  int          held_cycles;
 
   initial begin
     line_a = line(24'h00a001, 8'd5);
@@ -382,9 +415,10 @@ module tb_dir_slice;
     send(deferred_read, 2'd3, 1'b1);
     expect_silence("read of a busy line is deferred", 12);
     expect_def("deferred read message", {1'b0, 5'd0, deferred_read, 2'd3});
-    send(request(RD_EXCL, line_c, 6'd16, 20'h00046), 2'd0, 1'b1);
-    expect_response("exclusive read of a busy line retries",
-                    response(2'd0, RETRY, 20'h00046, 6'd16, 34'd0));
+    send(request(EVICT, line_c, 6'd10, 20'h00046), 2'd0, 1'b1);
+    expect_response("evict of a busy line retries",
+                    response(2'd0, RETRY, 20'h00046, 6'd10, 34'd0));
+    check("a retried evict takes no reservation", !u_dut.reservation_held);
     send_cpl({2'd2, 5'd0, line_c[33:2], 6'd11, 6'd14, 20'h00044, 2'd2});
     expect_response("overflow completion answers the waiting read with GRANT_R",
                     response(2'd2, GRANT_R, 20'h00044, 6'd14,
@@ -453,10 +487,13 @@ module tb_dir_slice;
       end
       send_cpl({2'd3, 5'd0, line_g[33:2], 34'd0});
       expect_silence($sformatf("eviction completion %0d answers nobody", k), 12);
+      check($sformatf("retried miss %0d holds the reservation", k),
+            u_dut.reservation_held && u_dut.reserved_line == line_f[33:2] && u_dut.reserved_requester == agent);
       send(request(opcode, line_f, agent, 20'h00270 + 20'(k)), 2'd1, 1'b0);
       expect_response($sformatf("resent miss %0d takes the freed way %0d", k, victim),
                       response(2'd1, k[0] ? GRANT_E : GRANT_S, 20'h00270 + 20'(k), agent,
                                image(2'd0, 1'b0, 3'd0, 24'd0, 4'(victim))));
+      check($sformatf("granted miss %0d releases the reservation", k), !u_dut.reservation_held);
       way_tag[victim] = 24'h00f100 + 24'(k);
       way_exclusive[victim] = k[0];
       way_agent[victim] = agent;
@@ -543,6 +580,132 @@ module tb_dir_slice;
     send({CFG, 3'd3, 57'd0}, 2'd1, 1'b0);
     expect_response("an inject into way 12 changes no way", response(2'd1, DONE, 20'h00000, 6'd0, {16'd2, 16'd2, 2'd0}));
 
+    // retry reservation: a write behind a busy line
+    line_r = line(24'h0b0001, 8'd20);
+    for (int r = 0; r < 4; r++) begin
+      send(request(RD_SHARED, line_r, 6'(40 + r), 20'h00400 + 20'(r)), 2'd0, 1'b1);
+      drain_response();
+    end
+    send(request(RD_SHARED, line_r, 6'd44, 20'h00404), 2'd1, 1'b1);
+    expect_rcl("overflow of the reserved line",
+               {1'b0, 5'd0, line_r, 6'd41, 6'd44, 20'h00404, 2'd1});
+    check("no reservation before the write", !u_dut.reservation_held);
+    send(request(RD_EXCL, line_r, 6'd50, 20'h00405), 2'd2, 1'b1);
+    expect_response("write behind a busy line retries with reason 0",
+                    response(2'd2, RETRY, 20'h00405, 6'd50, 34'd0));
+    check("the retried write takes the reservation",
+          u_dut.reservation_held && u_dut.reserved_line == line_r[33:2] && u_dut.reserved_requester == 6'd50);
+    deferred_read = request(RD_SHARED, line_r, 6'd45, 20'h00406);
+    send(deferred_read, 2'd3, 1'b1);
+    expect_def("a read of the busy reserved line is still deferred", {1'b0, 5'd0, deferred_read, 2'd3});
+    send_cpl({2'd2, 5'd0, line_r[33:2], 6'd41, 6'd44, 20'h00404, 2'd1});
+    expect_response("completion on the reserved line is not held back",
+                    response(2'd1, GRANT_R, 20'h00404, 6'd44,
+                             image(2'd1, 1'b0, 3'd4, pointers(6'd40, 6'd44, 6'd42, 6'd43), 4'd0)));
+    expect_def("completion done on the reserved line", {1'b1, 5'd0, 66'd0});
+    check("the completion leaves the reservation held", u_dut.reservation_held);
+    plru_before = u_dut.u_plru.bits[20];
+    send_cpl({2'd0, 5'd0, deferred_read, 2'd3});
+    expect_response("replay that would overflow the reserved line retries with reason 0",
+                    response(2'd3, RETRY, 20'h00406, 6'd45, 34'd0));
+    send(request(RD_SHARED, line_r, 6'd46, 20'h00407), 2'd0, 1'b1);
+    expect_response("new read that would overflow the reserved line retries with reason 0",
+                    response(2'd0, RETRY, 20'h00407, 6'd46, 34'd0));
+    check("guarded retries start no recall and take no index", rcl_log.size() == 0 && u_dut.index_in_use == '0);
+    check("guarded retries leave the tree bits", u_dut.u_plru.bits[20] == plru_before);
+    send(request(RD_SHARED, line_r, 6'd42, 20'h00408), 2'd0, 1'b1);
+    expect_response("read by a sharer of the reserved line proceeds",
+                    response(2'd0, GRANT_S, 20'h00408, 6'd42,
+                             image(2'd1, 1'b0, 3'd4, pointers(6'd40, 6'd44, 6'd42, 6'd43), 4'd0)));
+    send(request(RD_EXCL, line_r, 6'd50, 20'h00409), 2'd2, 1'b1);
+    expect_response("resent write is granted",
+                    response(2'd2, GRANT_E, 20'h00409, 6'd50,
+                             image(2'd1, 1'b0, 3'd4, pointers(6'd40, 6'd44, 6'd42, 6'd43), 4'd0)));
+    check("the granted write releases the reservation", !u_dut.reservation_held);
+    send(request(RD_SHARED, line_r, 6'd45, 20'h0040a), 2'd3, 1'b1);
+    expect_response("resent read after the write",
+                    response(2'd3, GRANT_S, 20'h0040a, 6'd45, image(2'd2, 1'b0, 3'd1, pointers(6'd50, 0, 0, 0), 4'd0)));
+
+    // retry reservation: the way that an eviction frees
+    for (int w = 0; w < 10; w++) begin
+      send(request(RD_EXCL, line(24'h0c0000 + 24'(w), 8'd21), 6'd30, 20'h00500 + 20'(w)), 2'd1, 1'b0);
+      drain_response();
+    end
+    line_x = line(24'h0c0100, 8'd21);
+    line_y = line(24'h0c0101, 8'd21);
+    line_z = line(24'h0c0102, 8'd21);
+    send(request(RD_SHARED, line_x, 6'd33, 20'h00510), 2'd1, 1'b0);
+    expect_response("miss in a full set starts an eviction", response(2'd1, RETRY, 20'h00510, 6'd33, 34'd3));
+    next_rcl(descriptor);
+    evicted_way = int'(descriptor[67:44]) - int'(24'h0c0000);
+    check("eviction descriptor of a way of the set",
+          descriptor[73] == 1'b1 && descriptor[35:34] == SLICE && descriptor[43:36] == 8'd21 && evicted_way < 10);
+    check("the miss takes the reservation",
+          u_dut.reservation_held && u_dut.reserved_line == line_x[33:2] && u_dut.reserved_requester == 6'd33);
+    send_cpl({2'd3, descriptor[72:68], descriptor[67:36], 34'd0});
+    expect_silence("eviction completion in the reserved set answers nobody", 12);
+    plru_before = u_dut.u_plru.bits[21];
+    send(request(RD_SHARED, line_y, 6'd34, 20'h00511), 2'd2, 1'b0);
+    expect_response("another requester's miss in the reserved set retries with reason 3",
+                    response(2'd2, RETRY, 20'h00511, 6'd34, 34'd3));
+    send(request(RD_EXCL, line_z, 6'd33, 20'h00512), 2'd2, 1'b0);
+    expect_response("the reserved requester's miss on another line retries with reason 3",
+                    response(2'd2, RETRY, 20'h00512, 6'd33, 34'd3));
+    check("guarded misses allocate nothing and leave the tree bits",
+          rcl_log.size() == 0 && u_dut.u_plru.bits[21] == plru_before && u_dut.index_in_use == '0);
+    send(request(RD_SHARED, line(24'h0c0000 + 24'((evicted_way + 1) % 10), 8'd21), 6'd35, 20'h00513), 2'd2, 1'b0);
+    expect_response("a hit in the reserved set proceeds",
+                    response(2'd2, GRANT_S, 20'h00513, 6'd35,
+                             image(2'd2, 1'b0, 3'd1, pointers(6'd30, 0, 0, 0), 4'((evicted_way + 1) % 10))));
+    send(request(RD_SHARED, line(24'h0c0000, 8'd22), 6'd34, 20'h00514), 2'd2, 1'b0);
+    expect_response("a miss in another set proceeds",
+                    response(2'd2, GRANT_S, 20'h00514, 6'd34, image(2'd0, 1'b0, 3'd0, 24'd0, 4'd0)));
+    send(request(RD_SHARED, line_x, 6'd33, 20'h00515), 2'd1, 1'b0);
+    expect_response("resent miss takes the freed way",
+                    response(2'd1, GRANT_S, 20'h00515, 6'd33, image(2'd0, 1'b0, 3'd0, 24'd0, 4'(evicted_way))));
+    check("the granted miss releases the reservation", !u_dut.reservation_held);
+    send(request(RD_SHARED, line_y, 6'd34, 20'h00516), 2'd2, 1'b0);
+    expect_response("the other miss now starts its own eviction", response(2'd2, RETRY, 20'h00516, 6'd34, 34'd3));
+    next_rcl(descriptor);
+    check("and takes the reservation", u_dut.reservation_held && u_dut.reserved_requester == 6'd34);
+    send_cpl({2'd3, descriptor[72:68], descriptor[67:36], 34'd0});
+    expect_silence("second eviction completion", 12);
+    send(request(RD_SHARED, line_y, 6'd34, 20'h00517), 2'd2, 1'b0);
+    while (rsp_log.size() == 0) @(posedge core_clk);
+    check("the other miss is granted on its resend", rsp_log[0][63:60] == GRANT_S && !u_dut.reservation_held);
+    drain_response();
+
+    // retry reservation: expiry when the writer never resends
+    line_s = line(24'h0d0001, 8'd23);
+    for (int r = 0; r < 4; r++) begin
+      send(request(RD_SHARED, line_s, 6'(40 + r), 20'h00600 + 20'(r)), 2'd0, 1'b1);
+      drain_response();
+    end
+    send(request(RD_SHARED, line_s, 6'd44, 20'h00604), 2'd1, 1'b1);
+    next_rcl(descriptor);
+    send(request(RD_EXCL, line_s, 6'd51, 20'h00605), 2'd2, 1'b1);
+    while (!u_dut.reservation_held) @(posedge core_clk);
+    taken_cycle = cycle;
+    expect_response("write that never resends retries", response(2'd2, RETRY, 20'h00605, 6'd51, 34'd0));
+    send_cpl({2'd2, descriptor[72:68], line_s[33:2], 6'd41, 6'd44, 20'h00604, 2'd1});
+    drain_response();
+    repeat (3900) @(posedge core_clk);
+    send(request(RD_SHARED, line_s, 6'd46, 20'h00606), 2'd0, 1'b1);
+    expect_response("read near the end of the reservation retries",
+                    response(2'd0, RETRY, 20'h00606, 6'd46, 34'd0));
+    while (u_dut.reservation_held) @(posedge core_clk);
+    held_cycles = cycle - taken_cycle;
+    $display("reservation held for %0d cycles", held_cycles);
+    check("the reservation expires 4096 cycles after it was taken", held_cycles == 4096);
+    send(request(RD_SHARED, line_s, 6'd46, 20'h00607), 2'd0, 1'b1);
+    next_rcl(descriptor);
+    check("after expiry the read starts its recall",
+          descriptor[73] == 1'b0 && descriptor[67:34] == line_s && descriptor[27:22] == 6'd46);
+    send_cpl({2'd2, descriptor[72:68], line_s[33:2], descriptor[33:28], 6'd46, 20'h00607, 2'd0});
+    expect_response("completion after expiry",
+                    response(2'd0, GRANT_R, 20'h00607, 6'd46,
+                             image(2'd1, 1'b0, 3'd4, pointers(6'd40, 6'd44, 6'd46, 6'd43), 4'd0)));
+
     // recall indices and deferred places run out
     for (int i = 0; i < 33; i++) begin
       line_limit[i] = line(24'h0a0000 + 24'(i), 8'(100 + i));
@@ -588,7 +751,7 @@ module tb_dir_slice;
   end
 
   initial begin
-    #100000;
+    #200000;
     $fatal(1, "dir_slice smoke test: timeout");
   end
 
