@@ -83,7 +83,7 @@ module sync_fifo #(
   end
 
   // Protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
 
 endmodule

@@ -66,17 +66,17 @@ module slice_index_pool (
 
   // pool invariants
   property take_only_free;
-    @(posedge clk) disable iff (!rst_n) take |-> available && !in_use[lowest_free];
+    @(posedge clk) disable iff (rst_n !== 1'b1) take |-> available && !in_use[lowest_free];
   endproperty
   assert property (take_only_free);
 
   property release_only_taken;
-    @(posedge clk) disable iff (!rst_n) release_index |-> in_use[released];
+    @(posedge clk) disable iff (rst_n !== 1'b1) release_index |-> in_use[released];
   endproperty
   assert property (release_only_taken);
 
   property take_and_release_differ;
-    @(posedge clk) disable iff (!rst_n) (take && release_index) |-> (lowest_free != released);
+    @(posedge clk) disable iff (rst_n !== 1'b1) (take && release_index) |-> (lowest_free != released);
   endproperty
   assert property (take_and_release_differ);
 

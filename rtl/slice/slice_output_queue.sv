@@ -78,12 +78,12 @@ module slice_output_queue #(
 
   // queue invariants
   property no_push_when_full;
-    @(posedge clk) disable iff (!rst_n) push |-> (~entry_valid[DEPTH-1] | pop);
+    @(posedge clk) disable iff (rst_n !== 1'b1) push |-> (~entry_valid[DEPTH-1] | pop);
   endproperty
   assert property (no_push_when_full);
 
   property valid_is_contiguous;
-    @(posedge clk) disable iff (!rst_n) ((entry_valid + 1'b1) & entry_valid) == '0;
+    @(posedge clk) disable iff (rst_n !== 1'b1) ((entry_valid + 1'b1) & entry_valid) == '0;
   endproperty
   assert property (valid_is_contiguous);
 

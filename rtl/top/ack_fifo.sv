@@ -148,8 +148,8 @@ module ack_fifo (
     end
   end
 
-  assert property (@(posedge link_clk) disable iff (!link_reset_n) !(flit_valid && (5'(write_pointer - read_count_link) == 5'd16)));
-  assert property (@(posedge link_clk) disable iff (!link_reset_n) $countones(write_gray ^ $past(write_gray)) <= 1);
-  assert property (@(posedge core_clk) disable iff (!core_link_reset_n) $countones(read_gray ^ $past(read_gray)) <= 1);
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) !(flit_valid && (5'(write_pointer - read_count_link) == 5'd16)));
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) $countones(write_gray ^ $past(write_gray)) <= 1);
+  assert property (@(posedge core_clk) disable iff (core_link_reset_n !== 1'b1) $countones(read_gray ^ $past(read_gray)) <= 1);
 
 endmodule

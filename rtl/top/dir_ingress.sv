@@ -234,8 +234,8 @@ module dir_ingress #(
     end
 
     // Checks
-    assert property (@(posedge clk) disable iff (!rst_n) !(input_valid[port] && queue_full));
-    assert property (@(posedge clk) disable iff (!rst_n) !(head_pop[port] && queue_empty));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(input_valid[port] && queue_full));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_pop[port] && queue_empty));
   end
 
 endmodule

@@ -92,7 +92,7 @@ module link_credit (
     end
   end
 
-  assert property (@(posedge link_clk) disable iff (!link_reset_n) 5'((read_count_link ^ 5'b10000) - credit_pointer) <= 5'd16);
-  assert property (@(posedge link_clk) disable iff (!link_reset_n) lk_ack_credit |-> lk_active);
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) 5'((read_count_link ^ 5'b10000) - credit_pointer) <= 5'd16);
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) lk_ack_credit |-> lk_active);
 
 endmodule

@@ -210,16 +210,16 @@ module recall_ack (
   assign write1_done = result1[8] | (result1 == 9'd0);
 
   // Checks
-  owed_underflow_completes0: assert property (@(posedge clk) disable iff (!rst_n)
+  owed_underflow_completes0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (write0_valid && result0[8]) |-> write0_done);
 
-  owed_underflow_completes1: assert property (@(posedge clk) disable iff (!rst_n)
+  owed_underflow_completes1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (write1_valid && result1[8]) |-> write1_done);
 
-  owed_kept_in_range0: assert property (@(posedge clk) disable iff (!rst_n)
+  owed_kept_in_range0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (write0_valid && !write0_done) |-> (result0 <= 9'd64));
 
-  owed_kept_in_range1: assert property (@(posedge clk) disable iff (!rst_n)
+  owed_kept_in_range1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (write1_valid && !write1_done) |-> (result1 <= 9'd64));
 
 endmodule

@@ -100,7 +100,7 @@ module recall_complete (
   end
 
   // Checks
-  picked_index_pending: assert property (@(posedge clk) disable iff (!rst_n)
+  picked_index_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pick_valid |-> pending[pick_index]);
 
 endmodule

@@ -248,10 +248,10 @@ module recall_deferred (
       end
     end
 
-    deferral_order: assert property (@(posedge clk) disable iff (!rst_n)
+    deferral_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       picked |-> (left_behind == 16'd0));
 
-    one_oldest: assert property (@(posedge clk) disable iff (!rst_n)
+    one_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0(oldest));
   end
 
@@ -379,13 +379,13 @@ module recall_deferred (
   assign replay_data = {2'b00, 5'd0, return_request, return_source};
 
   // Checks
-  place_left_for_deferral: assert property (@(posedge clk) disable iff (!rst_n)
+  place_left_for_deferral: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     is_deferral |-> place_found);
 
-  done_releases_a_read: assert property (@(posedge clk) disable iff (!rst_n)
+  done_releases_a_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     is_done |-> (done_hit != 64'd0));
 
-  pick_of_releasing_place: assert property (@(posedge clk) disable iff (!rst_n)
+  pick_of_releasing_place: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pick_valid |-> place_releasing[{pick_slice, candidate_place[pick_slice]}]);
 
 endmodule

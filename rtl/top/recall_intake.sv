@@ -143,13 +143,13 @@ module recall_intake (
   end
 
   // Checks
-  descriptor_slice_matches: assert property (@(posedge clk) disable iff (!rst_n)
+  descriptor_slice_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     recall_take |-> (recall_word[35:34] == recall_slice));
 
-  no_push_into_full_queue: assert property (@(posedge clk) disable iff (!rst_n)
+  no_push_into_full_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     recall_take |-> !queue_full);
 
-  no_pop_of_empty_queue: assert property (@(posedge clk) disable iff (!rst_n)
+  no_pop_of_empty_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     head_pop |-> !queue_empty);
 
 endmodule

@@ -241,16 +241,16 @@ module recall_issue (
   assign rq_valid = queue_head_valid & link_up;
 
   // Checks
-  pointer_count_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  pointer_count_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (fire && source_kind && !source_context[7]) |-> (pointer_count <= 3'd4));
 
-  number_below_recipients: assert property (@(posedge clk) disable iff (!rst_n)
+  number_below_recipients: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     send |-> ({1'b0, number} < recipients));
 
-  last_at_final_number: assert property (@(posedge clk) disable iff (!rst_n)
+  last_at_final_number: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     send |-> (last == ({1'b0, number} == recipients - 7'd1)));
 
-  no_push_while_link_down: assert property (@(posedge clk) disable iff (!rst_n)
+  no_push_while_link_down: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !link_up |-> !rq_valid);
 
 endmodule

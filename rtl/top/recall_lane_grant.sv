@@ -55,7 +55,7 @@ module recall_lane_grant (
   end
 
   // Checks
-  one_ready_at_most: assert property (@(posedge clk) disable iff (!rst_n)
+  one_ready_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(ready));
 
 endmodule

@@ -68,10 +68,10 @@ module recall_out_queue #(
   end
 
   // Checks
-  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n || flush)
+  no_push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
     push |-> !(head_valid && tail_valid && !pop));
 
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n || flush)
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
     pop |-> head_valid);
 
 endmodule

@@ -173,10 +173,10 @@ module recall_queue (
 
   assign core_fill = write_pointer - read_count_core;
 
-  assert property (@(posedge core_clk) disable iff (!core_link_reset_n) core_fill <= 7'd64);
-  assert property (@(posedge core_clk) disable iff (!core_link_reset_n) $countones(write_gray ^ $past(write_gray)) <= 1);
-  assert property (@(posedge link_clk) disable iff (!link_reset_n) $countones(read_gray ^ $past(read_gray)) <= 1);
-  assert property (@(posedge link_clk) disable iff (!link_reset_n) !(credit_returned && credits == CreditLimit && !read));
-  assert property (@(posedge link_clk) disable iff (!link_reset_n) lk_rcl_valid |-> link_active);
+  assert property (@(posedge core_clk) disable iff (core_link_reset_n !== 1'b1) core_fill <= 7'd64);
+  assert property (@(posedge core_clk) disable iff (core_link_reset_n !== 1'b1) $countones(write_gray ^ $past(write_gray)) <= 1);
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) $countones(read_gray ^ $past(read_gray)) <= 1);
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) !(credit_returned && credits == CreditLimit && !read));
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) lk_rcl_valid |-> link_active);
 
 endmodule

@@ -112,13 +112,13 @@ module recall_reissue (
   end
 
   // Checks
-  return_only_when_asked: assert property (@(posedge clk) disable iff (!rst_n || !link_ok)
+  return_only_when_asked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !link_ok)
     return_valid |-> outstanding);
 
-  buffer_taken_only_when_full: assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_taken_only_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     buffer_taken |-> buffer_valid);
 
-  request_is_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+  request_is_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_request |-> inflight[read_index]);
 
 endmodule

@@ -80,17 +80,17 @@ module recall_return (
     );
 
     // Checks
-    one_message_a_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+    one_message_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(completion_here && replay_here));
 
-    reservation_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    reservation_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       reserve |-> !reserved[1]);
 
-    queue_within_reservation: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_within_reservation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       queue_count <= reserved_count);
   end
 
-  one_pick_a_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  one_pick_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(completion_pick_valid && replay_pick_valid));
 
 endmodule

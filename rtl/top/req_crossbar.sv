@@ -90,11 +90,11 @@ module req_crossbar (
 
   // Checks
   for (genvar port = 0; port < 4; port++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) head_pop[port] |-> head_valid[port]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop[port] |-> head_valid[port]);
   end
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_stable
-    assert property (@(posedge clk) disable iff (!rst_n) (req_valid[slice] && !req_ready[slice]) |=> (req_valid[slice] && req_port[slice] == $past(req_port[slice])));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (req_valid[slice] && !req_ready[slice]) |=> (req_valid[slice] && req_port[slice] == $past(req_port[slice])));
   end
 
 endmodule

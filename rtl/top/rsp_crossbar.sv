@@ -152,13 +152,13 @@ module rsp_crossbar (
     end
 
     // Checks
-    assert property (@(posedge clk) disable iff (!rst_n) (ha_rsp_valid[port] && !ha_rsp_ready[port]) |=> (ha_rsp_valid[port] && $stable(ha_rsp_data[port])));
-    assert property (@(posedge clk) disable iff (!rst_n) skid_valid[port] |-> ha_rsp_valid[port]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ha_rsp_valid[port] && !ha_rsp_ready[port]) |=> (ha_rsp_valid[port] && $stable(ha_rsp_data[port])));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_valid[port] |-> ha_rsp_valid[port]);
   end
 
   // A queue head names one port, so at most one port pops it
   for (genvar slice = 0; slice < 4; slice++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) queue_pop[slice] |-> queue_valid[slice]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_pop[slice] |-> queue_valid[slice]);
   end
 
 endmodule
