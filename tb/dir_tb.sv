@@ -1,0 +1,2205 @@
+// Self-checking top-level testbench of the sparse coherence directory
+`timescale 1ns/1ps
+
+module dir_tb;
+  import dir_ref_pkg::*;
+
+  // run settings
+  real    core_period;
+  real    link_period;
+  string  test;
+  int     seed;
+  longint max_cycles;
+
+  // clocks
+  bit core_clk;
+  bit link_clk;
+  bit core_rst_n;
+  bit link_rst_n;
+  longint cyc;
+  longint lcyc;
+
+  // ports
+  logic        req_valid[4];
+  logic [63:0] req_data[4];
+  logic        req_ready[4];
+  logic        rsp_valid[4];
+  logic [63:0] rsp_data[4];
+  logic        rsp_ready[4];
+  logic        lk_rcl_valid;
+  logic [63:0] lk_rcl_data;
+  logic        lk_rcl_credit;
+  logic        lk_ack_valid;
+  logic [31:0] lk_ack_data;
+  logic        lk_ack_credit;
+  logic        lk_active;
+  logic [19:0] scan_out;
+
+  dir_top dut (
+    .core_clk      (core_clk),
+    .link_clk      (link_clk),
+    .core_rst_n    (core_rst_n),
+    .link_rst_n    (link_rst_n),
+    .ha_req0_valid (req_valid[0]),
+    .ha_req0_data  (req_data[0]),
+    .ha_req0_ready (req_ready[0]),
+    .ha_req1_valid (req_valid[1]),
+    .ha_req1_data  (req_data[1]),
+    .ha_req1_ready (req_ready[1]),
+    .ha_req2_valid (req_valid[2]),
+    .ha_req2_data  (req_data[2]),
+    .ha_req2_ready (req_ready[2]),
+    .ha_req3_valid (req_valid[3]),
+    .ha_req3_data  (req_data[3]),
+    .ha_req3_ready (req_ready[3]),
+    .ha_rsp0_valid (rsp_valid[0]),
+    .ha_rsp0_data  (rsp_data[0]),
+    .ha_rsp0_ready (rsp_ready[0]),
+    .ha_rsp1_valid (rsp_valid[1]),
+    .ha_rsp1_data  (rsp_data[1]),
+    .ha_rsp1_ready (rsp_ready[1]),
+    .ha_rsp2_valid (rsp_valid[2]),
+    .ha_rsp2_data  (rsp_data[2]),
+    .ha_rsp2_ready (rsp_ready[2]),
+    .ha_rsp3_valid (rsp_valid[3]),
+    .ha_rsp3_data  (rsp_data[3]),
+    .ha_rsp3_ready (rsp_ready[3]),
+    .lk_rcl_valid  (lk_rcl_valid),
+    .lk_rcl_data   (lk_rcl_data),
+    .lk_rcl_credit (lk_rcl_credit),
+    .lk_ack_valid  (lk_ack_valid),
+    .lk_ack_data   (lk_ack_data),
+    .lk_ack_credit (lk_ack_credit),
+    .lk_active     (lk_active),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (20'd0),
+    .scan_out      (scan_out)
+  );
+
+  dir_scoreboard sb;
+  dir_checker    chk;
+
+  // random numbers, the same in every simulator
+  longint unsigned rng_state;
+
+  function int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[31:0];
+  endfunction
+
+  function int urange(int lo, int hi);
+    if (hi <= lo) return lo;
+    return lo + int'(rnd() % (hi - lo + 1));
+  endfunction
+
+  function bit chance(int pct);
+    return int'(rnd() % 100) < pct;
+  endfunction
+
+  int bench_errors;
+
+  function void bench_fail(string s);
+    bench_errors++;
+    if (bench_errors < 40) $display("[%0t] BENCH MISMATCH: %s", $time, s);
+  endfunction
+
+  // clock generation: the link clock starts with an offset that no core edge shares
+  initial begin
+    core_clk = 1'b0;
+    link_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
+    link_period = 1.0;
+  end
+
+  initial begin
+    #(0.5);
+    forever #(core_period / 2.0) core_clk = !core_clk;
+  end
+
+  initial begin
+    #(0.5 + 0.2371);
+    forever #(link_period / 2.0) link_clk = !link_clk;
+  end
+
+  always @(posedge core_clk) cyc <= cyc + 1;
+  always @(posedge link_clk) lcyc <= lcyc + 1;
+
+  // --------------------------------------------------------------------------
+  // home agent: request drivers
+  typedef struct {
+    bit [63:0] data;
+    int        chain;
+    bit        isolated;
+  } send_t;
+
+  send_t     sendq[4][$];
+  bit        presented[4];
+  send_t     cur_item[4];
+  int        gap_left[4];
+  int        gap_pct[4];
+  int        gap_max[4];
+  int        rsp_ready_pct[4];
+  bit        core_in_reset;
+  bit [19:0] next_tag;
+  longint    acc_cycle[4];
+  real       acc_time[4];
+  int        accepted_count;
+  bit        trace;
+
+  // request chains: a request and its resends after RETRY
+  int        next_chain;
+  bit        chain_done[int];
+  bit [63:0] chain_rsp[int];
+  int        chain_retries[int];
+  bit [63:0] chain_req[int];
+  int        chain_port[int];
+  bit        auto_resend;
+  bit        chain_noresend[int];
+  longint    chain_acc_cycle[int];
+  longint    chain_rsp_cycle[int];
+  int        tag_chain[int];
+  int        shared_out[longint];
+  int        excl_out[longint];
+  int        excl_answers[longint];
+  int        open_chains;
+
+  function longint agent_key(bit [5:0] agent, bit [33:0] line);
+    longint k;
+    k = {24'd0, agent, line};
+    return k;
+  endfunction
+
+  function int send(int port, bit [3:0] op, bit [33:0] addr, bit [5:0] agent, bit isolated = 1'b0, bit noresend = 1'b0);
+    send_t it;
+    int c;
+    longint k;
+    c = next_chain;
+    next_chain++;
+    it.data = mk_req(op, addr, agent, 20'd0);
+    it.chain = c;
+    it.isolated = isolated;
+    chain_done[c] = 1'b0;
+    chain_rsp[c] = '0;
+    chain_retries[c] = 0;
+    chain_req[c] = it.data;
+    chain_port[c] = port;
+    chain_noresend[c] = noresend;
+    open_chains++;
+    k = agent_key(agent, addr);
+    if (op == OP_RD_SHARED) shared_out[k] = (shared_out.exists(k) ? shared_out[k] : 0) + 1;
+    if (op == OP_RD_EXCL) excl_out[k] = (excl_out.exists(k) ? excl_out[k] : 0) + 1;
+    sendq[port].push_back(it);
+    return c;
+  endfunction
+
+  function int send_raw(int port, bit [63:0] data, bit isolated = 1'b0);
+    send_t it;
+    int c;
+    c = next_chain;
+    next_chain++;
+    it.data = data;
+    it.data[19:0] = '0;
+    it.chain = c;
+    it.isolated = isolated;
+    chain_done[c] = 1'b0;
+    chain_rsp[c] = '0;
+    chain_retries[c] = 0;
+    chain_req[c] = it.data;
+    chain_port[c] = port;
+    chain_noresend[c] = 1'b0;
+    open_chains++;
+    sendq[port].push_back(it);
+    return c;
+  endfunction
+
+  function void chain_finish(int c, bit [63:0] r);
+    bit [63:0] d;
+    longint k;
+    if (chain_done[c]) return;
+    chain_done[c] = 1'b1;
+    chain_rsp[c] = r;
+    open_chains--;
+    d = chain_req[c];
+    k = agent_key(req_agent(d), req_addr(d));
+    if (req_op(d) == OP_RD_SHARED && shared_out.exists(k)) shared_out[k]--;
+    if (req_op(d) == OP_RD_EXCL && excl_out.exists(k)) excl_out[k]--;
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit [63:0] cfgs[$];
+    cfgs.delete();
+    if (core_in_reset) begin
+      for (int p = 0; p < 4; p++) begin
+        req_valid[p] <= 1'b0;
+        presented[p] = 1'b0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (presented[p] && req_valid[p] && req_ready[p] === 1'b1) begin
+          void'(chk.accept(p, req_data[p], $realtime, cur_item[p].chain, cur_item[p].isolated));
+          if (trace) $display("bench: cycle %0d: port %0d takes %016h", cyc, p, req_data[p]);
+          acc_cycle[p] = cyc;
+          chain_acc_cycle[cur_item[p].chain] = cyc;
+          acc_time[p] = $realtime;
+          accepted_count++;
+          if (req_op(req_data[p]) == OP_CFG) cfgs.push_back(req_data[p]);
+          presented[p] = 1'b0;
+        end
+      end
+      foreach (cfgs[k]) chk.apply_cfg(cfgs[k]);
+      for (int p = 0; p < 4; p++) begin
+        if (!presented[p]) begin
+          if (gap_left[p] > 0) begin
+            gap_left[p]--;
+            req_valid[p] <= 1'b0;
+          end else if (sendq[p].size() > 0) begin
+            bit [63:0] d;
+            cur_item[p] = sendq[p].pop_front();
+            d = cur_item[p].data;
+            d[19:0] = next_tag;
+            tag_chain[int'(next_tag)] = cur_item[p].chain;
+            next_tag = next_tag + 20'd1;
+            req_valid[p] <= 1'b1;
+            req_data[p] <= d;
+            presented[p] = 1'b1;
+            gap_left[p] = chance(gap_pct[p]) ? urange(1, gap_max[p]) : 0;
+          end else begin
+            req_valid[p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // home agent: response sinks
+  typedef struct {
+    int        port;
+    bit [63:0] data;
+    real       t;
+  } obs_t;
+
+  obs_t      obs_q[$];
+  bit        rsp_wait[4];
+  bit [63:0] rsp_last[4];
+  longint    last_rsp_cycle;
+  int        rsp_count;
+  int        rsp_count_port[4];
+  bit        force_ready[4];
+  bit        hold_ready[4];
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (core_in_reset) begin
+        rsp_wait[p] = 1'b0;
+        rsp_ready[p] <= 1'b0;
+      end else begin
+        if (rsp_wait[p] && (rsp_valid[p] !== 1'b1 || rsp_data[p] !== rsp_last[p]))
+          bench_fail($sformatf("port %0d dropped or changed a response before it was taken", p));
+        if (rsp_valid[p] === 1'b1 && rsp_ready[p]) begin
+          obs_t o;
+          int c;
+          o.port = p;
+          o.data = rsp_data[p];
+          o.t = $realtime;
+          obs_q.push_back(o);
+          if (trace) $display("bench: cycle %0d: port %0d answers %016h", cyc, p, o.data);
+          last_rsp_cycle = cyc;
+          rsp_count++;
+          rsp_count_port[p]++;
+          if (tag_chain.exists(int'(o.data[59:40]))) begin
+            c = tag_chain[int'(o.data[59:40])];
+            tag_chain.delete(int'(o.data[59:40]));
+            chain_rsp_cycle[c] = cyc;
+            if (chain_req.exists(c) && req_op(chain_req[c]) == OP_RD_EXCL) begin
+              longint k;
+              k = agent_key(req_agent(chain_req[c]), req_addr(chain_req[c]));
+              excl_answers[k] = (excl_answers.exists(k) ? excl_answers[k] : 0) + 1;
+            end
+            if (o.data[63:60] == RSP_RETRY && auto_resend && chain_done.exists(c) && !chain_done[c] && !chain_noresend[c]) begin
+              send_t it;
+              it.data = chain_req[c];
+              it.chain = c;
+              it.isolated = 1'b0;
+              chain_retries[c]++;
+              chain_rsp[c] = o.data;
+              sendq[p].push_back(it);
+            end else if (chain_done.exists(c)) begin
+              chain_finish(c, o.data);
+            end
+          end else begin
+            bench_fail($sformatf("port %0d: response %016h with a tag that the home agent never sent", p, o.data));
+          end
+        end
+        rsp_wait[p] = (rsp_valid[p] === 1'b1) && !rsp_ready[p];
+        rsp_last[p] = rsp_data[p];
+        if (hold_ready[p]) rsp_ready[p] <= 1'b0;
+        else if (force_ready[p]) rsp_ready[p] <= 1'b1;
+        else rsp_ready[p] <= chance(rsp_ready_pct[p]);
+      end
+    end
+  end
+
+  // scoreboard works between the clock edges
+  int  blocked_cycles;
+  bit  sb_enable;
+
+  always @(negedge core_clk) begin
+    if (sb_enable) begin
+      while (obs_q.size() > 0) begin
+        int r;
+        r = chk.observe_rsp(obs_q[0].port, obs_q[0].data, obs_q[0].t);
+        sb = chk.primary();
+        if (r == 2) begin
+          blocked_cycles++;
+          if (blocked_cycles > 3000) begin
+            bench_fail($sformatf("scoreboard waited too long for the recall message that names a victim (response %016h)", obs_q[0].data));
+            void'(obs_q.pop_front());
+            blocked_cycles = 0;
+          end
+          break;
+        end
+        void'(obs_q.pop_front());
+        blocked_cycles = 0;
+      end
+      if (cyc % 64 == 0) begin
+        chk.force_engine($realtime, 600.0 * core_period, cyc % 256 == 0);
+        if (cyc % 1024 == 0) chk.tidy();
+        sb = chk.primary();
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // link layer and agents
+  typedef struct {
+    bit [63:0] d;
+  } lbuf_t;
+
+  typedef struct {
+    int        gidx;
+    bit        epoch;
+    bit [5:0]  agent;
+    bit [33:0] line;
+    longint    at;
+    longint    key;
+    bit        hold;
+    int        hold_count;
+    bit        pre;
+  } ackp_t;
+
+  lbuf_t  lbuf[$];
+  ackp_t  ackq[$];
+  int     lk_depth;
+  int     lk_drain_pct;
+  int     ack_lat_min;
+  int     ack_lat_max;
+  int     join_pct;
+  int     stale_pct;
+  int     excess_pct;
+  int     zero_pct;
+  bit     ack_hold;
+  bit     ack_release[longint];
+  int     ack_release_count;
+  int     rcl_held;
+  int     credits_to_return;
+  int     ack_cred;
+  bit     lk_active_q;
+  bit     wait_rule;
+  int     burst_state;
+  int     burst_count;
+  int     burst_wait;
+  real    rst_rise_time;
+  int     msg_count;
+  int     flit_count;
+  int     stale_sent;
+  int     excess_sent;
+  int     lk_up_count;
+  longint ack_first_lcyc;
+  bit     inject_valid;
+  bit [15:0] inject_value;
+  int     ack_budget;
+  bit     link_ignore;
+  bit     slow_agent_armed;
+  int     slow_agent_lat;
+
+  function void lk_deliver(bit [63:0] d);
+    ackp_t a;
+    a.gidx = int'(d[23:17]);
+    a.epoch = d[16];
+    a.agent = d[29:24];
+    a.line = d[63:30];
+    a.key = agent_key(a.agent, a.line);
+    a.pre = 1'b0;
+    a.hold = 1'b0;
+    a.hold_count = 0;
+    // agents' rules on an outstanding request for the same line
+    if (excl_out.exists(a.key) && excl_out[a.key] > 0) begin
+      a.hold = 1'b1;
+      a.hold_count = excl_answers.exists(a.key) ? excl_answers[a.key] : 0;
+      a.at = lcyc + 1;
+    end else if (shared_out.exists(a.key) && shared_out[a.key] > 0) begin
+      a.at = lcyc + 1;
+    end else if (slow_agent_armed) begin
+      a.at = lcyc + slow_agent_lat;
+      slow_agent_armed = 1'b0;
+    end else begin
+      a.at = lcyc + urange(ack_lat_min, ack_lat_max);
+    end
+    ackq.push_back(a);
+  endfunction
+
+  function bit ack_ready(ackp_t a);
+    if (a.pre || a.at > lcyc) return 1'b0;
+    if (a.hold && (excl_answers.exists(a.key) ? excl_answers[a.key] : 0) <= a.hold_count) return 1'b0;
+    if (ack_hold && !ack_release.exists(a.line) && ack_budget <= 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit [15:0] build_slot(ref int used, output bit real_slot, output int gidx, output bit epoch, output int count);
+    int first;
+    ackp_t a;
+    real_slot = 1'b0;
+    gidx = 0;
+    epoch = 1'b0;
+    count = 0;
+    first = -1;
+    foreach (ackq[i]) begin
+      if (first < 0 && ack_ready(ackq[i])) first = i;
+    end
+    if (first < 0) return 16'd0;
+    a = ackq[first];
+    ackq.delete(first);
+    count = 1;
+    if (ack_hold && !ack_release.exists(a.line)) begin
+      ack_budget--;
+    end else if (chance(join_pct)) begin
+      for (int i = ackq.size() - 1; i >= 0; i--) begin
+        if (count < 64 && ack_ready(ackq[i]) && ackq[i].gidx == a.gidx && ackq[i].epoch == a.epoch) begin
+          ackq.delete(i);
+          count++;
+        end
+      end
+    end
+    if (excess_pct > 0) begin
+      bit e;
+      int owed;
+      owed = sb.owed_of(a.gidx, e);
+      if (e == a.epoch && owed == count && chance(excess_pct) && count < 64) begin
+        count = count + urange(1, 64 - count);
+        excess_sent++;
+      end
+    end
+    real_slot = 1'b1;
+    gidx = a.gidx;
+    epoch = a.epoch;
+    used++;
+    return {1'b1, a.epoch, a.gidx[6:0], count[6:0]};
+  endfunction
+
+  function bit [15:0] stale_slot();
+    int g;
+    bit e;
+    int owed;
+    for (int tries = 0; tries < 8; tries++) begin
+      g = urange(0, 127);
+      owed = sb.owed_of(g, e);
+      if (owed > 0) begin
+        int cnt;
+        cnt = urange(1, 64);
+        stale_sent++;
+        return {1'b1, !e, g[6:0], cnt[6:0]};
+      end
+    end
+    return 16'd0;
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (lk_active !== 1'b1) begin
+      if (lk_rcl_valid === 1'b1) bench_fail("recall message while lk_active is low");
+      if (lk_ack_credit === 1'b1) bench_fail("acknowledgment credit while lk_active is low");
+    end
+
+    // lk_active falls: the link layer flushes and forgets its credits
+    if (lk_active_q && lk_active !== 1'b1) begin
+      chk.link_reset();
+      lbuf.delete();
+      foreach (ackq[i]) ackq[i].pre = 1'b1;
+      rcl_held = 0;
+      credits_to_return = 0;
+      ack_cred = 0;
+      wait_rule = 1'b0;
+      burst_state = 0;
+    end
+    if (!lk_active_q && lk_active === 1'b1) begin
+      int after;
+      chk.link_up($realtime);
+      lk_up_count++;
+      link_ignore = 1'b0;
+      wait_rule = 1'b1;
+      burst_state = 1;
+      burst_wait = 0;
+      burst_count = 0;
+      after = int'(($realtime - rst_rise_time) / link_period);
+      if (rst_rise_time > 0.0 && (after < 4 || after > 14))
+        bench_fail($sformatf("lk_active rose %0d link cycles after the resets ended", after));
+    end
+    lk_active_q = (lk_active === 1'b1);
+
+    // pre-reset acknowledgments are dropped once the agent produces them
+    for (int i = ackq.size() - 1; i >= 0; i--) begin
+      if (ackq[i].pre && ackq[i].at <= lcyc) ackq.delete(i);
+    end
+
+    if (lk_active === 1'b1) begin
+      if (lk_ack_credit === 1'b1) begin
+        ack_cred++;
+        if (ack_cred > 16) bench_fail("more than 16 acknowledgment credits outstanding");
+      end
+      if (burst_state == 1) begin
+        if (lk_ack_credit === 1'b1) begin
+          burst_state = 2;
+          burst_count = 1;
+        end else begin
+          burst_wait++;
+          if (burst_wait > 40) begin
+            bench_fail("no acknowledgment credit within 40 link cycles of lk_active");
+            burst_state = 0;
+          end
+        end
+      end else if (burst_state == 2) begin
+        if (lk_ack_credit === 1'b1) begin
+          burst_count++;
+          if (burst_count == 16) burst_state = 0;
+        end else begin
+          bench_fail($sformatf("acknowledgment credit burst broke off after %0d pulses", burst_count));
+          burst_state = 0;
+        end
+      end
+
+      if (lk_rcl_valid === 1'b1) begin
+        lbuf_t b;
+        if (rcl_held <= 0) bench_fail($sformatf("recall message %016h sent without a credit", lk_rcl_data));
+        else rcl_held--;
+        b.d = lk_rcl_data;
+        lbuf.push_back(b);
+        msg_count++;
+        if (trace) $display("bench: link cycle %0d: recall message %016h", lcyc, lk_rcl_data);
+        if (!link_ignore) begin
+          chk.observe_msg(lk_rcl_data, $realtime);
+          sb = chk.primary();
+        end
+      end
+
+      if (lbuf.size() > 0 && chance(lk_drain_pct)) begin
+        lbuf_t b;
+        b = lbuf.pop_front();
+        lk_deliver(b.d);
+      end
+
+      if (wait_rule) begin
+        bit pre_left;
+        pre_left = 1'b0;
+        foreach (ackq[i]) if (ackq[i].pre) pre_left = 1'b1;
+        if (lbuf.size() == 0 && !pre_left) wait_rule = 1'b0;
+      end
+
+      // a credit for every free place of the recall buffer
+      if (!wait_rule) begin
+        int free;
+        free = lk_depth - (rcl_held + lbuf.size() + credits_to_return);
+        if (free > 0) credits_to_return += free;
+      end
+
+      if (!wait_rule && credits_to_return > 0) begin
+        lk_rcl_credit <= 1'b1;
+        credits_to_return--;
+        rcl_held++;
+      end else begin
+        lk_rcl_credit <= 1'b0;
+      end
+
+      // acknowledgment flits, two slots each
+      if (ack_cred > 0) begin
+        bit [15:0] s0;
+        bit [15:0] s1;
+        bit r0;
+        bit r1;
+        int g0;
+        int g1;
+        bit e0;
+        bit e1;
+        int c0;
+        int c1;
+        int used;
+        used = 0;
+        r1 = 1'b0;
+        s1 = '0;
+        g1 = 0;
+        e1 = 1'b0;
+        c1 = 0;
+        s0 = build_slot(used, r0, g0, e0, c0);
+        if (used > 0) s1 = build_slot(used, r1, g1, e1, c1);
+        if (inject_valid && !r1) begin
+          s1 = inject_value;
+          inject_valid = 1'b0;
+          used++;
+        end else if (used > 0 && !r1 && stale_pct > 0 && chance(stale_pct)) begin
+          s1 = stale_slot();
+        end else if (used > 0 && !r1 && zero_pct > 0 && chance(zero_pct)) begin
+          s1 = {1'b1, e0, g0[6:0], 7'd0};
+        end
+        if (used > 0) begin
+          if (chance(50) && !r1 && s1 == 16'd0) begin
+            lk_ack_data <= {s1, s0};
+          end else if (chance(30)) begin
+            lk_ack_data <= {s0, s1};
+          end else begin
+            lk_ack_data <= {s1, s0};
+          end
+          lk_ack_valid <= 1'b1;
+          if (trace) $display("bench: link cycle %0d: acknowledgment slots %04h %04h", lcyc, s1, s0);
+          ack_cred--;
+          flit_count++;
+          if (ack_first_lcyc < 0) ack_first_lcyc = lcyc;
+          if (r0 && !link_ignore) chk.ack_delivered(g0, e0, c0, $realtime + link_period);
+          if (r1 && !link_ignore) chk.ack_delivered(g1, e1, c1, $realtime + link_period);
+        end else begin
+          lk_ack_valid <= 1'b0;
+        end
+      end else begin
+        lk_ack_valid <= 1'b0;
+      end
+    end else begin
+      lk_rcl_credit <= 1'b0;
+      lk_ack_valid <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // reset behaviour at the ports
+  int     core_low_cycles;
+  bit     init_measure;
+  int     init_cycles;
+  int     init_last;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_cycles++;
+      // two synchronizer stages, the reset register and the port flop
+      if (core_low_cycles > 4) begin
+        for (int p = 0; p < 4; p++) begin
+          if (req_ready[p] === 1'b1) bench_fail($sformatf("ha_req%0d_ready high during core reset", p));
+          if (rsp_valid[p] === 1'b1) bench_fail($sformatf("ha_rsp%0d_valid high during core reset", p));
+        end
+      end
+      init_measure = 1'b1;
+      init_cycles = 0;
+    end else begin
+      core_low_cycles = 0;
+      if (init_measure) begin
+        bit any;
+        any = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+          if (req_ready[p] === 1'b1) any = 1'b1;
+          if (rsp_valid[p] === 1'b1) bench_fail($sformatf("ha_rsp%0d_valid high while the directory initializes", p));
+        end
+        if (any) begin
+          init_measure = 1'b0;
+          init_last = init_cycles;
+          if (init_cycles < 256 || init_cycles > 400)
+            bench_fail($sformatf("ha_req_ready rose %0d cycles after the core reset", init_cycles));
+        end
+        init_cycles++;
+      end else begin
+        for (int p = 0; p < 4; p++) begin
+          if ($isunknown(req_ready[p]) || $isunknown(rsp_valid[p]))
+            bench_fail($sformatf("port %0d control output unknown after reset", p));
+        end
+      end
+    end
+  end
+
+  always @(posedge link_clk) begin
+    if (core_rst_n && link_rst_n && lk_active_q) begin
+      if ($isunknown(lk_rcl_valid) || $isunknown(lk_ack_credit) || $isunknown(lk_active))
+        bench_fail("link control output unknown after reset");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // reset control
+  real min_reset_ns;
+
+  task automatic core_reset_pulse(real len_ns);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    drop_core_side();
+    #(len_ns);
+    core_rst_n = 1'b1;
+    if (link_rst_n) rst_rise_time = $realtime;
+    @(posedge core_clk);
+    core_in_reset = 1'b0;
+  endtask
+
+  task automatic link_reset_pulse(real len_ns);
+    link_rst_n = 1'b0;
+    #(len_ns);
+    link_rst_n = 1'b1;
+    if (core_rst_n) rst_rise_time = $realtime;
+  endtask
+
+  task automatic both_reset_pulse(real len_ns);
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    drop_core_side();
+    #(len_ns);
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    rst_rise_time = $realtime;
+    @(posedge core_clk);
+    core_in_reset = 1'b0;
+  endtask
+
+  // everything that the home agent had in flight is lost with a core reset
+  function void drop_core_side();
+    for (int p = 0; p < 4; p++) sendq[p].delete();
+    foreach (chain_done[c]) if (!chain_done[c]) chain_finish(c, 64'hFFFF_FFFF_FFFF_FFFF);
+    tag_chain.delete();
+    obs_q.delete();
+    chk.core_reset();
+    sb = chk.primary();
+    link_ignore = 1'b1;
+    blocked_cycles = 0;
+  endfunction
+
+  task automatic wait_ready();
+    int n;
+    n = 0;
+    while (!(req_ready[0] === 1'b1 || req_ready[1] === 1'b1 || req_ready[2] === 1'b1 || req_ready[3] === 1'b1)) begin
+      @(posedge core_clk);
+      n++;
+      if (n > 2000) begin
+        bench_fail("ha_req_ready never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_link_up();
+    int n;
+    n = 0;
+    while (!(lk_active_q && !wait_rule && burst_state == 0)) begin
+      @(posedge link_clk);
+      n++;
+      if (n > 20000) begin
+        bench_fail("link side never came up");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_chain(int c, int limit = 20000);
+    int n;
+    n = 0;
+    while (!chain_done[c]) begin
+      @(posedge core_clk);
+      n++;
+      if (n > limit) begin
+        bench_fail($sformatf("request %016h at port %0d never answered", chain_req[c], chain_port[c]));
+        chain_finish(c, '1);
+        return;
+      end
+    end
+  endtask
+
+  // quiet: no request open, link idle, scoreboard caught up
+  task automatic wait_quiet(int limit = 6000);
+    int n;
+    n = 0;
+    while (open_chains > 0 || obs_q.size() > 0 || lbuf.size() > 0 || ackq.size() > 0 ||
+           sendq[0].size() > 0 || sendq[1].size() > 0 || sendq[2].size() > 0 || sendq[3].size() > 0) begin
+      @(posedge core_clk);
+      n++;
+      if (n > limit) begin
+        bench_fail($sformatf("no quiet after %0d cycles: %0d requests open, %0d acknowledgments waiting", limit, open_chains, ackq.size()));
+        begin
+          int shown_open;
+          shown_open = 0;
+          foreach (chain_done[c]) begin
+            if (!chain_done[c] && shown_open < 6) begin
+              $display("bench: open request %016h at port %0d, %0d retries, last answer %016h", chain_req[c], chain_port[c], chain_retries[c], chain_rsp[c]);
+              shown_open++;
+            end
+          end
+          $display("bench: lk_active %0d, link buffer %0d, credits held %0d, acknowledgment credits %0d, waiting for the link rule %0d",
+                   lk_active, lbuf.size(), rcl_held, ack_cred, wait_rule);
+        end
+        return;
+      end
+    end
+    repeat (40) @(posedge core_clk);
+  endtask
+
+  function void phase(string name);
+    $display("bench: cycle %0d: %s", cyc, name);
+  endfunction
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // configuration packets
+  function bit [63:0] cfg_word(int slice, bit [2:0] op);
+    bit [63:0] d;
+    d = '0;
+    d[63:60] = OP_CFG;
+    d[59:57] = op;
+    d[27:26] = slice[1:0];
+    return d;
+  endfunction
+
+  function int cfg_region(int port, int slice, int n, bit [21:0] base, bit [21:0] limit, bit policy, bit enable);
+    bit [63:0] d;
+    d = cfg_word(slice, 3'd1);
+    d[56:54] = n[2:0];
+    d[51:30] = limit;
+    void'(send_raw(port, d));
+    d = cfg_word(slice, 3'd0);
+    d[56:54] = n[2:0];
+    d[53] = policy;
+    d[52] = enable;
+    d[51:30] = base;
+    return send_raw(port, d);
+  endfunction
+
+  function int cfg_inject(int port, int slice, int way, int bit1, int bit2, bit two);
+    bit [63:0] d;
+    d = cfg_word(slice, 3'd2);
+    d[51:49] = way[2:0];
+    d[48:43] = bit1[5:0];
+    d[42:37] = bit2[5:0];
+    d[36] = two;
+    return send_raw(port, d, 1'b1);
+  endfunction
+
+  function int cfg_counters(int port, int slice);
+    return send_raw(port, cfg_word(slice, 3'd3));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // defaults of a run
+  task automatic set_defaults();
+    for (int p = 0; p < 4; p++) begin
+      gap_pct[p] = 0;
+      gap_max[p] = 1;
+      rsp_ready_pct[p] = 100;
+      force_ready[p] = 1'b0;
+      hold_ready[p] = 1'b0;
+    end
+    lk_depth = 32;
+    lk_drain_pct = 100;
+    ack_lat_min = 4;
+    ack_lat_max = 20;
+    join_pct = 50;
+    stale_pct = 0;
+    excess_pct = 0;
+    zero_pct = 0;
+    ack_hold = 1'b0;
+    auto_resend = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tests
+
+  // addresses: a set belongs to the port that its low two bits name
+  function bit [33:0] line_of(int slice, int set, bit [23:0] tag);
+    return mk_addr(slice, set, tag);
+  endfunction
+
+  function bit [3:0] random_op(int pct_shared, int pct_excl);
+    int r;
+    r = urange(0, 99);
+    if (r < pct_shared) return OP_RD_SHARED;
+    if (r < pct_shared + pct_excl) return OP_RD_EXCL;
+    return OP_EVICT;
+  endfunction
+
+  // balanced traffic: each slice is offered one request every two cycles
+  task automatic balanced_phase(int window, output int figure);
+    int start_rsp;
+    int warm;
+    warm = 150;
+    for (int n = 0; n < warm + window; n++) begin
+      @(posedge core_clk);
+      if (n == warm) start_rsp = rsp_count;
+      if (cyc % 2 == 0) begin
+        for (int p = 0; p < 4; p++) begin
+          if (sendq[p].size() < 2) begin
+            int s;
+            int set;
+            bit [23:0] tag;
+            s = (p + int'(cyc / 64)) % 4;
+            set = 4 * urange(0, 15) + p;
+            tag = 24'h010000 + 24'(urange(0, 5));
+            void'(send(p, random_op(55, 20), line_of(s, set, tag), 6'(urange(0, 15))));
+          end
+        end
+      end
+    end
+    figure = (rsp_count - start_rsp) * 1000 / window;
+  endtask
+
+  // recall phase state: lines with four sharers in a recall region
+  int        rl_ptr[4][64][4];
+  int        rl_vslot[4][64];
+  int        rl_chain[4][64];
+  int        rl_agent[4][64];
+  int        rl_next_agent;
+
+  function bit [33:0] rl_line(int s, int j);
+    return line_of(s, 4 * j + s, 24'h800000 + 24'(j));
+  endfunction
+
+  function bit rl_is_ptr(int s, int j, int a);
+    for (int k = 0; k < 4; k++) if (rl_ptr[s][j][k] == a) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function int rl_new_agent(int s, int j);
+    int a;
+    do begin
+      rl_next_agent = (rl_next_agent + 7) % 64;
+      a = rl_next_agent;
+    end while (rl_is_ptr(s, j, a));
+    return a;
+  endfunction
+
+  // start one overflow on line j of slice s
+  function void rl_overflow(int s, int j);
+    int a;
+    a = rl_new_agent(s, j);
+    rl_agent[s][j] = a;
+    rl_chain[s][j] = send(s, OP_RD_SHARED, rl_line(s, j), 6'(a));
+  endfunction
+
+  // a finished overflow: the new agent takes the next victim slot
+  function void rl_collect(int s, int j);
+    if (rl_chain[s][j] > 0 && chain_done[rl_chain[s][j]]) begin
+      rl_vslot[s][j] = (rl_vslot[s][j] + 1) % 4;
+      rl_ptr[s][j][rl_vslot[s][j]] = rl_agent[s][j];
+      rl_chain[s][j] = 0;
+    end
+  endfunction
+
+  task automatic recall_setup(int lines);
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    rl_next_agent = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < lines; j++) begin
+        rl_vslot[s][j] = 0;
+        rl_chain[s][j] = 0;
+        for (int k = 0; k < 4; k++) begin
+          rl_ptr[s][j][k] = (16 * s + 4 * j + k) % 64;
+          void'(send(s, OP_RD_SHARED, rl_line(s, j), 6'(rl_ptr[s][j][k])));
+        end
+      end
+    end
+    wait_quiet();
+  endtask
+
+  task automatic recall_phase(int window, output int rate, output int inflight_max);
+    int lines;
+    int start_cpl;
+    int done_cpl;
+    int open_per_slice[4];
+    lines = 48;
+    recall_setup(lines);
+
+    // burst: every index of every slice at once, acknowledgments held
+    ack_hold = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 32; j++) rl_overflow(s, j);
+    end
+    for (int n = 0; n < 4000 && sb.inflight < 128; n++) @(posedge core_clk);
+    inflight_max = sb.inflight_max;
+    cycles(50);
+    ack_hold = 1'b0;
+    ack_lat_min = 8;
+    ack_lat_max = 24;
+
+    // steady recalls: every lookup an overflow or a completion
+    done_cpl = 0;
+    for (int n = 0; n < 300 + window; n++) begin
+      @(posedge core_clk);
+      if (n == 300) start_cpl = done_cpl;
+      for (int s = 0; s < 4; s++) begin
+        open_per_slice[s] = 0;
+        for (int j = 0; j < lines; j++) begin
+          if (rl_chain[s][j] > 0 && chain_done[rl_chain[s][j]]) begin
+            rl_collect(s, j);
+            done_cpl++;
+          end
+          if (rl_chain[s][j] > 0) open_per_slice[s]++;
+        end
+        if (sendq[s].size() < 2 && open_per_slice[s] < 30) begin
+          for (int k = 0; k < lines; k++) begin
+            int j;
+            j = (int'(cyc) + 5 * k) % lines;
+            if (rl_chain[s][j] == 0) begin
+              rl_overflow(s, j);
+              break;
+            end
+          end
+        end
+      end
+    end
+    rate = (done_cpl - start_cpl) * 1000 / window;
+    wait_quiet();
+    for (int s = 0; s < 4; s++) for (int j = 0; j < lines; j++) rl_collect(s, j);
+  endtask
+
+  task automatic test_workload();
+    int f;
+    int rate;
+    int imax;
+    phase("balanced traffic, no overflow");
+    balanced_phase(1500, f);
+    $display("FIGURE responses_per_kcycle %0d", f);
+    wait_quiet();
+    phase("recalls over all four slices");
+    recall_phase(1200, rate, imax);
+    $display("FIGURE recalls_per_kcycle %0d", rate);
+    $display("FIGURE recalls_in_flight_max %0d", imax);
+    if (f < 1990) $display("bench: responses_per_kcycle %0d below the goal of 1990", f);
+    if (rate < 990) $display("bench: recalls_per_kcycle %0d below the goal of 990", rate);
+    if (imax < 128) $display("bench: recalls_in_flight_max %0d below the goal of 128", imax);
+  endtask
+
+  // one request at a time through an idle directory
+  task automatic test_latency();
+    int worst;
+    worst = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        int c;
+        int lat;
+        for (int q = 0; q < 4; q++) force_ready[q] = 1'b1;
+        c = send(p, OP_RD_SHARED, line_of(s, 4 * s + p, 24'h000100 + 24'(p)), 6'(p));
+        wait_chain(c);
+        lat = int'(chain_rsp_cycle[c] - chain_acc_cycle[c]);
+        if (lat > worst) worst = lat;
+        $display("bench: idle latency port %0d slice %0d: %0d cycles", p, s, lat);
+        cycles(20);
+      end
+    end
+    $display("FIGURE idle_latency_cycles %0d", worst);
+    if (worst > 10) $display("bench: idle latency %0d cycles above the goal of 10", worst);
+    table_walk();
+  endtask
+
+  // every row of the hit and miss tables, one port, one request at a time
+  task automatic step(int p, bit [3:0] op, bit [33:0] a, int agent);
+    int c;
+    c = send(p, op, a, 6'(agent));
+    wait_chain(c);
+  endtask
+
+  task automatic table_walk();
+    bit [33:0] l;
+    bit [33:0] l2;
+    bit [63:0] d;
+    int c;
+    l = line_of(1, 8 + 2, 24'h000555);
+    l2 = line_of(1, 8 + 2, 24'h000556);
+    step(2, OP_RD_SHARED, l, 10);
+    step(2, OP_RD_SHARED, l, 10);
+    step(2, OP_RD_SHARED, l, 11);
+    step(2, OP_RD_SHARED, l, 12);
+    step(2, OP_RD_SHARED, l, 13);
+    step(2, OP_EVICT, l, 11);
+    step(2, OP_EVICT, l, 40);
+    step(2, OP_RD_SHARED, l, 14);
+    step(2, OP_RD_SHARED, l, 33);
+    step(2, OP_RD_SHARED, l, 50);
+    step(2, OP_RD_SHARED, l, 33);
+    step(2, OP_EVICT, l, 10);
+    step(2, OP_RD_EXCL, l, 20);
+    step(2, OP_RD_SHARED, l, 20);
+    step(2, OP_RD_SHARED, l, 21);
+    step(2, OP_RD_EXCL, l, 21);
+    step(2, OP_EVICT, l, 22);
+    step(2, OP_EVICT, l, 21);
+    step(2, OP_EVICT, l, 21);
+    step(2, OP_RD_EXCL, l2, 5);
+    step(2, OP_RD_SHARED, l, 6);
+    step(2, OP_EVICT, l, 6);
+    step(2, OP_EVICT, l2, 5);
+    step(2, OP_RD_SHARED, l2, 7);
+    // unknown opcodes leave the directory as it was
+    phase("unknown opcodes leave the directory as it was");
+    for (int op = 3; op < 15; op++) begin
+      d = mk_req(4'(op), l2, 6'd9, 20'd0);
+      c = send_raw(2, d);
+      wait_chain(c);
+    end
+    step(2, OP_RD_SHARED, l2, 7);
+    for (int op = 4; op < 8; op++) begin
+      c = send_raw(2, cfg_word(1, 3'(op)));
+      wait_chain(c);
+    end
+    c = cfg_counters(2, 1);
+    wait_chain(c);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tasks of the directed tests
+
+  // the owner port of a set
+  function int owner(int set);
+    return set % 4;
+  endfunction
+
+  task automatic step_iso(int p, bit [3:0] op, bit [33:0] a, int agent);
+    int c;
+    c = send(p, op, a, 6'(agent), 1'b1);
+    wait_chain(c);
+    cycles(6);
+  endtask
+
+  task automatic readers(bit [33:0] a, int agents[$]);
+    int c;
+    foreach (agents[k]) begin
+      c = send(owner(addr_set(a)), OP_RD_SHARED, a, 6'(agents[k]));
+    end
+    wait_chain(c);
+    cycles(4);
+  endtask
+
+  // an agent that the entry in this way already names, so a read changes nothing
+  function int holder(entry_t e);
+    if (e.coarse) begin
+      for (int g = 0; g < 16; g++) if (e.sharers[g]) return 4 * g;
+    end
+    return int'(ptr(e, 0));
+  endfunction
+
+  function int single_plru(bit [127:0] pl);
+    int v;
+    v = -1;
+    for (int k = 0; k < 128; k++) begin
+      if (pl[k]) begin
+        if (v >= 0) return -1;
+        v = k;
+      end
+    end
+    return v;
+  endfunction
+
+  // touch ways until the tree bits name the wanted victim
+  task automatic make_victim(int s, int set, int target);
+    for (int n = 0; n < 20; n++) begin
+      int pv;
+      int v;
+      set_t st;
+      wait_quiet(4000);
+      st = sb.m[s].sets[set];
+      pv = single_plru(st.plru);
+      if (pv < 0) begin
+        bench_fail($sformatf("tree bits of slice %0d set %0d not known exactly", s, set));
+        return;
+      end
+      v = sb.m[s].choose_victim(st, pv[6:0]);
+      if (v == target) return;
+      step(owner(set), OP_RD_SHARED, mk_addr(s, set, st.w[v].e.tag), holder(st.w[v].e));
+    end
+    bench_fail("could not steer the victim");
+  endtask
+
+  function int gidx_of(bit [33:0] line, bit kind);
+    foreach (sb.gens[g]) begin
+      if (sb.gens[g].line == line && sb.gens[g].kind == kind && !sb.gens[g].model_done) return sb.gens[g].gidx;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_gen(bit [33:0] line, bit kind, int limit = 3000);
+    for (int n = 0; n < limit; n++) begin
+      if (gidx_of(line, kind) >= 0) return;
+      @(posedge core_clk);
+    end
+    bench_fail($sformatf("no recall message for line %0h", line));
+  endtask
+
+  // the eviction that the model started in a set, or -1
+  function bit [33:0] evicting(int s, int set, output bit found);
+    found = 1'b0;
+    foreach (sb.m[s].ctx[rid]) begin
+      if (sb.m[s].ctx[rid].kind == 1 && sb.m[s].ctx[rid].state == 0 && sb.m[s].ctx[rid].set == set) begin
+        found = 1'b1;
+        return sb.m[s].ctx[rid].line;
+      end
+    end
+    return '0;
+  endfunction
+
+  function void inject_stale(int gidx, int count);
+    bit e;
+    void'(sb.owed_of(gidx, e));
+    inject_value = {1'b1, !e, gidx[6:0], count[6:0]};
+    inject_valid = 1'b1;
+    stale_sent++;
+  endfunction
+
+  // background traffic for the reset and link tests
+  bit bg_run;
+  int bg_pool;
+  int bg_recall_pct;
+
+  task automatic bg_traffic();
+    while (bg_run) begin
+      @(posedge core_clk);
+      if (core_in_reset) continue;
+      for (int p = 0; p < 4; p++) begin
+        if (sendq[p].size() < 2 && chance(40)) begin
+          int s;
+          int set;
+          bit [23:0] tag;
+          s = urange(0, 3);
+          set = 4 * urange(0, 7) + p;
+          tag = (chance(bg_recall_pct) ? 24'h800000 : 24'h000000) + 24'(urange(0, bg_pool - 1));
+          void'(send(p, random_op(70, 15), line_of(s, set, tag), 6'(urange(0, 63))));
+        end
+      end
+    end
+  endtask
+
+  task automatic start_bg(int pool, int recall_pct);
+    bg_pool = pool;
+    bg_recall_pct = recall_pct;
+    bg_run = 1'b1;
+    fork
+      bg_traffic();
+    join_none
+  endtask
+
+  task automatic stop_bg();
+    bg_run = 1'b0;
+    cycles(2);
+  endtask
+
+  // after a core reset: requests wait at every port from the first cycle, then a recall
+  task automatic post_reset_probe(bit with_recall);
+    int c[4];
+    bit [33:0] l;
+    int last;
+    for (int p = 0; p < 4; p++) c[p] = send(p, OP_RD_SHARED, line_of(p, 4 * 9 + p, 24'h000777), 6'(p + 1));
+    for (int p = 0; p < 4; p++) wait_chain(c[p]);
+    if (with_recall) begin
+      void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+      l = line_of(2, 4 * 10 + 2, 24'h800777);
+      last = send(2, OP_RD_SHARED, l, 6'd1);
+      for (int a = 2; a <= 5; a++) last = send(2, OP_RD_SHARED, l, 6'(a));
+      wait_chain(last);
+    end
+    wait_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // uniformly random addresses: head-of-line blocking sets the rate
+  task automatic random_traffic(int window, int pool, int recall_pct, output int figure);
+    int start_rsp;
+    int warm;
+    warm = 200;
+    for (int n = 0; n < warm + window; n++) begin
+      @(posedge core_clk);
+      if (n == warm) start_rsp = rsp_count;
+      for (int p = 0; p < 4; p++) begin
+        if (sendq[p].size() < 3) begin
+          int s;
+          int set;
+          bit [23:0] tag;
+          s = urange(0, 3);
+          set = 4 * urange(0, 63) + p;
+          tag = (chance(recall_pct) ? 24'h400000 : 24'h000000) + 24'(urange(0, pool - 1));
+          void'(send(p, random_op(60, 20), line_of(s, set, tag), 6'(urange(0, 63))));
+        end
+      end
+    end
+    figure = (rsp_count - start_rsp) * 1000 / window;
+  endtask
+
+  task automatic test_random();
+    int f;
+    int dummy;
+    random_traffic(1200, 6, 0, f);
+    $display("FIGURE random_responses_per_kcycle %0d", f);
+    wait_quiet();
+
+    // back pressure on every ready and credit, recalls, deferrals, joins, stale epochs
+    phase("back pressure on every ready and credit, recalls, deferrals, joins, stale epochs");
+    void'(cfg_region(1, 2, 1, 22'h100000, 22'h1FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      gap_pct[p] = 30;
+      gap_max[p] = 3;
+      rsp_ready_pct[p] = (seed % 2 == 0) ? 45 : 75;
+    end
+    lk_depth = (seed % 2 == 0) ? 2 : 5;
+    lk_drain_pct = 60;
+    ack_lat_min = 2;
+    ack_lat_max = 60;
+    join_pct = 60;
+    stale_pct = 15;
+    excess_pct = 25;
+    zero_pct = 10;
+    random_traffic(1800, 12, 50, dummy);
+    wait_quiet();
+    $display("bench: stale slots %0d, counts above owed %0d", stale_sent, excess_sent);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // recalls, evictions, deferral and replay, retries of each reason
+  task automatic test_recall();
+    bit [33:0] l;
+    bit [33:0] v;
+    bit found;
+    int c;
+    int c2;
+    int last;
+    int s;
+    int set;
+    int ag[$];
+
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+
+    // overflow in a recall region: the victim slot rotates 1, 2, 3, 0
+    phase("overflow in a recall region: the victim slot rotates 1, 2, 3, 0");
+    l = line_of(1, 4 * 1 + 1, 24'h800010);
+    ag = '{1, 2, 3, 4};
+    readers(l, ag);
+    step(1, OP_RD_SHARED, l, 3);
+    for (int a = 5; a <= 9; a++) step(1, OP_RD_SHARED, l, a);
+    step(1, OP_EVICT, l, 9);
+    step(1, OP_RD_SHARED, l, 10);
+    step(1, OP_RD_EXCL, l, 11);
+
+    // every way busy: overflows in all eight ways, then a miss
+    phase("every way busy: overflows in all eight ways, then a miss");
+    s = 3;
+    set = 4 * 5 + 1;
+    for (int w = 0; w < 8; w++) begin
+      ag = '{1, 2, 3, 4};
+      readers(line_of(s, set, 24'h800400 + 24'(w)), ag);
+    end
+    ack_hold = 1'b1;
+    for (int w = 0; w < 8; w++) c = send(1, OP_RD_SHARED, line_of(s, set, 24'h800400 + 24'(w)), 6'd9);
+    cycles(60);
+    c = send(1, OP_RD_SHARED, line_of(s, set, 24'h800500), 6'd9, 1'b0, 1'b1);
+    wait_chain(c);
+    c = send(1, OP_RD_EXCL, line_of(s, set, 24'h800400), 6'd9, 1'b0, 1'b1);
+    wait_chain(c);
+    ack_hold = 1'b0;
+    wait_quiet();
+
+    // 17 overflows in one slice wait in their contexts, 32 fill every index
+    phase("17 overflows in one slice wait in their contexts, 32 fill every index");
+    s = 0;
+    for (int j = 0; j < 33; j++) begin
+      ag = '{1, 2, 3, 4};
+      readers(line_of(s, 4 * j, 24'h800600), ag);
+    end
+    ack_hold = 1'b1;
+    for (int j = 0; j < 17; j++) c = send(0, OP_RD_SHARED, line_of(s, 4 * j, 24'h800600), 6'd10);
+    cycles(120);
+    if (sb.inflight_slice[0] != 17) bench_fail($sformatf("17 overflows in slice 0, %0d recalls started", sb.inflight_slice[0]));
+    for (int j = 17; j < 32; j++) c = send(0, OP_RD_SHARED, line_of(s, 4 * j, 24'h800600), 6'd10);
+    cycles(120);
+    if (sb.inflight_slice[0] != 32) bench_fail($sformatf("32 overflows in slice 0, %0d recalls started", sb.inflight_slice[0]));
+    c = send(0, OP_RD_SHARED, line_of(s, 4 * 32, 24'h800600), 6'd10, 1'b0, 1'b1);
+    wait_chain(c);
+    if (chain_rsp[c][63:60] != RSP_RETRY || chain_rsp[c][1:0] != 2'd1) bench_fail("33rd overflow not retried for want of an index");
+    // two reads deferred on one recall, then that recall completes first
+    phase("two reads deferred on one recall, then that recall completes first");
+    c = send(0, OP_RD_SHARED, line_of(s, 0, 24'h800600), 6'd11);
+    c = send(0, OP_RD_SHARED, line_of(s, 0, 24'h800600), 6'd12);
+    c = send(0, OP_RD_SHARED, line_of(s, 4 * 32, 24'h800600), 6'd13);
+    cycles(40);
+    ack_release[line_of(s, 0, 24'h800600)] = 1'b1;
+    cycles(300);
+    ack_hold = 1'b0;
+    ack_release.delete();
+    wait_quiet();
+
+    // 16 deferred places: the 17th read is retried
+    phase("16 deferred places: the 17th read is retried");
+    l = line_of(1, 4 * 6 + 1, 24'h800700);
+    ag = '{1, 2, 3, 4};
+    readers(l, ag);
+    ack_hold = 1'b1;
+    c = send(1, OP_RD_SHARED, l, 6'd5);
+    cycles(30);
+    for (int k = 0; k < 16; k++) c = send(1, OP_RD_SHARED, l, 6'((k % 3 == 0) ? 1 : 2 + (k % 3)));
+    cycles(60);
+    c = send(1, OP_RD_SHARED, l, 6'd3, 1'b0, 1'b1);
+    wait_chain(c);
+    if (chain_rsp[c][63:60] != RSP_RETRY || chain_rsp[c][1:0] != 2'd2) bench_fail("17th deferred read not retried for want of a place");
+    ack_hold = 1'b0;
+    wait_quiet();
+
+    // a set of eight ways: pointer, coarse and exclusive victims, deferral order
+    phase("a set of eight ways: pointer, coarse and exclusive victims, deferral order");
+    s = 2;
+    set = 4 * 2 + 2;
+    for (int w = 0; w < 8; w++) begin
+      bit [33:0] a;
+      a = line_of(s, set, 24'h000200 + 24'(w));
+      if (w == 3) begin
+        ag = '{20, 21, 22};
+        readers(a, ag);
+      end else if (w == 5) begin
+        step(2, OP_RD_EXCL, a, 25);
+      end else if (w == 6) begin
+        ag = '{30, 34, 38, 42, 46, 63};
+        readers(a, ag);
+      end else begin
+        step(2, OP_RD_SHARED, a, 40 + w);
+      end
+    end
+    foreach (ag[k]) ag[k] = ag[k];
+    begin
+      int targets[3] = '{3, 6, 5};
+      for (int r = 0; r < 3; r++) begin
+        bit [33:0] miss;
+        make_victim(s, set, targets[r]);
+        wait_quiet();
+        ack_hold = 1'b1;
+        miss = line_of(s, set, 24'h000300 + 24'(r));
+        c = send(2, OP_RD_SHARED, miss, 6'd50, 1'b0, 1'b1);
+        wait_chain(c);
+        cycles(4);
+        v = evicting(s, set, found);
+        if (!found) begin
+          bench_fail("no eviction started");
+        end else begin
+          // reads that meet the line under eviction replay in order
+          c2 = send(2, OP_RD_SHARED, v, 6'd51);
+          c2 = send(2, OP_RD_SHARED, v, 6'd52);
+          c2 = send(2, OP_RD_SHARED, v, 6'd53);
+          c2 = send(2, OP_RD_EXCL, v, 6'd54, 1'b0, 1'b1);
+          c2 = send(2, OP_EVICT, v, 6'd55, 1'b0, 1'b1);
+          c2 = send(2, OP_RD_SHARED, line_of(s, set, 24'h000310), 6'd56, 1'b0, 1'b1);
+          wait_chain(c2);
+          cycles(30);
+          ack_hold = 1'b0;
+        end
+        wait_quiet();
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // error correction by injection
+  task automatic inject(int p, int s, int way, int b1, int b2, bit two);
+    int c;
+    wait_quiet();
+    c = cfg_inject(p, s, way, b1, b2, two);
+    wait_chain(c);
+    cycles(6);
+  endtask
+
+  task automatic counters(int p, int s);
+    int c;
+    cycles(6);
+    c = cfg_counters(p, s);
+    wait_chain(c);
+    cycles(6);
+  endtask
+
+  task automatic test_ecc();
+    bit [33:0] a;
+    bit [33:0] b;
+    bit [33:0] cc;
+    bit [33:0] d;
+    int s;
+    int set;
+    int p;
+    int ch[4];
+    int ag[$];
+    s = 3;
+    set = 4 * 3 + 1;
+    p = 1;
+
+    // the bench's own encoder against the flip arithmetic
+    phase("the bench's own encoder against the flip arithmetic");
+    begin
+      bit [56:0] data;
+      bit [63:0] w;
+      data = 57'h1234_5678_9ABC_DE ^ 57'(seed);
+      w = ecc_encode(data);
+      if (^w !== 1'b0) bench_fail("bench encoder: overall parity");
+      if (ecc_class(64'h1) != 1 || ecc_class(64'h3) != 2 || ecc_class(64'h8000_0000_0000_0001) != 2) bench_fail("bench decoder classes");
+    end
+
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    a = line_of(s, set, 24'h800100);
+    b = line_of(s, set, 24'h800101);
+    cc = line_of(s, set, 24'h800102);
+    d = line_of(s, set, 24'h800103);
+    ag = '{1, 2};
+    readers(a, ag);
+    step_iso(p, OP_RD_SHARED, b, 3);
+    step_iso(p, OP_RD_EXCL, cc, 4);
+
+    // single errors in a data bit, a check bit and the overall parity bit
+    phase("single errors in a data bit, a check bit and the overall parity bit");
+    inject(p, s, 1, 5, 0, 1'b0);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    step_iso(p, OP_RD_SHARED, b, 3);
+    counters(p, s);
+    inject(p, s, 1, 4, 0, 1'b0);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    step_iso(p, OP_RD_SHARED, b, 3);
+    inject(p, s, 0, 0, 0, 1'b0);
+    step_iso(p, OP_RD_SHARED, b, 3);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    counters(p, s);
+
+    // a single error read by back-to-back lookups of one set is counted once
+    phase("a single error read by back-to-back lookups of one set is counted once");
+    inject(p, s, 0, 20, 0, 1'b0);
+    step_iso(p, OP_RD_SHARED, b, 3);
+    for (int q = 0; q < 4; q++) ch[q] = send(q, OP_RD_SHARED, a, 6'd1);
+    for (int q = 0; q < 4; q++) wait_chain(ch[q]);
+    counters(p, s);
+
+    // a double error: the way never matches and stays until reset
+    phase("a double error: the way never matches and stays until reset");
+    inject(p, s, 2, 10, 40, 1'b1);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    step_iso(p, OP_RD_EXCL, cc, 4);
+    step_iso(p, OP_RD_SHARED, a, 9);
+    step_iso(p, OP_RD_SHARED, d, 5);
+    step_iso(p, OP_EVICT, d, 5);
+    step_iso(p, OP_RD_SHARED, b, 3);
+    step_iso(p, OP_RD_SHARED, cc, 4);
+    counters(p, s);
+
+    // a double error then two back-to-back lookups of the set
+    phase("a double error then two back-to-back lookups of the set");
+    for (int q = 0; q < 4; q++) ch[q] = send(q, OP_RD_SHARED, b, 6'd3);
+    for (int q = 0; q < 4; q++) wait_chain(ch[q]);
+    counters(p, s);
+
+    // a completion into a set with an uncorrectable way, with a deferred read
+    phase("a completion into a set with an uncorrectable way, with a deferred read");
+    ag = '{1, 9, 2, 6};
+    readers(a, ag);
+    wait_quiet();
+    ack_hold = 1'b1;
+    ch[0] = send(p, OP_RD_SHARED, a, 6'd7, 1'b1);
+    cycles(30);
+    ch[1] = send(p, OP_RD_SHARED, a, 6'd8, 1'b1);
+    cycles(30);
+    step_iso(p, OP_RD_SHARED, b, 12);
+    step_iso(p, OP_RD_EXCL, d, 13);
+    ack_hold = 1'b0;
+    wait_quiet();
+    counters(p, s);
+
+    // the completion's own way is uncorrectable
+    phase("the completion's own way is uncorrectable");
+    set = 4 * 7 + 1;
+    a = line_of(s, set, 24'h800200);
+    b = line_of(s, set, 24'h800201);
+    ag = '{1, 2, 3, 4};
+    readers(a, ag);
+    step_iso(p, OP_RD_SHARED, b, 5);
+    wait_quiet();
+    ack_hold = 1'b1;
+    ch[0] = send(p, OP_RD_SHARED, a, 6'd8, 1'b1);
+    cycles(30);
+    ch[1] = send(p, OP_RD_SHARED, a, 6'd9, 1'b1);
+    ch[2] = send(p, OP_RD_SHARED, a, 6'd10, 1'b1);
+    cycles(40);
+    begin
+      int c;
+      c = cfg_inject(p, s, 0, 7, 33, 1'b1);
+      wait_chain(c);
+      cycles(6);
+    end
+    step_iso(p, OP_RD_SHARED, b, 5);
+    step_iso(p, OP_RD_SHARED, b, 5);
+    ack_hold = 1'b0;
+    wait_quiet();
+    step_iso(p, OP_RD_SHARED, a, 1);
+    counters(p, s);
+
+    // an eviction whose victim way turns uncorrectable while it is in flight
+    phase("an eviction whose victim way turns uncorrectable while it is in flight");
+    set = 4 * 11 + 1;
+    for (int w = 0; w < 8; w++) step_iso(p, OP_RD_SHARED, line_of(s, set, 24'h000900 + 24'(w)), 20 + w);
+    make_victim(s, set, 4);
+    wait_quiet();
+    ack_hold = 1'b1;
+    ch[0] = send(p, OP_RD_SHARED, line_of(s, set, 24'h000950), 6'd30, 1'b1, 1'b1);
+    wait_chain(ch[0]);
+    cycles(10);
+    begin
+      int c;
+      c = cfg_inject(p, s, 4, 50, 51, 1'b1);
+      wait_chain(c);
+      cycles(6);
+    end
+    step_iso(p, OP_RD_SHARED, line_of(s, set, 24'h000900), 20);
+    ack_hold = 1'b0;
+    wait_quiet();
+    step_iso(p, OP_RD_SHARED, line_of(s, set, 24'h000950), 30);
+    counters(p, s);
+    counters(0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets
+  task automatic test_resets();
+    real len;
+    int c;
+    bit [33:0] l;
+    int ag[$];
+
+    // link reset alone in mid-traffic: every recall in flight is sent again
+    phase("link reset alone in mid-traffic: every recall in flight is sent again");
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    start_bg(4, 60);
+    ack_lat_min = 20;
+    ack_lat_max = 80;
+    cycles(urange(150, 250));
+    link_reset_pulse(min_reset_ns + real'(urange(0, 20)));
+    cycles(200);
+    stop_bg();
+    wait_quiet();
+    ack_lat_min = 4;
+    ack_lat_max = 20;
+
+    // sweep a link reset over the cycles of the acknowledgment crossing
+    phase("sweep a link reset over the cycles of the acknowledgment crossing");
+    l = line_of(3, 4 * 13 + 3, 24'h800b00);
+    ag = '{1, 2, 3, 4};
+    readers(l, ag);
+    for (int k = 0; k < 8; k++) begin
+      int f;
+      ack_lat_min = 2;
+      ack_lat_max = 2;
+      f = flit_count;
+      c = send(3, OP_RD_SHARED, l, 6'(10 + k));
+      while (flit_count == f) @(posedge link_clk);
+      repeat (k) @(posedge link_clk);
+      link_reset_pulse(min_reset_ns);
+      wait_chain(c);
+      wait_quiet();
+    end
+
+    // sweep a link reset over the recall message crossing
+    phase("sweep a link reset over the recall message crossing");
+    for (int k = 0; k < 8; k++) begin
+      int m;
+      m = msg_count;
+      c = send(3, OP_RD_SHARED, l, 6'(20 + k));
+      while (!(sb.outstanding() > 0 && cur_item[3].chain == c && !presented[3])) @(posedge core_clk);
+      cycles(4 + k);
+      link_reset_pulse(min_reset_ns);
+      wait_chain(c);
+      wait_quiet();
+    end
+    ack_lat_min = 4;
+    ack_lat_max = 20;
+
+    // link reset between the second and third acknowledgment of a four-pointer eviction
+    phase("link reset between the second and third acknowledgment of a four-pointer eviction");
+    begin
+      int s;
+      int set;
+      bit [33:0] v;
+      bit found;
+      int gi;
+      s = 1;
+      set = 4 * 12 + 1;
+      join_pct = 0;
+      for (int w = 0; w < 8; w++) begin
+        if (w == 2) begin
+          ag = '{3, 17, 40, 62};
+          readers(line_of(s, set, 24'h000a00 + 24'(w)), ag);
+        end else begin
+          step(1, OP_RD_SHARED, line_of(s, set, 24'h000a00 + 24'(w)), 5);
+        end
+      end
+      make_victim(s, set, 2);
+      wait_quiet();
+      ack_hold = 1'b1;
+      ack_budget = 0;
+      c = send(1, OP_RD_SHARED, line_of(s, set, 24'h000a50), 6'd8, 1'b0, 1'b1);
+      wait_chain(c);
+      cycles(4);
+      v = evicting(s, set, found);
+      c = send(1, OP_RD_SHARED, v, 6'd9);
+      wait_gen(v, 1'b1);
+      cycles(40);
+      ack_budget = 2;
+      cycles(60);
+      link_reset_pulse(min_reset_ns);
+      wait_link_up();
+      cycles(80);
+      gi = gidx_of(v, 1'b1);
+      if (gi >= 0) inject_stale(gi, 4);
+      cycles(120);
+      if (chain_done[c]) bench_fail("read deferred on an eviction answered before the acknowledgments of its new epoch");
+      ack_hold = 1'b0;
+      join_pct = 50;
+      wait_quiet();
+    end
+
+    // sweep a core reset over the recall message crossing
+    phase("sweep a core reset over the recall message crossing");
+    for (int k = 0; k < 8; k++) begin
+      void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+      ag = '{1, 2, 3, 4};
+      readers(l, ag);
+      wait_quiet();
+      c = send(3, OP_RD_SHARED, l, 6'(30 + k));
+      while (!(cur_item[3].chain == c && !presented[3])) @(posedge core_clk);
+      cycles(3 + k);
+      if (k % 2 == 0) core_reset_pulse(min_reset_ns);
+      else both_reset_pulse(min_reset_ns);
+      wait_ready();
+      cycles(10);
+    end
+    post_reset_probe(1'b1);
+    // both resets at their minimum length from a random state, together and alone
+    phase("both resets at their minimum length from a random state, together and alone");
+    start_bg(4, 60);
+    cycles(urange(150, 250));
+    both_reset_pulse(min_reset_ns);
+    stop_bg();
+    post_reset_probe(1'b1);
+    start_bg(4, 60);
+    cycles(urange(150, 250));
+    core_reset_pulse(min_reset_ns);
+    stop_bg();
+    post_reset_probe(1'b1);
+    start_bg(4, 60);
+    cycles(urange(150, 250));
+    link_reset_pulse(min_reset_ns);
+    cycles(100);
+    stop_bg();
+    wait_quiet();
+    // core reset alone in mid-traffic, then an access in the first cycle after it
+    phase("core reset alone in mid-traffic, then an access in the first cycle after it");
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    start_bg(4, 40);
+    cycles(urange(150, 250));
+    len = min_reset_ns + real'(urange(0, 20));
+    core_reset_pulse(len);
+    post_reset_probe(1'b1);
+    stop_bg();
+    wait_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // link layer: credits, joins, stale epochs, indices not in flight, two resets in a row
+  task automatic test_link();
+    int s;
+    int set;
+    int c;
+    bit [33:0] l;
+    bit [33:0] v;
+    bit found;
+    int ag[$];
+
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+
+    // more flits than acknowledgment credits, one slot each
+    phase("more flits than acknowledgment credits, one slot each");
+    lk_depth = 40;
+    lk_drain_pct = 100;
+    join_pct = 0;
+    ack_hold = 1'b1;
+    for (int j = 0; j < 24; j++) begin
+      ag = '{1, 2, 3, 4};
+      readers(line_of(1, 4 * j + 1, 24'h800d00), ag);
+    end
+    for (int j = 0; j < 24; j++) c = send(1, OP_RD_SHARED, line_of(1, 4 * j + 1, 24'h800d00), 6'd9);
+    cycles(200);
+    ack_hold = 1'b0;
+    wait_quiet();
+
+    // stale epochs, zero counts and counts above the owed count under load
+    phase("stale epochs, zero counts and counts above the owed count under load");
+    join_pct = 60;
+    stale_pct = 40;
+    zero_pct = 20;
+    excess_pct = 40;
+    ack_lat_min = 1;
+    ack_lat_max = 30;
+    start_bg(4, 70);
+    cycles(1200);
+    stop_bg();
+    wait_quiet();
+    stale_pct = 0;
+    zero_pct = 0;
+    excess_pct = 0;
+
+    // an acknowledgment for an index with no recall in flight is dropped
+    phase("an acknowledgment for an index with no recall in flight is dropped");
+    cycles(50);
+    inject_value = {1'b1, 1'b0, 7'd37, 7'd1};
+    inject_valid = 1'b1;
+    ack_hold = 1'b1;
+    l = line_of(2, 4 * 21 + 2, 24'h800e00);
+    ag = '{1, 2, 3, 4};
+    readers(l, ag);
+    for (int k = 0; k < 200 && inject_valid; k++) @(posedge core_clk);
+    if (inject_valid) begin
+      // a flit needs an acknowledgment to carry it: release one later
+      inject_valid = 1'b0;
+    end
+    c = send(2, OP_RD_SHARED, l, 6'd9);
+    cycles(100);
+    if (chain_done[c]) bench_fail("overflow completed before its acknowledgment");
+    ack_hold = 1'b0;
+    wait_chain(c);
+    wait_quiet();
+
+    // two link resets in a row with a slow acknowledgment
+    phase("two link resets in a row with a slow acknowledgment");
+    l = line_of(2, 4 * 22 + 2, 24'h800f00);
+    ag = '{1, 2, 3, 4};
+    readers(l, ag);
+    slow_agent_armed = 1'b1;
+    slow_agent_lat = 900;
+    c = send(2, OP_RD_SHARED, l, 6'd9);
+    wait_gen(l, 1'b0);
+    cycles(10);
+    begin
+      int d;
+      d = send(2, OP_RD_SHARED, l, 6'd10);
+      cycles(30);
+      link_reset_pulse(min_reset_ns);
+      cycles(60);
+      link_reset_pulse(min_reset_ns);
+      cycles(200);
+      if (chain_done[c] || chain_done[d]) bench_fail("recall completed while its slow acknowledgment of the old epoch was pending");
+      wait_chain(c, 8000);
+      wait_chain(d, 8000);
+    end
+    wait_quiet();
+
+    // link reset with multi-recipient recalls in flight
+    phase("link reset with multi-recipient recalls in flight");
+    start_bg(4, 70);
+    cycles(300);
+    link_reset_pulse(min_reset_ns + 3.0);
+    cycles(300);
+    stop_bg();
+    wait_quiet();
+
+    // a coarse entry of all 16 groups is evicted: 64 messages through one credit
+    phase("a coarse entry of all 16 groups is evicted: 64 messages through one credit");
+    lk_depth = 1;
+    lk_drain_pct = 30;
+    join_pct = 100;
+    s = 0;
+    set = 4 * 20;
+    for (int w = 0; w < 8; w++) begin
+      if (w == 1) begin
+        ag.delete();
+        for (int g = 0; g < 16; g++) ag.push_back(4 * g + (g % 4));
+        readers(line_of(s, set, 24'h000c00 + 24'(w)), ag);
+      end else begin
+        step(0, OP_RD_SHARED, line_of(s, set, 24'h000c00 + 24'(w)), 7);
+      end
+    end
+    make_victim(s, set, 1);
+    c = send(0, OP_RD_SHARED, line_of(s, set, 24'h000c50), 6'd8);
+    wait_chain(c);
+    wait_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // requests that meet at different ports, configuration mid-traffic, a recall overtaking a grant
+  task automatic test_order();
+    bit [33:0] l;
+    bit [33:0] x1;
+    bit [33:0] x2;
+    int ch[4];
+    int c;
+    int ag[$];
+
+    // one line from four ports in the same cycle
+    phase("one line from four ports in the same cycle");
+    l = line_of(0, 4 * 2, 24'h000111);
+    for (int q = 0; q < 4; q++) ch[q] = send(q, OP_RD_EXCL, l, 6'(30 + q));
+    for (int q = 0; q < 4; q++) wait_chain(ch[q]);
+    for (int q = 0; q < 4; q++) ch[q] = send(q, OP_RD_SHARED, l, 6'(40 + q));
+    for (int q = 0; q < 4; q++) wait_chain(ch[q]);
+    for (int q = 0; q < 4; q++) ch[q] = send(q, OP_EVICT, l, 6'(40 + q));
+    for (int q = 0; q < 4; q++) wait_chain(ch[q]);
+    cycles(10);
+
+    // one set, four new lines, four ports
+    phase("one set, four new lines, four ports");
+    for (int q = 0; q < 4; q++) ch[q] = send(q, OP_RD_SHARED, line_of(1, 4 * 3, 24'h000120 + 24'(q)), 6'(q));
+    for (int q = 0; q < 4; q++) wait_chain(ch[q]);
+    cycles(10);
+
+    // a region write and reads in the same and the next cycle
+    phase("a region write and reads in the same and the next cycle");
+    x1 = line_of(1, 4 * 4 + 1, 24'hC00001);
+    x2 = line_of(2, 4 * 4 + 2, 24'hC00002);
+    ag = '{1, 2, 3, 4};
+    readers(x1, ag);
+    readers(x2, ag);
+    begin
+      bit [63:0] dl;
+      bit [63:0] db;
+      dl = cfg_word(3, 3'd1);
+      dl[56:54] = 3'd2;
+      dl[51:30] = 22'h300000;
+      c = send_raw(0, dl);
+      wait_chain(c);
+      db = cfg_word(3, 3'd0);
+      db[56:54] = 3'd2;
+      db[53] = 1'b1;
+      db[52] = 1'b1;
+      db[51:30] = 22'h300000;
+      @(posedge core_clk);
+      c = send_raw(0, db);
+      ch[1] = send(1, OP_RD_SHARED, x1, 6'd5);
+      ch[2] = send(2, OP_RD_SHARED, x2, 6'd5);
+      wait_chain(c);
+      wait_chain(ch[1]);
+      wait_chain(ch[2]);
+      ch[1] = send(1, OP_RD_SHARED, x1, 6'd6);
+      ch[2] = send(2, OP_RD_SHARED, x2, 6'd6);
+      wait_quiet();
+    end
+
+    // a recall overtakes the grant to its victim
+    phase("a recall overtakes the grant to its victim");
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    l = line_of(2, 4 * 3 + 2, 24'h800120);
+    ag = '{1, 2, 3, 4};
+    readers(l, ag);
+    step(2, OP_RD_SHARED, l, 5);
+    step(2, OP_RD_SHARED, l, 6);
+    step(2, OP_EVICT, l, 4);
+    wait_quiet();
+    hold_ready[2] = 1'b1;
+    ch[0] = send(2, OP_RD_SHARED, l, 6'd7);
+    cycles(40);
+    ch[1] = send(3, OP_RD_SHARED, l, 6'd8);
+    wait_chain(ch[1]);
+    if (chain_done[ch[0]]) bench_fail("grant to the victim left a port whose ready was held low");
+    cycles(20);
+    hold_ready[2] = 1'b0;
+    wait_chain(ch[0]);
+    cycles(10);
+    step(2, OP_EVICT, l, 7);
+    step(2, OP_RD_SHARED, l, 9);
+    wait_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // a write to a heavily read lock line
+  task automatic test_lockline();
+    bit [33:0] l;
+    int rd[8];
+    int phase_of[8];
+    int w;
+    int start;
+    int worst;
+    int writes;
+    bit stuck;
+    int ag[$];
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    l = line_of(0, 4 * 2, 24'h801000);
+    ag = '{1, 2, 3, 4};
+    readers(l, ag);
+    ack_lat_min = 6;
+    ack_lat_max = 16;
+    for (int k = 0; k < 8; k++) begin
+      rd[k] = send(0, OP_RD_SHARED, l, 6'(10 + k));
+      phase_of[k] = 0;
+    end
+    wait_gen(l, 1'b0);
+
+    // each write starts while the line is under recall; readers go on reading and dropping it
+    phase("writes to the lock line while eight agents read it");
+    worst = 0;
+    writes = 0;
+    stuck = 1'b0;
+    w = 0;
+    start = int'(cyc);
+    while (int'(cyc) - start < 2500 && writes < 4) begin
+      @(posedge core_clk);
+      if (w == 0 && sb.owing_slice[0] > 0) begin
+        w = send(0, OP_RD_EXCL, l, 6'd60);
+      end else if (w != 0 && chain_done[w]) begin
+        if (chain_retries[w] > worst) worst = chain_retries[w];
+        writes++;
+        void'(send(0, OP_EVICT, l, 6'd60));
+        w = 0;
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (chain_done[rd[k]]) begin
+          phase_of[k] = 1 - phase_of[k];
+          rd[k] = send(0, phase_of[k] ? OP_EVICT : OP_RD_SHARED, l, 6'(10 + k));
+        end
+      end
+    end
+    if (w != 0) begin
+      stuck = 1'b1;
+      if (chain_retries[w] > worst) worst = chain_retries[w];
+      chain_noresend[w] = 1'b1;
+    end
+    $display("FIGURE lock_write_retries %0d", worst);
+    if (stuck || writes == 0)
+      bench_fail($sformatf("write to the lock line not granted after %0d retries in %0d cycles", worst, int'(cyc) - start));
+    wait_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // run control
+  initial begin
+    string t;
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    cyc = 0;
+    lcyc = 0;
+    bench_errors = 0;
+    next_tag = 20'd1;
+    next_chain = 1;
+    open_chains = 0;
+    accepted_count = 0;
+    rsp_count = 0;
+    last_rsp_cycle = 0;
+    blocked_cycles = 0;
+    rcl_held = 0;
+    credits_to_return = 0;
+    ack_cred = 0;
+    lk_active_q = 1'b0;
+    wait_rule = 1'b0;
+    burst_state = 0;
+    rst_rise_time = -1.0;
+    msg_count = 0;
+    flit_count = 0;
+    stale_sent = 0;
+    excess_sent = 0;
+    lk_up_count = 0;
+    ack_first_lcyc = -1;
+    inject_valid = 1'b0;
+    inject_value = '0;
+    ack_budget = 0;
+    link_ignore = 1'b0;
+    slow_agent_armed = 1'b0;
+    core_low_cycles = 0;
+    init_measure = 1'b0;
+    init_cycles = 0;
+    lk_rcl_credit = 1'b0;
+    lk_ack_valid = 1'b0;
+    lk_ack_data = '0;
+    for (int p = 0; p < 4; p++) begin
+      req_valid[p] = 1'b0;
+      req_data[p] = '0;
+      rsp_ready[p] = 1'b0;
+      presented[p] = 1'b0;
+      gap_left[p] = 0;
+      rsp_wait[p] = 1'b0;
+      rsp_count_port[p] = 0;
+    end
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'd2654435761;
+    void'(rnd());
+    sb = new();
+    chk = new(sb);
+    sb_enable = 1'b1;
+    set_defaults();
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
+    sb.core_period = core_period;
+    min_reset_ns = 16.0 * ((core_period > link_period) ? core_period : link_period) + 0.05;
+    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 12000 : 8000;
+
+    // both resets at their minimum length from power-up
+    phase("both resets at their minimum length from power-up");
+    #(3.0);
+    both_reset_pulse(min_reset_ns);
+    wait_ready();
+    wait_link_up();
+
+    case (test)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "random":   test_random();
+      "recall":   test_recall();
+      "ecc":      test_ecc();
+      "resets":   test_resets();
+      "link":     test_link();
+      "order":    test_order();
+      "lockline": test_lockline();
+      default:    bench_fail($sformatf("unknown test %s", test));
+    endcase
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    wait_quiet();
+    chk.final_check($realtime);
+    sb = chk.primary();
+    $display("FIGURE cycles %0d", cyc);
+    $display("bench: %0d requests accepted, %0d responses, %0d recall messages, %0d acknowledgment flits",
+             accepted_count, rsp_count, msg_count, flit_count);
+    $display("bench: %0d reordered explanations, %0d forks, at most %0d explanations at once, %0d merged, %0d not followed",
+             sb.trials_extra, chk.forks, chk.most, chk.merges, chk.crowded);
+    if (bench_errors == 0 && chk.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench: %0d bench errors, %0d scoreboard mismatches", bench_errors, chk.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #(1.0);
+    forever begin
+      @(posedge core_clk);
+      if (cyc > max_cycles) begin
+        $display("bench: watchdog at %0d cycles, %0d requests open", cyc, open_chains);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (open_chains > 0 && !core_in_reset && cyc - last_rsp_cycle > 30000) begin
+        $display("bench: no response for 30000 cycles with %0d requests open", open_chains);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+tb/dir_ref_pkg.sv
+tb/dir_tb.sv
