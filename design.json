@@ -17,6 +17,7 @@
     "rtl/slice/slice_output_queue.sv",
     "rtl/slice/slice_plru_array.sv",
     "rtl/slice/slice_plru_victim.sv",
+    "rtl/slice/slice_reservation.sv",
     "rtl/slice/slice_row_write.sv",
     "rtl/slice/slice_way_match.sv",
     "rtl/top/ack_fifo.sv",
@@ -75,14 +76,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=random",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=recall",
       "+test=ecc",
-      "+test=link_reset",
-      "+test=resets",
-      "+test=review"
-    ]
+      "+test=resets +seed=3",
+      "+test=link",
+      "+test=order",
+      "+test=lockline"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/dir_ref_pkg.sv",
