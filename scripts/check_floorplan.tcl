@@ -234,10 +234,10 @@ proc through_buffers {net pin {inversions 0}} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
-        lappend found {*}[through_buffers $out $pin [expr {$inversions + [string match INV* $master]}]]
+        lappend found {*}[through_buffers $out $pin [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]]
       }
     } elseif {[[$iterm getMTerm] getName] eq $pin} {
       lappend found [list $inst $inversions]
