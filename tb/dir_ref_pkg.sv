@@ -13,8 +13,11 @@ package dir_ref_pkg;
   localparam bit [3:0] RSP_DONE    = 4'd2;
   localparam bit [3:0] RSP_RETRY   = 4'd3;
   localparam bit [3:0] RSP_ERROR   = 4'd4;
+  localparam bit [3:0] RSP_GRANT_R = 4'd8;
 
-  localparam int WAYS         = 8;
+  localparam int WAYS         = 10;
+  localparam int PLRU_STATES  = 512;
+  localparam int RESV_CYCLES  = 4096;
   localparam int SETS         = 256;
   localparam int SLICES       = 4;
   localparam int PORTS        = 4;
@@ -41,6 +44,7 @@ package dir_ref_pkg;
   localparam int RQ_LOST     = 5;
 
   localparam real T_NEVER = 1.0e30;
+  bit resv_trace;
 
   typedef struct packed {
     bit [23:0] tag;
@@ -66,7 +70,7 @@ package dir_ref_pkg;
 
   typedef struct {
     way_t       w[WAYS];
-    bit [127:0] plru;
+    bit [PLRU_STATES-1:0] plru;
     grant_rec_t grants[$];
   } set_t;
 
@@ -214,10 +218,10 @@ package dir_ref_pkg;
     return e;
   endfunction
 
-  function automatic bit [33:0] image(entry_t e, int way, bit cpl);
-    bit [2:0] w;
-    w = way[2:0];
-    return {e.state, e.coarse, e.count, e.sharers, w, cpl};
+  function automatic bit [33:0] image(entry_t e, int way);
+    bit [3:0] w;
+    w = way[3:0];
+    return {e.state, e.coarse, e.count, e.sharers, w};
   endfunction
 
   // pointer slots past the count carry no meaning, so they are not compared
@@ -233,37 +237,44 @@ package dir_ref_pkg;
   endfunction
 
   // pseudo-LRU tree
-  function automatic int plru_victim(bit [6:0] p);
+  function automatic int plru_victim(bit [8:0] p);
     int a;
     int b;
     int c;
-    a = p[0];
-    b = p[1 + a];
-    c = p[3 + 2*a + b];
+    if (p[0]) return 8 + int'(p[8]);
+    a = p[1];
+    b = p[2 + a];
+    c = p[4 + 2*a + b];
     return a*4 + b*2 + c;
   endfunction
 
-  function automatic bit [6:0] plru_touch(bit [6:0] p, int w);
+  function automatic bit [8:0] plru_touch(bit [8:0] p, int w);
     int a;
     int b;
     int c;
+    if (w >= 8) begin
+      p[0] = 1'b0;
+      p[8] = !(w[0]);
+      return p;
+    end
     a = (w >> 2) & 1;
     b = (w >> 1) & 1;
     c = w & 1;
-    p[0] = !a;
-    p[1 + a] = !b;
-    p[3 + 2*a + b] = !c;
+    p[0] = 1'b1;
+    p[1] = !a;
+    p[2 + a] = !b;
+    p[4 + 2*a + b] = !c;
     return p;
   endfunction
 
-  function automatic bit [127:0] plru_set_touch(bit [127:0] s, int w);
-    bit [127:0] r;
-    bit [6:0] v7;
+  function automatic bit [PLRU_STATES-1:0] plru_set_touch(bit [PLRU_STATES-1:0] s, int w);
+    bit [PLRU_STATES-1:0] r;
+    bit [8:0] v9;
     r = '0;
-    for (int v = 0; v < 128; v++) begin
+    for (int v = 0; v < PLRU_STATES; v++) begin
       if (s[v]) begin
-        v7 = v[6:0];
-        r[plru_touch(v7, w)] = 1'b1;
+        v9 = v[8:0];
+        r[plru_touch(v9, w)] = 1'b1;
       end
     end
     return r;
@@ -380,6 +391,19 @@ package dir_ref_pkg;
     int      ordinal_of[longint];
     dir_scoreboard sb;
 
+    // retry reservation: one line and requester per slice
+    bit        resv_valid;
+    bit [33:0] resv_line;
+    bit [5:0]  resv_agent;
+    real       resv_expire;
+    bit        undo_resv_valid;
+    bit [33:0] undo_resv_line;
+    bit [5:0]  undo_resv_agent;
+    real       undo_resv_expire;
+    int        resv_events[3];
+    string     resv_log[$];
+    int        undo_resv_events[3];
+
     // undo log for trial orders
     bit      tracking;
     set_t    undo_sets[int];
@@ -425,6 +449,11 @@ package dir_ref_pkg;
       ordinal_of.delete();
       tracking = 1'b0;
       undo_sets.delete();
+      resv_valid = 1'b0;
+      resv_line = '0;
+      resv_agent = '0;
+      resv_expire = 0.0;
+      resv_events = '{0, 0, 0};
     endfunction
 
     function void copy_from(dir_slice_model o);
@@ -442,6 +471,11 @@ package dir_ref_pkg;
       inj_bit2 = o.inj_bit2;
       inj_two = o.inj_two;
       ordinal_of = o.ordinal_of;
+      resv_valid = o.resv_valid;
+      resv_line = o.resv_line;
+      resv_agent = o.resv_agent;
+      resv_expire = o.resv_expire;
+      resv_events = o.resv_events;
       tracking = 1'b0;
       undo_sets.delete();
     endfunction
@@ -455,13 +489,14 @@ package dir_ref_pkg;
           h = (h ^ longint'(sets[i].w[w].e)) * 64'd1099511628211;
           h = (h ^ longint'(sets[i].w[w].flip)) * 64'd1099511628211;
         end
-        h = (h ^ longint'(sets[i].plru[63:0]) ^ longint'(sets[i].plru[127:64])) * 64'd1099511628211;
+        for (int k = 0; k < PLRU_STATES / 64; k++) h = (h ^ longint'(sets[i].plru[64*k +: 64])) * 64'd1099511628211;
       end
       foreach (ctx[rid]) begin
         h = (h ^ longint'(rid) ^ (longint'(ctx[rid].state) << 8) ^ (longint'(ctx[rid].deferred.size()) << 16)
                ^ (longint'(ctx[rid].replays.size()) << 24)) * 64'd1099511628211;
         foreach (ctx[rid].deferred[k]) h = (h ^ longint'(ctx[rid].deferred[k].req_id)) * 64'd1099511628211;
       end
+      if (resv_valid) h = (h ^ longint'(resv_line) ^ (longint'(resv_agent) << 40)) * 64'd1099511628211;
       h = (h ^ longint'(indices_used) ^ (longint'(deferred_used) << 8) ^ (corr_cnt << 16) ^ (uncorr_max << 40)) * 64'd1099511628211;
       return h;
     endfunction
@@ -478,6 +513,12 @@ package dir_ref_pkg;
       undo_umax = uncorr_max;
       undo_inj_armed = inj_armed;
       undo_ordinal_of = ordinal_of;
+      undo_resv_valid = resv_valid;
+      undo_resv_line = resv_line;
+      undo_resv_agent = resv_agent;
+      undo_resv_expire = resv_expire;
+      undo_resv_events = resv_events;
+      resv_log.delete();
     endfunction
 
     function void rollback();
@@ -491,11 +532,19 @@ package dir_ref_pkg;
       uncorr_max = undo_umax;
       inj_armed = undo_inj_armed;
       ordinal_of = undo_ordinal_of;
+      resv_valid = undo_resv_valid;
+      resv_line = undo_resv_line;
+      resv_agent = undo_resv_agent;
+      resv_expire = undo_resv_expire;
+      resv_events = undo_resv_events;
+      resv_log.delete();
       tracking = 1'b0;
       undo_sets.delete();
     endfunction
 
     function void commit();
+      foreach (resv_log[i]) $display("[%0t] reservation slice %0d: %s", $time, slice, resv_log[i]);
+      resv_log.delete();
       tracking = 1'b0;
       undo_sets.delete();
     endfunction
@@ -506,7 +555,7 @@ package dir_ref_pkg;
     endfunction
 
     // read side of a lookup: correction and counting
-    function void read_set(ref set_t s, input bit isolated, output bit [7:0] bad, output bit unsupported);
+    function void read_set(ref set_t s, input bit isolated, output bit [WAYS-1:0] bad, output bit unsupported);
       int c;
       bad = '0;
       unsupported = 1'b0;
@@ -527,7 +576,9 @@ package dir_ref_pkg;
 
     // write side: the armed injection lands on this row write
     function void write_set(int i, set_t s);
-      if (inj_armed) begin
+      if (inj_armed && inj_way >= WAYS) begin
+        inj_armed = 1'b0;
+      end else if (inj_armed) begin
         s.w[inj_way].flip[inj_bit1] = !s.w[inj_way].flip[inj_bit1];
         if (inj_two) s.w[inj_way].flip[inj_bit2] = !s.w[inj_way].flip[inj_bit2];
         inj_armed = 1'b0;
@@ -576,10 +627,52 @@ package dir_ref_pkg;
       r.rsp_port = op.port;
     endfunction
 
+    // the reservation blocks another request of its set; it lapses 4,096 cycles after it was taken
+    function bit resv_blocks(lk_op_t op, bit [33:0] a);
+      if (!resv_valid) return 1'b0;
+      if (addr_set(a) != addr_set(resv_line)) return 1'b0;
+      if (req_agent(op.data) == resv_agent && a == resv_line) return 1'b0;
+      resv_events[1]++;
+      if (resv_trace) resv_log.push_back($sformatf("holds back %016h kind %0d", op.data, op.kind));
+      return 1'b1;
+    endfunction
+
+    function void resv_update(lk_op_t op, bit [33:0] a, bit [5:0] agent, ref lk_res_t r);
+      bit [3:0] code;
+      bit [3:0] opc;
+      if (!r.rsp) return;
+      code = r.rsp_data[63:60];
+      opc = req_op(op.data);
+      if (code == RSP_RETRY) begin
+        if (!resv_valid && ((opc == OP_RD_EXCL && r.rsp_data[1:0] == 2'd0) ||
+                            ((opc == OP_RD_EXCL || opc == OP_RD_SHARED) && r.rsp_data[1:0] == 2'd3))) begin
+          resv_valid = 1'b1;
+          resv_events[0]++;
+          if (resv_trace) resv_log.push_back($sformatf("taken by %016h (agent %0d line %0h) answered %016h lo %0t", op.data, agent, a, r.rsp_data, op.lo));
+          resv_line = a;
+          resv_agent = agent;
+          resv_expire = ((op.hi < T_NEVER) ? op.hi : op.lo + 100.0 * sb.core_period) + real'(RESV_CYCLES) * sb.core_period;
+        end
+      end else if (resv_valid && a == resv_line && agent == resv_agent) begin
+        if (resv_trace) resv_log.push_back($sformatf("released by %016h kind %0d answered %016h", op.data, op.kind, r.rsp_data));
+        resv_valid = 1'b0;
+      end
+    endfunction
+
     function lk_res_t lookup(lk_op_t op);
       bit [3:0] opc;
       lk_res_t r;
-      if (op.kind == LK_CPL) return cpl_lookup(op);
+      if (resv_valid && op.lo < T_NEVER && op.lo >= resv_expire) begin
+        resv_valid = 1'b0;
+        resv_events[2]++;
+      end
+      if (op.kind == LK_CPL) begin
+        ctx_t cc;
+        cc = ctx[op.rid];
+        r = cpl_lookup(op);
+        if (cc.kind == 0) resv_update(op, cc.line, cc.requester, r);
+        return r;
+      end
       if (op.kind == LK_REPLAY) begin
         ctx_t c;
         deferred_used--;
@@ -600,7 +693,9 @@ package dir_ref_pkg;
         respond(r, op, RSP_ERROR, 34'd1);
         return r;
       end
-      return line_lookup(op);
+      r = line_lookup(op);
+      resv_update(op, req_addr(op.data), req_agent(op.data), r);
+      return r;
     endfunction
 
     function lk_res_t cfg_lookup(lk_op_t op);
@@ -612,10 +707,10 @@ package dir_ref_pkg;
         respond(r, op, RSP_DONE, 34'd0);
       end else if (cop == 3'd2) begin
         inj_armed = 1'b1;
-        inj_way = int'(op.data[51:49]);
-        inj_bit1 = int'(op.data[48:43]);
-        inj_bit2 = int'(op.data[42:37]);
-        inj_two = op.data[36];
+        inj_way = int'(op.data[51:48]);
+        inj_bit1 = int'(op.data[47:42]);
+        inj_bit2 = int'(op.data[41:36]);
+        inj_two = op.data[35];
         respond(r, op, RSP_DONE, 34'd0);
       end else if (cop == 3'd3) begin
         respond(r, op, RSP_DONE, 34'd0);
@@ -632,7 +727,7 @@ package dir_ref_pkg;
     function lk_res_t line_lookup(lk_op_t op);
       lk_res_t r;
       set_t s;
-      bit [7:0] bad;
+      bit [WAYS-1:0] bad;
       bit unsupported;
       bit [3:0] opc;
       bit [33:0] a;
@@ -695,7 +790,7 @@ package dir_ref_pkg;
           n.state = 2'd2;
           n.count = 3'd1;
           n.sharers[5:0] = req;
-          respond(r, op, RSP_GRANT_E, image(e, hit, 1'b0));
+          respond(r, op, RSP_GRANT_E, image(e, hit));
           r.care[33:0] = image_care(e);
           grant_plru(s, hit, op);
         end else if (opc == OP_RD_SHARED) begin
@@ -719,7 +814,7 @@ package dir_ref_pkg;
             end
           end
           if (found) begin
-            respond(r, op, RSP_GRANT_S, image(e, hit, 1'b0));
+            respond(r, op, RSP_GRANT_S, image(e, hit));
             r.care[33:0] = image_care(e);
             grant_plru(s, hit, op);
           end else if (!op.policy) begin
@@ -728,11 +823,13 @@ package dir_ref_pkg;
             n.sharers = '0;
             for (int j = 0; j < 4; j++) n.sharers[ptr(e, j) >> 2] = 1'b1;
             n.sharers[req >> 2] = 1'b1;
-            respond(r, op, RSP_GRANT_S, image(e, hit, 1'b0));
+            respond(r, op, RSP_GRANT_S, image(e, hit));
             r.care[33:0] = image_care(e);
             grant_plru(s, hit, op);
           end else if (indices_used >= INDICES) begin
             respond(r, op, RSP_RETRY, 34'd1);
+          end else if (a == resv_line && resv_blocks(op, a)) begin
+            respond(r, op, RSP_RETRY, 34'd0);
           end else begin
             // pointer overflow in a recall region
             ctx_t c;
@@ -780,7 +877,7 @@ package dir_ref_pkg;
               end
             end
           end
-          respond(r, op, RSP_DONE, image(e, hit, 1'b0));
+          respond(r, op, RSP_DONE, image(e, hit));
           r.care[33:0] = image_care(e);
         end
         s.w[hit].e = n;
@@ -811,6 +908,11 @@ package dir_ref_pkg;
           if (s.w[w].e.state == 0 && s.w[w].e.busy) any_busy_inv = 1'b1;
           if (!s.w[w].e.busy) all_busy = 1'b0;
         end
+        if (free >= 0 && resv_blocks(op, a)) begin
+          respond(r, op, RSP_RETRY, 34'd3);
+          write_set(si, s);
+          return r;
+        end
         if (free >= 0) begin
           n = '0;
           n.tag = atag;
@@ -819,7 +921,7 @@ package dir_ref_pkg;
           n.sharers[5:0] = req;
           s.w[free].e = n;
           s.w[free].rid = -1;
-          respond(r, op, (opc == OP_RD_EXCL) ? RSP_GRANT_E : RSP_GRANT_S, image('0, free, 1'b0));
+          respond(r, op, (opc == OP_RD_EXCL) ? RSP_GRANT_E : RSP_GRANT_S, image('0, free));
           grant_plru(s, free, op);
           write_set(si, s);
           return r;
@@ -839,18 +941,23 @@ package dir_ref_pkg;
           write_set(si, s);
           return r;
         end
+        if (resv_blocks(op, a)) begin
+          respond(r, op, RSP_RETRY, 34'd3);
+          write_set(si, s);
+          return r;
+        end
         begin
           // eviction of the pseudo-LRU victim
-          bit [7:0] cand;
+          bit [WAYS-1:0] cand;
           int ncand;
           int v;
           ctx_t c;
           entry_t ev;
-          bit [127:0] keep;
+          bit [PLRU_STATES-1:0] keep;
           cand = '0;
-          for (int p = 0; p < 128; p++) begin
+          for (int p = 0; p < PLRU_STATES; p++) begin
             if (s.plru[p]) begin
-              v = choose_victim(s, p[6:0]);
+              v = choose_victim(s, p[8:0]);
               cand[v] = 1'b1;
             end
           end
@@ -866,7 +973,7 @@ package dir_ref_pkg;
             end
           end
           keep = '0;
-          for (int p = 0; p < 128; p++) if (s.plru[p] && choose_victim(s, p[6:0]) == v) keep[p] = 1'b1;
+          for (int p = 0; p < PLRU_STATES; p++) if (s.plru[p] && choose_victim(s, p[8:0]) == v) keep[p] = 1'b1;
           s.plru = keep;
           ev = s.w[v].e;
           c.kind = 1;
@@ -908,7 +1015,7 @@ package dir_ref_pkg;
       end
     endfunction
 
-    function int choose_victim(set_t s, bit [6:0] p);
+    function int choose_victim(set_t s, bit [8:0] p);
       int v;
       v = plru_victim(p);
       if (!s.w[v].e.busy) return v;
@@ -926,7 +1033,7 @@ package dir_ref_pkg;
     function lk_res_t cpl_lookup(lk_op_t op);
       lk_res_t r;
       set_t s;
-      bit [7:0] bad;
+      bit [WAYS-1:0] bad;
       bit unsupported;
       ctx_t c;
       int w;
@@ -959,7 +1066,7 @@ package dir_ref_pkg;
           n.busy = 1'b0;
           s.w[w].e = n;
           s.w[w].rid = -1;
-          respond(r, rop, RSP_GRANT_S, image(n, w, 1'b1));
+          respond(r, rop, RSP_GRANT_R, image(n, w));
           grant_plru(s, w, op);
         end else begin
           respond(r, rop, RSP_ERROR, 34'd3);
@@ -1359,6 +1466,8 @@ package dir_ref_pkg;
         ke_order.delete();
         for (int k = ke_pref; k >= 0; k--) ke_order.push_back(k);
         for (int k = ke_pref + 1; k <= e.size(); k++) ke_order.push_back(k);
+        // engine lookups may also fall between the port's earlier requests and this one
+        if (preds.size() > 0) for (int k = 1; k <= e.size(); k++) ke_order.push_back(1000 + k);
 
         // requests of other streams: up to one that meets the same set, else the head, which may take a shared resource
         units.delete();
@@ -1424,8 +1533,10 @@ package dir_ref_pkg;
             bit ok;
             int last;
             int ke;
+            bit late;
             string why;
-            ke = ke_order[ko];
+            ke = ke_order[ko] % 1000;
+            late = ke_order[ko] >= 1000;
             if (pass == 1 && (ci != 0 || ko != 0)) continue;
             if (pass == 1 && pick < 0) continue;
             steps.delete();
@@ -1434,13 +1545,14 @@ package dir_ref_pkg;
             why = "";
             m[s].checkpoint();
 
-            for (int k = 0; k < ke && ok; k++) ok = trial_step(s, e[k], steps, blocked);
+            if (!late) for (int k = 0; k < ke && ok; k++) ok = trial_step(s, e[k], steps, blocked);
             for (int ui = 0; ui < combos[ci].size(); ui++) begin
               for (int k = 0; k < units[combos[ci][ui]].size(); k++) begin
                 if (ok) ok = trial_step(s, port_op(units[combos[ci][ui]][k]), steps, blocked);
               end
             end
             foreach (preds[k]) if (ok) ok = trial_step(s, port_op(preds[k]), steps, blocked);
+            if (late) for (int k = 0; k < ke && ok; k++) ok = trial_step(s, e[k], steps, blocked);
             if (ok && reqs[x].state == RQ_NEW) begin
               lk_op_t xo;
               xo = port_op(x);
@@ -1749,7 +1861,7 @@ package dir_ref_pkg;
     endfunction
 
     // victim of an eviction that the tree bits leave open: the recall message tells
-    function int resolve_victim(int s, int si, set_t st, bit [7:0] cand);
+    function int resolve_victim(int s, int si, set_t st, bit [WAYS-1:0] cand);
       foreach (gens[g]) begin
         if (gens[g].slice != s || gens[g].kind != 1'b1 || gens[g].ctx_rid >= 0) continue;
         if (addr_set(gens[g].line) != si) continue;

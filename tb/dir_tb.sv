@@ -679,6 +679,27 @@ module dir_tb;
     end
   end
 
+  // port trace of resets, lk_active and credits
+  bit core_rst_q;
+  bit link_rst_q;
+  bit lk_active_trace;
+  int credit_pulses;
+
+  always @(posedge link_clk) begin
+    if (trace) begin
+      if (core_rst_n !== core_rst_q) $display("bench: link cycle %0d: core_rst_n %0b", lcyc, core_rst_n);
+      if (link_rst_n !== link_rst_q) $display("bench: link cycle %0d: link_rst_n %0b", lcyc, link_rst_n);
+      if (lk_active !== lk_active_trace) $display("bench: link cycle %0d: lk_active %0b (recall credits held %0d)", lcyc, lk_active, rcl_held);
+      if (lk_rcl_credit === 1'b1) begin
+        credit_pulses++;
+        if (credit_pulses % 8 == 0) $display("bench: link cycle %0d: %0d recall credits returned, %0d held", lcyc, credit_pulses, rcl_held);
+      end
+    end
+    core_rst_q = core_rst_n;
+    link_rst_q = link_rst_n;
+    lk_active_trace = lk_active;
+  end
+
   // --------------------------------------------------------------------------
   // reset behaviour at the ports
   int     core_low_cycles;
@@ -838,6 +859,20 @@ module dir_tb;
           end
           $display("bench: lk_active %0d, link buffer %0d, credits held %0d, acknowledgment credits %0d, waiting for the link rule %0d",
                    lk_active, lbuf.size(), rcl_held, ack_cred, wait_rule);
+          if (trace) begin
+            foreach (sb.reqs[i]) begin
+              if (sb.reqs[i].state != RQ_DONE && sb.reqs[i].state != RQ_LOST) begin
+                int rs;
+                int g;
+                rs = sb.reqs[i].slice;
+                g = (sb.reqs[i].rid >= 0 && sb.m[rs].ctx.exists(sb.reqs[i].rid)) ? sb.gen_of_ctx(rs, sb.reqs[i].rid) : -2;
+                $display("bench: model request %016h port %0d accepted at %0t: state %0d, recall %0d, message generation %0d, owed %0d",
+                         sb.reqs[i].data, sb.reqs[i].port, sb.reqs[i].t_acc, sb.reqs[i].state, sb.reqs[i].rid, g,
+                         (g >= 0) ? sb.gens[g].owed : -1);
+              end
+            end
+            for (int q = 0; q < 4; q++) $display("bench: model slice %0d: %0d indices used, %0d deferred places used", q, sb.m[q].indices_used, sb.m[q].deferred_used);
+          end
         end
         return;
       end
@@ -881,10 +916,10 @@ module dir_tb;
   function int cfg_inject(int port, int slice, int way, int bit1, int bit2, bit two);
     bit [63:0] d;
     d = cfg_word(slice, 3'd2);
-    d[51:49] = way[2:0];
-    d[48:43] = bit1[5:0];
-    d[42:37] = bit2[5:0];
-    d[36] = two;
+    d[51:48] = way[3:0];
+    d[47:42] = bit1[5:0];
+    d[41:36] = bit2[5:0];
+    d[35] = two;
     return send_raw(port, d, 1'b1);
   endfunction
 
@@ -1085,22 +1120,33 @@ module dir_tb;
   // one request at a time through an idle directory
   task automatic test_latency();
     int worst;
+    int worst_phase[2];
     worst = 0;
-    for (int s = 0; s < 4; s++) begin
-      for (int p = 0; p < 4; p++) begin
-        int c;
-        int lat;
-        for (int q = 0; q < 4; q++) force_ready[q] = 1'b1;
-        c = send(p, OP_RD_SHARED, line_of(s, 4 * s + p, 24'h000100 + 24'(p)), 6'(p));
-        wait_chain(c);
-        lat = int'(chain_rsp_cycle[c] - chain_acc_cycle[c]);
-        if (lat > worst) worst = lat;
-        $display("bench: idle latency port %0d slice %0d: %0d cycles", p, s, lat);
-        cycles(20);
-      end
+    worst_phase = '{0, 0};
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b1;
+    // each port and slice twice, accepted in an even and an odd cycle, to meet both phases of the read slot
+    for (int k = 0; k < 32; k++) begin
+      int s;
+      int p;
+      int c;
+      int lat;
+      int ph;
+      s = (k / 2) % 4;
+      p = (k / 8) % 4;
+      cycles(20);
+      if ((cyc + k) % 2 == 1) cycles(1);
+      c = send(p, OP_RD_SHARED, line_of(s, 4 * s + p, 24'h000100 + 24'(k)), 6'(p));
+      wait_chain(c);
+      lat = int'(chain_rsp_cycle[c] - chain_acc_cycle[c]);
+      ph = int'(chain_acc_cycle[c] % 2);
+      if (lat > worst) worst = lat;
+      if (lat > worst_phase[ph]) worst_phase[ph] = lat;
+      $display("bench: idle latency port %0d slice %0d, accepted in an %s cycle: %0d cycles", p, s, ph ? "odd" : "even", lat);
     end
+    $display("bench: idle latency worst %0d cycles after an even acceptance, %0d after an odd one", worst_phase[0], worst_phase[1]);
     $display("FIGURE idle_latency_cycles %0d", worst);
-    if (worst > 10) $display("bench: idle latency %0d cycles above the goal of 10", worst);
+    if (worst > 10) bench_fail($sformatf("idle latency %0d cycles, above the budget of 10", worst));
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b0;
     table_walk();
   endtask
 
@@ -1190,10 +1236,10 @@ module dir_tb;
     return int'(ptr(e, 0));
   endfunction
 
-  function int single_plru(bit [127:0] pl);
+  function int single_plru(bit [PLRU_STATES-1:0] pl);
     int v;
     v = -1;
-    for (int k = 0; k < 128; k++) begin
+    for (int k = 0; k < PLRU_STATES; k++) begin
       if (pl[k]) begin
         if (v >= 0) return -1;
         v = k;
@@ -1215,7 +1261,7 @@ module dir_tb;
         bench_fail($sformatf("tree bits of slice %0d set %0d not known exactly", s, set));
         return;
       end
-      v = sb.m[s].choose_victim(st, pv[6:0]);
+      v = sb.m[s].choose_victim(st, pv[8:0]);
       if (v == target) return;
       step(owner(set), OP_RD_SHARED, mk_addr(s, set, st.w[v].e.tag), holder(st.w[v].e));
     end
@@ -1308,12 +1354,13 @@ module dir_tb;
       for (int a = 2; a <= 5; a++) last = send(2, OP_RD_SHARED, l, 6'(a));
       wait_chain(last);
     end
+    stop_bg();
     wait_quiet();
   endtask
 
   // --------------------------------------------------------------------------
   // uniformly random addresses: head-of-line blocking sets the rate
-  task automatic random_traffic(int window, int pool, int recall_pct, output int figure);
+  task automatic random_traffic(int window, int pool, int recall_pct, int sets, output int figure);
     int start_rsp;
     int warm;
     warm = 200;
@@ -1326,7 +1373,7 @@ module dir_tb;
           int set;
           bit [23:0] tag;
           s = urange(0, 3);
-          set = 4 * urange(0, 63) + p;
+          set = 4 * urange(0, sets - 1) + p;
           tag = (chance(recall_pct) ? 24'h400000 : 24'h000000) + 24'(urange(0, pool - 1));
           void'(send(p, random_op(60, 20), line_of(s, set, tag), 6'(urange(0, 63))));
         end
@@ -1338,7 +1385,7 @@ module dir_tb;
   task automatic test_random();
     int f;
     int dummy;
-    random_traffic(1200, 6, 0, f);
+    random_traffic(1200, 6, 0, 64, f);
     $display("FIGURE random_responses_per_kcycle %0d", f);
     wait_quiet();
 
@@ -1359,7 +1406,7 @@ module dir_tb;
     stale_pct = 15;
     excess_pct = 25;
     zero_pct = 10;
-    random_traffic(1800, 12, 50, dummy);
+    random_traffic(1800, 12, 50, 64, dummy);
     wait_quiet();
     $display("bench: stale slots %0d, counts above owed %0d", stale_sent, excess_sent);
   endtask
@@ -1391,16 +1438,16 @@ module dir_tb;
     step(1, OP_RD_SHARED, l, 10);
     step(1, OP_RD_EXCL, l, 11);
 
-    // every way busy: overflows in all eight ways, then a miss
-    phase("every way busy: overflows in all eight ways, then a miss");
+    // every way busy: overflows in all ten ways, then a miss
+    phase("every way busy: overflows in all ten ways, then a miss");
     s = 3;
     set = 4 * 5 + 1;
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       ag = '{1, 2, 3, 4};
       readers(line_of(s, set, 24'h800400 + 24'(w)), ag);
     end
     ack_hold = 1'b1;
-    for (int w = 0; w < 8; w++) c = send(1, OP_RD_SHARED, line_of(s, set, 24'h800400 + 24'(w)), 6'd9);
+    for (int w = 0; w < WAYS; w++) c = send(1, OP_RD_SHARED, line_of(s, set, 24'h800400 + 24'(w)), 6'd9);
     cycles(60);
     c = send(1, OP_RD_SHARED, line_of(s, set, 24'h800500), 6'd9, 1'b0, 1'b1);
     wait_chain(c);
@@ -1454,11 +1501,11 @@ module dir_tb;
     ack_hold = 1'b0;
     wait_quiet();
 
-    // a set of eight ways: pointer, coarse and exclusive victims, deferral order
-    phase("a set of eight ways: pointer, coarse and exclusive victims, deferral order");
+    // a set of ten ways: pointer, coarse and exclusive victims, deferral order
+    phase("a set of ten ways: pointer, coarse and exclusive victims, deferral order");
     s = 2;
     set = 4 * 2 + 2;
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       bit [33:0] a;
       a = line_of(s, set, 24'h000200 + 24'(w));
       if (w == 3) begin
@@ -1481,11 +1528,15 @@ module dir_tb;
         make_victim(s, set, targets[r]);
         wait_quiet();
         ack_hold = 1'b1;
+        // the miss is resent until it is granted, which also releases its reservation of the set
         miss = line_of(s, set, 24'h000300 + 24'(r));
-        c = send(2, OP_RD_SHARED, miss, 6'd50, 1'b0, 1'b1);
-        wait_chain(c);
+        c = send(2, OP_RD_SHARED, miss, 6'd50);
+        found = 1'b0;
+        for (int n = 0; n < 400 && !found; n++) begin
+          @(posedge core_clk);
+          v = evicting(s, set, found);
+        end
         cycles(4);
-        v = evicting(s, set, found);
         if (!found) begin
           bench_fail("no eviction started");
         end else begin
@@ -1645,7 +1696,7 @@ module dir_tb;
     // an eviction whose victim way turns uncorrectable while it is in flight
     phase("an eviction whose victim way turns uncorrectable while it is in flight");
     set = 4 * 11 + 1;
-    for (int w = 0; w < 8; w++) step_iso(p, OP_RD_SHARED, line_of(s, set, 24'h000900 + 24'(w)), 20 + w);
+    for (int w = 0; w < WAYS; w++) step_iso(p, OP_RD_SHARED, line_of(s, set, 24'h000900 + 24'(w)), 20 + w);
     make_victim(s, set, 4);
     wait_quiet();
     ack_hold = 1'b1;
@@ -1733,7 +1784,7 @@ module dir_tb;
       s = 1;
       set = 4 * 12 + 1;
       join_pct = 0;
-      for (int w = 0; w < 8; w++) begin
+      for (int w = 0; w < WAYS; w++) begin
         if (w == 2) begin
           ag = '{3, 17, 40, 62};
           readers(line_of(s, set, 24'h000a00 + 24'(w)), ag);
@@ -1749,6 +1800,8 @@ module dir_tb;
       wait_chain(c);
       cycles(4);
       v = evicting(s, set, found);
+      // resent later so that the reservation of the set is released
+      void'(send(1, OP_RD_SHARED, line_of(s, set, 24'h000a50), 6'd8));
       c = send(1, OP_RD_SHARED, v, 6'd9);
       wait_gen(v, 1'b1);
       cycles(40);
@@ -1919,7 +1972,7 @@ module dir_tb;
     join_pct = 100;
     s = 0;
     set = 4 * 20;
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       if (w == 1) begin
         ag.delete();
         for (int g = 0; g < 16; g++) ag.push_back(4 * g + (g % 4));
@@ -2016,6 +2069,66 @@ module dir_tb;
     cycles(10);
     step(2, OP_EVICT, l, 7);
     step(2, OP_RD_SHARED, l, 9);
+    wait_quiet();
+    test_reservation();
+  endtask
+
+  // a request that is sent once and must get this answer
+  task automatic expect_once(int p, bit [3:0] op, bit [33:0] a, int agent, bit [3:0] code, int reason, string what);
+    int c;
+    c = send(p, op, a, 6'(agent), 1'b0, 1'b1);
+    wait_chain(c);
+    if (chain_rsp[c][63:60] != code || (reason >= 0 && chain_rsp[c][1:0] != 2'(reason)))
+      bench_fail($sformatf("%s: answer %016h, expected code %0d reason %0d", what, chain_rsp[c], code, reason));
+    cycles(6);
+  endtask
+
+  // the retry reservation: taken, holding back others, released by the grant and by time
+  task automatic test_reservation();
+    bit [33:0] l;
+    bit [33:0] m;
+    int s;
+    int set;
+    int c;
+    int ag[$];
+
+    phase("a writer retried on a line under recall reserves it");
+    s = 1;
+    set = 4 * 9 + 1;
+    l = line_of(s, set, 24'h800130);
+    ag = '{1, 2, 3, 4};
+    readers(l, ag);
+    wait_quiet();
+    ack_hold = 1'b1;
+    c = send(1, OP_RD_SHARED, l, 6'd5);
+    wait_gen(l, 1'b0);
+    cycles(10);
+    expect_once(1, OP_RD_EXCL, l, 60, RSP_RETRY, 0, "write to a line under recall");
+    expect_once(1, OP_RD_EXCL, l, 61, RSP_RETRY, 0, "second write to a line under recall");
+    ack_hold = 1'b0;
+    wait_chain(c);
+    cycles(10);
+    expect_once(1, OP_RD_SHARED, l, 6, RSP_RETRY, 0, "overflow of the reserved line by another agent");
+    expect_once(1, OP_RD_SHARED, line_of(s, set, 24'h000131), 7, RSP_RETRY, 3, "allocation in the reserved set");
+    expect_once(1, OP_RD_SHARED, line_of(s, set, 24'h000132), 60, RSP_RETRY, 3, "allocation in the reserved set by the reserving agent");
+    expect_once(1, OP_RD_SHARED, line_of(s, set + 4, 24'h000131), 7, RSP_GRANT_S, -1, "allocation in another set");
+    expect_once(1, OP_RD_SHARED, l, 1, RSP_GRANT_S, -1, "read by a sharer of the reserved line");
+    expect_once(1, OP_RD_EXCL, l, 60, RSP_GRANT_E, -1, "resent write of the reserving agent");
+    expect_once(1, OP_RD_SHARED, line_of(s, set, 24'h000131), 7, RSP_GRANT_S, -1, "allocation after the release");
+    wait_quiet();
+
+    phase("a miss that starts an eviction reserves the set until the reservation lapses");
+    s = 2;
+    set = 4 * 9 + 2;
+    for (int w = 0; w < WAYS; w++) step(2, OP_RD_SHARED, line_of(s, set, 24'h000140 + 24'(w)), 9);
+    wait_quiet();
+    m = line_of(s, set, 24'h000150);
+    expect_once(2, OP_RD_SHARED, m, 62, RSP_RETRY, 3, "miss in a full set");
+    wait_quiet();
+    expect_once(2, OP_RD_SHARED, line_of(s, set, 24'h000151), 63, RSP_RETRY, 3, "miss of another agent in the reserved set");
+    expect_once(2, OP_RD_EXCL, line_of(s, set, 24'h000141), 63, RSP_GRANT_E, -1, "hit in the reserved set");
+    cycles(4096 + 200);
+    expect_once(2, OP_RD_SHARED, line_of(s, set, 24'h000151), 63, RSP_GRANT_S, -1, "miss after the reservation lapsed");
     wait_quiet();
   endtask
 
@@ -2132,6 +2245,7 @@ module dir_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    resv_trace = $test$plusargs("resv_trace");
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'd2654435761;
     void'(rnd());
     sb = new();
@@ -2141,7 +2255,7 @@ module dir_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
     sb.core_period = core_period;
     min_reset_ns = 16.0 * ((core_period > link_period) ? core_period : link_period) + 0.05;
-    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 12000 : 8000;
+    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 20000 : (test == "order") ? 11000 : 8000;
 
     // both resets at their minimum length from power-up
     phase("both resets at their minimum length from power-up");
@@ -2175,6 +2289,20 @@ module dir_tb;
              accepted_count, rsp_count, msg_count, flit_count);
     $display("bench: %0d reordered explanations, %0d forks, at most %0d explanations at once, %0d merged, %0d not followed",
              sb.trials_extra, chk.forks, chk.most, chk.merges, chk.crowded);
+    begin
+      int taken;
+      int held;
+      int lapsed;
+      taken = 0;
+      held = 0;
+      lapsed = 0;
+      for (int q = 0; q < 4; q++) begin
+        taken += sb.m[q].resv_events[0];
+        held += sb.m[q].resv_events[1];
+        lapsed += sb.m[q].resv_events[2];
+      end
+      $display("bench: retry reservations %0d taken, %0d lookups held back, %0d lapsed", taken, held, lapsed);
+    end
     if (bench_errors == 0 && chk.errors == 0) begin
       $display("BENCH PASS");
     end else begin
