@@ -58,6 +58,7 @@ endef
 FORCE:
 
 .PHONY: all synth-slice synth-top floorplan-slice place-slice detail-slice place-top \
+	cts-slice route-slice final-slice cts-top route-top final-top gds routed-pictures signoff \
 	equiv-slice check-floorplan check-floorplan-slice check-floorplan-top views-slice trial pictures ci \
 	clean-slice clean-top FORCE
 all: detail-slice
@@ -109,6 +110,21 @@ floorplan-slice: $(SLICE)/3_pdn.odb
 place-slice: $(SLICE)/5_scan_stitch.odb
 detail-slice: $(SLICE)/6_detail_place.odb
 
+# From the clock tree on, both corners are timed in one session, and after
+# it the SDC reads the clocks as propagated.
+SLICE_TREE_ENV = $(SLICE_LAYOUT_ENV) CORNERS="slow fast" FAST_MACRO_LIBS="$(SLICE_MACRO_LIBS)"
+SLICE_ROUTE_ENV = $(SLICE_TREE_ENV) CLOCK_TREE_BUILT=1
+$(eval $(call layout_stage,$(SLICE),7_clock_tree,flow/clock_tree.tcl,$(SLICE)/6_detail_place.odb,$(SLICE_TREE_ENV),SLICE_FLOW))
+$(eval $(call layout_stage,$(SLICE),8_global_route,flow/global_route.tcl,$(SLICE)/7_clock_tree.odb,$(SLICE_ROUTE_ENV),SLICE_FLOW))
+$(eval $(call layout_stage,$(SLICE),9_detail_route,flow/detail_route.tcl,$(SLICE)/8_global_route.odb,$(SLICE_ROUTE_ENV),SLICE_FLOW))
+$(eval $(call layout_stage,$(SLICE),10_fill,flow/fill.tcl,$(SLICE)/9_detail_route.odb,$(SLICE_ROUTE_ENV),SLICE_FLOW))
+$(eval $(call layout_stage,$(SLICE),11_eco,flow/eco.tcl,$(SLICE)/10_fill.odb,$(SLICE_ROUTE_ENV),SLICE_FLOW))
+$(eval $(call layout_stage,$(SLICE),final,flow/final.tcl,$(SLICE)/11_eco.odb,$(SLICE_ROUTE_ENV),SLICE_FLOW))
+
+cts-slice: $(SLICE)/7_clock_tree.odb
+route-slice: $(SLICE)/9_detail_route.odb
+final-slice: $(SLICE)/final.odb
+
 clean-slice:
 	rm -rf $(SLICE)
 
@@ -125,7 +141,8 @@ TOP := $(BUILD)/dir_top
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 TOP_MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
 TOP_SDC := constraints/dir_top.func.sdc constraints/dir_top.sdc constraints/derates.sdc
-TOP_FLOW := flow/load.tcl flow/settings/dir_top.tcl $(TOP_SDC) $(SLICE)/views/dir_slice.lef $(SLICE)/views/dir_slice_SS.lib
+TOP_FLOW := flow/load.tcl flow/settings/dir_top.tcl $(TOP_SDC) $(SLICE)/views/dir_slice.lef \
+	$(SLICE)/views/dir_slice_SS.lib $(SLICE)/views/dir_slice_FF.lib
 TOP_LAYOUT_ENV = DESIGN=dir_top SETTINGS=flow/settings/dir_top.tcl \
 	SDC_FILE=constraints/dir_top.func.sdc SDC_SCAN_FREE=1 \
 	MACRO_LEFS="$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef" \
@@ -146,17 +163,17 @@ $(TOP)/synth/dir_top.v: $(TOP)/stamps/synth.sha
 	DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(@D))
 	@grep -h "^cells\|^area\|^worst" $(@D)/reports/results.txt
 
-# Views of the placed slice for the top, one corner a session
+# Views of the routed slice for the top, one corner a session
 views-slice: $(SLICE)/views/dir_slice.lef $(foreach corner,SS TT FF,$(SLICE)/views/dir_slice_$(corner).lib)
 
-$(SLICE)/views/dir_slice.lef: $(SLICE)/6_detail_place.odb flow/slice_views.tcl
+$(SLICE)/views/dir_slice.lef: $(SLICE)/final.odb flow/slice_views.tcl
 	@mkdir -p $(@D)
-	$(SLICE_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$(@D)/views.odb VIEW=lef VIEWS=$(@D) SDC_NO_DRIVERS=1 \
+	$(SLICE_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$(@D)/views.odb VIEW=lef VIEWS=$(@D) SDC_NO_DRIVERS=1 CLOCK_TREE_BUILT=1 \
 	$(call layout,flow/slice_views.tcl,$(SLICE)/logs/views_lef.log)
 
-$(SLICE)/views/dir_slice_%.lib: $(SLICE)/6_detail_place.odb flow/slice_views.tcl
+$(SLICE)/views/dir_slice_%.lib: $(SLICE)/final.odb flow/slice_views.tcl
 	@mkdir -p $(@D)
-	$(SLICE_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$(@D)/views.odb VIEW=$* VIEWS=$(@D) SDC_NO_DRIVERS=1 \
+	$(SLICE_LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$(@D)/views.odb VIEW=$* VIEWS=$(@D) SDC_NO_DRIVERS=1 CLOCK_TREE_BUILT=1 \
 	SLOW_LIBS="$(call corner_libs,$*)" \
 	$(call layout,flow/slice_views.tcl,$(SLICE)/logs/views_$*.log)
 
@@ -168,12 +185,45 @@ $(eval $(call layout_stage,$(TOP),5_scan_stitch,flow/scan_stitch.tcl,$(TOP)/4_gl
 $(eval $(call layout_stage,$(TOP),6_detail_place,flow/detail_place.tcl,$(TOP)/5_scan_stitch.odb,$(TOP_LAYOUT_ENV),TOP_FLOW))
 
 # The slice's views are inputs of every top stage, through the floorplan
-$(TOP)/stamps/1_floorplan.sha: $(SLICE)/views/dir_slice.lef $(SLICE)/views/dir_slice_SS.lib
+$(TOP)/stamps/1_floorplan.sha: $(SLICE)/views/dir_slice.lef $(SLICE)/views/dir_slice_SS.lib \
+	$(SLICE)/views/dir_slice_FF.lib
 
 place-top: $(TOP)/6_detail_place.odb
 
+TOP_TREE_ENV = $(TOP_LAYOUT_ENV) CORNERS="slow fast" \
+	FAST_MACRO_LIBS="$(TOP_MACRO_LIBS) $(SLICE)/views/dir_slice_FF.lib"
+TOP_ROUTE_ENV = $(TOP_TREE_ENV) CLOCK_TREE_BUILT=1
+$(eval $(call layout_stage,$(TOP),7_clock_tree,flow/clock_tree.tcl,$(TOP)/6_detail_place.odb,$(TOP_TREE_ENV),TOP_FLOW))
+$(eval $(call layout_stage,$(TOP),8_global_route,flow/global_route.tcl,$(TOP)/7_clock_tree.odb,$(TOP_ROUTE_ENV),TOP_FLOW))
+$(eval $(call layout_stage,$(TOP),9_detail_route,flow/detail_route.tcl,$(TOP)/8_global_route.odb,$(TOP_ROUTE_ENV),TOP_FLOW))
+$(eval $(call layout_stage,$(TOP),10_fill,flow/fill.tcl,$(TOP)/9_detail_route.odb,$(TOP_ROUTE_ENV),TOP_FLOW))
+$(eval $(call layout_stage,$(TOP),11_eco,flow/eco.tcl,$(TOP)/10_fill.odb,$(TOP_ROUTE_ENV),TOP_FLOW))
+$(eval $(call layout_stage,$(TOP),final,flow/final.tcl,$(TOP)/11_eco.odb,$(TOP_ROUTE_ENV),TOP_FLOW))
+
+cts-top: $(TOP)/7_clock_tree.odb
+route-top: $(TOP)/9_detail_route.odb
+final-top: $(TOP)/final.odb
+
 clean-top:
 	rm -rf $(TOP)
+
+# ---------------------------------------------------------------- GDS
+# KLayout merges the cells' layouts into the routed DEF with the platform's
+# layer map; the cells stay instances. The SRAM macros ship without a layout.
+# KLayout reads relative LEF paths from the DEF's folder, so every path is absolute.
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+stream = klayout -zz -r flow/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	-rd allow_empty="fakeram_* fakeregfile_*" -rd layout_def=$(1) -rd out=$(2) \
+	-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(3))" -rd layouts="$(abspath $(CELL_GDS) $(4))" > $(5) 2>&1 \
+	|| { tail $(5); exit 1; }
+
+gds: $(SLICE)/final.gds $(TOP)/final.gds
+
+$(SLICE)/final.gds: $(SLICE)/final.odb flow/stream_gds.py
+	$(call stream,$(SLICE)/final.def,$@,$(SLICE_MACRO_LEFS),,$(SLICE)/logs/gds.log)
+
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds flow/stream_gds.py
+	$(call stream,$(TOP)/final.def,$@,$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef,$(SLICE)/final.gds,$(TOP)/logs/gds.log)
 
 # Floorplan and scan targets of a placed layout
 check_layout = DEF=$(1) SETTINGS=$(2) MACRO_LEFS="$(3)" $(PICTURE_TOOL) -no_splash -exit scripts/check_floorplan.tcl
@@ -213,20 +263,25 @@ pictures: $(SLICE)/6_detail_place.odb $(TOP)/6_detail_place.odb
 	$(call picture,$(SLICE)/6_detail_place.def,runs/dir_slice_placed.png,$(SLICE_MACRO_LEFS),800)
 	$(call picture,$(TOP)/6_detail_place.def,runs/dir_top_placed.png,$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef,800)
 
+routed-pictures: $(SLICE)/final.odb $(TOP)/final.odb
+	$(call picture,$(SLICE)/final.def,runs/dir_slice_routed.png,$(SLICE_MACRO_LEFS),520)
+	$(call picture,$(TOP)/final.def,runs/dir_top_routed.png,$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef,640)
+
 # ---------------------------------------------------------------- own checks
 # Scan shift through every chain of the placed netlists, the slice's netlist
-# linked into the top
+# linked into the top; make signoff runs it on the routed ones (CHECK_STAGE=final)
 .PHONY: scan-shift xcheck unit
-scan-shift: $(SLICE)/6_detail_place.odb $(TOP)/6_detail_place.odb
+CHECK_STAGE ?= 6_detail_place
+scan-shift: $(SLICE)/$(CHECK_STAGE).odb $(TOP)/$(CHECK_STAGE).odb
 	@mkdir -p $(BUILD)/scan_shift
 	python3 scripts/scan_shift.py --work $(BUILD)/scan_shift --threads 4 \
 	--cells $(PLATFORM_DIR)/verilog/stdcell \
 	$(foreach macro,$(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS),--model models/$(basename $(notdir $(macro))).sv) \
-	$(SLICE)/6_detail_place.v $(TOP)/6_detail_place.v | tee $(BUILD)/scan_shift/scan_shift.rpt
+	$(SLICE)/$(CHECK_STAGE).v $(TOP)/$(CHECK_STAGE).v | tee $(BUILD)/scan_shift/scan_shift.rpt
 
 # No control output unknown after reset: RTL of both levels and the placed slice
-xcheck: $(SLICE)/6_detail_place.odb
-	tests/xcheck/run.sh $(BUILD)/xcheck $(SLICE)/6_detail_place.v
+xcheck: $(SLICE)/$(CHECK_STAGE).odb
+	tests/xcheck/run.sh $(BUILD)/xcheck $(SLICE)/$(CHECK_STAGE).v
 
 # Unit benches of the library, the slice, the engine and the top's crossings
 unit:
@@ -257,3 +312,21 @@ ci-early-slice:
 	$(SIGNOFF) run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE)/6_detail_place.def --out $(BUILD)/signoff/ci_early_slice
 ci-early-top:
 	$(SIGNOFF) run signoff/dir_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth/dir_top.v --out $(BUILD)/signoff/ci_early_top
+
+include scripts/checks.mk
+
+# ---------------------------------------------------------------- sign-off
+# Both levels to GDS, the whole sign-off of each level, one at a time, then
+# the project's own checks on the routed layout. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_OWN_CHECKS := scan-shift xcheck clock-insertion flat-timing level-figures
+signoff: gds views-slice
+	@failed=""; \
+	$(SIGNOFF) run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice-base || failed="$$failed dir_slice"; \
+	$(SIGNOFF) run signoff/dir_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_top-base || failed="$$failed dir_top"; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+

@@ -60,19 +60,28 @@ set macro_y [expr {floor(($core_margin + $core_height - $macro_height) / 0.048) 
 set x $core_margin
 set next 0
 set spans {}
+set after_macro 0
 foreach item $macro_row {
   lassign $item name value
   if {[string is double $value]} {
     set width [expr {$logic_total * $value / $shares}]
+    set after_macro 0
   } else {
     set inst [lindex $macros $next]
     incr next
-    set site_x [expr {$core_margin + ceil(($x - $core_margin) / $site_width - 1e-6) * $site_width}]
+    # Back-to-back SRAMs abut exactly: snapped to the site grid they stood
+    # 20 nm apart, and their M4 obstructions then broke the spacing rule.
+    if {$after_macro} {
+      set site_x $x
+    } else {
+      set site_x [expr {$core_margin + ceil(($x - $core_margin) / $site_width - 1e-6) * $site_width}]
+    }
     place_macro -macro_name [$inst getName] -location [list $site_x $macro_y] -orientation $value -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     set width [expr {[$box xMax] / double($dbu) - $x}]
     puts [format "SRAM %s: %s %s at x %.3f" $name [$inst getName] $value $site_x]
+    set after_macro 1
   }
   dict set spans $name [list $x [expr {$x + $width}]]
   set x [expr {$x + $width}]

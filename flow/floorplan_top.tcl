@@ -69,7 +69,12 @@ foreach place $regfile_places {
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   set x [expr {$offset >= 0 ? $centre + $offset : $core_margin + $core_width + $offset}]
   set y [expr {($spine_low + $spine_high - $height) / 2.0}]
-  set x [expr {$core_margin + round(($x - $core_margin) / $site_width) * $site_width}]
+  # The pins are 24 nm wide on M4 at the west edge. x lies half an M5 pitch
+  # off the M5 tracks, so that no track passes over a pin: the router then
+  # enters each pin along M4. With a track over the pins it came down from
+  # M5, and the via's M4 enclosure reached past the pin to the supply rails
+  # and the obstruction behind it (177 violations).
+  set x [expr {round($x / 0.048) * 0.048 + 0.024}]
   set y [expr {floor($y / 0.048) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $regfile_orient -exact
   $inst setPlacementStatus FIRM

@@ -7,8 +7,20 @@ if {[info exists ::env(INPUT_DB)]} {
     read_lef $lef
   }
 }
-foreach lib [list {*}$::env(SLOW_LIBS) {*}$::env(MACRO_LIBS)] {
-  read_liberty $lib
+# From the clock tree on, the slow corner is timed for setup and the fast one
+# for hold in the same session.
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach lib [list {*}$::env(SLOW_LIBS) {*}$::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [list {*}$::env(FAST_LIBS) {*}$::env(FAST_MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [list {*}$::env(SLOW_LIBS) {*}$::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 if {![info exists ::env(INPUT_DB)]} {
   read_verilog $::env(NETLIST)
@@ -16,8 +28,21 @@ if {![info exists ::env(INPUT_DB)]} {
 }
 
 source $::env(SETTINGS)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+# scan_en and scan_mode are held constant in every sign-off mode, but the flow
+# leaves them free so that both the functional and the shift paths get
+# repaired. Paths that start at them are timed by no mode, and once the port
+# budgets count from the tree's latency their setup would only draw repair.
+if {[info exists ::env(CORNERS)] && [info exists ::env(SDC_SCAN_FREE)]} {
+  set_false_path -setup -from [get_ports -quiet {scan_en scan_mode}]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform estimates clock wires at 51 ohm/um, but the trees run on M5
+# and M6 (19 and 12), so clock estimates take M5's values.
+set_wire_rc -clock -layer M5
 set_dont_use $::env(LAYOUT_DONT_USE)
 
 set block [ord::get_db_block]

@@ -10,3 +10,16 @@ top_place_latest,dir_top,detailed placement,8,-7.16,-7.16,8.46,0.100,not routed,
 slice_ten_way_no_repair,dir_slice,detailed placement,10,-26.09,-26.09,23.58,0.098,not routed,4391,27957,five SRAMs in one row; no setup repair; worst end s1_hit[5]
 slice_ten_way,dir_slice,detailed placement,10,43.07,0,23.13,0.098,not routed,4367,27530,two setup repair rounds; worst end s1_hit[7]; SLVT 8.8%
 top_ten_way,dir_top,detailed placement,10,59.16,0,16.46,0.099,not routed,5954,33950,ten-way slice views; rsp_ready from the crossbar's full flag; SLVT 7.3%
+slice_route_adjacent_srams,dir_slice,detailed route,10,,,,0,2,,,back-to-back SRAMs 20 nm apart; two M4 spacing faults along their edges
+slice_final_skew25,dir_slice,final (extracted),10,55.50,0,10.40,0,0,,,max_skew 25; routed skew 30.0 ps at SS; ECO added 250 hold buffers (hold 3.57 to 10.39 ps at FF)
+slice_final,dir_slice,final (extracted),10,48.90,0,8.57,0,0,4660,29779,max_skew 12; insertion 224 to 247 ps and skew 22 ps at SS; SLVT 0.7%; no ECO needed
+top_cts_own_trunk,dir_top,clock tree,10,-599.37,,10.01,,,,,hand-built trunk and -clk_nets with 252 gated nets listed; registers up to 871 ps late at SS; 5347 hold buffers
+top_cts_scan_en,dir_top,clock tree,10,-314.37,,10.00,,,,,plain tree; scan_en to link-domain clock gate SE counts from the tree's mean arrival; flow-only setup false path from scan_en and scan_mode
+top_route_ctx24,dir_top,detailed route,10,-26.87,,-57.12,0,98,,,context memory at +24 um; overflow at 25% adjustment (893 nets for 848 tracks); 0 at 10%; clock leaf detoured (130 ps)
+top_route_ctx56,dir_top,detailed route,10,64.14,,1.36,0,496,,,context memory at +56 um; all faults at its pin edge; aligned to M5 tracks 455; soft pin channel 481
+top_route_ctx96_on_track,dir_top,detailed route,10,65.91,,6.60,0,177,,,context memory at +96 um with an M5 track over its pins; vias from M5 reached the supply rails
+top_final,dir_top,final (extracted),10,45.90,0,9.12,0,0,,44849,context memory at +96 um half an M5 pitch off the tracks; link_clk setup 240.98 ps; SLVT 4.0%; no ECO needed
+slice_signoff,dir_slice,sign-off,10,57.53,0,8.64,0,0,4586,29779,every layout and timing check passed; SIGNOFF FAIL on RTL and bench checks of the working tree (signoff/pending)
+top_check_slack,dir_top,sign-off (slack electrical clocks),10,55.35,0,8.86,0,0,,44849,sign-off timing on the final top: passed; clock_skew 21.2 ps and mean insertion 394 ps at SS over the top's own registers
+top_pdn_regfile_straps,dir_top,detailed route,10,53.10,,8.59,0,64,,,M5 straps every 1.08 um over the spine SRAMs against the 2.9% drop; routing no longer closed; reverted
+top_signoff,dir_top,sign-off,10,55.35,0,8.86,0,0,6462,44849,layout and timing checks and drc passed; failed ir (2.93% at the recall queue) crossings bench coverage mutants gatesim levels record (signoff/pending)

@@ -53,7 +53,7 @@ The worst paths all run from an SRAM read to the read stage's registers:
 The flow had no setup repair at placement, so detailed placement now runs
 ``repair_timing`` with pin swaps off, once before legalizing and once after,
 because legalizing took back about 35 ps. The placed slice then meets the
-clock with 43 ps to spare. Equivalence with the RTL still holds (eqcheck exit
+clock with 43 ps to spare. Equivalence with the RTL still holds (equivalence checker exit
 0, five boxes).
 
 .. list-table::

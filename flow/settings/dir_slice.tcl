@@ -60,3 +60,24 @@ set scan_chain_map {core_clk {0 1 2 3}}
 set scan_band 9.72
 set sync_first_stage {*metastable*}
 set scan_enable_fanout 16
+
+# Clock tree
+# The tree's inner nets run on M5 and M6; its leaf nets reach the flops from
+# the signal layers.
+set clock_layers M5-M6
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 12
+# Hold slack kept at both corners, in ps
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25
+# Rows hold LVT and SLVT cells, and each implant needs fillers of its own.
+set fill_cells [concat {*}[lmap vt {L SL} {
+  list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}]]
+set layer_resistance {}
+# Hold slack that the ECO on extracted parasitics keeps, in ps
+set eco_hold_margin 5

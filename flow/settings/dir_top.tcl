@@ -17,9 +17,13 @@ set slice_places {
 }
 # SRAMs in the spine: {instance pattern, x from the die's centre in um}; a
 # negative x counts from the east edge of the core
+# The context memory stands well east of the centre, where fewer of the
+# spine's nets cross it. Its 212 pins face west, and at 24 or 56 um the
+# crossing nets climbed to M6 right at that edge: global routing overflowed
+# at 24 um and detailed routing left about 450 faults there at 56 um.
 set regfile_places {
-  {*u_context_memory* 24.0}
-  {*u_deferred_memory* 40.0}
+  {*u_deferred_memory* 56.0}
+  {*u_context_memory* 96.0}
   {*u_recall_queue* -36.0}
 }
 set regfile_orient R0
@@ -67,3 +71,30 @@ set scan_chain_map {core_clk {16 17 18} link_clk {19}}
 set scan_band 9.72
 set sync_first_stage {*metastable*}
 set scan_enable_fanout 16
+
+# Clock tree
+# core_clk runs as a trunk of single buffers from its west port to the die's
+# centre before its first branch; the flow stops if that branch lies further
+# than the tolerance, in um, from the centre. link_clk serves only the east
+# end of the spine.
+set clock_layers M5-M6
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_ports {core_clk}
+set clock_trunk_tolerance 20.0
+set clock_max_skew 12
+# Hold slack kept at both corners, in ps
+set hold_margin 10
+
+# Routing
+# The platform gives M8 and M9 no resistance; these are the extraction
+# rules' values, in kohm per um.
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set route_adjustment 0.10
+# Rows hold LVT and SLVT cells, and each implant needs fillers of its own.
+set fill_cells [concat {*}[lmap vt {L SL} {
+  list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}]]
+# Hold slack that the ECO on extracted parasitics keeps, in ps
+set eco_hold_margin 5
