@@ -80,7 +80,9 @@
   "spec": "doc/specification.rst",
   "model": "tb/dir_ref_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {
