@@ -10,9 +10,8 @@ at the protocol's races with the agents and the link layer.
 The tables give each failing case, its severity, the fix and the test or run
 that covers it. Testbench runs are named by their ``+test=`` argument, as in
 *Specification of the sparse coherence directory*, section Verification. A
-status of planned means that the test or run is part of the plan and has no
-record yet. The trial synthesis and the protocol models have run, and their
-rows say so.
+status of passes names a bench run or check that has run on the design
+and passed (all ten bench runs pass at the commit that the README names).
 
 First review
 ------------
@@ -39,8 +38,8 @@ First review
        slot and the engine-bound slots.
      - ``+test=recall`` with all 32 indices in use and two reads deferred on
        one recall, then the other completions. Every request must be
-       answered. The same case in ``+test=review``
-     - planned
+       answered
+     - passes
    * - 2
      - No acknowledgment credit is ever granted. The link layer clears its
        credits while ``lk_active`` is low, and a credit was returned only for
@@ -50,10 +49,10 @@ First review
      - The block pulses ``lk_ack_credit`` 16 times once ``lk_active`` rises,
        then once for each entry read. It holds no recall credit until the
        link layer returns its buffer depth.
-     - ``+test=resets`` and ``+test=link_reset``: the first recall after each
-       reset alone and after both completes, and the bench's link model
-       checks the credit counts
-     - planned
+     - the link model of every run checks the credit counts;
+       ``+test=resets`` and ``+test=link``: the first recall after each
+       reset alone and after both completes
+     - passes
    * - 3
      - Re-issue after a link reset cannot tell which recipients still owe an
        acknowledgment. An eviction recalls agents 3, 17, 40 and 62, two of
@@ -65,10 +64,10 @@ First review
        in the acknowledgment. A link reset re-issues every recipient of every
        context in flight with the owed count reset and the epoch toggled, and
        acknowledgments of the old epoch are dropped.
-     - ``+test=link_reset``: a link reset between the second and third
+     - ``+test=resets``: a link reset between the second and third
        acknowledgment of a four-pointer eviction, then a stale
        acknowledgment injected
-     - planned
+     - passes
    * - 4
      - Uncorrectable entries and double counting. A double error in way 5
        turns pointer 17 into 23. A hit on way 2 re-encodes the whole row, the
@@ -82,7 +81,7 @@ First review
      - ``+test=ecc``: a double error followed by a hit on another way of the
        set, and a single error read by two back-to-back lookups, with the
        counters read back
-     - planned
+     - passes
    * - 5
      - The overflowing read has no place to wait. It took one of the slice's
        16 deferred places, so the 17th overflow in a slice was retried and
@@ -95,7 +94,7 @@ First review
        only later readers.
      - ``+test=workload`` with ``recalls_in_flight_max`` of 128, and
        ``+test=recall`` with 17 overflows in one slice and no deferred read
-     - planned
+     - passes (128)
    * - 6
      - The recall rate is capped at 0.33 to 0.5 a cycle. Each recall needed a
        descriptor, a deferred read and a completion done through an engine
@@ -108,7 +107,7 @@ First review
        only where the slice deferred a read on the index.
      - ``+test=workload`` with ``recalls_per_kcycle`` of at least 990 while
        every lookup is an overflow or a completion
-     - planned
+     - passes (1,000)
    * - 7
      - The clock insertion and skew split. 295 + 300 = 595 ps nominal is
        625 ps with the 5% late derate. Sinks 60 ps apart below 50 ps of common
@@ -117,10 +116,10 @@ First review
      - Nominal insertion of 270 ps in the top and 280 ps in a slice (578 ps
        derated). Nominal skew of 30 ps in a slice and 30 ps across the slice
        pins and spine leaves. The trunk runs unbranched to the die centre.
-     - the flat insertion and skew script ``scripts/clock_insertion.tcl``
-       at SS with derates, on every routed layout. The script is planned and
-       has not run
-     - planned
+     - the flat insertion and skew check (``make clock-insertion``) at SS
+       with derates, on the routed layouts
+     - figures met (439 ps, skew 45 ps); the check still fails on four
+       drivers without parasitics
    * - 8
      - Head-of-line blocking. With one register per port, a request for a
        busy slice holds its port while another slice idles, so random
@@ -131,7 +130,7 @@ First review
        random-address figure too. Per-slice ingress queues stay an option.
      - ``+test=workload`` with ``responses_per_kcycle`` of at least 1,990 on
        balanced traffic, and ``+test=random`` for its own figure
-     - planned
+     - passes (1,997; random 1,316)
    * - 9
      - The outline at 8 ways. At 54% and the 91.8 um height the die is
        364 x 228 um, about 1.6:1. Ten ways, with five SRAMs a slice, would
@@ -173,18 +172,23 @@ Second review
        after its grant or retry.
      - the messages model, which gives a counterexample with the rule off
        (``shared-ack`` and ``exclusive-ack``) and passes with it on, and a
-       case in ``+test=review``
-     - fixed, model passes, test planned
+       case in ``+test=order``
+     - fixed, model and test pass
    * - 2
      - A write to a heavily read line can be retried for ever. While readers
        keep the line busy with overflow recalls, every ``RD_EXCL`` meets a
        busy entry and is answered with retry.
      - medium
-     - None yet. The design has no fix for it.
-     - the messages model (``writer-starved``), which finds a cycle back to
-       the first retry, and ``+test=review``, which measures the retries of
-       such a write
-     - open, model shows the cycle, test planned
+     - A retry reservation in each slice: a retried write, or a retried miss
+       that needs a way, holds off new recalls on its line and new
+       allocations in its set until it is served or 4,096 cycles pass
+       (*Interface of the sparse coherence directory*, section Retry
+       reservation).
+     - the messages model (``writer-starved``), which finds the cycle
+       without the reservation; ``+test=lockline``, which measures the
+       retries of such a write (2), and the directed reservation case in
+       ``+test=order``
+     - fixed, test passes; the model does not yet hold the reservation
    * - 3
      - The one-bit epoch repeats after two link resets. An acknowledgment
        sent under epoch 0 before the first reset is delayed past the second,
@@ -196,8 +200,8 @@ Second review
        of an earlier message can still arrive.
      - the messages model, which gives a counterexample with the rule off
        (``link-credit``) and passes with it on, and a case in
-       ``+test=link_reset``
-     - fixed, model passes, test planned
+       ``+test=link``
+     - fixed, model and test pass
    * - 4
      - The uncorrectable-error rule either loses sharers or leaves a line
        busy for ever. If lookups simply skip the bad way, a miss for the line
@@ -211,4 +215,4 @@ Second review
        index and releases its deferred reads, as *Interface of the sparse
        coherence directory*, section Error correction, states.
      - ``+test=ecc``
-     - fixed, planned
+     - fixed, test passes

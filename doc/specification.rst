@@ -757,10 +757,12 @@ run             what it does               figure and target
                 then all overflows and     least 990, ``recalls_in_flight_max``
                 completions. Gives the     128
                 activity for power
-``idle``        single requests without    ``idle_latency_cycles`` at most 10
-                contention
-``random``      uniformly random           requests a cycle, reported
-                addresses
+``latency``     single requests without    ``idle_latency_cycles`` at most 10,
+                contention, accepted in    the worse of both read-slot phases
+                both phases of the read
+                slot
+``random``      uniformly random           ``random_responses_per_kcycle``,
+                addresses, two seeds       reported
 ``recall``      recall, eviction,          every request answered as the
                 deferral and replay        reference model says
                 order, index and deferred
@@ -768,19 +770,25 @@ run             what it does               figure and target
 ``ecc``         error injection by         counts and responses as specified
                 configuration packet,
                 counters read back
-``link_reset``  link resets during         every recall completes once
-                recalls, stale
-                acknowledgments
 ``resets``      each reset alone and       no transfer accepted in reset, every
-                both, in mid-traffic, at   port as specified after it
-                the minimum length, from
+                both, in mid-traffic, at   port as specified after it, every
+                the minimum length, from   recall completes once
                 a random start state, in
                 each cycle of a transfer
-                between clocks, and an
-                access in the first cycle
-                after each
-``review``      the failing cases of the   as the reference model says
-                design review
+                between clocks, an access
+                in the first cycle after
+                each, and a link reset
+                inside an eviction
+``link``        link resets during         every recall completes once
+                recalls, stale and joined
+                acknowledgments, two
+                resets in a row
+``order``       ordering cases of the      as the reference model says
+                interface, the recall
+                that overtakes a grant,
+                the retry reservation
+``lockline``    a write to a line that     ``lock_write_retries``, reported
+                many agents poll
 ==============  =========================  ====================================
 
 Mutation testing starts once the testbench passes on the RTL, and coverage is
