@@ -292,12 +292,12 @@ unit:
 
 # ---------------------------------------------------------------- continuous integration
 # The unit benches, the slice's flow through placement, its equivalence with
-# the RTL, the floorplan and unknown-value checks, and sign-off's source and
-# early checks on both levels. Each sign-off run is a target of its own with
-# its own folder, so that make -k ci runs them all and still fails if one
-# does.
+# the RTL, the floorplan and unknown-value checks, and on both levels
+# sign-off's source checks (with coverage and mutants) and its early checks.
+# Each sign-off run is a target of its own with its own folder, so that
+# make -k ci runs them all and still fails if one does.
 SIGNOFF := signoff
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS := 12
 CI_SIGNOFF := ci-source-slice ci-source-top ci-early-slice ci-early-top
 .PHONY: $(CI_SIGNOFF)
 .NOTPARALLEL: ci
@@ -305,9 +305,9 @@ ci: unit place-slice equiv-slice check-floorplan-slice xcheck $(TOP)/synth/dir_t
 
 $(CI_SIGNOFF): place-slice equiv-slice check-floorplan-slice $(TOP)/synth/dir_top.v
 ci-source-slice:
-	$(SIGNOFF) run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_source_slice
+	$(SIGNOFF) run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_source_slice
 ci-source-top:
-	$(SIGNOFF) run signoff/dir_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_source_top
+	$(SIGNOFF) run signoff/dir_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_source_top
 ci-early-slice:
 	$(SIGNOFF) run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE)/6_detail_place.def --out $(BUILD)/signoff/ci_early_slice
 ci-early-top:
