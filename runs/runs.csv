@@ -23,3 +23,6 @@ slice_signoff,dir_slice,sign-off,10,57.53,0,8.64,0,0,4586,29779,every layout and
 top_check_slack,dir_top,sign-off (slack electrical clocks),10,55.35,0,8.86,0,0,,44849,sign-off timing on the final top: passed; clock_skew 21.2 ps and mean insertion 394 ps at SS over the top's own registers
 top_pdn_regfile_straps,dir_top,detailed route,10,53.10,,8.59,0,64,,,M5 straps every 1.08 um over the spine SRAMs against the 2.9% drop; routing no longer closed; reverted
 top_signoff,dir_top,sign-off,10,55.35,0,8.86,0,0,6462,44849,layout and timing checks and drc passed; failed ir (2.93% at the recall queue) crossings bench coverage mutants gatesim levels record (signoff/pending)
+top_grid_dense,dir_top,sign-off (slack routing),10,90.46,0,8.47,,0,,,M5 straps every 2.7 um in the spine and M7 to M9 at half pitch; routing clean; flow's extracted setup 25.72 ps
+top_ir_bumps,dir_top,sign-off (power ir),10,,,,,,,,1.38% on VDD and 1.15% on VSS at the recall queue SRAM; 48 VDD and 47 VSS bumps as 564 feed points on M9; 29.93 mW
+top_crossings,dir_top,sign-off (crossings),10,,,,,,,,543 crossings under six entries; the raw core reset's arc through the bypass mux listed as other (not verified)

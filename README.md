@@ -44,7 +44,7 @@ the bench at commit 6cfd6df.
 | slice utilization | 54% | 54.96% | `slice_final` |
 | outline | about 2:1 | 2.05:1 | `top_ten_way` |
 | SLVT share | base under 15%, cap 28% | slice 0.7%, top 4.0% | `slice_final`, `top_final` |
-| static IR drop | slice 1.0%, top 2.0% | top 2.93% (VDD): open | `top_signoff` |
+| static IR drop | slice 1.0%, top 2.0% | top 1.38% (VDD), from 48 bump sites; slice not yet run | runs/top_ir_crossings.rst |
 | DRC, LVS | clean | clean at both levels | `slice_signoff`, `top_signoff` |
 
 ## What is closed and what is open
@@ -56,8 +56,7 @@ synthesis to GDS of both levels with no router violation, the equivalence
 of the placed slice with its RTL, the floorplan and scan check, the scan
 shift check through every chain, and the unknown-value check after reset.
 
-Open, each with its figure in signoff/pending: the top's IR drop, the
-top's clock-domain crossing entries, mutants and coverage, gate-level
+Open, each with its figure in signoff/pending: mutants, gate-level
 simulation, the power and IR runs of the slice, and the run record of
 sign-off's figures. RTL freeze has not been declared.
 
