@@ -1413,6 +1413,30 @@ module dir_tb;
 
   // --------------------------------------------------------------------------
   // recalls, evictions, deferral and replay, retries of each reason
+  // reads deferred on two recalls of one slice, interleaved, from every port
+  task automatic defer_burst(int s);
+    bit [33:0] la;
+    bit [33:0] lb;
+    int c;
+    int ag[$];
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    la = line_of(s, 4 * 21 + s, 24'h800d00);
+    lb = line_of(s, 4 * 22 + s, 24'h800d01);
+    ag = '{1, 2, 3, 4};
+    readers(la, ag);
+    readers(lb, ag);
+    wait_quiet();
+    ack_hold = 1'b1;
+    c = send(s, OP_RD_SHARED, la, 6'd5);
+    c = send(s, OP_RD_SHARED, lb, 6'd5);
+    cycles(30);
+    for (int k = 0; k < 6; k++) c = send(k % 4, OP_RD_SHARED, (k % 2 == 1) ? lb : la, 6'(6 + k));
+    cycles(40);
+    ack_hold = 1'b0;
+    wait_quiet();
+  endtask
+
   task automatic test_recall();
     bit [33:0] l;
     bit [33:0] v;
@@ -1554,6 +1578,11 @@ module dir_tb;
         wait_quiet();
       end
     end
+
+    // deferred reads of two recalls in slices 2 and 3
+    phase("deferred reads of two recalls in slices 2 and 3");
+    defer_burst(2);
+    defer_burst(3);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1714,6 +1743,20 @@ module dir_tb;
     wait_quiet();
     step_iso(p, OP_RD_SHARED, line_of(s, set, 24'h000950), 30);
     counters(p, s);
+
+    // double errors whose bits are two apart, in slices 3 and 1
+    phase("double errors whose bits are two apart");
+    for (int k = 0; k < 2; k++) begin
+      int si;
+      si = (k == 0) ? 3 : 1;
+      set = 4 * 13 + 1;
+      step_iso(p, OP_RD_SHARED, line_of(si, set, 24'h000C00), 21);
+      step_iso(p, OP_RD_SHARED, line_of(si, set, 24'h000C01), 22);
+      inject(p, si, 1, 6, 4, 1'b1);
+      step_iso(p, OP_RD_SHARED, line_of(si, set, 24'h000C00), 21);
+      step_iso(p, OP_RD_SHARED, line_of(si, set, 24'h000C01), 22);
+      counters(p, si);
+    end
     counters(0, 0);
   endtask
 
@@ -1864,6 +1907,39 @@ module dir_tb;
     post_reset_probe(1'b1);
     stop_bg();
     wait_quiet();
+
+    // region registers written by every operation and cleared by a core reset
+    phase("region registers written by every operation and cleared by a core reset");
+    begin
+      bit [63:0] d;
+      void'(cfg_region(0, 0, 5, 22'h3A0000, 22'h3A0FFF, 1'b1, 1'b1));
+      d = cfg_word(0, 3'd1);
+      d[56:54] = 3'd6;
+      d[51:30] = 22'h3FFFFF;
+      c = send_raw(0, d);
+      wait_chain(c);
+      wait_quiet();
+      l = line_of(1, 4 * 20 + 1, 24'hE80010);
+      ag = '{1, 2, 3, 4};
+      readers(l, ag);
+      step(1, OP_RD_SHARED, l, 5);
+      wait_quiet();
+      core_reset_pulse(min_reset_ns);
+      wait_ready();
+      wait_link_up();
+      d = cfg_word(0, 3'd0);
+      d[56:54] = 3'd6;
+      d[53] = 1'b1;
+      d[52] = 1'b1;
+      d[51:30] = 22'h000000;
+      c = send_raw(0, d);
+      wait_chain(c);
+      wait_quiet();
+      l = line_of(2, 4 * 20 + 2, 24'h000400);
+      readers(l, ag);
+      step(2, OP_RD_SHARED, l, 5);
+      wait_quiet();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1989,6 +2065,16 @@ module dir_tb;
 
   // --------------------------------------------------------------------------
   // requests that meet at different ports, configuration mid-traffic, a recall overtaking a grant
+  // fill a set, then evict each wanted victim in turn
+  task automatic victim_walk(int s, int set, int targets[$]);
+    for (int w = 0; w < WAYS; w++) step(owner(set), OP_RD_SHARED, line_of(s, set, 24'h000A00 + 24'(w)), 20 + w);
+    foreach (targets[k]) begin
+      make_victim(s, set, targets[k]);
+      step(owner(set), OP_RD_SHARED, line_of(s, set, 24'h000B00 + 24'(k)), 40 + k % 16);
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_order();
     bit [33:0] l;
     bit [33:0] x1;
@@ -2070,6 +2156,11 @@ module dir_tb;
     step(2, OP_EVICT, l, 7);
     step(2, OP_RD_SHARED, l, 9);
     wait_quiet();
+
+    // every way of slice 0 as the victim, and a tree in slice 2
+    phase("victims named by the tree bits");
+    victim_walk(0, 11, '{3, 9, 0, 6, 8, 1, 4, 2, 5, 7});
+    victim_walk(2, 103, '{5, 8, 2});
     test_reservation();
   endtask
 
@@ -2083,18 +2174,15 @@ module dir_tb;
     cycles(6);
   endtask
 
-  // the retry reservation: taken, holding back others, released by the grant and by time
-  task automatic test_reservation();
+  // a write retried on a line under recall takes the slice's reservation
+  task automatic reserve_line(int s);
     bit [33:0] l;
-    bit [33:0] m;
-    int s;
     int set;
     int c;
     int ag[$];
 
-    phase("a writer retried on a line under recall reserves it");
-    s = 1;
-    set = 4 * 9 + 1;
+    phase($sformatf("a writer retried on a line under recall reserves it, slice %0d", s));
+    set = 4 * 9 + s;
     l = line_of(s, set, 24'h800130);
     ag = '{1, 2, 3, 4};
     readers(l, ag);
@@ -2116,6 +2204,18 @@ module dir_tb;
     expect_once(1, OP_RD_EXCL, l, 60, RSP_GRANT_E, -1, "resent write of the reserving agent");
     expect_once(1, OP_RD_SHARED, line_of(s, set, 24'h000131), 7, RSP_GRANT_S, -1, "allocation after the release");
     wait_quiet();
+  endtask
+
+  // the retry reservation: taken, holding back others, released by the grant and by time
+  task automatic test_reservation();
+    bit [33:0] l;
+    bit [33:0] m;
+    int s;
+    int set;
+    int c;
+    int ag[$];
+
+    for (int k = 0; k < 3; k++) reserve_line((k == 0) ? 1 : (k == 1) ? 0 : 3);
 
     phase("a miss that starts an eviction reserves the set until the reservation lapses");
     s = 2;
@@ -2255,7 +2355,7 @@ module dir_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
     sb.core_period = core_period;
     min_reset_ns = 16.0 * ((core_period > link_period) ? core_period : link_period) + 0.05;
-    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 20000 : (test == "order") ? 11000 : 8000;
+    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 20000 : (test == "order") ? 24000 : 8000;
 
     // both resets at their minimum length from power-up
     phase("both resets at their minimum length from power-up");
