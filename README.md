@@ -24,7 +24,8 @@ on their floorplans at 900 MHz and meet setup and hold at SS and FF after
 extraction; the whole sign-off run still fails at both levels on the items
 in signoff/pending. The 940 MHz ECO has not started. Figures come from the
 runs named in the last column (runs/runs.csv and the records beside it) and
-the bench at commit 6cfd6df.
+the bench and CI at the commit that adds this line. A clean checkout's CI
+(`make -k ci`) took 16 minutes on this machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,6 +47,8 @@ the bench at commit 6cfd6df.
 | SLVT share | base under 15%, cap 28% | slice 0.7%, top 4.0% | `slice_final`, `top_final` |
 | static IR drop | slice 1.0%, top 2.0% | top 1.38% (VDD), from 48 bump sites; slice not yet run | runs/top_ir_crossings.rst |
 | DRC, LVS | clean | clean at both levels | `slice_signoff`, `top_signoff` |
+| coverage of lines and branches | 90% | passes at both levels | CI |
+| mutants caught | 85% of all, 70% of control | top 85%+ and 60%; slice 63% and 65%: open | CI |
 
 ## What is closed and what is open
 
