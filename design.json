@@ -2,6 +2,7 @@
   "top": "dir_top",
   "files": [
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_seen.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/rf_128x64.sv",
     "rtl/lib/rf_64x64.sv",

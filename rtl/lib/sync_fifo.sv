@@ -20,6 +20,15 @@ module sync_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   localparam int PointerWidth = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int CountWidth = $clog2(DEPTH + 1);
   localparam logic [PointerWidth-1:0] LastIndex = PointerWidth'(DEPTH - 1);
@@ -83,7 +92,7 @@ module sync_fifo #(
   end
 
   // Protocol checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(push && full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(pop && empty));
 
 endmodule

@@ -53,6 +53,15 @@ module dir_slice #(
     reset_n <= rst_n;
   end
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (core_clk),
+    .rst_n (reset_n),
+    .seen  (checks_on)
+  );
+
   // initialization sweep
   logic       init_done;
   logic [7:0] init_set;
@@ -779,27 +788,27 @@ module dir_slice #(
 
   // pipeline invariants
   property forward_only_same_set;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1) (s0_valid && s0_forward) |-> (s2_valid && s2_row && s2_set == s0_request[35:28]);
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on) (s0_valid && s0_forward) |-> (s2_valid && s2_row && s2_set == s0_request[35:28]);
   endproperty
   assert property (forward_only_same_set);
 
   property one_hit_at_most;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1) (s1_valid && s1_row) |-> $onehot0(s1_hit);
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on) (s1_valid && s1_row) |-> $onehot0(s1_hit);
   endproperty
   assert property (one_hit_at_most);
 
   property read_only_in_read_slot;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1) (init_done && mem_ce && !mem_we) |-> !write_slot;
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on) (init_done && mem_ce && !mem_we) |-> !write_slot;
   endproperty
   assert property (read_only_in_read_slot);
 
   property places_bounded;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1) (place_count <= 5'd16) && !(place_release && !defer_mark && place_count == 5'd0);
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on) (place_count <= 5'd16) && !(place_release && !defer_mark && place_count == 5'd0);
   endproperty
   assert property (places_bounded);
 
   property closed_during_sweep;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1) !init_done |-> !req_ready && !cpl_ready;
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on) !init_done |-> !req_ready && !cpl_ready;
   endproperty
   assert property (closed_during_sweep);
 
@@ -807,7 +816,7 @@ module dir_slice #(
   // The read cycle compares against the reservation registers, which only a
   // decision cycle loads, so a read cycle never coincides with a decision.
   property read_and_decision_apart;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1) !(s0_valid && s1_valid);
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on) !(s0_valid && s1_valid);
   endproperty
   assert property (read_and_decision_apart);
 
@@ -819,7 +828,7 @@ module dir_slice #(
   assign decision_requester_equal = s1_request[25:20] == reserved_requester;
 
   property reservation_flags_current;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1)
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on)
       s1_valid |-> reservation_own == (reservation_held && decision_line_equal && decision_requester_equal)
                 && reservation_line_other == (reservation_held && decision_line_equal && !decision_requester_equal)
                 && reservation_set_other == (reservation_held && s1_set == reserved_line[7:0]
@@ -832,20 +841,20 @@ module dir_slice #(
   assign rsp_push_code = rsp_push_data[63:60];
 
   property no_recall_on_reserved_line_for_others;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1)
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on)
       (rcl_push && !rcl_push_data[73] && reservation_held && rcl_push_data[67:36] == reserved_line)
       |-> rcl_push_data[27:22] == reserved_requester;
   endproperty
   assert property (no_recall_on_reserved_line_for_others);
 
   property no_eviction_in_reserved_set_for_others;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1)
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on)
       (rcl_push && rcl_push_data[73] && reservation_held && s1_set == reserved_line[7:0]) |-> reservation_own;
   endproperty
   assert property (no_eviction_in_reserved_set_for_others);
 
   property no_allocation_in_reserved_set_for_others;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1)
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on)
       (s1_valid && s1_row && !s1_completion && !(|s1_hit) && rsp_push
        && (rsp_push_code == 4'd0 || rsp_push_code == 4'd1) && reservation_held && s1_set == reserved_line[7:0])
       |-> reservation_own;
@@ -853,27 +862,27 @@ module dir_slice #(
   assert property (no_allocation_in_reserved_set_for_others);
 
   property guarded_retry_changes_nothing;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1)
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on)
       (s1_valid && reservation_set_other && rsp_push && rsp_push_code == 4'd3)
       |-> !plru_commit && !index_take && !rcl_push && new_entry == s1_entry;
   endproperty
   assert property (guarded_retry_changes_nothing);
 
   property completion_never_retried;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1)
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on)
       (s1_valid && s1_completion) |-> !(rsp_push && rsp_push_code == 4'd3) && !reservation_take;
   endproperty
   assert property (completion_never_retried);
 
   property take_on_write_or_way_retry;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1)
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on)
       reservation_take |-> rsp_push && rsp_push_code == 4'd3
                            && (rsp_push_data[1:0] == 2'd3 || (rsp_push_data[1:0] == 2'd0 && s1_read_exclusive));
   endproperty
   assert property (take_on_write_or_way_retry);
 
   property every_write_or_way_retry_takes_when_free;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1)
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on)
       (s1_valid && s1_row && !s1_completion && (s1_read_shared || s1_read_exclusive) && !reservation_held
        && rsp_push && rsp_push_code == 4'd3
        && (rsp_push_data[1:0] == 2'd3 || (rsp_push_data[1:0] == 2'd0 && s1_read_exclusive)))
@@ -882,13 +891,13 @@ module dir_slice #(
   assert property (every_write_or_way_retry_takes_when_free);
 
   property released_by_own_answer;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1)
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on)
       (s1_valid && s1_row && reservation_own && rsp_push && rsp_push_code != 4'd3) |=> !reservation_held;
   endproperty
   assert property (released_by_own_answer);
 
   property deferred_mark_needs_busy_index;
-    @(posedge core_clk) disable iff (reset_n !== 1'b1) defer_mark |-> index_in_use[defer_index];
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on) defer_mark |-> index_in_use[defer_index];
   endproperty
   assert property (deferred_mark_needs_busy_index);
 

@@ -15,6 +15,15 @@ module slice_index_pool (
   output logic [31:0] in_use
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   logic [31:0] taken_mask;
   logic [31:0] released_mask;
   logic        free_found;
@@ -66,17 +75,17 @@ module slice_index_pool (
 
   // pool invariants
   property take_only_free;
-    @(posedge clk) disable iff (rst_n !== 1'b1) take |-> available && !in_use[lowest_free];
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) take |-> available && !in_use[lowest_free];
   endproperty
   assert property (take_only_free);
 
   property release_only_taken;
-    @(posedge clk) disable iff (rst_n !== 1'b1) release_index |-> in_use[released];
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) release_index |-> in_use[released];
   endproperty
   assert property (release_only_taken);
 
   property take_and_release_differ;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (take && release_index) |-> (lowest_free != released);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (take && release_index) |-> (lowest_free != released);
   endproperty
   assert property (take_and_release_differ);
 

@@ -16,6 +16,15 @@ module slice_output_queue #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   logic [DEPTH-1:0]            entry_valid;
   logic [DEPTH-1:0][WIDTH-1:0] entry_data;
   logic                        pop;
@@ -78,12 +87,12 @@ module slice_output_queue #(
 
   // queue invariants
   property no_push_when_full;
-    @(posedge clk) disable iff (rst_n !== 1'b1) push |-> (~entry_valid[DEPTH-1] | pop);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) push |-> (~entry_valid[DEPTH-1] | pop);
   endproperty
   assert property (no_push_when_full);
 
   property valid_is_contiguous;
-    @(posedge clk) disable iff (rst_n !== 1'b1) ((entry_valid + 1'b1) & entry_valid) == '0;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) ((entry_valid + 1'b1) & entry_valid) == '0;
   endproperty
   assert property (valid_is_contiguous);
 

@@ -22,6 +22,15 @@ module slice_reservation (
   output logic [5:0]  requester
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   logic [11:0] age;
   logic        expire;
 
@@ -90,27 +99,27 @@ module slice_reservation (
 
   // reservation invariants
   property take_only_when_free;
-    @(posedge clk) disable iff (rst_n !== 1'b1) take |-> !held;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) take |-> !held;
   endproperty
   assert property (take_only_when_free);
 
   property taken_with_zero_age;
-    @(posedge clk) disable iff (rst_n !== 1'b1) $rose(held) |-> age == 12'd0;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) $rose(held) |-> age == 12'd0;
   endproperty
   assert property (taken_with_zero_age);
 
   property expires_after_4096_cycles;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (held && expire) |=> !held;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (held && expire) |=> !held;
   endproperty
   assert property (expires_after_4096_cycles);
 
   property reserved_line_stable;
-    @(posedge clk) disable iff (rst_n !== 1'b1) held |=> $stable(line) && $stable(requester);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) held |=> $stable(line) && $stable(requester);
   endproperty
   assert property (reserved_line_stable);
 
   property clear_only_own;
-    @(posedge clk) disable iff (rst_n !== 1'b1) clear |-> own;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) clear |-> own;
   endproperty
   assert property (clear_only_own);
 

@@ -24,6 +24,22 @@ module ack_fifo (
   input  logic        ack_ready
 );
 
+  // Checks armed by a full reset
+  logic link_checks_on;
+  logic core_checks_on;
+
+  reset_seen u_link_checks_on (
+    .clk   (link_clk),
+    .rst_n (link_reset_n),
+    .seen  (link_checks_on)
+  );
+
+  reset_seen u_core_checks_on (
+    .clk   (core_clk),
+    .rst_n (core_link_reset_n),
+    .seen  (core_checks_on)
+  );
+
   // Input registers
   logic        flit_valid;
   logic [31:0] flit_data;
@@ -148,8 +164,8 @@ module ack_fifo (
     end
   end
 
-  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) !(flit_valid && (5'(write_pointer - read_count_link) == 5'd16)));
-  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) $countones(write_gray ^ $past(write_gray)) <= 1);
-  assert property (@(posedge core_clk) disable iff (core_link_reset_n !== 1'b1) $countones(read_gray ^ $past(read_gray)) <= 1);
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1 || !link_checks_on) !(flit_valid && (5'(write_pointer - read_count_link) == 5'd16)));
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1 || !link_checks_on) $countones(write_gray ^ $past(write_gray)) <= 1);
+  assert property (@(posedge core_clk) disable iff (core_link_reset_n !== 1'b1 || !core_checks_on) $countones(read_gray ^ $past(read_gray)) <= 1);
 
 endmodule

@@ -31,6 +31,15 @@ module dir_ingress #(
   input  logic [3:0]       head_pop
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   localparam int EntryWidth = 80;
   localparam int CountWidth = $clog2(QUEUE_DEPTH + 1);
   localparam logic [CountWidth:0] ReadyLimit = (CountWidth + 1)'(QUEUE_DEPTH - 1);
@@ -234,8 +243,8 @@ module dir_ingress #(
     end
 
     // Checks
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(input_valid[port] && queue_full));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_pop[port] && queue_empty));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(input_valid[port] && queue_full));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(head_pop[port] && queue_empty));
   end
 
 endmodule

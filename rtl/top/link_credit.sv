@@ -19,6 +19,15 @@ module link_credit (
   output logic       link_up
 );
 
+  // Checks armed by a full reset
+  logic link_checks_on;
+
+  reset_seen u_link_checks_on (
+    .clk   (link_clk),
+    .rst_n (link_reset_n),
+    .seen  (link_checks_on)
+  );
+
   localparam logic [1:0] ActiveDelay = 2'd3;
 
   // Activity after reset
@@ -92,7 +101,7 @@ module link_credit (
     end
   end
 
-  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) 5'((read_count_link ^ 5'b10000) - credit_pointer) <= 5'd16);
-  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) lk_ack_credit |-> lk_active);
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1 || !link_checks_on) 5'((read_count_link ^ 5'b10000) - credit_pointer) <= 5'd16);
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1 || !link_checks_on) lk_ack_credit |-> lk_active);
 
 endmodule

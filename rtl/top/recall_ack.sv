@@ -34,6 +34,15 @@ module recall_ack (
   output logic               write1_done
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   // Flit register
   logic        flit_valid;
   logic [31:0] flit;
@@ -210,16 +219,16 @@ module recall_ack (
   assign write1_done = result1[8] | (result1 == 9'd0);
 
   // Checks
-  owed_underflow_completes0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  owed_underflow_completes0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (write0_valid && result0[8]) |-> write0_done);
 
-  owed_underflow_completes1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  owed_underflow_completes1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (write1_valid && result1[8]) |-> write1_done);
 
-  owed_kept_in_range0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  owed_kept_in_range0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (write0_valid && !write0_done) |-> (result0 <= 9'd64));
 
-  owed_kept_in_range1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  owed_kept_in_range1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (write1_valid && !write1_done) |-> (result1 <= 9'd64));
 
 endmodule

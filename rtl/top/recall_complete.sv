@@ -19,6 +19,15 @@ module recall_complete (
   output logic [127:0]  pick_hit
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   logic [3:0]      candidate_valid;
   logic [3:0][4:0] candidate_index;
   logic [3:0][31:0] start_mask;
@@ -100,7 +109,7 @@ module recall_complete (
   end
 
   // Checks
-  picked_index_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  picked_index_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pick_valid |-> pending[pick_index]);
 
 endmodule

@@ -57,6 +57,15 @@ module recall_context (
   output logic [63:0]        return_context
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   // Start registered for the flop updates
   logic       alloc_q;
   logic       alloc_empty_q;
@@ -176,7 +185,7 @@ module recall_context (
     assign kind[index] = kind_q;
     assign source[index] = source_q;
 
-    owed_not_zero_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    owed_not_zero_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       inflight[index] |-> (owed_q != 7'd0));
   end
 
@@ -300,34 +309,34 @@ module recall_context (
   end
 
   // Checks
-  allocated_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  allocated_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     alloc_q |-> !(inflight[start_index_q] || pending[start_index_q]));
 
-  restart_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  restart_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     restart_q |-> inflight[start_index_q]);
 
-  single_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  single_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(alloc_valid && restart_valid));
 
-  write0_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write0_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     write0_valid |-> inflight[write0_index]);
 
-  write1_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write1_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     write1_valid |-> inflight[write1_index]);
 
-  writes_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  writes_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (write0_valid && write1_valid) |-> (write0_index != write1_index));
 
-  start_apart_from_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  start_apart_from_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     set_valid |-> !((write0_valid && write0_index == start_index_q) || (write1_valid && write1_index == start_index_q)));
 
-  pick_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pick_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pick_valid |-> pending[pick_index]);
 
-  pick_hit_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pick_hit_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pick_hit == ({127'd0, pick_valid} << pick_index));
 
-  no_read_of_word_being_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_read_of_word_being_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (read_enable_q && write_enable_q) |-> (read_address_q != write_address_q));
 
 endmodule

@@ -31,6 +31,15 @@ module recall_deferred (
   output logic [72:0] replay_data
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   // Place state
   logic [63:0]      place_valid;
   logic [63:0]      place_releasing;
@@ -248,10 +257,10 @@ module recall_deferred (
       end
     end
 
-    deferral_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    deferral_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       picked |-> (left_behind == 16'd0));
 
-    one_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       $onehot0(oldest));
   end
 
@@ -379,13 +388,13 @@ module recall_deferred (
   assign replay_data = {2'b00, 5'd0, return_request, return_source};
 
   // Checks
-  place_left_for_deferral: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  place_left_for_deferral: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     is_deferral |-> place_found);
 
-  done_releases_a_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  done_releases_a_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     is_done |-> (done_hit != 64'd0));
 
-  pick_of_releasing_place: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pick_of_releasing_place: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pick_valid |-> place_releasing[{pick_slice, candidate_place[pick_slice]}]);
 
 endmodule

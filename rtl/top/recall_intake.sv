@@ -31,6 +31,15 @@ module recall_intake (
   output logic [71:0]      deferred_data
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   // Descriptor lane
   logic        recall_take;
   logic [1:0]  recall_slice;
@@ -143,13 +152,13 @@ module recall_intake (
   end
 
   // Checks
-  descriptor_slice_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  descriptor_slice_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     recall_take |-> (recall_word[35:34] == recall_slice));
 
-  no_push_into_full_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_push_into_full_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     recall_take |-> !queue_full);
 
-  no_pop_of_empty_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_pop_of_empty_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     head_pop |-> !queue_empty);
 
 endmodule

@@ -46,6 +46,15 @@ module recall_issue (
   input  logic          rq_ready
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   // Source of the current recall
   logic        source_valid;
   logic [6:0]  source_index;
@@ -241,16 +250,16 @@ module recall_issue (
   assign rq_valid = queue_head_valid & link_up;
 
   // Checks
-  pointer_count_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pointer_count_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (fire && source_kind && !source_context[7]) |-> (pointer_count <= 3'd4));
 
-  number_below_recipients: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  number_below_recipients: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     send |-> ({1'b0, number} < recipients));
 
-  last_at_final_number: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  last_at_final_number: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     send |-> (last == ({1'b0, number} == recipients - 7'd1)));
 
-  no_push_while_link_down: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_push_while_link_down: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !link_up |-> !rq_valid);
 
 endmodule

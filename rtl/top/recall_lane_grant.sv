@@ -15,6 +15,15 @@ module recall_lane_grant (
   output logic [1:0] take_slice
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   logic [1:0] last_slice;
   logic [3:0] waiting;
   logic [3:0] grant_next;
@@ -55,7 +64,7 @@ module recall_lane_grant (
   end
 
   // Checks
-  one_ready_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_ready_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $onehot0(ready));
 
 endmodule

@@ -15,6 +15,15 @@ module recall_out_queue #(
   output logic [1:0]       count
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   logic             tail_valid;
   logic [WIDTH-1:0] tail_data;
   logic             head_from_tail;
@@ -68,10 +77,10 @@ module recall_out_queue #(
   end
 
   // Checks
-  no_push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
+  no_push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on || flush)
     push |-> !(head_valid && tail_valid && !pop));
 
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on || flush)
     pop |-> head_valid);
 
 endmodule

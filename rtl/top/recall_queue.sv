@@ -23,6 +23,22 @@ module recall_queue (
   input  logic        lk_rcl_credit
 );
 
+  // Checks armed by a full reset
+  logic core_checks_on;
+  logic link_checks_on;
+
+  reset_seen u_core_checks_on (
+    .clk   (core_clk),
+    .rst_n (core_link_reset_n),
+    .seen  (core_checks_on)
+  );
+
+  reset_seen u_link_checks_on (
+    .clk   (link_clk),
+    .rst_n (link_reset_n),
+    .seen  (link_checks_on)
+  );
+
   localparam logic [6:0] CreditLimit = 7'd127;
 
   // Core side pointers
@@ -173,10 +189,10 @@ module recall_queue (
 
   assign core_fill = write_pointer - read_count_core;
 
-  assert property (@(posedge core_clk) disable iff (core_link_reset_n !== 1'b1) core_fill <= 7'd64);
-  assert property (@(posedge core_clk) disable iff (core_link_reset_n !== 1'b1) $countones(write_gray ^ $past(write_gray)) <= 1);
-  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) $countones(read_gray ^ $past(read_gray)) <= 1);
-  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) !(credit_returned && credits == CreditLimit && !read));
-  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1) lk_rcl_valid |-> link_active);
+  assert property (@(posedge core_clk) disable iff (core_link_reset_n !== 1'b1 || !core_checks_on) core_fill <= 7'd64);
+  assert property (@(posedge core_clk) disable iff (core_link_reset_n !== 1'b1 || !core_checks_on) $countones(write_gray ^ $past(write_gray)) <= 1);
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1 || !link_checks_on) $countones(read_gray ^ $past(read_gray)) <= 1);
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1 || !link_checks_on) !(credit_returned && credits == CreditLimit && !read));
+  assert property (@(posedge link_clk) disable iff (link_reset_n !== 1'b1 || !link_checks_on) lk_rcl_valid |-> link_active);
 
 endmodule

@@ -32,6 +32,15 @@ module recall_reissue (
   input  logic          buffer_taken
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   logic       scanning;
   logic       outstanding;
   logic [6:0] pointer;
@@ -112,13 +121,13 @@ module recall_reissue (
   end
 
   // Checks
-  return_only_when_asked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !link_ok)
+  return_only_when_asked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on || !link_ok)
     return_valid |-> outstanding);
 
-  buffer_taken_only_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  buffer_taken_only_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     buffer_taken |-> buffer_valid);
 
-  request_is_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  request_is_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     read_request |-> inflight[read_index]);
 
 endmodule

@@ -33,6 +33,15 @@ module recall_return (
   input  logic [3:0]       cpl_ready
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     logic        completion_here;
     logic        replay_here;
@@ -80,17 +89,17 @@ module recall_return (
     );
 
     // Checks
-    one_message_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_message_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !(completion_here && replay_here));
 
-    reservation_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    reservation_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       reserve |-> !reserved[1]);
 
-    queue_within_reservation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    queue_within_reservation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       queue_count <= reserved_count);
   end
 
-  one_pick_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_pick_a_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(completion_pick_valid && replay_pick_valid));
 
 endmodule

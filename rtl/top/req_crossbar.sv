@@ -23,6 +23,15 @@ module req_crossbar (
   input  logic [3:0]       req_ready
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   logic [3:0][3:0] request;
   logic [3:0][1:0] pointer;
   logic [3:0][1:0] winner;
@@ -90,11 +99,11 @@ module req_crossbar (
 
   // Checks
   for (genvar port = 0; port < 4; port++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop[port] |-> head_valid[port]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) head_pop[port] |-> head_valid[port]);
   end
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_stable
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (req_valid[slice] && !req_ready[slice]) |=> (req_valid[slice] && req_port[slice] == $past(req_port[slice])));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (req_valid[slice] && !req_ready[slice]) |=> (req_valid[slice] && req_port[slice] == $past(req_port[slice])));
   end
 
 endmodule

@@ -25,6 +25,15 @@ module rsp_crossbar (
   input  logic [3:0]       ha_rsp_ready
 );
 
+  // Checks armed by a full reset
+  logic checks_on;
+
+  reset_seen u_checks_on (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (checks_on)
+  );
+
   logic [3:0][3:0]  request;
   logic [3:0][1:0]  pointer;
   logic [3:0][1:0]  winner;
@@ -152,13 +161,13 @@ module rsp_crossbar (
     end
 
     // Checks
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ha_rsp_valid[port] && !ha_rsp_ready[port]) |=> (ha_rsp_valid[port] && $stable(ha_rsp_data[port])));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_valid[port] |-> ha_rsp_valid[port]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (ha_rsp_valid[port] && !ha_rsp_ready[port]) |=> (ha_rsp_valid[port] && $stable(ha_rsp_data[port])));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) skid_valid[port] |-> ha_rsp_valid[port]);
   end
 
   // A queue head names one port, so at most one port pops it
   for (genvar slice = 0; slice < 4; slice++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_pop[slice] |-> queue_valid[slice]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) queue_pop[slice] |-> queue_valid[slice]);
   end
 
 endmodule

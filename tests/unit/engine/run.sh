@@ -9,6 +9,7 @@ mkdir -p "$build"
 
 sources=(
   "$root"/rtl/lib/clock_gate.sv
+  "$root"/rtl/lib/reset_seen.sv
   "$root"/rtl/lib/sync_fifo.sv
   "$root"/rtl/lib/rf_128x64.sv
   "$root"/rtl/lib/rf_64x64.sv

@@ -35,7 +35,7 @@ fail() {
 
 # File sets
 secded_files=("$library/secded_encode.sv" "$library/secded_decode.sv" "$benches/tb_secded.sv")
-fifo_files=("$library/sync_fifo.sv" "$benches/tb_sync_fifo.sv")
+fifo_files=("$library/reset_seen.sv" "$library/sync_fifo.sv" "$benches/tb_sync_fifo.sv")
 memory_files=("$library/sram_256x128.sv" "$library/rf_128x64.sv" "$library/rf_64x64.sv" "$library/rf_64x64_2clk.sv"
               "$models/fakeram_256x128.sv" "$models/fakeregfile_128x64.sv" "$models/fakeregfile_64x64.sv"
               "$benches/tb_memories.sv")
@@ -63,7 +63,8 @@ lint secded_encode "$library/secded_encode.sv"
 lint secded_decode "$library/secded_decode.sv"
 lint sync_2ff "$library/sync_2ff.sv"
 lint reset_sync "$library/reset_sync.sv"
-lint sync_fifo "$library/sync_fifo.sv"
+lint reset_seen "$library/reset_seen.sv"
+lint sync_fifo "$library/sync_fifo.sv" "$library/reset_seen.sv"
 lint clock_gate "$library/clock_gate.sv" "$kit_cells"
 lint sram_256x128 "$library/sram_256x128.sv" "$models/fakeram_256x128.sv"
 lint rf_128x64 "$library/rf_128x64.sv" "$models/fakeregfile_128x64.sv"

@@ -75,8 +75,8 @@ module tb_sync_fifo #(
     pop = 1'b0;
     push_data = '0;
 
-    // Reset with junk on the inputs
-    repeat (3) begin
+    // Reset with junk on the inputs, 16 cycles as the interface requires
+    repeat (15) begin
       @(negedge clk);
       push = 1'b1;
       pop = 1'b1;

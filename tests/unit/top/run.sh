@@ -16,6 +16,7 @@ fi
 sources=(
   "$root/rtl/lib/sync_2ff.sv"
   "$root/rtl/lib/reset_sync.sv"
+  "$root/rtl/lib/reset_seen.sv"
   "$root/rtl/lib/clock_gate.sv"
   "$root/rtl/lib/sync_fifo.sv"
   "$root/rtl/lib/rf_64x64_2clk.sv"
