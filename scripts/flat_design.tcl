@@ -124,12 +124,55 @@ proc flat::load {mode corner propagated} {
     # Read the top's SPEF again, because a load that the SDC sets after the
     # parasitics is timed wrongly until they are read once more.
     read_spef [spef top $corner]
-    with_output_to_variable text {report_parasitic_annotation}
-    if {[regexp {Found (\d+) unannotated drivers} $text -> missing] && $missing == 0} {
-      item 1 annotation/$mode/$corner "every driver has parasitics"
-    } else {
-      item 0 annotation/$mode/$corner [string trim $text]
+    annotation $mode $corner
+  }
+}
+
+# Every driver with a load has parasitics. A driver whose net has no load
+# has no wire in the SPEF, and is only listed.
+proc flat::annotation {mode corner} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
+    item 0 annotation/$mode/$corner "no count of unannotated drivers in: [string trim $text]"
+    return
+  }
+  set loaded {}
+  set unloaded {}
+  set names 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
     }
+    incr names
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      lappend loaded "$name (not found)"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {$net ne ""} {
+      set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                   [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {[llength $loads]} {
+      lappend loaded $name
+    } else {
+      lappend unloaded $name
+    }
+  }
+  if {$names < $listed} {
+    item 0 annotation/$mode/$corner "$listed unannotated drivers counted, $names listed"
+  } elseif {[llength $loaded]} {
+    item 0 annotation/$mode/$corner "[llength $loaded] drivers with loads have no parasitics: [lrange $loaded 0 9]"
+  } elseif {[llength $unloaded]} {
+    item 1 annotation/$mode/$corner "every driver with a load has parasitics; [llength $unloaded] drive no load: $unloaded"
+  } else {
+    item 1 annotation/$mode/$corner "every driver has parasitics"
   }
 }
 
