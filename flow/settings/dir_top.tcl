@@ -47,13 +47,16 @@ set utilization_window {0.0 0.90}
 # to M9 over the whole die, fed from the bumps on M9. M5 has twice the slice's
 # density and M7 to M9 half the pitch of the first top grid, because each spine
 # SRAM draws about 10 mA through the straps right above it, and the first grid
-# dropped 2.9% there with its M9 fed along its whole length.
+# dropped 2.9% there with its M9 fed along its whole length. M8 and M9 carry
+# no signals, so they run at M7's pitch with the spacing that their width
+# needs: with each slice drawing its own 35 mW, the top dropped 2.29% at the
+# slices' pins with them at twice the pitch.
 set grid_straps {
   {M5 0.12 0.072 2.7 0.300}
   {M6 0.288 0.096 5.4 0.513}
   {M7 0.544 0.544 5.4 1.0}
-  {M8 1.6 1.6 10.8 2.0}
-  {M9 1.6 1.6 10.8 2.0}
+  {M8 1.6 1.1 5.4 2.0}
+  {M9 1.6 1.1 5.4 2.0}
 }
 set grid_pin_layers {M9}
 set grid_top_layer M9
