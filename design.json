@@ -85,7 +85,8 @@
       "+test=resets +seed=3",
       "+test=link",
       "+test=order",
-      "+test=lockline"
+      "+test=lockline",
+      "+test=plru"
     ],
     "timescale": "1ns/1ps"
   },

@@ -73,7 +73,8 @@
       "+test=resets +seed=3",
       "+test=link",
       "+test=order",
-      "+test=lockline"
+      "+test=lockline",
+      "+test=plru"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

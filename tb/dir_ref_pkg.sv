@@ -396,10 +396,12 @@ package dir_ref_pkg;
     bit [33:0] resv_line;
     bit [5:0]  resv_agent;
     real       resv_expire;
+    real       resv_taken;
     bit        undo_resv_valid;
     bit [33:0] undo_resv_line;
     bit [5:0]  undo_resv_agent;
     real       undo_resv_expire;
+    real       undo_resv_taken;
     int        resv_events[3];
     string     resv_log[$];
     int        undo_resv_events[3];
@@ -453,6 +455,7 @@ package dir_ref_pkg;
       resv_line = '0;
       resv_agent = '0;
       resv_expire = 0.0;
+      resv_taken = T_NEVER;
       resv_events = '{0, 0, 0};
     endfunction
 
@@ -475,6 +478,7 @@ package dir_ref_pkg;
       resv_line = o.resv_line;
       resv_agent = o.resv_agent;
       resv_expire = o.resv_expire;
+      resv_taken = o.resv_taken;
       resv_events = o.resv_events;
       tracking = 1'b0;
       undo_sets.delete();
@@ -517,6 +521,7 @@ package dir_ref_pkg;
       undo_resv_line = resv_line;
       undo_resv_agent = resv_agent;
       undo_resv_expire = resv_expire;
+      undo_resv_taken = resv_taken;
       undo_resv_events = resv_events;
       resv_log.delete();
     endfunction
@@ -536,6 +541,7 @@ package dir_ref_pkg;
       resv_line = undo_resv_line;
       resv_agent = undo_resv_agent;
       resv_expire = undo_resv_expire;
+      resv_taken = undo_resv_taken;
       resv_events = undo_resv_events;
       resv_log.delete();
       tracking = 1'b0;
@@ -637,6 +643,15 @@ package dir_ref_pkg;
       return 1'b1;
     endfunction
 
+    // When both answers were seen, the decisions of the two lookups lie exactly
+    // as far apart as the answers, so the lapse is known to the cycle. The
+    // reservation holds back a decision up to 4,096 cycles after the taking one.
+    function bit resv_lapsed(lk_op_t op);
+      if (op.hi < T_NEVER && resv_taken < T_NEVER)
+        return op.hi - resv_taken > (real'(RESV_CYCLES) + 0.5) * sb.core_period;
+      return op.lo < T_NEVER && op.lo >= resv_expire;
+    endfunction
+
     function void resv_update(lk_op_t op, bit [33:0] a, bit [5:0] agent, ref lk_res_t r);
       bit [3:0] code;
       bit [3:0] opc;
@@ -652,6 +667,7 @@ package dir_ref_pkg;
           resv_line = a;
           resv_agent = agent;
           resv_expire = ((op.hi < T_NEVER) ? op.hi : op.lo + 100.0 * sb.core_period) + real'(RESV_CYCLES) * sb.core_period;
+          resv_taken = op.hi;
         end
       end else if (resv_valid && a == resv_line && agent == resv_agent) begin
         if (resv_trace) resv_log.push_back($sformatf("released by %016h kind %0d answered %016h", op.data, op.kind, r.rsp_data));
@@ -662,7 +678,7 @@ package dir_ref_pkg;
     function lk_res_t lookup(lk_op_t op);
       bit [3:0] opc;
       lk_res_t r;
-      if (resv_valid && op.lo < T_NEVER && op.lo >= resv_expire) begin
+      if (resv_valid && resv_lapsed(op)) begin
         resv_valid = 1'b0;
         resv_events[2]++;
       end

@@ -517,165 +517,184 @@ module dir_tb;
     return 16'd0;
   endfunction
 
+  // The link outputs are judged only once the link reset has reached them,
+  // because a gate-level run starts from random register values.
+  bit link_reset_seen = 1'b0;
+  int link_low_cycles = 0;
+
   always @(posedge link_clk) begin
-    if (lk_active !== 1'b1) begin
-      if (lk_rcl_valid === 1'b1) bench_fail("recall message while lk_active is low");
-      if (lk_ack_credit === 1'b1) bench_fail("acknowledgment credit while lk_active is low");
+    if (link_rst_n !== 1'b1) begin
+      if (link_low_cycles < 8) link_low_cycles++;
+      else link_reset_seen = 1'b1;
+    end else begin
+      link_low_cycles = 0;
     end
+  end
 
-    // lk_active falls: the link layer flushes and forgets its credits
-    if (lk_active_q && lk_active !== 1'b1) begin
-      chk.link_reset();
-      lbuf.delete();
-      foreach (ackq[i]) ackq[i].pre = 1'b1;
-      rcl_held = 0;
-      credits_to_return = 0;
-      ack_cred = 0;
-      wait_rule = 1'b0;
-      burst_state = 0;
-    end
-    if (!lk_active_q && lk_active === 1'b1) begin
-      int after;
-      chk.link_up($realtime);
-      lk_up_count++;
-      link_ignore = 1'b0;
-      wait_rule = 1'b1;
-      burst_state = 1;
-      burst_wait = 0;
-      burst_count = 0;
-      after = int'(($realtime - rst_rise_time) / link_period);
-      if (rst_rise_time > 0.0 && (after < 4 || after > 14))
-        bench_fail($sformatf("lk_active rose %0d link cycles after the resets ended", after));
-    end
-    lk_active_q = (lk_active === 1'b1);
-
-    // pre-reset acknowledgments are dropped once the agent produces them
-    for (int i = ackq.size() - 1; i >= 0; i--) begin
-      if (ackq[i].pre && ackq[i].at <= lcyc) ackq.delete(i);
-    end
-
-    if (lk_active === 1'b1) begin
-      if (lk_ack_credit === 1'b1) begin
-        ack_cred++;
-        if (ack_cred > 16) bench_fail("more than 16 acknowledgment credits outstanding");
+  always @(posedge link_clk) begin
+    if (!link_reset_seen) begin
+      lk_rcl_credit <= 1'b0;
+      lk_ack_valid <= 1'b0;
+    end else begin
+      if (lk_active !== 1'b1) begin
+        if (lk_rcl_valid === 1'b1) bench_fail("recall message while lk_active is low");
+        if (lk_ack_credit === 1'b1) bench_fail("acknowledgment credit while lk_active is low");
       end
-      if (burst_state == 1) begin
+
+      // lk_active falls: the link layer flushes and forgets its credits
+      if (lk_active_q && lk_active !== 1'b1) begin
+        chk.link_reset();
+        lbuf.delete();
+        foreach (ackq[i]) ackq[i].pre = 1'b1;
+        rcl_held = 0;
+        credits_to_return = 0;
+        ack_cred = 0;
+        wait_rule = 1'b0;
+        burst_state = 0;
+      end
+      if (!lk_active_q && lk_active === 1'b1) begin
+        int after;
+        chk.link_up($realtime);
+        lk_up_count++;
+        link_ignore = 1'b0;
+        wait_rule = 1'b1;
+        burst_state = 1;
+        burst_wait = 0;
+        burst_count = 0;
+        after = int'(($realtime - rst_rise_time) / link_period);
+        if (rst_rise_time > 0.0 && (after < 4 || after > 14))
+          bench_fail($sformatf("lk_active rose %0d link cycles after the resets ended", after));
+      end
+      lk_active_q = (lk_active === 1'b1);
+
+      // pre-reset acknowledgments are dropped once the agent produces them
+      for (int i = ackq.size() - 1; i >= 0; i--) begin
+        if (ackq[i].pre && ackq[i].at <= lcyc) ackq.delete(i);
+      end
+
+      if (lk_active === 1'b1) begin
         if (lk_ack_credit === 1'b1) begin
-          burst_state = 2;
-          burst_count = 1;
-        end else begin
-          burst_wait++;
-          if (burst_wait > 40) begin
-            bench_fail("no acknowledgment credit within 40 link cycles of lk_active");
+          ack_cred++;
+          if (ack_cred > 16) bench_fail("more than 16 acknowledgment credits outstanding");
+        end
+        if (burst_state == 1) begin
+          if (lk_ack_credit === 1'b1) begin
+            burst_state = 2;
+            burst_count = 1;
+          end else begin
+            burst_wait++;
+            if (burst_wait > 40) begin
+              bench_fail("no acknowledgment credit within 40 link cycles of lk_active");
+              burst_state = 0;
+            end
+          end
+        end else if (burst_state == 2) begin
+          if (lk_ack_credit === 1'b1) begin
+            burst_count++;
+            if (burst_count == 16) burst_state = 0;
+          end else begin
+            bench_fail($sformatf("acknowledgment credit burst broke off after %0d pulses", burst_count));
             burst_state = 0;
           end
         end
-      end else if (burst_state == 2) begin
-        if (lk_ack_credit === 1'b1) begin
-          burst_count++;
-          if (burst_count == 16) burst_state = 0;
-        end else begin
-          bench_fail($sformatf("acknowledgment credit burst broke off after %0d pulses", burst_count));
-          burst_state = 0;
-        end
-      end
 
-      if (lk_rcl_valid === 1'b1) begin
-        lbuf_t b;
-        if (rcl_held <= 0) bench_fail($sformatf("recall message %016h sent without a credit", lk_rcl_data));
-        else rcl_held--;
-        b.d = lk_rcl_data;
-        lbuf.push_back(b);
-        msg_count++;
-        if (trace) $display("bench: link cycle %0d: recall message %016h", lcyc, lk_rcl_data);
-        if (!link_ignore) begin
-          chk.observe_msg(lk_rcl_data, $realtime);
-          sb = chk.primary();
-        end
-      end
-
-      if (lbuf.size() > 0 && chance(lk_drain_pct)) begin
-        lbuf_t b;
-        b = lbuf.pop_front();
-        lk_deliver(b.d);
-      end
-
-      if (wait_rule) begin
-        bit pre_left;
-        pre_left = 1'b0;
-        foreach (ackq[i]) if (ackq[i].pre) pre_left = 1'b1;
-        if (lbuf.size() == 0 && !pre_left) wait_rule = 1'b0;
-      end
-
-      // a credit for every free place of the recall buffer
-      if (!wait_rule) begin
-        int free;
-        free = lk_depth - (rcl_held + lbuf.size() + credits_to_return);
-        if (free > 0) credits_to_return += free;
-      end
-
-      if (!wait_rule && credits_to_return > 0) begin
-        lk_rcl_credit <= 1'b1;
-        credits_to_return--;
-        rcl_held++;
-      end else begin
-        lk_rcl_credit <= 1'b0;
-      end
-
-      // acknowledgment flits, two slots each
-      if (ack_cred > 0) begin
-        bit [15:0] s0;
-        bit [15:0] s1;
-        bit r0;
-        bit r1;
-        int g0;
-        int g1;
-        bit e0;
-        bit e1;
-        int c0;
-        int c1;
-        int used;
-        used = 0;
-        r1 = 1'b0;
-        s1 = '0;
-        g1 = 0;
-        e1 = 1'b0;
-        c1 = 0;
-        s0 = build_slot(used, r0, g0, e0, c0);
-        if (used > 0) s1 = build_slot(used, r1, g1, e1, c1);
-        if (inject_valid && !r1) begin
-          s1 = inject_value;
-          inject_valid = 1'b0;
-          used++;
-        end else if (used > 0 && !r1 && stale_pct > 0 && chance(stale_pct)) begin
-          s1 = stale_slot();
-        end else if (used > 0 && !r1 && zero_pct > 0 && chance(zero_pct)) begin
-          s1 = {1'b1, e0, g0[6:0], 7'd0};
-        end
-        if (used > 0) begin
-          if (chance(50) && !r1 && s1 == 16'd0) begin
-            lk_ack_data <= {s1, s0};
-          end else if (chance(30)) begin
-            lk_ack_data <= {s0, s1};
-          end else begin
-            lk_ack_data <= {s1, s0};
+        if (lk_rcl_valid === 1'b1) begin
+          lbuf_t b;
+          if (rcl_held <= 0) bench_fail($sformatf("recall message %016h sent without a credit", lk_rcl_data));
+          else rcl_held--;
+          b.d = lk_rcl_data;
+          lbuf.push_back(b);
+          msg_count++;
+          if (trace) $display("bench: link cycle %0d: recall message %016h", lcyc, lk_rcl_data);
+          if (!link_ignore) begin
+            chk.observe_msg(lk_rcl_data, $realtime);
+            sb = chk.primary();
           end
-          lk_ack_valid <= 1'b1;
-          if (trace) $display("bench: link cycle %0d: acknowledgment slots %04h %04h", lcyc, s1, s0);
-          ack_cred--;
-          flit_count++;
-          if (ack_first_lcyc < 0) ack_first_lcyc = lcyc;
-          if (r0 && !link_ignore) chk.ack_delivered(g0, e0, c0, $realtime + link_period);
-          if (r1 && !link_ignore) chk.ack_delivered(g1, e1, c1, $realtime + link_period);
+        end
+
+        if (lbuf.size() > 0 && chance(lk_drain_pct)) begin
+          lbuf_t b;
+          b = lbuf.pop_front();
+          lk_deliver(b.d);
+        end
+
+        if (wait_rule) begin
+          bit pre_left;
+          pre_left = 1'b0;
+          foreach (ackq[i]) if (ackq[i].pre) pre_left = 1'b1;
+          if (lbuf.size() == 0 && !pre_left) wait_rule = 1'b0;
+        end
+
+        // a credit for every free place of the recall buffer
+        if (!wait_rule) begin
+          int free;
+          free = lk_depth - (rcl_held + lbuf.size() + credits_to_return);
+          if (free > 0) credits_to_return += free;
+        end
+
+        if (!wait_rule && credits_to_return > 0) begin
+          lk_rcl_credit <= 1'b1;
+          credits_to_return--;
+          rcl_held++;
+        end else begin
+          lk_rcl_credit <= 1'b0;
+        end
+
+        // acknowledgment flits, two slots each
+        if (ack_cred > 0) begin
+          bit [15:0] s0;
+          bit [15:0] s1;
+          bit r0;
+          bit r1;
+          int g0;
+          int g1;
+          bit e0;
+          bit e1;
+          int c0;
+          int c1;
+          int used;
+          used = 0;
+          r1 = 1'b0;
+          s1 = '0;
+          g1 = 0;
+          e1 = 1'b0;
+          c1 = 0;
+          s0 = build_slot(used, r0, g0, e0, c0);
+          if (used > 0) s1 = build_slot(used, r1, g1, e1, c1);
+          if (inject_valid && !r1) begin
+            s1 = inject_value;
+            inject_valid = 1'b0;
+            used++;
+          end else if (used > 0 && !r1 && stale_pct > 0 && chance(stale_pct)) begin
+            s1 = stale_slot();
+          end else if (used > 0 && !r1 && zero_pct > 0 && chance(zero_pct)) begin
+            s1 = {1'b1, e0, g0[6:0], 7'd0};
+          end
+          if (used > 0) begin
+            if (chance(50) && !r1 && s1 == 16'd0) begin
+              lk_ack_data <= {s1, s0};
+            end else if (chance(30)) begin
+              lk_ack_data <= {s0, s1};
+            end else begin
+              lk_ack_data <= {s1, s0};
+            end
+            lk_ack_valid <= 1'b1;
+            if (trace) $display("bench: link cycle %0d: acknowledgment slots %04h %04h", lcyc, s1, s0);
+            ack_cred--;
+            flit_count++;
+            if (ack_first_lcyc < 0) ack_first_lcyc = lcyc;
+            if (r0 && !link_ignore) chk.ack_delivered(g0, e0, c0, $realtime + link_period);
+            if (r1 && !link_ignore) chk.ack_delivered(g1, e1, c1, $realtime + link_period);
+          end else begin
+            lk_ack_valid <= 1'b0;
+          end
         end else begin
           lk_ack_valid <= 1'b0;
         end
       end else begin
+        lk_rcl_credit <= 1'b0;
         lk_ack_valid <= 1'b0;
       end
-    end else begin
-      lk_rcl_credit <= 1'b0;
-      lk_ack_valid <= 1'b0;
     end
   end
 
@@ -1510,20 +1529,25 @@ module dir_tb;
     wait_quiet();
 
     // 16 deferred places: the 17th read is retried
-    phase("16 deferred places: the 17th read is retried");
-    l = line_of(1, 4 * 6 + 1, 24'h800700);
-    ag = '{1, 2, 3, 4};
-    readers(l, ag);
-    ack_hold = 1'b1;
-    c = send(1, OP_RD_SHARED, l, 6'd5);
-    cycles(30);
-    for (int k = 0; k < 16; k++) c = send(1, OP_RD_SHARED, l, 6'((k % 3 == 0) ? 1 : 2 + (k % 3)));
-    cycles(60);
-    c = send(1, OP_RD_SHARED, l, 6'd3, 1'b0, 1'b1);
-    wait_chain(c);
-    if (chain_rsp[c][63:60] != RSP_RETRY || chain_rsp[c][1:0] != 2'd2) bench_fail("17th deferred read not retried for want of a place");
-    ack_hold = 1'b0;
-    wait_quiet();
+    phase("16 deferred places: the 17th read is retried, in every slice");
+    for (int k2 = 0; k2 < 4; k2++) begin
+      int q;
+      q = (k2 + 1) % 4;
+      l = line_of(q, 4 * 6 + q, 24'h800700);
+      ag = '{1, 2, 3, 4};
+      readers(l, ag);
+      ack_hold = 1'b1;
+      c = send(q, OP_RD_SHARED, l, 6'd5);
+      cycles(30);
+      for (int k = 0; k < 16; k++) c = send(q, OP_RD_SHARED, l, 6'((k % 3 == 0) ? 1 : 2 + (k % 3)));
+      cycles(60);
+      c = send(q, OP_RD_SHARED, l, 6'd3, 1'b0, 1'b1);
+      wait_chain(c);
+      if (chain_rsp[c][63:60] != RSP_RETRY || chain_rsp[c][1:0] != 2'd2)
+        bench_fail($sformatf("slice %0d: 17th deferred read not retried for want of a place", q));
+      ack_hold = 1'b0;
+      wait_quiet();
+    end
 
     // a set of ten ways: pointer, coarse and exclusive victims, deferral order
     phase("a set of ten ways: pointer, coarse and exclusive victims, deferral order");
@@ -1583,6 +1607,49 @@ module dir_tb;
     phase("deferred reads of two recalls in slices 2 and 3");
     defer_burst(2);
     defer_burst(3);
+
+    // the engine takes one deferred read a cycle, so slices that defer at
+    // the same time wait for it with full queues
+    phase("deferred reads in all four slices at once");
+    defer_all();
+  endtask
+
+  task automatic defer_all();
+    bit [33:0] lines[4];
+    int c;
+    int more[2] = '{2, 3};
+    for (int s = 0; s < 4; s++) begin
+      lines[s] = line_of(s, 4 * 24 + s, 24'h800d10);
+      for (int a = 1; a <= 4; a++) c = send(s, OP_RD_SHARED, lines[s], 6'(a));
+    end
+    wait_quiet();
+    ack_hold = 1'b1;
+    for (int s = 0; s < 4; s++) c = send(s, OP_RD_SHARED, lines[s], 6'd5);
+    cycles(40);
+
+    // sharers that the recall keeps, so that every replay is granted; slice
+    // 3 takes 14 places, so that its replays fill the engine's queue
+    for (int k = 0; k < 14; k++) begin
+      for (int s = 0; s < 4; s++) if (k < 8 || s == 3) c = send(s, OP_RD_SHARED, lines[s], 6'((k % 3 == 0) ? 1 : 2 + (k % 3)));
+    end
+    cycles(60);
+
+    // then slice 2 alone and slices 0 and 1 after it, so that places of the
+    // same number are taken in a different order in each slice
+    for (int k = 0; k < 4; k++) c = send(2, OP_RD_SHARED, lines[2], 6'((k % 3 == 0) ? 1 : 2 + (k % 3)));
+    cycles(30);
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < more[s]; k++) c = send(s, OP_RD_SHARED, lines[s], 6'((k % 3 == 0) ? 1 : 2 + (k % 3)));
+    end
+    cycles(60);
+
+    // responses held at every port stall the slices, so that the
+    // completions and replays for each slice queue up in the engine
+    for (int p = 0; p < 4; p++) hold_ready[p] = 1'b1;
+    ack_hold = 1'b0;
+    cycles(120);
+    for (int p = 0; p < 4; p++) hold_ready[p] = 1'b0;
+    wait_quiet();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1758,6 +1825,112 @@ module dir_tb;
       counters(p, si);
     end
     counters(0, 0);
+
+    // every bit of every way, in all four slices at once
+    phase("single errors at every bit of every way, double errors, in all four slices");
+    wait_quiet();
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b1;
+    fork
+      ecc_sweep_slice(0);
+      ecc_sweep_slice(1);
+      ecc_sweep_slice(2);
+      ecc_sweep_slice(3);
+    join
+    wait_quiet();
+    phase("coarse vectors in every way of all four slices");
+    fork
+      coarse_sweep_slice(0);
+      coarse_sweep_slice(1);
+      coarse_sweep_slice(2);
+      coarse_sweep_slice(3);
+    join
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // every bit of every way of a set, one slice on each port
+  // The lookup after an injection lands it and the one after the next
+  // injection reads and corrects it, so each hit checks the bit before. The
+  // lines of the pointer ways lie in a recall region, so that an overflow at
+  // the end of each way shows its victim slot, which no image carries.
+  task automatic ecc_sweep_slice(int s);
+    int set;
+    int c;
+    bit [33:0] a[WAYS];
+    int pairs[7][2] = '{'{0, 1}, '{0, 2}, '{0, 4}, '{0, 8}, '{0, 16}, '{0, 32}, '{62, 61}};
+    set = 77;
+    for (int w = 0; w < WAYS; w++) begin
+      a[w] = line_of(s, set, 24'h800E00 + 24'(w));
+      for (int k = 0; k < 4; k++) c = send(s, OP_RD_SHARED, a[w], 6'((7 * w + 13 * k + s) % 64 == 63 ? 62 : (7 * w + 13 * k + s) % 64));
+    end
+    wait_chain(c);
+    for (int w = 0; w < WAYS; w++) begin
+      bit [5:0] sharer;
+      sharer = 6'((7 * w + s) % 64 == 63 ? 62 : (7 * w + s) % 64);
+      for (int b = 0; b < 64; b++) begin
+        void'(cfg_inject(s, s, w, b, 0, 1'b0));
+        c = send(s, OP_RD_SHARED, a[w], sharer, 1'b1);
+      end
+      // A lookup right behind the last one would take its row from the
+      // forward register and write over the flip unread, so a counter read
+      // goes between.
+      void'(cfg_counters(s, s));
+      c = send(s, OP_RD_SHARED, a[w], sharer, 1'b1);
+      wait_chain(c);
+      c = send(s, OP_RD_SHARED, a[w], 6'd63);
+      wait_chain(c);
+      c = send(s, OP_RD_SHARED, a[w], sharer, 1'b1);
+      wait_chain(c);
+    end
+    c = cfg_counters(s, s);
+    wait_chain(c);
+
+    // double errors: the way matches nothing until the same two bits are
+    // flipped back by the write of the lookup that finds it uncorrectable
+    for (int w = 0; w < WAYS; w++) begin
+      bit [5:0] sharer;
+      sharer = 6'((7 * w + s) % 64 == 63 ? 62 : (7 * w + s) % 64);
+      for (int k = 0; k < 7; k++) begin
+        int b1;
+        int b2;
+        b1 = (pairs[k][0] + w) % 64;
+        b2 = (pairs[k][1] + w) % 64;
+        void'(cfg_inject(s, s, w, b1, b2, 1'b1));
+        c = send(s, OP_RD_SHARED, a[w], sharer, 1'b1);
+        void'(cfg_inject(s, s, w, b1, b2, 1'b1));
+        c = send(s, OP_RD_SHARED, a[w], sharer, 1'b1);
+        if (k == 3) begin
+          wait_chain(c);
+          if (chain_rsp[c][63:60] != RSP_ERROR || chain_rsp[c][1:0] != 2'd0)
+            bench_fail($sformatf("slice %0d way %0d: double error at bits %0d and %0d answered %016h", s, w, b1, b2, chain_rsp[c]));
+        end
+      end
+      void'(cfg_counters(s, s));
+      c = send(s, OP_RD_SHARED, a[w], sharer, 1'b1);
+    end
+    wait_chain(c);
+    c = cfg_counters(s, s);
+    wait_chain(c);
+  endtask
+
+  // coarse vectors in every way: each read of a new group adds its bit
+  task automatic coarse_sweep_slice(int s);
+    int set;
+    int c;
+    bit [33:0] a;
+    set = 78;
+    for (int w = 0; w < WAYS; w++) begin
+      a = line_of(s, set, 24'h000E80 + 24'(w));
+      for (int g = 0; g < 5; g++) c = send(s, OP_RD_SHARED, a, 6'(4 * ((g + w) % 16) + (g + s) % 4));
+    end
+    for (int k = 5; k < 16; k++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        a = line_of(s, set, 24'h000E80 + 24'(w));
+        c = send(s, OP_RD_SHARED, a, 6'(4 * ((k + w) % 16) + (k + w) % 4));
+      end
+    end
+    for (int w = 0; w < WAYS; w++) c = send(s, OP_RD_SHARED, line_of(s, set, 24'h000E80 + 24'(w)), 6'(4 * w));
+    wait_chain(c);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2041,25 +2214,35 @@ module dir_tb;
     stop_bg();
     wait_quiet();
 
-    // a coarse entry of all 16 groups is evicted: 64 messages through one credit
-    phase("a coarse entry of all 16 groups is evicted: 64 messages through one credit");
+    // Two coarse entries of all 16 groups are evicted at once in slices 0
+    // and 2, so that 128 messages pass through one credit and the recall
+    // queue stays full.
+    phase("two coarse entries of all 16 groups are evicted: 128 messages through one credit");
     lk_depth = 1;
     lk_drain_pct = 30;
     join_pct = 100;
-    s = 0;
     set = 4 * 20;
-    for (int w = 0; w < WAYS; w++) begin
-      if (w == 1) begin
-        ag.delete();
-        for (int g = 0; g < 16; g++) ag.push_back(4 * g + (g % 4));
-        readers(line_of(s, set, 24'h000c00 + 24'(w)), ag);
-      end else begin
-        step(0, OP_RD_SHARED, line_of(s, set, 24'h000c00 + 24'(w)), 7);
+    for (int k = 0; k < 2; k++) begin
+      s = 2 * k;
+      for (int w = 0; w < WAYS; w++) begin
+        if (w == 1) begin
+          ag.delete();
+          for (int g = 0; g < 16; g++) ag.push_back(4 * g + (g % 4));
+          readers(line_of(s, set + s, 24'h000c00 + 24'(w)), ag);
+        end else begin
+          step(s, OP_RD_SHARED, line_of(s, set + s, 24'h000c00 + 24'(w)), 7);
+        end
       end
+      make_victim(s, set + s, 1);
     end
-    make_victim(s, set, 1);
-    c = send(0, OP_RD_SHARED, line_of(s, set, 24'h000c50), 6'd8);
-    wait_chain(c);
+    wait_quiet();
+    begin
+      int c2;
+      c = send(0, OP_RD_SHARED, line_of(0, set, 24'h000c50), 6'd8);
+      c2 = send(2, OP_RD_SHARED, line_of(2, set + 2, 24'h000c50), 6'd8);
+      wait_chain(c);
+      wait_chain(c2);
+    end
     wait_quiet();
   endtask
 
@@ -2157,11 +2340,78 @@ module dir_tb;
     step(2, OP_RD_SHARED, l, 9);
     wait_quiet();
 
+    phase("round-robin at both crossbars under saturation");
+    crossbar_fairness();
+
     // every way of slice 0 as the victim, and a tree in slice 2
     phase("victims named by the tree bits");
     victim_walk(0, 11, '{3, 9, 0, 6, 8, 1, 4, 2, 5, 7});
     victim_walk(2, 103, '{5, 8, 2});
     test_reservation();
+  endtask
+
+  // Under saturation a waiting input is granted before any other input is
+  // granted twice. A port takes its next request as soon as the crossbar has
+  // taken one, so the acceptances follow the request crossbar's grants.
+  function void round_robin_check(int order[$], int first, int last, string what);
+    for (int i = first; i + 3 <= last; i++) begin
+      bit [3:0] seen;
+      seen = '0;
+      for (int k = i; k < i + 4; k++) seen[order[k]] = 1'b1;
+      if (seen != 4'hF) begin
+        string txt;
+        txt = "";
+        foreach (order[k]) txt = {txt, $sformatf(" %0d", order[k])};
+        bench_fail($sformatf("%s not round-robin at position %0d:%s", what, i, txt));
+        return;
+      end
+    end
+  endfunction
+
+  task automatic crossbar_fairness();
+    int ch[$];
+    int order[$];
+    longint release_cycle;
+    int held_count;
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b1;
+
+    // request crossbar: four ports on one slice
+    for (int s = 0; s < 4; s++) begin
+      ch.delete();
+      for (int k = 0; k < 6; k++) begin
+        for (int p = 0; p < 4; p++) ch.push_back(send(p, OP_RD_SHARED, line_of(s, 100 + 4 * k + p, 24'h000F00 + 24'(s)), 6'(10 + p)));
+      end
+      foreach (ch[k]) wait_chain(ch[k]);
+      ch.sort() with (chain_acc_cycle[item]);
+      order.delete();
+      foreach (ch[k]) order.push_back(chain_port[ch[k]]);
+      // each port holds two requests, so the first eight are taken at once
+      round_robin_check(order, 8, 23, $sformatf("acceptances of four ports on slice %0d", s));
+    end
+
+    // response crossbar: four slices on one port that was held back
+    for (int p = 0; p < 4; p++) begin
+      ch.delete();
+      force_ready[p] = 1'b0;
+      hold_ready[p] = 1'b1;
+      for (int k = 0; k < 6; k++) begin
+        for (int s = 0; s < 4; s++) ch.push_back(send(p, OP_RD_SHARED, line_of(s, 150 + 4 * k + p, 24'h000F10 + 24'(p)), 6'(20 + s)));
+      end
+      cycles(80);
+      release_cycle = cyc;
+      hold_ready[p] = 1'b0;
+      force_ready[p] = 1'b1;
+      foreach (ch[k]) wait_chain(ch[k]);
+      held_count = 0;
+      foreach (ch[k]) if (chain_acc_cycle[ch[k]] < release_cycle) held_count++;
+      if (held_count < 18) bench_fail($sformatf("port %0d: only %0d requests accepted while its responses were held", p, held_count));
+      ch.sort() with (chain_rsp_cycle[item]);
+      order.delete();
+      foreach (ch[k]) order.push_back(addr_slice(req_addr(chain_req[ch[k]])));
+      round_robin_check(order, 2, 13, $sformatf("responses of four slices at port %0d", p));
+    end
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b0;
+    wait_quiet();
   endtask
 
   // a request that is sent once and must get this answer
@@ -2217,19 +2467,63 @@ module dir_tb;
 
     for (int k = 0; k < 3; k++) reserve_line((k == 0) ? 1 : (k == 1) ? 0 : 3);
 
-    phase("a miss that starts an eviction reserves the set until the reservation lapses");
-    s = 2;
-    set = 4 * 9 + 2;
-    for (int w = 0; w < WAYS; w++) step(2, OP_RD_SHARED, line_of(s, set, 24'h000140 + 24'(w)), 9);
+    phase("a miss that starts an eviction reserves the set until the reservation lapses, in every slice");
+    fork
+      resv_lapse_slice(0);
+      resv_lapse_slice(1);
+      resv_lapse_slice(2);
+      resv_lapse_slice(3);
+    join
     wait_quiet();
-    m = line_of(s, set, 24'h000150);
-    expect_once(2, OP_RD_SHARED, m, 62, RSP_RETRY, 3, "miss in a full set");
-    wait_quiet();
-    expect_once(2, OP_RD_SHARED, line_of(s, set, 24'h000151), 63, RSP_RETRY, 3, "miss of another agent in the reserved set");
-    expect_once(2, OP_RD_EXCL, line_of(s, set, 24'h000141), 63, RSP_GRANT_E, -1, "hit in the reserved set");
-    cycles(4096 + 200);
-    expect_once(2, OP_RD_SHARED, line_of(s, set, 24'h000151), 63, RSP_GRANT_S, -1, "miss after the reservation lapsed");
-    wait_quiet();
+  endtask
+
+  // The reservation holds back decisions up to 4,096 cycles after the taking
+  // one. Answers leave an idle slice a fixed time after the decision, so the
+  // distance between two answers is that between the decisions, and the probes
+  // are placed 4 cycles before and 5 cycles after the lapse.
+  task automatic resv_lapse_slice(int s);
+    int set;
+    int c;
+    int latency;
+    longint taken;
+    longint pushed;
+    longint distance;
+    set = 4 * 23 + s;
+    for (int w = 0; w < WAYS; w++) c = send(s, OP_RD_SHARED, line_of(s, set, 24'h000140 + 24'(w)), 6'd9);
+    wait_chain(c);
+    cycles(10 * s);
+    c = send(s, OP_RD_SHARED, line_of(s, set, 24'h000150), 6'd62, 1'b0, 1'b1);
+    wait_chain(c);
+    if (chain_rsp[c][63:60] != RSP_RETRY || chain_rsp[c][1:0] != 2'd3)
+      bench_fail($sformatf("slice %0d: miss in a full set answered %016h, expected retry reason 3", s, chain_rsp[c]));
+    taken = chain_rsp_cycle[c];
+    cycles(200);
+    expect_once(s, OP_RD_SHARED, line_of(s, set, 24'h000151), 63, RSP_RETRY, 3, "miss of another agent in the reserved set");
+    expect_once(s, OP_RD_EXCL, line_of(s, set, 24'h000141), 63, RSP_GRANT_E, -1, "hit in the reserved set");
+
+    // latency of an isolated request from its push to its answer
+    pushed = cyc;
+    c = send(s, OP_RD_SHARED, line_of(s, set + 4, 24'h000152), 6'd63, 1'b0, 1'b1);
+    wait_chain(c);
+    latency = int'(chain_rsp_cycle[c] - pushed);
+
+    while (cyc < taken + 4092 - latency) @(posedge core_clk);
+    c = send(s, OP_RD_SHARED, line_of(s, set, 24'h000151), 6'd63, 1'b0, 1'b1);
+    wait_chain(c);
+    distance = chain_rsp_cycle[c] - taken;
+    if (distance < 4089 || distance > 4095)
+      bench_fail($sformatf("slice %0d: probe before the lapse answered %0d cycles after the taking answer, outside 4089 to 4095", s, distance));
+    else if (chain_rsp[c][63:60] != RSP_RETRY || chain_rsp[c][1:0] != 2'd3)
+      bench_fail($sformatf("slice %0d: allocation %0d cycles after the reservation was taken answered %016h, expected retry reason 3", s, distance, chain_rsp[c]));
+
+    while (cyc < taken + 4101 - latency) @(posedge core_clk);
+    c = send(s, OP_RD_SHARED, line_of(s, set, 24'h000151), 6'd63, 1'b0, 1'b1);
+    wait_chain(c);
+    distance = chain_rsp_cycle[c] - taken;
+    if (distance < 4098 || distance > 4110)
+      bench_fail($sformatf("slice %0d: probe after the lapse answered %0d cycles after the taking answer, outside 4098 to 4110", s, distance));
+    else if (chain_rsp[c][63:60] != RSP_GRANT_S)
+      bench_fail($sformatf("slice %0d: allocation %0d cycles after the reservation was taken answered %016h, expected a grant", s, distance, chain_rsp[c]));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2290,6 +2584,175 @@ module dir_tb;
     if (stuck || writes == 0)
       bench_fail($sformatf("write to the lock line not granted after %0d retries in %0d cycles", worst, int'(cyc) - start));
     wait_quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // pseudo-LRU sweep: every set of every slice is filled, steered and evicted
+  localparam int SWEEP_FILL  = 0;
+  localparam int SWEEP_HIT   = 1;
+  localparam int SWEEP_PROBE = 2;
+  localparam int SWEEP_EVICT = 3;
+
+  int        sweep_program[2][$];
+  int        sweep_step[4][256];
+  int        sweep_chain[4][256];
+  longint    sweep_wait[4][256];
+  bit [23:0] sweep_tag[4][256][WAYS];
+  int        sweep_evictions[4][256];
+  bit        sweep_started[4][256];
+  int        sweep_resends;
+
+  function bit [23:0] sweep_base(int set);
+    return 24'h0E0000 + 24'(set << 4);
+  endfunction
+
+  function bit [5:0] sweep_agent(int set);
+    return 6'((set % 62) + 1);
+  endfunction
+
+  // the answer to a set's last request moves its program on
+  function void sweep_answer(int s, int j, bit [63:0] r);
+    int op;
+    int w;
+    op = sweep_program[j % 2][sweep_step[s][j]] / 16;
+    w = sweep_program[j % 2][sweep_step[s][j]] % 16;
+    if (op == SWEEP_EVICT) begin
+      if (r[63:60] == RSP_RETRY && r[1:0] == 2'd3) begin
+        sweep_started[s][j] = 1'b1;
+        sweep_wait[s][j] = cyc + 40;
+        sweep_resends++;
+        return;
+      end
+      if (r[63:60] != RSP_GRANT_S || !sweep_started[s][j]) begin
+        bench_fail($sformatf("slice %0d set %0d: miss in the full set answered %016h", s, j, r));
+        sweep_step[s][j] = sweep_program[j % 2].size();
+        return;
+      end
+      sweep_tag[s][j][int'(r[3:0])] = sweep_base(j) + 24'(WAYS + sweep_evictions[s][j]);
+      sweep_evictions[s][j]++;
+      sweep_started[s][j] = 1'b0;
+    end else if (op == SWEEP_FILL && (r[63:60] != RSP_GRANT_S || int'(r[3:0]) != w)) begin
+      bench_fail($sformatf("slice %0d set %0d: fill of way %0d answered %016h", s, j, w, r));
+    end
+    sweep_step[s][j]++;
+  endfunction
+
+  function int sweep_issue(int s, int j);
+    int op;
+    int w;
+    bit [33:0] a;
+    op = sweep_program[j % 2][sweep_step[s][j]] / 16;
+    w = sweep_program[j % 2][sweep_step[s][j]] % 16;
+    if (op == SWEEP_FILL) begin
+      sweep_tag[s][j][w] = sweep_base(j) + 24'(w);
+      return send(s, OP_RD_SHARED, line_of(s, j, sweep_tag[s][j][w]), sweep_agent(j), 1'b0, 1'b1);
+    end
+    if (op == SWEEP_EVICT) return send(s, OP_RD_SHARED, line_of(s, j, sweep_base(j) + 24'(WAYS + sweep_evictions[s][j])), sweep_agent(j), 1'b0, 1'b1);
+    a = line_of(s, j, sweep_tag[s][j][w]);
+    sweep_issue = send(s, OP_RD_SHARED, a, sweep_agent(j), 1'b0, 1'b1);
+    // a lookup that reads no row right behind the grant must not write the tree bits
+    if (op == SWEEP_PROBE) void'(send(s, 4'd3, a, sweep_agent(j), 1'b0, 1'b1));
+  endfunction
+
+  task automatic plru_sweep(int window);
+    int next_set[4];
+    int active[4][$];
+    int finished;
+    longint start;
+    finished = 0;
+    sweep_resends = 0;
+    start = cyc;
+    for (int s = 0; s < 4; s++) next_set[s] = 0;
+    while (finished < 4 * SETS) begin
+      @(posedge core_clk);
+      if (cyc - start > 40000) begin
+        bench_fail($sformatf("pseudo-LRU sweep stalled with %0d of %0d sets done", finished, 4 * SETS));
+        break;
+      end
+      for (int s = 0; s < 4; s++) begin
+        // sets start three cycles apart, so that neighbours in the pipeline are at different steps
+        if (active[s].size() < window && next_set[s] < SETS && cyc % 3 == 0) begin
+          int j;
+          j = next_set[s];
+          sweep_step[s][j] = 0;
+          sweep_chain[s][j] = 0;
+          sweep_wait[s][j] = 0;
+          sweep_evictions[s][j] = 0;
+          sweep_started[s][j] = 1'b0;
+          active[s].push_back(j);
+          next_set[s]++;
+        end
+        for (int i = active[s].size() - 1; i >= 0; i--) begin
+          int j;
+          j = active[s][i];
+          if (sweep_chain[s][j] != 0) begin
+            if (!chain_done[sweep_chain[s][j]]) continue;
+            sweep_answer(s, j, chain_rsp[sweep_chain[s][j]]);
+            sweep_chain[s][j] = 0;
+          end
+          if (sweep_wait[s][j] > cyc) continue;
+          if (sweep_step[s][j] >= sweep_program[j % 2].size()) begin
+            active[s].delete(i);
+            finished++;
+            continue;
+          end
+          sweep_chain[s][j] = sweep_issue(s, j);
+        end
+      end
+    end
+    wait_quiet();
+    $display("bench: pseudo-LRU sweep of %0d sets in %0d cycles, %0d resends of misses", finished, int'(cyc - start), sweep_resends);
+  endtask
+
+  task automatic test_plru();
+    int inexact;
+    int evictions;
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b1;
+    ack_lat_min = 1;
+    ack_lat_max = 3;
+
+    // Filling ways 0 to 9 leaves the tree bits at zero. Even sets then evict
+    // three times, each hit on way 8 turning the tree back to ways 0 to 7, so
+    // that the victims are ways 0, 4 and 2. Odd sets first set bits to one
+    // with hits on ways 0, 4, 0 and 2, evict ways 8 and 6, and after hits on
+    // ways 3, 0, 4 and 8 evict way 2.
+    phase("pseudo-LRU sweep over every set of every slice");
+    for (int k = 0; k < 2; k++) begin
+      sweep_program[k].delete();
+      for (int w = 0; w < WAYS; w++) sweep_program[k].push_back(16 * SWEEP_FILL + w);
+    end
+    sweep_program[0].push_back(16 * SWEEP_EVICT);
+    sweep_program[0].push_back(16 * SWEEP_PROBE + 8);
+    sweep_program[0].push_back(16 * SWEEP_EVICT);
+    sweep_program[0].push_back(16 * SWEEP_HIT + 8);
+    sweep_program[0].push_back(16 * SWEEP_EVICT);
+    sweep_program[1].push_back(16 * SWEEP_HIT + 0);
+    sweep_program[1].push_back(16 * SWEEP_HIT + 4);
+    sweep_program[1].push_back(16 * SWEEP_HIT + 0);
+    sweep_program[1].push_back(16 * SWEEP_HIT + 2);
+    sweep_program[1].push_back(16 * SWEEP_EVICT);
+    sweep_program[1].push_back(16 * SWEEP_HIT + 9);
+    sweep_program[1].push_back(16 * SWEEP_EVICT);
+    sweep_program[1].push_back(16 * SWEEP_HIT + 3);
+    sweep_program[1].push_back(16 * SWEEP_HIT + 0);
+    sweep_program[1].push_back(16 * SWEEP_HIT + 4);
+    sweep_program[1].push_back(16 * SWEEP_HIT + 8);
+    sweep_program[1].push_back(16 * SWEEP_EVICT);
+    plru_sweep(24);
+
+    // every eviction was checked against one known tree
+    inexact = 0;
+    evictions = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < SETS; j++) begin
+        evictions += sweep_evictions[s][j];
+        if (single_plru(sb.m[s].sets[j].plru) < 0) inexact++;
+      end
+    end
+    $display("bench: %0d evictions, %0d sets whose tree bits the model lost", evictions, inexact);
+    if (inexact > 0) bench_fail($sformatf("tree bits of %0d sets not known exactly", inexact));
+    if (evictions != 4 * SETS * 3) bench_fail($sformatf("%0d evictions in the sweep, expected %0d", evictions, 4 * SETS * 3));
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2355,7 +2818,7 @@ module dir_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
     sb.core_period = core_period;
     min_reset_ns = 16.0 * ((core_period > link_period) ? core_period : link_period) + 0.05;
-    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 20000 : (test == "order") ? 24000 : 8000;
+    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 20000 : (test == "order") ? 24000 : (test == "plru") ? 20000 : (test == "ecc") ? 12000 : 8000;
 
     // both resets at their minimum length from power-up
     phase("both resets at their minimum length from power-up");
@@ -2374,6 +2837,7 @@ module dir_tb;
       "link":     test_link();
       "order":    test_order();
       "lockline": test_lockline();
+      "plru":     test_plru();
       default:    bench_fail($sformatf("unknown test %s", test));
     endcase
 
