@@ -26,3 +26,6 @@ top_signoff,dir_top,sign-off,10,55.35,0,8.86,0,0,6462,44849,layout and timing ch
 top_grid_dense,dir_top,sign-off (slack routing),10,90.46,0,8.47,,0,,,M5 straps every 2.7 um in the spine and M7 to M9 at half pitch; routing clean; flow's extracted setup 25.72 ps
 top_ir_bumps,dir_top,sign-off (power ir),10,,,,,,,,1.38% on VDD and 1.15% on VSS at the recall queue SRAM; 48 VDD and 47 VSS bumps as 564 feed points on M9; 29.93 mW
 top_crossings,dir_top,sign-off (crossings),10,,,,,,,,543 crossings under six entries; the raw core reset's arc through the bypass mux listed as other (not verified)
+gatesim_armed,both,sign-off (gatesim),10,,,,,,,,assertions armed by reset_seen and link monitor waits for the link reset; 20 of 20 runs pass at each level (were 0)
+slice_power_ir,dir_slice,sign-off (power ir rtl),10,,,,,,,,35.08 mW at TT on the workload; IR 0.388% VDD and 0.357% VSS; RTL proved against the final netlist
+flat_annotation,both,own checks (flat),10,53.0,0,8.6,,,,,unloaded drivers listed not failed; flat timing 16 of 16 and clock insertion 11 of 11 pass
