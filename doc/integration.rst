@@ -147,12 +147,16 @@ The block has one supply rail and one ground rail. It carries them on straps
 on M7, M8 and M9 in the top and on M6 in each partition, whose straps are also
 its power pins. The chip feeds the M9 straps from a bump array above the
 block. The analysis models the bumps as feed points on M9, so the drop in the
-package and bumps is outside the block's budget.
+package and bumps is outside the block's budget. It assumes 16 um bumps in
+rows 50 um apart, alternating between the rails every 25 um along a row, and
+the chip's bumps must be at least as dense. Both M8 and M9 carry VDD and VSS
+straps 1.6 um wide on a 5.4 um pitch for each rail, 1.1 um apart.
 
 The static IR drop is within 3% of the supply on each rail from the feed
 points to every cell, 2.0% in the top and 1.0% inside each slice. The analysis
 gives each of the 20 256x128 SRAMs 3 mW and each of the three two-port
-SRAMs 1.5 mW. The top routes signals up to M7, so the chip routes no signals
+SRAMs 1.5 mW. With the workload's activity each slice draws 35.1 mW and the
+block 170.3 mW at TT, and the drop is 0.39% in a slice and 1.56% in the top. The top routes signals up to M7, so the chip routes no signals
 across the block.
 
 Status

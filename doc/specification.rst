@@ -798,3 +798,35 @@ physical checks and static IR drop at each level. Short scripts of the project
 cover the rest: a scan shift simulation through every chain, a four-state
 simulation in which no control output is unknown after reset, flat timing
 across the hierarchy, and the flat clock insertion and skew measurement.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``27dd7ff`` ("Arm the RTL
+assertions only after a full reset"). By then both levels had been routed to
+GDS and through the whole sign-off, and coverage had reached 90% of lines and
+branches at both levels in CI. A later RTL change needs a reason from a
+report, a review finding or a failing test, and is added to the table below
+with it. The 940 MHz ECO changes no RTL.
+
+The RTL changes made during the first full pass, each with its reason:
+
+=====================================  ==========================================================
+change                                 reason
+=====================================  ==========================================================
+input queues of the response crossbar  first top placement, 7 ps short on the path from a
+                                       slice's ``rsp_valid`` through the round-robin choice back
+                                       to its ``rsp_ready``
+engine index decoders gated by valid   four-state check: the engine's in-flight flags unknown
+                                       after reset, from a shift by an index with no reset
+retry reservation in each slice        review findings on writer starvation, the protocol
+                                       model's retry cycle, and the ``lockline`` run
+assertions wait for a known reset      four-state check: assertions fired while the reset
+                                       was still unknown
+assertions armed by ``reset_seen``     gate-level simulation: assertions of the RTL around a
+                                       netlist fired from a random start before the reset had
+                                       reached their registers
+=====================================  ==========================================================
+
+The last one changes assertions only, and the synthesized netlists of both
+levels are the same before and after it, byte for byte.

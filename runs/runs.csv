@@ -29,3 +29,6 @@ top_crossings,dir_top,sign-off (crossings),10,,,,,,,,543 crossings under six ent
 gatesim_armed,both,sign-off (gatesim),10,,,,,,,,assertions armed by reset_seen and link monitor waits for the link reset; 20 of 20 runs pass at each level (were 0)
 slice_power_ir,dir_slice,sign-off (power ir rtl),10,,,,,,,,35.08 mW at TT on the workload; IR 0.388% VDD and 0.357% VSS; RTL proved against the final netlist
 flat_annotation,both,own checks (flat),10,53.0,0,8.6,,,,,unloaded drivers listed not failed; flat timing 16 of 16 and clock insertion 11 of 11 pass
+top_grid_m8m9,dir_top,sign-off (ir drc),10,,,,,0,,,M8 and M9 at 5.4 um pitch; VDD drop 2.29% to 1.56% with each slice at its own 35.08 mW; drc routing lvs grid pass
+slice_whole_pass,dir_slice,sign-off,10,57.53,0,8.64,0,0,4585.6,29779,SIGNOFF PASS; mutants 27/30 and 19/20; IR 0.39%; recorded in runs/signoff.csv
+top_whole_pass,dir_top,sign-off,10,90.06,0,8.53,0,0,6552.6,45099,SIGNOFF PASS with levels; mutants 30/30 and 17/20; IR 1.56%; recorded in runs/signoff.csv

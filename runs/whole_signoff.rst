@@ -1,0 +1,97 @@
+Whole sign-off of both levels
+=============================
+
+Both levels pass the whole sign-off run in every mode (``func`` and
+``shift``) at SS and FF, the slice first and then the top, which finds the
+slice's passing run for its ``levels`` check. Both ran with ``--record``
+and wrote runs/signoff.csv. The layouts are those of commit ``b0821c8`` (the
+denser M8 and M9 of the top), with the RTL frozen at ``27dd7ff`` and the
+testbench of ``afa92e0``. The runs were made on the tree of ``1ef6182``
+with the pending list that the next commit empties, by ``signoff run
+signoff/NAME.toml -j 10 --record`` (slice) and ``-j 14`` (top).
+
+Excerpts::
+
+    SIGNOFF PASS dir_slice-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS dir_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    dir_slice  mutants  all 90 % (at least 85), 27 of 30 caught; control 95 % (at least 70), 19 of 20 caught
+    dir_top    mutants  all 100 % (at least 85), 30 of 30 caught; control 85 % (at least 70), 17 of 20 caught
+    dir_slice  ir       drop/VDD 0.38757 % (at most 1), 2.71 mV at clkbuf_leaf_0_core_clk (186.84, 81.27)
+    dir_top    ir       drop/VDD 1.5567 % (at most 2), 10.9 mV at u_slice3 (361.776, 51.863)
+    dir_top    power    each dir_slice counts with the 35.08 mW of its own run
+    dir_top    drc      the deck ran on 236 of the die's 1176 windows; --seed draws others
+
+========================  ===================  ===================
+figure                    ``dir_slice``        ``dir_top``
+========================  ===================  ===================
+setup slack, extracted    +57.5 ps             +90.1 ps
+hold slack, extracted     +8.6 ps              +8.5 ps
+power at TT, workload     35.08 mW             170.26 mW (slices in)
+static IR drop, VDD       0.39%                1.56%
+synthesized cells         25,562               29,892
+cell area                 4,585.6 um2          6,552.6 um2
+wire length               339,688 um           423,882 um
+gate-level simulation     22 of 22 items       22 of 22 items
+========================  ===================  ===================
+
+The project's own checks ran on these layouts through their make targets:
+flat timing 16 of 16 items (setup +53.0 ps at SS, hold +8.5 ps at FF, both
+modes), clock insertion 11 of 11 (``core_clk`` 431.4 ps and skew 33.6 ps,
+``link_clk`` 156.9 ps and 10.2 ps), scan shift 26 of 26 chains and checks,
+the unknown-value check, and the level figures 8 of 8 (slice utilization
+54.96%, SLVT 0.7% slice and 4.6% top, IR 0.39% + 1.56% = 1.94% of the 3%).
+
+What these runs leave unchecked: the DRC deck ran on a sample of windows
+(48 of 240 in the slice, 236 of 1,176 in the top), the regfiles' and SRAMs'
+timing views are typical only, ASAP7 has no antenna rules and no LVS deck
+(sign-off traces metal and vias to the cells' pins), and glitch power is not
+counted.
+
+The top's grid
+--------------
+
+The first run of the top with the slice's own power (35.08 mW each, now that
+the slice's power check had run) read 2.29% on VDD at the slices' pins,
+against the top's 2.0% share. Halving each layer's sheet resistance in turn,
+in the same analysis on the routed top, gave:
+
+===============  ==============
+layer halved     drop on VDD
+===============  ==============
+none             2.294%
+M6 (slice pins)  1.689%
+M8               1.948%
+M9               2.126%
+M7               2.164%
+V6               2.221%
+M8 and M9        1.831%
+===============  ==============
+
+M8 and M9 carry no signals, so their straps now run at M7's pitch of 5.4 um
+(1.6 um wide, 1.1 um apart, which the LEF's 1.0 um wide-metal spacing
+allows). The bump feed points were regenerated from the new DEF. Placement,
+clock tree and routing were rebuilt from the grid stage and came out with
+the same slack, and the top's drop is now 1.56% on VDD and 1.36% on VSS.
+
+Mutants that survive
+--------------------
+
+Both levels pass the bars, and seven mutants survive. They are listed here
+as weaknesses of the testbench, each with the reason we see.
+
+=====================================================  ==========================================================
+mutant                                                 why no run catches it
+=====================================================  ==========================================================
+slice: clock of set 59's PLRU clock gate inverted      the write lands half a cycle early, and no read falls
+                                                       between the two edges
+slice: reset of set 123's PLRU bits inverted, and      the ``plru`` run sees about 60% of single-bit faults of a
+set 99's bit 8 written inverted                        set's tree; every one would need ten evictions per set
+slice: set 20's PLRU enable without reset              the fill writes every tree bit before an eviction reads it
+top: clock-gate enable of context index 102            only an overflow on that index, overwritten by a second
+                                                       acknowledgment slot, would show it; no run builds that
+top: ``first`` stuck in ``last`` of recall_issue       the group counter is zero whenever ``first`` is set, so
+                                                       we believe it changes nothing; not proved
+top: age update of slice 2's deferred places stuck     no run orders slice 2's deferred reads so that the stale
+                                                       age picks a different place
+=====================================================  ==========================================================

@@ -19,49 +19,59 @@ recall engine with its two regfiles and the recall queue and link logic
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-on their floorplans at 900 MHz and meet setup and hold at SS and FF after
-extraction; the whole sign-off run still fails at both levels on the items
-in signoff/pending. The 940 MHz ECO has not started. Figures come from the
-runs named in the last column (runs/runs.csv and the records beside it) and
-the bench and CI at the commit that adds this line. A clean checkout's CI
-(`make -k ci`) took 16 minutes on this machine.
+Both levels are **signed off at 900 MHz**: `signoff run` gives SIGNOFF PASS
+on `dir_slice` and then on `dir_top` (which checks the slice's passing run),
+in both modes at SS and FF, and the project's own checks pass on the same
+layouts. The RTL is frozen at commit `27dd7ff` (see the specification,
+section RTL freeze). The 940 MHz timing ECO has not started. Figures come
+from the runs named in the last column (runs/runs.csv, runs/signoff.csv and
+the records beside them), made on the tree of commit `1ef6182` with the
+layouts of `b0821c8`; runs/whole_signoff.rst gives the report lines. A clean
+checkout's CI (`make -k ci`) took 16 minutes on this machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice, extracted | slack >= 0 at SS and FF | setup +57.5 ps, hold +8.6 ps | `slice_signoff` |
-| core clock, top, extracted | slack >= 0 at SS and FF | setup +55.3 ps, hold +8.9 ps | `top_signoff` |
-| link clock, top, extracted | slack >= 0 | setup +241 ps | `top_final` |
+| core clock, slice, extracted | slack >= 0 at SS and FF | setup +57.5 ps, hold +8.6 ps | `slice_whole_pass` |
+| core clock, top, extracted | slack >= 0 at SS and FF | setup +90.1 ps, hold +8.5 ps | `top_whole_pass` |
+| flat timing across the hierarchy, both modes | slack >= 0 | setup +53.0 ps at SS, hold +8.5 ps at FF | own check, runs/whole_signoff.rst |
 | placed slack at SS (OCV, uncertainty, scan) | within 5% of 1.111 ns (>= -56 ps) | slice +43 ps, top +59 ps | `slice_ten_way`, `top_ten_way` |
 | responses per 1,000 cycles, balanced traffic | >= 1,990 | 1,997 | bench `test=workload` |
 | recalls per 1,000 cycles | >= 990 | 1,000 | bench `test=workload` |
 | recalls in flight | 128 | 128 | bench `test=workload` |
 | idle latency | <= 10 cycles | 10 | bench `test=latency` |
 | random-address responses per 1,000 cycles | about 1,600 (specification's estimate) | 1,316 and 1,296 | bench `test=random` |
-| core insertion, flat, SS with derates | <= 595 ps, skew <= 100 ps | 439 ps, 45 ps | own check, runs/top_routed.rst |
-| link insertion | <= 350 ps, skew <= 80 ps | 159 ps, 8 ps | own check, runs/top_routed.rst |
-| slice cells (estimate 26,000) | limit 52,000 | 25,131 synthesized, 29,779 routed | runs/way_trial.rst, `slice_final` |
-| top cells (estimate 16,000) | limit 32,000 planned, 48,000 synthesized | 29,899 synthesized, 44,849 routed | `top_final` |
-| slice utilization | 54% | 54.96% | `slice_final` |
+| core insertion, flat, SS with derates | <= 595 ps, skew <= 100 ps | 431 ps, 34 ps | own check, runs/whole_signoff.rst |
+| link insertion | <= 350 ps, skew <= 80 ps | 157 ps, 10 ps | own check, runs/whole_signoff.rst |
+| slice cells (estimate 26,000) | limit 52,000 | 25,562 synthesized, 29,779 routed | `slice_whole_pass` |
+| top cells (estimate 16,000) | limit 32,000 planned, 48,000 synthesized | 29,892 synthesized, 45,099 routed | `top_whole_pass` |
+| slice utilization | 54% | 54.96% | own check, runs/whole_signoff.rst |
 | outline | about 2:1 | 2.05:1 | `top_ten_way` |
-| SLVT share | base under 15%, cap 28% | slice 0.7%, top 4.0% | `slice_final`, `top_final` |
-| static IR drop | slice 1.0%, top 2.0% | top 1.38% (VDD), from 48 bump sites; slice not yet run | runs/top_ir_crossings.rst |
-| DRC, LVS | clean | clean at both levels | `slice_signoff`, `top_signoff` |
-| coverage of lines and branches | 90% | passes at both levels | CI |
-| mutants caught | 85% of all, 70% of control | top 85%+ and 60%; slice 63% and 65%: open | CI |
+| SLVT share | base under 15%, cap 28% | slice 0.7%, top 4.6% | own check, runs/whole_signoff.rst |
+| static IR drop | slice 1.0%, top 2.0%, sum 3% | slice 0.39%, top 1.56% (bump array, slices at their own 35.08 mW), sum 1.94% | `slice_whole_pass`, `top_whole_pass` |
+| power at TT, workload run | | slice 35.08 mW, top with slices 170.26 mW | `slice_whole_pass`, `top_whole_pass` |
+| DRC, LVS | clean | clean at both levels | `slice_whole_pass`, `top_whole_pass` |
+| gate-level simulation, synthesized and final netlists | every run from random starts | 22 of 22 items at each level | `slice_whole_pass`, `top_whole_pass` |
+| coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | `slice_whole_pass`, `top_whole_pass` |
+| mutants caught | 85% of all, 70% of control | slice 90% and 95%, top 100% and 85% | `slice_whole_pass`, `top_whole_pass` |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the two protocol models (model/), the
-RTL of both levels at full size, the self-checking testbench with its
-reference model (tb/, all ten runs pass), constraints by mode, the flow from
-synthesis to GDS of both levels with no router violation, the equivalence
-of the placed slice with its RTL, the floorplan and scan check, the scan
-shift check through every chain, and the unknown-value check after reset.
+RTL of both levels at full size, frozen, the self-checking testbench with
+its reference model (tb/, eleven runs), constraints by mode, the flow from
+synthesis to GDS of both levels, the whole sign-off of both levels with its
+figures recorded in runs/signoff.csv, and the project's own checks: flat
+timing, clock insertion and skew, scan shift through every chain, the
+unknown-value check after reset, and the level figures (utilization, SLVT
+share, IR split). signoff/pending is empty.
 
-Open, each with its figure in signoff/pending: mutants, gate-level
-simulation, the power and IR runs of the slice, and the run record of
-sign-off's figures. RTL freeze has not been declared.
+Open: the 940 MHz timing ECO. Weaknesses that stay: the idle latency sits
+exactly at its 10-cycle budget, random-address throughput is below the
+specification's estimate, the DRC deck samples windows, the SRAM and regfile
+timing views are typical only, and survivors of the mutants check remain
+(per-set PLRU bits that no short run reaches in every set, one context
+clock-gate enable, an age update of the deferred places; listed with their
+reasons in runs/whole_signoff.rst).
 
 ## Layout of the repository
 
