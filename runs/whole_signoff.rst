@@ -42,6 +42,11 @@ modes), clock insertion 11 of 11 (``core_clk`` 431.4 ps and skew 33.6 ps,
 the unknown-value check, and the level figures 8 of 8 (slice utilization
 54.96%, SLVT 0.7% slice and 4.6% top, IR 0.39% + 1.56% = 1.94% of the 3%).
 
+``make signoff`` on a fresh checkout of commit ``a5fa3f5``, after its CI
+run, rebuilt both levels to GDS, ran the sign-off command on both (SIGNOFF
+PASS, the record check comparing every figure with runs/signoff.csv) and
+the own checks, and ended with "make signoff: every step passed".
+
 What these runs leave unchecked: the DRC deck ran on a sample of windows
 (48 of 240 in the slice, 236 of 1,176 in the top), the regfiles' and SRAMs'
 timing views are typical only, ASAP7 has no antenna rules and no LVS deck

@@ -27,7 +27,9 @@ section RTL freeze). The 940 MHz timing ECO has not started. Figures come
 from the runs named in the last column (runs/runs.csv, runs/signoff.csv and
 the records beside them), made on the tree of commit `1ef6182` with the
 layouts of `b0821c8`; runs/whole_signoff.rst gives the report lines. A clean
-checkout's CI (`make -k ci`) took 16 minutes on this machine.
+checkout's CI (`make -k ci`) took 15 minutes on this machine, and `make
+signoff` on that checkout of commit `a5fa3f5` rebuilt both levels and passed
+every step (SIGNOFF PASS on both, record compared, own checks) in 34 minutes.
 
 | target | specification | measured | run |
 |---|---|---|---|
