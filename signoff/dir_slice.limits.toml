@@ -24,3 +24,9 @@ macro_mw.fakeram_256x128 = 3.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: the slice core at 54% utilization (cells, taps and
+# the five SRAMs over the core), 340 rows tall, with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 22000

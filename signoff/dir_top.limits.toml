@@ -72,3 +72,9 @@ min = 128
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: four slices at 54% utilization, the spine and the
+# plain channels
+[[goal]]
+figure = "die_area_um2"
+max = 113000
