@@ -11,10 +11,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# The flow leaves scan_en free so that shift paths get repaired; each
-# sign-off mode holds it at its own value.
-if {![info exists ::env(SDC_SCAN_FREE)]} {
-  set_case_analysis $scan_value [get_ports scan_en]
+# Functional mode holds scan_en low. In shift mode it is timed like any other
+# input, with the port budget below, so that its buffer tree to every scan
+# enable is checked. The flow leaves it free in both modes.
+if {![info exists ::env(SDC_SCAN_FREE)] && !$scan_value} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads

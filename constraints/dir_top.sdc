@@ -39,11 +39,15 @@ set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {core_rst_n link_rst
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 
 # Test controls
-# The flow leaves scan_en and scan_mode free so that shift paths get repaired;
-# each sign-off mode holds them at its own value.
+# scan_mode is held in each sign-off mode, and scan_en is held low in
+# functional mode. In shift mode scan_en is timed as an input on core_clk
+# with the scan ports' budget below, so that its tree to the slices and to
+# every scan enable is checked. The flow leaves both free.
 if {![info exists ::env(SDC_SCAN_FREE)]} {
-  set_case_analysis $scan_value [get_ports scan_en]
   set_case_analysis $scan_value [get_ports scan_mode]
+  if {!$scan_value} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # Drivers and loads
