@@ -272,16 +272,22 @@ routed-pictures: $(SLICE)/final.odb $(TOP)/final.odb
 # linked into the top; make signoff runs it on the routed ones (CHECK_STAGE=final)
 .PHONY: scan-shift xcheck unit
 CHECK_STAGE ?= 6_detail_place
-scan-shift: $(SLICE)/$(CHECK_STAGE).odb $(TOP)/$(CHECK_STAGE).odb
+# The revision whose layouts the own checks read: base, or eco940 (final only)
+VARIANT ?= base
+LEVELS_base := $(BUILD)
+LEVELS_eco940 := $(BUILD)/eco940
+CHECK_SLICE := $(LEVELS_$(VARIANT))/dir_slice
+CHECK_TOP := $(LEVELS_$(VARIANT))/dir_top
+scan-shift: $(CHECK_SLICE)/$(CHECK_STAGE).odb $(CHECK_TOP)/$(CHECK_STAGE).odb
 	@mkdir -p $(BUILD)/scan_shift
 	python3 scripts/scan_shift.py --work $(BUILD)/scan_shift --threads 4 \
 	--cells $(PLATFORM_DIR)/verilog/stdcell \
 	$(foreach macro,$(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS),--model models/$(basename $(notdir $(macro))).sv) \
-	$(SLICE)/$(CHECK_STAGE).v $(TOP)/$(CHECK_STAGE).v | tee $(BUILD)/scan_shift/scan_shift.rpt
+	$(CHECK_SLICE)/$(CHECK_STAGE).v $(CHECK_TOP)/$(CHECK_STAGE).v | tee $(BUILD)/scan_shift/scan_shift-$(VARIANT).rpt
 
 # No control output unknown after reset: RTL of both levels and the placed slice
-xcheck: $(SLICE)/$(CHECK_STAGE).odb
-	tests/xcheck/run.sh $(BUILD)/xcheck $(SLICE)/$(CHECK_STAGE).v
+xcheck: $(CHECK_SLICE)/$(CHECK_STAGE).odb
+	tests/xcheck/run.sh $(BUILD)/xcheck $(CHECK_SLICE)/$(CHECK_STAGE).v
 
 # Unit benches of the library, the slice, the engine and the top's crossings
 unit:
@@ -314,19 +320,24 @@ ci-early-top:
 	$(SIGNOFF) run signoff/dir_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth/dir_top.v --out $(BUILD)/signoff/ci_early_top
 
 include scripts/checks.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------- sign-off
-# Both levels to GDS, the whole sign-off of each level, one at a time, then
-# the project's own checks on the routed layout. Every step runs, and the
-# target fails if any of them failed.
+# Both levels of both revisions to GDS, the whole sign-off of each level, one
+# at a time, then the project's own checks on the routed layouts. Every step
+# runs, and the target fails if any of them failed.
 SIGNOFF_OWN_CHECKS := scan-shift xcheck clock-insertion flat-timing level-figures
-signoff: gds views-slice
+REVISIONS := base eco940
+signoff: gds views-slice eco940
 	@failed=""; \
-	$(SIGNOFF) run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice-base || failed="$$failed dir_slice"; \
-	$(SIGNOFF) run signoff/dir_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_top-base || failed="$$failed dir_top"; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final || failed="$$failed $$check"; \
+	for revision in $(REVISIONS); do \
+	  for level in dir_slice dir_top; do \
+	    $(SIGNOFF) run signoff/$$level.toml -D variant=$$revision -j $(SIGNOFF_JOBS) \
+	      --out $(BUILD)/signoff/$$level-$$revision || failed="$$failed $$level-$$revision"; \
+	  done; \
+	  for check in $(SIGNOFF_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_STAGE=final VARIANT=$$revision || failed="$$failed $$check-$$revision"; \
+	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
-

@@ -114,7 +114,12 @@ proc flat::load {mode corner propagated} {
   }
 
   set ::clock_tree_built $propagated
-  read_sdc [file join $constraints dir_top.$mode.sdc]
+  # The functional mode's SDC names the revision's period
+  set sdc dir_top.$mode.sdc
+  if {$mode eq "func" && [info exists ::env(FLAT_FUNC_SDC)]} {
+    set sdc $::env(FLAT_FUNC_SDC)
+  }
+  read_sdc [file join $constraints $sdc]
 
   if {!$placed} {
     read_spef [spef top $corner]

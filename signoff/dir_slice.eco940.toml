@@ -3,7 +3,7 @@
 name = "core_clk"
 modes = ["func"]
 period_ns = 1.064
-uncertainty_ns = [0.008, 0.0319]
+uncertainty_ns = [0.008, 0.0333]   # the base's 3%, which the locked limits keep
 
 [[goal]]
 figure = "period_ns"
@@ -13,3 +13,17 @@ max = 1.064
 start = "build/dir_slice/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 reason = "only sizes, Vt swaps and buffers may change in the ECO rounds"
+
+# Power at the revision's period
+[power]
+workload = "test=workload +period_ns=1.064"
+
+# The synthesized netlist is the frozen base's; the layout is the ECO's own
+[files]
+synth = "build/dir_slice/synth/dir_slice.v"
+def = "build/eco940/dir_slice/final.def"
+gds = "build/eco940/dir_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_slice.func940.sdc"]

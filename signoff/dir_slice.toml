@@ -6,11 +6,6 @@ design = "designs/dir_slice.json"
 [vars]
 variant = "base"
 
-[files]
-synth = "build/dir_slice/synth/dir_slice.v"
-def = "build/dir_slice/final.def"
-gds = "build/dir_slice/final.gds"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
@@ -24,10 +19,6 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dir_slice.func.sdc"]
 
 [[mode]]
 name = "shift"

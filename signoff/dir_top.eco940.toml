@@ -4,7 +4,7 @@
 name = "core_clk"
 modes = ["func"]
 period_ns = 1.064
-uncertainty_ns = [0.008, 0.0319]
+uncertainty_ns = [0.008, 0.0333]   # the base's 3%, which the locked limits keep
 
 [[goal]]
 figure = "period_ns"
@@ -14,3 +14,23 @@ max = 1.064
 start = "build/dir_top/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 reason = "only sizes, Vt swaps and buffers may change in the ECO rounds"
+
+# Power at the revision's period
+[power]
+workload = "test=workload +period_ns=1.064"
+
+# The synthesized netlist is the frozen base's; the layout is the ECO's own
+[files]
+synth = "build/dir_top/synth/dir_top.v"
+def = "build/eco940/dir_top/final.def"
+gds = "build/eco940/dir_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_top.func940.sdc"]
+
+[[macro]]
+name = "dir_slice"
+lef = "build/eco940/dir_slice/views/dir_slice.lef"
+gds = "build/eco940/dir_slice/final.gds"
+lib = { slow = "build/eco940/dir_slice/views/dir_slice_SS.lib", typical = "build/eco940/dir_slice/views/dir_slice_TT.lib", fast = "build/eco940/dir_slice/views/dir_slice_FF.lib" }
