@@ -321,11 +321,13 @@ ci-early-top:
 
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/handoff.mk
 
 # ---------------------------------------------------------------- sign-off
 # Both levels of both revisions to GDS, the whole sign-off of each level, one
-# at a time, then the project's own checks on the routed layouts. Every step
-# runs, and the target fails if any of them failed.
+# at a time, then the project's own checks on the routed layouts, the ECO's
+# proofs and counts, and the hand-off views. Every step runs, and the target
+# fails if any of them failed.
 SIGNOFF_OWN_CHECKS := scan-shift xcheck clock-insertion flat-timing level-figures
 REVISIONS := base eco940
 signoff: gds views-slice eco940
@@ -338,6 +340,9 @@ signoff: gds views-slice eco940
 	  for check in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_STAGE=final VARIANT=$$revision || failed="$$failed $$check-$$revision"; \
 	  done; \
+	done; \
+	for step in equiv-eco940 touched-eco940 handoff; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

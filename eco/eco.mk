@@ -78,3 +78,8 @@ $(ECO_SLICE)/equiv/pass: $(ECO_SLICE)/final.odb
 $(ECO_TOP)/equiv/pass: $(ECO_TOP)/final.odb
 	$(call equivalence,$(ECO_TOP)/equiv,dir_top,$(ECO_TOP_OWN_RTL),,$<,$(TOP)/synth/stages,core_clk link_clk,$(TOP_MACRO_LIBS) $(abspath $(ECO_VIEWS)/dir_slice_SS.lib))
 	touch $@
+
+# Instances each level's ECO touched, against the frozen base
+touched-eco940: $(ECO_SLICE)/final.odb $(ECO_TOP)/final.odb
+	python3 scripts/eco_touched.py $(SLICE)/final.def $(ECO_SLICE)/final.def --max-share 3 | tee $(ECO_SLICE)/reports/touched.txt
+	python3 scripts/eco_touched.py $(TOP)/final.def $(ECO_TOP)/final.def --max-share 3 | tee $(ECO_TOP)/reports/touched.txt
