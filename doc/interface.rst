@@ -30,7 +30,8 @@ Top-level ports
      - in
      - 1
      - 
-     - core clock, 900 MHz
+     - core clock, 900 MHz in the base revision and 940 MHz in the ECO
+       revision
    * - ``link_clk``
      - in
      - 1
@@ -114,7 +115,7 @@ Top-level ports
    * - ``scan_en``
      - in
      - 1
-     - 
+     - core
      - scan shift enable; also the test enable that forces every clock gate on
    * - ``scan_mode``
      - in
@@ -124,13 +125,13 @@ Top-level ports
    * - ``scan_in[19:0]``
      - in
      - 20
-     - 
-     - scan chain inputs, see `Scan chains`_
+     - core, link
+     - scan chain inputs, see `Scan chains`_; ``[19]`` on ``link_clk``
    * - ``scan_out[19:0]``
      - out
      - 20
-     - 
-     - scan chain outputs
+     - core, link
+     - scan chain outputs; ``[19]`` on ``link_clk``
 
 Handshakes
 ~~~~~~~~~~
@@ -153,6 +154,21 @@ entries of its acknowledgment FIFO. After that it pulses once for each entry
 that the core side has read. The pulse for a read entry comes at most 8
 ``link_clk`` cycles after the read, or after the first 16 pulses if the read
 falls among them.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Every port but the two resets and ``scan_mode`` is synchronous to the clock
+in its row above. No path runs from an input to an output without a
+flip-flop between them, so the block adds no combinational delay to a loop
+through the home agent or the link layer. Every output changes only after a
+rising edge of its own clock. The reset pins are asynchronous (see
+`Resets`_), and ``scan_mode`` is static in each mode.
+
+The delay budgets of every port in each revision and mode, the point they
+count from (the mean clock arrival at the block's registers), and the driver
+and load that the block is timed with are given in *Integration notes for
+the sparse coherence directory*, section Port timing.
 
 Request format
 --------------
@@ -681,7 +697,7 @@ resets synchronously. The core domain is in reset while ``core_rst_n`` is
 low. The link side is in reset while either reset is low.
 
 Each reset must stay low for at least 16 cycles of each clock (17.8 ns in
-``func`` mode), which covers the two synchronizer stages, the reset register
+``func`` mode at 900 MHz, 17.0 ns at 940 MHz), which covers the two synchronizer stages, the reset register
 behind them, and the longest handshake of the crossing logic in the slower
 clock. A reset takes effect up to four cycles after it falls, and a request
 accepted in those cycles may be lost without a response. While ``lk_active``
@@ -719,7 +735,42 @@ Scan chains
 ``scan_in[4s+c]`` and ``scan_out[4s+c]`` (s, c = 0..3) are chain c of slice
 s. ``scan_in[18:16]`` and ``scan_out[18:16]`` are the top's own chains on
 ``core_clk``, and ``scan_in[19]`` and ``scan_out[19]`` its chain on
-``link_clk``. In shift mode ``scan_en`` and ``scan_mode`` are high.
+``link_clk``. Every scan flop is on exactly one chain, and no chain mixes
+the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``core_clk``, ``link_clk``
+     - ``core_rst_n``, ``link_rst_n``
+   * - functional
+     - 0
+     - 0
+     - functional rates
+     - as the system needs
+   * - shift
+     - 1
+     - 1
+     - 100 MHz each
+     - held high
+   * - capture
+     - 1
+     - 0
+     - 100 MHz each
+     - held high
+
+While ``scan_en`` is high, every flop takes its scan input at each rising
+edge of its own clock, and every clock gate is open. ``scan_mode`` bypasses
+the reset synchronizers, so a reset pin would reach the flops directly, and
+that is why both resets are held high in the test modes. A chain shifts one
+bit a cycle of its clock. Its first bit leaves ``scan_out`` after as many
+cycles as the chain has flops. Since every scan flop drives its chain from
+its inverted output, a chain may give out the complement of what was
+shifted in. The length and inversion of each chain are given in
+*Integration notes for the sparse coherence directory*, section Scan.
 
 Partition ports
 ---------------

@@ -277,12 +277,19 @@ one recall a cycle going while the round trip from issue to completion is at
 most 128 core cycles (142 ns). An eviction sends one message for each
 recipient and takes one issue cycle for each.
 
-With uniformly random addresses the rate is lower. Each port has one register,
-and a request at its head waits while its slice is busy, even when the request
-behind it could go to an idle slice. This head-of-line blocking gives an
-estimate of about 1.6 requests a cycle from a queue model. The random-address
-run measures the figure. Per-slice ingress queues would remove the loss and
-stay an option if the top's size allows.
+With uniformly random addresses the rate is set by head-of-line blocking.
+Each port holds at most two requests, and only the head of its queue competes
+in the request crossbar. All four slices start lookups in the same read
+cycle, so the request path behaves as a slotted four-port switch with one
+two-cycle slot per slice. Its Markov chain gives a lookup in 65.5% of a
+slice's slots, which is 1,310 lookups per 1,000 cycles. The slice's second
+take cycle and the ports' refill delay move this to about 1,320. The random
+run measures 1,316 and 1,296 over its 1,200-cycle window, whose standard
+deviation is about 17, and 1,321 to 1,325 over 60,000 cycles. The random
+traffic causes no retries or recalls, so the whole loss from 2,000 is
+blocking at the queue heads. The plan's earlier estimate of 1,600 would need
+80% of slots busy, which this arbitration cannot reach (run record
+*Random-address throughput*). Per-slice ingress queues would remove the loss.
 
 A request without contention must reach its response port within 10 cycles
 of its acceptance. The steps are:
@@ -434,26 +441,30 @@ instance      place       orientation
 ``u_slice3``  south-east  R180
 ============  ==========  ===========
 
-Across, the die holds two slices, an 8 um channel at the centre, 2 um from
-each slice to the core edge and 1.08 um margins, about 479.9 um in all. Down, it
-holds two slices, the 40 um spine and the same gaps, 234.1 um. On the track
-grid the die is 479.95 x 234.09 um, or 2.05:1, so the 2:1 target is met
-within 3%. Every slice's pins face the spine and the die's vertical centre
+Across, the die holds two slices of 233.71 um, an 8 um channel at the
+centre, 2 um from each slice to the core edge and 1.08 um margins, about
+481.6 um in all. Down, it holds two slices, the 40 um spine and the same
+gaps, 234.1 um. On the track grid the die is 481.68 x 234.09 um, or 2.06:1,
+so the 2:1 target is met within 3%. Every slice's pins face the spine and the die's vertical centre
 line, where the crossbars are.
 
 The spine's logic is placed by timing, without fences. In the placed top
 (run record *Top, placement with the ten-way slice*) the response crossbar's
 queues lie at the west end next to the ``ha_rsp`` ports, followed by the
 ingress, the request crossbar near the centre and the recall engine east of
-it. The context and deferred SRAMs stand 24 and 40 um east of the centre,
-and the recall queue SRAM 36 um from the east edge beside the
-acknowledgment FIFO and the link logic. No plain channel is wider than
+it. In the routed top (sign-off run ``dir_top-base``) the west edges of the
+context and deferred SRAMs stand 96 and 56 um east of the centre, and the
+recall queue SRAM ends 29 um from the east edge, beside the acknowledgment
+FIFO and the link logic. No plain channel is wider than
 12 um.
 
 About 530 home-agent pins stand on the west edge with ``core_clk``,
 ``core_rst_n``, ``scan_en``, ``scan_mode`` and the core-clock scan ports.
-About 100 link pins stand on the east edge with ``link_clk``, ``link_rst_n``
-and the link-clock chain. Pins alternate between M4 and M6, both horizontal.
+About 100 link pins stand on the east edge with ``link_clk`` and
+``link_rst_n``. The link-clock chain's ``scan_in[19]`` and ``scan_out[19]``
+were meant for the east edge too, but the floorplan's pin pattern for them
+lost its escapes and matched nothing, so they stand on the west edge with
+the other scan ports. Pins are frozen, so both revisions keep them there. Pins alternate between M4 and M6, both horizontal.
 Over the middle 100 um of the west edge that is one pin every 0.38 um on each
 layer, eight M4 or six M6 tracks apart.
 
@@ -527,9 +538,9 @@ Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 item                                     900 MHz      940 MHz
 =======================================  ===========  ===========
 ``core_clk`` period                      1,111 ps     1,064 ps
-setup uncertainty, 3% of the period      33 ps        32 ps
+setup uncertainty                        33 ps        33 ps
 ``ha_`` ports, outside the block         444 ps       425 ps
-``ha_`` ports, left inside the block     634 ps       607 ps
+``ha_`` ports, left inside the block     634 ps       606 ps
 ``link_clk`` period                      1,000 ps     1,000 ps
 ``link_clk`` setup uncertainty           30 ps        30 ps
 ``lk_`` ports, outside the block         450 ps       450 ps
@@ -539,7 +550,10 @@ shift mode, both clocks                  10,000 ps    10,000 ps
 shift mode, setup uncertainty            300 ps       300 ps
 =======================================  ===========  ===========
 
-The ``ha_`` budget outside the block is 40% of the core period. The share left
+The setup uncertainty is 3% of the base period in both revisions, since the
+specification's limits hold the 940 MHz revision to the base's 33.3 ps,
+which is 1.4 ps more than 3% of its own period. The ``ha_`` budget outside
+the block is 40% of the core period. The share left
 inside the block is the period less the outside budget and the setup
 uncertainty, before the flop's own setup time. Every top-level port is
 registered near its pin. That share then covers the wire, its buffers and the
@@ -565,8 +579,9 @@ level             clock            setup WNS  hold     SLVT   run
 
 The runs are rows of the run table. The slice met only after two rounds of
 setup repair in detailed placement, and the top's slice views come from the
-slice before its clock tree, so the top's arcs are estimates. The clock
-tree, routing, the fast corner and flat timing have not run.
+slice before its clock tree, so the top's arcs are estimates. The routed
+figures of both revisions, extracted and timed at SS and FF, stand in the
+README's table with the sign-off run that made each.
 
 Resets
 ------
@@ -665,8 +680,9 @@ rebuilds its database, and the ECO is a script on that database with a
 separate sign-off configuration.
 
 Each round may resize, swap Vt and insert buffers. It adds no flops, and it
-adds or moves at most 3% of the instances of each level (about 830 in a slice
-and 1,020 in the top at the placed cell counts). Each round is proved equivalent to the frozen RTL. The
+adds or moves at most 3% of the instances of each level, taps, fill and
+decap left out: 893 of the 29,779 in the routed base slice and 1,352 of the
+45,099 in the routed base top. Each round is proved equivalent to the frozen RTL. The
 port budgets of the home agent become 425 ps, and the insertion, skew and SLVT
 limits stay as in the base. Each round's record gives WNS and TNS before and
 after and the share of instances touched at each level.
