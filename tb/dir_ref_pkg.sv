@@ -68,10 +68,16 @@ package dir_ref_pkg;
     real hi;
   } grant_rec_t;
 
+  // The last row write of a set that landed an injection keeps the way's
+  // flips from before it, because a lookup right behind that write takes the
+  // row from the forward register, without the flip.
   typedef struct {
     way_t       w[WAYS];
     bit [PLRU_STATES-1:0] plru;
     grant_rec_t grants[$];
+    bit         flip_landed;
+    int         landed_way;
+    bit [63:0]  flip_before;
   } set_t;
 
   typedef struct {
@@ -406,6 +412,12 @@ package dir_ref_pkg;
     string     resv_log[$];
     int        undo_resv_events[3];
 
+    // forward choices of one trial: bit k of forward_pick decides the k-th
+    // lookup that may have read a landed injection from the forward register
+    int      forward_pick;
+    int      forward_choices;
+    string   forward_trace;
+
     // undo log for trial orders
     bit      tracking;
     set_t    undo_sets[int];
@@ -417,7 +429,10 @@ package dir_ref_pkg;
     longint  undo_umin;
     longint  undo_umax;
     bit      undo_inj_armed;
-    int      undo_ordinal_of[longint];
+    // ordinals taken in a trial, with the count before (-1 for none), so
+    // that a rollback need not copy the whole table
+    longint  undo_ordinal_keys[$];
+    int      undo_ordinal_counts[$];
 
     function new(int s, dir_scoreboard b);
       slice = s;
@@ -435,6 +450,9 @@ package dir_ref_pkg;
         sets[i].plru = '0;
         sets[i].plru[0] = 1'b1;
         sets[i].grants.delete();
+        sets[i].flip_landed = 1'b0;
+        sets[i].landed_way = 0;
+        sets[i].flip_before = '0;
       end
       ctx.delete();
       next_rid = 0;
@@ -494,6 +512,7 @@ package dir_ref_pkg;
           h = (h ^ longint'(sets[i].w[w].flip)) * 64'd1099511628211;
         end
         for (int k = 0; k < PLRU_STATES / 64; k++) h = (h ^ longint'(sets[i].plru[64*k +: 64])) * 64'd1099511628211;
+        if (sets[i].flip_landed) h = (h ^ longint'(i) ^ (longint'(sets[i].landed_way) << 8) ^ longint'(sets[i].flip_before)) * 64'd1099511628211;
       end
       foreach (ctx[rid]) begin
         h = (h ^ longint'(rid) ^ (longint'(ctx[rid].state) << 8) ^ (longint'(ctx[rid].deferred.size()) << 16)
@@ -506,6 +525,9 @@ package dir_ref_pkg;
     endfunction
 
     function void checkpoint();
+      forward_pick = 0;
+      forward_choices = 0;
+      forward_trace = "";
       tracking = 1'b1;
       undo_sets.delete();
       undo_ctx = ctx;
@@ -516,7 +538,8 @@ package dir_ref_pkg;
       undo_umin = uncorr_min;
       undo_umax = uncorr_max;
       undo_inj_armed = inj_armed;
-      undo_ordinal_of = ordinal_of;
+      undo_ordinal_keys.delete();
+      undo_ordinal_counts.delete();
       undo_resv_valid = resv_valid;
       undo_resv_line = resv_line;
       undo_resv_agent = resv_agent;
@@ -536,7 +559,12 @@ package dir_ref_pkg;
       uncorr_min = undo_umin;
       uncorr_max = undo_umax;
       inj_armed = undo_inj_armed;
-      ordinal_of = undo_ordinal_of;
+      for (int k = undo_ordinal_keys.size() - 1; k >= 0; k--) begin
+        if (undo_ordinal_counts[k] < 0) ordinal_of.delete(undo_ordinal_keys[k]);
+        else ordinal_of[undo_ordinal_keys[k]] = undo_ordinal_counts[k];
+      end
+      undo_ordinal_keys.delete();
+      undo_ordinal_counts.delete();
       resv_valid = undo_resv_valid;
       resv_line = undo_resv_line;
       resv_agent = undo_resv_agent;
@@ -563,8 +591,30 @@ package dir_ref_pkg;
     // read side of a lookup: correction and counting
     function void read_set(ref set_t s, input bit isolated, output bit [WAYS-1:0] bad, output bit unsupported);
       int c;
+      bit forwarded;
       bad = '0;
       unsupported = 1'b0;
+
+      // Right behind the landing write the row may come from the forward
+      // register. A lookup that the bench isolated cannot be that one, and
+      // any other takes both outcomes in turn.
+      forwarded = 1'b0;
+      if (s.flip_landed && !isolated) begin
+        forwarded = forward_pick[forward_choices];
+        forward_choices++;
+        forward_trace = {forward_trace, forwarded ? "f" : "m"};
+      end
+      s.flip_landed = 1'b0;
+      if (forwarded) begin
+        s.w[s.landed_way].flip = s.flip_before;
+        for (int w = 0; w < WAYS; w++) begin
+          c = ecc_class(s.w[w].flip);
+          if (c == 2) bad[w] = 1'b1;
+          if (c == 1 || c == 3) unsupported = 1'b1;
+        end
+        return;
+      end
+
       for (int w = 0; w < WAYS; w++) begin
         c = ecc_class(s.w[w].flip);
         if (c == 1) begin
@@ -582,9 +632,13 @@ package dir_ref_pkg;
 
     // write side: the armed injection lands on this row write
     function void write_set(int i, set_t s);
+      s.flip_landed = 1'b0;
       if (inj_armed && inj_way >= WAYS) begin
         inj_armed = 1'b0;
       end else if (inj_armed) begin
+        s.flip_landed = 1'b1;
+        s.landed_way = inj_way;
+        s.flip_before = s.w[inj_way].flip;
         s.w[inj_way].flip[inj_bit1] = !s.w[inj_way].flip[inj_bit1];
         if (inj_two) s.w[inj_way].flip[inj_bit2] = !s.w[inj_way].flip[inj_bit2];
         inj_armed = 1'b0;
@@ -1042,6 +1096,10 @@ package dir_ref_pkg;
     function int take_ordinal(longint key);
       int o;
       o = ordinal_of.exists(key) ? ordinal_of[key] : 0;
+      if (tracking) begin
+        undo_ordinal_keys.push_back(key);
+        undo_ordinal_counts.push_back(ordinal_of.exists(key) ? o : -1);
+      end
       ordinal_of[key] = o + 1;
       return o;
     endfunction
@@ -1544,167 +1602,175 @@ package dir_ref_pkg;
         for (int pass = 0; pass < ((tier == 1) ? 2 : 1); pass++)
         foreach (combos[ci]) begin
           foreach (ke_order[ko]) begin
-            step_t steps[$];
-            bit blocked;
-            bit ok;
-            int last;
-            int ke;
-            bit late;
-            string why;
-            ke = ke_order[ko] % 1000;
-            late = ke_order[ko] >= 1000;
-            if (pass == 1 && (ci != 0 || ko != 0)) continue;
-            if (pass == 1 && pick < 0) continue;
-            steps.delete();
-            ok = 1'b1;
-            blocked = 1'b0;
-            why = "";
-            m[s].checkpoint();
+            int forward_variants;
+            forward_variants = 1;
+            for (int fv = 0; fv < forward_variants; fv++) begin
+              step_t steps[$];
+              bit blocked;
+              bit ok;
+              int last;
+              int ke;
+              bit late;
+              string why;
+              ke = ke_order[ko] % 1000;
+              late = ke_order[ko] >= 1000;
+              if (pass == 1 && (ci != 0 || ko != 0 || fv != 0)) continue;
+              if (pass == 1 && pick < 0) continue;
+              steps.delete();
+              ok = 1'b1;
+              blocked = 1'b0;
+              why = "";
+              m[s].checkpoint();
+              m[s].forward_pick = fv;
 
-            if (!late) for (int k = 0; k < ke && ok; k++) ok = trial_step(s, e[k], steps, blocked);
-            for (int ui = 0; ui < combos[ci].size(); ui++) begin
-              for (int k = 0; k < units[combos[ci][ui]].size(); k++) begin
-                if (ok) ok = trial_step(s, port_op(units[combos[ci][ui]][k]), steps, blocked);
+              if (!late) for (int k = 0; k < ke && ok; k++) ok = trial_step(s, e[k], steps, blocked);
+              for (int ui = 0; ui < combos[ci].size(); ui++) begin
+                for (int k = 0; k < units[combos[ci][ui]].size(); k++) begin
+                  if (ok) ok = trial_step(s, port_op(units[combos[ci][ui]][k]), steps, blocked);
+                end
               end
-            end
-            foreach (preds[k]) if (ok) ok = trial_step(s, port_op(preds[k]), steps, blocked);
-            if (late) for (int k = 0; k < ke && ok; k++) ok = trial_step(s, e[k], steps, blocked);
-            if (ok && reqs[x].state == RQ_NEW) begin
-              lk_op_t xo;
-              xo = port_op(x);
-              xo.hi = t;
-              ok = trial_step(s, xo, steps, blocked);
-            end
+              foreach (preds[k]) if (ok) ok = trial_step(s, port_op(preds[k]), steps, blocked);
+              if (late) for (int k = 0; k < ke && ok; k++) ok = trial_step(s, e[k], steps, blocked);
+              if (ok && reqs[x].state == RQ_NEW) begin
+                lk_op_t xo;
+                xo = port_op(x);
+                xo.hi = t;
+                ok = trial_step(s, xo, steps, blocked);
+              end
 
-            // follow the request through its recall until it is answered
-            for (int depth = 0; depth < 4 && ok; depth++) begin
-              int fate;
-              int rid;
-              last = last_step_of(x, steps);
-              if (last >= 0) begin
-                fate = steps[last].res.fate;
-                rid = steps[last].res.rid;
-              end else begin
-                fate = (reqs[x].state == RQ_DEFERRED) ? F_DEFER : (reqs[x].state == RQ_OVFL) ? F_OVFL : F_RSP;
-                rid = reqs[x].rid;
-              end
-              if (fate == F_RSP) break;
-              if (rid < 0 || !m[s].ctx.exists(rid)) begin
-                ok = 1'b0;
-                why = "request waits on an unknown recall";
-                break;
-              end
-              if (m[s].ctx[rid].state == 0) begin
-                real rt;
-                lk_op_t co;
-                rt = ctx_ready_time(s, rid);
-                if (rt >= t) begin
+              // follow the request through its recall until it is answered
+              for (int depth = 0; depth < 4 && ok; depth++) begin
+                int fate;
+                int rid;
+                last = last_step_of(x, steps);
+                if (last >= 0) begin
+                  fate = steps[last].res.fate;
+                  rid = steps[last].res.rid;
+                end else begin
+                  fate = (reqs[x].state == RQ_DEFERRED) ? F_DEFER : (reqs[x].state == RQ_OVFL) ? F_OVFL : F_RSP;
+                  rid = reqs[x].rid;
+                end
+                if (fate == F_RSP) break;
+                if (rid < 0 || !m[s].ctx.exists(rid)) begin
                   ok = 1'b0;
-                  why = $sformatf("answer arrived before every acknowledgment of its recall (line %0h)", m[s].ctx[rid].line);
+                  why = "request waits on an unknown recall";
                   break;
                 end
-                co = cpl_op(s, rid, rt);
-                if (fate == F_OVFL) co.hi = t;
-                ok = trial_step(s, co, steps, blocked);
-                if (!ok) break;
-                if (fate == F_OVFL) break;
-              end
-              if (fate == F_DEFER) begin
-                // replays in order of deferral up to this request
-                bit reached;
-                reached = 1'b0;
-                while (ok && !reached && m[s].ctx[rid].replays.size() > 0) begin
-                  lk_op_t ro;
-                  ro = m[s].ctx[rid].replays[0];
-                  ro.stream = 4;
-                  ro.lo = m[s].ctx[rid].t_done;
-                  ro.hi = (ro.req_id == x) ? t : T_NEVER;
-                  ro.policy = regions.lookup(req_addr(ro.data));
-                  if (ro.req_id == x) reached = 1'b1;
-                  ok = trial_step(s, ro, steps, blocked);
-                end
-                if (ok && !reached) begin
-                  ok = 1'b0;
-                  why = "deferred read not found among the replays";
-                end
-              end
-            end
-
-            if (ok) begin
-              last = last_step_of(x, steps);
-              if (last < 0 || !steps[last].res.rsp) begin
-                ok = 1'b0;
-                if (why == "") why = "the model gives this request no answer yet";
-              end else begin
-                lk_res_t r;
-                r = steps[last].res;
-                if (!rsp_equal(r.rsp_data, r.care, r.cnt_chk, r.corr, r.umin, r.umax, obs)) begin
-                  ok = 1'b0;
-                  why = $sformatf("expected %016h%s", r.rsp_data,
-                                  r.cnt_chk ? $sformatf(" (corrected %0d, uncorrectable %0d..%0d)", r.corr, r.umin, r.umax) : "");
-                end else if (steps[last].op.kind == LK_PORT && steps[last].op.req_id == x) begin
-                  // an answer from the first lookup: earlier ones of the port had none
-                  foreach (steps[i]) begin
-                    if (steps[i].op.kind == LK_PORT && steps[i].res.rsp && steps[i].res.rsp_req != x) begin
-                      foreach (preds[k]) if (preds[k] == steps[i].op.req_id) ok = 1'b0;
-                    end
+                if (m[s].ctx[rid].state == 0) begin
+                  real rt;
+                  lk_op_t co;
+                  rt = ctx_ready_time(s, rid);
+                  if (rt >= t) begin
+                    ok = 1'b0;
+                    why = $sformatf("answer arrived before every acknowledgment of its recall (line %0h)", m[s].ctx[rid].line);
+                    break;
                   end
-                  if (!ok) why = "an earlier request of the port would have been answered first";
+                  co = cpl_op(s, rid, rt);
+                  if (fate == F_OVFL) co.hi = t;
+                  ok = trial_step(s, co, steps, blocked);
+                  if (!ok) break;
+                  if (fate == F_OVFL) break;
+                end
+                if (fate == F_DEFER) begin
+                  // replays in order of deferral up to this request
+                  bit reached;
+                  reached = 1'b0;
+                  while (ok && !reached && m[s].ctx[rid].replays.size() > 0) begin
+                    lk_op_t ro;
+                    ro = m[s].ctx[rid].replays[0];
+                    ro.stream = 4;
+                    ro.lo = m[s].ctx[rid].t_done;
+                    ro.hi = (ro.req_id == x) ? t : T_NEVER;
+                    ro.policy = regions.lookup(req_addr(ro.data));
+                    if (ro.req_id == x) reached = 1'b1;
+                    ok = trial_step(s, ro, steps, blocked);
+                  end
+                  if (ok && !reached) begin
+                    ok = 1'b0;
+                    why = "deferred read not found among the replays";
+                  end
                 end
               end
-            end
-            foreach (steps[i]) if (steps[i].res.bad) begin
-              ok = 1'b0;
-              why = steps[i].res.why;
-            end
 
-            if (blocked) begin
-              m[s].rollback();
-              return 2;
-            end
-            if (ok) begin
-              // orders that give every lookup the same outcome count once
-              string sig;
-              string parts[$];
-              bit seen;
-              parts.delete();
-              foreach (steps[i]) parts.push_back($sformatf("%0d:%0d:%0d:%0d:%016h;", steps[i].op.kind, steps[i].op.req_id, steps[i].op.rid, steps[i].res.fate, steps[i].res.rsp_data));
-              parts.sort();
-              sig = "";
-              foreach (parts[i]) sig = {sig, parts[i]};
-              seen = 1'b0;
-              foreach (sigs[k]) if (sigs[k] == sig) seen = 1'b1;
-              if (!seen) begin
-                sigs.push_back(sig);
-                if (pick == nmatch) begin
-                  if (ci != 0 || ke != 0) trials_extra++;
-                  commit_steps(s, x, t, steps);
-                  m[s].commit();
-                  nmatch++;
-                  return 0;
+              // the first variant finds how many forward choices the order meets
+              if (fv == 0 && m[s].forward_choices > 0) forward_variants = 1 << ((m[s].forward_choices > 3) ? 3 : m[s].forward_choices);
+
+              if (ok) begin
+                last = last_step_of(x, steps);
+                if (last < 0 || !steps[last].res.rsp) begin
+                  ok = 1'b0;
+                  if (why == "") why = "the model gives this request no answer yet";
+                end else begin
+                  lk_res_t r;
+                  r = steps[last].res;
+                  if (!rsp_equal(r.rsp_data, r.care, r.cnt_chk, r.corr, r.umin, r.umax, obs)) begin
+                    ok = 1'b0;
+                    why = $sformatf("expected %016h%s", r.rsp_data,
+                                    r.cnt_chk ? $sformatf(" (corrected %0d, uncorrectable %0d..%0d)", r.corr, r.umin, r.umax) : "");
+                  end else if (steps[last].op.kind == LK_PORT && steps[last].op.req_id == x) begin
+                    // an answer from the first lookup: earlier ones of the port had none
+                    foreach (steps[i]) begin
+                      if (steps[i].op.kind == LK_PORT && steps[i].res.rsp && steps[i].res.rsp_req != x) begin
+                        foreach (preds[k]) if (preds[k] == steps[i].op.req_id) ok = 1'b0;
+                      end
+                    end
+                    if (!ok) why = "an earlier request of the port would have been answered first";
+                  end
                 end
-                nmatch++;
+              end
+              foreach (steps[i]) if (steps[i].res.bad) begin
+                ok = 1'b0;
+                why = steps[i].res.why;
+              end
+
+              if (blocked) begin
+                m[s].rollback();
+                return 2;
+              end
+              if (ok) begin
+                // orders that give every lookup the same outcome count once
+                string sig;
+                string parts[$];
+                bit seen;
+                parts.delete();
+                foreach (steps[i]) parts.push_back($sformatf("%0d:%0d:%0d:%0d:%016h;", steps[i].op.kind, steps[i].op.req_id, steps[i].op.rid, steps[i].res.fate, steps[i].res.rsp_data));
+                parts.sort();
+                sig = m[s].forward_trace;
+                foreach (parts[i]) sig = {sig, parts[i]};
+                seen = 1'b0;
+                foreach (sigs[k]) if (sigs[k] == sig) seen = 1'b1;
+                if (!seen) begin
+                  sigs.push_back(sig);
+                  if (pick == nmatch) begin
+                    if (ci != 0 || ke != 0) trials_extra++;
+                    commit_steps(s, x, t, steps);
+                    m[s].commit();
+                    nmatch++;
+                    return 0;
+                  end
+                  nmatch++;
+                end
+                m[s].rollback();
+                if (nmatch >= 4) return 0;
+                continue;
+              end
+              // no order explains it: keep the first order so that later checks go on
+              if (pass == 1) begin
+                commit_steps(s, x, t, steps);
+                m[s].commit();
+                if (reqs[x].state != RQ_DONE) reqs[x].state = RQ_DONE;
+                return 1;
               end
               m[s].rollback();
-              if (nmatch >= 4) return 0;
-              continue;
-            end
-            // no order explains it: keep the first order so that later checks go on
-            if (pass == 1) begin
-              commit_steps(s, x, t, steps);
-              m[s].commit();
-              if (reqs[x].state != RQ_DONE) reqs[x].state = RQ_DONE;
-              return 1;
-            end
-            m[s].rollback();
-            if (expl == "") begin
-              expl = why;
-              foreach (steps[i]) begin
-                expl = {expl, $sformatf(" [%s %05h fate %0d recall %0d%s]",
-                                        steps[i].op.kind == LK_CPL ? "completion" : steps[i].op.kind == LK_REPLAY ? "replay" : "lookup",
-                                        steps[i].op.kind == LK_CPL ? m[s].undo_ctx.exists(steps[i].op.rid) ? int'(m[s].undo_ctx[steps[i].op.rid].tag) : -1 : int'(req_tag(steps[i].op.data)),
-                                        steps[i].res.fate, steps[i].res.fate == F_RSP ? steps[i].res.new_rid : steps[i].res.rid,
-                                        steps[i].res.rsp ? $sformatf(" answer %016h", steps[i].res.rsp_data) : "")};
+              if (expl == "") begin
+                expl = why;
+                foreach (steps[i]) begin
+                  expl = {expl, $sformatf(" [%s %05h fate %0d recall %0d%s]",
+                                          steps[i].op.kind == LK_CPL ? "completion" : steps[i].op.kind == LK_REPLAY ? "replay" : "lookup",
+                                          steps[i].op.kind == LK_CPL ? m[s].undo_ctx.exists(steps[i].op.rid) ? int'(m[s].undo_ctx[steps[i].op.rid].tag) : -1 : int'(req_tag(steps[i].op.data)),
+                                          steps[i].res.fate, steps[i].res.fate == F_RSP ? steps[i].res.new_rid : steps[i].res.rid,
+                                          steps[i].res.rsp ? $sformatf(" answer %016h", steps[i].res.rsp_data) : "")};
+                end
               end
             end
           end

@@ -425,6 +425,7 @@ module dir_tb;
   bit     link_ignore;
   bit     slow_agent_armed;
   int     slow_agent_lat;
+  int     partner_gidx;
 
   function void lk_deliver(bit [63:0] d);
     ackp_t a;
@@ -660,8 +661,12 @@ module dir_tb;
           e1 = 1'b0;
           c1 = 0;
           s0 = build_slot(used, r0, g0, e0, c0);
-          if (used > 0) s1 = build_slot(used, r1, g1, e1, c1);
-          if (inject_valid && !r1) begin
+          if (used > 0 && partner_gidx < 0) s1 = build_slot(used, r1, g1, e1, c1);
+          if (used > 0 && partner_gidx >= 0) begin
+            bit partner_epoch;
+            void'(sb.owed_of(partner_gidx, partner_epoch));
+            s1 = {1'b1, partner_epoch, partner_gidx[6:0], 7'd0};
+          end else if (inject_valid && !r1) begin
             s1 = inject_value;
             inject_valid = 1'b0;
             used++;
@@ -671,7 +676,9 @@ module dir_tb;
             s1 = {1'b1, e0, g0[6:0], 7'd0};
           end
           if (used > 0) begin
-            if (chance(50) && !r1 && s1 == 16'd0) begin
+            if (partner_gidx >= 0) begin
+              lk_ack_data <= {s1, s0};
+            end else if (chance(50) && !r1 && s1 == 16'd0) begin
               lk_ack_data <= {s1, s0};
             end else if (chance(30)) begin
               lk_ack_data <= {s0, s1};
@@ -1612,6 +1619,49 @@ module dir_tb;
     // the same time wait for it with full queues
     phase("deferred reads in all four slices at once");
     defer_all();
+
+    phase("replay order of two deferred places set by the age of each, in every slice");
+    for (int k = 0; k < 4; k++) defer_age(k, (k + 1) % 4);
+  endtask
+
+  // Slice s defers a read of a sharer in place 0 and then a read of a new
+  // agent in place 1. Replayed in that order the first is granted with the
+  // entry unchanged and the second overflows, while the other order would
+  // defer the sharer again behind a new recall. Meanwhile slice q defers a
+  // read and replays it, which leaves its place 0 free while the deferred
+  // lane last carried slice q, so that the lowest free place that the lane
+  // offers is the number of the older place of slice s.
+  task automatic defer_age(int s, int q);
+    bit [33:0] ls;
+    bit [33:0] lq;
+    int c;
+    int first;
+    int ag[$];
+    ls = line_of(s, 4 * 25 + s, 24'h800D20);
+    lq = line_of(q, 4 * 25 + q, 24'h800D21);
+    ag = '{1, 2, 3, 4};
+    readers(ls, ag);
+    readers(lq, ag);
+    wait_quiet();
+    ack_hold = 1'b1;
+    c = send(s, OP_RD_SHARED, ls, 6'd5);
+    c = send(q, OP_RD_SHARED, lq, 6'd5);
+    cycles(40);
+    first = send(s, OP_RD_SHARED, ls, 6'd1);
+    cycles(20);
+    c = send(s, OP_RD_SHARED, ls, 6'd6);
+    cycles(20);
+    c = send(q, OP_RD_SHARED, lq, 6'd1);
+    cycles(20);
+    ack_release[lq] = 1'b1;
+    cycles(120);
+    ack_release[ls] = 1'b1;
+    wait_chain(first);
+    if (chain_rsp[first][63:60] != RSP_GRANT_S || chain_rsp[first][30:28] != 3'd4 || chain_rsp[first][21:16] != 6'd3)
+      bench_fail($sformatf("slice %0d: first deferred read answered %016h, expected a grant of the entry with agent 3 in slot 2", s, chain_rsp[first]));
+    ack_hold = 1'b0;
+    ack_release.delete();
+    wait_quiet();
   endtask
 
   task automatic defer_all();
@@ -1810,6 +1860,55 @@ module dir_tb;
     wait_quiet();
     step_iso(p, OP_RD_SHARED, line_of(s, set, 24'h000950), 30);
     counters(p, s);
+
+    // An injection lands with the row write of the lookup after the packet.
+    // A lookup of the same set right behind that one takes the clean row
+    // from the forward register and writes it back, so the flip is lost
+    // unread and nothing is counted. The answers and the counters show that
+    // the forward took place.
+    phase("an injection landed by a lookup whose set is read again at once from the forward register");
+    for (int q = 0; q < 4; q++) begin
+      bit [33:0] x;
+      bit [33:0] y;
+      int c;
+      int corrected;
+      int uncorrectable;
+      set = 4 * 15 + 1;
+      x = line_of(q, set, 24'h800F00);
+      y = line_of(q, set, 24'h800F01);
+      step_iso(p, OP_RD_SHARED, x, 1);
+      step_iso(p, OP_RD_SHARED, y, 2);
+      wait_quiet();
+      c = cfg_counters(p, q);
+      wait_chain(c);
+      corrected = int'(chain_rsp[c][33:18]);
+      uncorrectable = int'(chain_rsp[c][17:2]);
+      cycles(6);
+
+      // a double error in the way of x, landed by a read of y
+      inject(p, q, 0, 3, 30, 1'b1);
+      void'(send(p, OP_RD_SHARED, y, 6'd2, 1'b1));
+      c = send(p, OP_RD_SHARED, x, 6'd1);
+      wait_chain(c);
+      if (chain_rsp[c][63:60] != RSP_GRANT_S)
+        bench_fail($sformatf("slice %0d: read right behind the landing lookup answered %016h, expected a grant from the forwarded row", q, chain_rsp[c]));
+      cycles(6);
+      step_iso(p, OP_RD_SHARED, x, 1);
+
+      // a single error in the way of y, landed by a read of x
+      inject(p, q, 1, 9, 0, 1'b0);
+      void'(send(p, OP_RD_SHARED, x, 6'd1, 1'b1));
+      c = send(p, OP_RD_SHARED, y, 6'd2);
+      wait_chain(c);
+      cycles(6);
+      step_iso(p, OP_RD_SHARED, y, 2);
+      c = cfg_counters(p, q);
+      wait_chain(c);
+      if (int'(chain_rsp[c][33:18]) != corrected || int'(chain_rsp[c][17:2]) != uncorrectable)
+        bench_fail($sformatf("slice %0d: counters %0d and %0d after flips that the forward overwrote, %0d and %0d before",
+                             q, chain_rsp[c][33:18], chain_rsp[c][17:2], corrected, uncorrectable));
+      cycles(6);
+    end
 
     // double errors whose bits are two apart, in slices 3 and 1
     phase("double errors whose bits are two apart");
@@ -2244,6 +2343,87 @@ module dir_tb;
       wait_chain(c2);
     end
     wait_quiet();
+    lk_depth = 32;
+    lk_drain_pct = 100;
+    join_pct = 0;
+
+    // Every index in flight takes its acknowledgment in slot 0 of a flit
+    // whose slot 1 holds a zero count for an eviction that still owes four,
+    // so that the second write port updates another index in the same
+    // cycles. The eviction first holds index 0 of slice 0, then index 0 of
+    // slice 1 while slice 0 runs again.
+    phase("each index acknowledged beside a zero count for a held eviction in the other slot");
+    ack_partner_round(0, 4'b1111, 24'h801000, 5);
+    ack_partner_round(1, 4'b0001, 24'h801000, 6);
+    join_pct = 50;
+  endtask
+
+  // One eviction with four recipients in slice ps is held, overflows fill
+  // every other index of the slices in mask, and then only their
+  // acknowledgments are let through. The first round gives every line its
+  // four sharers, and the second overflows the same lines with a new agent.
+  task automatic ack_partner_round(int ps, bit [3:0] mask, bit [23:0] base, int agent);
+    int set;
+    int c;
+    int chains[$];
+    bit [33:0] miss;
+    bit [33:0] v;
+    bit [33:0] lines[$];
+    bit found;
+    int ag[$];
+
+    set = 4 * 30 + ps;
+    for (int w = 0; w < WAYS; w++) begin
+      if (w == 3) begin
+        ag = '{10, 11, 12, 13};
+        readers(line_of(ps, set, base + 24'h100 + 24'(w)), ag);
+      end else begin
+        step(ps, OP_RD_SHARED, line_of(ps, set, base + 24'h100 + 24'(w)), 7);
+      end
+    end
+    make_victim(ps, set, 3);
+    lines.delete();
+    for (int sl = 0; sl < 4; sl++) begin
+      if (!mask[sl]) continue;
+      for (int j = 0; j < 32; j++) begin
+        bit [33:0] l;
+        l = line_of(sl, 128 + 4 * j + sl, base + 24'(j));
+        if (sl != ps || j < 31) lines.push_back(l);
+        if (agent == 5) begin
+          ag = '{1, 2, 3, 4};
+          for (int k = 0; k < 4; k++) void'(send(sl, OP_RD_SHARED, l, 6'(ag[k])));
+        end
+      end
+    end
+    wait_quiet();
+
+    ack_hold = 1'b1;
+    miss = line_of(ps, set, base + 24'h150);
+    c = send(ps, OP_RD_SHARED, miss, 6'd8, 1'b0, 1'b1);
+    wait_chain(c);
+    cycles(4);
+    v = evicting(ps, set, found);
+    if (!found) begin
+      bench_fail($sformatf("slice %0d: no eviction started in set %0d", ps, set));
+      ack_hold = 1'b0;
+      wait_quiet();
+      return;
+    end
+    wait_gen(v, 1'b1);
+    partner_gidx = gidx_of(v, 1'b1);
+
+    chains.delete();
+    foreach (lines[k]) chains.push_back(send(addr_slice(lines[k]), OP_RD_SHARED, lines[k], 6'(agent)));
+    for (int n = 0; n < 3000 && sb.inflight < lines.size() + 1; n++) @(posedge core_clk);
+    if (sb.inflight != lines.size() + 1) bench_fail($sformatf("%0d recalls in flight, expected %0d", sb.inflight, lines.size() + 1));
+    foreach (lines[k]) ack_release[lines[k]] = 1'b1;
+    foreach (chains[k]) wait_chain(chains[k], 4000);
+
+    partner_gidx = -1;
+    ack_hold = 1'b0;
+    ack_release.delete();
+    step(ps, OP_RD_SHARED, miss, 8);
+    wait_quiet();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2628,6 +2808,7 @@ module dir_tb;
         sweep_step[s][j] = sweep_program[j % 2].size();
         return;
       end
+      if (int'(r[3:0]) != w) bench_fail($sformatf("slice %0d set %0d: eviction %0d took way %0d, the tree names way %0d", s, j, sweep_evictions[s][j], r[3:0], w));
       sweep_tag[s][j][int'(r[3:0])] = sweep_base(j) + 24'(WAYS + sweep_evictions[s][j]);
       sweep_evictions[s][j]++;
       sweep_started[s][j] = 1'b0;
@@ -2665,7 +2846,7 @@ module dir_tb;
     for (int s = 0; s < 4; s++) next_set[s] = 0;
     while (finished < 4 * SETS) begin
       @(posedge core_clk);
-      if (cyc - start > 40000) begin
+      if (cyc - start > 38000) begin
         bench_fail($sformatf("pseudo-LRU sweep stalled with %0d of %0d sets done", finished, 4 * SETS));
         break;
       end
@@ -2711,33 +2892,22 @@ module dir_tb;
     ack_lat_min = 1;
     ack_lat_max = 3;
 
-    // Filling ways 0 to 9 leaves the tree bits at zero. Even sets then evict
-    // three times, each hit on way 8 turning the tree back to ways 0 to 7, so
-    // that the victims are ways 0, 4 and 2. Odd sets first set bits to one
-    // with hits on ways 0, 4, 0 and 2, evict ways 8 and 6, and after hits on
-    // ways 3, 0, 4 and 8 evict way 2.
-    phase("pseudo-LRU sweep over every set of every slice");
+    // Filling ways 0 to 9 leaves the tree bits at zero. Ten evictions then
+    // take every way once, in the order 0, 8, 4, 9, 2, 6, 1, 5, 3, 7, so that
+    // each of the nine bits is read by a victim choice once at 0 and once at
+    // 1 after a grant wrote it. A hit on way 8 or 9 after the victims 2, 6, 1,
+    // 5 and 3 turns the tree back to ways 0 to 7. In odd sets each hit is
+    // followed at once by a lookup that reads no row.
+    phase("ten evictions in every set of every slice");
     for (int k = 0; k < 2; k++) begin
+      int victims[10] = '{0, 8, 4, 9, 2, 6, 1, 5, 3, 7};
       sweep_program[k].delete();
       for (int w = 0; w < WAYS; w++) sweep_program[k].push_back(16 * SWEEP_FILL + w);
+      foreach (victims[e]) begin
+        sweep_program[k].push_back(16 * SWEEP_EVICT + victims[e]);
+        if (e >= 4 && e < 9) sweep_program[k].push_back(16 * ((k == 0) ? SWEEP_HIT : SWEEP_PROBE) + 8 + (e % 2));
+      end
     end
-    sweep_program[0].push_back(16 * SWEEP_EVICT);
-    sweep_program[0].push_back(16 * SWEEP_PROBE + 8);
-    sweep_program[0].push_back(16 * SWEEP_EVICT);
-    sweep_program[0].push_back(16 * SWEEP_HIT + 8);
-    sweep_program[0].push_back(16 * SWEEP_EVICT);
-    sweep_program[1].push_back(16 * SWEEP_HIT + 0);
-    sweep_program[1].push_back(16 * SWEEP_HIT + 4);
-    sweep_program[1].push_back(16 * SWEEP_HIT + 0);
-    sweep_program[1].push_back(16 * SWEEP_HIT + 2);
-    sweep_program[1].push_back(16 * SWEEP_EVICT);
-    sweep_program[1].push_back(16 * SWEEP_HIT + 9);
-    sweep_program[1].push_back(16 * SWEEP_EVICT);
-    sweep_program[1].push_back(16 * SWEEP_HIT + 3);
-    sweep_program[1].push_back(16 * SWEEP_HIT + 0);
-    sweep_program[1].push_back(16 * SWEEP_HIT + 4);
-    sweep_program[1].push_back(16 * SWEEP_HIT + 8);
-    sweep_program[1].push_back(16 * SWEEP_EVICT);
     plru_sweep(24);
 
     // every eviction was checked against one known tree
@@ -2751,7 +2921,7 @@ module dir_tb;
     end
     $display("bench: %0d evictions, %0d sets whose tree bits the model lost", evictions, inexact);
     if (inexact > 0) bench_fail($sformatf("tree bits of %0d sets not known exactly", inexact));
-    if (evictions != 4 * SETS * 3) bench_fail($sformatf("%0d evictions in the sweep, expected %0d", evictions, 4 * SETS * 3));
+    if (evictions != 4 * SETS * 10) bench_fail($sformatf("%0d evictions in the sweep, expected %0d", evictions, 4 * SETS * 10));
     for (int q = 0; q < 4; q++) force_ready[q] = 1'b0;
   endtask
 
@@ -2790,6 +2960,7 @@ module dir_tb;
     ack_budget = 0;
     link_ignore = 1'b0;
     slow_agent_armed = 1'b0;
+    partner_gidx = -1;
     core_low_cycles = 0;
     init_measure = 1'b0;
     init_cycles = 0;
@@ -2818,7 +2989,7 @@ module dir_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
     sb.core_period = core_period;
     min_reset_ns = 16.0 * ((core_period > link_period) ? core_period : link_period) + 0.05;
-    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 20000 : (test == "order") ? 24000 : (test == "plru") ? 20000 : (test == "ecc") ? 12000 : 8000;
+    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 20000 : (test == "order") ? 24000 : (test == "plru") ? 40000 : (test == "ecc") ? 12000 : (test == "recall") ? 12000 : (test == "link") ? 16000 : 8000;
 
     // both resets at their minimum length from power-up
     phase("both resets at their minimum length from power-up");
