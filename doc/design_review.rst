@@ -216,3 +216,66 @@ Second review
        coherence directory*, section Error correction, states.
      - ``+test=ecc``
      - fixed, test passes
+
+Review of the signed-off base
+-----------------------------
+
+The 900 MHz base was read again once it had passed sign-off, before the
+940 MHz revision. The findings that change behaviour or checks are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - Both sign-off modes held ``scan_en`` by case analysis and the flow
+       set a setup false path from it, so the tree that drives about 7,600
+       scan enables was timed in no mode.
+     - medium
+     - The slice's shift mode times ``scan_en`` as an input with its port
+       budget. At the top its path to the link-clock chain is a crossing
+       that the 1 ns bound can't allow from a core-clock launch, so the top's
+       shift mode still holds it, and the flat check times it from the port.
+     - sign-off runs ``dir_slice-base`` and ``dir_slice-eco940`` (shift),
+       and the flat timing check's ``scan_en`` items
+     - slice passes; top core-clock enables pass, link chain open
+       (signoff/pending)
+   * - 2
+     - The constraints source the sign-off command's helper for the mean
+       clock arrival, so an integrator can't read them.
+     - medium
+     - ``make handoff`` writes an SDC per level, mode and revision with the
+       numbers in place and reads it back with the SPEF in a timing session.
+     - ``make handoff``, tests/handoff
+     - passes (base)
+   * - 3
+     - Hold buffers were not explained.
+     - low
+     - Classified by path class, with causes and a planned recovery. None
+       lies on a path that misses setup at 940 MHz.
+     - run record *Hold buffers of the base*
+     - recorded
+   * - 4
+     - Seven mutants survived, and the reference model could not follow a
+       lookup that takes a row with an injected error from the forward
+       register.
+     - medium
+     - Directed cases in ``+test=plru``, ``+test=recall``, ``+test=link``
+       and ``+test=ecc``; the model follows the forwarded error; one mutant
+       proved equivalent.
+     - the mutants check, tests/proof
+     - four caught, one proved, two listed with reasons
+   * - 5
+     - The random-address throughput of 1,316 per kcycle was far below the
+       estimate of 1,600, with no explanation.
+     - low
+     - Derived from head-of-line blocking as about 1,320. The RTL is
+       unchanged.
+     - run record *Random-address throughput*
+     - recorded

@@ -32,3 +32,7 @@ flat_annotation,both,own checks (flat),10,53.0,0,8.6,,,,,unloaded drivers listed
 top_grid_m8m9,dir_top,sign-off (ir drc),10,,,,,0,,,M8 and M9 at 5.4 um pitch; VDD drop 2.29% to 1.56% with each slice at its own 35.08 mW; drc routing lvs grid pass
 slice_whole_pass,dir_slice,sign-off,10,57.53,0,8.64,0,0,4585.6,29779,SIGNOFF PASS; mutants 27/30 and 19/20; IR 0.39%; recorded in runs/signoff.csv
 top_whole_pass,dir_top,sign-off,10,90.06,0,8.53,0,0,6552.6,45099,SIGNOFF PASS with levels; mutants 30/30 and 17/20; IR 1.56%; recorded in runs/signoff.csv
+eco940_slice_round1,dir_slice,ECO round 1 (Vt swap),10,50.1,0,8.6,,,,29779,296 LVT cells swapped to SLVT (0.99%); flow extraction at 1.064 ns was +1.9 ps
+eco940_top_round1,dir_top,ECO round 1 (Vt swap),10,54.0,0,8.7,,,,45099,5 LVT cells swapped to SLVT (0.01%); flow extraction at 1.064 ns was +29.2 ps
+slice_eco940_pass,dir_slice,sign-off 940 MHz,10,51.4,0,8.64,0,0,4585.6,29779,SIGNOFF PASS dir_slice-eco940; power 35.92 mW; IR 0.41%; SLVT 1.65%
+top_eco940_pass,dir_top,sign-off 940 MHz,10,62.1,0,8.53,0,0,,45099,SIGNOFF PASS dir_top-eco940 with levels; power 174.57 mW; IR 1.59%; flat +49.1/+8.5 ps

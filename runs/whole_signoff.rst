@@ -82,21 +82,35 @@ the same slack, and the top's drop is now 1.56% on VDD and 1.36% on VSS.
 Mutants that survive
 --------------------
 
-Both levels pass the bars, and seven mutants survive. They are listed here
-as weaknesses of the testbench, each with the reason we see.
+With the new directed cases of the bench and the proof in tests/proof, four
+of the seven survivors are caught and one is proved equivalent. The draw is
+unchanged (``--only lock,design,bench,coverage,mutants``, ``-j 4``).
+
+=========  ===================  ===================
+level      all, before / now    control, before / now
+=========  ===================  ===================
+slice      27/30 / 29/30        19/20 / 19/20
+top        30/30 / 30/30        17/20 / 19/20
+=========  ===================  ===================
 
 =====================================================  ==========================================================
-mutant                                                 why no run catches it
+mutant                                                 outcome
 =====================================================  ==========================================================
-slice: clock of set 59's PLRU clock gate inverted      the write lands half a cycle early, and no read falls
-                                                       between the two edges
-slice: reset of set 123's PLRU bits inverted, and      the ``plru`` run sees about 60% of single-bit faults of a
-set 99's bit 8 written inverted                        set's tree; every one would need ten evictions per set
-slice: set 20's PLRU enable without reset              the fill writes every tree bit before an eviction reads it
-top: clock-gate enable of context index 102            only an overflow on that index, overwritten by a second
-                                                       acknowledgment slot, would show it; no run builds that
-top: ``first`` stuck in ``last`` of recall_issue       the group counter is zero whenever ``first`` is set, so
-                                                       we believe it changes nothing; not proved
-top: age update of slice 2's deferred places stuck     no run orders slice 2's deferred reads so that the stale
-                                                       age picks a different place
+slice: reset of set 123's PLRU bit ``p[6]`` inverted   caught by ``plru``: ten evictions in every set read each
+slice: set 99's ``p[5]`` written inverted              tree bit at 0 and at 1 after a grant wrote it
+top: clock-gate enable of context index 102            caught by ``link``: every index is acknowledged in slot 0
+                                                       beside a zero count for a held eviction in slot 1
+top: age update of slice 2's deferred places stuck     caught by ``recall``: a sharer and a new agent deferred in
+                                                       each slice, while another slice's lowest free place
+                                                       equals the older one
+top: ``first`` stuck in ``last`` of recall_issue       proved equivalent by tests/proof/run.sh (PDR, 5 s); the
+                                                       control mutation is found to differ
+slice: clock of set 59's PLRU clock gate inverted      survives: the write lands half a cycle early, and the only
+                                                       read in that half cycle is the next lookup of the same
+                                                       set, which takes the bits from the forward register
+slice: set 20's PLRU enable without reset              survives: a miss in a set with an uncorrectable way is
+                                                       answered with ERROR, so an eviction needs ten valid
+                                                       healthy ways, each granted since the reset, and their
+                                                       grants write every tree bit before the first victim
+                                                       choice reads one
 =====================================================  ==========================================================
