@@ -33,6 +33,10 @@ that the limits put on every crossing. The RTL is frozen at commit `27dd7ff`
 the last column (runs/runs.csv, runs/signoff.csv and the records beside
 them): the base's from the layouts of `b0821c8` (runs/whole_signoff.rst),
 the 940 MHz revision's from the ECO of commit `4c7e643` (runs/eco940.rst).
+The whole sign-off of all four, recorded in runs/signoff.csv, ran on the
+tree of this session's last commit but the README itself, with the final
+bench and constraints. `make signoff` has not yet been run from a clean
+checkout of both revisions.
 
 | target | specification | 900 MHz base | 940 MHz ECO | runs |
 |---|---|---|---|---|
@@ -59,7 +63,7 @@ the 940 MHz revision's from the ECO of commit `4c7e643` (runs/eco940.rst).
 | DRC, LVS | clean | clean at both levels | clean at both levels | sign-off |
 | gate-level simulation | every run from random starts | 22 of 22 items at each level | 22 of 22 | sign-off gatesim |
 | coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | the same | sign-off coverage |
-| mutants caught | 85% of all, 70% of control | slice 97% and 95%, top 100% and 95% | top 100% and 95% | runs/whole_signoff.rst |
+| mutants caught | 85% of all, 70% of control | slice 97% and 95%, top 100% and 95% | slice 90% and 95% (bench before its last cases), top 100% and 95% | sign-off runs of each revision |
 
 ## What is closed and what is open
 
