@@ -76,12 +76,15 @@ both revisions with its figures recorded in runs/signoff.csv, the
 project's own checks (flat timing, clock insertion and skew, scan shift
 through every chain, the unknown-value check after reset, and the level
 figures), and the hand-off views (`make handoff`), each read back by a tool
-that would consume it.
+that would consume it, but for the top's shift SDC (below).
 
 Open, in signoff/pending: `scan_en` in the top's shift mode (above). It
 would need a scan enable for each clock domain, an RTL change after
 freeze, so the tester must settle `scan_en` a shift period ahead of the
-next `link_clk` edge.
+next `link_clk` edge. The read-back of the top's written shift SDC finds
+unconstrained scan inputs, so `make handoff`, and with it `make signoff`,
+fails there. Release 1.0 and the clean-checkout run of `make signoff` for
+both revisions are still to come.
 
 Weaknesses that stay: the link-clock chain's scan pins stand on the west
 edge, not the east as planned (a pin pattern in the floorplan settings lost
@@ -90,8 +93,7 @@ frozen). The idle latency sits exactly at its 10-cycle budget. Two slice
 PLRU mutants survive, believed invisible at the ports but not proved
 (runs/whole_signoff.rst). The random run's second phase reaches no recall
 or retry. The DRC deck samples windows, and the SRAM and regfile timing
-views are typical only, so SRAM paths are estimates. Release 1.0 is not
-declared yet.
+views are typical only, so SRAM paths are estimates.
 
 ## Layout of the repository
 
