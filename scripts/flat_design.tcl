@@ -46,32 +46,16 @@ proc flat::check_parasitics {corners} {
   return $complete
 }
 
-# Liberty copies without the when condition on the clock gates' arcs.
-# OpenSTA passes no rising edge through an ICG whose ENA or SE is held high,
-# which leaves every register behind it untimed in shift mode.
+# Liberty copies without the when condition on the clock gates' arcs
+# (scripts/icg_liberty.tcl): with ENA or SE held high, OpenSTA would
+# otherwise leave every register behind the gate untimed in shift mode.
+source [file join [file dirname [info script]] icg_liberty.tcl]
 proc flat::liberty {corner} {
   variable work
-  set libs {}
   set names [expr {$corner eq "SS" ? "SLOW_LIBS" : "FAST_LIBS"}]
-  foreach lib [list {*}$::env($names) {*}$::env(MACRO_LIBS)] {
-    set copy [file join $work liberty [file tail $lib]]
-    if {[string match *SEQ*.lib $lib]} {
-      if {![file exists $copy]} {
-        file mkdir [file dirname $copy]
-        set channel [open $lib]
-        set text [read $channel]
-        close $channel
-        set channel [open $copy.new w]
-        puts -nonewline $channel [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
-        close $channel
-        file rename -force $copy.new $copy
-      }
-      lappend libs $copy
-    } else {
-      lappend libs $lib
-    }
+  lmap lib [list {*}$::env($names) {*}$::env(MACRO_LIBS)] {
+    icg_liberty $lib [file join $work liberty]
   }
-  return $libs
 }
 
 # Clock pins of each macro, {cell {pin ...}}, as its Liberty marks them.

@@ -65,8 +65,8 @@ echo "{\"figures\": {$figures}}" > "$work/timing.json"
 awk '/^\*D_NET n1 /{skip=1} skip&&/^\*END/{skip=0;next} !skip' $here/tiny.spef > "$work/unannotated.spef"
 grep -v "set_output_delay" $here/tiny.sdc > "$work/unconstrained.sdc"
 timing() {
-  env DESIGN=tiny MODE=func NETLIST=$here/tiny.v SDC="$1" SPEF="$2" SIGNOFF_REPORT="$work/timing.json" \
-    SLACK_TOLERANCE="$3" \
+  env DESIGN=tiny MODE=func NETLIST=${netlist:-$here/tiny.v} SDC="$1" SPEF="$2" SIGNOFF_REPORT="$work/timing.json" \
+    SLACK_TOLERANCE="$3" WORK="$work/timing_work" \
     LIBS_SS="$libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $libs/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz" \
     LIBS_TT="$libs/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib $libs/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz" \
     LIBS_FF="$libs/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib $libs/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz" \
@@ -78,6 +78,8 @@ expect fail timing_unannotated '1 unannotated and 0 partially' timing $here/tiny
 expect fail timing_unconstrained 'FAIL tiny unconstrained.sdc: unconstrained endpoints' timing "$work/unconstrained.sdc" $here/tiny.spef 1e9
 expect fail timing_empty_sdc 'FAIL tiny empty.sdc: unconstrained endpoints' timing "$work/empty.sdc" $here/tiny.spef 1e9
 expect fail timing_slack_off 'ps against .* ps at sign-off' timing $here/tiny.sdc $here/tiny.spef 1.0
+# A register behind a clock gate whose SE is held high stays clocked
+netlist=$here/tiny_gated.v expect pass timing_gate_held timing $here/tiny_gated.sdc $here/tiny_gated.spef 1e9
 
 # GDS read-back
 klayout -zz -r $here/tiny_gds.py -rd work="$work" > "$work/tiny_gds.log" 2>&1 || { cat "$work/tiny_gds.log"; exit 1; }
