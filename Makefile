@@ -307,7 +307,18 @@ SIGNOFF_JOBS := 12
 CI_SIGNOFF := ci-source-slice ci-source-top ci-early-slice ci-early-top
 .PHONY: $(CI_SIGNOFF)
 .NOTPARALLEL: ci
-ci: unit place-slice equiv-slice check-floorplan-slice xcheck $(TOP)/synth/dir_top.v $(CI_SIGNOFF)
+ci: unit script-tests place-slice equiv-slice check-floorplan-slice xcheck $(TOP)/synth/dir_top.v $(CI_SIGNOFF)
+
+# The project's own scripts on good and bad inputs. The DRC window count
+# needs a Python with the layout viewer's module (KLAYOUT_PYTHON) and runs
+# outside CI.
+.PHONY: script-tests drc-windows-test
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+script-tests:
+	bash tests/handoff/run.sh $(BUILD)/tests/handoff
+	bash tests/eco_touched/run.sh
+drc-windows-test:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/drc_windows/run.sh $(BUILD)/tests/drc_windows
 
 $(CI_SIGNOFF): place-slice equiv-slice check-floorplan-slice $(TOP)/synth/dir_top.v
 ci-source-slice:
@@ -334,7 +345,7 @@ signoff: gds views-slice eco940
 	@failed=""; \
 	for revision in $(REVISIONS); do \
 	  for level in dir_slice dir_top; do \
-	    $(SIGNOFF) run signoff/$$level.toml -D variant=$$revision -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF) run signoff/$$level.toml -D variant=$$revision -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	      --out $(BUILD)/signoff/$$level-$$revision || failed="$$failed $$level-$$revision"; \
 	  done; \
 	  for check in $(SIGNOFF_OWN_CHECKS); do \
