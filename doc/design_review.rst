@@ -11,7 +11,8 @@ The tables give each failing case, its severity, the fix and the test or run
 that covers it. Testbench runs are named by their ``+test=`` argument, as in
 *Specification of the sparse coherence directory*, section Verification. A
 status of passes names a bench run or check that has run on the design
-and passed (all ten bench runs pass at the commit that the README names).
+and passed (all eleven bench runs pass in the sign-off runs of both
+revisions).
 
 First review
 ------------
@@ -118,8 +119,8 @@ First review
        pins and spine leaves. The trunk runs unbranched to the die centre.
      - the flat insertion and skew check (``make clock-insertion``) at SS
        with derates, on the routed layouts
-     - figures met (439 ps, skew 45 ps); the check still fails on four
-       drivers without parasitics
+     - passes: 431.4 ps and skew 33.6 ps on the routed layouts of both
+       revisions
    * - 8
      - Head-of-line blocking. With one register per port, a request for a
        busy slice holds its port while another slice idles, so random
@@ -140,8 +141,8 @@ First review
        the requirements, and the outline decides only between two settings
        that are about equally near. The trial synthesis gave 17,278, 21,397
        and 25,131 cells at 6, 8 and 10 ways, so 10 ways were taken, with
-       five SRAMs a slice and 23 macros. The placed die is 479.95 x
-       234.09 um, or 2.05:1.
+       five SRAMs a slice and 23 macros. The routed die is 481.68 x
+       234.09 um, or 2.06:1 (sign-off run ``dir_top-base``).
      - the run records *Way trial* and *Top, placement with the ten-way
        slice*
      - done
@@ -247,13 +248,13 @@ The 900 MHz base was read again once it had passed sign-off, before the
      - slice passes; top core-clock enables pass, link chain open
        (signoff/pending)
    * - 2
-     - The constraints source the sign-off command's helper for the mean
-       clock arrival, so an integrator can't read them.
+     - The constraints source a procedure of the sign-off command for the
+       mean clock arrival, so an integrator can't read them.
      - medium
      - ``make handoff`` writes an SDC per level, mode and revision with the
        numbers in place and reads it back with the SPEF in a timing session.
      - ``make handoff``, tests/handoff
-     - passes (base)
+     - passes (``eco940``, with its manifest)
    * - 3
      - Hold buffers were not explained.
      - low

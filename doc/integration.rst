@@ -33,15 +33,102 @@ and layers below holds for both.
      - 940 MHz (1,064 ps)
      - 1.0 GHz
      - top
-     - timing ECO rounds on the base layouts (sizing, Vt swaps and buffers,
-       at most 3% of the instances of a level), each proved equivalent to
-       the RTL
-     - ``dir_slice-eco940`` and ``dir_top-eco940``
+     - one timing ECO round on the base layouts, in which 296 LVT cells of
+       the slice and 5 of the top were swapped to their SLVT twins, proved
+       equivalent to the RTL
+     - ``dir_slice-eco940`` and ``dir_top-eco940``, both SIGNOFF PASS
 
-Figures of the ``base`` revision come from its sign-off runs and from the
-project's own checks on the same layouts (record *Whole sign-off of both
-levels*). For ``eco940`` this page gives the targets only. Its measured
-figures come from its own sign-off runs.
+Every figure below names the run that made it. The sign-off runs are those
+recorded in ``runs/signoff.csv``. The project's own checks ran on the same
+layouts, for ``base`` as recorded in *Whole sign-off of both levels* and for
+``eco940`` as recorded in *940 MHz revision, ECO round 1*.
+
+Sign-off results
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dir_slice-base``
+     - ``dir_top-base``
+     - ``dir_slice-eco940``
+     - ``dir_top-eco940``
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - ``core_clk`` period
+     - 1,111 ps
+     - 1,111 ps
+     - 1,064 ps
+     - 1,064 ps
+   * - setup WNS at SS, both modes
+     - +57.5 ps
+     - +90.1 ps
+     - +51.4 ps
+     - +62.1 ps
+   * - hold WNS at FF, both modes
+     - +8.6 ps
+     - +8.5 ps
+     - +8.6 ps
+     - +8.5 ps
+   * - instances touched by the ECO
+     - 
+     - 
+     - 296 of 29,779 (0.99%)
+     - 5 of 45,099 (0.01%)
+   * - power at TT, workload
+     - 35.08 mW
+     - 170.26 mW
+     - 35.92 mW
+     - 174.57 mW
+   * - static IR drop on ``VDD``
+     - 0.39%
+     - 1.56%
+     - 0.41%
+     - 1.59%
+
+Each top run takes the slice's run of the same revision for its ``levels``
+check and for the power of its four slices. The ECO runs also pass the
+``frozen`` check: ports, pins, pin order, outline and clock tree are
+unchanged, and no cell is added, removed or moved.
+
+The project's own checks read both levels together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (make target)
+     - ``base``
+     - ``eco940``
+   * - flat timing, ``func`` (``flat-timing``)
+     - setup +53.0 ps at SS, hold +8.5 ps at FF
+     - setup +49.1 ps at SS, hold +8.5 ps at FF
+   * - flat timing, ``shift``
+     - setup +292.6 ps at SS, hold +8.5 ps at FF
+     - the same
+   * - ``scan_en`` from its port in ``shift``
+     - core-clock enables +4,020.5 ps setup at SS, +31.2 ps hold at FF;
+       link-clock chain 4,432.5 ps over the 1 ns crossing bound
+     - the same
+   * - clock insertion and skew (``clock-insertion``)
+     - 11 of 11 items pass
+     - 11 of 11
+   * - scan shift through every chain (``scan-shift``)
+     - 26 of 26
+     - 26 of 26
+   * - unknown values after reset (``xcheck``)
+     - pass
+     - pass
+   * - utilization, SLVT share, IR split (``level-figures``)
+     - 8 of 8
+     - 6 of 6
+
+Every own check passes in both revisions but for the two items of the flat
+timing check that time ``scan_en`` to the link-clock chain (20 of its 22
+items pass). They stand in ``signoff/pending`` (see `Scan`_).
 
 Hand-off views
 --------------
@@ -84,9 +171,9 @@ and LEVEL is ``dir_slice`` or ``dir_top``.
    * - SPEF
      - both
      - one file for each corner of the sign-off run (SS, TT and FF). The
-       kit has one set of extraction rules, so the three hold the same
-       wire capacitance (75.8 pF in the top, 59.5 pF in a slice, sign-off
-       runs ``dir_top-base`` and ``dir_slice-base``).
+       kit has one set of extraction rules, so the three are the same file
+       and hold the same wire capacitance (75.8 pF in the top and 59.5 pF in
+       a slice in the sign-off runs of both revisions).
    * - SDC
      - both
      - one file for each level, mode (``func``, ``shift``) and revision,
@@ -94,7 +181,8 @@ and LEVEL is ``dir_slice`` or ``dir_top``.
        reference pin of the port budgets (see `Port timing`_) is named.
    * - manifest
      - both
-     - every file of the folder with its checksum and the run that made it
+     - every file of the revision's folder with its size, SHA-256 and the
+       step that made it, and the sign-off runs that the views rest on
 
 Every view is read back once by a tool that consumes it, and the target
 fails if one can't be read. Nothing builds a Liberty or a LEF abstract of
@@ -102,13 +190,22 @@ fails if one can't be read. Nothing builds a Liberty or a LEF abstract of
 times it from its netlist, SPEF and SDC, with the slices' Liberty views or
 their own netlists and SPEF.
 
+For ``eco940`` (``make handoff REVISIONS=eco940``) the manifest lists 68
+files: 14 views of the slice, 10 of the top, and the 19 read-back results
+and 25 session logs that the target leaves. Every read-back passed. The
+manifest names the sign-off runs ``dir_slice-eco940`` and
+``dir_top-eco940``, both PASS, with the checksums of their reports. The
+DEFs and GDS in it are the files that those runs checked, and the routed
+databases are the ECO's final ones.
+
 Outline and macros
 ------------------
 
 The die of ``dir_top`` is 481.68 x 234.09 um (2.06:1) and that of
 ``dir_slice`` 233.712 x 93.96 um, from the layouts that the sign-off runs
-``dir_top-base`` and ``dir_slice-base`` checked. Coordinates below are from
-the lower-left corner of the die.
+``dir_top-base`` and ``dir_slice-base`` checked. The ``frozen`` check of the
+ECO runs finds the same outline and pins in ``eco940``, with no cell moved.
+Coordinates below are from the lower-left corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +426,9 @@ Layers
        signals, and these are the block's supply pins
 
 The block's top grid uses M8 and M9 over the whole die, so the chip can
-route no signal across the block. Wire lengths are from the sign-off run
-``dir_top-base``, and the straps were read from the routed DEF.
+route no signal across the block. Wire lengths are from the sign-off runs
+``dir_top-base`` and ``dir_top-eco940``, which agree because the ECO routes
+no wire again, and the straps were read from the routed DEF.
 
 Power grid and bumps
 --------------------
@@ -358,7 +456,8 @@ budget. The array that it assumes is this:
 The chip must supply bumps at this pitch over the whole block, or the IR
 figure below no longer holds and must be measured again. The feed points are
 generated from the routed DEF's M9 straps and stand in the top's sign-off
-configuration (record *Top, supply drop and crossings*).
+configuration (records *Top, supply drop and crossings* and *Whole sign-off
+of both levels*, section The top's grid).
 
 Clocks
 ------
@@ -379,48 +478,49 @@ count from.
    :header-rows: 1
 
    * - figure
-     - ``base``, limit
-     - ``base``, measured
-     - ``eco940``, target
+     - limit
+     - ``base``
+     - ``eco940``
      - run
    * - ``core_clk`` insertion, latest sink
      - 595 ps
      - 431.4 ps (earliest 345.2 ps), 27,598 sinks
-     - at most 595 ps
-     - clock insertion check, *Whole sign-off of both levels*
+     - 431.4 ps (earliest 345.2 ps), 27,598 sinks
+     - own check ``clock-insertion`` on each revision
    * - ``core_clk`` skew
      - 100 ps
      - 33.6 ps
-     - at most 100 ps
+     - 33.6 ps
      - same
    * - ``link_clk`` insertion, latest sink
      - 350 ps
      - 156.9 ps (earliest 122.5 ps), 687 sinks
-     - at most 350 ps
+     - 156.9 ps (earliest 122.5 ps), 687 sinks
      - same
    * - ``link_clk`` skew
      - 80 ps
      - 10.2 ps
-     - at most 80 ps
+     - 10.2 ps
      - same
    * - ``core_clk`` mean arrival at the top's registers, SS / TT / FF
      - 
      - 393.2 / 298.9 / 245.4 ps
-     - 
-     - sign-off run ``dir_top-base``
+     - 393.2 / 298.9 / 245.4 ps
+     - sign-off runs ``dir_top-base`` and ``dir_top-eco940``
    * - ``link_clk`` mean arrival, SS / TT / FF
      - 
      - 137.8 / 100.2 / 79.5 ps
-     - 
-     - sign-off run ``dir_top-base``
+     - 137.8 / 100.2 / 79.5 ps
+     - same
    * - port registers off the mean arrival, SS
-     - 5% of the period
+     - 5% of the period (55.6 ps, 53.2 ps at 940 MHz, 50 ps on ``link_clk``)
      - 4.0 ps (788 registers) on ``core_clk``, 2.3 ps (103) on ``link_clk``
-     - 5% of the period
-     - sign-off run ``dir_top-base``
+     - the same
+     - same
 
-The clock tree is frozen for the ECO, and the sign-off runs of ``eco940``
-measure its insertion, skew and arrivals again.
+The clock tree is frozen for the ECO, and the ECO runs' ``frozen`` check
+finds it unchanged, so every clock figure is the same in both revisions.
+Only the period and with it the port-register limit change.
 
 The port budgets count from the mean clock arrival at our registers, so the
 chip must build the home agent's tree to the same insertion as our
@@ -497,11 +597,12 @@ and the block meets hold with that. Every input is driven by a
      - 1,000 ps inside the block
      - held high
 
-The clocks carry a setup uncertainty of 3% of the period (33.3 ps at
-900 MHz, 31.9 ps at 940 MHz, 30 ps on ``link_clk``) and a hold uncertainty
-of 8 ps. Cells and nets are derated by 5% early and late. No path runs from
-an input to an output without a flip-flop between them, and every ``ready``
-and credit output comes from a flip-flop.
+The clocks carry a setup uncertainty of 3% of the base period, 33.3 ps on
+``core_clk`` in both revisions, because the limits hold the 940 MHz revision
+to the base's figure, and 30 ps on ``link_clk``. The hold uncertainty is 8
+ps. Cells and nets are derated by 5% early and late. No path runs from an
+input to an output without a flip-flop between them, and every ``ready`` and
+credit output comes from a flip-flop.
 
 Scan
 ----
@@ -509,9 +610,9 @@ Scan
 The block has 20 scan chains, and none mixes clock domains. Chain c of slice
 s is chain 4s + c of the block, so chains 0 to 15 run through the four
 slices. Every chain's ports are on the west edge. The lengths below are those
-of the routed netlists, from the scan shift check that ``make signoff`` runs
-(record *Whole sign-off of both levels*, 26 of 26 checks passed). An
-inverting chain gives out the complement of what was shifted in.
+of the routed netlists of the base, from the scan shift check that ``make
+signoff`` runs (record *Whole sign-off of both levels*, 26 of 26 checks
+passed). An inverting chain gives out the complement of what was shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -557,6 +658,13 @@ The block holds 28,259 scan flops (5,159 in each slice and 7,623 in the
 top), every one on exactly one chain. A full load takes 2,313 shift cycles,
 23.1 us at 100 MHz.
 
+The chains of ``eco940`` are the same. The ECO swaps the Vt of logic cells
+only, and the scan shift check on the ECO netlists (``make scan-shift
+CHECK_STAGE=final VARIANT=eco940``, 26 passed) gives the lengths and
+inversions above. A walk of the final DEFs of both revisions from each
+``scan_in`` through SI, QN and the buffers between them also finds the same
+flops, in the same order and on the same SDFH cells, on every chain.
+
 .. list-table::
    :header-rows: 1
 
@@ -589,98 +697,136 @@ The top's shift constraints hold ``scan_en`` high, because its path to the
 link-clock chain's 686 enables is a crossing, and the 1 ns bound on every
 crossing can't be met from a core-clock launch with the scan ports' 4 ns
 budget. The project's flat timing check frees it and times the top's tree
-from the port: the core-clock enables, the slices' included, meet setup by
-4,020 ps at SS and hold by 31 ps at FF, and the link chain's enables miss
-the bound by 4,432 ps (an open item). The tester must therefore settle
-``scan_en`` a shift period ahead of the next ``link_clk`` edge. ``scan_en``
-reaches the slices through their own ``scan_en`` pins. The capture cycle has been timed but not simulated, and no
-test patterns have been generated.
+from the port. In both revisions the core-clock enables, the slices'
+included, meet setup by 4,020 ps at SS and hold by 31 ps at FF, and the link
+chain's enables miss the bound by 4,432 ps (an open item in
+``signoff/pending``). The tester must therefore settle ``scan_en`` a shift
+period ahead of the next ``link_clk`` edge. ``scan_en`` reaches the slices
+through their own ``scan_en`` pins. The capture cycle has been timed but not
+simulated, and no test patterns have been generated.
 
 Power
 -----
 
 Power is measured at TT (0.70 V, 25 C) on the testbench's sustained workload
-run on the final netlist with extracted parasitics, by the sign-off runs
-``dir_slice-base`` and ``dir_top-base`` (records *Gate-level simulation,
-slice power and the flat annotation* and *Whole sign-off of both levels*).
-The top counts each slice at the 35.08 mW of the slice's own run.
+run on the final netlist with extracted parasitics, by the sign-off runs of
+each revision. The workload runs at the revision's own period, 1.112 ns in
+the base (signed off at 1.111 ns) and 1.064 ns in ``eco940``, and the top
+counts each slice at the power of the slice's run of the same revision
+(records *Gate-level
+simulation, slice power and the flat annotation*, *Whole sign-off of both
+levels* and *940 MHz revision, ECO round 1*).
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - ``dir_slice``, each
-     - ``dir_top``, slices included
+     - ``dir_slice-base``
+     - ``dir_slice-eco940``
+     - ``dir_top-base``, slices included
+     - ``dir_top-eco940``, slices included
    * - total
      - 35.08 mW
+     - 35.92 mW
      - 170.26 mW
+     - 174.57 mW
    * - macros
      - 27.82 mW (five 256x128 SRAMs)
+     - 28.37 mW
      - 160.01 mW (four slices and three two-port SRAMs)
+     - 163.89 mW
    * - clock tree
      - 2.39 mW
+     - 2.50 mW
      - 3.79 mW
+     - 3.95 mW
    * - other sequential cells
      - 3.58 mW
+     - 3.73 mW
      - 3.94 mW
+     - 4.11 mW
    * - combinational cells
      - 1.29 mW
+     - 1.32 mW
      - 2.52 mW
+     - 2.62 mW
+   * - leakage, included above
+     - 0.69 mW
+     - 0.70 mW
+     - 0.48 mW (the top's own cells and SRAMs)
+     - 0.48 mW
    * - current on each rail at 0.70 V
      - 50 mA
+     - 51 mA
      - 243 mA
+     - 249 mA
+
+The 940 MHz revision draws about 2.5% more at both levels. It runs the same
+workload 4.3% faster, so the energy of the run falls a little (166.8 nJ
+against 170.3 nJ in a slice). The leakage that the SLVT swaps add is under
+0.01 mW.
 
 The analysis adds the specification's macro power to each SRAM's own power
 from its Liberty view: 3 mW to every 256x128 SRAM and 1.5 mW to every
-two-port SRAM. The figures per macro below come from the runs' instance
-lists.
+two-port SRAM. The figures per macro come from the instance lists of the
+same four runs.
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - instances
-     - Liberty power on the workload
-     - counted, with the added power
+     - Liberty power on the workload, ``base`` / ``eco940``
+     - counted, with the added power, ``base`` / ``eco940``
    * - 256x128 SRAM
      - 5 in each slice
-     - 2.56 to 2.57 mW each
-     - 5.56 to 5.57 mW each
+     - 2.56 to 2.57 / 2.67 to 2.68 mW each
+     - 5.56 to 5.57 / 5.67 to 5.68 mW each
    * - 128x64 two-port SRAM (recall contexts)
      - 1
-     - 4.98 mW
-     - 6.48 mW
+     - 4.98 / 5.19 mW
+     - 6.48 / 6.69 mW
    * - 64x64 two-port SRAM (deferred reads)
      - 1
-     - 4.97 mW
-     - 6.47 mW
+     - 4.97 / 5.18 mW
+     - 6.47 / 6.68 mW
    * - 64x64 two-port SRAM (recall queue)
      - 1
-     - 5.24 mW
-     - 6.74 mW
+     - 5.24 / 5.35 mW
+     - 6.74 / 6.85 mW
 
 The static IR drop may reach 3% of the supply on each rail from the feed
 points to every cell. The specification shares it out as 2.0% in the top and
-1.0% inside each slice, because the drops of the two levels add.
+1.0% inside each slice, because the drops of the two levels add. Both
+revisions keep these limits.
 
 .. list-table::
    :header-rows: 1
 
-   * - rail
+   * - rail and revision
      - ``dir_slice`` (limit 1.0%)
      - ``dir_top`` (limit 2.0%)
      - sum (limit 3%)
-   * - ``VDD``
+   * - ``VDD``, ``base``
      - 0.39% (2.71 mV at a leaf clock buffer)
      - 1.56% (10.9 mV at ``u_slice3``)
      - 1.94%
-   * - ``VSS``
+   * - ``VDD``, ``eco940``
+     - 0.41% (2.84 mV at the same buffer)
+     - 1.59% (11.2 mV at the same point)
+     - 2.00%
+   * - ``VSS``, ``base``
      - 0.36%
      - 1.36%
      - 1.72%
+   * - ``VSS``, ``eco940``
+     - 0.37%
+     - 1.39%
+     - 1.76%
 
 The slice is fed over its M6 supply pins, and the top from the bump array
-above. The ``eco940`` revision must keep the same limits.
+above. The drops are those of the ``ir`` check of each sign-off run, and the
+level figures check adds them up.
 
 SLVT cells may make up at most 28% of the cells of each level in both
 revisions. The ECO uses Vt swaps, so the share is the figure to watch.
@@ -689,17 +835,21 @@ revisions. The ECO uses Vt swaps, so the share is the figure to watch.
    :header-rows: 1
 
    * - level
-     - ``base``, measured
-     - ``eco940``, target
-     - run
-   * - ``dir_slice``
-     - 0.7% of 29,779 cells
-     - at most 28%
-     - level figures check, *Whole sign-off of both levels*
-   * - ``dir_top``
-     - 4.6% of 45,099 cells
-     - at most 28%
-     - same
+     - ``base``
+     - ``eco940``
+     - limit
+   * - ``dir_slice``, 29,779 cells
+     - 0.65%
+     - 1.65%
+     - 28%
+   * - ``dir_top``, 45,099 cells
+     - 4.60%
+     - 4.61%
+     - 28%
+
+The shares are those of the level figures check on each revision, which
+prints them to a tenth of a point, given here to two decimals as in the
+record *940 MHz revision, ECO round 1*.
 
 Estimates and what is not checked
 ---------------------------------
@@ -709,9 +859,11 @@ Estimates and what is not checked
   against the 5% of the cells, at every corner. The slice's Liberty views
   and every slack that passes through an SRAM carry this.
 - The DRC deck samples windows of the die: 236 of 1,176 at the top and 48
-  of 240 in the slice were checked in the sign-off runs. A fault in the
-  other windows would not be seen.
+  of 240 in the slice were checked in the sign-off runs of each revision. A
+  fault in the other windows would not be seen.
 - ASAP7 has no LVS deck and no antenna rules. Sign-off traces the metal and
   vias to the cells' pins instead of comparing devices.
-- Glitch power is not counted, and power is measured at TT only.
+- Glitch power is not counted, and power is measured at TT only. The
+  SRAMs' power is what their Liberty views and the added figures give, so
+  power and IR drop are estimates.
 - The IR figures hold only for the bump array described above.

@@ -119,11 +119,10 @@ The read cycle is the slice's critical path. It runs from the SRAM output
 (240 ps with the 10% derate) through the syndrome, the correction and the
 24-bit tag compare of each way, 19 cells after the SRAM. That is more than
 the 12 to 15 levels a cycle usually holds at SS with LVT cells, but the
-placed slice meets it (see Timing). The margin has yet to cover the clock
-tree and routing. If it does not, the tag compare moves into the decision
-cycle. The decision cycle only
-reduces the ten ways' flags and selects, which keeps the wide merge out of
-the read cycle.
+routed slice meets it with 57.5 ps to spare at 900 MHz and 51.4 ps at
+940 MHz (sign-off runs ``dir_slice-base`` and ``dir_slice-eco940``), so the
+tag compare stays in the read cycle. The decision cycle only reduces the ten
+ways' flags and selects, which keeps the wide merge out of the read cycle.
 
 For example, two reads of set 226 arrive back to back. The first finds three
 pointers and adds its requester as the fourth. The second reads the old row at
@@ -378,24 +377,25 @@ in the recall engine and the ingress). Its synthesis is still well inside
 the 48,000 cells that sign-off allows there.
 
 The largest items in a slice are the PLRU (2,304 flops with their read
-multiplexer and clock gates), the ten SEC-DED decoders, and 5,105 flops in
-all, scan included.
+multiplexer and clock gates) and the ten SEC-DED decoders. The slice holds
+5,159 flops in all, every one a scan flop (sign-off run ``dir_slice-base``).
 
 Floorplan
 ---------
 
 Utilization here means standard cells, taps and macros over the core area, as
 sign-off reports it. The floorplan takes the synthesized cell area with the
-scan flops swapped in, adds 7.5% for the taps and repair that placement
-added, and counts the five SRAMs (7,022 um2). That gives about 4,410 um2 of
-cells and taps at 10 ways, so at 54% the slice core is
+scan flops swapped in (4,127 um2 in the final netlist), adds 7.5% for the
+taps and repair that placement added, and counts the five SRAMs (7,022 um2).
+That gives about 4,437 um2 of cells and taps, so at 54% the slice core is
 
-   (4,410 + 7,022) / 0.54 = 21,170 um2.
+   (4,437 + 7,022) / 0.54 = 21,220 um2.
 
 The SRAMs stand in one row, and their 84 um height sets the core at 340 rows
-of 0.27 um, or 91.8 um. The core is then 230.7 um wide, and with 1.08 um
-margins the slice is 232.85 x 93.96 um. Placed, it holds 53.8% (run
-``slice_ten_way``).
+of 0.27 um, or 91.8 um. The core is then 231.2 um wide, which the floorplan
+rounds up to a whole number of eight-site steps, 231.552 um. With 1.08 um
+margins the slice is 233.712 x 93.96 um. Routed, it holds 54.96% (sign-off
+run ``dir_slice-base`` and the level figures check).
 
 Slice
 ~~~~~
@@ -419,7 +419,7 @@ logic width (A 0.31, B 0.36, C 0.33).
 
 C holds the port registers and the output queues, at the end that faces the
 die's centre. The pins stand on M5 along the south edge, which faces the
-spine, from the west side of S3 to the east end (about 80 um for 375 pins),
+spine, from the west side of S3 to the east end (about 80 um for 373 pins),
 with the clock pin in the middle of that span. Between the SRAM row and the
 south edge is a channel of 7.8 um. Soft blockages cover it under each SRAM
 and a little past its sides, so that the placer leaves the channel to the
@@ -445,8 +445,8 @@ Across, the die holds two slices of 233.71 um, an 8 um channel at the
 centre, 2 um from each slice to the core edge and 1.08 um margins, about
 481.6 um in all. Down, it holds two slices, the 40 um spine and the same
 gaps, 234.1 um. On the track grid the die is 481.68 x 234.09 um, or 2.06:1,
-so the 2:1 target is met within 3%. Every slice's pins face the spine and the die's vertical centre
-line, where the crossbars are.
+so the 2:1 target is met within 3%. Every slice's pins face the spine and
+the die's vertical centre line, where the crossbars are.
 
 The spine's logic is placed by timing, without fences. In the placed top
 (run record *Top, placement with the ten-way slice*) the response crossbar's
@@ -464,9 +464,10 @@ About 100 link pins stand on the east edge with ``link_clk`` and
 ``link_rst_n``. The link-clock chain's ``scan_in[19]`` and ``scan_out[19]``
 were meant for the east edge too, but the floorplan's pin pattern for them
 lost its escapes and matched nothing, so they stand on the west edge with
-the other scan ports. Pins are frozen, so both revisions keep them there. Pins alternate between M4 and M6, both horizontal.
-Over the middle 100 um of the west edge that is one pin every 0.38 um on each
-layer, eight M4 or six M6 tracks apart.
+the other scan ports. Pins are frozen, so both revisions keep them there.
+Pins alternate between M4 and M6, both horizontal. Over the middle 100 um of
+the west edge that is one pin every 0.38 um on each layer, eight M4 or six
+M6 tracks apart.
 
 Clocks
 ------
@@ -580,8 +581,9 @@ level             clock            setup WNS  hold     SLVT   run
 The runs are rows of the run table. The slice met only after two rounds of
 setup repair in detailed placement, and the top's slice views come from the
 slice before its clock tree, so the top's arcs are estimates. The routed
-figures of both revisions, extracted and timed at SS and FF, stand in the
-README's table with the sign-off run that made each.
+figures of both revisions, extracted and timed at SS and FF, are given in
+*Integration notes for the sparse coherence directory*, section Sign-off
+results, with the run that made each.
 
 Resets
 ------
@@ -665,9 +667,9 @@ enable, and the reset synchronizers of the top are bypassed (``scan_mode``),
 with both resets held high. The slice has no synchronizer, so it takes
 ``scan_en`` alone. There are 20 chains: four in each slice, three in the top
 on ``core_clk`` and one on ``link_clk``. Chains never mix clock domains. On
-the placed netlists (run record *Scan shift check*) a slice chain holds 1,276
-or 1,277 flops, the top's ``core_clk`` chains 2,312 or 2,313 and its
-``link_clk`` chain 686.
+the routed netlists of both revisions (run record *Scan shift check*) a
+slice chain holds 1,289 or 1,290 flops, the top's ``core_clk`` chains 2,312
+or 2,313 and its ``link_clk`` chain 686.
 
 940 MHz revision
 ----------------
@@ -682,10 +684,10 @@ separate sign-off configuration.
 Each round may resize, swap Vt and insert buffers. It adds no flops, and it
 adds or moves at most 3% of the instances of each level, taps, fill and
 decap left out: 893 of the 29,779 in the routed base slice and 1,352 of the
-45,099 in the routed base top. Each round is proved equivalent to the frozen RTL. The
-port budgets of the home agent become 425 ps, and the insertion, skew and SLVT
-limits stay as in the base. Each round's record gives WNS and TNS before and
-after and the share of instances touched at each level.
+45,099 in the routed base top. Each round is proved equivalent to the frozen
+RTL. The port budgets of the home agent become 425 ps, and the insertion,
+skew and SLVT limits stay as in the base. Each round's record gives WNS and
+TNS before and after and the share of instances touched at each level.
 
 Verification
 ------------

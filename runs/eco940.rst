@@ -64,12 +64,11 @@ The clock tree is unchanged, which sign-off's frozen check confirms.
 Equivalence
 -----------
 
-eqcheck proves each level's final ECO netlist equal to the frozen RTL
-(``make equiv-eco940``), with scan_en held low and the scan outputs taken
-off. At the top the slices are black boxes compared at their pins::
-
-    dir_slice: Verdict: EQUIVALENT (exit 0)
-    dir_top:   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 7
+The equivalence tool proves each level's final ECO netlist equal to the
+frozen RTL (``make equiv-eco940``), with ``scan_en`` held low and the scan
+outputs taken off. Both levels end with an equivalent verdict and exit 0. At
+the top the four slices and the three two-port SRAMs are seven black boxes,
+compared at their pins.
 
 Sign-off
 --------

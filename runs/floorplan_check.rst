@@ -8,7 +8,7 @@ and layers, supply straps, routing layers, and every scan chain from
 end, every scan flop on exactly one chain, balanced lengths, ``scan_en``
 through a buffer tree of its own).
 
-Both placed levels pass:
+Both placed levels of the eight-way design (commit ``8194885``) pass:
 
 ::
 
@@ -18,6 +18,9 @@ Both placed levels pass:
     chain 2 (core_clk): 1072 flops
     chain 3 (core_clk): 1072 flops
     check_floorplan: pass
+
+The later ten-way layouts pass too, with their own figures (records *Slice,
+ten-way placement* and *Top, placement with the ten-way slice*).
 
 To see it fail, we copied the slice's DEF and turned the second SRAM from
 ``N`` to ``FN`` (R0 to MY), then ran the script on the copy. It exited 1:

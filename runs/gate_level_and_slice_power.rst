@@ -74,4 +74,10 @@ The slice's drop sits at a leaf clock buffer near the middle of the slice
 M6 supply pins as sign-off does for a block. Runs: ``signoff run
 signoff/dir_slice.toml --only power,ir,rtl`` and ``--only gatesim`` on both
 levels, ``make flat-timing`` and ``make clock-insertion``, each on the routed
-layouts of the commit that arms the assertions.
+layouts of the commit that arms the assertions (``27dd7ff``).
+
+The slice's layout is the one that both revisions sign off, and its power
+and drop here are those of the base's sign-off run. The top was rebuilt afterwards with M8 and M9 at M7's pitch (commit
+``b0821c8``), and the flat figures of that layout are 431.4 ps and 33.6 ps
+on ``core_clk``, 156.9 and 10.2 ps on ``link_clk``, setup +53.0 ps at SS and
+hold +8.5 ps at FF (record *Whole sign-off of both levels*).

@@ -2,8 +2,9 @@ Hold buffers of the base
 ========================
 
 The routed base holds 1,695 hold buffers in the slice and 2,931 in the top
-(instances named ``hold*``, BUFx2 and BUFx4 LVT). The top's figure of 2,996
-in the top's routing record belongs to an earlier layout of it. Before the
+(instances named ``hold*``, BUFx2 and BUFx4 LVT). The figure of 2,996 in the
+record *Top, clock tree to GDS* belongs to the first routed top, before the
+grid changes rebuilt it. Before the
 940 MHz ECO rounds start we wanted to know which paths need them, because
 every buffer that a round adds or removes counts against the 3% of
 instances that the round may touch.
@@ -22,7 +23,8 @@ with the FF views (SS for the second corner), the SRAM and slice views, and
 the functional SDC read as the flow reads it when it repairs hold: the tree
 built and ``scan_en`` free, so the shift paths are timed too. The worst hold
 slack read 8.57 ps in the slice and 8.70 ps in the top at FF, against 8.6
-and 8.9 ps at sign-off, which holds ``scan_en`` in each mode. The SS
+and 8.5 ps in the sign-off runs ``dir_slice-base`` and ``dir_top-base``,
+which hold ``scan_en`` in each mode and read their own extraction. The SS
 sessions used the 940 MHz SDC, which changes setup only.
 
 ::

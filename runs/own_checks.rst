@@ -2,9 +2,11 @@ Own checks of the routed levels
 ===============================
 
 Sign-off times each level alone, and the top sees the slices only through
-their Liberty views. Three scripts measure what it leaves out. So far they
-have run only on the placed databases, because the routed layouts are not
-built yet.
+their Liberty views. Three scripts measure what it leaves out. This record
+covers their development, committed with ``322e14e``, on the placed
+databases of the time, before any level was routed. Their results on the routed layouts are in the
+records *Gate-level simulation, slice power and the flat annotation*,
+*Whole sign-off of both levels* and *940 MHz revision, ECO round 1*.
 
 ============================  ====================================================================
 script                        what it checks
@@ -125,12 +127,16 @@ pins the Liberty's 320 ps as their limit, not the SDC's 60 ps. The script now re
 SDC text (a number and ``[all_clocks]`` or ``[get_clocks ...]``), and any
 other form of the line fails as unread.
 
-Not yet run
------------
+Not run at the time
+-------------------
 
-No script has run on a routed layout, a built clock tree or sign-off's SPEF.
-No sign-off report holds ``ir_drop_pct`` yet. So every insertion, skew, slack
-and IR figure above is still open, and none of these checks has passed. The
-slew check has run only on copies of the SDC, because no committed SDC sets a
-clock-path limit. A netlist with a lengthened clock path was not tried, so we
-have not seen an insertion or skew item go from pass to fail.
+No script had run on a routed layout, a built clock tree or sign-off's SPEF,
+and no sign-off report held ``ir_drop_pct``, so every insertion, skew, slack
+and IR figure above is a development figure. On the signed-off base the
+clock insertion check passes 11 of 11 items and the level figures 8 of 8.
+Flat timing passes every annotation and slack item and fails only its two
+later items that time ``scan_en`` from its port to the link-clock chain
+(record *Timing of scan_en in shift mode*). The slew check has still run
+only on copies of the SDC, because no committed SDC sets a clock-path limit.
+A netlist with a lengthened clock path was not tried, so we have not seen an
+insertion or skew item go from pass to fail.

@@ -2,7 +2,9 @@ Scan shift check
 ================
 
 ``scripts/scan_shift.py`` shifts a pattern through every scan chain of the
-placed netlists (``6_detail_place.v``) and checks that it comes out again.
+netlists of both levels and checks that it comes out again. ``make
+scan-shift`` reads the placed netlists (``6_detail_place.v``), and ``make
+signoff`` runs it on the routed ones (``CHECK_STAGE=final``).
 It first walks each chain back from ``scan_out`` to ``scan_in`` over SI pins,
 buffers, inverters and the chains of a hardened block, so the length and the
 inversion parity of each chain come from the netlist itself. Every SDFH flop
@@ -18,12 +20,14 @@ and every reset high, runs all clocks in phase with a 10 ns period, and feeds
 each chain random bits for the longest chain's length plus 128 cycles. Every
 bit that has had time to arrive is compared, starting from an unknown state.
 
-Results
--------
+Placed netlists
+---------------
 
-Run on the netlists of the 10-way layout that were in the build folders at
-the time (each is copied into ``build/scan_shift`` before it is read).
-Both levels took 5 seconds together with 4 threads.
+The first runs read the placed netlists of the ten-way layout of commit
+``c39321e`` (each is copied into ``build/scan_shift`` before it is read).
+Later RTL changes added flops, so these lengths are not those of the final
+layouts (see `Routed netlists`_). Both levels took 5 seconds together with
+4 threads.
 
 ::
 
@@ -59,6 +63,60 @@ Both levels took 5 seconds together with 4 threads.
      - 686
      - ``link_clk``
 
+Routed netlists
+---------------
+
+On the routed netlists of the base (``make signoff``, layouts of commit
+``b0821c8``) and of the 940 MHz ECO (``make scan-shift CHECK_STAGE=final
+VARIANT=eco940``) the check gives the same 26 passes and the same chains::
+
+    pass dir_slice chain 0: 1289 flops, core_clk, inverting, 130 bits out as shifted in
+    pass dir_slice chain 1: 1290 flops, core_clk, non-inverting, 129 bits out as shifted in
+    pass dir_slice coverage: every one of 5159 flops on exactly one chain
+    pass dir_top chain 12: 1289 flops, 1289 in u_slice3, core_clk, inverting, 1153 bits out as shifted in
+    pass dir_top chain 18: 2313 flops, core_clk, inverting, 129 bits out as shifted in
+    pass dir_top chain 19: 686 flops, link_clk, non-inverting, 1756 bits out as shifted in
+    pass dir_top coverage: every one of 7623 flops on exactly one chain
+    26 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops a chain
+     - inverting
+     - clock
+   * - ``dir_slice``
+     - 0 to 3
+     - 1289, 1290, 1290, 1290
+     - chain 0
+     - ``core_clk``
+   * - ``dir_top``
+     - 0 to 15
+     - the slice's chains
+     - 0, 4, 8 and 12
+     - ``core_clk``
+   * - ``dir_top``
+     - 16 to 18
+     - 2312, 2312, 2313
+     - 18
+     - ``core_clk``
+   * - ``dir_top``
+     - 19
+     - 686
+     - no
+     - ``link_clk``
+
+To check that the ECO left the chains alone, we also walked the final DEFs
+of both revisions from each ``scan_in`` pin through SI, QN and the buffers
+and inverters between them. Every chain of both revisions holds the same
+flops in the same order on the same SDFH cells, and the lengths and
+inversions agree with the simulation. The walk failed as it must on a copy
+of the slice's DEF with the SI of ``s1_entry[143]`` moved to its D pin
+(chain 0 stops there and 1,289 flops are on no chain), and the comparison
+failed on a copy of the ECO DEF with one flop of chain 0 given an SDFHx2.
+
 Deliberate breaks
 -----------------
 
@@ -90,8 +148,8 @@ Notes and weaknesses
 The flop models are given a 1 ns output delay in the run-time copy of the
 cell library. Without it, a zero-delay run can lose bits where the clock
 reaches neighbouring flops through different numbers of buffers. The placed
-netlists have no clock tree yet and gave the same output without the delay,
-but the delay will matter after clock tree synthesis.
+netlists have no clock tree and gave the same output without the delay. The
+routed netlists have one, and every run on them keeps the delay.
 
 Because all clocks run in phase, the simulation alone would not notice a
 chain that crosses from ``core_clk`` to ``link_clk``. The walk catches that

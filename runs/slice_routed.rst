@@ -65,7 +65,7 @@ then clean (``Number of violations = 0``).
 
 Global routing ends with no overflow: 767 tracks on 728 gcell edges exceed
 the capacity as adjusted by 25%, and every one of those edges still has free
-tracks (GRT-9010). The tightest area is at 110%. Global routing costs 46 ps
+tracks. The tightest area is at 110%. Global routing costs 46 ps
 of setup before repair (-46.6 ps), which the repair on the routes takes back
 (+24.3 ps), and detailed routing gives about 25 ps more, as extracted.
 
@@ -137,8 +137,11 @@ SRAM timing rests on its typical-only view, so it is an estimate.
 Sign-off
 --------
 
-``make signoff`` ran the whole sign-off of the slice on this layout
-(``build/signoff/dir_slice-base``). Every layout and timing check passed:
+This is the slice layout that both revisions sign off, because the grid
+changes that followed were made at the top alone and the 940 MHz ECO swaps
+Vt on this layout. ``make signoff`` ran the first whole sign-off of the slice on it
+(``slice_signoff`` in the run table, whose folder now holds the later passing
+run ``dir_slice-base``). Every layout and timing check passed:
 placement, grid, macros, routing (0 router violations, no opens or shorts),
 drc (on 48 of 240 windows), lvs, equiv, crossings, sdc, constrained,
 exceptions, electrical, clocks and slack. Setup slack is 57.5 ps at SS and
@@ -147,7 +150,8 @@ checks that rest on the RTL and the bench, which were being changed in the
 working tree during the run (a syntax error at ``rtl/lib/secded_decode.sv``
 line 31, a bench that fails every test, an assertion in the recall queue in
 gate-level simulation), on the design file's macro list, and on the run
-record. Each stands in ``signoff/pending``.
+record. Each stood in ``signoff/pending`` until the record *Whole sign-off
+of both levels*, where the slice passes with the same setup and hold.
 
 Our own checks on the routed netlists passed: ``make scan-shift
 CHECK_STAGE=final`` (26 passed, every chain of both levels) and ``make

@@ -5,7 +5,11 @@ The slice now holds ten ways in five ``fakeram_256x128`` macros, and the flow
 builds it that way by default (``WAYS = 10`` in the Makefile; ``make trial``
 still synthesizes 6, 8 and 10). This record covers ``make detail-slice``,
 the views, ``make equiv-slice`` and ``make check-floorplan-slice`` on the
-RTL of the slice with its ten-way default.
+RTL of the slice with its ten-way default, at commit ``6cad79e``. The retry
+reservation, added to the slice's RTL afterwards, brought more cells and
+flops, so the die, pin and chain figures here are those of this layout
+only. The routed slice of both revisions is in the record *Slice, clock
+tree to GDS*.
 
 Floorplan
 ---------
@@ -40,7 +44,8 @@ and the M6 straps are the slice's power pins. Signals route on M2 to M6.
 The core width follows from the cell area at 54% utilization, cells, taps and
 macros counted. Taps and repair added 7.5% to the netlist's cell area, so the
 floorplan now allows for that (it allowed 10% before). The die is
-232.85 x 93.96 um.
+232.85 x 93.96 um. On the larger final netlist the same rule gives the
+233.712 x 93.96 um of the signed-off slice (sign-off run ``dir_slice-base``).
 
 Timing
 ------

@@ -59,6 +59,13 @@ figure yet, so the drop will rise once it has one. The flow's own
 extraction read 25.7 ps of setup after the rebuild, against 90.5 ps at
 sign-off.
 
+These figures belong to the layout of commit ``ab369b7``. Once each slice
+counted with its own 35.08 mW, this grid read 2.29% on ``VDD``, and the
+layout that was signed off (commit ``b0821c8``) runs M8 and M9 at M7's
+5.4 um pitch, with 1,120 feed points regenerated from its DEF. Its drop is
+1.56% on ``VDD`` and 1.36% on ``VSS``, at ``u_slice3`` (record *Whole
+sign-off of both levels*, section The top's grid).
+
 Crossings
 ---------
 

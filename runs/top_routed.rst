@@ -4,6 +4,11 @@ Top, clock tree to GDS
 The top runs the same stages as the slice (``make final-top``, ``make gds``),
 on the views of the routed slice: its abstract, and Liberty for SS, TT and
 FF, each written in a session of its own from an SDC without driving cells.
+This record covers the first routed top, the layout of commit ``8cc318e``.
+The grid changes that followed (records *Top, supply drop and crossings* and
+*Whole sign-off of both levels*) rebuilt its placement, clock tree and
+routing, and the result table below gives the layout that was signed off
+beside it.
 The SS view gives the slice's clock tree as 204 to 274 ps of
 ``max_clock_tree_path`` over its slew range, and the top's tree is balanced
 against it.
@@ -68,8 +73,8 @@ Routing
 
 The spine is 40 um tall and holds 86% of its area in cells. With the
 recall context memory 24 um east of the centre, global routing overflowed
-(``GRT-1285``: 893 nets must cross the line x = 265 um, where the router
-counts 848 tracks), because the memory blocks M1 to M4 over 33.6 of the
+(893 nets had to cross the line x = 265 um, where the router counted 848
+tracks), because the memory blocks M1 to M4 over 33.6 of the
 40 um, right where the crossbars' nets cross to the engine. With the layer
 adjustment cut from 25% to 10% it passed, but a clock leaf net took a
 detour round the die's edge (130 ps of wire at FF), hold failed by 57 ps
@@ -127,30 +132,44 @@ Result
    * - figure
      - placed
      - routed, extracted
+     - signed-off layout (``b0821c8``), extracted
    * - ``core_clk`` setup slack at SS (ps)
      - 59.16 (ideal clocks)
      - 45.90
+     - 76.16
    * - ``link_clk`` setup slack at SS (ps)
      - 169.72
      - 240.98
+     - 234.85
    * - hold slack at SS / FF (ps)
      - 16.46 / not run
      - 27.84 / 9.12
+     - 25.99 / 8.68
    * - global route overflow
      - not run
      - 0 (one gcell edge over the 10% adjusted capacity, with free tracks)
+     - 0 (the same)
    * - router violations
      - not run
+     - 0
      - 0
    * - cells, no fill, taps or macros
      - 33,950
      - 44,849 (2,996 hold buffers, 443 clock buffers)
+     - 45,099 (2,931 hold buffers, 613 clock buffers)
    * - SLVT share
      - 7.3%
      - 4.0%
+     - 4.6%
    * - utilization, slices and SRAMs counted
      - 85.0%
      - 86%
+     - 85.6%
+
+The third column comes from the final and ECO stages' logs of the signed-off
+layout, whose ECO stage also found nothing to repair, the counts from its
+final DEF (instances named ``hold*`` and ``clkbuf*``), and the utilization
+from the placement check of sign-off run ``dir_top-base``.
 
 The figures are the flow's own extraction and rest on the slice's routed
 views and the typical-only SRAM views, so they are estimates. The ECO stage
@@ -165,8 +184,9 @@ Sign-off
 ``signoff run --only slack,electrical,clocks`` on the final top passed:
 setup 55.3 ps and hold 8.9 ps over both modes and corners, a skew of
 21.2 ps and a mean insertion of 394 ps at SS over the top's own registers,
-and every port register within 4.5 ps of the mean. The whole run
-(``build/signoff/dir_top-base``) then passed placement, grid, macros,
+and every port register within 4.5 ps of the mean. The first whole run of
+this layout (``top_signoff`` in the run table, whose folder now holds the
+later passing run) then passed placement, grid, macros,
 routing, lvs, equiv, rtl, design, size, structure, sdc, constrained,
 exceptions, electrical, clocks, slack and power. It failed on:
 
@@ -194,4 +214,7 @@ of flat insertion and 45.0 ps of skew on ``core_clk`` (limits 595 and
 100), and ``flat-timing`` 53.0 ps of setup at SS and 8.6 ps of hold at FF,
 but both fail because the flat session finds 4 drivers without
 parasitics. ``level-figures`` passed utilization (54.96%) and the SLVT
-share (0.7% and 4.0%) and failed the IR split.
+share (0.7% and 4.0%) and failed the IR split. On the signed-off layout the
+same checks pass, with 431.4 ps and 33.6 ps on ``core_clk``, setup +53.0 ps
+and hold +8.5 ps, and SLVT 0.7% and 4.6% (record *Whole sign-off of both
+levels*).

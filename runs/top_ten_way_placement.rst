@@ -11,7 +11,10 @@ spine between the rows is 40 um tall. Each slice's pins face the spine and
 the die's vertical centre line, where the crossbars meet them.
 
 The die is 479.95 x 234.09 um (2.05:1), against 398.7 x 234.1 um with the
-eight-way slice. The spine SRAMs are found by a query on their names, and
+eight-way slice. This is the layout of commit ``6cad79e``. The final slice is
+0.86 um wider, so the signed-off die is 481.68 x 234.09 um or 2.06:1
+(sign-off run ``dir_top-base``), and the figures of this record are those
+of the placed layout only. The spine SRAMs are found by a query on their names, and
 the floorplan stops if a query finds no macro or more than one, or if a macro
 is left without a place. We showed that with a copy of the settings that
 names one more SRAM (``'*u_no_such_memory*' finds 0 macros``, exit 1). The

@@ -42,6 +42,14 @@ modes), clock insertion 11 of 11 (``core_clk`` 431.4 ps and skew 33.6 ps,
 the unknown-value check, and the level figures 8 of 8 (slice utilization
 54.96%, SLVT 0.7% slice and 4.6% top, IR 0.39% + 1.56% = 1.94% of the 3%).
 
+A second whole run of both levels, on the same source files as commit
+``fd4b70d`` (the testbench with its last directed cases), gave SIGNOFF PASS
+again, with 28 checks passed in the slice, where the die-area goal locked
+after the first run now applies, and 29 in the top. Mutants reached 29 of 30
+and 19 of 20 in the slice and 30 of 30 and 19 of 20 in the top (see
+`Mutants that survive`_), and every figure of the table above is unchanged.
+These two runs are the ones recorded in runs/signoff.csv.
+
 ``make signoff`` on a fresh checkout of commit ``a5fa3f5``, after its CI
 run, rebuilt both levels to GDS, ran the sign-off command on both (SIGNOFF
 PASS, the record check comparing every figure with runs/signoff.csv) and

@@ -82,11 +82,13 @@ Results
      - ``req_ready`` unknown from cycle 258
 
 The top fails in the recall engine, so the top RTL run stays in the check as
-a miss until the RTL is mended::
+a miss until the RTL is mended. The bench reports::
 
   ERROR: .../xcheck_top.sv:110: cycle 460: lk_rcl_data holds unknown bits while its valid is high: 000020098b8XX040
-  ERROR: .../rtl/top/recall_context.sv:309: [ProcAssertFail] concurrent assertion failed
-         Time: 475380  Scope: xcheck_top.u_dut.u_engine.u_context.single_start
+
+and the simulator reports the assertion ``single_start`` of
+``u_engine.u_context`` (``recall_context.sv`` line 309) as failed, first at
+simulation time 475380.
 
 Unknown state in the recall engine
 ----------------------------------
