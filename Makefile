@@ -317,6 +317,17 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 script-tests:
 	bash tests/handoff/run.sh $(BUILD)/tests/handoff
 	bash tests/eco_touched/run.sh
+	bash tests/scan_chains/run.sh
+# Scan chains of the routed DEFs, walked from scan_in to scan_out, and the
+# ECO's chains against the base's
+.PHONY: scan-chains
+scan-chains:
+	python3 scripts/def_chains.py $(BUILD)/dir_slice/final.def
+	python3 scripts/def_chains.py $(BUILD)/dir_top/final.def $(BUILD)/dir_slice/final.def
+	python3 scripts/compare_chains.py $(BUILD)/dir_slice/final.def $(BUILD)/eco940/dir_slice/final.def
+	python3 scripts/compare_chains.py $(BUILD)/dir_top/final.def $(BUILD)/eco940/dir_top/final.def \
+	  $(BUILD)/dir_slice/final.def $(BUILD)/eco940/dir_slice/final.def
+
 drc-windows-test:
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/drc_windows/run.sh $(BUILD)/tests/drc_windows
 
