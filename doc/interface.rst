@@ -574,7 +574,8 @@ A region write applies to every request accepted at any port in a later cycle
 than the packet. A request accepted at another port in the same cycle sees
 the old setting. An injection applies to the next row write of that slice
 after the packet's own lookup: the two bits of the named way's stored word
-are inverted as it is written. Registers reset to zero: every region
+are inverted as it is written. A second bit equal to the first inverts that
+bit once, so the word then holds a single-bit error. Registers reset to zero: every region
 disabled, no injection armed, counters zero.
 
 Recall message

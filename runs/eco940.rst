@@ -54,8 +54,11 @@ hold WNS at FF, sign-off                                +8.6 ps                 
 instances touched (Vt swaps)              0             296 (0.99%)   0           5 (0.01%)
 instances added, removed, resized, moved  0             0             0           0
 SLVT share of logic cells                 0.65%         1.65%         4.60%       4.61%
-core insertion and skew, flat, SS         431 / 34 ps   431 / 34 ps
 ========================================  ============  ============  ==========  ==========
+
+Core insertion and skew, timed flat across both levels at SS with derates,
+are 431 and 34 ps before and after the round (own check ``clock-insertion``
+on each revision).
 
 The counts come from scripts/eco_touched.py, which compares each ECO DEF with
 its base (``make touched-eco940``), against 29,779 and 45,099 logic cells.
