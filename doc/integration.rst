@@ -10,6 +10,11 @@ for flat timing and for checks at the chip level. The protocol at the ports,
 and the rules that the home agent, the agents and the link layer must keep,
 are in *Interface of the sparse coherence directory*.
 
+These notes describe release 1.0, commit ``eadbd99``, whose ``make signoff``
+run from a clean checkout gave SIGNOFF PASS under the release bars for both
+levels of both revisions and built every view below (run record *Release
+1.0*).
+
 Two revisions are delivered. Both have the same RTL, netlist function, clock
 tree, floorplan, macros, pins and outline, so every table of outline, pins
 and layers below holds for both.
@@ -662,7 +667,8 @@ The chains of ``eco940`` are the same. The ECO swaps the Vt of logic cells
 only, and the scan shift check on the ECO netlists (``make scan-shift
 CHECK_STAGE=final VARIANT=eco940``, 26 passed) gives the lengths and
 inversions above. A walk of the final DEFs of both revisions from each
-``scan_in`` through SI, QN and the buffers between them also finds the same
+``scan_in`` through SI, QN and the buffers between them (``make
+scan-chains``) also finds the same
 flops, in the same order and on the same SDFH cells, on every chain.
 
 .. list-table::

@@ -20,80 +20,87 @@ recall engine with its two regfiles and the recall queue and link logic
 
 ## Status
 
-Both revisions pass sign-off at both levels. The 900 MHz base: `signoff
-run` gives SIGNOFF PASS on `dir_slice-base` and then on `dir_top-base`. The
-940 MHz revision, one round of Vt swaps on the frozen base layouts: SIGNOFF
-PASS on `dir_slice-eco940` and `dir_top-eco940`, each proved equal to the
-frozen RTL by the equivalence tool, with 0.99% of the slice's and 0.01% of
-the top's instances touched. The project's own checks pass on both
-revisions but for one item that stands in signoff/pending: in shift mode
-`scan_en` can't reach the link-clock chain's enables within the 1 ns bound
-that the limits put on every crossing. The RTL is frozen at commit `27dd7ff`
-(the specification, section RTL freeze). Figures come from the runs named in
-the last column (runs/runs.csv, runs/signoff.csv and the records beside
-them): the base's from the layouts of `b0821c8` (runs/whole_signoff.rst),
-the 940 MHz revision's from the ECO of commit `4c7e643` (runs/eco940.rst).
-The whole sign-off of all four, recorded in runs/signoff.csv, ran on the
-tree of this session's last commit but the README itself, with the final
-bench and constraints. `make signoff` has not yet been run from a clean
-checkout of both revisions.
+Release 1.0 is commit `eadbd99`. Both revisions pass sign-off at both
+levels: `signoff run --release` gives SIGNOFF PASS on `dir_slice-base`,
+`dir_top-base`, `dir_slice-eco940` and `dir_top-eco940`, in a `make signoff`
+run from a clean checkout of that commit that rebuilt every level of both
+revisions from the committed files (run record *Release 1.0*). The 940 MHz
+revision is one round of Vt swaps on the frozen base layouts, proved equal to
+the frozen RTL by the equivalence tool, with 0.99% of the slice's and 0.01%
+of the top's instances touched. The RTL is frozen at commit `27dd7ff` (the
+specification, section RTL freeze).
 
-| target | specification | 900 MHz base | 940 MHz ECO | runs |
+One item of the project's own checks is not met and stands in
+signoff/pending: in shift mode, `scan_en` can't reach the link-clock chain's
+686 scan enables within the 1 ns bound that the limits put on every crossing
+(-4,432 ps at SS). It would need a scan enable for each clock domain, an RTL
+change after freeze, so the tester must settle `scan_en` a shift period
+ahead of the next `link_clk` edge. Everything else is signed off.
+
+Figures come from the release run of commit `eadbd99` unless the last
+column names another run; they equal those recorded in runs/signoff.csv by
+the earlier whole runs of the same layouts.
+
+| target | specification | 900 MHz base | 940 MHz ECO | run |
 |---|---|---|---|---|
-| core clock, slice, extracted | slack >= 0 at SS and FF | setup +57.5 ps, hold +8.6 ps | setup +51.4 ps, hold +8.6 ps | `slice_whole_pass`, `slice_eco940_pass` |
-| core clock, top, extracted | slack >= 0 at SS and FF | setup +90.1 ps, hold +8.5 ps | setup +62.1 ps, hold +8.5 ps | `top_whole_pass`, `top_eco940_pass` |
-| flat timing across the hierarchy, both modes | slack >= 0 | setup +53.0 ps at SS, hold +8.5 ps at FF | setup +49.1 ps at SS, hold +8.5 ps at FF | own check, runs/whole_signoff.rst, runs/eco940.rst |
-| `scan_en` in shift, flat from its port | slack >= 0 | core-clock enables +4,020 ps setup, +31 ps hold; link chain -4,432 ps against the 1 ns crossing bound | the same | own check, signoff/pending |
+| core clock, slice, extracted | slack >= 0 at SS and FF | setup +57.5 ps, hold +8.6 ps | setup +51.4 ps, hold +8.6 ps | `dir_slice-base`, `dir_slice-eco940` |
+| core clock, top, extracted | slack >= 0 at SS and FF | setup +90.1 ps, hold +8.5 ps | setup +62.1 ps, hold +8.5 ps | `dir_top-base`, `dir_top-eco940` |
+| flat timing across the hierarchy, both modes | slack >= 0 | setup +53.0 ps at SS, hold +8.5 ps at FF | setup +49.1 ps at SS, hold +8.5 ps at FF | own check `flat-timing` |
+| `scan_en` in shift, flat from its port | slack >= 0 | core-clock enables +4,020 ps setup, +31 ps hold; link chain -4,432 ps against the 1 ns crossing bound | the same | own check `flat-timing`, signoff/pending |
 | home-agent ports outside the block | 40% of the period | 444 ps | 425 ps | constraints |
-| ECO instances touched | at most 3% per level | | slice 296 (0.99%), top 5 (0.01%) | runs/eco940.rst |
+| link ports outside the block | 450 ps | 450 ps | 450 ps | constraints |
+| ECO instances touched | at most 3% per level | | slice 296 (0.99%), top 5 (0.01%) | `make touched-eco940` |
 | responses per 1,000 cycles, balanced traffic | >= 1,990 | 1,997 | 1,997 | bench `test=workload` |
 | recalls per 1,000 cycles | >= 990 | 1,000 | 1,000 | bench `test=workload` |
 | recalls in flight | 128 | 128 | 128 | bench `test=workload` |
 | idle latency | <= 10 cycles | 10 | 10 | bench `test=latency` |
-| random-address responses per 1,000 cycles | derived about 1,320 | 1,316 and 1,296 | the same RTL | runs/throughput.rst |
-| core insertion, flat, SS with derates | <= 595 ps, skew <= 100 ps | 431 ps, 34 ps | 431 ps, 34 ps | own check |
-| link insertion | <= 350 ps, skew <= 80 ps | 157 ps, 10 ps | 157 ps, 10 ps | own check |
-| slice cells (estimate 26,000) | limit 52,000 | 25,562 synthesized, 29,779 routed | 29,779 routed | `slice_whole_pass` |
-| top cells (estimate 16,000) | limit 32,000 planned, 48,000 synthesized | 29,892 synthesized, 45,099 routed | 45,099 routed | `top_whole_pass` |
+| random-address responses per 1,000 cycles | derived about 1,320 | 1,316 and 1,296 | the same RTL | run record *Random-address throughput* |
+| core insertion, flat, SS with derates | <= 595 ps, skew <= 100 ps | 431 ps, 34 ps | 431 ps, 34 ps | own check `clock-insertion` |
+| link insertion | <= 350 ps, skew <= 80 ps | 157 ps, 10 ps | 157 ps, 10 ps | own check `clock-insertion` |
+| slice cells (estimate 26,000) | limit 52,000 | 25,562 synthesized, 29,779 routed | 29,779 routed | `dir_slice-base` |
+| top cells (estimate 16,000) | limit 32,000 planned, 48,000 synthesized | 29,892 synthesized, 45,099 routed | 45,099 routed | `dir_top-base` |
 | outline | slice <= 22,000 um2, top <= 113,000 um2 | 21,960 and 112,756 um2 (481.68 x 234.09 um, 2.06:1) | the same | sign-off goals |
-| slice utilization | 54% | 54.96% | 54.96% | own check |
-| SLVT share | cap 28% | slice 0.7%, top 4.6% | slice 1.6%, top 4.6% | own check |
-| static IR drop | slice 1.0%, top 2.0%, sum 3% | slice 0.39%, top 1.56%, sum 1.94% | slice 0.41%, top 1.59%, sum 2.00% | sign-off ir |
-| power at TT, workload run | | slice 35.08 mW, top with slices 170.26 mW | slice 35.92 mW, top 174.57 mW | sign-off power |
-| DRC, LVS | clean | clean at both levels | clean at both levels | sign-off |
-| gate-level simulation | every run from random starts | 22 of 22 items at each level | 22 of 22 | sign-off gatesim |
-| coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | the same | sign-off coverage |
-| mutants caught | 85% of all, 70% of control | slice 97% and 95%, top 100% and 95% | slice 90% and 95% (bench before its last cases), top 100% and 95% | sign-off runs of each revision |
+| slice utilization | 54% | 54.96% | 54.96% | own check `level-figures` |
+| SLVT share | cap 28% | slice 0.7%, top 4.6% | slice 1.6%, top 4.6% | own check `level-figures` |
+| static IR drop | slice 1.0%, top 2.0%, sum 3% | slice 0.39%, top 1.56%, sum 1.94% | slice 0.41%, top 1.59%, sum 2.00% | sign-off `ir` |
+| power at TT, workload run | | slice 35.08 mW, top with slices 170.26 mW | slice 35.92 mW, top 174.57 mW | sign-off `power` |
+| DRC, LVS | clean | clean at both levels | clean at both levels; further seeds cover 97 of 240 slice and 341 of 1,176 top windows | sign-off, run record *DRC windows of the 940 MHz layouts* |
+| gate-level simulation | every run from random starts | 22 of 22 items at each level | 22 of 22 | sign-off `gatesim` |
+| coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | the same | sign-off `coverage` |
+| mutants caught | 85% of all, 70% of control | MUTANTS_BASE | MUTANTS_ECO | sign-off `mutants` |
+| hand-off views, each read back | every view | MANIFEST_BASE | MANIFEST_ECO | `make handoff` |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the two protocol models (model/), the
-RTL of both levels at full size, frozen, the self-checking testbench with
-its reference model (tb/, eleven runs), constraints by mode and revision,
-the flow from synthesis to GDS of both levels, the 940 MHz ECO round with
-its proofs and touch counts (eco/), the whole sign-off of both levels of
-both revisions with its figures recorded in runs/signoff.csv, the
-project's own checks (flat timing, clock insertion and skew, scan shift
-through every chain, the unknown-value check after reset, and the level
-figures), and the hand-off views (`make handoff`), each read back by a tool
-that would consume it, but for the top's shift SDC (below).
+Closed: the specification, interface, review table and integration notes
+(doc/), the two protocol models (model/), the RTL of both levels at full
+size, frozen, the self-checking testbench with its reference model (tb/,
+eleven runs), constraints by mode and revision, the flow from synthesis to
+GDS of both levels, the 940 MHz ECO round with its proofs and touch counts
+(eco/), the whole sign-off of both levels of both revisions under the
+release bars, the project's own checks (flat timing, clock insertion and
+skew, scan shift through every chain, the unknown-value check after reset,
+the level figures, the chain walk on the routed DEFs), and the hand-off
+views of both revisions (`make handoff`), each read back by a tool that
+would consume it.
 
-Open, in signoff/pending: `scan_en` in the top's shift mode (above). It
-would need a scan enable for each clock domain, an RTL change after
-freeze, so the tester must settle `scan_en` a shift period ahead of the
-next `link_clk` edge. The read-back of the top's written shift SDC finds
-unconstrained scan inputs, so `make handoff`, and with it `make signoff`,
-fails there. Release 1.0 and the clean-checkout run of `make signoff` for
-both revisions are still to come.
+Open, in signoff/pending: `scan_en` in the top's shift mode (above).
 
 Weaknesses that stay: the link-clock chain's scan pins stand on the west
 edge, not the east as planned (a pin pattern in the floorplan settings lost
 its escapes, and the floorplan check reads the same pattern; pins are
 frozen). The idle latency sits exactly at its 10-cycle budget. Two slice
-PLRU mutants survive, believed invisible at the ports but not proved
-(runs/whole_signoff.rst). The random run's second phase reaches no recall
-or retry. The DRC deck samples windows, and the SRAM and regfile timing
-views are typical only, so SRAM paths are estimates.
+PLRU mutants survive, believed invisible at the ports but not proved (run
+record *Whole sign-off of both levels*). The random run's second phase
+reaches no recall or retry. The reference model inverts a bit that an
+injection names twice two times, where the RTL and the interface invert it
+once; no test names a bit twice. The DRC deck samples windows (above), and
+the SRAM and regfile timing views are typical only, so SRAM paths are
+estimates. Sign-off adds each macro's listed power on top of its Liberty
+power, so the IR figures count macro power twice (conservative). The hand-off
+timing read-back and the flat check read the sequential libraries without
+one clock-gate arc condition, because the timer otherwise leaves registers
+behind a clock gate with a held enable unclocked.
 
 ## Layout of the repository
 
@@ -117,19 +124,21 @@ views are typical only, so SRAM paths are estimates.
 
 The tools needed are the team's synthesis, layout, simulation and
 equivalence tools (tools/README.rst gives their versions), OpenROAD,
-Verilator, Python 3, make, the ASAP7 platform of OpenROAD-flow-scripts in
+Verilator, KLayout (and for the DRC window count a Python with its module,
+named by `KLAYOUT_PYTHON`), Python 3, make, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, and the installed `signoff` command, which is the project's
 sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit benches, slice synthesis and placement, equivalence, floorplan and unknown-value checks, top synthesis, and sign-off's source and early checks on both levels (CI runs it through .ci/run) |
+| `make ci` | the test command: unit benches, the project's script tests, slice synthesis and placement, equivalence, floorplan and unknown-value checks, top synthesis, and sign-off's source and early checks on both levels (CI runs it through .ci/run) |
 | `make place-slice`, `make detail-slice`, `make place-top`, `make gds` | the flow of each level |
 | `make eco940` | the 940 MHz ECO rounds on the base layouts, to GDS and the slice's views (`make equiv-eco940`, `make touched-eco940` for the proofs and counts) |
-| `make signoff` | rebuilds every level of both revisions to GDS, runs the sign-off command and the own checks on each, the ECO's proofs and counts, and the hand-off views |
+| `make signoff` | rebuilds every level of both revisions to GDS, runs the sign-off command and the own checks on each, the ECO's proofs and counts, and the hand-off views (`SIGNOFF_FLAGS=--release` applies the release bars; about two hours on 15 cores) |
 | `make handoff` | the hand-off views of both revisions in build/handoff, each read back, with a manifest (`REVISIONS=base` for one) |
 | `make trial` | the cell-count trial at 6, 8 and 10 ways |
-| `make scan-shift`, `make xcheck` | own scan and unknown-value checks |
+| `make scan-shift`, `make xcheck`, `make scan-chains` | own scan, unknown-value and chain-walk checks |
+| `make script-tests`, `make drc-windows-test` | the project's scripts on good and bad inputs |
 | `make model` | the Murphi models (needs the rumur package) |
 
 A build folder `build/` holds every result; make it a link to a folder
