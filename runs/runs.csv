@@ -36,3 +36,7 @@ eco940_slice_round1,dir_slice,ECO round 1 (Vt swap),10,50.1,0,8.6,,,,29779,296 L
 eco940_top_round1,dir_top,ECO round 1 (Vt swap),10,54.0,0,8.7,,,,45099,5 LVT cells swapped to SLVT (0.01%); flow extraction at 1.064 ns was +29.2 ps
 slice_eco940_pass,dir_slice,sign-off 940 MHz,10,51.4,0,8.64,0,0,4585.6,29779,SIGNOFF PASS dir_slice-eco940; power 35.92 mW; IR 0.41%; SLVT 1.65%
 top_eco940_pass,dir_top,sign-off 940 MHz,10,62.1,0,8.53,0,0,,45099,SIGNOFF PASS dir_top-eco940 with levels; power 174.57 mW; IR 1.59%; flat +49.1/+8.5 ps
+release_slice_base,dir_slice,release sign-off,10,57.53,0,8.64,0,0,4585.6,29779,make signoff from a clean checkout of eadbd99; SIGNOFF PASS under --release; mutants 29/30 and 19/20
+release_top_base,dir_top,release sign-off,10,90.06,0,8.53,0,0,6552.6,45099,make signoff from a clean checkout of eadbd99; SIGNOFF PASS under --release; mutants 30/30 and 19/20
+release_slice_eco940,dir_slice,release sign-off 940 MHz,10,51.4,0,8.64,0,0,4585.6,29779,make signoff from a clean checkout of eadbd99; SIGNOFF PASS under --release
+release_top_eco940,dir_top,release sign-off 940 MHz,10,62.11,0,8.53,0,0,6552.6,45099,make signoff from a clean checkout of eadbd99; SIGNOFF PASS under --release

@@ -35,7 +35,9 @@ signoff/pending: in shift mode, `scan_en` can't reach the link-clock chain's
 686 scan enables within the 1 ns bound that the limits put on every crossing
 (-4,432 ps at SS). It would need a scan enable for each clock domain, an RTL
 change after freeze, so the tester must settle `scan_en` a shift period
-ahead of the next `link_clk` edge. Everything else is signed off.
+ahead of the next `link_clk` edge. `make signoff` therefore ends with this
+one failure, the flat timing check of each revision, and everything else is
+signed off.
 
 Figures come from the release run of commit `eadbd99` unless the last
 column names another run; they equal those recorded in runs/signoff.csv by
@@ -67,8 +69,8 @@ the earlier whole runs of the same layouts.
 | DRC, LVS | clean | clean at both levels | clean at both levels; further seeds cover 97 of 240 slice and 341 of 1,176 top windows | sign-off, run record *DRC windows of the 940 MHz layouts* |
 | gate-level simulation | every run from random starts | 22 of 22 items at each level | 22 of 22 | sign-off `gatesim` |
 | coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | the same | sign-off `coverage` |
-| mutants caught | 85% of all, 70% of control | MUTANTS_BASE | MUTANTS_ECO | sign-off `mutants` |
-| hand-off views, each read back | every view | MANIFEST_BASE | MANIFEST_ECO | `make handoff` |
+| mutants caught | 85% of all, 70% of control | slice 97% and 95% (29 of 30, 19 of 20), top 100% and 95% (30 of 30, 19 of 20) | the same | sign-off `mutants` |
+| hand-off views, each read back | every view | 68 files, 19 read-back checks pass | 68 files, 19 read-back checks pass | `make handoff` |
 
 ## What is closed and what is open
 
@@ -134,7 +136,7 @@ sign-off.
 | `make ci` | the test command: unit benches, the project's script tests, slice synthesis and placement, equivalence, floorplan and unknown-value checks, top synthesis, and sign-off's source and early checks on both levels (CI runs it through .ci/run) |
 | `make place-slice`, `make detail-slice`, `make place-top`, `make gds` | the flow of each level |
 | `make eco940` | the 940 MHz ECO rounds on the base layouts, to GDS and the slice's views (`make equiv-eco940`, `make touched-eco940` for the proofs and counts) |
-| `make signoff` | rebuilds every level of both revisions to GDS, runs the sign-off command and the own checks on each, the ECO's proofs and counts, and the hand-off views (`SIGNOFF_FLAGS=--release` applies the release bars; about two hours on 15 cores) |
+| `make signoff` | rebuilds every level of both revisions to GDS, runs the sign-off command and the own checks on each, the ECO's proofs and counts, and the hand-off views (`SIGNOFF_FLAGS=--release` applies the release bars; about 1.5 hours on 15 cores) |
 | `make handoff` | the hand-off views of both revisions in build/handoff, each read back, with a manifest (`REVISIONS=base` for one) |
 | `make trial` | the cell-count trial at 6, 8 and 10 ways |
 | `make scan-shift`, `make xcheck`, `make scan-chains` | own scan, unknown-value and chain-walk checks |
