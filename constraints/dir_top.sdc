@@ -18,11 +18,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Crossings between core_clk and link_clk
 # The clocks are asynchronous. Every crossing goes through a two-flop
-# synchronizer or a Gray-coded pointer, so each path is bounded by one link
-# period, which keeps a Gray pointer's bits within one cycle of each other,
-# and no hold check applies across.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+# synchronizer or a Gray-coded pointer, so each path is bounded by one period
+# of the mode's link clock (1 ns in functional mode, 10 ns in shift), which
+# keeps a Gray pointer's bits within one cycle of each other, and no hold
+# check applies across. In shift the bound also covers scan_en, a core-clock
+# input, on its way to the link-clock chain's scan enables.
+set_max_delay $link_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_max_delay $link_period -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
 # Asynchronous clocks: no hold relation exists across the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 # Asynchronous clocks: no hold relation exists across the crossing.
@@ -30,11 +32,11 @@ set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 
 # Asynchronous resets
 # Both reset pins enter through two-flop synchronizers in each domain, and in
-# shift mode the bypass takes them straight to the registers; one link period
-# bounds every path from them. The zero input delay only gives the pins an
-# arrival for that bound to start from.
+# shift mode the bypass takes them straight to the registers; one period of
+# the mode's link clock bounds every path from them. The zero input delay only
+# gives the pins an arrival for that bound to start from.
 set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n link_rst_n}]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
+set_max_delay $link_period -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 # The reset pins have no clock, so no hold check can apply to them.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 

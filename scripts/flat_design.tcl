@@ -46,16 +46,9 @@ proc flat::check_parasitics {corners} {
   return $complete
 }
 
-# Liberty copies without the when condition on the clock gates' arcs
-# (scripts/icg_liberty.tcl): with ENA or SE held high, OpenSTA would
-# otherwise leave every register behind the gate untimed in shift mode.
-source [file join [file dirname [info script]] icg_liberty.tcl]
 proc flat::liberty {corner} {
-  variable work
   set names [expr {$corner eq "SS" ? "SLOW_LIBS" : "FAST_LIBS"}]
-  lmap lib [list {*}$::env($names) {*}$::env(MACRO_LIBS)] {
-    icg_liberty $lib [file join $work liberty]
-  }
+  return [list {*}$::env($names) {*}$::env(MACRO_LIBS)]
 }
 
 # Clock pins of each macro, {cell {pin ...}}, as its Liberty marks them.

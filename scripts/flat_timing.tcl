@@ -30,11 +30,10 @@ if {[info exists ::env(FLAT_SESSION)]} {
     flat::item [expr {$wns >= 0.0}] $check/$mode/$corner [format "WNS %.1f ps, TNS %.1f ps" $wns $tns]
   }
   # The scan enable tree in shift mode
-  # The top's shift SDC holds scan_en, so it is freed here and timed from its
-  # port: on core_clk to every core-clock enable, the slices' included, and
-  # against the crossings' bound to the link-clock chain's enables.
+  # Worst path from the scan_en port to each clock's enables across the
+  # hierarchy, under the mode's own constraints: the scan ports' budget on
+  # core_clk, and the crossings' bound to the link-clock chain.
   if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
     foreach {check side clock} {setup max core_clk hold min core_clk setup max link_clk} {
       set path [lindex [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] \
         -path_delay $side -group_path_count 1] 0]

@@ -153,7 +153,7 @@ $(HANDOFF)/$(1)/$(2)/$(2).$(3).sdc $(HANDOFF)/$(1)/checks/$(2).$(3).sdc.pass &: 
 $(HANDOFF)/$(1)/checks/$(2).$(3).timing.pass: $(HANDOFF)/$(1)/$(2)/$(2).v $(HANDOFF)/$(1)/$(2)/$(2).$(3).sdc \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef) \
 		$(if $(filter dir_top,$(2)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dir_slice/dir_slice_$(corner).lib)) \
-		$(wildcard $(BUILD)/signoff/$(2)-$(1)/report.json) scripts/handoff_timing.tcl scripts/icg_liberty.tcl
+		$(wildcard $(BUILD)/signoff/$(2)-$(1)/report.json) scripts/handoff_timing.tcl
 	@mkdir -p $$(@D) $(HANDOFF)/$(1)/logs
 	@$$(call handoff_read,WORK=$(BUILD)/handoff-work/$(1) DESIGN=$(2) MODE=$(3) NETLIST=$(HANDOFF)/$(1)/$(2)/$(2).v SDC=$(HANDOFF)/$(1)/$(2)/$(2).$(3).sdc \
 	SPEF=$(HANDOFF)/$(1)/$(2)/$(2)_CORNER.spef SIGNOFF_REPORT=$(BUILD)/signoff/$(2)-$(1)/report.json \

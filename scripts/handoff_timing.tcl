@@ -6,20 +6,11 @@
 # The kit's libraries repeat two known warnings thousands of times
 suppress_msg 1212 1140
 
-# The standard cells' sequential libraries are read as run-time copies
-# without one clock gate condition (scripts/icg_liberty.tcl), so that this
-# timer clocks the registers behind a gate whose SE the shift mode holds.
-source [file join [file dirname [info script]] icg_liberty.tcl]
-
 set corners {SS TT FF}
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env(LIBS_$corner) {
-    set read [icg_liberty $lib [file join $::env(WORK) liberty]]
-    if {$read ne $lib} {
-      puts "$corner: [file tail $lib] read as a copy without the clock gates' condition"
-    }
-    read_liberty -corner $corner $read
+    read_liberty -corner $corner $lib
   }
 }
 read_verilog $::env(NETLIST)

@@ -7,7 +7,10 @@ cells = 32000                       # twice the top's own estimate of 16,000
 ir_drop_pct = 2.0                   # 3% per rail shared: 2.0% top, 1.0% slice
 
 [timing]
-max_delay_ns = 1.0                  # crossings and asynchronous inputs: the link period
+# Longest set_max_delay: one link period in the slowest mode, 10 ns in scan
+# shift. Functional crossings keep the 1 GHz link period of 1 ns in the
+# constraints, since this bound can't be given per mode.
+max_delay_ns = 10.0
 
 [[timing.clock]]
 name = "core_clk"
