@@ -101,7 +101,7 @@ First review
        descriptor, a deferred read and a completion done through an engine
        intake of one message a cycle, two writes of the context SRAM, and
        three lookups.
-     - high
+     - medium
      - Two lookups for each recall (with finding 5). The engine takes a
        descriptor and a deferred read or done in the same cycle, writes the
        context once, issues straight from the descriptor, and gets a done
@@ -245,8 +245,8 @@ The 900 MHz base was read again once it had passed sign-off, before the
        shift mode still holds it, and the flat check times it from the port.
      - sign-off runs ``dir_slice-base`` and ``dir_slice-eco940`` (shift),
        and the flat timing check's ``scan_en`` items
-     - slice passes; top core-clock enables pass, link chain open
-       (signoff/pending)
+     - slice passes; the top's link chain was open at release 1.0 and
+       is closed by finding 6
    * - 2
      - The constraints source a procedure of the sign-off command for the
        mean clock arrival, so an integrator can't read them.
@@ -280,3 +280,19 @@ The 900 MHz base was read again once it had passed sign-off, before the
        unchanged.
      - run record *Random-address throughput*
      - recorded
+   * - 6
+     - In the top's shift mode ``scan_en`` reaches the link-clock chain's
+       686 scan enables from a core-clock launch with the scan ports' 4 ns
+       budget, and the crossings' bound of 1 ns, one functional link
+       period, can't hold that path (-4,432 ps at SS), so the top's shift
+       constraints held ``scan_en`` and sign-off timed its tree in no mode.
+     - high
+     - Every crossing and the reset pins are bounded by one period of the
+       mode's link clock, 1 ns in ``func`` and 10 ns in ``shift``, which the
+       limits allow. The top's shift mode times ``scan_en`` as a
+       ``core_clk`` input with the scan ports' budget, as the slice does.
+       The functional constraints are unchanged.
+     - sign-off runs ``dir_top-base`` and ``dir_top-eco940`` (``shift``),
+       the flat timing check's ``scan_en`` items, run record *Timing of
+       scan_en in shift mode*
+     - passes (+4,565 ps to the link chain at SS, both revisions)

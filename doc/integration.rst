@@ -112,11 +112,11 @@ The project's own checks read both levels together:
      - setup +53.0 ps at SS, hold +8.5 ps at FF
      - setup +49.1 ps at SS, hold +8.5 ps at FF
    * - flat timing, ``shift``
-     - setup +292.6 ps at SS, hold +8.5 ps at FF
+     - setup +4,020.6 ps at SS, hold +8.5 ps at FF
      - the same
    * - ``scan_en`` from its port in ``shift``
      - core-clock enables +4,020.5 ps setup at SS, +31.2 ps hold at FF;
-       link-clock chain 4,432.5 ps over the 1 ns crossing bound
+       link-clock chain +4,567.5 ps against the 10 ns shift bound
      - the same
    * - clock insertion and skew (``clock-insertion``)
      - 11 of 11 items pass
@@ -131,9 +131,8 @@ The project's own checks read both levels together:
      - 8 of 8
      - 6 of 6
 
-Every own check passes in both revisions but for the two items of the flat
-timing check that time ``scan_en`` to the link-clock chain (20 of its 22
-items pass). They stand in ``signoff/pending`` (see `Scan`_).
+Every own check passes in both revisions, the flat timing check with 22 of
+22 items.
 
 Hand-off views
 --------------
@@ -600,7 +599,7 @@ and the block meets hold with that. Every input is driven by a
      - none
      - 1,000 ps inside the block
      - 1,000 ps inside the block
-     - held high
+     - held high (bound 10,000 ps)
 
 The clocks carry a setup uncertainty of 3% of the base period, 33.3 ps on
 ``core_clk`` in both revisions, because the limits hold the 940 MHz revision
@@ -697,19 +696,29 @@ flops, in the same order and on the same SDFH cells, on every chain.
 
 ``scan_en`` is also the test enable of every clock gate, so all gates are
 open while it is high. In the ``shift`` constraints ``scan_mode`` is held at
-1. The slice's shift constraints time ``scan_en`` as an input with the port
-budget, so its tree to every scan enable in the slice is timed at 100 MHz.
-The top's shift constraints hold ``scan_en`` high, because its path to the
-link-clock chain's 686 enables is a crossing, and the 1 ns bound on every
-crossing can't be met from a core-clock launch with the scan ports' 4 ns
-budget. The project's flat timing check frees it and times the top's tree
-from the port. In both revisions the core-clock enables, the slices'
-included, meet setup by 4,020 ps at SS and hold by 31 ps at FF, and the link
-chain's enables miss the bound by 4,432 ps (an open item in
-``signoff/pending``). The tester must therefore settle ``scan_en`` a shift
-period ahead of the next ``link_clk`` edge. ``scan_en`` reaches the slices
-through their own ``scan_en`` pins. The capture cycle has been timed but not
-simulated, and no test patterns have been generated.
+1, and ``scan_en`` is timed at both levels as an input on ``core_clk`` with
+the scan ports' budget, so its tree to every scan enable is timed at 100
+MHz. At the top it also reaches the 686 enables of the link-clock chain.
+That path is a crossing, and in shift every crossing is bounded by one
+period of the mode's link clock, 10 ns (1 ns in functional mode). In both
+revisions the core-clock enables, the slices' included, meet setup by 4,008
+ps at SS in sign-off's timing check, and the link chain's enables meet the
+shift bound by 4,565 ps. The flat timing check reads 4,020 and 4,567 ps for
+the same paths, and 31 ps of hold at FF from ``scan_en`` to the nearest
+enable. ``scan_en`` reaches the slices through their own ``scan_en`` pins.
+
+The tester drives ``scan_en`` as a ``core_clk`` input. It may change up to
+4,000 ps after a rising edge of ``core_clk`` (40% of the shift period,
+counted from the mean clock arrival at the block's registers) and must hold
+for 0 ps after it. From the port, the change reaches the last of the link
+chain's enables in 974 ps at SS, and those flops need 37 ps of setup, so the
+link chain needs ``scan_en`` settled about 1.0 ns ahead of the ``link_clk``
+edge that is to shift or capture with it. Sign-off checks this against the
+10 ns bound, so a tester that changes ``scan_en`` within the budget and
+clocks ``link_clk`` no sooner than one shift period after the ``core_clk``
+edge that launched the change meets it with 4.5 ns to spare. The capture
+cycle has been timed but not simulated, and no test patterns have been
+generated.
 
 Power
 -----
