@@ -9,7 +9,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build
-FLOW_HOME ?= /opt/orfs/flow
+# Exported, since the unit benches read it from the environment
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
