@@ -227,14 +227,16 @@ $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds flow/stream_gds.py
 	$(call stream,$(TOP)/final.def,$@,$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef,$(SLICE)/final.gds,$(TOP)/logs/gds.log)
 
 # Floorplan and scan targets of a placed layout
-check_layout = DEF=$(1) SETTINGS=$(2) MACRO_LEFS="$(3)" $(PICTURE_TOOL) -no_splash -exit scripts/check_floorplan.tcl
+# Pin edges and layers come from the specification's pin table of the level
+check_layout = DEF=$(1) SETTINGS=$(2) MACRO_LEFS="$(3)" PIN_TABLE=doc/specification.rst PIN_SECTION=$(4) \
+	$(PICTURE_TOOL) -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 check-floorplan-slice: $(SLICE)/6_detail_place.odb
-	$(call check_layout,$(SLICE)/6_detail_place.def,flow/settings/dir_slice.tcl,$(SLICE_MACRO_LEFS)) 2>&1 \
+	$(call check_layout,$(SLICE)/6_detail_place.def,flow/settings/dir_slice.tcl,$(SLICE_MACRO_LEFS),Slice) 2>&1 \
 	| tee $(SLICE)/reports/check_floorplan.rpt | { grep -v "^\[INFO\|^Notice" || true; }
 check-floorplan-top: $(TOP)/6_detail_place.odb
-	$(call check_layout,$(TOP)/6_detail_place.def,flow/settings/dir_top.tcl,$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef) 2>&1 \
+	$(call check_layout,$(TOP)/6_detail_place.def,flow/settings/dir_top.tcl,$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef,Top) 2>&1 \
 	| tee $(TOP)/reports/check_floorplan.rpt | { grep -v "^\[INFO\|^Notice" || true; }
 
 # ---------------------------------------------------------------- way trial
@@ -312,13 +314,16 @@ ci: unit script-tests place-slice equiv-slice check-floorplan-slice xcheck $(TOP
 
 # The project's own scripts on good and bad inputs. The DRC window count
 # needs a Python with the layout viewer's module (KLAYOUT_PYTHON) and runs
-# outside CI.
-.PHONY: script-tests drc-windows-test
+# outside CI. The floorplan check's test takes the placed slice as its good
+# layout, so in CI it places the slice ahead of place-slice.
+.PHONY: script-tests drc-windows-test floorplan-test
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-script-tests:
+script-tests: floorplan-test
 	bash tests/handoff/run.sh $(BUILD)/tests/handoff
 	bash tests/eco_touched/run.sh
 	bash tests/scan_chains/run.sh
+floorplan-test: $(SLICE)/6_detail_place.odb
+	bash tests/floorplan/run.sh $(BUILD)/tests/floorplan $(SLICE)/6_detail_place.def
 # Scan chains of the routed DEFs, walked from scan_in to scan_out, and the
 # ECO's chains against the base's
 .PHONY: scan-chains

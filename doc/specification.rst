@@ -426,6 +426,23 @@ and a little past its sides, so that the placer leaves the channel to the
 wires from the pins. The supply runs on M5 and M6 straps, and the M6 straps
 are the slice's power pins.
 
+The placed layout is checked against the pin table below. The floorplan
+places the pins from patterns in its own settings and never reads this
+table. A port takes the first row that names it. In a name, ``*`` stands for
+any run of characters and every other character stands for itself, brackets
+included. The check fails on a port that no row names, on a name that
+matches no port, and on a pin shape off the row's edge or layers.
+
+==========================================  =====  ======  ====================
+ports                                       edge   layers  note
+==========================================  =====  ======  ====================
+``core_clk``                                south  M5      middle of the span
+``req_*``, ``rsp_*``                        south  M5      to the crossbars
+``rcl_*``, ``cpl_*``, ``def_*``             south  M5      to the recall engine
+``rst_n``, ``scan_en``                      south  M5
+``scan_in[*]``, ``scan_out[*]``             south  M5      chains 0 to 3
+==========================================  =====  ======  ====================
+
 Top
 ~~~
 
@@ -458,16 +475,31 @@ recall queue SRAM ends 29 um from the east edge, beside the acknowledgment
 FIFO and the link logic. No plain channel is wider than
 12 um.
 
-About 530 home-agent pins stand on the west edge with ``core_clk``,
-``core_rst_n``, ``scan_en``, ``scan_mode`` and the core-clock scan ports.
-About 100 link pins stand on the east edge with ``link_clk`` and
-``link_rst_n``. The link-clock chain's ``scan_in[19]`` and ``scan_out[19]``
-were meant for the east edge too, but the floorplan's pin pattern for them
-lost its escapes and matched nothing, so they stand on the west edge with
-the other scan ports. Pins are frozen, so both revisions keep them there.
-Pins alternate between M4 and M6, both horizontal. Over the middle 100 um of
-the west edge that is one pin every 0.38 um on each layer, eight M4 or six
-M6 tracks apart.
+The top's pins stand on the west and east edges, within 10 um of the spine,
+and its table is read the same way as the slice's. About 530 home-agent pins
+stand on the west edge with the core clock, the resets and the test pins, and
+about 100 link pins on the east edge with ``link_clk``. Pins alternate
+between M4 and M6, both horizontal. Over the middle 100 um of the west edge
+that is one pin every 0.38 um on each layer, eight M4 or six M6 tracks apart.
+
+==========================================  ====  ======  ====================================
+ports                                       edge  layers  note
+==========================================  ====  ======  ====================================
+``scan_in[19]``, ``scan_out[19]``           west  M4, M6  The link-clock chain. The plan had
+                                                          both on the east edge, next to the
+                                                          chain's flops. The floorplan's
+                                                          pattern for them lost its escapes
+                                                          and matched nothing, so they were
+                                                          placed with the other scan ports.
+                                                          Pins are frozen for both revisions,
+                                                          so they stay on the west edge.
+``scan_in[*]``, ``scan_out[*]``             west  M4, M6  chains 0 to 18 on ``core_clk``
+``ha_*``                                    west  M4, M6  home agent
+``core_clk``                                west  M4      middle of the spine's span
+``core_rst_n``, ``scan_en``, ``scan_mode``  west  M4, M6
+``link_clk``                                east  M4      middle of the spine's span
+``link_rst_n``, ``lk_*``                    east  M4, M6  link layer
+==========================================  ====  ======  ====================================
 
 Clocks
 ------

@@ -1,6 +1,6 @@
 # Holds a placed layout to the floorplan and scan settings of its level
-# Usage: openroad -exit scripts/check_floorplan.tcl, with DEF, SETTINGS, TECH_LEF,
-# CELL_LEFS and MACRO_LEFS in the environment
+# Usage: openroad -exit scripts/check_floorplan.tcl, with DEF, SETTINGS, PIN_TABLE,
+# PIN_SECTION, TECH_LEF, CELL_LEFS and MACRO_LEFS in the environment
 
 foreach lef [list {*}$::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)] {
   read_lef $lef
@@ -111,36 +111,80 @@ foreach inst $cells {
   }
 }
 
-# Pins: side, span and layer
+# Pins: edge and layers
+# The reference is the specification's table, not pin_sides in the settings:
+# a pattern there that matches nothing fools the flow and the check alike.
+set pin_rows {}
+if {![info exists ::env(PIN_TABLE)] || ![info exists ::env(PIN_SECTION)]} {
+  fail "PIN_TABLE and PIN_SECTION must name the pin table"
+} elseif {[catch {exec python3 [file join [file dirname [file normalize [info script]]] pin_table.py] \
+                    $::env(PIN_TABLE) $::env(PIN_SECTION)} output]} {
+  fail "the pin table can't be read: $output"
+} else {
+  set pin_rows [split [string trim $output] \n]
+}
+set row_used {}
+foreach row $pin_rows {
+  lassign $row pattern edge layers
+  if {[dict exists $row_used $pattern]} {
+    fail "the pin table names $pattern twice"
+  }
+  dict set row_used $pattern 0
+  foreach layer $layers {
+    if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} {
+      fail "the pin table names $layer for $pattern, which the technology lacks"
+    }
+  }
+}
+
+# Without a table every port would fail on its own, so one failure stands for all
+set ports [expr {[llength $pin_rows] ? [$block getBTerms] : {}}]
+set edge_sides {west left east right south bottom north top}
 set die [$block getDieArea]
-foreach bterm [$block getBTerms] {
+foreach bterm $ports {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  set side ""
-  foreach rule $pin_sides {
-    lassign $rule pattern edge layers
-    if {[string match $pattern $name]} {
-      set side $edge
+
+  # First row wins; only * is a wildcard, so brackets in bus names match literally
+  set edge ""
+  foreach row $pin_rows {
+    lassign $row pattern row_edge row_layers
+    if {[string match [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern] $name]} {
+      set edge $row_edge
+      set layers $row_layers
+      dict set row_used $pattern 1
       break
     }
   }
-  if {$side eq ""} {
-    fail "$name has no side in the settings"
+  if {$edge eq ""} {
+    fail "$name matches no row of the pin table"
     continue
   }
+
+  set side [dict get $edge_sides $edge]
+  set shapes 0
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
+      incr shapes
       set layer [[$box getTechLayer] getName]
       if {$layer ni $layers} {
-        fail "$name is on $layer, not on $layers"
+        fail "$name is on $layer, the pin table gives $layers"
       }
       set on [dict create \
         bottom [expr {[$box yMin] == [$die yMin]}] top [expr {[$box yMax] == [$die yMax]}] \
         left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}]]
       if {![dict get $on $side]} {
-        fail "$name is not on the $side edge"
+        fail "$name is not on the $edge edge"
       }
     }
+  }
+  if {!$shapes} {
+    fail "$name has no pin shape"
+  }
+}
+dict for {pattern used} $row_used {
+  if {!$used} {
+    fail "the pin table's $pattern matches no port"
   }
 }
 
