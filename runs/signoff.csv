@@ -47,15 +47,15 @@ dir_top-base,bench_responses_per_kcycle,1997
 dir_top-base,cell_area_um2,6552.62
 dir_top-base,core_area_um2,111215
 dir_top-base,die_area_um2,112756
-dir_top-base,excepted_endpoints,274
-dir_top-base,exceptions,9
+dir_top-base,excepted_endpoints,1678
+dir_top-base,exceptions,8
 dir_top-base,hold_slack_ns,0.008528
-dir_top-base,max_delays_ns,1
+dir_top-base,max_delays_ns,11
 dir_top-base,period_ns,1.111
 dir_top-base,power_mw,170.258
 dir_top-base,setup_slack_ns,0.090056
 dir_top-base,synth_cells,29892
-dir_top-base,timed_endpoints,33375
+dir_top-base,timed_endpoints,41254
 dir_top-base,wire_length_um,423882
 dir_top-eco940,bench_cycles,4364
 dir_top-eco940,bench_idle_latency_cycles,10
@@ -67,13 +67,13 @@ dir_top-eco940,bench_responses_per_kcycle,1997
 dir_top-eco940,cell_area_um2,6552.62
 dir_top-eco940,core_area_um2,111215
 dir_top-eco940,die_area_um2,112756
-dir_top-eco940,excepted_endpoints,274
-dir_top-eco940,exceptions,9
+dir_top-eco940,excepted_endpoints,1678
+dir_top-eco940,exceptions,8
 dir_top-eco940,hold_slack_ns,0.008528
-dir_top-eco940,max_delays_ns,1
+dir_top-eco940,max_delays_ns,11
 dir_top-eco940,period_ns,1.064
 dir_top-eco940,power_mw,174.566
 dir_top-eco940,setup_slack_ns,0.062108
 dir_top-eco940,synth_cells,29892
-dir_top-eco940,timed_endpoints,33375
+dir_top-eco940,timed_endpoints,41254
 dir_top-eco940,wire_length_um,423882
