@@ -109,6 +109,7 @@ package dir_ref_pkg;
     int        done_rid;
     bit        blocked;
     bit        bad;
+    int        busy_kind;
     string     why;
   } lk_res_t;
 
@@ -286,22 +287,16 @@ package dir_ref_pkg;
     return r;
   endfunction
 
-  // SEC-DED class of a flip pattern: 0 clean, 1 single, 2 uncorrectable, 3 beyond the model
+  // SEC-DED class of a flip pattern: 0 a codeword, 1 corrected, 2 uncorrectable
+  // An odd pattern of three or more bits is corrected to another word, and an
+  // even one with a zero syndrome reads as another clean word.
   function automatic int ecc_class(bit [63:0] m);
     int syn;
-    int weight;
     syn = 0;
-    weight = 0;
-    for (int p = 0; p < 64; p++) begin
-      if (m[p]) begin
-        weight++;
-        if (p > 0) syn = syn ^ p;
-      end
-    end
-    if (weight == 0) return 0;
-    if (weight == 1) return 1;
-    if (weight == 2) return 2;
-    return 3;
+    for (int p = 1; p < 64; p++) if (m[p]) syn = syn ^ p;
+    if (^m) return 1;
+    if (syn != 0) return 2;
+    return 0;
   endfunction
 
   // (64,57) encoder, used by the bench to check its own flip arithmetic
@@ -322,6 +317,26 @@ package dir_ref_pkg;
     for (int b = 0; b < 6; b++) c[1 << b] = syn[b];
     c[0] = ^c[63:1];
     return c;
+  endfunction
+
+  // the entry that a lookup reads from a way whose stored word carries the flips
+  function automatic entry_t ecc_read(entry_t e, bit [63:0] m);
+    bit [63:0] w;
+    bit [56:0] d;
+    int syn;
+    int k;
+    w = ecc_encode(e) ^ m;
+    syn = 0;
+    for (int p = 1; p < 64; p++) if (w[p]) syn = syn ^ p;
+    if (^w) w[syn] = !w[syn];
+    k = 0;
+    for (int p = 1; p < 64; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        d[k] = w[p];
+        k++;
+      end
+    end
+    return entry_t'(d);
   endfunction
 
   function automatic bit [21:0] sat16(longint v);
@@ -610,22 +625,26 @@ package dir_ref_pkg;
         for (int w = 0; w < WAYS; w++) begin
           c = ecc_class(s.w[w].flip);
           if (c == 2) bad[w] = 1'b1;
-          if (c == 1 || c == 3) unsupported = 1'b1;
+          else if (s.w[w].flip != '0) unsupported = 1'b1;
         end
         return;
       end
 
+      // A pattern that turns the way into another entry is folded into it,
+      // unless a recall context hangs on the entry.
       for (int w = 0; w < WAYS; w++) begin
         c = ecc_class(s.w[w].flip);
-        if (c == 1) begin
-          corr_cnt++;
-          s.w[w].flip = '0;
-        end else if (c == 2) begin
+        if (c == 2) begin
           bad[w] = 1'b1;
           uncorr_max++;
           if (isolated) uncorr_min++;
-        end else if (c == 3) begin
-          unsupported = 1'b1;
+        end else if (s.w[w].flip != '0) begin
+          entry_t n;
+          n = ecc_read(s.w[w].e, s.w[w].flip);
+          if (n != s.w[w].e && (n.busy || s.w[w].e.busy)) unsupported = 1'b1;
+          if (c == 1) corr_cnt++;
+          s.w[w].e = n;
+          s.w[w].flip = '0;
         end
       end
     endfunction
@@ -640,7 +659,7 @@ package dir_ref_pkg;
         s.landed_way = inj_way;
         s.flip_before = s.w[inj_way].flip;
         s.w[inj_way].flip[inj_bit1] = !s.w[inj_way].flip[inj_bit1];
-        if (inj_two) s.w[inj_way].flip[inj_bit2] = !s.w[inj_way].flip[inj_bit2];
+        if (inj_two && inj_bit2 != inj_bit1) s.w[inj_way].flip[inj_bit2] = !s.w[inj_way].flip[inj_bit2];
         inj_armed = 1'b0;
       end
       put_set(i, s);
@@ -675,6 +694,7 @@ package dir_ref_pkg;
       r.done_rid = -1;
       r.blocked = 1'b0;
       r.bad = 1'b0;
+      r.busy_kind = -1;
       r.why = "";
       return r;
     endfunction
@@ -818,7 +838,7 @@ package dir_ref_pkg;
       read_set(s, op.isolated, bad, unsupported);
       if (unsupported) begin
         r.bad = 1'b1;
-        r.why = "flip pattern of three or more bits is beyond the model";
+        r.why = "flip pattern beyond the model";
       end
 
       hit = -1;
@@ -827,6 +847,7 @@ package dir_ref_pkg;
       end
 
       if (hit >= 0 && s.w[hit].e.busy) begin
+        if (ctx.exists(s.w[hit].rid)) r.busy_kind = ctx[s.w[hit].rid].kind;
         if (opc == OP_RD_SHARED) begin
           if (deferred_used >= DEFER_PLACES) begin
             respond(r, op, RSP_RETRY, 34'd2);
@@ -1118,7 +1139,7 @@ package dir_ref_pkg;
       read_set(s, op.isolated, bad, unsupported);
       if (unsupported) begin
         r.bad = 1'b1;
-        r.why = "flip pattern of three or more bits is beyond the model";
+        r.why = "flip pattern beyond the model";
       end
       w = -1;
       for (int k = 0; k < WAYS; k++) begin
@@ -1219,6 +1240,10 @@ package dir_ref_pkg;
     int             completions;
     int             responses;
     int             trials_extra;
+    int             overflows;
+    int             evictions;
+    int             recall_retries;
+    int             replays;
     bit             verbose;
     real            core_period;
     string          msgs[$];
@@ -1233,6 +1258,10 @@ package dir_ref_pkg;
       completions = 0;
       responses = 0;
       trials_extra = 0;
+      overflows = 0;
+      evictions = 0;
+      recall_retries = 0;
+      replays = 0;
       core_period = 1.111;
       link_resets = 0;
       last_link_up = -1.0e9;
@@ -1272,6 +1301,10 @@ package dir_ref_pkg;
       c.completions = completions;
       c.responses = responses;
       c.trials_extra = trials_extra;
+      c.overflows = overflows;
+      c.evictions = evictions;
+      c.recall_retries = recall_retries;
+      c.replays = replays;
       c.verbose = verbose;
       c.core_period = core_period;
       c.msgs.delete();
@@ -1499,6 +1532,7 @@ package dir_ref_pkg;
       int units[$][$];
       int combos[$][$];
       int preds[$];
+      int succs[$];
       int result;
       string sigs[$];
       int ke_order[$];
@@ -1516,6 +1550,24 @@ package dir_ref_pkg;
         for (int k = 0; k < fifo[s][reqs[x].port].size(); k++) begin
           if (fifo[s][reqs[x].port][k] == x) break;
           preds.push_back(fifo[s][reqs[x].port][k]);
+        end
+      end
+
+      // Later requests of the port for the same set may be looked up while
+      // this one waits on its recall, and are then deferred behind it.
+      succs.delete();
+      begin
+        bit after;
+        after = (reqs[x].state != RQ_NEW);
+        for (int k = 0; k < fifo[s][reqs[x].port].size() && succs.size() < 2; k++) begin
+          int id;
+          id = fifo[s][reqs[x].port][k];
+          if (id == x) begin
+            after = 1'b1;
+          end else if (after) begin
+            if (reqs[id].t_acc >= t) break;
+            if (reqs[id].set == reqs[x].set) succs.push_back(id);
+          end
         end
       end
 
@@ -1604,6 +1656,7 @@ package dir_ref_pkg;
           foreach (ke_order[ko]) begin
             int forward_variants;
             forward_variants = 1;
+            for (int sv = 0; sv < ((succs.size() > 0) ? 2 : 1); sv++)
             for (int fv = 0; fv < forward_variants; fv++) begin
               step_t steps[$];
               bit blocked;
@@ -1614,7 +1667,7 @@ package dir_ref_pkg;
               string why;
               ke = ke_order[ko] % 1000;
               late = ke_order[ko] >= 1000;
-              if (pass == 1 && (ci != 0 || ko != 0 || fv != 0)) continue;
+              if (pass == 1 && (ci != 0 || ko != 0 || fv != 0 || sv != 0)) continue;
               if (pass == 1 && pick < 0) continue;
               steps.delete();
               ok = 1'b1;
@@ -1664,6 +1717,16 @@ package dir_ref_pkg;
                     ok = 1'b0;
                     why = $sformatf("answer arrived before every acknowledgment of its recall (line %0h)", m[s].ctx[rid].line);
                     break;
+                  end
+                  if (sv == 1 && fate == F_OVFL) begin
+                    foreach (succs[k]) begin
+                      if (ok) ok = trial_step(s, port_op(succs[k]), steps, blocked);
+                      if (ok && steps[steps.size() - 1].res.rsp) begin
+                        ok = 1'b0;
+                        why = "a later request of the port would have been answered first";
+                      end
+                    end
+                    if (!ok) break;
                   end
                   co = cpl_op(s, rid, rt);
                   if (fate == F_OVFL) co.hi = t;
@@ -1813,6 +1876,15 @@ package dir_ref_pkg;
           end
           completions++;
         end
+
+        // coverage counts of the lookups that the checked order went through
+        if (op.kind == LK_REPLAY) replays++;
+        if (r.new_rid >= 0) begin
+          if (r.fate == F_OVFL) overflows++;
+          else evictions++;
+        end
+        if (r.fate == F_RSP && r.rsp_data[63:60] == RSP_RETRY && r.busy_kind == 0 && req_op(op.data) != OP_EVICT) recall_retries++;
+
         if (r.new_rid >= 0) match_new_ctx(s, r.new_rid);
         if (r.fate == F_RSP) begin
           y = r.rsp_req;
@@ -2227,6 +2299,7 @@ package dir_ref_pkg;
       dir_scoreboard grown[$];
       int n;
       int r;
+      int alive;
       counts.delete();
       foreach (worlds[k]) begin
         r = worlds[k].observe_rsp(port, obs, t, -1, n);
@@ -2264,11 +2337,15 @@ package dir_ref_pkg;
           since_merge = 0;
         end
       end
+      // Explanations that give this response no order are dropped below, so
+      // only those that explain it count against the limit of new forks.
       snapshot(prior);
       grown.delete();
+      alive = 0;
+      foreach (counts[k]) if (counts[k] > 0) alive++;
       foreach (worlds[k]) begin
         for (int j = 1; j < counts[k]; j++) begin
-          if (worlds.size() + grown.size() < limit) begin
+          if (alive + grown.size() < limit) begin
             dir_scoreboard c;
             c = worlds[k].clone();
             void'(c.observe_rsp(port, obs, t, j, n));

@@ -1386,10 +1386,25 @@ module dir_tb;
 
   // --------------------------------------------------------------------------
   // uniformly random addresses: head-of-line blocking sets the rate
-  task automatic random_traffic(int window, int pool, int recall_pct, int sets, output int figure);
+  // Each port also has a hot line in each slice, in a recall region and in a
+  // set of its own. A pair of requests from two random agents goes to a hot
+  // line once both of the pair before are answered. The first read
+  // overflows the pointers, and a second shared read is deferred and
+  // replayed, or a second exclusive read is retried. One pair at a time keeps
+  // the orders that the scoreboard must try within its limit.
+  localparam int HOT_SET = 40;
+  int hot_chain[4][4][2];
+
+  function bit hot_idle(int p, int s);
+    for (int k = 0; k < 2; k++) if (hot_chain[p][s][k] > 0 && !chain_done[hot_chain[p][s][k]]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic random_traffic(int window, int pool, int recall_pct, int sets, int hot_pct, output int figure);
     int start_rsp;
     int warm;
     warm = 200;
+    for (int p = 0; p < 4; p++) for (int s = 0; s < 4; s++) hot_chain[p][s] = '{0, 0};
     for (int n = 0; n < warm + window; n++) begin
       @(posedge core_clk);
       if (n == warm) start_rsp = rsp_count;
@@ -1399,9 +1414,17 @@ module dir_tb;
           int set;
           bit [23:0] tag;
           s = urange(0, 3);
-          set = 4 * urange(0, sets - 1) + p;
-          tag = (chance(recall_pct) ? 24'h400000 : 24'h000000) + 24'(urange(0, pool - 1));
-          void'(send(p, random_op(60, 20), line_of(s, set, tag), 6'(urange(0, 63))));
+          if (hot_pct > 0 && chance(hot_pct) && hot_idle(p, s)) begin
+            bit [33:0] hot;
+            hot = line_of(s, 4 * HOT_SET + p, 24'h400100);
+            hot_chain[p][s][0] = send(p, OP_RD_SHARED, hot, 6'(urange(0, 63)));
+            hot_chain[p][s][1] = send(p, chance(70) ? OP_RD_SHARED : OP_RD_EXCL, hot, 6'(urange(0, 63)));
+          end else begin
+            set = 4 * urange(0, sets - 1) + p;
+            if (hot_pct > 0 && set / 4 == HOT_SET) set = 4 * urange(0, HOT_SET - 1) + p;
+            tag = (chance(recall_pct) ? 24'h400000 : 24'h000000) + 24'(urange(0, pool - 1));
+            void'(send(p, random_op(60, 20), line_of(s, set, tag), 6'(urange(0, 63))));
+          end
         end
       end
     end
@@ -1411,7 +1434,11 @@ module dir_tb;
   task automatic test_random();
     int f;
     int dummy;
-    random_traffic(1200, 6, 0, 64, f);
+    int overflows;
+    int evictions;
+    int retries;
+    int replays;
+    random_traffic(1200, 6, 0, 64, 0, f);
     $display("FIGURE random_responses_per_kcycle %0d", f);
     wait_quiet();
 
@@ -1432,9 +1459,25 @@ module dir_tb;
     stale_pct = 15;
     excess_pct = 25;
     zero_pct = 10;
-    random_traffic(1800, 12, 50, 64, dummy);
+    sb = chk.primary();
+    overflows = sb.overflows;
+    evictions = sb.evictions;
+    retries = sb.recall_retries;
+    replays = sb.replays;
+    random_traffic(1800, 12, 50, 64, 30, dummy);
     wait_quiet();
     $display("bench: stale slots %0d, counts above owed %0d", stale_sent, excess_sent);
+
+    // the second phase must have reached recalls, retries and replays
+    sb = chk.primary();
+    overflows = sb.overflows - overflows;
+    evictions = sb.evictions - evictions;
+    retries = sb.recall_retries - retries;
+    replays = sb.replays - replays;
+    $display("bench: second phase: %0d overflow recalls, %0d evictions, %0d reads retried on a line under recall, %0d replays",
+             overflows, evictions, retries, replays);
+    if (overflows == 0 || retries == 0 || replays == 0)
+      bench_fail("second phase of the random run reached no overflow recall, no retry on a line under recall or no replay");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1767,6 +1810,17 @@ module dir_tb;
     inject(p, s, 0, 0, 0, 1'b0);
     step_iso(p, OP_RD_SHARED, b, 3);
     step_iso(p, OP_RD_SHARED, a, 1);
+    counters(p, s);
+
+    // one bit named twice in one injection
+    phase("an injection that names one bit twice inverts it once");
+    inject(p, s, 1, 17, 17, 1'b1);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    step_iso(p, OP_RD_SHARED, b, 3);
+    counters(p, s);
+    inject(p, s, 2, 0, 0, 1'b1);
+    step_iso(p, OP_RD_SHARED, b, 3);
+    step_iso(p, OP_RD_EXCL, cc, 4);
     counters(p, s);
 
     // a single error read by back-to-back lookups of one set is counted once
@@ -2212,6 +2266,188 @@ module dir_tb;
       step(2, OP_RD_SHARED, l, 5);
       wait_quiet();
     end
+
+    phase("tree bits of every set cleared by a warm core reset");
+    warm_tree_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tree bits after a warm core reset, in every set of every slice
+  // Before the reset each set grants the even way of one pair, which sets the
+  // pair's leaf bit. After it the two ways of the pair are made valid by
+  // injected flips alone, so that no grant writes the leaf again, and the
+  // other eight ways are filled and hit until the tree leads to the pair. The
+  // miss that follows must evict the even way, which a cleared leaf names.
+  // Set j tests pair j % 5, so every leaf is tested in a fifth of the sets.
+  localparam bit [23:0] WARM_BASE = 24'h0D0000;
+
+  int        warm_step[4][256];
+  int        warm_chain[4][256];
+  longint    warm_wait[4][256];
+  int        warm_resends;
+
+  function bit [33:0] warm_line(int s, int set, int n);
+    return line_of(s, set, WARM_BASE + 24'(n));
+  endfunction
+
+  // the miss of set j: first sent, resent after each retry, done with the grant
+  function void warm_answer(int s, int j, bit [63:0] r);
+    int pair;
+    pair = j % 5;
+    if (r[63:60] == RSP_RETRY && r[1:0] == 2'd3) begin
+      warm_wait[s][j] = cyc + 40;
+      warm_resends++;
+    end else if (r[63:60] != RSP_GRANT_S) begin
+      bench_fail($sformatf("slice %0d set %0d: miss in the full set after the warm reset answered %016h", s, j, r));
+      warm_step[s][j] = 2;
+    end else begin
+      if (int'(r[3:0]) != 2 * pair)
+        bench_fail($sformatf("slice %0d set %0d: eviction after the warm reset took way %0d, a cleared tree names way %0d", s, j, r[3:0], 2 * pair));
+      warm_step[s][j] = 2;
+    end
+  endfunction
+
+  task automatic warm_tree_reset();
+    entry_t forged[2];
+    int flips[2][4];
+    int finished;
+    int active[4][$];
+    int next_set[4];
+    longint start;
+
+    // Entries with a pattern of four flips, found from the encoder, valid
+    // and shared by agent 0. The first two flips alone are uncorrectable,
+    // so the way stays as it is written until the second two complete it.
+    forged[0] = '0;
+    forged[0].tag = 24'd24;
+    forged[0].state = 2'd1;
+    forged[0].count = 3'd1;
+    forged[1] = forged[0];
+    forged[1].tag = 24'd36;
+    for (int v = 0; v < 2; v++) begin
+      bit [63:0] pattern;
+      int n;
+      pattern = ecc_encode(forged[v]);
+      n = 4;
+      for (int b = 0; b < 64; b++) begin
+        if (pattern[b]) begin
+          n--;
+          if (n >= 0) flips[v][n] = b;
+        end
+      end
+      if ($countones(pattern) != 4 || ecc_class(pattern) != 0 || ecc_read('0, pattern) != forged[v] ||
+          ecc_class((64'd1 << flips[v][0]) | (64'd1 << flips[v][1])) != 2)
+        bench_fail($sformatf("forged entry %0d: pattern %016h is not four flips whose first two are uncorrectable", v, pattern));
+    end
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b1;
+
+    // a clean directory, then the even way of each set's pair granted
+    core_reset_pulse(min_reset_ns);
+    wait_ready();
+    wait_link_up();
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < SETS; j++) begin
+        for (int w = 0; w <= 2 * (j % 5); w++) void'(send(s, OP_RD_SHARED, warm_line(s, j, w), 6'(1 + s)));
+      end
+    end
+    wait_quiet(20000);
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < SETS; j++) begin
+        int pl;
+        int leaf;
+        pl = single_plru(sb.m[s].sets[j].plru);
+        leaf = (j % 5 < 4) ? 4 + j % 5 : 8;
+        if (pl < 0 || !pl[leaf]) bench_fail($sformatf("slice %0d set %0d: leaf %0d of the tree is not set before the warm reset", s, j, leaf));
+      end
+    end
+
+    // the warm reset, then the pair of each set forged by injection
+    core_reset_pulse(min_reset_ns);
+    wait_ready();
+    wait_link_up();
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < SETS; j++) begin
+        for (int v = 0; v < 2; v++) begin
+          for (int k = 0; k < 4; k += 2) begin
+            void'(cfg_inject(s, s, 2 * (j % 5) + v, flips[v][k], flips[v][k + 1], 1'b1));
+            void'(send(s, OP_EVICT, warm_line(s, j, 16), 6'(1 + s), 1'b1));
+          end
+        end
+      end
+    end
+    wait_quiet(20000);
+
+    // the other eight ways filled, then hits that lead the tree to the pair
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < SETS; j++) begin
+        int pair;
+        int a;
+        int b;
+        pair = j % 5;
+        // the first read of the set lands no flip, so it is marked isolated
+        for (int w = 0; w < WAYS; w++) begin
+          if (w / 2 != pair) void'(send(s, OP_RD_SHARED, warm_line(s, j, w), 6'(1 + s), w == ((pair == 0) ? 2 : 0)));
+        end
+        if (pair < 4) begin
+          a = pair / 2;
+          b = pair % 2;
+          void'(send(s, OP_RD_SHARED, warm_line(s, j, 4 * a + 2 * (1 - b)), 6'(1 + s)));
+          void'(send(s, OP_RD_SHARED, warm_line(s, j, 4 * (1 - a)), 6'(1 + s)));
+          void'(send(s, OP_RD_SHARED, warm_line(s, j, 8), 6'(1 + s)));
+        end
+      end
+    end
+    wait_quiet(20000);
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < SETS; j++) begin
+        int pl;
+        set_t st;
+        st = sb.m[s].sets[j];
+        pl = single_plru(st.plru);
+        if (pl < 0 || sb.m[s].choose_victim(st, pl[8:0]) != 2 * (j % 5))
+          bench_fail($sformatf("slice %0d set %0d: the tree was not led to way %0d", s, j, 2 * (j % 5)));
+      end
+    end
+
+    // a miss in every set, resent after each retry until the eviction is over
+    finished = 0;
+    warm_resends = 0;
+    start = cyc;
+    for (int s = 0; s < 4; s++) next_set[s] = 0;
+    while (finished < 4 * SETS) begin
+      @(posedge core_clk);
+      if (cyc - start > 12000) begin
+        bench_fail($sformatf("evictions after the warm reset stalled with %0d of %0d sets done", finished, 4 * SETS));
+        break;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (active[s].size() < 24 && next_set[s] < SETS) begin
+          warm_step[s][next_set[s]] = 0;
+          warm_wait[s][next_set[s]] = 0;
+          active[s].push_back(next_set[s]);
+          next_set[s]++;
+        end
+        for (int i = active[s].size() - 1; i >= 0; i--) begin
+          int j;
+          j = active[s][i];
+          if (warm_step[s][j] == 1) begin
+            if (!chain_done[warm_chain[s][j]]) continue;
+            warm_step[s][j] = 0;
+            warm_answer(s, j, chain_rsp[warm_chain[s][j]]);
+          end
+          if (warm_step[s][j] == 2) begin
+            active[s].delete(i);
+            finished++;
+          end else if (warm_wait[s][j] <= cyc) begin
+            warm_chain[s][j] = send(s, OP_RD_SHARED, warm_line(s, j, 32), 6'(1 + s), 1'b0, 1'b1);
+            warm_step[s][j] = 1;
+          end
+        end
+      end
+    end
+    wait_quiet();
+    $display("bench: warm reset of the tree bits: %0d sets evicted in %0d cycles, %0d resends of misses", finished, int'(cyc - start), warm_resends);
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2989,7 +3225,7 @@ module dir_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
     sb.core_period = core_period;
     min_reset_ns = 16.0 * ((core_period > link_period) ? core_period : link_period) + 0.05;
-    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 20000 : (test == "order") ? 24000 : (test == "plru") ? 40000 : (test == "ecc") ? 12000 : (test == "recall") ? 12000 : (test == "link") ? 16000 : 8000;
+    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 40000 : (test == "order") ? 24000 : (test == "plru") ? 40000 : (test == "ecc") ? 12000 : (test == "recall") ? 12000 : (test == "link") ? 16000 : 8000;
 
     // both resets at their minimum length from power-up
     phase("both resets at their minimum length from power-up");
