@@ -374,3 +374,9 @@ signoff: gds views-slice eco940
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# Proof that the slice's tree-bit clock mutant equals the slice at its ports
+# (about half an hour on one thread, outside CI)
+.PHONY: plru-proof
+plru-proof:
+	bash tests/plru/run.sh $(BUILD)/plru_proof

@@ -270,8 +270,11 @@ The 900 MHz base was read again once it had passed sign-off, before the
      - Directed cases in ``+test=plru``, ``+test=recall``, ``+test=link``
        and ``+test=ecc``; the model follows the forwarded error; one mutant
        proved equivalent.
-     - the mutants check, tests/proof
-     - four caught, one proved, two listed with reasons
+     - the mutants check, tests/proof, tests/plru, ``+test=resets``
+     - four caught and one proved at first; of the two left, the tree
+       reset of one set is caught by the warm-reset case of
+       ``+test=resets``, and the gate of one set on the inverted clock is
+       proved equal at the ports from reset (``make plru-proof``)
    * - 5
      - The random-address throughput of 1,316 per kcycle was far below the
        estimate of 1,600, with no explanation.

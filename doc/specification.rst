@@ -812,23 +812,35 @@ run             what it does               figure and target
                 both phases of the read
                 slot
 ``random``      uniformly random           ``random_responses_per_kcycle``,
-                addresses, two seeds       reported
+                addresses, two seeds,      reported; the second phase fails
+                then back pressure on      unless it reaches overflow
+                every ready and credit     recalls, reads retried on a line
+                and a hot line per port    under recall and replays, whose
+                and slice in a recall      counts it prints
+                region, read in pairs by
+                random agents
 ``recall``      recall, eviction,          every request answered as the
                 deferral and replay        reference model says
                 order, index and deferred
                 place exhaustion
-``ecc``         error injection by         counts and responses as specified
-                configuration packet,
-                counters read back
+``ecc``         error injection by         counts and responses as specified;
+                configuration packet,      a bit named twice in one
+                counters read back, an     injection is inverted once
+                injection that names one
+                bit twice
 ``resets``      each reset alone and       no transfer accepted in reset, every
                 both, in mid-traffic, at   port as specified after it, every
-                the minimum length, from   recall completes once
-                a random start state, in
-                each cycle of a transfer
+                the minimum length, from   recall completes once; after the
+                a random start state, in   warm reset each set evicts the way
+                each cycle of a transfer   that cleared tree bits name
                 between clocks, an access
                 in the first cycle after
                 each, and a link reset
-                inside an eviction
+                inside an eviction, and
+                after a warm core reset
+                an eviction in every set
+                whose tree was set before
+                it
 ``link``        link resets during         every recall completes once
                 recalls, stale and joined
                 acknowledgments, two
@@ -839,6 +851,8 @@ run             what it does               figure and target
                 the retry reservation
 ``lockline``    a write to a line that     ``lock_write_retries``, reported
                 many agents poll
+``plru``        ten evictions in every     every victim as the tree bits name
+                set of every slice
 ==============  =========================  ====================================
 
 Mutation testing starts once the testbench passes on the RTL, and coverage is
