@@ -10,10 +10,12 @@ for flat timing and for checks at the chip level. The protocol at the ports,
 and the rules that the home agent, the agents and the link layer must keep,
 are in *Interface of the sparse coherence directory*.
 
-These notes describe release 1.0, commit ``eadbd99``, whose ``make signoff``
+These notes describe release 1.1, commit ``dd32e8f``, whose ``make signoff``
 run from a clean checkout gave SIGNOFF PASS under the release bars for both
-levels of both revisions and built every view below (run record *Release
-1.0*).
+levels of both revisions, ended with every step passed and built every view
+below (run record *Release 1.1*). Release 1.1 has the same layouts as
+release 1.0 and differs in the shift-mode constraints of the top (section
+Scan).
 
 Two revisions are delivered. Both have the same RTL, netlist function, clock
 tree, floorplan, macros, pins and outline, so every table of outline, pins

@@ -1,3 +1,98 @@
+Release 1.1
+===========
+
+Release 1.1 is commit ``dd32e8f``. We cloned it into an empty folder beside
+the project's own checkout, linked its build/ to an empty folder under
+/var/cache, and ran
+
+    make signoff SIGNOFF_FLAGS=--release
+
+which rebuilt both levels of both revisions from the committed files, ran
+``signoff run --release`` on each level and revision, the own checks of each
+revision, the ECO's equivalence proofs and touch counts, and the hand-off
+views of both revisions. It took 1 h 30 min of wall time on 15 cores and
+ended with ``make signoff: every step passed``. The final DEFs of all four
+layouts and both synthesized netlists are byte for byte those of release
+1.0. The ``record`` check of each run compared its figures with
+runs/signoff.csv and found them equal.
+
+Verdicts::
+
+    SIGNOFF PASS dir_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dir_slice-eco940: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-eco940: 31 passed; not applicable: antenna, rebuilt, faults
+    make signoff: every step passed
+
+Each run has one more passed check than at 1.0, because the clone stands
+beside the locked limits and the ``lock`` check applied. What changed
+between the releases is the top's shift constraints (run record *Timing of
+scan_en in shift mode*, section Bound by the mode's link period), two
+shift-mode crossing entries of the top, the bench and reference model, the
+floorplan check, and the hand-off read-back's Liberty. No RTL, netlist or
+layout changed.
+
+Figures that moved are given as 1.0 / 1.1. The others are as at 1.0.
+
+===========================  ================  ===================  ================  ===================
+figure                       dir_slice-base    dir_top-base         dir_slice-eco940  dir_top-eco940
+===========================  ================  ===================  ================  ===================
+setup WNS, SS                +57.5 ps          +90.1 ps             +51.4 ps          +62.1 ps
+hold WNS, FF                 +8.6 ps           +8.5 ps              +8.6 ps           +8.5 ps
+shift setup WNS, SS          +2,618.7 ps       +297.9 / +4,008.4    +2,618.7 ps       +297.9 / +4,008.4
+                                               ps                                     ps
+longest max delay            none              1 / 10 ns            none              1 / 10 ns
+timed endpoints              28,385            33,375 / 41,254      28,385            33,375 / 41,254
+exceptions                   1                 9 / 8                1                 9 / 8
+power at TT, workload        35.08 mW          170.26 mW            35.92 mW          174.57 mW
+static IR drop, VDD          0.39%             1.56%                0.41%             1.59%
+mutants, all                 29/30             30/30                29/30             30/30
+mutants, control             19/20 / 20/20     19/20                19/20 / 20/20     19/20
+===========================  ================  ===================  ================  ===================
+
+The own checks and steps of ``make signoff``:
+
+==========================  =====================================  =====================================
+check                       base                                   eco940
+==========================  =====================================  =====================================
+scan shift                  26 passed                              26 passed
+unknown values after reset  pass                                   pass
+clock insertion and skew    11 passed                              11 passed
+flat timing                 20 of 22 / 22 of 22 (setup +53.0 ps    20 of 22 / 22 of 22 (setup +49.1 ps
+                            SS, hold +8.5 ps FF, ``scan_en`` to    SS, hold +8.5 ps FF, the same
+                            the link chain +4,567.5 ps)            ``scan_en`` figures)
+level figures               8 passed (IR sum 1.94%)                6 passed (IR sum 2.00%)
+ECO equivalence             \                                      both levels equivalent, exit 0
+ECO touch count             \                                      slice 296 (0.99%), top 5 (0.01%)
+hand-off views              68 files, 19 read-back checks pass     68 files, 19 read-back checks pass
+==========================  =====================================  =====================================
+
+Both hand-off manifests name commit ``dd32e8f`` and the release runs. The
+top's written shift SDC now times ``scan_en`` as a ``core_clk`` input and
+bounds the crossings by 10 ns, and its timing read-back, made with the
+kit's Liberty as it is, gives the slack that sign-off gives.
+
+The slice's surviving mutant of the full draw, the inverted clock on one
+PLRU set's gate, is proved equal at the ports by ``make plru-proof``, which
+``make signoff`` doesn't run. It was run once on the committed proof
+files (six PASS lines in 29 minutes on one thread).
+
+CI from an emptied environment: a clean clone of ``dd32e8f`` ran
+``env -i PATH=$PATH HOME=<empty folder> bash .ci/run`` in 17 min 44 s with
+exit 0. The unit benches, the script tests (the floorplan case included),
+slice synthesis and placement, equivalence, the floorplan and unknown-value
+checks, top synthesis and sign-off's source and early checks all passed; the
+``lock`` check is not applicable there, since that clone stands outside the
+project's folder.
+
+Not run or not applicable: ``--record`` can't go with ``--release``, so the
+tops were recorded by whole runs in the working checkout just before
+(SIGNOFF PASS on all four). runs/signoff.csv changed in four figures of
+each top: ``max_delays_ns`` 1 to 11, ``timed_endpoints`` 33,375 to 41,254,
+``excepted_endpoints`` 274 to 1,678 and ``exceptions`` 9 to 8. ASAP7 has no antenna rules and no LVS deck with device
+extraction, the DRC deck runs on sampled windows, and the SRAM and regfile
+views are typical only.
+
 Release 1.0
 ===========
 

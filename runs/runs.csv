@@ -40,3 +40,7 @@ release_slice_base,dir_slice,release sign-off,10,57.53,0,8.64,0,0,4585.6,29779,m
 release_top_base,dir_top,release sign-off,10,90.06,0,8.53,0,0,6552.6,45099,make signoff from a clean checkout of eadbd99; SIGNOFF PASS under --release; mutants 30/30 and 19/20
 release_slice_eco940,dir_slice,release sign-off 940 MHz,10,51.4,0,8.64,0,0,4585.6,29779,make signoff from a clean checkout of eadbd99; SIGNOFF PASS under --release
 release_top_eco940,dir_top,release sign-off 940 MHz,10,62.11,0,8.53,0,0,6552.6,45099,make signoff from a clean checkout of eadbd99; SIGNOFF PASS under --release
+release11_slice_base,dir_slice,release sign-off,10,57.53,0,8.64,0,0,4585.6,29779,make signoff from a clean checkout of dd32e8f; SIGNOFF PASS under --release; mutants 29/30 and 20/20
+release11_top_base,dir_top,release sign-off,10,90.06,0,8.53,0,0,6552.6,45099,make signoff from a clean checkout of dd32e8f; SIGNOFF PASS under --release; shift bound 10 ns; scan_en to link chain +4565 ps
+release11_slice_eco940,dir_slice,release sign-off 940 MHz,10,51.4,0,8.64,0,0,4585.6,29779,make signoff from a clean checkout of dd32e8f; SIGNOFF PASS under --release; mutants 29/30 and 20/20
+release11_top_eco940,dir_top,release sign-off 940 MHz,10,62.11,0,8.53,0,0,6552.6,45099,make signoff from a clean checkout of dd32e8f; SIGNOFF PASS under --release; make signoff: every step passed

@@ -20,35 +20,34 @@ recall engine with its two regfiles and the recall queue and link logic
 
 ## Status
 
-Release 1.0 is commit `eadbd99`. Both revisions pass sign-off at both
+Release 1.1 is commit `dd32e8f`. Both revisions pass sign-off at both
 levels: `signoff run --release` gives SIGNOFF PASS on `dir_slice-base`,
 `dir_top-base`, `dir_slice-eco940` and `dir_top-eco940`, in a `make signoff`
 run from a clean checkout of that commit that rebuilt every level of both
-revisions from the committed files (run record *Release 1.0*). The 940 MHz
-revision is one round of Vt swaps on the frozen base layouts, proved equal to
-the frozen RTL by the equivalence tool, with 0.99% of the slice's and 0.01%
-of the top's instances touched. The RTL is frozen at commit `27dd7ff` (the
-specification, section RTL freeze).
+revisions from the committed files and ended with every step passed: the
+four sign-off runs, the project's own checks of both revisions, the ECO's
+proofs and touch counts, and the hand-off views of both revisions read back
+(run record *Release 1.1*). The 940 MHz revision is one round of Vt swaps on
+the frozen base layouts, proved equal to the frozen RTL by the equivalence
+tool, with 0.99% of the slice's and 0.01% of the top's instances touched.
+The RTL is frozen at commit `27dd7ff` (the specification, section RTL
+freeze), and release 1.1 changes no RTL, netlist function or layout: the
+final DEFs are byte for byte those of release 1.0.
 
-One item of the project's own checks is not met and stands in
-signoff/pending: in shift mode, `scan_en` can't reach the link-clock chain's
-686 scan enables within the 1 ns bound that the limits put on every crossing
-(-4,432 ps at SS). It would need a scan enable for each clock domain, an RTL
-change after freeze, so the tester must settle `scan_en` a shift period
-ahead of the next `link_clk` edge. `make signoff` therefore ends with this
-one failure, the flat timing check of each revision, and everything else is
-signed off.
+Release 1.1 closes the one item that release 1.0 left open. Every crossing
+is now bounded by one period of the mode's link clock (1 ns in functional
+mode, 10 ns in scan shift), and `scan_en` is timed in the top's shift mode as
+a `core_clk` input with the scan ports' budget. signoff/pending is empty.
 
-Figures come from the release run of commit `eadbd99` unless the last
-column names another run; they equal those recorded in runs/signoff.csv by
-the earlier whole runs of the same layouts.
+Figures come from the release run of commit `dd32e8f` unless the last
+column names another run; they equal those recorded in runs/signoff.csv.
 
 | target | specification | 900 MHz base | 940 MHz ECO | run |
 |---|---|---|---|---|
 | core clock, slice, extracted | slack >= 0 at SS and FF | setup +57.5 ps, hold +8.6 ps | setup +51.4 ps, hold +8.6 ps | `dir_slice-base`, `dir_slice-eco940` |
 | core clock, top, extracted | slack >= 0 at SS and FF | setup +90.1 ps, hold +8.5 ps | setup +62.1 ps, hold +8.5 ps | `dir_top-base`, `dir_top-eco940` |
 | flat timing across the hierarchy, both modes | slack >= 0 | setup +53.0 ps at SS, hold +8.5 ps at FF | setup +49.1 ps at SS, hold +8.5 ps at FF | own check `flat-timing` |
-| `scan_en` in shift, flat from its port | slack >= 0 | core-clock enables +4,020 ps setup, +31 ps hold; link chain -4,432 ps against the 1 ns crossing bound | the same | own check `flat-timing`, signoff/pending |
+| `scan_en` in the top's shift mode | slack >= 0 | core-clock enables +4,008 ps setup (flat: +31 ps hold at FF); link chain +4,565 ps against the 10 ns shift bound | the same | `dir_top-base`, `dir_top-eco940`, own check `flat-timing` |
 | home-agent ports outside the block | 40% of the period | 444 ps | 425 ps | constraints |
 | link ports outside the block | 450 ps | 450 ps | 450 ps | constraints |
 | ECO instances touched | at most 3% per level | | slice 296 (0.99%), top 5 (0.01%) | `make touched-eco940` |
@@ -69,7 +68,7 @@ the earlier whole runs of the same layouts.
 | DRC, LVS | clean | clean at both levels | clean at both levels; further seeds cover 97 of 240 slice and 341 of 1,176 top windows | sign-off, run record *DRC windows of the 940 MHz layouts* |
 | gate-level simulation | every run from random starts | 22 of 22 items at each level | 22 of 22 | sign-off `gatesim` |
 | coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | the same | sign-off `coverage` |
-| mutants caught | 85% of all, 70% of control | slice 97% and 95% (29 of 30, 19 of 20), top 100% and 95% (30 of 30, 19 of 20) | the same | sign-off `mutants` |
+| mutants caught | 85% of all, 70% of control | slice 97% and 100% (29 of 30, 20 of 20; the survivor proved equal at the ports), top 100% and 95% (30 of 30, 19 of 20) | the same | sign-off `mutants`, `make plru-proof` |
 | hand-off views, each read back | every view | 68 files, 19 read-back checks pass | 68 files, 19 read-back checks pass | `make handoff` |
 
 ## What is closed and what is open
@@ -86,23 +85,30 @@ the level figures, the chain walk on the routed DEFs), and the hand-off
 views of both revisions (`make handoff`), each read back by a tool that
 would consume it.
 
-Open, in signoff/pending: `scan_en` in the top's shift mode (above).
+Open: nothing in signoff/pending.
 
-Weaknesses that stay: the link-clock chain's scan pins stand on the west
-edge, not the east as planned (a pin pattern in the floorplan settings lost
-its escapes, and the floorplan check reads the same pattern; pins are
-frozen). The idle latency sits exactly at its 10-cycle budget. Two slice
-PLRU mutants survive, believed invisible at the ports but not proved (run
-record *Whole sign-off of both levels*). The random run's second phase
-reaches no recall or retry. The reference model inverts a bit that an
-injection names twice two times, where the RTL and the interface invert it
-once; no test names a bit twice. The DRC deck samples windows (above), and
-the SRAM and regfile timing views are typical only, so SRAM paths are
-estimates. Sign-off adds each macro's listed power on top of its Liberty
-power, so the IR figures count macro power twice (conservative). The hand-off
-timing read-back and the flat check read the sequential libraries without
-one clock-gate arc condition, because the timer otherwise leaves registers
-behind a clock gate with a held enable unclocked.
+Weaknesses that stay:
+
+- The link-clock chain's scan pins stand on the west edge, not the east as
+  planned (a pin pattern in the floorplan settings lost its escapes, and
+  pins are frozen). The specification's pin table states it, and the
+  floorplan check now reads that table, not the flow's pattern. The check
+  doesn't judge a pin's place along its edge.
+- The idle latency sits exactly at its 10-cycle budget.
+- One slice mutant of sign-off's draw survives: the clock gate of one
+  PLRU set on the inverted clock. It can't be seen at the ports, and
+  `make plru-proof` proves it equal from reset (PDR for the set, k-induction
+  for the slice), with `scan_en` held low and the memories replaced by one
+  free read word that both copies share (tests/plru/README.rst).
+- The random run's second phase now reaches recalls, retries and replays,
+  but no eviction.
+- The DRC deck samples windows (run record *DRC windows of the 940 MHz
+  layouts*), and the SRAM and regfile timing views are typical only, so SRAM
+  paths are estimates.
+- Sign-off adds each macro's listed power on top of its Liberty power, so
+  the IR figures count macro power twice (conservative).
+- The bench's eleven runs take 26 to 29 s of RTL simulation in the release
+  runs, up from 25 s at 1.0, mostly for the resets run's warm-reset case.
 
 ## Layout of the repository
 
@@ -127,9 +133,10 @@ behind a clock gate with a held enable unclocked.
 The tools needed are the team's synthesis, layout, simulation and
 equivalence tools (tools/README.rst gives their versions), OpenROAD,
 Verilator, KLayout (and for the DRC window count a Python with its module,
-named by `KLAYOUT_PYTHON`), Python 3, make, the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, and the installed `signoff` command, which is the project's
-sign-off.
+named by `KLAYOUT_PYTHON`), Python 3, make, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME` (the Makefile exports it, by default
+/opt/orfs/flow), Yosys and SymbiYosys for the mutant proof, and the
+installed `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
@@ -140,7 +147,8 @@ sign-off.
 | `make handoff` | the hand-off views of both revisions in build/handoff, each read back, with a manifest (`REVISIONS=base` for one) |
 | `make trial` | the cell-count trial at 6, 8 and 10 ways |
 | `make scan-shift`, `make xcheck`, `make scan-chains` | own scan, unknown-value and chain-walk checks |
-| `make script-tests`, `make drc-windows-test` | the project's scripts on good and bad inputs |
+| `make script-tests`, `make drc-windows-test` | the project's scripts on good and bad inputs (hand-off, ECO touch count, chain walk, floorplan check; the DRC window count) |
+| `make plru-proof` | the proof that the surviving slice mutant equals the slice at its ports (about 30 minutes, needs Yosys and SymbiYosys) |
 | `make model` | the Murphi models (needs the rumur package) |
 
 A build folder `build/` holds every result; make it a link to a folder
