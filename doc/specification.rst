@@ -721,6 +721,75 @@ RTL. The port budgets of the home agent become 425 ps, and the insertion,
 skew and SLVT limits stay as in the base. Each round's record gives WNS and
 TNS before and after and the share of instances touched at each level.
 
+Hold recovery
+-------------
+
+Release 1.1 carries 1,695 hold buffers in the routed slice and 2,931 in the
+top. Most of them serve the scan chains, whose steps were stitched by
+location across clock gates and leaf buffers, and the memory inputs. Release
+1.2 removes them at their causes in both revisions, with the RTL, netlist
+function, floorplan, macros, pins, power grid, port budgets and the number,
+ports and clock domains of the scan chains unchanged. The flow takes the
+rules below with ``make RECOVERY=1``, and release 1.1's flow stays the
+default until the recovered flow passes sign-off whole.
+
+**Scan order.** The stitch stage orders each clock domain's flops in a
+serpentine over bands of the core, in which the flops behind one clock gate
+follow each other. Once the tree is built, and before any hold repair, the
+clock tree stage stitches every chain again. The domain's flops are taken in
+a depth-first walk of the built tree from the clock port. The flops of one
+leaf net follow each other, in a serpentine of their own, and leaves that
+share the deepest branch are neighbours. At each branch the subtrees are
+visited from the latest clock arrival to the earliest, so that a step from
+one subtree to the next mostly captures on an earlier clock than it
+launches on. The walk is cut into the domain's chains at equal lengths, as
+before (chain c of k holds flops cN/k to (c+1)N/k - 1 of N), and a
+synchronizer's first stage never ends a chain. Chain lengths and inversions
+stay those of the table in section Modes. The test program must take each
+chain's order from the netlist that is handed off, since the order is not
+part of the interface.
+
+A step inside one leaf sees only that leaf net's wire skew, about 1 ps, and
+the reconvergence credit of the whole tree above it. The flop's own
+clock-to-QN at FF (28 to 40 ps) then covers the 5 ps hold time, the 8 ps
+uncertainty and the 10 ps repair margin with no buffer. A step between two
+leaves under one branch sees the skew between them, up to about 14 ps on
+these trees, plus 5% of the uncommon insertion on each side, and only those
+steps can need a buffer.
+
+**Memory clocks.** Each clock pin of the top's memories (context, deferred and
+recall queue) hangs on the deepest ungated branch of the tree that at least
+half of its launching registers share, that is the registers in the fan-in of
+the inputs that are checked against that pin. It is reached through zero to
+six ``BUFx4f`` clock buffers, as many as bring its early arrival at FF
+closest to the median of those registers. At FF the first buffer moves the
+pin by 12 to 17 ps and each further one by about 8 ps, so the pin may land
+up to 6 ps from the median. A pin that already
+hangs on that branch within 6 ps of the median stays. Any other pin moves,
+unless every chain would leave it more than 6 ps further from the median
+than where the tree builder put it. A gated branch is never taken, so every
+memory keeps exactly the clock that it had. The
+shared branch leaves most of the insertion common to the launch and the
+capture, where the derates cancel, and this weighs more than the last
+picoseconds of arrival. The slice's SRAMs keep the builder's tree, since
+every path into them runs through 40 ps or more of logic.
+
+**Hold repair.** Repair pads only the ends that miss the hold margin. Release
+1.1's repair also kept slack in hand beyond the margin at ends that already
+met it, which is the router's default and padded SRAM inputs and scan steps
+that no corner needs. The margins stay those of release 1.1: 10 ps at both
+corners at the clock tree and at global routing, and 5 ps at the ECO on
+extracted parasitics. The 10 ps cover what the stages' estimates and sign-off
+read differently at FF, what detailed routing changes after the last
+repair, and the top's flat reading, which in release 1.1 was 0.1 ps below
+the slice's own. The run record *Hold recovery* gives the measured difference
+between the flow's and sign-off's hold slack at FF on the same endpoints.
+
+**Checks.** The scan shift check and the chain walk read the routed netlists
+and DEFs and follow the new order. The port minimum of 0 ps, the skew and
+insertion limits, the ECO's touch budget of 3% and the flat timing check stay
+as in release 1.1.
+
 Verification
 ------------
 
