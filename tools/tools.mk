@@ -9,7 +9,9 @@ synthesize = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl > $(1)/syn
 
 # laypnr, with OpenROAD's commands
 LAYOUT_TOOL := laypnr
-layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null 2>&1 \
+# The hook holds laypnr's own options for the layout scripts
+LAYOUT_HOOK := tools/hooks/layout.tcl
+layout = LAYOUT_HOOK=$(LAYOUT_HOOK) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null 2>&1 \
 	|| { tail -30 $(2); exit 1; }; tools/check_log.sh $(2)
 
 # OpenROAD for pictures, which laypnr does not draw
