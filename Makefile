@@ -68,12 +68,15 @@ all: detail-slice
 SLICE := $(BUILD)/dir_slice
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 SLICE_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef
-SLICE_LAYOUT_ENV = DESIGN=dir_slice SETTINGS=flow/settings/dir_slice.tcl \
+# Release 1.2's hold recovery: RECOVERY=1 until it passes sign-off whole
+RECOVERY ?= 0
+RECOVERY_ENV := $(if $(filter 1,$(RECOVERY)),FLOW_RECOVERY=1)
+SLICE_LAYOUT_ENV = DESIGN=dir_slice SETTINGS=flow/settings/dir_slice.tcl $(RECOVERY_ENV) \
 	SDC_FILE=constraints/dir_slice.func.sdc SDC_SCAN_FREE=1 \
 	MACRO_LEFS="$(SLICE_MACRO_LEFS)" MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
 	REPORTS=$(SLICE)/reports
 SLICE_SDC := constraints/dir_slice.func.sdc constraints/dir_slice.sdc constraints/derates.sdc
-SLICE_FLOW := flow/load.tcl flow/settings/dir_slice.tcl $(SLICE_SDC)
+SLICE_FLOW := flow/load.tcl flow/scan_order.tcl flow/settings/dir_slice.tcl $(SLICE_SDC) $(LAYOUT_HOOK)
 
 synth-slice: $(SLICE)/synth/dir_slice.v
 
@@ -142,9 +145,9 @@ TOP := $(BUILD)/dir_top
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 TOP_MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
 TOP_SDC := constraints/dir_top.func.sdc constraints/dir_top.sdc constraints/derates.sdc
-TOP_FLOW := flow/load.tcl flow/settings/dir_top.tcl $(TOP_SDC) $(SLICE)/views/dir_slice.lef \
+TOP_FLOW := flow/load.tcl flow/scan_order.tcl flow/memory_clocks.tcl flow/settings/dir_top.tcl $(TOP_SDC) $(LAYOUT_HOOK) $(SLICE)/views/dir_slice.lef \
 	$(SLICE)/views/dir_slice_SS.lib $(SLICE)/views/dir_slice_FF.lib
-TOP_LAYOUT_ENV = DESIGN=dir_top SETTINGS=flow/settings/dir_top.tcl \
+TOP_LAYOUT_ENV = DESIGN=dir_top SETTINGS=flow/settings/dir_top.tcl $(RECOVERY_ENV) \
 	SDC_FILE=constraints/dir_top.func.sdc SDC_SCAN_FREE=1 \
 	MACRO_LEFS="$(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef" \
 	MACRO_LIBS="$(TOP_MACRO_LIBS) $(SLICE)/views/dir_slice_SS.lib" \
@@ -322,6 +325,7 @@ script-tests: floorplan-test
 	bash tests/handoff/run.sh $(BUILD)/tests/handoff
 	bash tests/eco_touched/run.sh
 	bash tests/scan_chains/run.sh
+	bash tests/power_split/run.sh $(BUILD)/tests/power_split
 floorplan-test: $(SLICE)/6_detail_place.odb
 	bash tests/floorplan/run.sh $(BUILD)/tests/floorplan $(SLICE)/6_detail_place.def
 # Scan chains of the routed DEFs, walked from scan_in to scan_out, and the

@@ -54,9 +54,34 @@ if {[info exists clock_trunk_ports]} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+set reports $::env(REPORTS)
+
+# Memory clocks and scan order on the tree
+# In the recovered flow the memories' clock pins move next to the registers
+# that launch into them, and the chains are stitched again in the order of
+# the tree, before any hold repair.
+if {$recovery} {
+  source flow/scan_order.tcl
+  if {[info exists memory_clock_masters]} {
+    source flow/memory_clocks.tcl
+    set moved [align_memory_clocks $memory_clock_masters $memory_clock_buffer $memory_clock_most \
+      $memory_clock_tolerance $reports/7_memory_clocks.rpt]
+    puts "Memory clock pins moved: $moved"
+  }
+  set band [expr {int($scan_band * $dbu)}]
+  set orders {}
+  dict for {port insts} [scan_domains] {
+    set order [tree_order $port $band]
+    if {[llength $order] != [llength $insts] || [llength [lsort -unique $order]] != [llength $insts]} {
+      error "the tree of $port reaches [llength $order] of its [llength $insts] scan flops"
+    }
+    dict set orders $port $order
+  }
+  stitch_chains $orders $reports/7_scan_chains.rpt
+  estimate_parasitics -placement
+}
 assign_ndr -ndr clock_double -all_clocks
 
-set reports $::env(REPORTS)
 report_cts -out_file $reports/7_clock_tree_cts.rpt
 report_clock_latency -corner slow > $reports/7_clock_tree_latency.rpt
 
@@ -65,11 +90,11 @@ report_clock_latency -corner slow > $reports/7_clock_tree_latency.rpt
 # corner a session and the top's flat timing reads a few ps worse.
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_repair_options
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -30,7 +30,7 @@ if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/11_eco_drc.rpt -verbose 1

@@ -114,16 +114,24 @@ set pin_high [expr {$spine_high + 10.0}]
 set spine_middle [expr {round(($spine_low + $spine_high) / 2.0 / 0.048) * 0.048 + 0.012}]
 set west_pins {}
 set east_pins {}
+set matched {}
 foreach term [$block getBTerms] {
   set name [$term getName]
   foreach rule $pin_sides {
     lassign $rule pattern edge
     if {[string match $pattern $name]} break
   }
+  dict incr matched $pattern
   if {$edge eq "right"} {
     lappend east_pins $name
   } else {
     lappend west_pins $name
+  }
+}
+foreach rule $pin_sides {
+  set pattern [lindex $rule 0]
+  if {$pattern ne "*" && ![dict exists $matched $pattern]} {
+    error "the pin rule $pattern matches no port"
   }
 }
 set_io_pin_constraint -region left:$pin_low-$pin_high -pin_names $west_pins

@@ -19,7 +19,7 @@ report_worst_slack -min
 # here and leaves no net without a guide.
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/8_global_route_congestion.rpt -verbose

@@ -28,6 +28,14 @@ if {![info exists ::env(INPUT_DB)]} {
 }
 
 source $::env(SETTINGS)
+
+# Hold recovery of release 1.2, behind a setting until it passes sign-off
+# whole; the tool's own repair options come from its hook.
+set recovery [expr {[info exists ::env(FLOW_RECOVERY)] && $::env(FLOW_RECOVERY) eq "1"}]
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }

@@ -31,12 +31,14 @@ set macro_halo 2.0
 set channel_max 12.0
 set macro_flush none
 # Ports by edge, {pattern edge layers}: the home agent, core clock, resets and
-# test at the west end of the spine, the link layer and its chain at the east
+# test at the west end of the spine, the link layer at the east. The link
+# chain's scan pins stand on the west edge, where the first layouts put them.
+# Each pattern that is not * must match a port.
 set pin_sides {
   {lk_* right {M4 M6}}
   {link_* right {M4 M6}}
-  {scan_in\[19\] right {M4 M6}}
-  {scan_out\[19\] right {M4 M6}}
+  {scan_in\\\[19\\\] left {M4 M6}}
+  {scan_out\\\[19\\\] left {M4 M6}}
   {* left {M4 M6}}
 }
 # The top's core follows from the slices, so its utilization only has a ceiling
@@ -89,6 +91,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_ports {core_clk}
 set clock_trunk_tolerance 20.0
 set clock_max_skew 12
+# The recovered flow hangs each memory clock pin on the deepest ungated
+# branch that most of its launching registers share, through up to six
+# buffers. At FF the first buffer moves the pin by 12 to 17 ps and each
+# further one by about 8 ps, so the pin may land up to 6 ps from the
+# registers' median arrival, or that much further than where the tree
+# builder put it.
+set memory_clock_masters {fakeregfile_128x64 fakeregfile_64x64}
+set memory_clock_buffer BUFx4f_ASAP7_75t_L
+set memory_clock_most 6
+set memory_clock_tolerance 6.0
 # Hold slack kept at both corners, in ps
 set hold_margin 10
 
