@@ -1,5 +1,5 @@
 # Own checks of the routed levels, included by the Makefile
-.PHONY: clock-insertion flat-timing level-figures
+.PHONY: clock-insertion flat-timing level-figures power-split
 OWN_CHECKS := $(BUILD)/own_checks
 SLICE_SIGNOFF = $(BUILD)/signoff/dir_slice-$(VARIANT)
 TOP_SIGNOFF = $(BUILD)/signoff/dir_top-$(VARIANT)
@@ -33,3 +33,30 @@ level-figures:
 	$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS) $(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef,--lef $(lef)) \
 	--slice-report $(SLICE_SIGNOFF)/report.json --top-report $(TOP_SIGNOFF)/report.json --revision $(VARIANT) \
 	| tee $(OWN_CHECKS)/level_figures-$(VARIANT).rpt
+
+# Hold buffers of the routed layouts, each chain classed by the paths that it
+# serves, at FF on the flow's own extraction
+.PHONY: hold-buffers hold-buffers-slice hold-buffers-top
+hold_buffers = @mkdir -p $(OWN_CHECKS)/hold_buffers-$(1)-$(VARIANT) && \
+	DESIGN=$(1) NETLIST=$(2)/final.v SPEF=$(2)/final.spef LIBS="$(FAST_LIBS) $(3)" SDC_FILE=constraints/$(1).func.sdc \
+	WORK=$(OWN_CHECKS)/hold_buffers-$(1)-$(VARIANT) sta -no_init -exit scripts/hold_buffers.tcl 2>&1 \
+	| tee $(OWN_CHECKS)/hold_buffers-$(1)-$(VARIANT).rpt | grep -E '^(PASS|FAIL)|^total|worst hold'
+hold-buffers: hold-buffers-slice hold-buffers-top
+hold-buffers-slice:
+	$(call hold_buffers,dir_slice,$(CHECK_SLICE),$(SLICE_MACRO_LIBS))
+hold-buffers-top:
+	$(call hold_buffers,dir_top,$(CHECK_TOP),$(TOP_MACRO_LIBS) $(SLICE)/views/dir_slice_FF.lib)
+
+# Sign-off power of both levels by group and kind. The Liberty views are only
+# the buffers', inverters', clock gates' and flops', which the clock trace
+# needs, so the run stays short.
+POWER_LIBS = $(foreach lib,$(call corner_libs,TT),$(if $(findstring _INVBUF_,$(lib))$(findstring _SEQ_,$(lib)),$(lib)))
+power_split = python3 scripts/power_split.py $(1) $(foreach clock,$(3),--clock $(clock)) \
+	$(foreach lib,$(POWER_LIBS),--liberty $(lib)) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	--config signoff/$(2).limits.toml --config signoff/$(2).$(VARIANT).toml \
+	--json $(OWN_CHECKS)/power_split-$(VARIANT)-$(2).json $(4)
+power-split:
+	@mkdir -p $(OWN_CHECKS)
+	@( $(call power_split,$(SLICE_SIGNOFF),dir_slice,core_clk); status=$$?; echo; \
+	$(call power_split,$(TOP_SIGNOFF),dir_top,core_clk link_clk,--block dir_slice=$(SLICE_SIGNOFF)) || status=1; \
+	exit $$status ) | tee $(OWN_CHECKS)/power_split-$(VARIANT).rpt
