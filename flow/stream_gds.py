@@ -46,5 +46,11 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(top.name)
 result_top.copy_tree(top)
-result.write(out)
+
+# Every structure gets the same fixed time stamp, so that an unchanged
+# layout streams to the same bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+result.write(out, save)
 print("wrote %s: %d cells" % (out, result.cells()))
