@@ -76,7 +76,7 @@ SLICE_LAYOUT_ENV = DESIGN=dir_slice SETTINGS=flow/settings/dir_slice.tcl $(RECOV
 	MACRO_LEFS="$(SLICE_MACRO_LEFS)" MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
 	REPORTS=$(SLICE)/reports
 SLICE_SDC := constraints/dir_slice.func.sdc constraints/dir_slice.sdc constraints/derates.sdc
-SLICE_FLOW := flow/load.tcl flow/scan_order.tcl flow/settings/dir_slice.tcl $(SLICE_SDC) $(LAYOUT_HOOK)
+SLICE_FLOW := flow/load.tcl flow/scan_order.tcl flow/memory_clocks.tcl flow/settings/dir_slice.tcl $(SLICE_SDC) $(LAYOUT_HOOK)
 
 synth-slice: $(SLICE)/synth/dir_slice.v
 

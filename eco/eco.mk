@@ -9,8 +9,8 @@ ECO_TOP := $(ECO)/dir_top
 ECO_SLICE_SDC := constraints/dir_slice.func940.sdc $(SLICE_SDC)
 ECO_TOP_SDC := constraints/dir_top.func940.sdc $(TOP_SDC)
 
-# Each round's swap limit is 3% of the smaller base, release 1.2's, and its
-# hold floor is the 5 ps that the flow keeps on extracted parasitics.
+# Each round may swap 3% of the base's logic instances, and its hold floor
+# is the 5 ps that the flow keeps on extracted parasitics.
 
 # ---------------------------------------------------------------- slice
 # Round 1 swaps LVT cells to SLVT on the paths from the SRAM read ports
@@ -18,7 +18,7 @@ ECO_TOP_SDC := constraints/dir_top.func940.sdc $(TOP_SDC)
 # slack, the base's margin at 900 MHz.
 ECO_SLICE_ENV = $(SLICE_ROUTE_ENV) SDC_FILE=constraints/dir_slice.func940.sdc REPORTS=$(ECO_SLICE)/reports
 ECO_SLICE_FLOW := flow/load.tcl flow/settings/dir_slice.tcl $(ECO_SLICE_SDC)
-ECO_SLICE_ROUND1 = $(ECO_SLICE_ENV) REPORT_TAG=round1 ROUND_TARGET_PS=50 ROUND_SWAP_LIMIT=850 ROUND_HOLD_FLOOR_PS=5
+ECO_SLICE_ROUND1 = $(ECO_SLICE_ENV) REPORT_TAG=round1 ROUND_TARGET_PS=50 ROUND_SWAP_SHARE_PCT=3 ROUND_HOLD_FLOOR_PS=5
 
 $(eval $(call layout_stage,$(ECO_SLICE),1_vt_swap,eco/vt_swap.tcl,$(SLICE)/final.odb,$(ECO_SLICE_ROUND1),ECO_SLICE_FLOW))
 $(eval $(call layout_stage,$(ECO_SLICE),final,flow/final.tcl,$(ECO_SLICE)/1_vt_swap.odb,$(ECO_SLICE_ENV),ECO_SLICE_FLOW))
@@ -57,7 +57,7 @@ ECO_TOP_ENV = DESIGN=dir_top SETTINGS=flow/settings/dir_top.tcl \
 	CORNERS="slow fast" CLOCK_TREE_BUILT=1 REPORTS=$(ECO_TOP)/reports
 ECO_TOP_FLOW := flow/load.tcl flow/settings/dir_top.tcl $(ECO_TOP_SDC) $(ECO_VIEWS)/dir_slice.lef \
 	$(ECO_VIEWS)/dir_slice_SS.lib $(ECO_VIEWS)/dir_slice_FF.lib
-ECO_TOP_ROUND1 = $(ECO_TOP_ENV) REPORT_TAG=round1 ROUND_TARGET_PS=50 ROUND_SWAP_LIMIT=1300 ROUND_HOLD_FLOOR_PS=5
+ECO_TOP_ROUND1 = $(ECO_TOP_ENV) REPORT_TAG=round1 ROUND_TARGET_PS=50 ROUND_SWAP_SHARE_PCT=3 ROUND_HOLD_FLOOR_PS=5
 
 $(eval $(call layout_stage,$(ECO_TOP),1_vt_swap,eco/vt_swap.tcl,$(TOP)/final.odb,$(ECO_TOP_ROUND1),ECO_TOP_FLOW))
 $(eval $(call layout_stage,$(ECO_TOP),final,flow/final.tcl,$(ECO_TOP)/1_vt_swap.odb,$(ECO_TOP_ENV),ECO_TOP_FLOW))

@@ -10,7 +10,15 @@ foreach {layer resistance} $layer_resistance {
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set target $::env(ROUND_TARGET_PS)
-set swap_limit $::env(ROUND_SWAP_LIMIT)
+# The round may touch this share of the base's logic instances, counted as
+# the touch check counts them: fill, decap, taps and macros left out.
+set logic_instances 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} continue
+  incr logic_instances
+}
+set swap_limit [expr {$logic_instances * $::env(ROUND_SWAP_SHARE_PCT) / 100}]
+puts "ROUND swap limit $swap_limit of $logic_instances logic instances"
 set hold_floor [expr {$::env(ROUND_HOLD_FLOOR_PS) * 1e-12}]
 set reports $::env(REPORTS)
 set tag $::env(REPORT_TAG)

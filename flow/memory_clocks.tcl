@@ -1,7 +1,8 @@
 # Memory clock pins hung on the register tree, after the tree is built
 
-# The builder clocks the top's memories from leaves of their own, which put
-# their clock pins behind the registers that launch their address and data.
+# The builder clocks the memories from leaves of their own, which share little
+# of the tree with the registers that launch their address and data, so the
+# derates on the rest cost hold slack at inputs that need 50 ps of hold.
 # Each clock pin is moved to the deepest ungated branch that most of its
 # launching registers share, through as many clock buffers as bring it
 # closest to their median arrival, and stays where it was if none comes
@@ -75,7 +76,8 @@ proc net_driver_pin {net} {
 
 # Clock buffers from the anchor net to the memory's clock pin, the first at
 # the anchor's driver and the rest spread along the way to the pin, so that
-# the anchor net itself takes only one more input
+# the anchor net itself takes only one more input. Each trial is legalized
+# before it is timed.
 proc hang_clock_pin {iterm anchor count master name} {
   set x1 [[$iterm getBBox] xMin]
   set y1 [[$iterm getBBox] yMin]
@@ -176,6 +178,7 @@ proc align_memory_clocks {masters buffer most tolerance report_file} {
       set trials {}
       for {set count 0} {$count <= $most} {incr count} {
         set cells [hang_clock_pin $iterm $anchor $count $buffer memclk_${moved}]
+        detailed_placement
         estimate_parasitics -placement
         set arrival [pin_arrival "$name/$pin"]
         lappend trials [format %.1f $arrival]
@@ -192,6 +195,7 @@ proc align_memory_clocks {masters buffer most tolerance report_file} {
         continue
       }
       hang_clock_pin $iterm $anchor $count $buffer memclk_${moved}
+      detailed_placement
       lappend released $old
       incr moved
       puts $report [format "%-52s %-5s %9d %9.1f %9.1f %9.1f %7d  trials %s" $name $pin [llength $launches] $target $before $arrival $count $trials]

@@ -76,52 +76,20 @@ proc location_order {insts band} {
   return [serpentine [lmap inst $insts {list {*}[$inst getLocation] $inst}] $band]
 }
 
-# Order by clock gate
-# The flops behind one gate stay together, in a serpentine of their own, and
-# the group takes its place in the block's serpentine at its centre.
-proc clock_gate_order {insts band} {
-  set groups {}
-  foreach inst $insts {
-    set net [[$inst findITerm CLK] getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
-        set driver [[$iterm getInst] getName]
-      }
-    }
-    if {$driver eq ""} {
-      dict lappend groups "free [$inst getName]" $inst
-    } else {
-      dict lappend groups "gate $driver" $inst
-    }
-  }
-  set items {}
-  dict for {key members} $groups {
-    set x 0.0
-    set y 0.0
-    foreach inst $members {
-      lassign [$inst getLocation] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-    }
-    set count [llength $members]
-    lappend items [list [expr {int($x / $count)}] [expr {int($y / $count)}] [location_order $members $band]]
-  }
-  return [concat {*}[serpentine $items $band]]
-}
-
 # Order by clock tree
 # A walk of the built tree from the clock port, depth first, keeps the flops
 # of one leaf buffer together and puts leaves that share the deepest branch
 # next to each other, so that most steps of a chain see only the skew of one
 # leaf net and the reconvergence credit of the rest. At each branch the
-# subtrees are visited from the latest clock arrival to the earliest, so that
-# a step from one subtree to the next mostly captures on an earlier clock
-# than it launches on, which is the safe direction for hold.
+# subtrees are visited from the latest clock arrival in them to the
+# earliest. The step from one subtree into the next still sees the tree's
+# skew, and hold repair takes those steps.
 proc clock_arrival {inst} {
   return [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
 }
 
+# Returns {latest order}: the latest clock arrival below the net, and its
+# flops in walk order
 proc tree_walk {net band} {
   set flops {}
   set subtrees {}
@@ -145,20 +113,24 @@ proc tree_walk {net band} {
   }
   foreach subnet $subtrees {
     if {$subnet eq "NULL"} continue
-    set order [tree_walk $subnet $band]
-    if {[llength $order]} {
-      lappend items [list [clock_arrival [lindex $order 0]] $order]
+    set item [tree_walk $subnet $band]
+    if {[llength [lindex $item 1]]} {
+      lappend items $item
     }
   }
+  if {![llength $items]} {
+    return [list 0.0 {}]
+  }
+  set items [lsort -real -decreasing -index 0 $items]
   set order {}
-  foreach item [lsort -real -decreasing -index 0 $items] {
+  foreach item $items {
     lappend order {*}[lindex $item 1]
   }
-  return $order
+  return [list [lindex $items 0 0] $order]
 }
 
 proc tree_order {port band} {
-  return [tree_walk [[$::block findBTerm $port] getNet] $band]
+  return [lindex [tree_walk [[$::block findBTerm $port] getNet] $band] 1]
 }
 
 # Stitching
