@@ -715,8 +715,9 @@ separate sign-off configuration.
 
 Each round may resize, swap Vt and insert buffers. It adds no flops, and it
 adds or moves at most 3% of the instances of each level, taps, fill and
-decap left out: 893 of the 29,779 in the routed base slice and 1,352 of the
-45,099 in the routed base top. Each round is proved equivalent to the frozen
+decap left out, counted on the routed base that the round starts from: in
+release 1.1, 893 of the 29,779 in the slice and 1,352 of the 45,099 in the
+top. Each round is proved equivalent to the frozen
 RTL. The port budgets of the home agent become 425 ps, and the insertion,
 skew and SLVT limits stay as in the base. Each round's record gives WNS and
 TNS before and after and the share of instances touched at each level.
@@ -729,50 +730,56 @@ top. Most of them serve the scan chains, whose steps were stitched by
 location across clock gates and leaf buffers, and the memory inputs. Release
 1.2 removes them at their causes in both revisions, with the RTL, netlist
 function, floorplan, macros, pins, power grid, port budgets and the number,
-ports and clock domains of the scan chains unchanged. The flow takes the
-rules below with ``make RECOVERY=1``, and release 1.1's flow stays the
-default until the recovered flow passes sign-off whole.
+ports and clock domains of the scan chains unchanged. Its base is a new
+layout with a new clock tree, and that tree is the one that the 940 MHz
+revision freezes. The flow takes the rules below with ``make RECOVERY=1``,
+and release 1.1's flow stays the default until the recovered flow passes
+sign-off whole.
 
-**Scan order.** The stitch stage orders each clock domain's flops in a
-serpentine over bands of the core, in which the flops behind one clock gate
-follow each other. Once the tree is built, and before any hold repair, the
-clock tree stage stitches every chain again. The domain's flops are taken in
-a depth-first walk of the built tree from the clock port. The flops of one
-leaf net follow each other, in a serpentine of their own, and leaves that
-share the deepest branch are neighbours. At each branch the subtrees are
-visited from the latest clock arrival to the earliest, so that a step from
-one subtree to the next mostly captures on an earlier clock than it
-launches on. The walk is cut into the domain's chains at equal lengths, as
-before (chain c of k holds flops cN/k to (c+1)N/k - 1 of N), and a
-synchronizer's first stage never ends a chain. Chain lengths and inversions
-stay those of the table in section Modes. The test program must take each
-chain's order from the netlist that is handed off, since the order is not
-part of the interface.
+**Scan order.** The stitch stage stitches the chains by location, as in
+release 1.1. Once the tree is built, and before any hold repair, the clock
+tree stage stitches every chain again. The domain's flops are taken in a
+depth-first walk of the built tree from the clock port, so the flops behind
+one clock gate follow each other, the flops of one leaf net follow each
+other in a serpentine of their own, and leaves that share the deepest
+branch are neighbours. At each branch the subtrees are visited from the
+latest clock arrival in them to the earliest. The walk is cut into the
+domain's chains at equal lengths, as before (chain c of k holds flops cN/k
+to (c+1)N/k - 1 of N), and a synchronizer's first stage never ends a chain.
+Chain lengths and inversions stay those of *Integration notes for the sparse
+coherence directory*, section Scan. The test program must take each chain's
+order from the netlist that is handed off, since the order is not part of
+the interface.
 
 A step inside one leaf sees only that leaf net's wire skew, about 1 ps, and
 the reconvergence credit of the whole tree above it. The flop's own
 clock-to-QN at FF (28 to 40 ps) then covers the 5 ps hold time, the 8 ps
-uncertainty and the 10 ps repair margin with no buffer. A step between two
-leaves under one branch sees the skew between them, up to about 14 ps on
-these trees, plus 5% of the uncommon insertion on each side, and only those
-steps can need a buffer.
+uncertainty and the 10 ps repair margin with no buffer. A step from one leaf
+or subtree into the next runs from the earliest flop of the one to the
+latest of the other, so it sees the skew of the tree between them, up to
+about 14 ps, plus 5% of the uncommon insertion on each side. Only those
+steps can need a buffer, and hold repair takes them.
 
-**Memory clocks.** Each clock pin of the top's memories (context, deferred and
-recall queue) hangs on the deepest ungated branch of the tree that at least
-half of its launching registers share, that is the registers in the fan-in of
-the inputs that are checked against that pin. It is reached through zero to
-six ``BUFx4f`` clock buffers, as many as bring its early arrival at FF
-closest to the median of those registers. At FF the first buffer moves the
-pin by 12 to 17 ps and each further one by about 8 ps, so the pin may land
-up to 6 ps from the median. A pin that already
-hangs on that branch within 6 ps of the median stays. Any other pin moves,
-unless every chain would leave it more than 6 ps further from the median
-than where the tree builder put it. A gated branch is never taken, so every
-memory keeps exactly the clock that it had. The
-shared branch leaves most of the insertion common to the launch and the
-capture, where the derates cancel, and this weighs more than the last
-picoseconds of arrival. The slice's SRAMs keep the builder's tree, since
-every path into them runs through 40 ps or more of logic.
+**Memory clocks.** The memories' views are typical only and ask 50 ps of hold
+at every input, so an input driven straight from a register (28 to 40 ps of
+clock-to-QN and a wire) needs hold buffers even with no skew: with the 8 ps
+uncertainty and the 10 ps margin it must arrive 68 ps after the clock. What
+the tree can do is keep the skew small and leave as much of the insertion as
+possible common to the launch and the capture, where the derates cancel.
+The tree builder gives the memories leaves of their own, which in release
+1.1 shared only the upper levels of the tree with their launching registers.
+In the recovered flow each memory clock pin, at both levels, hangs on the
+deepest ungated branch that at least half of its launching registers share,
+that is the registers in the fan-in of the inputs that are checked against
+that pin. It is reached through zero to six ``BUFx4f`` clock buffers, as many
+as bring its early arrival at FF closest to the median of those registers,
+each trial legalized before it is timed. At FF the first buffer moves the
+pin by about 16 to 18 ps and each further one by about 8 ps, so the pin may
+land up to 6 ps from the median. A pin that already hangs on that branch
+within 6 ps of the median stays. Any other pin moves, unless every chain
+would leave it more than 6 ps further from the median than where the tree
+builder put it. A gated branch is never taken, so every memory keeps
+exactly the clock that it had.
 
 **Hold repair.** Repair pads only the ends that miss the hold margin. Release
 1.1's repair also kept slack in hand beyond the margin at ends that already

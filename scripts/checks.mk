@@ -60,3 +60,21 @@ power-split:
 	@( $(call power_split,$(SLICE_SIGNOFF),dir_slice,core_clk); status=$$?; echo; \
 	$(call power_split,$(TOP_SIGNOFF),dir_top,core_clk link_clk,--block dir_slice=$(SLICE_SIGNOFF)) || status=1; \
 	exit $$status ) | tee $(OWN_CHECKS)/power_split-$(VARIANT).rpt
+
+# Hold slack of the flow's last repair, on the global-route stage's own
+# estimate at FF, against sign-off's FF extraction on the same endpoints
+.PHONY: hold-agreement hold-agreement-slice hold-agreement-top
+hold_agreement = @mkdir -p $(OWN_CHECKS)/hold_agreement && \
+	DESIGN=$(1) DB=$(2)/8_global_route.odb LIBS="$(FAST_LIBS) $(4)" SDC_FILE=constraints/$(1).func.sdc \
+	OUT=$(OWN_CHECKS)/hold_agreement/$(1)-$(VARIANT)-stage.tsv \
+	$(LAYOUT_TOOL) -threads 4 -no_splash -no_init -exit scripts/hold_endpoints.tcl 2>&1 | grep -E '^(PASS|FAIL)' && \
+	DESIGN=$(1) NETLIST=$(3)/layout/final.v SPEF=$(3)/parasitics/FF.spef LIBS="$(FAST_LIBS) $(4)" SDC_FILE=constraints/$(1).func.sdc \
+	OUT=$(OWN_CHECKS)/hold_agreement/$(1)-$(VARIANT)-signoff.tsv \
+	sta -no_init -exit scripts/hold_endpoints.tcl 2>&1 | grep -E '^(PASS|FAIL)' && \
+	python3 scripts/hold_agreement.py $(OWN_CHECKS)/hold_agreement/$(1)-$(VARIANT)-stage.tsv \
+	$(OWN_CHECKS)/hold_agreement/$(1)-$(VARIANT)-signoff.tsv | tee $(OWN_CHECKS)/hold_agreement/$(1)-$(VARIANT).rpt
+hold-agreement: hold-agreement-slice hold-agreement-top
+hold-agreement-slice:
+	$(call hold_agreement,dir_slice,$(CHECK_SLICE),$(SLICE_SIGNOFF),$(SLICE_MACRO_LIBS))
+hold-agreement-top:
+	$(call hold_agreement,dir_top,$(CHECK_TOP),$(TOP_SIGNOFF),$(TOP_MACRO_LIBS) $(SLICE)/views/dir_slice_FF.lib)
