@@ -5,12 +5,23 @@
 # derates on the rest cost hold slack at inputs that need 50 ps of hold.
 # Each clock pin is moved to the deepest ungated branch that most of its
 # launching registers share, through as many clock buffers as bring it
-# closest to their median arrival, and stays where it was if none comes
-# within the tolerance or closer. A gated branch is never taken, so every memory keeps exactly the
+# closest to their median arrival at both corners, and stays where it was if
+# none comes within the tolerance or closer. A gated branch is never taken, so every memory keeps exactly the
 # clock that it had.
 
 proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_min_rise]
+}
+
+proc pin_arrival_slow {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Distance from the launching registers' medians at both corners. A pin on a
+# long wire from a high branch can meet the median at FF and still come
+# early at SS, where cells slow down more than wires.
+proc arrival_error {name target target_slow} {
+  return [expr {max(abs([pin_arrival $name] - $target), abs([pin_arrival_slow $name] - $target_slow))}]
 }
 
 # Nets from the clock port down to the last one ahead of a clock gate
@@ -118,7 +129,7 @@ proc unhang_clock_pin {iterm cells} {
 
 proc align_memory_clocks {masters buffer most tolerance report_file} {
   set report [open $report_file w]
-  puts $report [format "%-52s %-5s %9s %9s %9s %7s %s" memory pin launches target before after buffers]
+  puts $report [format "%-52s %-5s %9s %9s %9s %9s %9s %7s %s" memory pin launches target before after "SS target" error buffers]
   set released {}
   set moved 0
   foreach inst [$::block getInsts] {
@@ -148,7 +159,10 @@ proc align_memory_clocks {masters buffer most tolerance report_file} {
       }
       set arrivals [lsort -real [lmap start $launches {pin_arrival $start}]]
       set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+      set arrivals [lsort -real [lmap start $launches {pin_arrival_slow $start}]]
+      set target_slow [lindex $arrivals [expr {[llength $arrivals] / 2}]]
       set before [pin_arrival "$name/$pin"]
+      set before_error [arrival_error "$name/$pin" $target $target_slow]
 
       # Deepest ungated net that most launching registers share
       set paths {}
@@ -167,38 +181,39 @@ proc align_memory_clocks {masters buffer most tolerance report_file} {
       if {$anchor eq ""} {
         error "$name/$pin: its launching registers share no ungated clock net"
       }
-      if {[lsearch -exact [ungated_path $iterm] $anchor] >= 0 && abs($before - $target) <= $tolerance} {
-        puts $report [format "%-52s %-5s %9d %9.1f %9.1f %9.1f %7s" $name $pin [llength $launches] $target $before $before within]
+      if {[lsearch -exact [ungated_path $iterm] $anchor] >= 0 && $before_error <= $tolerance} {
+        puts $report [format "%-52s %-5s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %7s" $name $pin [llength $launches] $target $before $before $target_slow $before_error within]
         continue
       }
 
       # Chain length with the arrival closest to the target
       set old [$iterm getNet]
-      set best [list keep [expr {$before > $target ? $before + $tolerance : $before - $tolerance}]]
+      set best [list keep $before [expr {$before_error + $tolerance}]]
       set trials {}
       for {set count 0} {$count <= $most} {incr count} {
         set cells [hang_clock_pin $iterm $anchor $count $buffer memclk_${moved}]
         detailed_placement
         estimate_parasitics -placement
         set arrival [pin_arrival "$name/$pin"]
-        lappend trials [format %.1f $arrival]
-        if {abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-          set best [list $count $arrival]
+        set error [arrival_error "$name/$pin" $target $target_slow]
+        lappend trials [format %.1f/%.1f $arrival $error]
+        if {$error < [lindex $best 2]} {
+          set best [list $count $arrival $error]
         }
         unhang_clock_pin $iterm $cells
       }
-      lassign $best count arrival
+      lassign $best count arrival error
       if {$count eq "keep"} {
         $iterm connect $old
         estimate_parasitics -placement
-        puts $report [format "%-52s %-5s %9d %9.1f %9.1f %9.1f %7s  trials %s" $name $pin [llength $launches] $target $before $before kept $trials]
+        puts $report [format "%-52s %-5s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %7s  trials %s" $name $pin [llength $launches] $target $before $before $target_slow $before_error kept $trials]
         continue
       }
       hang_clock_pin $iterm $anchor $count $buffer memclk_${moved}
       detailed_placement
       lappend released $old
       incr moved
-      puts $report [format "%-52s %-5s %9d %9.1f %9.1f %9.1f %7d  trials %s" $name $pin [llength $launches] $target $before $arrival $count $trials]
+      puts $report [format "%-52s %-5s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %7d  trials %s" $name $pin [llength $launches] $target $before $arrival $target_slow $error $count $trials]
     }
   }
   close $report

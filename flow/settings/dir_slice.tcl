@@ -68,12 +68,6 @@ set clock_layers M5-M6
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 12
-# The recovered flow hangs each SRAM's clock pin on the branch that most of
-# its launching registers share (the top's settings give the reason)
-set memory_clock_masters {fakeram_256x128}
-set memory_clock_buffer BUFx4f_ASAP7_75t_L
-set memory_clock_most 6
-set memory_clock_tolerance 6.0
 # Hold slack kept at both corners, in ps
 set hold_margin 10
 
