@@ -299,3 +299,101 @@ The 900 MHz base was read again once it had passed sign-off, before the
        the flat timing check's ``scan_en`` items, run record *Timing of
        scan_en in shift mode*
      - passes (+4,565 ps to the link chain at SS, both revisions)
+
+Review of the hold recovery
+---------------------------
+
+The plan for release 1.2 (*Specification of the sparse coherence directory*,
+section Hold recovery) was reviewed against the requirements and the plan
+alone, with read-only sessions on the first recovered layouts. The findings
+and what became of them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - The plan moved the memories' clock pins to cure a skew of about
+       37 ps, but that figure leaves out the reconvergence credit. On
+       ``write_data_q[30]`` to ``u_context_memory.u_macro/wdata_in[30]`` the
+       two share the tree down to a leaf buffer and the credit of 24.8 ps
+       leaves about 4 ps of skew, yet the path still needs two buffers
+       (6.1 ps without them), because the typical-only view asks 50 ps of
+       hold at every input.
+     - medium
+     - The plan names the 50 ps hold as the cause and keeps the move for
+       what it can do, the common part of the tree. The recovered top's
+       SRAM inputs keep the buffers that the 68 ps need.
+     - run record *Hold recovery*, ``make hold-buffers``
+     - recorded
+   * - 2
+     - The specification freezes the clock tree for the 940 MHz revision,
+       and the plan rebuilds it.
+     - medium
+     - Release 1.2 is a new base with a new tree, and that tree is the one
+       that its 940 MHz revision freezes. The specification says so.
+     - sign-off's ``frozen`` check of ``dir_slice-eco940`` and
+       ``dir_top-eco940`` against the recovered base
+     - fixed
+   * - 3
+     - The slice's SRAMs were left on the builder's tree because every path
+       into them runs through 40 ps of logic. On ``s2_word[380]`` to
+       ``g_memory[2].u_sram.u_macro/wd_in[124]`` the logic holds 48 ps, but
+       the SRAM shares only the first level of the tree with its launch,
+       and the path meets hold by 4.0 ps without its two buffers.
+     - low
+     - The specification gives the real requirement, about 57 ps of data
+       path from the register, and hold repair pads the inputs that have
+       less. The memory clock rule was tried on the slice's SRAMs and
+       freed 67 buffers, but it hung one SRAM next to the root, early at
+       SS by about 50 ps, and the top's flat skew went to 116.6 ps (limit
+       100 ps). The slice keeps the builder's tree, and the rule now
+       judges both corners.
+     - run record *Hold recovery*, ``make hold-buffers``, own check
+       ``clock-insertion``
+     - recorded (79 SRAM-input buffers in the slice)
+   * - 4
+     - At each branch the subtrees were said to be visited so that a step
+       mostly captures on an earlier clock, but a step runs from the
+       earliest flop of one subtree to the latest of the next: 78 of 92
+       such steps in the slice and 47 of 123 in the top capture later, by up
+       to 10.9 ps. A subtree was also keyed by its first flop, not its
+       latest.
+     - low
+     - The plan says that these steps see the tree's skew and are left to
+       repair, and each subtree is keyed by its latest arrival.
+     - ``make hold-buffers`` (scan Q to SI class)
+     - fixed
+   * - 5
+     - The first buffer of a memory clock chain moves the pin by about
+       17 ps, not 8 to 12, and trials stood unlegalized on the anchor's
+       driver, so their arrivals did not rise steadily (245.7, 256.6,
+       250.8 ps).
+     - low
+     - Each trial is legalized before it is timed, and the plan gives the
+       measured steps.
+     - the tree stage's report ``7_memory_clocks.rpt``
+     - fixed
+   * - 6
+     - The touch budget of 893 and 1,352 instances belongs to release 1.1's
+       base. The recovered top counts 43,335 instances, and the round's
+       fixed limit of 1,300 came to 2.9999% of it.
+     - low
+     - The round's limit is 3% of the logic instances of the base that it
+       starts from, counted as the touch check counts them.
+     - ``make touched-eco940``
+     - fixed
+   * - 7
+     - The plan cited a chain table in section Modes, which has none, and a
+       run record that did not exist yet.
+     - low
+     - The citation names *Integration notes for the sparse coherence
+       directory*, section Scan, and the record was written.
+     - this document set
+     - fixed

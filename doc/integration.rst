@@ -617,8 +617,14 @@ The block has 20 scan chains, and none mixes clock domains. Chain c of slice
 s is chain 4s + c of the block, so chains 0 to 15 run through the four
 slices. Every chain's ports are on the west edge. The lengths below are those
 of the routed netlists of the base, from the scan shift check that ``make
-signoff`` runs (record *Whole sign-off of both levels*, 26 of 26 checks
-passed). An inverting chain gives out the complement of what was shifted in.
+signoff`` runs (26 of 26 checks passed). An inverting chain gives out the
+complement of what was shifted in.
+
+From release 1.2 each chain follows the built clock tree (*Specification of
+the sparse coherence directory*, section Hold recovery), so the order of the
+flops along a chain differs from release 1.1's while the lengths, ports and
+inversions stay. The test program must take each chain's order from the
+hand-off netlist of the release it tests.
 
 .. list-table::
    :header-rows: 1
