@@ -68,8 +68,9 @@ all: detail-slice
 SLICE := $(BUILD)/dir_slice
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 SLICE_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef
-# Release 1.2's hold recovery: RECOVERY=1 until it passes sign-off whole
-RECOVERY ?= 0
+# Release 1.2's hold recovery; RECOVERY=0 gives release 1.1's flow and
+# layouts, byte for byte
+RECOVERY ?= 1
 RECOVERY_ENV := $(if $(filter 1,$(RECOVERY)),FLOW_RECOVERY=1)
 SLICE_LAYOUT_ENV = DESIGN=dir_slice SETTINGS=flow/settings/dir_slice.tcl $(RECOVERY_ENV) \
 	SDC_FILE=constraints/dir_slice.func.sdc SDC_SCAN_FREE=1 \

@@ -732,9 +732,9 @@ location across clock gates and leaf buffers, and the memory inputs. Release
 function, floorplan, macros, pins, power grid, port budgets and the number,
 ports and clock domains of the scan chains unchanged. Its base is a new
 layout with a new clock tree, and that tree is the one that the 940 MHz
-revision freezes. The flow takes the rules below with ``make RECOVERY=1``,
-and release 1.1's flow stays the default until the recovered flow passes
-sign-off whole.
+revision freezes. The flow takes the rules below by default
+(``RECOVERY=1``), and ``make RECOVERY=0`` gives release 1.1's flow and
+layouts.
 
 **Scan order.** The stitch stage stitches the chains by location, as in
 release 1.1. Once the tree is built, and before any hold repair, the clock
@@ -768,18 +768,29 @@ the tree can do is keep the skew small and leave as much of the insertion as
 possible common to the launch and the capture, where the derates cancel.
 The tree builder gives the memories leaves of their own, which in release
 1.1 shared only the upper levels of the tree with their launching registers.
-In the recovered flow each memory clock pin, at both levels, hangs on the
-deepest ungated branch that at least half of its launching registers share,
-that is the registers in the fan-in of the inputs that are checked against
-that pin. It is reached through zero to six ``BUFx4f`` clock buffers, as many
-as bring its early arrival at FF closest to the median of those registers,
-each trial legalized before it is timed. At FF the first buffer moves the
-pin by about 16 to 18 ps and each further one by about 8 ps, so the pin may
-land up to 6 ps from the median. A pin that already hangs on that branch
+In the recovered flow each clock pin of the top's memories (context,
+deferred and recall queue) hangs on the deepest ungated branch that at least
+half of its launching registers share, that is the registers in the fan-in
+of the inputs that are checked against that pin. It is reached through zero
+to six ``BUFx4f`` clock buffers, as many as bring it closest to those
+registers' median at both corners, the early arrival at FF and the late one
+at SS, each trial legalized before it is timed. At FF the first buffer moves
+the pin by about 16 to 18 ps and each further one by about 8 ps, so the pin
+may land up to 6 ps from the median. A pin that already hangs on that branch
 within 6 ps of the median stays. Any other pin moves, unless every chain
 would leave it more than 6 ps further from the median than where the tree
 builder put it. A gated branch is never taken, so every memory keeps
-exactly the clock that it had.
+exactly the clock that it had. Both corners count because a pin on a long
+wire from a high branch can meet the median at FF and still come early at
+SS, where cells slow down more than wires.
+
+The slice's SRAMs keep the builder's tree. Their launching registers
+spread over the whole slice, so the branch that half of them share lies
+next to the root. Hung there with no buffer, one SRAM met the median at FF
+but came about 50 ps early at SS, which widened the slice view's insertion
+and took the top's flat skew to 116.6 ps against the limit of 100 ps. A
+slice SRAM input needs about 57 ps of data path from its register, and
+hold repair pads the ones that have less.
 
 **Hold repair.** Repair pads only the ends that miss the hold margin. Release
 1.1's repair also kept slack in hand beyond the margin at ends that already

@@ -29,8 +29,8 @@ if {![info exists ::env(INPUT_DB)]} {
 
 source $::env(SETTINGS)
 
-# Hold recovery of release 1.2, behind a setting until it passes sign-off
-# whole; the tool's own repair options come from its hook.
+# Hold recovery of release 1.2, unless the make flow passes RECOVERY=0 for
+# release 1.1's; the tool's own repair options come from its hook.
 set recovery [expr {[info exists ::env(FLOW_RECOVERY)] && $::env(FLOW_RECOVERY) eq "1"}]
 set hold_repair_options {}
 if {[info exists ::env(LAYOUT_HOOK)]} {
