@@ -78,6 +78,14 @@ expect fail timing_unannotated '1 unannotated and 0 partially' timing $here/tiny
 expect fail timing_unconstrained 'FAIL tiny unconstrained.sdc: unconstrained endpoints' timing "$work/unconstrained.sdc" $here/tiny.spef 1e9
 expect fail timing_empty_sdc 'FAIL tiny empty.sdc: unconstrained endpoints' timing "$work/empty.sdc" $here/tiny.spef 1e9
 expect fail timing_slack_off 'ps against .* ps at sign-off' timing $here/tiny.sdc $here/tiny.spef 1.0
+# Sign-off's effective SDC of a corner names the reference register of each
+# clock; one that the hand-off SDC doesn't reference fails the read-back
+mkdir -p "$work/timing/func/SS"
+echo 'set_input_delay 0.0 -clock [get_clocks {other_clk}] -min -add_delay -reference_pin [get_pins {r1/CLK}] [get_ports {d}]' \
+  > "$work/timing/func/SS/effective.sdc"
+expect fail timing_reference_missing 'the hand-off SDC has no reference register for other_clk' \
+  timing $here/tiny.sdc $here/tiny.spef 1e9
+rm -r "$work/timing"
 # The timer passes no rising edge through a clock gate whose SE is held high,
 # so the register behind it is left unclocked, and the read-back must say so
 netlist=$here/tiny_gated.v expect fail timing_gate_held 'FAIL tiny tiny_gated.sdc: unconstrained endpoints' \
