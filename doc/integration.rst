@@ -10,12 +10,13 @@ for flat timing and for checks at the chip level. The protocol at the ports,
 and the rules that the home agent, the agents and the link layer must keep,
 are in *Interface of the sparse coherence directory*.
 
-These notes describe release 1.1, commit ``dd32e8f``, whose ``make signoff``
+These notes describe release 1.2, commit ``947c9de``, whose ``make signoff``
 run from a clean checkout gave SIGNOFF PASS under the release bars for both
 levels of both revisions, ended with every step passed and built every view
-below (run record *Release 1.1*). Release 1.1 has the same layouts as
-release 1.0 and differs in the shift-mode constraints of the top (section
-Scan).
+below (run record *Release 1.2*). Release 1.2 has new layouts of both levels,
+with most of release 1.1's hold buffers taken out (*Specification of the
+sparse coherence directory*, section Hold recovery), and the same RTL, pins,
+outlines, ports and constraints.
 
 Two revisions are delivered. Both have the same RTL, netlist function, clock
 tree, floorplan, macros, pins and outline, so every table of outline, pins
@@ -40,15 +41,14 @@ and layers below holds for both.
      - 940 MHz (1,064 ps)
      - 1.0 GHz
      - top
-     - one timing ECO round on the base layouts, in which 296 LVT cells of
-       the slice and 5 of the top were swapped to their SLVT twins, proved
+     - one timing ECO round on the base layouts, in which 140 LVT cells of
+       the slice and 1 of the top were swapped to their SLVT twins, proved
        equivalent to the RTL
      - ``dir_slice-eco940`` and ``dir_top-eco940``, both SIGNOFF PASS
 
 Every figure below names the run that made it. The sign-off runs are those
 recorded in ``runs/signoff.csv``. The project's own checks ran on the same
-layouts, for ``base`` as recorded in *Whole sign-off of both levels* and for
-``eco940`` as recorded in *940 MHz revision, ECO round 1*.
+layouts in the same ``make signoff`` run (run record *Release 1.2*).
 
 Sign-off results
 ----------------
@@ -72,29 +72,29 @@ Sign-off results
      - 1,064 ps
      - 1,064 ps
    * - setup WNS at SS, both modes
-     - +57.5 ps
-     - +90.1 ps
-     - +51.4 ps
-     - +62.1 ps
+     - +48.4 ps
+     - +104.4 ps
+     - +50.3 ps
+     - +67.5 ps
    * - hold WNS at FF, both modes
-     - +8.6 ps
-     - +8.5 ps
-     - +8.6 ps
-     - +8.5 ps
+     - +9.1 ps
+     - +7.8 ps
+     - +9.1 ps
+     - +7.8 ps
    * - instances touched by the ECO
      - 
      - 
-     - 296 of 29,779 (0.99%)
-     - 5 of 45,099 (0.01%)
+     - 140 of 28,441 (0.49%)
+     - 1 of 43,648 (0.002%)
    * - power at TT, workload
-     - 35.08 mW
-     - 170.26 mW
+     - 35.09 mW
+     - 170.17 mW
      - 35.92 mW
-     - 174.57 mW
+     - 174.46 mW
    * - static IR drop on ``VDD``
-     - 0.39%
+     - 0.47%
      - 1.56%
-     - 0.41%
+     - 0.50%
      - 1.59%
 
 Each top run takes the slice's run of the same revision for its ``levels``
@@ -111,14 +111,14 @@ The project's own checks read both levels together:
      - ``base``
      - ``eco940``
    * - flat timing, ``func`` (``flat-timing``)
-     - setup +53.0 ps at SS, hold +8.5 ps at FF
-     - setup +49.1 ps at SS, hold +8.5 ps at FF
+     - setup +47.3 ps at SS, hold +7.0 ps at FF
+     - setup +47.3 ps at SS, hold +7.0 ps at FF
    * - flat timing, ``shift``
-     - setup +4,020.6 ps at SS, hold +8.5 ps at FF
+     - setup +4,062.3 ps at SS, hold +7.0 ps at FF
      - the same
    * - ``scan_en`` from its port in ``shift``
-     - core-clock enables +4,020.5 ps setup at SS, +31.2 ps hold at FF;
-       link-clock chain +4,567.5 ps against the 10 ns shift bound
+     - core-clock enables +4,062.3 ps setup at SS, +157.2 ps hold at FF;
+       link-clock chain +4,589.9 ps against the 10 ns shift bound
      - the same
    * - clock insertion and skew (``clock-insertion``)
      - 11 of 11 items pass
@@ -749,30 +749,30 @@ levels* and *940 MHz revision, ECO round 1*).
      - ``dir_top-base``, slices included
      - ``dir_top-eco940``, slices included
    * - total
-     - 35.08 mW
+     - 35.09 mW
      - 35.92 mW
-     - 170.26 mW
-     - 174.57 mW
+     - 170.17 mW
+     - 174.46 mW
    * - macros
-     - 27.82 mW (five 256x128 SRAMs)
+     - 27.83 mW (five 256x128 SRAMs)
      - 28.37 mW
-     - 160.01 mW (four slices and three two-port SRAMs)
-     - 163.89 mW
+     - 160.05 mW (four slices and three two-port SRAMs)
+     - 163.92 mW
    * - clock tree
      - 2.39 mW
      - 2.50 mW
-     - 3.79 mW
-     - 3.95 mW
+     - 3.69 mW
+     - 3.84 mW
    * - other sequential cells
      - 3.58 mW
      - 3.73 mW
      - 3.94 mW
-     - 4.11 mW
+     - 4.10 mW
    * - combinational cells
-     - 1.29 mW
+     - 1.30 mW
      - 1.32 mW
-     - 2.52 mW
-     - 2.62 mW
+     - 2.50 mW
+     - 2.60 mW
    * - leakage, included above
      - 0.69 mW
      - 0.70 mW
@@ -831,13 +831,13 @@ revisions keep these limits.
      - ``dir_top`` (limit 2.0%)
      - sum (limit 3%)
    * - ``VDD``, ``base``
-     - 0.39% (2.71 mV at a leaf clock buffer)
+     - 0.47% (3.32 mV at a leaf clock buffer)
      - 1.56% (10.9 mV at ``u_slice3``)
-     - 1.94%
+     - 2.03%
    * - ``VDD``, ``eco940``
-     - 0.41% (2.84 mV at the same buffer)
+     - 0.50% (3.47 mV at the same buffer)
      - 1.59% (11.2 mV at the same point)
-     - 2.00%
+     - 2.09%
    * - ``VSS``, ``base``
      - 0.36%
      - 1.36%
@@ -861,18 +861,16 @@ revisions. The ECO uses Vt swaps, so the share is the figure to watch.
      - ``base``
      - ``eco940``
      - limit
-   * - ``dir_slice``, 29,779 cells
-     - 0.65%
-     - 1.65%
+   * - ``dir_slice``, 28,441 cells
+     - 1.2%
+     - 1.7%
      - 28%
-   * - ``dir_top``, 45,099 cells
-     - 4.60%
-     - 4.61%
+   * - ``dir_top``, 43,648 cells
+     - 5.4%
+     - 5.4%
      - 28%
 
-The shares are those of the level figures check on each revision, which
-prints them to a tenth of a point, given here to two decimals as in the
-record *940 MHz revision, ECO round 1*.
+The shares are those of the level figures check on each revision.
 
 Estimates and what is not checked
 ---------------------------------

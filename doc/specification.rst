@@ -716,8 +716,8 @@ separate sign-off configuration.
 Each round may resize, swap Vt and insert buffers. It adds no flops, and it
 adds or moves at most 3% of the instances of each level, taps, fill and
 decap left out, counted on the routed base that the round starts from: in
-release 1.1, 893 of the 29,779 in the slice and 1,352 of the 45,099 in the
-top. Each round is proved equivalent to the frozen
+release 1.2, 853 of the 28,441 in the slice and 1,309 of the 43,648 in the
+top (893 of 29,779 and 1,352 of 45,099 in release 1.1). Each round is proved equivalent to the frozen
 RTL. The port budgets of the home agent become 425 ps, and the insertion,
 skew and SLVT limits stay as in the base. Each round's record gives WNS and
 TNS before and after and the share of instances touched at each level.

@@ -4,8 +4,9 @@ Hold recovery
 Release 1.1's routed base carried 1,695 hold buffers in the slice and 2,931
 in the top (run record *Hold buffers of the base*). Release 1.2 takes them
 out at their causes with the rules of *Specification of the sparse coherence
-directory*, section Hold recovery, behind ``make RECOVERY=1`` until the
-recovered flow passed sign-off whole. The RTL, floorplan, macros, pins,
+directory*, section Hold recovery. They stood behind a setting until the
+recovered flow passed sign-off whole and are now the default; ``make
+RECOVERY=0`` gives release 1.1's flow. The RTL, floorplan, macros, pins,
 grid, budgets and chains (count, ports, domains, lengths) are unchanged, and
 the pins of the recovered DEFs are byte for byte those of release 1.1. With
 ``RECOVERY=0`` the flow of commit ``786235a`` still gives release 1.1's final
@@ -25,20 +26,20 @@ yet the repair buffered 61 of them, up to 18 ps. At global routing none was
 under the margin (worst 12.65 ps), and the repair still added 489 buffers,
 150 of them at SRAM inputs. The router's hold repair keeps slack in hand
 beyond the margin at ends that already meet it, unless it is told to pad
-only the ends that miss it. The same session with that option added 7 and
-0 SRAM buffers (91 in all at global routing)::
-
-    default            TRY two10: hold cells 489 sram 150
-    missed ends only   TRY two10missed: hold cells 91 sram 0
-
-A one-corner session padded the same way (65 SRAM buffers at the tree), so
-the two corners in one session are not the cause. The stage's estimate and
+only the ends that miss it. With that option the same repairs buffered 7
+SRAM inputs at the tree and none at global routing (91 buffers in all
+there, against 489). A one-corner session padded the same way (65 SRAM
+buffers at the tree), so the two corners in one session are not the
+cause. These figures come from scratch sessions on release 1.1's stage
+databases, which ran each stage's repair with and without the option and
+are not kept in the repository. The stage's estimate and
 sign-off agree on those paths (section Hold margin).
 
 **Scan steps crossed leaves.** Stitched by location, consecutive flops sat
 under different clock gates and leaf buffers. On release 1.1's top placement
 the tree stage added 965 buffers whose chains end at an ``SI`` pin. With the
-chains stitched again along the built tree, the same stage added 10.
+chains stitched again along the built tree, the same stage added 10 (a
+scratch run of the tree stage on that placement).
 
 **Memory inputs need 68 ps.** The memories' views ask 50 ps of hold at
 every input. With the 8 ps uncertainty and the 10 ps margin a register
@@ -46,9 +47,9 @@ driving a memory input directly (28 to 40 ps of clock-to-QN) needs buffers
 even with no skew. Release 1.1's figure of 37 ps of skew (median, derates
 included) leaves out the reconvergence credit, which takes most of it back
 where the memory and its launching registers share the tree. On the
-recovered top the nominal early arrival of every memory clock pin lay
-within 4 ps of its launching registers' median before the move; what the
-move adds is the common part of the tree.
+recovered top the early arrival of every memory clock pin at FF lay 3 to
+7 ps after its launching registers' median before the move; what the move
+adds is the common part of the tree.
 
 Attempts
 --------
@@ -84,8 +85,8 @@ Attempts
      - memory pins judged at both corners; the slice's SRAMs on the
        builder's tree
      - 375 / 1,294
-     - see section Sign-off
-     - see section Sign-off
+     - 35.093 / 170.175
+     - every check passes; the slice's power misses by 0.011 mW
 
 Attempt 1 passed every sign-off check of ``dir_slice-base`` and
 ``dir_top-base`` but the record, and the own checks of the base (scan shift
@@ -304,3 +305,94 @@ that followed the new chain order, whose wires added 3,242 um (0.95%). In
 attempt 2 the same slice with one SRAM clock moved drew 35.078 mW, under
 release 1.1's, which shows how small the swing is. The top draws less than
 release 1.1 with its slices included.
+
+Sign-off
+--------
+
+Release 1.1 against release 1.2, from the sign-off runs recorded in
+runs/signoff.csv (``--record`` runs on the layouts of commit ``5486996``, which
+the release run of ``947c9de`` rebuilt byte for byte; run record *Release 1.2*)
+and the own checks of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice base
+     - top base
+     - slice 940 MHz
+     - top 940 MHz
+   * - cells, routed
+     - 29,779 / 28,441
+     - 45,099 / 43,648
+     - 29,779 / 28,441
+     - 45,099 / 43,648
+   * - hold buffers
+     - 1,695 / 375
+     - 2,931 / 1,294
+     - 1,695 / 375
+     - 2,931 / 1,294
+   * - cell area (um2)
+     - 4,585.6 / 4,485.7
+     - 6,552.6 / 6,430.9
+     - 4,585.6 / 4,485.7
+     - 6,552.6 / 6,430.9
+   * - wire length (um)
+     - 339,688 / 342,930
+     - 423,882 / 425,119
+     - the same
+     - the same
+   * - power at TT (mW)
+     - 35.082 / 35.093
+     - 170.258 / 170.175
+     - 35.916 / 35.923
+     - 174.566 / 174.459
+   * - setup WNS at SS (ps), TNS
+     - +57.5 / +48.4, 0
+     - +90.1 / +104.4, 0
+     - +51.4 / +50.3, 0
+     - +62.1 / +67.5, 0
+   * - hold WNS at FF (ps)
+     - +8.6 / +9.1
+     - +8.5 / +7.8
+     - +8.6 / +9.1
+     - +8.5 / +7.8
+   * - SLVT share
+     - 0.7% / 1.2%
+     - 4.6% / 5.4%
+     - 1.6% / 1.7%
+     - 4.6% / 5.4%
+   * - static IR drop, VDD
+     - 0.39% / 0.47%
+     - 1.56% / 1.56%
+     - 0.41% / 0.50%
+     - 1.59% / 1.59%
+   * - ECO instances touched
+     -
+     -
+     - 296 / 140
+     - 5 / 1
+
+Flat across the hierarchy (own checks): core insertion 431 / 482.6 ps and
+skew 34 / 67.3 ps against 595 and 100 ps; link insertion 157 / 163.1 ps and
+skew 10 / 7.3 ps against 350 and 80 ps; setup at SS +53.0 / +47.3 ps (base)
+and +49.1 / +47.3 ps (940 MHz), hold at FF +8.5 / +7.0 ps in both.
+
+The 940 MHz round on the recovered base swapped 140 LVT cells of the slice
+and 1 of the top to SLVT (limits 853 and 1,309, 3% of each base). Before the
+round the slice missed 940 MHz by 6.2 ps (TNS -6.2 ps) on the extracted
+layout and the top met it by 49.8 ps; after it they met it by 50.1 and
+58.9 ps, with hold unchanged at 10.1 and 7.3 ps. Both rounds are proved
+equal to the frozen RTL (eqcheck, exit 0 at each level).
+
+Not checked
+-----------
+
+- The slice's memory rule of attempt 2 was not tried with the both-corner
+  judgement, since the branch that its launching registers share lies at
+  the root.
+- The port-input buffers were left alone: their 0 ps minimum is locked.
+- The shift mode's hold at FF was read with ``scan_en`` free in the flow's
+  SDC (the hold agreement) and in sign-off's own shift mode; no separate
+  look at the shift-mode clock-gate arcs was taken.
+- The SRAM figures rest on typical-only views and are estimates.

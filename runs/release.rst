@@ -1,3 +1,95 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ``947c9de``. We cloned it into an empty folder beside
+the project's own checkout, linked its build/ to an empty folder under
+/var/cache, and ran
+
+    make signoff SIGNOFF_FLAGS=--release
+
+which rebuilt both levels of both revisions from the committed files with the
+hold recovery, the flow's default from this release on, ran ``signoff run
+--release`` on each level and revision, the own checks of each revision, the
+ECO's equivalence proofs and touch counts, and the hand-off views of both
+revisions. It took 1 h 12 min of wall time on 15 cores and ended with
+``make signoff: every step passed``. The final DEFs of all four layouts are
+byte for byte those on which runs/signoff.csv was recorded (run record *Hold
+recovery*, section Sign-off), and the ``record`` check of each run found its
+figures equal.
+
+Verdicts::
+
+    SIGNOFF PASS dir_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dir_slice-eco940: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-eco940: 31 passed; not applicable: antenna, rebuilt, faults
+    make signoff: every step passed
+
+Both hand-off manifests name commit ``947c9de``.
+
+What changed from release 1.1 is the layout flow (scan chains stitched again
+along the built tree, the top's memory clock pins on the branch shared with
+their launching registers, hold repair that pads only the ends under its
+margin), the ECO round's limits, a fixed time stamp in the GDS, the top's pin
+rule for the link chain's scan pins, and the hand-off read-back, which now
+allows for the reference register of the port budgets. The RTL, the
+testbench, the constraints and the locked limits are unchanged.
+
+Figures that moved are given as 1.1 / 1.2.
+
+===========================  ==================  ===================  ==================  ===================
+figure                       dir_slice-base      dir_top-base         dir_slice-eco940    dir_top-eco940
+===========================  ==================  ===================  ==================  ===================
+cells, routed                29,779 / 28,441     45,099 / 43,648      29,779 / 28,441     45,099 / 43,648
+hold buffers                 1,695 / 375         2,931 / 1,294        1,695 / 375         2,931 / 1,294
+cell area (um2)              4,585.6 / 4,485.7   6,552.6 / 6,430.9    4,585.6 / 4,485.7   6,552.6 / 6,430.9
+wire length (um)             339,688 / 342,930   423,882 / 425,119    339,688 / 342,930   423,882 / 425,119
+setup WNS, SS                +57.5 / +48.4 ps    +90.1 / +104.4 ps    +51.4 / +50.3 ps    +62.1 / +67.5 ps
+hold WNS, FF                 +8.6 / +9.1 ps      +8.5 / +7.8 ps       +8.6 / +9.1 ps      +8.5 / +7.8 ps
+shift setup WNS, SS          +2,618.7 /          +4,008.4 /           +2,618.7 /          +4,008.4 /
+                             +2,613.5 ps         +4,053.3 ps          +2,613.5 ps         +4,053.3 ps
+power at TT, workload        35.082 / 35.093 mW  170.258 / 170.175    35.916 / 35.923 mW  174.566 / 174.459
+                                                 mW                                       mW
+static IR drop, VDD          0.39% / 0.47%       1.56%                0.41% / 0.50%       1.59%
+===========================  ==================  ===================  ==================  ===================
+
+The own checks and steps of ``make signoff``:
+
+==========================  =====================================  =====================================
+check                       base                                   eco940
+==========================  =====================================  =====================================
+scan shift                  26 passed                              26 passed
+unknown values after reset  pass                                   pass
+clock insertion and skew    11 passed (core 482.6 / 67.3 ps, was   11 passed, the same figures
+                            431 / 34; link 163.1 / 7.3 ps)
+flat timing                 22 of 22 (setup +47.3 ps SS, hold      22 of 22 (setup +47.3 ps SS, hold
+                            +7.0 ps FF, ``scan_en`` to the link    +7.0 ps FF)
+                            chain +4,589.9 ps)
+level figures               8 passed (IR sum 2.03%)                6 passed (IR sum 2.09%)
+ECO equivalence             \                                      both levels equivalent, exit 0
+ECO touch count             \                                      slice 140 (0.49%), top 1 (0.002%)
+hand-off views              68 files, 19 read-back checks pass     68 files, 19 read-back checks pass
+==========================  =====================================  =====================================
+
+The slice draws 0.011 mW more than in release 1.1 in the base and 0.007 mW
+more at 940 MHz, the one target of the hold recovery that is missed (run
+record *Hold recovery*, section Power).
+
+CI from an emptied environment: a clean clone of ``947c9de`` ran ``env -i
+PATH=$PATH HOME=<empty folder> bash .ci/run`` with exit 0 in 21 min 11 s,
+at the lowest CPU priority beside the release run. The unit benches, the
+script tests (the power split's and the hand-off read-back's new cases
+included), slice synthesis and placement, equivalence, the floorplan and
+unknown-value checks, top synthesis and sign-off's source and early checks
+all passed.
+
+Not run or not applicable: ``--record`` can't go with ``--release``, so all
+four runs were recorded by whole runs in the working checkout before
+(SIGNOFF PASS on all four). ``make plru-proof`` was not run again, since
+the slice's RTL and bench are unchanged. ASAP7 has no antenna rules and no
+LVS deck with device extraction, the DRC deck runs on sampled windows, and
+the SRAM and regfile views are typical only.
+
 Release 1.1
 ===========
 

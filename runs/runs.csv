@@ -44,3 +44,11 @@ release11_slice_base,dir_slice,release sign-off,10,57.53,0,8.64,0,0,4585.6,29779
 release11_top_base,dir_top,release sign-off,10,90.06,0,8.53,0,0,6552.6,45099,make signoff from a clean checkout of dd32e8f; SIGNOFF PASS under --release; shift bound 10 ns; scan_en to link chain +4565 ps
 release11_slice_eco940,dir_slice,release sign-off 940 MHz,10,51.4,0,8.64,0,0,4585.6,29779,make signoff from a clean checkout of dd32e8f; SIGNOFF PASS under --release; mutants 29/30 and 20/20
 release11_top_eco940,dir_top,release sign-off 940 MHz,10,62.11,0,8.53,0,0,6552.6,45099,make signoff from a clean checkout of dd32e8f; SIGNOFF PASS under --release; make signoff: every step passed
+recovery1_slice_base,dir_slice,sign-off,10,,0,8.23,0,0,4469.7,28431,hold recovery attempt 1 (record Hold recovery); SIGNOFF FAIL on record only; power 35.202 mW over release 1.1
+recovery1_top_base,dir_top,sign-off,10,110.01,0,5.92,0,0,6341.6,43335,hold recovery attempt 1; SIGNOFF FAIL on levels and record; power 170.312 mW
+recovery2_slice_base,dir_slice,sign-off,10,65.78,0,9.53,0,0,4474.7,28370,hold recovery attempt 2; SIGNOFF PASS; power 35.078 mW
+recovery2_top_base,dir_top,sign-off,10,72.06,0,9.37,0,0,6358.9,42965,hold recovery attempt 2; SIGNOFF PASS; own checks failed: flat skew 116.6 ps and flat hold -7.5 ps
+release12_slice_base,dir_slice,release sign-off,10,48.37,0,9.14,0,0,4485.7,28441,make signoff from a clean checkout of 947c9de; SIGNOFF PASS under --release; hold buffers 375
+release12_top_base,dir_top,release sign-off,10,104.44,0,7.76,0,0,6430.9,43648,make signoff from a clean checkout of 947c9de; SIGNOFF PASS under --release; hold buffers 1294
+release12_slice_eco940,dir_slice,release sign-off 940 MHz,10,50.29,0,9.14,0,0,4485.7,28441,make signoff from a clean checkout of 947c9de; SIGNOFF PASS under --release; 140 Vt swaps
+release12_top_eco940,dir_top,release sign-off 940 MHz,10,67.5,0,7.76,0,0,6430.9,43648,make signoff from a clean checkout of 947c9de; SIGNOFF PASS under --release; make signoff: every step passed

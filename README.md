@@ -20,52 +20,67 @@ recall engine with its two regfiles and the recall queue and link logic
 
 ## Status
 
-Release 1.1 is commit `dd32e8f`. Both revisions pass sign-off at both
+Release 1.2 is commit `947c9de`. It takes out most of the hold buffers of
+release 1.1 at their causes: the scan chains are stitched again along the
+built clock tree, the top's memory clock pins hang on the branch that they
+share with their launching registers, and hold repair pads only the ends
+that miss its margin (the specification, section Hold recovery; run record
+*Hold recovery*). The slice carries 375 hold buffers instead of 1,695 and
+the top 1,294 instead of 2,931. Both revisions pass sign-off at both
 levels: `signoff run --release` gives SIGNOFF PASS on `dir_slice-base`,
 `dir_top-base`, `dir_slice-eco940` and `dir_top-eco940`, in a `make signoff`
 run from a clean checkout of that commit that rebuilt every level of both
 revisions from the committed files and ended with every step passed: the
 four sign-off runs, the project's own checks of both revisions, the ECO's
 proofs and touch counts, and the hand-off views of both revisions read back
-(run record *Release 1.1*). The 940 MHz revision is one round of Vt swaps on
-the frozen base layouts, proved equal to the frozen RTL by the equivalence
-tool, with 0.99% of the slice's and 0.01% of the top's instances touched.
-The RTL is frozen at commit `27dd7ff` (the specification, section RTL
-freeze), and release 1.1 changes no RTL, netlist function or layout: the
-final DEFs are byte for byte those of release 1.0.
+(run record *Release 1.2*). The 940 MHz revision is one round of Vt swaps on
+the recovered base, proved equal to the frozen RTL by the equivalence tool,
+with 0.49% of the slice's and 0.002% of the top's instances touched. The RTL
+is frozen at commit `27dd7ff` (the specification, section RTL freeze), and
+the testbench is release 1.1's, unchanged.
 
-Release 1.1 closes the one item that release 1.0 left open. Every crossing
-is now bounded by one period of the mode's link clock (1 ns in functional
-mode, 10 ns in scan shift), and `scan_en` is timed in the top's shift mode as
-a `core_clk` input with the scan ports' budget. signoff/pending is empty.
+Release 1.1 stays buildable: `git checkout dd32e8f` and `make signoff`, or
+`make RECOVERY=0` on this commit, which gives release 1.1's final DEFs and
+netlists of both revisions byte for byte.
 
-Figures come from the release run of commit `dd32e8f` unless the last
+One target of the job is missed: the slice draws 0.011 mW more than in
+release 1.1 in the base (35.093 against 35.082 mW, 0.03%) and 0.007 mW more
+in the 940 MHz revision (35.923 against 35.916 mW). Its hold buffers drew
+only 0.024 mW, and the logic around the reordered chains draws 0.024 mW
+more after setup repair (run record *Hold recovery*, section Power). The
+top, slices included, draws less than in release 1.1 in both revisions.
+
+Figures come from the release run of commit `947c9de` unless the last
 column names another run; they equal those recorded in runs/signoff.csv.
+Release 1.1's figure follows a figure that moved.
 
 | target | specification | 900 MHz base | 940 MHz ECO | run |
 |---|---|---|---|---|
-| core clock, slice, extracted | slack >= 0 at SS and FF | setup +57.5 ps, hold +8.6 ps | setup +51.4 ps, hold +8.6 ps | `dir_slice-base`, `dir_slice-eco940` |
-| core clock, top, extracted | slack >= 0 at SS and FF | setup +90.1 ps, hold +8.5 ps | setup +62.1 ps, hold +8.5 ps | `dir_top-base`, `dir_top-eco940` |
-| flat timing across the hierarchy, both modes | slack >= 0 | setup +53.0 ps at SS, hold +8.5 ps at FF | setup +49.1 ps at SS, hold +8.5 ps at FF | own check `flat-timing` |
-| `scan_en` in the top's shift mode | slack >= 0 | core-clock enables +4,008 ps setup (flat: +31 ps hold at FF); link chain +4,565 ps against the 10 ns shift bound | the same | `dir_top-base`, `dir_top-eco940`, own check `flat-timing` |
+| core clock, slice, extracted | slack >= 0 at SS and FF | setup +48.4 ps (1.1: +57.5), hold +9.1 ps (+8.6) | setup +50.3 ps (+51.4), hold +9.1 ps (+8.6) | `dir_slice-base`, `dir_slice-eco940` |
+| core clock, top, extracted | slack >= 0 at SS and FF | setup +104.4 ps (+90.1), hold +7.8 ps (+8.5) | setup +67.5 ps (+62.1), hold +7.8 ps (+8.5) | `dir_top-base`, `dir_top-eco940` |
+| flat timing across the hierarchy, both modes | slack >= 0 | setup +47.3 ps at SS (+53.0), hold +7.0 ps at FF (+8.5) | setup +47.3 ps at SS (+49.1), hold +7.0 ps at FF (+8.5) | own check `flat-timing` |
+| `scan_en` in the top's shift mode | slack >= 0 | core-clock enables +4,053 ps setup (+4,008; flat: +157 ps hold at FF); link chain +4,590 ps flat against the 10 ns shift bound | the same | `dir_top-base`, `dir_top-eco940`, own check `flat-timing` |
+| hold buffers | at most half of release 1.1's | slice 375 (1,695), top 1,294 (2,931) | the same | `make hold-buffers` |
 | home-agent ports outside the block | 40% of the period | 444 ps | 425 ps | constraints |
 | link ports outside the block | 450 ps | 450 ps | 450 ps | constraints |
-| ECO instances touched | at most 3% per level | | slice 296 (0.99%), top 5 (0.01%) | `make touched-eco940` |
+| ECO instances touched | at most 3% per level | | slice 140 (0.49%; 1.1: 296), top 1 (0.002%; 5) | `make touched-eco940` |
 | responses per 1,000 cycles, balanced traffic | >= 1,990 | 1,997 | 1,997 | bench `test=workload` |
 | recalls per 1,000 cycles | >= 990 | 1,000 | 1,000 | bench `test=workload` |
 | recalls in flight | 128 | 128 | 128 | bench `test=workload` |
 | idle latency | <= 10 cycles | 10 | 10 | bench `test=latency` |
 | random-address responses per 1,000 cycles | derived about 1,320 | 1,316 and 1,296 | the same RTL | run record *Random-address throughput* |
-| core insertion, flat, SS with derates | <= 595 ps, skew <= 100 ps | 431 ps, 34 ps | 431 ps, 34 ps | own check `clock-insertion` |
-| link insertion | <= 350 ps, skew <= 80 ps | 157 ps, 10 ps | 157 ps, 10 ps | own check `clock-insertion` |
-| slice cells (estimate 26,000) | limit 52,000 | 25,562 synthesized, 29,779 routed | 29,779 routed | `dir_slice-base` |
-| top cells (estimate 16,000) | limit 32,000 planned, 48,000 synthesized | 29,892 synthesized, 45,099 routed | 45,099 routed | `dir_top-base` |
+| core insertion, flat, SS with derates | <= 595 ps, skew <= 100 ps | 482.6 ps (431), 67.3 ps (34) | the same | own check `clock-insertion` |
+| link insertion | <= 350 ps, skew <= 80 ps | 163.1 ps (157), 7.3 ps (10) | the same | own check `clock-insertion` |
+| slice cells (estimate 26,000) | limit 52,000; below release 1.1's | 25,562 synthesized, 28,441 routed (29,779) | 28,441 routed | `dir_slice-base` |
+| top cells (estimate 16,000) | limit 32,000 planned, 48,000 synthesized; below release 1.1's | 29,892 synthesized, 43,648 routed (45,099) | 43,648 routed | `dir_top-base` |
+| cell area | below release 1.1's | slice 4,485.7 um2 (4,585.6), top 6,430.9 um2 (6,552.6) | the same | `dir_slice-base`, `dir_top-base` |
+| wire length | reported | slice 342,930 um (339,688), top 425,119 um (423,882) | the same | sign-off `routing` |
 | outline | slice <= 22,000 um2, top <= 113,000 um2 | 21,960 and 112,756 um2 (481.68 x 234.09 um, 2.06:1) | the same | sign-off goals |
-| slice utilization | 54% | 54.96% | 54.96% | own check `level-figures` |
-| SLVT share | cap 28% | slice 0.7%, top 4.6% | slice 1.6%, top 4.6% | own check `level-figures` |
-| static IR drop | slice 1.0%, top 2.0%, sum 3% | slice 0.39%, top 1.56%, sum 1.94% | slice 0.41%, top 1.59%, sum 2.00% | sign-off `ir` |
-| power at TT, workload run | | slice 35.08 mW, top with slices 170.26 mW | slice 35.92 mW, top 174.57 mW | sign-off `power` |
-| DRC, LVS | clean | clean at both levels | clean at both levels; further seeds cover 97 of 240 slice and 341 of 1,176 top windows | sign-off, run record *DRC windows of the 940 MHz layouts* |
+| slice utilization | 54% | 54.49% (54.96%) | 54.49% | own check `level-figures` |
+| SLVT share | cap 28% | slice 1.2% (0.7%), top 5.4% (4.6%) | slice 1.7% (1.6%), top 5.4% (4.6%) | own check `level-figures` |
+| static IR drop | slice 1.0%, top 2.0%, sum 3% | slice 0.47% (0.39%), top 1.56%, sum 2.03% (1.94%) | slice 0.50% (0.41%), top 1.59%, sum 2.09% (2.00%) | sign-off `ir` |
+| power at TT, workload run | below release 1.1's | slice 35.093 mW (35.082, missed), top with slices 170.175 mW (170.258) | slice 35.923 mW (35.916, missed), top 174.459 mW (174.566) | sign-off `power`, `make power-split` |
+| DRC, LVS | clean | clean at both levels | clean at both levels | sign-off |
 | gate-level simulation | every run from random starts | 22 of 22 items at each level | 22 of 22 | sign-off `gatesim` |
 | coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | the same | sign-off `coverage` |
 | mutants caught | 85% of all, 70% of control | slice 97% and 100% (29 of 30, 20 of 20; the survivor proved equal at the ports), top 100% and 95% (30 of 30, 19 of 20) | the same | sign-off `mutants`, `make plru-proof` |
@@ -73,42 +88,55 @@ column names another run; they equal those recorded in runs/signoff.csv.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review table and integration notes
+Closed: the specification, interface, review tables and integration notes
 (doc/), the two protocol models (model/), the RTL of both levels at full
 size, frozen, the self-checking testbench with its reference model (tb/,
-eleven runs), constraints by mode and revision, the flow from synthesis to
-GDS of both levels, the 940 MHz ECO round with its proofs and touch counts
-(eco/), the whole sign-off of both levels of both revisions under the
-release bars, the project's own checks (flat timing, clock insertion and
-skew, scan shift through every chain, the unknown-value check after reset,
-the level figures, the chain walk on the routed DEFs), and the hand-off
-views of both revisions (`make handoff`), each read back by a tool that
-would consume it.
+eleven runs, locked at release 1.1's), constraints by mode and revision,
+the flow from synthesis to GDS of both levels with the hold recovery, the
+940 MHz ECO round with its proofs and touch counts (eco/), the whole
+sign-off of both levels of both revisions under the release bars, the
+project's own checks (flat timing, clock insertion and skew, scan shift
+through every chain, the unknown-value check after reset, the level
+figures, the chain walk on the routed DEFs, the hold-buffer classes, the
+power split, the hold agreement of the flow with sign-off), and the
+hand-off views of both revisions (`make handoff`), each read back by a tool
+that would consume it.
 
-Open: nothing in signoff/pending.
+Open: nothing in signoff/pending. The slice's power target of the hold
+recovery is missed by 0.03% (section Status).
 
 Weaknesses that stay:
 
 - The link-clock chain's scan pins stand on the west edge, not the east as
-  planned (a pin pattern in the floorplan settings lost its escapes, and
-  pins are frozen). The specification's pin table states it, and the
-  floorplan check now reads that table, not the flow's pattern. The check
-  doesn't judge a pin's place along its edge.
+  planned, and pins are frozen. The specification's pin table and the
+  flow's pin rules now both state west, and a pin rule that matches no port
+  stops the floorplan. The floorplan check doesn't judge a pin's place
+  along its edge.
+- The scan chains follow the clock tree from release 1.2 on, so their order
+  differs from release 1.1's; the test program must take it from the
+  hand-off netlist. A chain's first flop can lie far from its `scan_in` pin
+  (the slice's worst SS hold is such a path, +16.4 ps).
+- The top's tree is slower than release 1.1's (482.6 against 431 ps of flat
+  insertion, 67.3 against 34 ps of skew), because the builder follows the
+  slices' views. Both stay within their limits.
+- The memory rule frees only 12 SRAM-input buffers at the top in release
+  1.2, since the builder already put the memory clock pins within 3 to 7 ps
+  of their launching registers; the rest are there for the 50 ps of hold
+  that the typical-only views ask. At the top's memory inputs sign-off
+  reads hold up to 6.5 ps worse than the flow's last repair.
 - The idle latency sits exactly at its 10-cycle budget.
 - One slice mutant of sign-off's draw survives: the clock gate of one
   PLRU set on the inverted clock. It can't be seen at the ports, and
   `make plru-proof` proves it equal from reset (PDR for the set, k-induction
   for the slice), with `scan_en` held low and the memories replaced by one
   free read word that both copies share (tests/plru/README.rst).
-- The random run's second phase now reaches recalls, retries and replays,
-  but no eviction.
+- The random run's second phase reaches recalls, retries and replays, but
+  no eviction.
 - The DRC deck samples windows (run record *DRC windows of the 940 MHz
   layouts*), and the SRAM and regfile timing views are typical only, so SRAM
   paths are estimates.
 - Sign-off adds each macro's listed power on top of its Liberty power, so
   the IR figures count macro power twice (conservative).
-- The bench's eleven runs take 26 to 29 s of RTL simulation in the release
-  runs, up from 25 s at 1.0, mostly for the resets run's warm-reset case.
 
 ## Layout of the repository
 
@@ -147,7 +175,9 @@ installed `signoff` command, which is the project's sign-off.
 | `make handoff` | the hand-off views of both revisions in build/handoff, each read back, with a manifest (`REVISIONS=base` for one) |
 | `make trial` | the cell-count trial at 6, 8 and 10 ways |
 | `make scan-shift`, `make xcheck`, `make scan-chains` | own scan, unknown-value and chain-walk checks |
-| `make script-tests`, `make drc-windows-test` | the project's scripts on good and bad inputs (hand-off, ECO touch count, chain walk, floorplan check; the DRC window count) |
+| `make hold-buffers`, `make hold-agreement`, `make power-split` | hold buffers of the routed layouts by class, the flow's last hold repair against sign-off endpoint by endpoint, sign-off power by group and kind |
+| `make RECOVERY=0 ...` | release 1.1's flow, without the hold recovery |
+| `make script-tests`, `make drc-windows-test` | the project's scripts on good and bad inputs (hand-off, ECO touch count, chain walk, floorplan check, power split; the DRC window count) |
 | `make plru-proof` | the proof that the surviving slice mutant equals the slice at its ports (about 30 minutes, needs Yosys and SymbiYosys) |
 | `make model` | the Murphi models (needs the rumur package) |
 
