@@ -567,25 +567,25 @@ Timing
 
 Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 
-=======================================  ===========  ===========
-item                                     900 MHz      940 MHz
-=======================================  ===========  ===========
-``core_clk`` period                      1,111 ps     1,064 ps
-setup uncertainty                        33 ps        33 ps
-``ha_`` ports, outside the block         444 ps       425 ps
-``ha_`` ports, left inside the block     634 ps       606 ps
-``link_clk`` period                      1,000 ps     1,000 ps
-``link_clk`` setup uncertainty           30 ps        30 ps
-``lk_`` ports, outside the block         450 ps       450 ps
-``lk_`` ports, left inside the block     520 ps       520 ps
-hold uncertainty                         8 ps         8 ps
-shift mode, both clocks                  10,000 ps    10,000 ps
-shift mode, setup uncertainty            300 ps       300 ps
-=======================================  ===========  ===========
+=======================================  ===========  ===========  ===========
+item                                     900 MHz      940 MHz      1.0 GHz
+=======================================  ===========  ===========  ===========
+``core_clk`` period                      1,111 ps     1,064 ps     1,000 ps
+setup uncertainty                        33 ps        33 ps        33 ps
+``ha_`` ports, outside the block         444 ps       425 ps       400 ps
+``ha_`` ports, left inside the block     634 ps       606 ps       567 ps
+``link_clk`` period                      1,000 ps     1,000 ps     1,000 ps
+``link_clk`` setup uncertainty           30 ps        30 ps        30 ps
+``lk_`` ports, outside the block         450 ps       450 ps       450 ps
+``lk_`` ports, left inside the block     520 ps       520 ps       520 ps
+hold uncertainty                         8 ps         8 ps         8 ps
+shift mode, both clocks                  10,000 ps    10,000 ps    10,000 ps
+shift mode, setup uncertainty            300 ps       300 ps       300 ps
+=======================================  ===========  ===========  ===========
 
-The setup uncertainty is 3% of the base period in both revisions, since the
-specification's limits hold the 940 MHz revision to the base's 33.3 ps,
-which is 1.4 ps more than 3% of its own period. The ``ha_`` budget outside
+The setup uncertainty is the base's 33.3 ps in every revision, since the
+specification's limits hold the faster revisions to it: 1.4 ps more than 3%
+of the 940 MHz period and 3.3% of the 1.0 GHz one. The ``ha_`` budget outside
 the block is 40% of the core period. The share left
 inside the block is the period less the outside budget and the setup
 uncertainty, before the flop's own setup time. Every top-level port is
@@ -807,6 +807,79 @@ between the flow's and sign-off's hold slack at FF on the same endpoints.
 and DEFs and follow the new order. The port minimum of 0 ps, the skew and
 insertion limits, the ECO's touch budget of 3% and the flat timing check stay
 as in release 1.1.
+
+1.0 GHz revision
+----------------
+
+A third speed bin runs ``core_clk`` at 1.0 GHz on the same die, so the part
+drops into the same package and board. The revision is called ``bin1000``
+and ships beside ``base`` (900 MHz) and ``eco940``. The RTL, netlist
+function, floorplan, macros, pins, outlines, power grid, clock tree and scan
+chains (count, ports, domains) are those of release 1.2, and ``base`` and
+``eco940`` stay byte for byte as they are. The link clock keeps its 1.0 GHz
+and stays asynchronous.
+
+Release 1.2's routed layouts were first timed at 1.000 ns with the
+revision's constraints on the flow's extraction at SS (``make
+read-bin1000``). Every endpoint that misses is a path inside the slice from
+an SRAM read port through SEC-DED and the tag compare into stage 1, or from
+the stage 0 request into the PLRU victim, and at the top the recall engine's
+completion and candidate search. No port path and no path into or out of a
+slice comes within 25 ps of missing at either level.
+
+=================  ==========  ===========  =========  ===================
+layout             setup WNS   setup TNS    endpoints  cells on the paths
+=================  ==========  ===========  =========  ===================
+slice, base        -70.2 ps    -841.2 ps    39         482
+slice, 940 MHz     -13.9 ps    -309.6 ps    33         423
+top, base          -14.2 ps    -56.0 ps     4          35
+top, 940 MHz       -5.1 ps     -16.4 ps     4          35
+=================  ==========  ===========  =========  ===================
+
+The cells are the distinct combinational cells on the worst path to each
+endpoint that misses. Flat across the hierarchy the 940 MHz layouts miss by
+16.7 ps (TNS -964.9 ps over the four slices and the top), on the same slice
+paths, which read 2.8 ps worse flat than on the slice alone.
+
+**Route.** The revision is a timing ECO on the 940 MHz layouts, under the
+late-change rules of the 940 MHz revision: resize, Vt swap and buffers only,
+no flops, and at most 3% of each level's instances added or moved, counted
+against release 1.2's base and cumulative with the 940 MHz round. That
+leaves 713 of the slice's 853 (140 used) and 1,308 of the top's 1,309 (1
+used). Even if every cell on the missing paths were changed, 423 and 35
+fit. Each round is proved equivalent to the frozen RTL, and its record gives
+WNS and TNS before and after and the touched share.
+
+**Rounds.** Round 2 (round 1 is the 940 MHz one) swaps LVT cells to their
+SLVT twins on the paths that miss 30 ps of extracted slack at 1.000 ns,
+first in the slice, then at the top against the slice views of the swapped
+slice. A swap keeps footprint, pins and wiring, so nothing is placed or
+routed again. The 30 ps cover the 2.8 ps that the flat reading loses and what
+sign-off's extraction reads differently from the flow's, which was under
+1 ps in the 940 MHz round. If a swap round leaves an endpoint that misses, a
+further round resizes cells on those paths and legalizes and routes them
+again, counting every moved instance. Flops, clock gates and clock buffers
+keep their cells.
+
+**Hold.** A faster cell can shorten a hold path that shares it. After each
+round the worst hold slack at FF on extracted parasitics must stay at 5 ps or
+more, as in the 940 MHz round, and sign-off times hold at FF with the 8 ps
+uncertainty in both modes. Shift mode keeps its 10 ns period, so the round
+only adds setup slack there, and its hold is checked flat and by sign-off.
+
+**Limits.** SLVT is 1.7% of the slice's cells after round 1 and 5.4% of the
+top's, so even 713 more swaps (4.2% of the slice) stay far under the cap of
+28%. The clock tree is frozen, so insertion and skew stay release 1.2's
+(482.6 ps and 67.3 ps flat from the top's clock port, link 163.1 ps and
+7.3 ps), under the limits of 595 ps and 100 ps. Bringing the top's skew back
+towards release 1.1's 34 ps would need a new tree, which the ECO route
+excludes. Static IR drop is checked at the revision's own activity, the
+workload run at 1.000 ns, within 1.0% in the slice and 2.0% at the top.
+
+**Ports.** The home agent gets 400 ps outside the block, 40% of the period,
+and the slice's ports keep 40% inside it, 400 ps. At 1.000 ns the slice's
+worst port path has 25.5 ps of slack before any round, and the top's are
+over 50 ps. The link ports keep 450 ps.
 
 Verification
 ------------
