@@ -354,6 +354,7 @@ ci-early-top:
 
 include scripts/checks.mk
 include eco/eco.mk
+include eco/bin1000.mk
 include scripts/handoff.mk
 
 # ---------------------------------------------------------------- sign-off

@@ -18,6 +18,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr logic_instances
 }
 set swap_limit [expr {$logic_instances * $::env(ROUND_SWAP_SHARE_PCT) / 100}]
+# A round on an earlier round's layout shares that round's budget, since the
+# touch count is taken against the base.
+if {[info exists ::env(ROUND_EARLIER_SWAPS)]} {
+  foreach record $::env(ROUND_EARLIER_SWAPS) {
+    set channel [open $record]
+    set text [string trim [read $channel]]
+    close $channel
+    set earlier [expr {$text eq "" ? 0 : [llength [split $text "\n"]]}]
+    set swap_limit [expr {$swap_limit - $earlier}]
+    puts "ROUND $earlier swaps in $record"
+  }
+}
 puts "ROUND swap limit $swap_limit of $logic_instances logic instances"
 set hold_floor [expr {$::env(ROUND_HOLD_FLOOR_PS) * 1e-12}]
 set reports $::env(REPORTS)

@@ -1,0 +1,36 @@
+# 1.0 GHz revision of the top, a second timing ECO round on the 940 MHz layout
+# The locked home-agent budget of 40% of the period gives 400 ps here.
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.000
+uncertainty_ns = [0.008, 0.0333]   # the base's 33.3 ps, which the locked limits keep
+
+[[goal]]
+figure = "period_ns"
+max = 1.000
+
+[frozen]
+start = "build/dir_top/final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "only sizes, Vt swaps and buffers may change in the ECO rounds"
+
+# Power at the revision's period
+[power]
+workload = "test=workload +period_ns=1.000"
+
+# The synthesized netlist is the frozen base's; the layout is the ECO's own
+[files]
+synth = "build/dir_top/synth/dir_top.v"
+def = "build/bin1000/dir_top/final.def"
+gds = "build/bin1000/dir_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_top.func1000.sdc"]
+
+[[macro]]
+name = "dir_slice"
+lef = "build/bin1000/dir_slice/views/dir_slice.lef"
+gds = "build/bin1000/dir_slice/final.gds"
+lib = { slow = "build/bin1000/dir_slice/views/dir_slice_SS.lib", typical = "build/bin1000/dir_slice/views/dir_slice_TT.lib", fast = "build/bin1000/dir_slice/views/dir_slice_FF.lib" }
