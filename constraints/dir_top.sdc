@@ -61,8 +61,8 @@ set_load 10.0 [all_outputs]
 source constraints/derates.sdc
 
 # Home agent ports
-# The home agent's tree has the same insertion as ours, so its budget counts
-# from the mean clock arrival at our registers.
+# The home agent's tree has the same insertion as the block's, so its budget
+# counts from the mean clock arrival at the block's registers.
 set core_outside [at_mean_arrival core_clk]
 set home_delay [expr {$home_share * $core_period}]
 set home_inputs [get_ports {ha_req*_valid ha_req*_data* ha_rsp*_ready}]

@@ -528,12 +528,13 @@ The clock tree is frozen for the ECO, and the ECO runs' ``frozen`` check
 finds it unchanged, so every clock figure is the same in both revisions.
 Only the period and with it the port-register limit change.
 
-The port budgets count from the mean clock arrival at our registers, so the
-chip must build the home agent's tree to the same insertion as our
-``core_clk`` and the link layer's tree to that of our ``link_clk``. If the
-home agent's registers are clocked 50 ps earlier than our mean arrival, for
-example, its outputs reach our pins 50 ps earlier and its inputs must be
-captured 50 ps earlier, and that 50 ps comes out of its own budget.
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip must build the home agent's tree to the same insertion as the
+block's ``core_clk`` and the link layer's tree to that of the block's
+``link_clk``. If the home agent's registers are clocked 50 ps earlier than
+the block's mean arrival, for example, its outputs reach the block's pins
+50 ps earlier and its inputs must be captured 50 ps earlier, and that 50 ps
+comes out of its own budget.
 
 Resets
 ------
@@ -563,8 +564,8 @@ Port timing
 -----------
 
 Each budget is the time that the outside may take, counted from the mean
-clock arrival at our registers. An input budget is its latest arrival after
-that clock edge, and an output budget is the time that the outside needs
+clock arrival at the block's registers. An input budget is its latest arrival
+after that clock edge, and an output budget is the time that the outside needs
 before the next edge. The minimum outside delay is 0 ps at the mean arrival,
 and the block meets hold with that. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.

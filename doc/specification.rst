@@ -162,8 +162,8 @@ Its first bit chooses between ways 0 to 7 and ways 8 and 9, a three-level
 tree of seven bits covers ways 0 to 7, and one bit covers ways 8 and 9. Each
 grant points the first bit away from its own group, so a run of misses in a
 full set alternates between the two groups, and a line in way 8 or 9 is
-replaced about four times as often as one in ways 0 to 7. We accept that for
-the simple tree. The bits and their update are given in *Interface of the
+replaced about four times as often as one in ways 0 to 7. That is accepted
+for the simple tree. The bits and their update are given in *Interface of the
 sparse coherence directory*, section Pseudo-LRU.
 
 Top-level units
@@ -412,7 +412,7 @@ the per-way work of ways 0 to 3 (syndrome, correction, tag compare, pointer
 match and the write encode), B that of ways 4 to 7, and C that of ways 8
 and 9. The ten ways meet in the decision cycle, which reduces the match
 flags, chooses the victim, builds the new row and holds the forward
-register. We put that merge in B because B is in the middle, so its reach
+register. That merge is placed in B because B is in the middle, so its reach
 to A and to C is about the same (about 85 um each way). Its wires cross
 S1 and S2 or S3 and S4 on M5 and M6. B also gets the largest share of the
 logic width (A 0.31, B 0.36, C 0.33).

@@ -3,7 +3,7 @@ DRC windows of the 940 MHz layouts
 
 The sign-off DRC runs the deck on a sample of 10 um windows: a fifth of the
 die, or 36 windows if that is more. A run with another ``--seed`` draws other
-windows. On each level's 940 MHz layout we ran the DRC check again with
+windows. On each level's 940 MHz layout the DRC check was run again with
 further seeds, each with its own output folder:
 
     signoff run signoff/dir_slice.toml -D variant=eco940 --only drc --seed 2 -j 4

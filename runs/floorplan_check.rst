@@ -22,8 +22,8 @@ Both placed levels of the eight-way design (commit ``8194885``) pass:
 The later ten-way layouts pass too, with their own figures (records *Slice,
 ten-way placement* and *Top, placement with the ten-way slice*).
 
-To see it fail, we copied the slice's DEF and turned the second SRAM from
-``N`` to ``FN`` (R0 to MY), then ran the script on the copy. It exited 1:
+To see it fail, the script was run on a copy of the slice's DEF in which the
+second SRAM was turned from ``N`` to ``FN`` (R0 to MY). It exited 1:
 
 ::
 

@@ -4,10 +4,9 @@ Hold buffers of the base
 The routed base holds 1,695 hold buffers in the slice and 2,931 in the top
 (instances named ``hold*``, BUFx2 and BUFx4 LVT). The figure of 2,996 in the
 record *Top, clock tree to GDS* belongs to the first routed top, before the
-grid changes rebuilt it. Before the
-940 MHz ECO rounds start we wanted to know which paths need them, because
-every buffer that a round adds or removes counts against the 3% of
-instances that the round may touch.
+grid changes rebuilt it. Which paths need them had to be known before the
+940 MHz ECO rounds start, because every buffer that a round adds or removes
+counts against the 3% of instances that the round may touch.
 
 ``scripts/hold_buffers.tcl`` groups the buffers into chains (a tree of hold
 buffers fed by ordinary logic) and reports the worst hold path through each
@@ -183,7 +182,7 @@ In the slice every path to an SRAM goes through 40 ps or more of logic, and
 none of its 282 buffers is needed at either corner on the routed
 extraction, nor on the placement estimate. They were added at the clock
 tree (83) and at global routing (199), on the stage's own estimates, which
-we could not reproduce.
+could not be reproduced.
 
 **Register to register.** 64 single buffers in all, most of them in the
 top's recall engine and recall queue, where capture registers sit about
@@ -236,7 +235,7 @@ endpoint, and not a list of names.
 Planned recovery
 ----------------
 
-We change nothing in the base, and the 940 MHz rounds leave every hold
+Nothing in the base is changed, and the 940 MHz rounds leave every hold
 chain in place. The ECO budget is 893 instances in the slice and 1,352 in
 the top. Removal buys no setup there, and each buffer taken out would be
 counted as touched.
@@ -311,8 +310,8 @@ Not checked
   trial shows that this can be 9 ps wrong at a neighbouring endpoint.
 - Trial removals ran on the placement estimate at FF only, not on an
   extraction or at SS.
-- We could not reproduce why the slice's SRAM chains were added. The
-  repair's stage estimates are not available to an open session.
+- The reason the slice's SRAM chains were added could not be reproduced.
+  The repair's stage estimates are not available to an open session.
 - The shift mode was timed with ``scan_en`` free in the functional SDC, not
   with the shift SDC. Hold does not depend on the period, but the shift
   mode's clock-gate arcs were not looked at separately.

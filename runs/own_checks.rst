@@ -68,7 +68,7 @@ The estimated runs leave 192 drivers without parasitics. These are the tie
 cells at the regfile macros, which the estimate skips. A routed SPEF should
 hold them, and ``annotation`` fails until it does.
 
-We ran the same scripts in OpenSTA (``sta``) to compare the two timers.
+The same scripts were run in OpenSTA (``sta``) to compare the two timers.
 
 =========================================  ============  ============
 run, at SS, slack in ps                    layout tool   sta
@@ -138,5 +138,5 @@ Flat timing passes every annotation and slack item and fails only its two
 later items that time ``scan_en`` from its port to the link-clock chain
 (record *Timing of scan_en in shift mode*). The slew check has still run
 only on copies of the SDC, because no committed SDC sets a clock-path limit.
-A netlist with a lengthened clock path was not tried, so we have not seen an
-insertion or skew item go from pass to fail.
+A netlist with a lengthened clock path was not tried, so no insertion or
+skew item has been seen to go from pass to fail.

@@ -1,9 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``947c9de``. We cloned it into an empty folder beside
-the project's own checkout, linked its build/ to an empty folder under
-/var/cache, and ran
+Release 1.2 is commit ``947c9de``. It was cloned into an empty folder beside
+the project's own checkout, its build/ was linked to an empty folder under
+/var/cache, and the command run there was
 
     make signoff SIGNOFF_FLAGS=--release
 
@@ -93,9 +93,9 @@ the SRAM and regfile views are typical only.
 Release 1.1
 ===========
 
-Release 1.1 is commit ``dd32e8f``. We cloned it into an empty folder beside
-the project's own checkout, linked its build/ to an empty folder under
-/var/cache, and ran
+Release 1.1 is commit ``dd32e8f``. It was cloned into an empty folder beside
+the project's own checkout, its build/ was linked to an empty folder under
+/var/cache, and the command run there was
 
     make signoff SIGNOFF_FLAGS=--release
 
@@ -188,7 +188,8 @@ views are typical only.
 Release 1.0
 ===========
 
-Release 1.0 is commit ``eadbd99``. We cloned it into an empty folder and ran
+Release 1.0 is commit ``eadbd99``. It was cloned into an empty folder, and
+the command run there was
 
     make signoff SIGNOFF_FLAGS=--release
 

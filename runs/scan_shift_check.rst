@@ -108,9 +108,9 @@ VARIANT=eco940``) the check gives the same 26 passes and the same chains::
      - no
      - ``link_clk``
 
-To check that the ECO left the chains alone, we also walked the final DEFs
-of both revisions from each ``scan_in`` pin through SI, QN and the buffers
-and inverters between them (``make scan-chains``, scripts/def_chains.py and
+To check that the ECO left the chains alone, ``make scan-chains`` also
+walked the final DEFs of both revisions from each ``scan_in`` pin through SI,
+QN and the buffers and inverters between them (scripts/def_chains.py and
 scripts/compare_chains.py, with their own good and bad cases in
 ``make script-tests``). Every chain of both revisions holds the same
 flops in the same order on the same SDFH cells, and the lengths and

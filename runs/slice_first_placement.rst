@@ -18,7 +18,7 @@ three-input XOR, at 68 to 86 ps each with slews near 75 ps.
             1101.27   data arrival time
              -52.35   slack (VIOLATED)
 
-We barred FAx1 and HAxp5 in synthesis. The estimate of synthesis got worse
+FAx1 and HAxp5 were barred in synthesis. The estimate of synthesis got worse
 (-82 ps against -54 ps), but the placed slice met the clock with 16 ps to
 spare, and its worst endpoint moved to the write-back word ``s2_word``.
 

@@ -16,8 +16,8 @@ The tree is built from LVT buffers (BUFx16f at the root, BUFx12f to BUFx4f
 below), its inner nets on M5 and M6 with double spacing, and clock wires
 estimated with M5's values (``set_wire_rc -clock -layer M5``). The five SRAM
 clock pins came out as leaves of the register tree without help: at SS their
-late arrivals were 240 to 248 ps against 227 to 253 ps at the flops, so we
-did not take them off the clock net for the build.
+late arrivals were 240 to 248 ps against 227 to 253 ps at the flops, so they
+were not taken off the clock net for the build.
 
 With ``-max_skew 25`` the tree looked balanced at placement (the builder
 reported 12.4 ps), but after routing the late arrivals at SS without derates
@@ -153,6 +153,6 @@ gate-level simulation), on the design file's macro list, and on the run
 record. Each stood in ``signoff/pending`` until the record *Whole sign-off
 of both levels*, where the slice passes with the same setup and hold.
 
-Our own checks on the routed netlists passed: ``make scan-shift
+The project's own checks on the routed netlists passed: ``make scan-shift
 CHECK_STAGE=final`` (26 passed, every chain of both levels) and ``make
 xcheck CHECK_STAGE=final``.

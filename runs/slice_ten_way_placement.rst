@@ -25,8 +25,8 @@ facing the logic that decodes their ways:
 The per-way work of the read cycle (SEC-DED syndrome, correction, tag compare,
 pointer match) and of the write cycle (encode) stays next to the pins of its
 SRAM. The ten ways meet in the decision cycle: the reduction of the match
-flags, victim choice, the new row and the forward register. We put that in
-B, the middle region, because its reach to ways 0 to 3 in A and ways 8 and 9
+flags, victim choice, the new row and the forward register. That is placed
+in B, the middle region, because its reach to ways 0 to 3 in A and ways 8 and 9
 in C is then about the same (about 85 um each way). C holds the port
 registers and the output queues, under the pins, at the end that faces the
 die's centre (east for ``u_slice0``). B gets the largest share of the logic
@@ -120,7 +120,7 @@ Checks
     chain 3 (core_clk): 1277 flops
     check_floorplan: pass
 
-To see it fail on the ten-way row, we turned S3 from ``N`` to ``FN`` in a
+To see it fail on the ten-way row, S3 was turned from ``N`` to ``FN`` in a
 copy of the DEF. The check exited 1 with ``g_memory\[3\].u_sram.u_macro is MY,
 the floorplan wants R0``.
 

@@ -36,8 +36,8 @@ With one head per port, a head whose slice is busy blocks the port. This is
 the saturated input-queued switch of Karol, Hluchyj and Morgan (*Input versus
 output queueing on a space-division packet switch*, IEEE Transactions on
 Communications, 1987). Because the slices share one slot phase, a slot of two
-cycles is the switch's time slot. We solved the Markov chain over the 256
-vectors of head destinations (one winner per requested slice, a fresh
+cycles is the switch's time slot. The Markov chain over the 256 vectors of
+head destinations was solved (one winner per requested slice, a fresh
 uniform destination for each winner). A slice then starts a lookup in
 0.6552 of its slots, the published figure for four ports. At two cycles a slot
 that is 4 x 0.6552 / 2 = 1.310 lookups a cycle, or 1,310 a kcycle, and every

@@ -21,8 +21,8 @@ which was fed every 5.4 um from M6 straps that took it 3.8 um from the
 nearest M7 strap. The standard cells next to the SRAM dropped 9 mV and the
 SRAM 20.5 mV, so most of the drop was the last few microns of the grid.
 
-We doubled the M5 straps over the spine (pitch 2.7 um) and halved the
-pitch of M7, M8 and M9 (5.4, 10.8 and 10.8 um), all in
+The M5 straps over the spine were doubled (pitch 2.7 um) and the pitch of
+M7, M8 and M9 halved (5.4, 10.8 and 10.8 um), all in
 ``flow/settings/dir_top.tcl``. Only M5 and M7 carry signals, and both
 routed clean. The bumps are now modelled in ``[power] sources``:
 rows 50 um apart, VDD and VSS alternating every 25 um along a row and

@@ -16,8 +16,8 @@ against it.
 Clock tree
 ----------
 
-We first built the trunk by hand: buffers on a line from the west port to the
-die's centre, and the tree built below the last one with ``-clk_nets``. That
+The trunk was first built by hand: buffers on a line from the west port to
+the die's centre, and the tree built below the last one with ``-clk_nets``. That
 option builds a tree only on the nets it lists, so the 252 clock gates'
 output nets had to be listed too, and each got a tree of its own that was
 not balanced against the rest::
@@ -64,8 +64,8 @@ Insertion at SS without derates, extracted (``make final-top``):
      - 350, skew 80
 
 The slice's own tree adds 224 to 247 ps below its pin, so its flops land at
-about 372 to 400 ps against 382 to 406 ps for the spine's. We did not
-measure flat insertion and skew with derates: that is the project's
+about 372 to 400 ps against 382 to 406 ps for the spine's. Flat insertion
+and skew with derates were not measured: that is the project's
 clock-insertion check, run by ``make signoff``.
 
 Routing
@@ -194,8 +194,8 @@ exceptions, electrical, clocks, slack and power. It failed on:
   recall queue's SRAM near the east edge. The grid is fed only over its
   22 and 23 M9 pin shapes, because no bump feed points are configured yet.
   M5 straps every 1.08 um over the spine SRAMs (a grid of their own) moved
-  the placement enough that detailed routing left 64 violations, so we
-  took them out again.
+  the placement enough that detailed routing left 64 violations, so they
+  were taken out again.
 - ``crossings``: 543 crossings with no ``[[crossing]]`` entry in the
   configuration.
 - ``bench``, ``coverage``, ``mutants`` and ``gatesim``: the bench's reset

@@ -16,7 +16,7 @@ eight-way slice. This is the layout of commit ``6cad79e``. The final slice is
 (sign-off run ``dir_top-base``), and the figures of this record are those
 of the placed layout only. The spine SRAMs are found by a query on their names, and
 the floorplan stops if a query finds no macro or more than one, or if a macro
-is left without a place. We showed that with a copy of the settings that
+is left without a place. That was shown with a copy of the settings that
 names one more SRAM (``'*u_no_such_memory*' finds 0 macros``, exit 1). The
 recall context and the deferred memory stand east of the centre (24 and
 40 um), and the recall queue 36 um from the east edge. The home-agent pins
@@ -55,7 +55,7 @@ registers, with the die's centre at 240 um:
 The response crossbar's queues went west, next to the ``ha_rsp`` ports. The
 home agent's budget there (40% of the period outside) is tighter than the
 60% that the slice leaves outside at ``rsp_valid``, which favours that
-place. Timing met, so we kept it.
+place. Timing met, so it was kept.
 
 Timing
 ------

@@ -1,8 +1,8 @@
 Unknown values after reset
 ==========================
 
-We check that no control output of the slice or the top is unknown once the
-reset has been applied and released. The check runs in the four-state
+It is checked that no control output of the slice or the top is unknown once
+the reset has been applied and released. The check runs in the four-state
 simulator, in which every flop and memory word starts at X. The benches are
 ``tests/xcheck/xcheck_slice.sv`` and ``tests/xcheck/xcheck_top.sv``, and
 ``tests/xcheck/run.sh`` runs them through the simulator hook in ``tools/``.
