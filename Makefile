@@ -279,10 +279,11 @@ routed-pictures: $(SLICE)/final.odb $(TOP)/final.odb
 # linked into the top; make signoff runs it on the routed ones (CHECK_STAGE=final)
 .PHONY: scan-shift xcheck unit
 CHECK_STAGE ?= 6_detail_place
-# The revision whose layouts the own checks read: base, or eco940 (final only)
+# The revision whose layouts the own checks read: base, or an ECO revision (final only)
 VARIANT ?= base
 LEVELS_base := $(BUILD)
 LEVELS_eco940 := $(BUILD)/eco940
+LEVELS_bin1000 := $(BUILD)/bin1000
 CHECK_SLICE := $(LEVELS_$(VARIANT))/dir_slice
 CHECK_TOP := $(LEVELS_$(VARIANT))/dir_top
 scan-shift: $(CHECK_SLICE)/$(CHECK_STAGE).odb $(CHECK_TOP)/$(CHECK_STAGE).odb
@@ -335,9 +336,10 @@ floorplan-test: $(SLICE)/6_detail_place.odb
 scan-chains:
 	python3 scripts/def_chains.py $(BUILD)/dir_slice/final.def
 	python3 scripts/def_chains.py $(BUILD)/dir_top/final.def $(BUILD)/dir_slice/final.def
-	python3 scripts/compare_chains.py $(BUILD)/dir_slice/final.def $(BUILD)/eco940/dir_slice/final.def
-	python3 scripts/compare_chains.py $(BUILD)/dir_top/final.def $(BUILD)/eco940/dir_top/final.def \
-	  $(BUILD)/dir_slice/final.def $(BUILD)/eco940/dir_slice/final.def
+	$(foreach revision,$(ECO_REVISIONS),\
+	python3 scripts/compare_chains.py $(BUILD)/dir_slice/final.def $(LEVELS_$(revision))/dir_slice/final.def && \
+	python3 scripts/compare_chains.py $(BUILD)/dir_top/final.def $(LEVELS_$(revision))/dir_top/final.def \
+	  $(BUILD)/dir_slice/final.def $(LEVELS_$(revision))/dir_slice/final.def &&) true
 
 drc-windows-test:
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/drc_windows/run.sh $(BUILD)/tests/drc_windows
@@ -352,6 +354,11 @@ ci-early-slice:
 ci-early-top:
 	$(SIGNOFF) run signoff/dir_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth/dir_top.v --out $(BUILD)/signoff/ci_early_top
 
+# Revisions of the release. The 1.0 GHz revision joins with BIN1000=1.
+BIN1000 ?= 0
+REVISIONS := base eco940 $(if $(filter 1,$(BIN1000)),bin1000)
+ECO_REVISIONS := $(filter-out base,$(REVISIONS))
+
 include scripts/checks.mk
 include eco/eco.mk
 include eco/bin1000.mk
@@ -362,9 +369,8 @@ include scripts/handoff.mk
 # at a time, then the project's own checks on the routed layouts, the ECO's
 # proofs and counts, and the hand-off views. Every step runs, and the target
 # fails if any of them failed.
-SIGNOFF_OWN_CHECKS := scan-shift xcheck clock-insertion flat-timing level-figures
-REVISIONS := base eco940
-signoff: gds views-slice eco940
+SIGNOFF_OWN_CHECKS := scan-shift xcheck clock-insertion flat-timing level-figures hold-buffers power-split
+signoff: gds views-slice $(ECO_REVISIONS)
 	@failed=""; \
 	for revision in $(REVISIONS); do \
 	  for level in dir_slice dir_top; do \
@@ -375,7 +381,7 @@ signoff: gds views-slice eco940
 	    $(MAKE) --no-print-directory $$check CHECK_STAGE=final VARIANT=$$revision || failed="$$failed $$check-$$revision"; \
 	  done; \
 	done; \
-	for step in equiv-eco940 touched-eco940 handoff; do \
+	for step in $(foreach revision,$(ECO_REVISIONS),equiv-$(revision) touched-$(revision)) scan-chains handoff; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

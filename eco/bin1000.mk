@@ -10,7 +10,7 @@ BIN_TOP_SDC := constraints/dir_top.func1000.sdc $(TOP_SDC)
 # ---------------------------------------------------------------- read
 # Release 1.2's routed layouts of both revisions timed at 1.000 ns, each with
 # its own slice views; every endpoint within READ_MARGIN_PS is listed by class
-READ_MARGIN_PS ?= 50
+READ_MARGIN_PS ?= 20
 READ := $(BIN)/read
 read_env = REPORTS=$(READ) REPORT_TAG=$(1) READ_MARGIN_PS=$(READ_MARGIN_PS) INPUT_DB=$(2) OUTPUT_DB=$(READ)/unused.odb
 read_slice = $(SLICE_ROUTE_ENV) SDC_FILE=constraints/dir_slice.func1000.sdc $(call read_env,$(1),$(2)) \

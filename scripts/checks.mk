@@ -9,12 +9,14 @@ SLICE_SPEF ?= $(SLICE_SIGNOFF)/parasitics/CORNER.spef
 TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
 SLICE_FINAL_DEF ?= $(CHECK_SLICE)/final.def
 TOP_FINAL_DEF ?= $(CHECK_TOP)/final.def
-FLAT_FUNC_SDC_base := dir_top.func.sdc
-FLAT_FUNC_SDC_eco940 := dir_top.func940.sdc
+# Functional mode of each revision, as its constraints are named
+FUNC_MODE_base := func
+FUNC_MODE_eco940 := func940
+FUNC_MODE_bin1000 := func1000
 flat_check = @mkdir -p $(OWN_CHECKS)/$(1)-$(VARIANT) && \
 	SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) \
 	MACRO_LIBS="$(SLICE_MACRO_LIBS) $(TOP_MACRO_LIBS)" WORK=$(OWN_CHECKS)/$(1)-$(VARIANT) \
-	FLAT_FUNC_SDC=$(FLAT_FUNC_SDC_$(VARIANT)) \
+	FLAT_FUNC_SDC=dir_top.$(FUNC_MODE_$(VARIANT)).sdc \
 	$(LAYOUT_TOOL) -threads 4 -no_splash -no_init -exit scripts/$(1).tcl 2>&1 \
 	| tee $(OWN_CHECKS)/$(1)-$(VARIANT)/run.log | grep -E '^(PASS|FAIL) |passed, '
 
@@ -38,14 +40,15 @@ level-figures:
 # serves, at FF on the flow's own extraction
 .PHONY: hold-buffers hold-buffers-slice hold-buffers-top
 hold_buffers = @mkdir -p $(OWN_CHECKS)/hold_buffers-$(1)-$(VARIANT) && \
-	DESIGN=$(1) NETLIST=$(2)/final.v SPEF=$(2)/final.spef LIBS="$(FAST_LIBS) $(3)" SDC_FILE=constraints/$(1).func.sdc \
+	DESIGN=$(1) NETLIST=$(2)/final.v SPEF=$(2)/final.spef LIBS="$(FAST_LIBS) $(3)" \
+	SDC_FILE=constraints/$(1).$(FUNC_MODE_$(VARIANT)).sdc \
 	WORK=$(OWN_CHECKS)/hold_buffers-$(1)-$(VARIANT) sta -no_init -exit scripts/hold_buffers.tcl 2>&1 \
 	| tee $(OWN_CHECKS)/hold_buffers-$(1)-$(VARIANT).rpt | grep -E '^(PASS|FAIL)|^total|worst hold'
 hold-buffers: hold-buffers-slice hold-buffers-top
 hold-buffers-slice:
 	$(call hold_buffers,dir_slice,$(CHECK_SLICE),$(SLICE_MACRO_LIBS))
 hold-buffers-top:
-	$(call hold_buffers,dir_top,$(CHECK_TOP),$(TOP_MACRO_LIBS) $(SLICE)/views/dir_slice_FF.lib)
+	$(call hold_buffers,dir_top,$(CHECK_TOP),$(TOP_MACRO_LIBS) $(CHECK_SLICE)/views/dir_slice_FF.lib)
 
 # Sign-off power of both levels by group and kind. The Liberty views are only
 # the buffers', inverters', clock gates' and flops', which the clock trace
