@@ -581,7 +581,7 @@ and the block meets hold with that. Every input is driven by a
    * - ``ha_*``, in and out
      - ``core_clk``
      - 444 ps (40%)
-     - 425 ps (40%)
+     - 426 ps (40%)
      - 4,000 ps (40%)
    * - ``lk_*``, in and out
      - ``link_clk``
@@ -591,7 +591,7 @@ and the block meets hold with that. Every input is driven by a
    * - ``scan_in[18:0]``, ``scan_out[18:0]``, ``scan_en``, ``scan_mode``
      - ``core_clk``
      - 444 ps (40%)
-     - 425 ps (40%)
+     - 426 ps (40%)
      - 4,000 ps (40%)
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``link_clk``

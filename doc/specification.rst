@@ -572,8 +572,8 @@ item                                     900 MHz      940 MHz      1.0 GHz
 =======================================  ===========  ===========  ===========
 ``core_clk`` period                      1,111 ps     1,064 ps     1,000 ps
 setup uncertainty                        33 ps        33 ps        33 ps
-``ha_`` ports, outside the block         444 ps       425 ps       400 ps
-``ha_`` ports, left inside the block     634 ps       606 ps       567 ps
+``ha_`` ports, outside the block         444 ps       426 ps       400 ps
+``ha_`` ports, left inside the block     634 ps       605 ps       567 ps
 ``link_clk`` period                      1,000 ps     1,000 ps     1,000 ps
 ``link_clk`` setup uncertainty           30 ps        30 ps        30 ps
 ``lk_`` ports, outside the block         450 ps       450 ps       450 ps
@@ -718,7 +718,7 @@ adds or moves at most 3% of the instances of each level, taps, fill and
 decap left out, counted on the routed base that the round starts from: in
 release 1.2, 853 of the 28,441 in the slice and 1,309 of the 43,648 in the
 top (893 of 29,779 and 1,352 of 45,099 in release 1.1). Each round is proved equivalent to the frozen
-RTL. The port budgets of the home agent become 425 ps, and the insertion,
+RTL. The port budgets of the home agent become 426 ps, and the insertion,
 skew and SLVT limits stay as in the base. Each round's record gives WNS and
 TNS before and after and the share of instances touched at each level.
 
@@ -838,8 +838,9 @@ top, 940 MHz       -5.1 ps     -16.4 ps     4          35
 
 The cells are the distinct combinational cells on the worst path to each
 endpoint that misses. Flat across the hierarchy the 940 MHz layouts miss by
-16.7 ps (TNS -964.9 ps over the four slices and the top), on the same slice
-paths, which read 2.8 ps worse flat than on the slice alone.
+16.7 ps, on the same slice paths, so the worst path reads 2.8 ps worse flat
+than on the slice alone. The flat TNS of -964.9 ps is less than four times
+the slice's (-1,238.4 ps), so the flat reading is not worse on every path.
 
 **Route.** The revision is a timing ECO on the 940 MHz layouts, under the
 late-change rules of the 940 MHz revision: resize, Vt swap and buffers only,
@@ -851,30 +852,40 @@ fit. Each round is proved equivalent to the frozen RTL, and its record gives
 WNS and TNS before and after and the touched share.
 
 **Rounds.** Round 2 (round 1 is the 940 MHz one) swaps LVT cells to their
-SLVT twins on the paths that miss 30 ps of extracted slack at 1.000 ns,
+SLVT twins on the paths that miss 20 ps of extracted slack at 1.000 ns,
 first in the slice, then at the top against the slice views of the swapped
 slice. A swap keeps footprint, pins and wiring, so nothing is placed or
-routed again. The 30 ps cover the 2.8 ps that the flat reading loses and what
-sign-off's extraction reads differently from the flow's, which was under
-1 ps in the 940 MHz round. If a swap round leaves an endpoint that misses, a
-further round resizes cells on those paths and legalizes and routes them
-again, counting every moved instance. Flops, clock gates and clock buffers
-keep their cells.
+routed again. The 20 ps cover the 2.8 ps that the flat reading loses and what
+sign-off's extraction reads differently from the flow's. After the 940 MHz
+round sign-off read the slice 0.2 ps better than the flow and the top
+8.6 ps better. A target of 30 ps was planned first. In the slice
+it took 660 swaps, left three endpoints with nothing more to swap at
++23.3 ps, and would have used 800 of the 853 instances of the budget, so
+no later round would have had room. At 20 ps the slice takes 478 swaps
+(618 with round 1, 2.17%) and the top 13 (14, 0.03%). If a swap round
+leaves an endpoint that misses, a further round resizes cells on those
+paths and legalizes and routes them again, counting every moved instance.
+Flops, clock gates and clock buffers keep their cells.
 
 **Hold.** A faster cell can shorten a hold path that shares it. After each
 round the worst hold slack at FF on extracted parasitics must stay at 5 ps or
-more, as in the 940 MHz round, and sign-off times hold at FF with the 8 ps
-uncertainty in both modes. Shift mode keeps its 10 ns period, so the round
-only adds setup slack there, and its hold is checked flat and by sign-off.
+more, as in the 940 MHz round, or the round's stage fails and writes no
+layout. Before round 2 it is 10.1 ps in the slice and 7.3 ps at the top, and
+one LVT to SLVT swap takes about 1.4 to 2.9 ps off a path at FF, so the top
+has room for about one swapped cell on its worst hold path. Sign-off times
+hold at FF with the 8 ps uncertainty in both modes. Shift mode keeps its
+10 ns period, so the round only adds setup slack there, and its hold is
+checked flat and by sign-off.
 
 **Limits.** SLVT is 1.7% of the slice's cells after round 1 and 5.4% of the
 top's, so even 713 more swaps (4.2% of the slice) stay far under the cap of
-28%. The clock tree is frozen, so insertion and skew stay release 1.2's
-(482.6 ps and 67.3 ps flat from the top's clock port, link 163.1 ps and
-7.3 ps), under the limits of 595 ps and 100 ps. Bringing the top's skew back
-towards release 1.1's 34 ps would need a new tree, which the ECO route
-excludes. Static IR drop is checked at the revision's own activity, the
-workload run at 1.000 ns, within 1.0% in the slice and 2.0% at the top.
+28%. Round 2 adds 478 and 13. The clock tree is frozen, so insertion and
+skew stay release 1.2's (482.6 ps and 67.3 ps flat from the top's clock
+port, link 163.1 ps and 7.3 ps), under the limits of 595 ps and 100 ps.
+Bringing the top's skew back towards release 1.1's 34 ps would need a new
+tree, which the ECO route excludes. Static IR drop is checked at the
+revision's own activity, the workload run at 1.000 ns, within 1.0% in the
+slice and 2.0% at the top.
 
 **Ports.** The home agent gets 400 ps outside the block, 40% of the period,
 and the slice's ports keep 40% inside it, 400 ps. At 1.000 ns the slice's

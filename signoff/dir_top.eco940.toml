@@ -1,5 +1,5 @@
 # 940 MHz revision of the top, a timing ECO on the frozen base layout
-# The locked home-agent budget of 40% of the period gives 425 ps here.
+# The locked home-agent budget of 40% of the period gives 426 ps here.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]

@@ -61,7 +61,7 @@ Release 1.1's figure follows a figure that moved.
 | flat timing across the hierarchy, both modes | slack >= 0 | setup +47.3 ps at SS (+53.0), hold +7.0 ps at FF (+8.5) | setup +47.3 ps at SS (+49.1), hold +7.0 ps at FF (+8.5) | own check `flat-timing` |
 | `scan_en` in the top's shift mode | slack >= 0 | core-clock enables +4,053 ps setup (+4,008; flat: +157 ps hold at FF); link chain +4,590 ps flat against the 10 ns shift bound | the same | `dir_top-base`, `dir_top-eco940`, own check `flat-timing` |
 | hold buffers | at most half of release 1.1's | slice 375 (1,695), top 1,294 (2,931) | the same | `make hold-buffers` |
-| home-agent ports outside the block | 40% of the period | 444 ps | 425 ps | constraints |
+| home-agent ports outside the block | 40% of the period | 444 ps | 426 ps | constraints |
 | link ports outside the block | 450 ps | 450 ps | 450 ps | constraints |
 | ECO instances touched | at most 3% per level | | slice 140 (0.49%; 1.1: 296), top 1 (0.002%; 5) | `make touched-eco940` |
 | responses per 1,000 cycles, balanced traffic | >= 1,990 | 1,997 | 1,997 | bench `test=workload` |
