@@ -397,3 +397,108 @@ and what became of them are below.
        directory*, section Scan, and the record was written.
      - this document set
      - fixed
+
+Review of the 1.0 GHz revision
+------------------------------
+
+The plan for the 1.0 GHz revision (*Specification of the sparse coherence
+directory*, section 1.0 GHz revision) was reviewed against the requirements,
+the plan, the locked limits and the read of release 1.2's layouts at
+1.000 ns, before round 2 was built. The plan then asked for a target of
+30 ps. The findings and what became of them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - The plan argued the touch budget from the 423 cells on the paths that
+       miss, but the round swaps on every path under its target, which at
+       30 ps takes in eight more classes of the slice. If the worst path
+       stalls, the round can spend the whole budget that a later round
+       would need.
+     - medium
+     - The target is 20 ps. At that margin the read finds 48 endpoints with
+       519 cells on their paths, and the round stopped with no endpoint
+       left at 478 swaps, 618 with round 1 (2.17%), so 235 stay for a
+       later round. At 30 ps it had taken 660 swaps (800 with round 1) and
+       three endpoints stalled at +23.3 ps.
+     - ``make read-bin1000``, ``make touched-bin1000``, run record *1.0 GHz
+       revision, ECO round 2*
+     - fixed
+   * - 2
+     - At 30 ps the slice's port paths (25.5 to 29.0 ps at 1.000 ns) fall
+       inside the round, so it would swap cells that sign-off passes
+       anyway and shorten hold at the inputs that carry 291 hold buffers.
+     - medium
+     - At 20 ps no port class is inside the round. Every class that it
+       takes starts at an SRAM read port or at the stage 0 request.
+     - ``make read-bin1000`` (classes), the round's swap list
+     - fixed
+   * - 3
+     - The top's hold slack before the round is 7.3 ps at FF, 2.3 ps over
+       the round's floor, and one LVT to SLVT swap takes 1.4 to 2.9 ps off
+       a path. The round checks the floor only after all of its swaps.
+     - medium
+     - A round that breaks the floor fails its stage and writes no layout.
+       Round 2 left the worst hold slack at FF where it was, 10.1 ps in the
+       slice and 7.3 ps at the top on the flow's extraction. Sign-off and
+       the flat check time hold at FF in both modes.
+     - sign-off runs ``dir_slice-bin1000`` and ``dir_top-bin1000``, own
+       check ``flat-timing``
+     - passes (sign-off +9.1 ps in the slice and +7.8 ps at the top at FF,
+       flat +7.0 ps)
+   * - 4
+     - The plan named no sign-off configuration, no top round, no
+       equivalence proof or touch count, and no own checks for the
+       revision.
+     - medium
+     - ``dir_slice-bin1000`` and ``dir_top-bin1000`` carry the revision's
+       clock, a goal of at most 1.000 ns and the frozen table. ``make
+       BIN1000=1 signoff`` runs them with every own check of the revision,
+       its proofs and counts, and its hand-off views.
+     - ``make BIN1000=1 signoff``
+     - passes (run record *1.0 GHz revision, ECO round 2*)
+   * - 5
+     - The plan said the flat reading is 2.8 ps worse on the slice paths,
+       but the flat TNS (-964.9 ps) is less than four times the slice's
+       (-1,238.4 ps).
+     - low
+     - The plan gives 2.8 ps for the worst path only and says that the
+       flat reading is not worse on every path.
+     - own check ``flat-timing``
+     - fixed
+   * - 6
+     - The plan gave the agreement of the flow's extraction with
+       sign-off's as under 1 ps, which holds for the slice only. At the top
+       sign-off read 8.6 ps better after the 940 MHz round.
+     - low
+     - The plan gives both figures.
+     - sign-off runs of both levels
+     - fixed
+   * - 7
+     - The bench's workload runs the core clock at the period it is given
+       and the link clock at 1.0 ns, so at 1.000 ns the two clocks keep one
+       fixed phase, and the workload run sees the crossings at that phase
+       only.
+     - low
+     - The testbench is locked, so it is not changed. The crossings' own
+       unit bench runs the two clocks at 1,111 and 997 ps, whose phase
+       drifts through every value, and sign-off's ``crossings`` check is
+       structural.
+     - unit bench ``tb_crossing`` (``make unit``), sign-off ``crossings``
+     - listed
+   * - 8
+     - The 940 MHz home-agent budget is 425.6 ps, 40% of 1,064 ps, which
+       leaves 605.1 ps inside the block, but the table said 425 and 606 ps.
+     - low
+     - The specification, the integration notes and the README say 426 and
+       605 ps.
+     - this document set
+     - fixed

@@ -18,6 +18,25 @@ dir_slice-base,setup_slack_ns,0.048365
 dir_slice-base,synth_cells,25562
 dir_slice-base,timed_endpoints,28385
 dir_slice-base,wire_length_um,342930
+dir_slice-bin1000,bench_cycles,4364
+dir_slice-bin1000,bench_idle_latency_cycles,10
+dir_slice-bin1000,bench_lock_write_retries,2
+dir_slice-bin1000,bench_random_responses_per_kcycle,1316
+dir_slice-bin1000,bench_recalls_in_flight_max,128
+dir_slice-bin1000,bench_recalls_per_kcycle,1000
+dir_slice-bin1000,bench_responses_per_kcycle,1997
+dir_slice-bin1000,cell_area_um2,4485.65
+dir_slice-bin1000,core_area_um2,21256.5
+dir_slice-bin1000,die_area_um2,21959.6
+dir_slice-bin1000,excepted_endpoints,0
+dir_slice-bin1000,exceptions,1
+dir_slice-bin1000,hold_slack_ns,0.009135
+dir_slice-bin1000,period_ns,1
+dir_slice-bin1000,power_mw,37.2617
+dir_slice-bin1000,setup_slack_ns,0.021542
+dir_slice-bin1000,synth_cells,25562
+dir_slice-bin1000,timed_endpoints,28385
+dir_slice-bin1000,wire_length_um,342930
 dir_slice-eco940,bench_cycles,4364
 dir_slice-eco940,bench_idle_latency_cycles,10
 dir_slice-eco940,bench_lock_write_retries,2
@@ -57,6 +76,26 @@ dir_top-base,setup_slack_ns,0.104437
 dir_top-base,synth_cells,29892
 dir_top-base,timed_endpoints,41254
 dir_top-base,wire_length_um,425119
+dir_top-bin1000,bench_cycles,4364
+dir_top-bin1000,bench_idle_latency_cycles,10
+dir_top-bin1000,bench_lock_write_retries,2
+dir_top-bin1000,bench_random_responses_per_kcycle,1316
+dir_top-bin1000,bench_recalls_in_flight_max,128
+dir_top-bin1000,bench_recalls_per_kcycle,1000
+dir_top-bin1000,bench_responses_per_kcycle,1997
+dir_top-bin1000,cell_area_um2,6430.87
+dir_top-bin1000,core_area_um2,111215
+dir_top-bin1000,die_area_um2,112756
+dir_top-bin1000,excepted_endpoints,1678
+dir_top-bin1000,exceptions,8
+dir_top-bin1000,hold_slack_ns,0.007761
+dir_top-bin1000,max_delays_ns,11
+dir_top-bin1000,period_ns,1
+dir_top-bin1000,power_mw,181.243
+dir_top-bin1000,setup_slack_ns,0.030746
+dir_top-bin1000,synth_cells,29892
+dir_top-bin1000,timed_endpoints,41254
+dir_top-bin1000,wire_length_um,425119
 dir_top-eco940,bench_cycles,4364
 dir_top-eco940,bench_idle_latency_cycles,10
 dir_top-eco940,bench_lock_write_retries,2
