@@ -354,8 +354,9 @@ ci-early-slice:
 ci-early-top:
 	$(SIGNOFF) run signoff/dir_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth/dir_top.v --out $(BUILD)/signoff/ci_early_top
 
-# Revisions of the release. The 1.0 GHz revision joins with BIN1000=1.
-BIN1000 ?= 0
+# Revisions of the release. BIN1000=0 leaves out the 1.0 GHz revision and
+# gives release 1.2's two.
+BIN1000 ?= 1
 REVISIONS := base eco940 $(if $(filter 1,$(BIN1000)),bin1000)
 ECO_REVISIONS := $(filter-out base,$(REVISIONS))
 
@@ -365,9 +366,9 @@ include eco/bin1000.mk
 include scripts/handoff.mk
 
 # ---------------------------------------------------------------- sign-off
-# Both levels of both revisions to GDS, the whole sign-off of each level, one
-# at a time, then the project's own checks on the routed layouts, the ECO's
-# proofs and counts, and the hand-off views. Every step runs, and the target
+# Both levels of every revision to GDS, the whole sign-off of each level, one
+# at a time, then the project's own checks on the routed layouts, the ECOs'
+# proofs and counts, the chain walk, and the hand-off views. Every step runs, and the target
 # fails if any of them failed.
 SIGNOFF_OWN_CHECKS := scan-shift xcheck clock-insertion flat-timing level-figures hold-buffers power-split
 signoff: gds views-slice $(ECO_REVISIONS)
