@@ -30,8 +30,8 @@ Top-level ports
      - in
      - 1
      - 
-     - core clock, 900 MHz in the base revision and 940 MHz in the ECO
-       revision
+     - core clock, 900 MHz in the base revision, 940 MHz and 1.0 GHz in
+       the ECO revisions
    * - ``link_clk``
      - in
      - 1
@@ -698,7 +698,8 @@ resets synchronously. The core domain is in reset while ``core_rst_n`` is
 low. The link side is in reset while either reset is low.
 
 Each reset must stay low for at least 16 cycles of each clock (17.8 ns in
-``func`` mode at 900 MHz, 17.0 ns at 940 MHz), which covers the two synchronizer stages, the reset register
+``func`` mode at 900 MHz, 17.0 ns at 940 MHz, 16.0 ns at 1.0 GHz), which
+covers the two synchronizer stages, the reset register
 behind them, and the longest handshake of the crossing logic in the slower
 clock. A reset takes effect up to four cycles after it falls, and a request
 accepted in those cycles may be lost without a response. While ``lk_active``

@@ -491,7 +491,7 @@ ports                                       edge  layers  note
                                                           pattern for them lost its escapes
                                                           and matched nothing, so they were
                                                           placed with the other scan ports.
-                                                          Pins are frozen for both revisions,
+                                                          Pins are frozen for every revision,
                                                           so they stay on the west edge.
 ``scan_in[*]``, ``scan_out[*]``             west  M4, M6  chains 0 to 18 on ``core_clk``
 ``ha_*``                                    west  M4, M6  home agent
@@ -594,7 +594,7 @@ register.
 
 SRAM paths carry the 10% derate on top of OCV. The base uses LVT for flops and
 clock trees and keeps SLVT under 15% of cells at each level, so that the ECO
-has room below the cap of 28% that holds at every level in both revisions.
+has room below the cap of 28% that holds at every level in every revision.
 Long paths are fixed in the RTL, not left to the placer, until the placed
 slack at SS, with scan, clock gates, OCV and uncertainty in, is within 5% of
 the period. Every timing exception has a written reason in the constraints.
@@ -613,7 +613,7 @@ level             clock            setup WNS  hold     SLVT   run
 The runs are rows of the run table. The slice met only after two rounds of
 setup repair in detailed placement, and the top's slice views come from the
 slice before its clock tree, so the top's arcs are estimates. The routed
-figures of both revisions, extracted and timed at SS and FF, are given in
+figures of every revision, extracted and timed at SS and FF, are given in
 *Integration notes for the sparse coherence directory*, section Sign-off
 results, with the run that made each.
 
@@ -658,7 +658,8 @@ The 16 cycles also cover the acknowledgment credit return, which can trail the
 core side's read of an entry by up to 8 ``link_clk`` cycles. All stages of
 that path are cleared before the reset ends, so no pulse owed from before the
 reset appears after ``lk_active`` rises. At 940 MHz 16 core cycles take 17.0
-ns, and the length in ns given in the interface covers both revisions.
+ns and at 1.0 GHz 16.0 ns, and the length in ns given in the interface covers
+every revision.
 
 After ``core_rst_n`` rises, each slice writes all 256 rows with invalid
 entries and correct check bits, one row a cycle in all five SRAMs at once.
@@ -699,7 +700,7 @@ enable, and the reset synchronizers of the top are bypassed (``scan_mode``),
 with both resets held high. The slice has no synchronizer, so it takes
 ``scan_en`` alone. There are 20 chains: four in each slice, three in the top
 on ``core_clk`` and one on ``link_clk``. Chains never mix clock domains. On
-the routed netlists of both revisions (run record *Scan shift check*) a
+the routed netlists of every revision (run record *Scan shift check*) a
 slice chain holds 1,289 or 1,290 flops, the top's ``core_clk`` chains 2,312
 or 2,313 and its ``link_clk`` chain 686.
 

@@ -52,3 +52,13 @@ release12_slice_base,dir_slice,release sign-off,10,48.37,0,9.14,0,0,4485.7,28441
 release12_top_base,dir_top,release sign-off,10,104.44,0,7.76,0,0,6430.9,43648,make signoff from a clean checkout of 947c9de; SIGNOFF PASS under --release; hold buffers 1294
 release12_slice_eco940,dir_slice,release sign-off 940 MHz,10,50.29,0,9.14,0,0,4485.7,28441,make signoff from a clean checkout of 947c9de; SIGNOFF PASS under --release; 140 Vt swaps
 release12_top_eco940,dir_top,release sign-off 940 MHz,10,67.5,0,7.76,0,0,6430.9,43648,make signoff from a clean checkout of 947c9de; SIGNOFF PASS under --release; make signoff: every step passed
+bin1000_read_slice_base,dir_slice,read at 1.000 ns,10,-70.2,-841.2,10.1,0,0,4485.7,28441,make read-bin1000 on release 1.2's base layout; 39 endpoints miss with 482 cells on their paths
+bin1000_read_slice_eco940,dir_slice,read at 1.000 ns,10,-13.9,-309.6,10.1,0,0,4485.7,28441,make read-bin1000 on the 940 MHz layout; 33 endpoints miss with 423 cells; 48 within 20 ps with 519
+bin1000_read_top_base,dir_top,read at 1.000 ns,10,-14.2,-56.0,7.3,0,0,6430.9,43648,make read-bin1000 on release 1.2's base layout; 4 endpoints miss with 35 cells
+bin1000_read_top_eco940,dir_top,read at 1.000 ns,10,-5.1,-16.4,7.3,0,0,6430.9,43648,make read-bin1000 on the 940 MHz layout; 4 endpoints miss; 9 within 20 ps with 88 cells
+bin1000_round2_t30_slice,dir_slice,ECO round 2 trial,10,23.3,0,10.1,0,0,4485.7,28441,target 30 ps: 660 swaps; 3 endpoints with no cell left; 800 touched with round 1 (2.81%); not taken
+bin1000_round2_t15_slice,dir_slice,ECO round 2 trial,10,15.1,0,10.1,0,0,4485.7,28441,target 15 ps: 389 swaps; 529 touched with round 1 (1.86%); not taken
+bin1000_round2_slice,dir_slice,ECO round 2,10,20.0,0,10.1,0,0,4485.7,28441,target 20 ps: 478 swaps; 618 touched with round 1 (2.17%); equivalent to the frozen RTL
+bin1000_round2_top,dir_top,ECO round 2,10,20.1,0,7.3,0,0,6430.9,43648,target 20 ps against the 1.0 GHz slice views: 13 swaps; 14 touched with round 1 (0.03%); equivalent
+signoff_slice_bin1000,dir_slice,sign-off 1.0 GHz,10,21.54,0,9.14,0,0,4485.7,28441,SIGNOFF PASS recorded with --record; power 37.262 mW; IR 0.53%
+signoff_top_bin1000,dir_top,sign-off 1.0 GHz,10,30.75,0,7.76,0,0,6430.9,43648,SIGNOFF PASS recorded with --record; power 181.243 mW; IR 1.65%; flat +20.4 / +7.0 ps
