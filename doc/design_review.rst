@@ -464,7 +464,7 @@ the plan, the locked limits and the read of release 1.2's layouts at
        BIN1000=1 signoff`` runs them with every own check of the revision,
        its proofs and counts, and its hand-off views.
      - ``make BIN1000=1 signoff``
-     - passes (run record *1.0 GHz revision, ECO round 2*)
+     - passes (run record *Release 1.3*)
    * - 5
      - The plan said the flat reading is 2.8 ps worse on the slice paths,
        but the flat TNS (-964.9 ps) is less than four times the slice's

@@ -10,17 +10,20 @@ for flat timing and for checks at the chip level. The protocol at the ports,
 and the rules that the home agent, the agents and the link layer must keep,
 are in *Interface of the sparse coherence directory*.
 
-These notes describe release 1.2, commit ``947c9de``, whose ``make signoff``
+These notes describe release 1.3, commit ``afaef2b``, whose ``make signoff``
 run from a clean checkout gave SIGNOFF PASS under the release bars for both
-levels of both revisions, ended with every step passed and built every view
-below (run record *Release 1.2*). Release 1.2 has new layouts of both levels,
-with most of release 1.1's hold buffers taken out (*Specification of the
-sparse coherence directory*, section Hold recovery), and the same RTL, pins,
-outlines, ports and constraints.
+levels of all three revisions, ended with every step passed and built every
+view below (run record *Release 1.3*). Release 1.3 adds the 1.0 GHz revision
+``bin1000`` (*Specification of the sparse coherence directory*, section
+1.0 GHz revision). The RTL, pins, outlines and ports are unchanged, and
+``base`` and ``eco940`` keep the layouts and constraints of release 1.2, in
+which most of release 1.1's hold buffers were taken out (same document,
+section Hold recovery).
 
-Two revisions are delivered. Both have the same RTL, netlist function, clock
-tree, floorplan, macros, pins and outline, so every table of outline, pins
-and layers below holds for both.
+Three revisions are delivered, and each serves one speed bin of the part.
+All three have the same RTL, netlist function, clock tree, floorplan, macros,
+pins, outline, power grid and scan chains, so every table of outline, pins
+and layers below holds for each of them.
 
 .. list-table::
    :header-rows: 1
@@ -40,15 +43,24 @@ and layers below holds for both.
    * - ``eco940``
      - 940 MHz (1,064 ps)
      - 1.0 GHz
-     - top
+     - fast
      - one timing ECO round on the base layouts, in which 140 LVT cells of
        the slice and 1 of the top were swapped to their SLVT twins, proved
        equivalent to the RTL
      - ``dir_slice-eco940`` and ``dir_top-eco940``, both SIGNOFF PASS
+   * - ``bin1000``
+     - 1.0 GHz (1,000 ps)
+     - 1.0 GHz
+     - top
+     - a second Vt-swap round on the ``eco940`` layouts, in which 478 LVT
+       cells of the slice and 13 of the top were swapped to their SLVT
+       twins, proved equivalent to the RTL. With round 1 it touches 618
+       instances of the slice (2.17%) and 14 of the top (0.03%).
+     - ``dir_slice-bin1000`` and ``dir_top-bin1000``, both SIGNOFF PASS
 
 Every figure below names the run that made it. The sign-off runs are those
 recorded in ``runs/signoff.csv``. The project's own checks ran on the same
-layouts in the same ``make signoff`` run (run record *Release 1.2*).
+layouts in the same ``make signoff`` run (run record *Release 1.3*).
 
 Sign-off results
 ----------------
@@ -61,46 +73,63 @@ Sign-off results
      - ``dir_top-base``
      - ``dir_slice-eco940``
      - ``dir_top-eco940``
+     - ``dir_slice-bin1000``
+     - ``dir_top-bin1000``
    * - verdict
-     - SIGNOFF PASS, 28 checks passed
-     - SIGNOFF PASS, 29 passed
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
    * - ``core_clk`` period
      - 1,111 ps
      - 1,111 ps
      - 1,064 ps
      - 1,064 ps
+     - 1,000 ps
+     - 1,000 ps
    * - setup WNS at SS, both modes
      - +48.4 ps
      - +104.4 ps
      - +50.3 ps
      - +67.5 ps
+     - +21.5 ps
+     - +30.7 ps
    * - hold WNS at FF, both modes
      - +9.1 ps
      - +7.8 ps
      - +9.1 ps
      - +7.8 ps
-   * - instances touched by the ECO
+     - +9.1 ps
+     - +7.8 ps
+   * - instances touched by the ECO rounds
      - 
      - 
      - 140 of 28,441 (0.49%)
      - 1 of 43,648 (0.002%)
+     - 618 of 28,441 (2.17%)
+     - 14 of 43,648 (0.03%)
    * - power at TT, workload
      - 35.09 mW
      - 170.17 mW
      - 35.92 mW
      - 174.46 mW
+     - 37.26 mW
+     - 181.24 mW
    * - static IR drop on ``VDD``
      - 0.47%
      - 1.56%
      - 0.50%
      - 1.59%
+     - 0.53%
+     - 1.65%
 
 Each top run takes the slice's run of the same revision for its ``levels``
-check and for the power of its four slices. The ECO runs also pass the
-``frozen`` check: ports, pins, pin order, outline and clock tree are
-unchanged, and no cell is added, removed or moved.
+check and for the power of its four slices. The runs of both ECO revisions
+also pass the ``frozen`` check against the base: ports, pins, pin order,
+outline and clock tree are unchanged, and no cell is added, removed or moved.
+The touch count of ``bin1000`` includes the 140 and 1 instances of round 1.
 
 The project's own checks read both levels together:
 
@@ -110,38 +139,55 @@ The project's own checks read both levels together:
    * - check (make target)
      - ``base``
      - ``eco940``
+     - ``bin1000``
    * - flat timing, ``func`` (``flat-timing``)
      - setup +47.3 ps at SS, hold +7.0 ps at FF
      - setup +47.3 ps at SS, hold +7.0 ps at FF
+     - setup +20.4 ps at SS, hold +7.0 ps at FF
    * - flat timing, ``shift``
      - setup +4,062.3 ps at SS, hold +7.0 ps at FF
      - the same
+     - the same
    * - ``scan_en`` from its port in ``shift``
-     - core-clock enables +4,062.3 ps setup at SS, +157.2 ps hold at FF;
-       link-clock chain +4,589.9 ps against the 10 ns shift bound
+     - core-clock enables +4,062.3 ps setup at SS, +157.2 ps hold at FF.
+       Link-clock chain +4,589.9 ps against the 10 ns shift bound.
+     - the same
      - the same
    * - clock insertion and skew (``clock-insertion``)
      - 11 of 11 items pass
      - 11 of 11
+     - 11 of 11
    * - scan shift through every chain (``scan-shift``)
+     - 26 of 26
      - 26 of 26
      - 26 of 26
    * - unknown values after reset (``xcheck``)
      - pass
      - pass
+     - pass
    * - utilization, SLVT share, IR split (``level-figures``)
      - 8 of 8
      - 6 of 6
+     - 6 of 6
+   * - hold buffers by class (``hold-buffers``)
+     - 375 in the slice, 1,294 at the top, all classified
+     - the same
+     - the same
+   * - power by group and kind (``power-split``)
+     - sums to sign-off's power at both levels (hold buffers 0.009 and
+       0.042 mW)
+     - the same, hold buffers 0.009 and 0.044 mW
+     - the same, hold buffers 0.010 and 0.046 mW
 
-Every own check passes in both revisions, the flat timing check with 22 of
-22 items.
+Every own check passes in all three revisions, the flat timing check with 22
+of 22 items.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions into
-``build/handoff/REVISION/LEVEL``, where REVISION is ``base`` or ``eco940``
-and LEVEL is ``dir_slice`` or ``dir_top``.
+``make handoff`` builds the views of every revision into
+``build/handoff/REVISION/LEVEL``, where REVISION is ``base``, ``eco940`` or
+``bin1000`` and LEVEL is ``dir_slice`` or ``dir_top``.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +224,8 @@ and LEVEL is ``dir_slice`` or ``dir_top``.
      - both
      - one file for each corner of the sign-off run (SS, TT and FF). The
        kit has one set of extraction rules, so the three are the same file
-       and hold the same wire capacitance (75.8 pF in the top and 59.5 pF in
-       a slice in the sign-off runs of both revisions).
+       and hold the same wire capacitance (76.1 pF in the top and 60.4 pF in
+       a slice in the sign-off runs of every revision).
    * - SDC
      - both
      - one file for each level, mode (``func``, ``shift``) and revision,
@@ -196,13 +242,14 @@ fails if one can't be read. Nothing builds a Liberty or a LEF abstract of
 times it from its netlist, SPEF and SDC, with the slices' Liberty views or
 their own netlists and SPEF.
 
-For ``eco940`` (``make handoff REVISIONS=eco940``) the manifest lists 68
-files: 14 views of the slice, 10 of the top, and the 19 read-back results
-and 25 session logs that the target leaves. Every read-back passed. The
-manifest names the sign-off runs ``dir_slice-eco940`` and
-``dir_top-eco940``, both PASS, with the checksums of their reports. The
-DEFs and GDS in it are the files that those runs checked, and the routed
-databases are the ECO's final ones.
+The manifest of each revision lists 68 files: 14 views of the slice, 10 of
+the top, and the 19 read-back results and 25 session logs that the target
+leaves. Every read-back passed in all three revisions, and ``make handoff
+REVISIONS=bin1000`` builds one revision alone. Each manifest names the
+revision's two sign-off runs, all six with verdict PASS, with the checksums
+of their reports. The DEFs and GDS in it are the files that those runs
+checked. The routed databases are the final ones of the flow in ``base`` and
+of the revision's last ECO round in ``eco940`` and ``bin1000``.
 
 Outline and macros
 ------------------
@@ -210,7 +257,8 @@ Outline and macros
 The die of ``dir_top`` is 481.68 x 234.09 um (2.06:1) and that of
 ``dir_slice`` 233.712 x 93.96 um, from the layouts that the sign-off runs
 ``dir_top-base`` and ``dir_slice-base`` checked. The ``frozen`` check of the
-ECO runs finds the same outline and pins in ``eco940``, with no cell moved.
+ECO runs finds the same outline and pins in ``eco940`` and ``bin1000``, with
+no cell moved.
 Coordinates below are from the lower-left corner of the die.
 
 .. list-table::
@@ -342,7 +390,7 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
 Note that the ports of the link-clock chain (``scan_in[19]`` at y = 87.056
 um on M6 and ``scan_out[19]`` at y = 94.572 um on M4) stand on the west edge
 with the other test pins, although their flops sit at the east end of the
-spine. The pins are frozen for both revisions.
+spine. The pins are frozen in every revision.
 
 The slice's pins are internal to the block and matter only for flat timing
 and for checks at the chip level. All 373 signal pins are on M5 (vertical),
@@ -420,7 +468,7 @@ Layers
        the spine
    * - M7
      - not used
-     - signals (6,214 um of wire in all), supply straps 0.544 um wide on a
+     - signals (6,381 um of wire in all), supply straps 0.544 um wide on a
        5.4 um pitch over the whole die
    * - M8
      - not used
@@ -433,8 +481,9 @@ Layers
 
 The block's top grid uses M8 and M9 over the whole die, so the chip can
 route no signal across the block. Wire lengths are from the sign-off runs
-``dir_top-base`` and ``dir_top-eco940``, which agree because the ECO routes
-no wire again, and the straps were read from the routed DEF.
+``dir_top-base``, ``dir_top-eco940`` and ``dir_top-bin1000``, which agree
+because the ECO rounds route no wire again, and the straps were read from the
+routed DEF.
 
 Power grid and bumps
 --------------------
@@ -487,46 +536,56 @@ count from.
      - limit
      - ``base``
      - ``eco940``
+     - ``bin1000``
      - run
    * - ``core_clk`` insertion, latest sink
      - 595 ps
-     - 431.4 ps (earliest 345.2 ps), 27,598 sinks
-     - 431.4 ps (earliest 345.2 ps), 27,598 sinks
+     - 482.6 ps (earliest 361.2 ps), 27,598 sinks
+     - 482.6 ps (earliest 361.2 ps), 27,598 sinks
+     - 482.6 ps (earliest 361.2 ps), 27,598 sinks
      - own check ``clock-insertion`` on each revision
    * - ``core_clk`` skew
      - 100 ps
-     - 33.6 ps
-     - 33.6 ps
+     - 67.3 ps
+     - 67.3 ps
+     - 67.3 ps
      - same
    * - ``link_clk`` insertion, latest sink
      - 350 ps
-     - 156.9 ps (earliest 122.5 ps), 687 sinks
-     - 156.9 ps (earliest 122.5 ps), 687 sinks
+     - 163.1 ps (earliest 132.8 ps), 687 sinks
+     - 163.1 ps (earliest 132.8 ps), 687 sinks
+     - 163.1 ps (earliest 132.8 ps), 687 sinks
      - same
    * - ``link_clk`` skew
      - 80 ps
-     - 10.2 ps
-     - 10.2 ps
+     - 7.3 ps
+     - 7.3 ps
+     - 7.3 ps
      - same
    * - ``core_clk`` mean arrival at the top's registers, SS / TT / FF
      - 
-     - 393.2 / 298.9 / 245.4 ps
-     - 393.2 / 298.9 / 245.4 ps
-     - sign-off runs ``dir_top-base`` and ``dir_top-eco940``
+     - 418.3 / 316.9 / 258.6 ps
+     - 418.3 / 316.9 / 258.6 ps
+     - 418.3 / 316.9 / 258.6 ps
+     - sign-off runs ``dir_top-base``, ``dir_top-eco940`` and
+       ``dir_top-bin1000``
    * - ``link_clk`` mean arrival, SS / TT / FF
      - 
-     - 137.8 / 100.2 / 79.5 ps
-     - 137.8 / 100.2 / 79.5 ps
+     - 148.0 / 108.1 / 86.2 ps
+     - 148.0 / 108.1 / 86.2 ps
+     - 148.0 / 108.1 / 86.2 ps
      - same
    * - port registers off the mean arrival, SS
-     - 5% of the period (55.6 ps, 53.2 ps at 940 MHz, 50 ps on ``link_clk``)
-     - 4.0 ps (788 registers) on ``core_clk``, 2.3 ps (103) on ``link_clk``
+     - 5% of the period (55.6 ps, 53.2 ps at 940 MHz, 50 ps at 1.0 GHz and
+       on ``link_clk``)
+     - 32.5 ps (788 registers) on ``core_clk``, 3.1 ps (102) on ``link_clk``
+     - the same
      - the same
      - same
 
-The clock tree is frozen for the ECO, and the ECO runs' ``frozen`` check
-finds it unchanged, so every clock figure is the same in both revisions.
-Only the period and with it the port-register limit change.
+The clock tree is frozen for the ECO rounds, and the ECO runs' ``frozen``
+check finds it unchanged, so every clock figure is the same in all three
+revisions. Only the period and with it the port-register limit change.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the chip must build the home agent's tree to the same insertion as the
@@ -577,14 +636,17 @@ and the block meets hold with that. Every input is driven by a
      - clock
      - ``base``, 900 MHz
      - ``eco940``, 940 MHz
+     - ``bin1000``, 1.0 GHz
      - ``shift``, 100 MHz
    * - ``ha_*``, in and out
      - ``core_clk``
      - 444 ps (40%)
      - 426 ps (40%)
+     - 400 ps (40%)
      - 4,000 ps (40%)
    * - ``lk_*``, in and out
      - ``link_clk``
+     - 450 ps
      - 450 ps
      - 450 ps
      - 4,500 ps (45%)
@@ -592,9 +654,11 @@ and the block meets hold with that. Every input is driven by a
      - ``core_clk``
      - 444 ps (40%)
      - 426 ps (40%)
+     - 400 ps (40%)
      - 4,000 ps (40%)
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``link_clk``
+     - 400 ps (40%)
      - 400 ps (40%)
      - 400 ps (40%)
      - 4,000 ps (40%)
@@ -602,14 +666,16 @@ and the block meets hold with that. Every input is driven by a
      - none
      - 1,000 ps inside the block
      - 1,000 ps inside the block
+     - 1,000 ps inside the block
      - held high (bound 10,000 ps)
 
-The clocks carry a setup uncertainty of 3% of the base period, 33.3 ps on
-``core_clk`` in both revisions, because the limits hold the 940 MHz revision
-to the base's figure, and 30 ps on ``link_clk``. The hold uncertainty is 8
-ps. Cells and nets are derated by 5% early and late. No path runs from an
-input to an output without a flip-flop between them, and every ``ready`` and
-credit output comes from a flip-flop.
+The setup uncertainty on ``core_clk`` is 33.3 ps in every revision, 3% of
+the base period. The limits hold the faster revisions to the base's figure,
+so it is 3.1% of the 940 MHz period and 3.3% of the 1.0 GHz one.
+``link_clk`` carries 30 ps. The hold uncertainty is 8 ps. Cells and nets are
+derated by 5% early and late. No path runs from an input to an output without
+a flip-flop between them, and every ``ready`` and credit output comes from a
+flip-flop.
 
 Scan
 ----
@@ -671,13 +737,15 @@ The block holds 28,259 scan flops (5,159 in each slice and 7,623 in the
 top), every one on exactly one chain. A full load takes 2,313 shift cycles,
 23.1 us at 100 MHz.
 
-The chains of ``eco940`` are the same. The ECO swaps the Vt of logic cells
-only, and the scan shift check on the ECO netlists (``make scan-shift
-CHECK_STAGE=final VARIANT=eco940``, 26 passed) gives the lengths and
-inversions above. A walk of the final DEFs of both revisions from each
-``scan_in`` through SI, QN and the buffers between them (``make
-scan-chains``) also finds the same
-flops, in the same order and on the same SDFH cells, on every chain.
+The chains of ``eco940`` and ``bin1000`` are the same as the base's. The
+ECO rounds swap the Vt of logic cells only, and the scan shift check on the
+netlists of each ECO revision (``make scan-shift CHECK_STAGE=final
+VARIANT=eco940`` and ``VARIANT=bin1000``, 26 passed in each) gives the
+lengths and inversions above. ``make scan-chains`` walks the base's final
+DEFs from each ``scan_in`` through SI, QN and the buffers between them, and
+compares the chains in the final DEFs of each ECO revision with them. It
+finds the same flops, in the same order and on the same SDFH cells, on every
+chain.
 
 .. list-table::
    :header-rows: 1
@@ -690,7 +758,7 @@ flops, in the same order and on the same SDFH cells, on every chain.
    * - functional
      - 0
      - 0
-     - ``core_clk`` at 900 or 940 MHz, ``link_clk`` at 1.0 GHz
+     - ``core_clk`` at 900 MHz, 940 MHz or 1.0 GHz, ``link_clk`` at 1.0 GHz
      - as the system needs
    * - scan shift
      - 1
@@ -709,25 +777,26 @@ open while it is high. In the ``shift`` constraints ``scan_mode`` is held at
 the scan ports' budget, so its tree to every scan enable is timed at 100
 MHz. At the top it also reaches the 686 enables of the link-clock chain.
 That path is a crossing, and in shift every crossing is bounded by one
-period of the mode's link clock, 10 ns (1 ns in functional mode). In both
-revisions the core-clock enables, the slices' included, meet setup by 4,008
-ps at SS in sign-off's timing check, and the link chain's enables meet the
-shift bound by 4,565 ps. The flat timing check reads 4,020 and 4,567 ps for
-the same paths, and 31 ps of hold at FF from ``scan_en`` to the nearest
-enable. ``scan_en`` reaches the slices through their own ``scan_en`` pins.
+period of the mode's link clock, 10 ns (1 ns in functional mode). In every
+revision the core-clock enables, the slices' included, meet setup by 4,053
+ps at SS in the top's sign-off timing check, and the link chain's enables
+meet the shift bound by 4,588 ps. The flat timing check reads 4,062 and
+4,590 ps for the same paths, and 157 ps of hold at FF from ``scan_en`` to
+the nearest enable. ``scan_en`` reaches the slices through their own
+``scan_en`` pins.
 
 The tester drives ``scan_en`` as a ``core_clk`` input. It may change up to
 4,000 ps after a rising edge of ``core_clk`` (40% of the shift period,
 counted from the mean clock arrival at the block's registers) and must hold
 for 0 ps after it. From the port, the change reaches the last of the link
-chain's enables in 974 ps at SS, and those flops need 37 ps of setup, so the
-link chain needs ``scan_en`` settled about 1.0 ns ahead of the ``link_clk``
-edge that is to shift or capture with it. Sign-off checks this against the
-10 ns bound, so a tester that changes ``scan_en`` within the budget and
-clocks ``link_clk`` no sooner than one shift period after the ``core_clk``
-edge that launched the change meets it with 4.5 ns to spare. The capture
-cycle has been timed but not simulated, and no test patterns have been
-generated.
+chain's flops in 911 ps at SS, and they need 41 ps of setup. The chain's
+clock gates are reached in 868 ps and need 87 ps. The link chain therefore
+needs ``scan_en`` settled about 1.0 ns ahead of the ``link_clk`` edge that is
+to shift or capture with it. Sign-off checks this against the 10 ns bound, so a
+tester that changes ``scan_en`` within the budget and clocks ``link_clk`` no
+sooner than one shift period after the ``core_clk`` edge that launched the
+change meets it with 4.6 ns to spare. The capture cycle has been timed but
+not simulated, and no test patterns have been generated.
 
 Power
 -----
@@ -735,11 +804,11 @@ Power
 Power is measured at TT (0.70 V, 25 C) on the testbench's sustained workload
 run on the final netlist with extracted parasitics, by the sign-off runs of
 each revision. The workload runs at the revision's own period, 1.112 ns in
-the base (signed off at 1.111 ns) and 1.064 ns in ``eco940``, and the top
-counts each slice at the power of the slice's run of the same revision
-(records *Gate-level
-simulation, slice power and the flat annotation*, *Whole sign-off of both
-levels* and *940 MHz revision, ECO round 1*).
+the base (signed off at 1.111 ns), 1.064 ns in ``eco940`` and 1.000 ns in
+``bin1000``, and the top counts each slice at the power of the slice's run
+of the same revision (records *Gate-level simulation, slice power and the
+flat annotation*, *Whole sign-off of both levels*, *940 MHz revision, ECO
+round 1* and *1.0 GHz revision, ECO round 2*).
 
 .. list-table::
    :header-rows: 1
@@ -747,81 +816,99 @@ levels* and *940 MHz revision, ECO round 1*).
    * - group
      - ``dir_slice-base``
      - ``dir_slice-eco940``
+     - ``dir_slice-bin1000``
      - ``dir_top-base``, slices included
      - ``dir_top-eco940``, slices included
+     - ``dir_top-bin1000``, slices included
    * - total
      - 35.09 mW
      - 35.92 mW
+     - 37.26 mW
      - 170.17 mW
      - 174.46 mW
+     - 181.24 mW
    * - macros
      - 27.83 mW (five 256x128 SRAMs)
      - 28.37 mW
+     - 29.19 mW
      - 160.05 mW (four slices and three two-port SRAMs)
      - 163.92 mW
+     - 170.08 mW
    * - clock tree
      - 2.39 mW
      - 2.50 mW
+     - 2.66 mW
      - 3.69 mW
      - 3.84 mW
+     - 4.06 mW
    * - other sequential cells
      - 3.58 mW
      - 3.73 mW
+     - 3.97 mW
      - 3.94 mW
      - 4.10 mW
+     - 4.35 mW
    * - combinational cells
      - 1.30 mW
      - 1.32 mW
+     - 1.44 mW
      - 2.50 mW
      - 2.60 mW
+     - 2.75 mW
    * - leakage, included above
+     - 0.69 mW
      - 0.69 mW
      - 0.70 mW
      - 0.48 mW (the top's own cells and SRAMs)
      - 0.48 mW
+     - 0.48 mW
    * - current on each rail at 0.70 V
      - 50 mA
      - 51 mA
+     - 53 mA
      - 243 mA
      - 249 mA
+     - 259 mA
 
-The 940 MHz revision draws about 2.5% more at both levels. It runs the same
-workload 4.3% faster, so the energy of the run falls a little (166.8 nJ
-against 170.3 nJ in a slice). The leakage that the SLVT swaps add is under
-0.01 mW.
+The 940 MHz revision draws 2.4% more than the base in the slice and 2.5%
+more at the top. It finishes the same workload in 4.3% less time, so the
+energy of the run falls a little (166.8 nJ against 170.3 nJ in a slice). The
+1.0 GHz revision draws 6.2% more than the base in the slice and 6.5% more at
+the top, and takes 10.0% less time, so a slice spends 162.8 nJ on the run.
+The leakage that the SLVT swaps add is under 0.01 mW in either ECO revision.
 
 The analysis adds the specification's macro power to each SRAM's own power
 from its Liberty view: 3 mW to every 256x128 SRAM and 1.5 mW to every
 two-port SRAM. The figures per macro come from the instance lists of the
-same four runs.
+same six runs.
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - instances
-     - Liberty power on the workload, ``base`` / ``eco940``
-     - counted, with the added power, ``base`` / ``eco940``
+     - Liberty power on the workload, ``base`` / ``eco940`` / ``bin1000``
+     - counted, with the added power, ``base`` / ``eco940`` / ``bin1000``
    * - 256x128 SRAM
      - 5 in each slice
-     - 2.56 to 2.57 / 2.67 to 2.68 mW each
-     - 5.56 to 5.57 / 5.67 to 5.68 mW each
+     - 2.56 to 2.57 / 2.67 to 2.68 / 2.83 to 2.84 mW each
+     - 5.56 to 5.57 / 5.67 to 5.68 / 5.83 to 5.84 mW each
    * - 128x64 two-port SRAM (recall contexts)
      - 1
-     - 4.98 / 5.19 mW
-     - 6.48 / 6.69 mW
+     - 4.98 / 5.19 / 5.52 mW
+     - 6.48 / 6.69 / 7.02 mW
    * - 64x64 two-port SRAM (deferred reads)
      - 1
-     - 4.97 / 5.18 mW
-     - 6.47 / 6.68 mW
+     - 4.97 / 5.18 / 5.51 mW
+     - 6.47 / 6.68 / 7.01 mW
    * - 64x64 two-port SRAM (recall queue)
      - 1
-     - 5.24 / 5.35 mW
-     - 6.74 / 6.85 mW
+     - 5.24 / 5.35 / 5.51 mW
+     - 6.74 / 6.85 / 7.01 mW
 
 The static IR drop may reach 3% of the supply on each rail from the feed
 points to every cell. The specification shares it out as 2.0% in the top and
-1.0% inside each slice, because the drops of the two levels add. Both
+1.0% inside each slice, because the drops of the two levels add. All three
 revisions keep these limits.
 
 .. list-table::
@@ -839,21 +926,29 @@ revisions keep these limits.
      - 0.50% (3.47 mV at the same buffer)
      - 1.59% (11.2 mV at the same point)
      - 2.09%
+   * - ``VDD``, ``bin1000``
+     - 0.53% (3.68 mV at the same buffer)
+     - 1.65% (11.6 mV at the same point)
+     - 2.18%
    * - ``VSS``, ``base``
-     - 0.36%
+     - 0.46%
      - 1.36%
-     - 1.72%
+     - 1.82%
    * - ``VSS``, ``eco940``
-     - 0.37%
+     - 0.48%
      - 1.39%
-     - 1.76%
+     - 1.87%
+   * - ``VSS``, ``bin1000``
+     - 0.51%
+     - 1.44%
+     - 1.95%
 
 The slice is fed over its M6 supply pins, and the top from the bump array
 above. The drops are those of the ``ir`` check of each sign-off run, and the
 level figures check adds them up.
 
-SLVT cells may make up at most 28% of the cells of each level in both
-revisions. The ECO uses Vt swaps, so the share is the figure to watch.
+SLVT cells may make up at most 28% of the cells of each level in every
+revision. The ECO rounds use Vt swaps, so the share is the figure to watch.
 
 .. list-table::
    :header-rows: 1
@@ -861,14 +956,17 @@ revisions. The ECO uses Vt swaps, so the share is the figure to watch.
    * - level
      - ``base``
      - ``eco940``
+     - ``bin1000``
      - limit
    * - ``dir_slice``, 28,441 cells
      - 1.2%
      - 1.7%
+     - 3.4%
      - 28%
    * - ``dir_top``, 43,648 cells
      - 5.4%
      - 5.4%
+     - 5.5%
      - 28%
 
 The shares are those of the level figures check on each revision.

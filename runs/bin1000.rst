@@ -31,8 +31,22 @@ SRAM to ``s1_corrected_errors``                +6.6 ps    0          0        2
 
 No port path of the slice comes within 25 ps, and at the top only the
 recall engine's completion does (-5.1 ps, from ``start_mask`` to
-``candidate_index``, 4 endpoints missing and 9 within 20 ps). The worst
-slice path, from way group 4::
+``candidate_index``, 4 endpoints missing and 9 within 20 ps). Read again
+with a margin of 250 ps (``make read-bin1000 READ_MARGIN_PS=250``), the
+top's other classes start at these slacks:
+
+===============================================  =========
+class (start, end)                               WNS
+===============================================  =========
+slice output to the recall engine                +61.4 ps
+ingress to a slice input                         +67.5 ps
+home-agent input port to the response crossbar   +71.4 ps
+slice scan output to ``scan_out``                +72.3 ps
+slice output to the response crossbar            +81.6 ps
+ingress to a home-agent output port              +136.0 ps
+===============================================  =========
+
+The worst slice path, from way group 4::
 
     Startpoint: g_memory[4].u_sram.u_macro
     Endpoint: s1_hit[9]$_SDFF_PP0_
@@ -127,7 +141,8 @@ Sign-off and own checks
 ``frozen`` check finding ports, pins, pin order, outline and clock tree as
 in the base, and the top's ``levels`` check the slice's passing run. The
 own checks of the revision, run by hand on these layouts before ``make
-signoff`` took them in, all passed:
+signoff`` took them in, all passed, and the release run (run record *Release
+1.3*) repeated every one of them with the same figures:
 
 ==========================  ==================================================
 check (make target)         result

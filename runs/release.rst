@@ -1,3 +1,96 @@
+Release 1.3
+===========
+
+Release 1.3 is commit ``afaef2b``. It was cloned into an empty folder beside
+the project's own checkout, its build/ was linked to an empty folder under
+/var/cache, and the command run there was
+
+    make signoff SIGNOFF_FLAGS=--release
+
+which rebuilt both levels of all three revisions from the committed files
+(the base flow, round 1 for 940 MHz and round 2 for 1.0 GHz), ran ``signoff
+run --release`` on each level and revision, the own checks of each revision
+(now with the hold buffers and the power split), the equivalence proofs and
+touch counts of both ECO revisions, the chain walk of the routed DEFs, and
+the hand-off views of all three revisions. It took 2 h 28 min of wall time
+on 15 cores and ended with ``make signoff: every step passed``.
+
+Verdicts::
+
+    SIGNOFF PASS dir_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dir_slice-eco940: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-eco940: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dir_slice-bin1000: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-bin1000: 31 passed; not applicable: antenna, rebuilt, faults
+    make signoff: every step passed
+
+All three hand-off manifests name commit ``afaef2b``.
+
+What changed from release 1.2 is the third revision: its SDCs at 1.000 ns,
+its round on the 940 MHz layouts (eco/bin1000.mk, with round 1's swaps
+counted in its budget), its sign-off configurations, and its place in the
+own checks, the hand-off and ``make signoff``. The RTL, the testbench, the
+base flow and the locked limits are unchanged, round 1 gives release 1.2's
+layouts (its script gained only the budget that a later round shares), and
+``BIN1000=0`` gives release 1.2's two revisions.
+
+The final DEFs, netlists and GDS of ``base`` and ``eco940`` are byte for byte
+those of release 1.2's release run, and those of ``bin1000`` byte for byte
+those on which its runs were recorded. The ``record`` check of every run
+found its figures equal to runs/signoff.csv.
+
+Figures of ``bin1000`` against ``eco940``, whose figures are release 1.2's:
+
+===========================  ==================  ===================  ==================  ===================
+figure                       dir_slice-eco940    dir_top-eco940       dir_slice-bin1000   dir_top-bin1000
+===========================  ==================  ===================  ==================  ===================
+``core_clk`` period          1,064 ps            1,064 ps             1,000 ps            1,000 ps
+setup WNS, SS                +50.3 ps            +67.5 ps             +21.5 ps            +30.7 ps
+hold WNS, FF                 +9.1 ps             +7.8 ps              +9.1 ps             +7.8 ps
+instances touched            140 (0.49%)         1 (0.002%)           618 (2.17%)         14 (0.03%)
+SLVT share                   1.7%                5.4%                 3.4%                5.5%
+power at TT, workload        35.923 mW           174.459 mW           37.262 mW           181.243 mW
+static IR drop, VDD          0.50%               1.59%                0.53%               1.65%
+===========================  ==================  ===================  ==================  ===================
+
+The own checks and steps of ``make signoff``:
+
+==========================  ====================  ====================  ====================
+check                       base                  eco940                bin1000
+==========================  ====================  ====================  ====================
+scan shift                  26 passed             26 passed             26 passed
+unknown values after reset  pass                  pass                  pass
+clock insertion and skew    11 passed             11 passed             11 passed
+flat timing                 22 of 22 (+47.3 /     22 of 22 (+47.3 /     22 of 22 (+20.4 /
+                            +7.0 ps)              +7.0 ps)              +7.0 ps)
+level figures               8 passed (IR sum      6 passed (2.09%)      6 passed (2.18%)
+                            2.03%)
+hold buffers                375 and 1,294         the same              the same
+power split                 pass                  pass                  pass
+ECO equivalence             \                     both levels           both levels
+ECO touch count             \                     140 (0.49%), 1        618 (2.17%), 14
+                                                  (0.002%)              (0.03%)
+chain walk                  pass                  equal to the base     equal to the base
+hand-off views              68 files              68 files              68 files
+==========================  ====================  ====================  ====================
+
+Every hand-off read-back passed. Core insertion and skew are 482.6 and
+67.3 ps in every revision, link 163.1 and 7.3 ps, since the tree is frozen.
+
+CI from an emptied environment: a clean clone of ``afaef2b``, whose flow and
+checks are those of ``afaef2b``, ran ``env -i PATH=$PATH HOME=<empty
+folder> bash .ci/run`` with exit 0 in 30 min 7 s, at the lowest CPU priority
+beside the release run.
+
+Not run or not applicable: ``--record`` can't go with ``--release``, so the
+``bin1000`` runs were recorded by whole runs in the working checkout before,
+and the ``base`` and ``eco940`` rows are release 1.2's (SIGNOFF PASS on all
+six). ``make plru-proof`` was not run again, since the slice's RTL and bench
+are unchanged. ``make hold-agreement`` was not run on ``bin1000``. ASAP7 has
+no antenna rules and no LVS deck with device extraction, the DRC deck runs
+on sampled windows, and the SRAM and regfile views are typical only.
+
 Release 1.2
 ===========
 

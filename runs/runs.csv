@@ -62,3 +62,5 @@ bin1000_round2_slice,dir_slice,ECO round 2,10,20.0,0,10.1,0,0,4485.7,28441,targe
 bin1000_round2_top,dir_top,ECO round 2,10,20.1,0,7.3,0,0,6430.9,43648,target 20 ps against the 1.0 GHz slice views: 13 swaps; 14 touched with round 1 (0.03%); equivalent
 signoff_slice_bin1000,dir_slice,sign-off 1.0 GHz,10,21.54,0,9.14,0,0,4485.7,28441,SIGNOFF PASS recorded with --record; power 37.262 mW; IR 0.53%
 signoff_top_bin1000,dir_top,sign-off 1.0 GHz,10,30.75,0,7.76,0,0,6430.9,43648,SIGNOFF PASS recorded with --record; power 181.243 mW; IR 1.65%; flat +20.4 / +7.0 ps
+release13_slice_bin1000,dir_slice,release sign-off 1.0 GHz,10,21.54,0,9.14,0,0,4485.7,28441,make signoff from a clean checkout of afaef2b; SIGNOFF PASS under --release; 618 Vt swaps with round 1
+release13_top_bin1000,dir_top,release sign-off 1.0 GHz,10,30.75,0,7.76,0,0,6430.9,43648,make signoff from a clean checkout of afaef2b; SIGNOFF PASS under --release on all six runs; make signoff: every step passed
