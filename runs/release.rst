@@ -81,7 +81,9 @@ Every hand-off read-back passed. Core insertion and skew are 482.6 and
 CI from an emptied environment: a clean clone of ``afaef2b``, whose flow and
 checks are those of ``afaef2b``, ran ``env -i PATH=$PATH HOME=<empty
 folder> bash .ci/run`` with exit 0 in 30 min 7 s, at the lowest CPU priority
-beside the release run.
+beside the release run. A clean clone of ``047caa2``, which adds the records
+and documents of the release, ran it the same way with exit 0 in 15 min 12 s
+with the machine to itself.
 
 Not run or not applicable: ``--record`` can't go with ``--release``, so the
 ``bin1000`` runs were recorded by whole runs in the working checkout before,
