@@ -502,3 +502,172 @@ the plan, the locked limits and the read of release 1.2's layouts at
        605 ps.
      - this document set
      - fixed
+
+Review of the way retirement
+----------------------------
+
+The plan for the way retirement (*Specification of the sparse coherence
+directory*, section Way retirement, with the interface's and the
+integration notes' new sections and the RTL change) was reviewed against
+the requirements before the ECO was built, by simulation of the changed
+slice, a lockstep run of the changed and the frozen slice, and queries of
+release 1.3's routed netlists. At that time the plan masked the flags after
+their stage 1 registers, any write could clear the mask, and a retired way
+named by the pseudo-LRU bits fell back to the lowest eligible way. The
+findings and what became of them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - With ways 8 and 9 retired (memory 4), every grant to ways 0 to 7
+       points ``p[0]`` at ways 8 and 9, so every eviction falls back to way
+       0: 40 new lines in one set all went to way 0. With ways 0 and 1
+       retired, way 2 took every eviction of its quarter.
+     - high
+     - The bits that a grant writes are steered in the write stage: a node
+       whose one side holds only retired ways points to the other side.
+       The interface gives the rule and two examples.
+     - bench ``test=retire``, equivalence of each patched slice
+     - fixed
+   * - 2
+     - A write that cleared a mask bit brought back a way that could hold a
+       stale busy entry or a second copy of a line that had been allocated
+       again meanwhile; the RTL's assertions ``one_hit_at_most`` and
+       ``deferred_mark_needs_busy_index`` then fired, and the outcome could
+       not be stated.
+     - high
+     - A write only adds ways to the mask (bits are ORed in), and only
+       ``core_rst_n`` clears it.
+     - bench ``test=retire`` (write, attempt to clear, read back)
+     - fixed
+   * - 3
+     - The frozen source: the plan commits the frozen slice netlist and
+       checks it against a synthesis of commit ``27dd7ff`` from the
+       repository's history, which a checkout without history lacks.
+     - medium
+     - The request asks for rtl/ to hold the changed RTL only and names a
+       committed netlist as one way. ``make frozen-check`` fails plainly
+       where the history is missing, and ``make signoff`` runs it. The
+       slice's equivalence proofs of release 1.3's layouts now take the
+       committed netlist as their reference.
+     - ``make frozen-check``, ``make equiv-slice``
+     - fixed
+   * - 4
+     - The touch budget was stated per revision without a reason, while the
+       1.0 GHz revision counted its rounds cumulatively against release
+       1.2's base.
+     - medium
+     - The request counts the patch against each revision's release 1.3
+       layout. The run record gives both that count and the count against
+       release 1.2's base, and the nets routed again.
+     - ``make touched-retire``, run record *Way retirement ECO*
+     - fixed
+   * - 5
+     - The plan repaired setup to 0 ps, while the flat reading of release
+       1.3 lost 2.8 ps against the slice's own.
+     - medium
+     - The repair aims for 5 ps on the flow's extraction. Flat timing is
+       checked on every revision.
+     - own check ``flat-timing``, sign-off ``slack``
+     - fixed
+   * - 6
+     - The plan masked the hit flags after their registers, where the
+       decision cycle has +20.8 ps in way 2, and gave no delay figures.
+     - medium
+     - The hit, free, busy-invalid, eligible and busy flags are masked in
+       the gate that drives their stage 1 register, the uncorrectable flag
+       after its register. The specification gives the slacks before the
+       patch and the run record those after it.
+     - run record *Way retirement ECO*
+     - fixed
+   * - 7
+     - The nearest flop of a new flop could sit behind one of the PLRU
+       sets' clock gates, which would clock the new flop only when that
+       set is written.
+     - high
+     - A new flop joins only a leaf net driven by a clock buffer of the
+       ungated tree, which the patch stage checks.
+     - patch stage log, sign-off ``equiv`` and ``clocks``
+     - fixed
+   * - 8
+     - All eight removed flops sit in one slice chain, so joining the new
+       flops by distance alone would unbalance the chains, and the chain
+       walk and the tables of chain lengths would fail or go stale.
+     - medium
+     - The patch adds each new flop to the chain that is shortest at that
+       point: every chain holds 1,293 flops after it. The chain walk
+       accepts exactly the listed flops, and the tables are regenerated.
+     - ``make scan-chains``, ``make scan-shift``
+     - fixed
+   * - 9
+     - The rule for a write mid-traffic was given in lookup starts, which a
+       bench cannot see.
+     - low
+     - The interface adds a rule at the ports: requests sent after the
+       write's ``DONE`` see the new mask, requests accepted before the
+       packet the old one, and the order between is free.
+     - bench ``test=retire``
+     - fixed
+   * - 10
+     - Older text contradicted the new outcomes: ``RETRY`` reason 0 meant
+       "every way busy", and "retiring does not change the stored word"
+       clashed with the write-back. The link reset's effect was not given.
+     - low
+     - The reason reads "every way of the set that is in service is busy";
+       the interface says that a retired way's word is handled as any
+       way's and that ``link_rst_n`` leaves the mask alone.
+     - this document set
+     - fixed
+   * - 11
+     - The plan had no bench run, no reference-model rule and no entry in
+       the run table; the reference model answered operation 4 with
+       ``ERROR`` reason 2.
+     - high
+     - A run ``test=retire``, written from the interface, and the
+       reference model's rules for the mask.
+     - bench ``test=retire``, sign-off ``mutants`` and ``coverage``
+     - open
+   * - 12
+     - The plan called each way's parity one net; in release 1.3's netlist
+       way 0 has it as two halves, and the proof route was not stated.
+     - low
+     - The specification describes the taps as found, and an XOR gate joins
+       the halves. Each patched netlist is proved against the changed RTL
+       by the equivalence tool, from the reset, and sign-off compares it
+       with a synthesis of the changed RTL.
+     - ``make equiv-retire``, sign-off ``equiv`` and ``rtl``
+     - open
+   * - 13
+     - The plan said the frozen check would list the new flops, but that
+       check fails on any change to a kept item.
+     - low
+     - Each slice configuration names the new and removed registers under
+       ``except`` with a reason.
+     - sign-off ``frozen``
+     - fixed
+   * - 14
+     - "The top byte for byte" cannot hold for its GDS, which merges the
+       patched slice, and top hold was +7.8 ps with no repair planned.
+     - low
+     - The specification says the top's layout and netlist stay release
+       1.3's and its GDS is streamed again with the patched slice. A top
+       round would follow the slice's rules if the new views failed it.
+     - sign-off of the top, own check ``flat-timing``
+     - fixed
+   * - 15
+     - Every ``core_rst_n`` clears the masks, and a home agent that resumes
+       before firmware writes them again lets a defective way read a
+       damaged word as an entry.
+     - low
+     - The integration notes make holding coherent traffic after every
+       ``core_rst_n`` a rule for the home agent.
+     - integration notes, section Bring-up
+     - listed

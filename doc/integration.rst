@@ -619,6 +619,36 @@ sparse coherence directory*, sections Resets and Rules for the agents and
 the link layer. In the test modes the synchronizers are bypassed, and both
 resets must be held high.
 
+Bring-up
+--------
+
+After ``core_rst_n`` every way of every slice is in service. A part on
+which memory test found a defect in a slice SRAM ships with that SRAM's two
+ways retired: memory m of slice s holds ways 2m and 2m + 1. The mask must
+be written before the first coherent request, because a way retired while
+it holds lines loses track of their sharers (*Interface of the sparse
+coherence directory*, section Way retirement). Firmware runs these steps
+after each ``core_rst_n``, and the link reset leaves the masks alone.
+
+1. Hold all coherent requests at the home agent. The request ports stay
+   closed while the slices initialize their rows, so packets can be sent at
+   once and wait there.
+2. For each slice with a defect, send a configuration packet (opcode 15)
+   with operation 4, ``[56]`` set, the ways to retire in ``[45:36]`` and
+   the slice in ``[27:26]``, and wait for its ``DONE``. Its payload holds
+   the mask before the write, zero after a reset.
+3. Read each mask back with operation 4 and ``[56]`` clear. The payload's
+   ``[11:2]`` must equal the mask written.
+4. Write the regions (operations 0 and 1) and release coherent traffic.
+
+Keep at least one way of each slice in service. A slice with every way
+retired answers every read with ``RETRY`` for ever. A write only adds ways
+to the mask, so a way returns to service only with ``core_rst_n``, which
+clears every mask. The home agent must therefore hold coherent traffic
+after every ``core_rst_n`` until firmware has written the masks again: a
+defective way that is back in service can read a damaged word as a valid
+entry.
+
 Port timing
 -----------
 

@@ -244,7 +244,7 @@ Response format
    * - 2
      - ``DONE``
      - entry image (``EVICT``), zero (configuration write or injection),
-       counters (counter read)
+       counters (counter read), retired ways (way retirement)
    * - 3
      - ``RETRY``
      - ``[1:0]`` reason, other bits zero
@@ -290,7 +290,7 @@ way that was allocated.
      - case
    * - 0
      - the line is busy with a recall or eviction (``RD_EXCL``, ``EVICT``), or
-       every way of the set is busy
+       every way of the set that is in service is busy
    * - 1
      - no free recall index in this slice
    * - 2
@@ -313,7 +313,7 @@ way that was allocated.
      - unknown configuration operation
    * - 3
      - the way that a completion lookup must update has an uncorrectable
-       error
+       error, or is retired
 
 Directory entry
 ---------------
@@ -413,16 +413,16 @@ Miss (no healthy way matches):
 
 - ``EVICT``: ``DONE`` with a miss image, nothing allocated.
 - If the set holds a way with an uncorrectable error: ``ERROR`` reason 0.
-- ``RD_SHARED`` or ``RD_EXCL`` with an invalid, healthy, not busy way: the
-  lowest such way is allocated, as shared with pointer R (count 1) or as
+- ``RD_SHARED`` or ``RD_EXCL`` with an invalid, healthy, not busy way in
+  service: the lowest such way is allocated, as shared with pointer R (count 1) or as
   exclusive owned by R, with victim slot 0. ``GRANT_S`` or ``GRANT_E`` with a
   miss image.
 - No such way, and a way of the set is busy invalid (an eviction in flight):
   ``RETRY`` reason 3.
-- No such way, every way busy: ``RETRY`` reason 0.
+- No such way, every way in service busy: ``RETRY`` reason 0.
 - Otherwise an eviction starts if a local recall index is free (else
   ``RETRY`` reason 1). The victim is the way that the set's pseudo-LRU bits
-  name if it is not busy, else the lowest way that is not busy. It becomes
+  name if it is in service, healthy and not busy, else the lowest such way. It becomes
   busy invalid, keeping its tag, with its index in slot 0. An eviction
   descriptor goes to the engine, and R gets ``RETRY`` reason 3 and resends.
 
@@ -523,9 +523,62 @@ gets ``ERROR`` reason 3. An uncorrectable way is neither allocated nor chosen
 as a victim, and stays until the next reset.
 
 Errors are counted per way and per read, only from reads whose data the
-lookup uses. A lookup of the same set right after another one takes the
+lookup uses, and only in ways in service. A lookup of the same set right after another one takes the
 updated row from the forward register instead of the memory, and its read is
 not counted.
+
+Way retirement
+~~~~~~~~~~~~~~
+
+Firmware can take ways of a slice out of service, for example the two ways
+of an SRAM in which memory test found a defect. Operation 4 of a
+configuration packet adds ways to the slice's mask of retired ways or only
+reads it (see `Configuration packets`_). A write never returns a way to
+service: only ``core_rst_n`` clears the mask, and ``link_rst_n`` leaves it
+alone. A lookup uses the mask as it is when the lookup is decided. A write
+applies to every lookup of that slice that starts after the packet's own
+lookup, and to none before it. At the ports, every request that a home
+agent sends to the slice after the write's ``DONE`` has left sees the new
+mask, and a request accepted at any port before the packet sees the old
+one. Between the two the order is free.
+
+A retired way is never hit, by a request or by a completion lookup. It is
+never allocated and never chosen as a victim. It counts as busy when the
+slice checks whether every way of the set is busy. Its uncorrectable errors
+are not answered with ``ERROR`` reason 0, and none of its errors is
+counted. Its stored word is handled as that of any way: the row write
+writes back its corrected word, or the word as read after an uncorrectable
+error, and an injection into it inverts the named bits of its stored word.
+None of this shows at the ports while the way is retired.
+
+The pseudo-LRU bits steer around retired ways. When a lookup that grants a
+way writes the set's bits, every used node whose one side holds only
+retired ways, while its other side holds a way in service, points to the
+other side, after the update of `Pseudo-LRU`_. Bits that no grant has
+written since the mask changed still name what they named, and when they
+name a retired way, the victim is the lowest way in service that is
+healthy and not busy, as for a named way that is busy. For example, with
+ways 8 and 9 retired, every grant leaves ``p[0] = 0``, so the victim is
+taken among ways 0 to 7 by ``p[1]`` to ``p[7]``. With ways 0 and 1 retired,
+a grant sets ``p[2] = 1``, so the victim of that quarter is way 2 or 3 by
+``p[5]``, and a miss in an empty set allocates way 2.
+
+With every way retired, every ``RD_SHARED`` and ``RD_EXCL`` is answered
+with ``RETRY`` reason 0, every ``EVICT`` with ``DONE`` and a miss image
+with way 0, and the slice keeps no line. Firmware should keep at least one
+way of each slice in service.
+
+The mask should be written only while the slice holds no line in the ways
+that it retires: in practice once after ``core_rst_n``, before the first
+request to that slice (*Integration notes for the sparse coherence
+directory*, section Bring-up). A write that breaks this rule is still
+performed, with these outcomes. A line held in a way that the write retires
+is no longer seen. A later request for it misses, and a read allocates a
+way in service and is granted as a miss, without any recall to the agents
+that still hold copies, so the directory loses track of them. A recall in
+flight for such a line still completes: its completion lookup finds no
+way, frees its index and replays the reads deferred on it, and the waiting
+requester of an overflow gets ``ERROR`` reason 3.
 
 Configuration packets
 ---------------------
@@ -542,10 +595,13 @@ slice but reads and writes no set.
      - field
    * - ``[59:57]``
      - operation: 0 write region base, 1 write region limit, 2 inject
-       error, 3 read error counters; 4 to 7 are answered with ``ERROR``
-       reason 2
+       error, 3 read error counters, 4 write or read the retired ways; 5 to
+       7 are answered with ``ERROR`` reason 2
    * - ``[56:54]``
      - region number (operations 0 and 1)
+   * - ``[56]``
+     - 1 to add the ways of ``[45:36]`` to the mask, 0 to read it only
+       (operation 4)
    * - ``[53]``
      - policy, 1 for recall (operation 0)
    * - ``[52]``
@@ -558,6 +614,8 @@ slice but reads and writes no set.
      - first bit to flip, 0 to 63 (operation 2)
    * - ``[41:36]``
      - second bit to flip (operation 2)
+   * - ``[45:36]``
+     - ways to retire, bit ``36 + w`` for way w (operation 4)
    * - ``[35]``
      - 1 to flip the second bit too (operation 2)
    * - ``[27:26]``
@@ -567,7 +625,10 @@ slice but reads and writes no set.
 
 Other bits are ignored. The response is ``DONE`` with a zero payload, except
 for operation 3, whose payload holds the slice's corrected count in
-``[33:18]`` and its uncorrectable count in ``[17:2]``, with ``[1:0]`` zero.
+``[33:18]`` and its uncorrectable count in ``[17:2]``, with ``[1:0]`` zero,
+and operation 4, whose payload holds the slice's mask of retired ways as it
+was before the operation in ``[11:2]`` (bit ``2 + w`` for way w), with every
+other bit zero.
 Both counters are 16 bits, saturate at 65,535, and are cleared only by reset.
 
 A region write applies to every request accepted at any port in a later cycle
@@ -576,7 +637,7 @@ the old setting. An injection applies to the next row write of that slice
 after the packet's own lookup: the two bits of the named way's stored word
 are inverted as it is written. A second bit equal to the first inverts that
 bit once, so the word then holds a single-bit error. Registers reset to zero: every region
-disabled, no injection armed, counters zero.
+disabled, no injection armed, counters zero, no way retired.
 
 Recall message
 --------------
@@ -677,7 +738,8 @@ Ordering
      - every deferral that the slice made before the completion lookup
        replays after it
    * - configuration packet mid-traffic
-     - as in `Configuration packets`_
+     - as in `Configuration packets`_, and for a mask of retired ways as in
+       `Way retirement`_
    * - acknowledgment of an earlier epoch
      - dropped when its epoch bit differs from the index's. The bit repeats
        after two link resets, so an acknowledgment sent before both can be

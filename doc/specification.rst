@@ -895,6 +895,192 @@ worst home-agent port path has 71.4 ps, and the worst path into or out of a
 slice, from a slice's output to the recall engine, 61.4 ps (``make
 read-bin1000`` with a margin of 250 ps). The link ports keep 450 ps.
 
+Way retirement
+--------------
+
+Memory test can find a hard defect in the rows of one slice SRAM. Since one
+SRAM holds two ways, such a part would otherwise be scrapped. Release 1.4
+lets firmware take ways out of service, so that the part ships at every
+speed bin with the remaining ways. The change comes after layout closure,
+so it goes in as a functional ECO on release 1.3's routed layouts of
+``base``, ``eco940`` and ``bin1000``, not as a new implementation. The
+operation and its outcomes are given in *Interface of the sparse coherence
+directory*, section Way retirement, and the bring-up sequence in
+*Integration notes for the sparse coherence directory*, section Bring-up.
+
+**Function.** Each slice holds a mask of ten retired ways, to which
+configuration operation 4 adds ways, or which it only reads. A write never
+clears a bit: the mask resets to zero with the slice's reset register
+alone, so with no mask written the slice behaves as in release 1.3, and a
+way that may hold stale entries never comes back without a reset. The flags of a retired way are forced before the decision
+cycle reduces them over the ways: hit, uncorrectable, free, busy-invalid
+and eligible read as zero, and busy reads as one. All but the uncorrectable
+flag are forced as they enter their stage 1 registers, and the
+uncorrectable flag as it leaves its register, because the raw write-back
+of an uncorrectable word keeps the unmasked flag. A lookup's read cycle
+never overlaps the decision cycle of the lookup before it, so every lookup
+sees one mask, whichever side of the register it is applied on. So a
+retired way is never hit, allocated or chosen as a victim, and a set whose
+ways in service are all busy is answered as a full busy set. A retired
+way's word is still corrected and written back with its row, and an armed
+injection into it still inverts its bits, but neither is seen at the ports
+while the way is retired.
+
+**Pseudo-LRU.** Each SRAM holds one pair of leaves of the tree, so a
+defect retires a pair, and with a tree left as it is the victim falls back
+to the lowest eligible way each time the bits name the pair. With ways 8
+and 9 retired every grant in ways 0 to 7 points ``p[0]`` at them, and every
+eviction of the set would take way 0. The write stage therefore steers the
+bits of every grant: a node whose one side holds only retired ways points
+to the other side. The steered bits go to the array and to the forward
+path, which both take them early in their cycle, so the decision cycle's
+paths are untouched. Bits that no grant has written since the mask changed
+still fall back as before.
+
+**Error counts.** The counts move from the read cycle to the decision
+cycle, next to the mask. The read cycle registers the overall parity of
+each way's word (odd parity is a single error, see Error correction in the
+interface) and whether the lookup was forwarded. The decision cycle
+counts the parity flags and the uncorrectable flags of the ways in service,
+for a lookup that reads a set and was not forwarded, as the read cycle did
+before. The counts reach the counters in the same cycle as in release 1.3.
+
+**RTL change.** All of it is in ``dir_slice``, and the top and the slice's
+ports are unchanged.
+
+=======================  ==============================================  =====
+register                 work                                            flops
+=======================  ==============================================  =====
+``retired``              the mask, ORed with ``[45:36]`` by operation 4  10
+                         with ``[56]`` set, kept otherwise
+``s1_single``            each way's parity error, from the read cycle    10
+``s1_forward``           the lookup's read came from the forward         1
+                         register
+``s1_corrected_errors``  removed: the read cycle's count of single       -4
+                         errors
+``s1_uncorrectable_      removed: the read cycle's count of              -4
+errors``                 uncorrectable ways
+=======================  ==============================================  =====
+
+Every new register resets synchronously from the reset register, as all
+the slice's registers do, and hangs on the existing ``core_clk`` tree. The
+mask holds its value by feedback through an OR gate, so no clock gate is
+added.
+The response of operation 4 is DONE with the mask as it was before the
+operation, and operations 5 to 7 stay ERROR reason 2.
+
+**Paths.** The ECO adds logic where the slice's registers end or start,
+because the routed netlist keeps only register names. The table gives the
+worst setup slack of each group in release 1.3's ``bin1000`` slice at
+1.000 ns on the flow's extraction at SS, before the ECO.
+
+==========================================  ==============  ===============
+logic                                       paths into      paths out of
+                                            the registers   the registers
+==========================================  ==============  ===============
+stage 1 hit flags                           +20.0 ps        +20.8 ps
+stage 1 eligible flags                      +73.2 ps        +54.5 ps
+stage 1 uncorrectable flags                 +185.3 ps       +65.4 ps
+stage 1 free flags                          +45.8 ps        +87.4 ps
+stage 1 busy-invalid flags                  +81.7 ps        +115.8 ps
+stage 1 busy flags                          +106.2 ps       +131.1 ps
+read-cycle error counts, removed            +22.9 ps        +850.2 ps
+response register, bits of operation 4      +68.4 ps
+configuration and request registers                         +267.2 ps
+==========================================  ==============  ===============
+
+The hit flags are close on both sides of their registers, +20.0 ps into
+them in every way and +20.8 ps out of them in way 2. A mask after the
+register would add a whole gate to the decision cycle, and so would a
+mask from the retired register, whose output must first reach the way. In
+front of the register the mask goes into the gate that drives it: an
+inverter becomes a NOR gate with the retired bit, an OR or AND-OR gate its
+inverting twin followed by that NOR gate, which costs about the inverter
+inside the gate that it replaces. Where the last gate has no such twin in
+the cells that the flow may use (ways 0, 1 and 9 in release 1.3's
+netlist), an AND gate with the register's inverted output follows it.
+The eligible and busy-invalid flags take one more input in their AND gates,
+and the free flag follows the eligible flag, from which synthesis derives
+it. The uncorrectable flag has 65.4 ps out of its register, and its mask
+is one NAND gate after an inverter. The parity flags take their value
+from each way's decoder, where synthesis keeps the word's parity as one
+net in nine ways and as two halves in one, which an XOR gate joins. The
+tap adds a gate input to a net that feeds the correction of all 57 data
+bits, about 1 ps at SS. The removed counts take their adder trees off the
+read cycle, whose worst paths they shared at +22.9 ps. The new counts have
+the whole decision cycle.
+
+**ECO method.** The patch is written at gate level by a script
+(``eco/retire_patch.py``), not mapped from a new synthesis. A synthesis of
+the changed RTL would rebuild the read cycle's cones, which hold the
+slowest paths of all three revisions, and copying them in would exceed the
+budget. The hand-written patch attaches at register pins, at the gates that
+drive the stage 1 flags, at the reset register's output and at the ten
+parity nets. A simulation of the routed netlist finds the last two: each
+is a net whose value equals the reset register's, or the parity of its
+way's 64 SRAM read bits, over 1,024 random read words and register states.
+The script then checks the new logic on the same states against the
+functions that it must have, and the equivalence proof of the patched
+netlist with the changed RTL covers every choice. The same patch serves all
+three revisions, since their netlists differ only in Vt, and each new gate
+in front of a register takes the Vt of the gate that it replaces.
+
+Each patch cell starts next to the register that it serves, or at the
+centre of the cells that it connects, and the detailed placer legalizes the
+new cells with every other cell locked. Each new flop joins the chain that
+is shortest at that point, right behind its flop nearest to the new one,
+on a leaf net of the ungated tree (a leaf behind a PLRU set's clock gate
+would clock it only when that set is written). A buffer next to that flop
+drives the new scan step, so the step's wire does not load the flop's
+functional paths. The steps of a removed flop are joined. The chains keep
+their count, ports and domains, and hold 1,293 flops each after the patch.
+The changed nets are routed incrementally. Setup and hold are then repaired
+by resizing, Vt swaps and buffers only, with no pin swap, cloning, cell
+moves or clock tree change, and with registers, clock gates and clock
+buffers untouched, on the flow's extraction at the revision's period. The
+repair aims for 5 ps of setup slack, which covers the 2.8 ps that the flat
+reading lost in release 1.3, and for 5 ps of hold at FF, as the earlier
+rounds did. Fill, extraction, GDS and the slice's views follow as before.
+Sign-off's frozen check names the new and removed registers as the only
+changes that the clock tree may have.
+
+**Budget.** The patch and its repair may add, remove, resize, swap or move
+at most 3% of the slice's instances in each revision, counted against that
+revision's release 1.3 layout (853 of 28,441), as the request for the
+change sets it. The patch adds 303 cells and 21 scan buffers and removes
+the 8 count registers with 113 cells of their adder trees, 445 instances
+together. That leaves about 400 for repair in each revision. The run record
+gives the count against release 1.2's base too, with the timing rounds.
+
+**Top.** The slice's ports do not change, so the top's RTL, netlist and
+layout stay release 1.3's in each revision: a synthesis of the top with
+the changed slice RTL gives release 1.3's netlist byte for byte, since the
+slice is a black box there. The top's GDS is streamed again with the
+patched slice's. Its sign-off runs with the patched slice's views, its
+netlist is proved equal to its RTL again, and the flat timing check is
+repeated. Should the new views fail the top, a round at the top would
+follow the slice's rules.
+
+**Frozen source.** ``rtl/`` holds the changed RTL only. Release 1.3's
+layouts are still rebuilt by make from the RTL of commit ``27dd7ff``,
+through its synthesized slice netlist, which is committed as
+``frozen/dir_slice.v``, with a first line that names the synthesis script
+that wrote it. ``make frozen-check`` synthesizes the slice from that
+commit's RTL, read from the repository's history, and compares the result
+with the committed netlist byte for byte below the first line, and it
+fails where the history is missing. The proofs of release 1.3's slice
+layouts take the committed netlist as their reference. The top's RTL is unchanged, so its layouts
+are rebuilt from ``rtl/`` as before. Each revision's patched slice netlist
+is proved equivalent to the changed RTL by the equivalence tool, and
+sign-off compares it with a synthesis of the changed RTL.
+
+**Targets.** Those of release 1.3 for all three revisions at both levels:
+setup and hold at each revision's period and port budgets, insertion,
+skew, SLVT, IR drop, outlines, pins, macros, grid, throughput and latency,
+DRC and LVS. With no way retired, latency and throughput are release
+1.3's. With ways 0 and 1 (one SRAM) retired in every slice, the workload's
+figures are reported and not judged.
+
 Verification
 ------------
 
