@@ -1254,3 +1254,16 @@ assertions armed by ``reset_seen``     gate-level simulation: assertions of the 
 
 The last one changes assertions only, and the synthesized netlists of both
 levels are the same before and after it, byte for byte.
+
+After the freeze the RTL changed once, in the slice alone, and the change
+went into the routed layouts as a functional ECO (section Way retirement):
+
+=====================================  ==========================================================
+change                                 reason
+=====================================  ==========================================================
+way retirement: configuration          the platform's reliability review asks that firmware can
+operation 4, the mask of retired       take a way out of service when memory test finds a hard
+ways, the error counts in the          defect in its SRAM, so that such a part ships at every
+decision cycle, steered pseudo-LRU     speed bin (release 1.4)
+bits
+=====================================  ==========================================================

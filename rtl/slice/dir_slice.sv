@@ -291,7 +291,6 @@ module dir_slice #(
   logic [WAYS-1:0][63:0] c0_word;
   logic [WAYS-1:0]       c0_bad;
   logic [WAYS-1:0]       c0_single;
-  logic [WAYS-1:0]       c0_double;
   logic [WAYS-1:0]       c0_hit;
   logic [WAYS-1:0]       c0_busy;
   logic [WAYS-1:0]       c0_free;
@@ -319,8 +318,7 @@ module dir_slice #(
     // An uncorrectable way keeps its raw word so that it is written back as read.
     assign c0_word[w] = s0_forward ? s2_word[w] : (double_error ? stored : {7'd0, corrected});
     assign c0_bad[w] = s0_forward ? s2_raw[w] : double_error;
-    assign c0_single[w] = ~s0_forward & s0_row & single_error & ~double_error;
-    assign c0_double[w] = ~s0_forward & s0_row & double_error;
+    assign c0_single[w] = single_error;
 
     slice_way_match u_match (
       .entry               (c0_word[w][56:0]),
@@ -346,6 +344,43 @@ module dir_slice #(
   logic [NODES-1:0] c0_plru;
   logic [WAYS-1:0]  c0_plru_victim;
   logic             s2_plru_commit;
+  logic [NODES-1:0] s2_plru_steered;
+  logic [WAYS-1:0]  retired;
+
+  // A node whose one side holds only retired ways points to the other side
+  // once a grant writes the set's bits. Only the write stage does this, where
+  // the bits reach both the array and the forward path early in the cycle.
+  function automatic logic [NODES-1:0] plru_steer(logic [NODES-1:0] bits, logic [WAYS-1:0] out);
+    logic [NODES-1:0] steered;
+    int first;
+    int span;
+    logic left_out;
+    logic right_out;
+    steered = bits;
+    for (int node = 0; node < NODES; node++) begin
+      span = 1 << (LEVELS - $clog2(node + 2) + 1);
+      first = (node + 1 - (1 << ($clog2(node + 2) - 1))) * span;
+      if (first + span / 2 < WAYS) begin
+        left_out = 1'b1;
+        right_out = 1'b1;
+        for (int way = first; way < first + span && way < WAYS; way++) begin
+          if (way < first + span / 2) begin
+            left_out &= out[way];
+          end else begin
+            right_out &= out[way];
+          end
+        end
+        if (left_out && !right_out) begin
+          steered[node] = 1'b1;
+        end else if (right_out && !left_out) begin
+          steered[node] = 1'b0;
+        end
+      end
+    end
+    return steered;
+  endfunction
+
+  assign s2_plru_steered = s2_plru_commit ? plru_steer(s2_plru, retired) : s2_plru;
 
   slice_plru_array #(
     .WAYS (WAYS)
@@ -357,10 +392,10 @@ module dir_slice #(
     .read_bits  (plru_read),
     .write      (s2_valid & s2_plru_commit),
     .write_set  (s2_set),
-    .write_bits (s2_plru)
+    .write_bits (s2_plru_steered)
   );
 
-  assign c0_plru = s0_forward ? s2_plru : plru_read;
+  assign c0_plru = s0_forward ? s2_plru_steered : plru_read;
 
   slice_plru_victim #(
     .WAYS (WAYS)
@@ -368,19 +403,6 @@ module dir_slice #(
     .bits   (c0_plru),
     .victim (c0_plru_victim)
   );
-
-  // error counts of the read
-  logic [COUNT_BITS-1:0] c0_corrected_errors;
-  logic [COUNT_BITS-1:0] c0_uncorrectable_errors;
-
-  always_comb begin
-    c0_corrected_errors = '0;
-    c0_uncorrectable_errors = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      c0_corrected_errors = c0_corrected_errors + COUNT_BITS'(c0_single[w]);
-      c0_uncorrectable_errors = c0_uncorrectable_errors + COUNT_BITS'(c0_double[w]);
-    end
-  end
 
   // deferred reads by recall index
   logic [31:0] deferred;
@@ -411,8 +433,8 @@ module dir_slice #(
   logic [NODES-1:0]      s1_plru;
   logic [WAYS-1:0]       s1_plru_victim;
   logic                  s1_index_deferred;
-  logic [COUNT_BITS-1:0] s1_corrected_errors;
-  logic [COUNT_BITS-1:0] s1_uncorrectable_errors;
+  logic [WAYS-1:0]       s1_single;
+  logic                  s1_forward;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -443,8 +465,8 @@ module dir_slice #(
       s1_plru <= '0;
       s1_plru_victim <= '0;
       s1_index_deferred <= 1'b0;
-      s1_corrected_errors <= '0;
-      s1_uncorrectable_errors <= '0;
+      s1_single <= '0;
+      s1_forward <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
       s1_row <= s0_row;
@@ -464,23 +486,62 @@ module dir_slice #(
         s1_upper[w] <= c0_word[w][63:57];
       end
       s1_bad <= c0_bad;
-      s1_hit <= c0_hit;
-      s1_busy <= c0_busy;
-      s1_free <= c0_free;
-      s1_busy_invalid <= c0_busy_invalid;
-      s1_eligible <= c0_eligible;
+      s1_hit <= c0_hit & ~retired;
+      s1_busy <= c0_busy | retired;
+      s1_free <= c0_free & ~retired;
+      s1_busy_invalid <= c0_busy_invalid & ~retired;
+      s1_eligible <= c0_eligible & ~retired;
       s1_sharer_match <= c0_sharer_match;
       s1_sharer_slot <= c0_sharer_slot;
       s1_busy_index <= c0_busy_index;
       s1_plru <= c0_plru;
       s1_plru_victim <= c0_plru_victim;
       s1_index_deferred <= deferred[s0_index];
-      s1_corrected_errors <= c0_corrected_errors;
-      s1_uncorrectable_errors <= c0_uncorrectable_errors;
+      s1_single <= c0_single;
+      s1_forward <= s0_forward;
     end
   end
 
   assign s1_set = s1_request[35:28];
+
+  // way retirement
+  // Added after layout closure as a functional ECO, so that a part with a
+  // defective SRAM ships with its two ways retired. A lookup never overlaps
+  // the decision of the one before, so masking the flags as they enter stage 1
+  // and the uncorrectable flag as it leaves gives every lookup one mask. The
+  // raw write-back keeps the unmasked uncorrectable flag.
+  logic            retire_operation;
+  logic            retire_write;
+  logic [WAYS-1:0] d1_bad;
+
+  assign retire_operation = s1_configuration & (s1_request[59:57] == 3'd4);
+  assign retire_write = s1_valid & retire_operation & s1_request[56];
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      retired <= '0;
+    end else if (retire_write) begin
+      retired <= retired | s1_request[36 +: WAYS];
+    end
+  end
+
+  assign d1_bad = s1_bad & ~retired;
+
+  // error counts of the lookup, ways in service only
+  logic                  counted_read;
+  logic [COUNT_BITS-1:0] corrected_errors;
+  logic [COUNT_BITS-1:0] uncorrectable_errors;
+
+  assign counted_read = s1_valid & s1_row & ~s1_forward;
+
+  always_comb begin
+    corrected_errors = '0;
+    uncorrectable_errors = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      corrected_errors = corrected_errors + COUNT_BITS'(s1_single[w] & ~retired[w]);
+      uncorrectable_errors = uncorrectable_errors + COUNT_BITS'(d1_bad[w]);
+    end
+  end
 
   // decision cycle
   logic                  index_available;
@@ -536,7 +597,7 @@ module dir_slice #(
     .policy_recall       (s1_policy),
     .completion_index    (s1_index),
     .entry               (s1_entry),
-    .bad                 (s1_bad),
+    .bad                 (d1_bad),
     .hit                 (s1_hit),
     .busy                (s1_busy),
     .free                (s1_free),
@@ -553,6 +614,7 @@ module dir_slice #(
     .index_deferred      (s1_index_deferred),
     .corrected_count     (corrected_count),
     .uncorrectable_count (uncorrectable_count),
+    .retired             (retired),
     .reservation_held       (reservation_held),
     .reservation_own        (reservation_own),
     .reservation_line_other (reservation_line_other),
@@ -682,8 +744,8 @@ module dir_slice #(
       s2_rcl_data <= rcl_push_data;
       s2_def_push <= def_push;
       s2_def_data <= def_push_data;
-      s2_corrected_errors <= s1_valid ? s1_corrected_errors : '0;
-      s2_uncorrectable_errors <= s1_valid ? s1_uncorrectable_errors : '0;
+      s2_corrected_errors <= counted_read ? corrected_errors : '0;
+      s2_uncorrectable_errors <= counted_read ? uncorrectable_errors : '0;
     end
   end
 

@@ -43,6 +43,7 @@ module slice_lookup #(
   input  logic                   index_deferred,
   input  logic [15:0]            corrected_count,
   input  logic [15:0]            uncorrectable_count,
+  input  logic [WAYS-1:0]        retired,
   input  logic                   reservation_held,
   input  logic                   reservation_own,
   input  logic                   reservation_line_other,
@@ -379,7 +380,9 @@ module slice_lookup #(
     code = DONE;
     payload = '0;
     if (configuration) begin
-      if (configuration_operation[2]) begin
+      if (configuration_operation == 3'd4) begin
+        payload = 34'(retired) << 2;
+      end else if (configuration_operation[2]) begin
         code = ERROR;
         payload = 34'd2;
       end else if (configuration_operation == 3'd3) begin
