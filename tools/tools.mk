@@ -21,8 +21,9 @@ PICTURE_TOOL := openroad
 EQUIV_TOOL := eqcheck
 
 # Equivalence of a layout's netlist with the RTL: $(1) work folder, $(2) top,
-# $(3) RTL files, $(4) parameters, $(5) layout database, $(6) synthesis stages,
-# $(7) clocks, $(8) macro views. Scan outputs are taken off both sides and scan_en is held low.
+# $(3) RTL files, or a netlist of library cells, $(4) parameters, $(5) layout
+# database, $(6) synthesis stages (none for a netlist), $(7) clocks, $(8) macro
+# views. Scan outputs are taken off both sides and scan_en is held low.
 # eqcheck refuses paths through a symbolic link, so it runs in the real folder.
 define equivalence
 rm -rf $(1) && mkdir -p $(1)/in
@@ -30,7 +31,7 @@ $(SYNTH_TOOL) ref --top $(2) $(foreach lib,$(SLOW_LIBS) $(8),--lib $(lib)) $(for
 	--remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 INPUT_DB=$(5) OUTPUT_NETLIST=$(1)/in/net.v $(LAYOUT_TOOL) -no_splash -no_init -exit -log $(1)/netlist.log tools/eqcheck_netlist.tcl > /dev/null 2>&1 \
 	|| { tail -20 $(1)/netlist.log; exit 1; }
-cp -r $(6) $(1)/in/stages
+$(if $(6),cp -r $(6) $(1)/in/stages)
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -43,7 +44,7 @@ cp -r $(6) $(1)/in/stages
   echo "clock: [$(subst $(eval) ,$(comma) ,$(7))]"; \
   $(if $(word 2,$(7)),echo "control_rule: off";) \
   echo "constants: {scan_en: 0}"; \
-  echo "hints: ['in/stages']"; \
+  $(if $(6),echo "hints: ['in/stages']";) \
   echo "threads: $(THREADS)"; \
   echo "budget_wall_s: 3600"; \
   echo "report_json: 'report.json'"; } > $(1)/job.yaml
