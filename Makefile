@@ -81,17 +81,36 @@ SLICE_FLOW := flow/load.tcl flow/scan_order.tcl flow/memory_clocks.tcl flow/sett
 
 synth-slice: $(SLICE)/synth/dir_slice.v
 
-$(SLICE)/stamps/synth.sha: FORCE
-	$(call stamp,$(SLICE_RTL) tools/synth.tcl $(SLICE_SDC),$(SLICE_RTL) $(WAYS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+# Synthesis of the slice: $(1) netlist, $(2) RTL files
+define synthesize_slice
+@mkdir -p $(dir $(1))reports && rm -rf $(dir $(1))stages
+SYNTH_TOP=dir_slice SYNTH_FILES="$(2)" SYNTH_PARAMS="WAYS=$(WAYS)" SYNTH_BLACKBOX="" \
+SYNTH_SDC=constraints/dir_slice.func.sdc SDC_SCAN_FREE=1 SYNTH_THREADS=$(THREADS) \
+SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(dir $(1))stages SYNTH_REPORTS=$(dir $(1))reports SYNTH_OUT=$(1) \
+MACRO_LIBS="$(SLICE_MACRO_LIBS)" MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
+DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(patsubst %/,%,$(dir $(1))))
+@grep -h "^cells\|^area\|^worst" $(dir $(1))reports/results.txt
+endef
 
-$(SLICE)/synth/dir_slice.v: $(SLICE)/stamps/synth.sha
-	@mkdir -p $(@D)/reports && rm -rf $(@D)/stages
-	SYNTH_TOP=dir_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_PARAMS="WAYS=$(WAYS)" SYNTH_BLACKBOX="" \
-	SYNTH_SDC=constraints/dir_slice.func.sdc SDC_SCAN_FREE=1 SYNTH_THREADS=$(THREADS) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(@D)/stages SYNTH_REPORTS=$(@D)/reports SYNTH_OUT=$@ \
-	MACRO_LIBS="$(SLICE_MACRO_LIBS)" MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
-	DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(@D))
-	@grep -h "^cells\|^area\|^worst" $(@D)/reports/results.txt
+# The layouts of release 1.3 start from the slice's netlist at the RTL
+# freeze, which is committed, since rtl/ holds the way retirement.
+# frozen-check synthesizes that commit's RTL, from the repository's history,
+# and compares the netlist with the committed one.
+FROZEN_COMMIT := 27dd7ff
+FROZEN_SLICE := frozen/dir_slice.v
+$(SLICE)/synth/dir_slice.v: $(FROZEN_SLICE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: frozen-check
+frozen-check:
+	rm -rf $(BUILD)/frozen && mkdir -p $(BUILD)/frozen/source
+	git archive $(FROZEN_COMMIT) rtl/lib rtl/slice | tar -x -C $(BUILD)/frozen/source
+	$(call synthesize_slice,$(BUILD)/frozen/dir_slice.v,$$(ls $(BUILD)/frozen/source/rtl/lib/*.sv $(BUILD)/frozen/source/rtl/slice/*.sv))
+	tail -n +2 $(BUILD)/frozen/dir_slice.v > $(BUILD)/frozen/fresh.v
+	tail -n +2 $(FROZEN_SLICE) > $(BUILD)/frozen/committed.v
+	cmp $(BUILD)/frozen/fresh.v $(BUILD)/frozen/committed.v
+	@echo "frozen-check: the committed netlist equals a synthesis of $(FROZEN_COMMIT)"
 
 # One layout stage: $(1) level folder, $(2) stage, $(3) script, $(4) input, $(5) environment
 define layout_stage
@@ -136,7 +155,7 @@ clean-slice:
 equiv-slice: $(SLICE)/equiv/pass
 
 $(SLICE)/equiv/pass: $(SLICE)/6_detail_place.odb
-	$(call equivalence,$(SLICE)/equiv,dir_slice,$(SLICE_RTL),WAYS=$(WAYS),$(SLICE)/6_detail_place.odb,$(SLICE)/synth/stages,core_clk,$(SLICE_MACRO_LIBS))
+	$(call equivalence,$(SLICE)/equiv,dir_slice,$(FROZEN_SLICE),,$(SLICE)/6_detail_place.odb,,core_clk,$(SLICE_MACRO_LIBS))
 	touch $@
 
 # ---------------------------------------------------------------- top
@@ -279,13 +298,17 @@ routed-pictures: $(SLICE)/final.odb $(TOP)/final.odb
 # linked into the top; make signoff runs it on the routed ones (CHECK_STAGE=final)
 .PHONY: scan-shift xcheck unit
 CHECK_STAGE ?= 6_detail_place
-# The revision whose layouts the own checks read: base, or an ECO revision (final only)
+# The revision whose layouts the own checks read: base, or an ECO revision
+# (final only). The final layouts of each revision are those with the way
+# retirement (eco/retire.mk), whose top is release 1.3's.
 VARIANT ?= base
 LEVELS_base := $(BUILD)
 LEVELS_eco940 := $(BUILD)/eco940
 LEVELS_bin1000 := $(BUILD)/bin1000
-CHECK_SLICE := $(LEVELS_$(VARIANT))/dir_slice
-CHECK_TOP := $(LEVELS_$(VARIANT))/dir_top
+RETIRE := $(BUILD)/retire
+CHECK_LEVELS := $(if $(filter final,$(CHECK_STAGE)),$(RETIRE)/$(VARIANT),$(LEVELS_$(VARIANT)))
+CHECK_SLICE := $(CHECK_LEVELS)/dir_slice
+CHECK_TOP := $(CHECK_LEVELS)/dir_top
 scan-shift: $(CHECK_SLICE)/$(CHECK_STAGE).odb $(CHECK_TOP)/$(CHECK_STAGE).odb
 	@mkdir -p $(BUILD)/scan_shift
 	python3 scripts/scan_shift.py --work $(BUILD)/scan_shift --threads 4 \
@@ -327,11 +350,14 @@ script-tests: floorplan-test
 	bash tests/handoff/run.sh $(BUILD)/tests/handoff
 	bash tests/eco_touched/run.sh
 	bash tests/scan_chains/run.sh
+	bash tests/retire_patch/run.sh $(BUILD)/tests/retire_patch
 	bash tests/power_split/run.sh $(BUILD)/tests/power_split
 floorplan-test: $(SLICE)/6_detail_place.odb
 	bash tests/floorplan/run.sh $(BUILD)/tests/floorplan $(SLICE)/6_detail_place.def
-# Scan chains of the routed DEFs, walked from scan_in to scan_out, and the
-# ECO's chains against the base's
+# Scan chains of the routed DEFs, walked from scan_in to scan_out, the timing
+# ECOs' chains against the base's, and each revision's patched slice chains
+# against its release 1.3 layout, which may differ by the flops that the patch
+# adds and removes. At the top a slice's chain counts as its flops alone.
 .PHONY: scan-chains
 scan-chains:
 	python3 scripts/def_chains.py $(BUILD)/dir_slice/final.def
@@ -340,11 +366,18 @@ scan-chains:
 	python3 scripts/compare_chains.py $(BUILD)/dir_slice/final.def $(LEVELS_$(revision))/dir_slice/final.def && \
 	python3 scripts/compare_chains.py $(BUILD)/dir_top/final.def $(LEVELS_$(revision))/dir_top/final.def \
 	  $(BUILD)/dir_slice/final.def $(LEVELS_$(revision))/dir_slice/final.def &&) true
+	$(foreach revision,$(REVISIONS),\
+	python3 scripts/def_chains.py $(RETIRE)/$(revision)/dir_slice/final.def && \
+	python3 scripts/compare_chains.py $(LEVELS_$(revision))/dir_slice/final.def $(RETIRE)/$(revision)/dir_slice/final.def \
+	  --added $(RETIRE)/$(revision)/dir_slice/reports/flops_added.txt \
+	  --removed $(RETIRE)/$(revision)/dir_slice/reports/flops_removed.txt && \
+	python3 scripts/compare_chains.py $(LEVELS_$(revision))/dir_top/final.def $(RETIRE)/$(revision)/dir_top/final.def \
+	  $(LEVELS_$(revision))/dir_slice/final.def $(RETIRE)/$(revision)/dir_slice/final.def &&) true
 
 drc-windows-test:
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/drc_windows/run.sh $(BUILD)/tests/drc_windows
 
-$(CI_SIGNOFF): place-slice equiv-slice check-floorplan-slice $(TOP)/synth/dir_top.v
+$(CI_SIGNOFF): place-slice equiv-slice check-floorplan-slice $(TOP)/synth/dir_top.v $(RETIRE_SYNTH)/dir_slice.v
 ci-source-slice:
 	$(SIGNOFF) run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_source_slice
 ci-source-top:
@@ -363,6 +396,7 @@ ECO_REVISIONS := $(filter-out base,$(REVISIONS))
 include scripts/checks.mk
 include eco/eco.mk
 include eco/bin1000.mk
+include eco/retire.mk
 include scripts/handoff.mk
 
 # ---------------------------------------------------------------- sign-off
@@ -371,7 +405,7 @@ include scripts/handoff.mk
 # proofs and counts, the chain walk, and the hand-off views. Every step runs, and the target
 # fails if any of them failed.
 SIGNOFF_OWN_CHECKS := scan-shift xcheck clock-insertion flat-timing level-figures hold-buffers power-split
-signoff: gds views-slice $(ECO_REVISIONS)
+signoff: gds views-slice $(ECO_REVISIONS) retire
 	@failed=""; \
 	for revision in $(REVISIONS); do \
 	  for level in dir_slice dir_top; do \
@@ -382,7 +416,8 @@ signoff: gds views-slice $(ECO_REVISIONS)
 	    $(MAKE) --no-print-directory $$check CHECK_STAGE=final VARIANT=$$revision || failed="$$failed $$check-$$revision"; \
 	  done; \
 	done; \
-	for step in $(foreach revision,$(ECO_REVISIONS),equiv-$(revision) touched-$(revision)) scan-chains handoff; do \
+	for step in $(foreach revision,$(ECO_REVISIONS),equiv-$(revision) touched-$(revision)) \
+	    $(foreach revision,$(REVISIONS),equiv-retire-$(revision) touched-retire-$(revision)) frozen-check scan-chains handoff; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -96,7 +96,7 @@ bin1000: bin1000-slice bin1000-top
 equiv-bin1000: $(BIN_SLICE)/equiv/pass $(BIN_TOP)/equiv/pass
 
 $(BIN_SLICE)/equiv/pass: $(BIN_SLICE)/final.odb
-	$(call equivalence,$(BIN_SLICE)/equiv,dir_slice,$(SLICE_RTL),WAYS=$(WAYS),$<,$(SLICE)/synth/stages,core_clk,$(SLICE_MACRO_LIBS))
+	$(call equivalence,$(BIN_SLICE)/equiv,dir_slice,$(FROZEN_SLICE),,$<,,core_clk,$(SLICE_MACRO_LIBS))
 	touch $@
 
 $(BIN_TOP)/equiv/pass: $(BIN_TOP)/final.odb

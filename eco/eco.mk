@@ -75,7 +75,7 @@ ECO_TOP_OWN_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.
 equiv-eco940: $(ECO_SLICE)/equiv/pass $(ECO_TOP)/equiv/pass
 
 $(ECO_SLICE)/equiv/pass: $(ECO_SLICE)/final.odb
-	$(call equivalence,$(ECO_SLICE)/equiv,dir_slice,$(SLICE_RTL),WAYS=$(WAYS),$<,$(SLICE)/synth/stages,core_clk,$(SLICE_MACRO_LIBS))
+	$(call equivalence,$(ECO_SLICE)/equiv,dir_slice,$(FROZEN_SLICE),,$<,,core_clk,$(SLICE_MACRO_LIBS))
 	touch $@
 
 $(ECO_TOP)/equiv/pass: $(ECO_TOP)/final.odb

@@ -21,15 +21,15 @@ HANDOFF_SLACK_TOLERANCE := 2.0
 HANDOFF_NO_LAYOUT := fakeram_* fakeregfile_*
 
 # Inputs of each revision
-handoff_build.base := $(BUILD)
-handoff_build.eco940 := $(BUILD)/eco940
-handoff_build.bin1000 := $(BUILD)/bin1000
+handoff_build.base := $(RETIRE)/base
+handoff_build.eco940 := $(RETIRE)/eco940
+handoff_build.bin1000 := $(RETIRE)/bin1000
 handoff_func.base := func
 handoff_func.eco940 := func940
 handoff_func.bin1000 := func1000
-handoff_stage.base := layout flow, stage final
-handoff_stage.eco940 := timing ECO, final round
-handoff_stage.bin1000 := timing ECO, round 2 on the 940 MHz layout
+handoff_stage.base := way retirement ECO on the layout flow's final stage
+handoff_stage.eco940 := way retirement ECO on the timing ECO's final round
+handoff_stage.bin1000 := way retirement ECO on the timing ECO's round 2
 
 handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(handoff_build.$(1))/$(level)/final.odb \
 	$(handoff_build.$(1))/$(level)/final.gds) $(handoff_build.$(1))/dir_slice/views/dir_slice.lef \

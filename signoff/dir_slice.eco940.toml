@@ -10,19 +10,21 @@ figure = "period_ns"
 max = 1.064
 
 [frozen]
-start = "build/dir_slice/final.def"
+start = "build/eco940/dir_slice/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "only sizes, Vt swaps and buffers may change in the ECO rounds"
+except = ["retired*", "s1_single*", "s1_forward*", "s1_corrected_errors*", "s1_uncorrectable_errors*"]
+reason = "the way retirement adds the mask, parity and forward registers to the clock tree and removes the read cycle's error counts; nothing else may change but sizes, Vt swaps and buffers"
 
 # Power at the revision's period
 [power]
 workload = "test=workload +period_ns=1.064"
 
-# The synthesized netlist is the frozen base's; the layout is the ECO's own
+# The layout is release 1.3's with the way retirement patched in, and its
+# synthesized netlist that of the changed RTL.
 [files]
-synth = "build/dir_slice/synth/dir_slice.v"
-def = "build/eco940/dir_slice/final.def"
-gds = "build/eco940/dir_slice/final.gds"
+synth = "build/retire/synth/dir_slice.v"
+def = "build/retire/eco940/dir_slice/final.def"
+gds = "build/retire/eco940/dir_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -19,11 +19,12 @@ reason = "only sizes, Vt swaps and buffers may change in the ECO rounds"
 [power]
 workload = "test=workload +period_ns=1.064"
 
-# The synthesized netlist is the frozen base's; the layout is the ECO's own
+# The synthesized netlist is the frozen base's and the layout release 1.3's;
+# the GDS holds the slice with the way retirement
 [files]
 synth = "build/dir_top/synth/dir_top.v"
-def = "build/eco940/dir_top/final.def"
-gds = "build/eco940/dir_top/final.gds"
+def = "build/retire/eco940/dir_top/final.def"
+gds = "build/retire/eco940/dir_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +32,6 @@ sdc = ["constraints/dir_top.func940.sdc"]
 
 [[macro]]
 name = "dir_slice"
-lef = "build/eco940/dir_slice/views/dir_slice.lef"
-gds = "build/eco940/dir_slice/final.gds"
-lib = { slow = "build/eco940/dir_slice/views/dir_slice_SS.lib", typical = "build/eco940/dir_slice/views/dir_slice_TT.lib", fast = "build/eco940/dir_slice/views/dir_slice_FF.lib" }
+lef = "build/retire/eco940/dir_slice/views/dir_slice.lef"
+gds = "build/retire/eco940/dir_slice/final.gds"
+lib = { slow = "build/retire/eco940/dir_slice/views/dir_slice_SS.lib", typical = "build/retire/eco940/dir_slice/views/dir_slice_TT.lib", fast = "build/retire/eco940/dir_slice/views/dir_slice_FF.lib" }

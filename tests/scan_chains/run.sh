@@ -24,5 +24,10 @@ expect pass walk 'chain 0: 2 flops' python3 scripts/def_chains.py $here/chain.de
 expect fail walk_broken 'on no chain' python3 scripts/def_chains.py $here/broken.def
 expect pass compare 'compare_chains: pass' python3 scripts/compare_chains.py $here/chain.def $here/chain.def
 expect fail compare_resized 'chains differ' python3 scripts/compare_chains.py $here/chain.def $here/resized.def
+expect pass compare_listed 'compare_chains: pass' python3 scripts/compare_chains.py $here/chain.def $here/added.def \
+  --added $here/added.txt
+expect fail compare_unlisted 'chains differ' python3 scripts/compare_chains.py $here/chain.def $here/added.def
+expect fail compare_listed_missing 'listed flops found' python3 scripts/compare_chains.py $here/chain.def $here/added.def \
+  --added $here/ghost.txt
 
 [ $missed -eq 0 ] && echo "PASS scan chain scripts" || { echo "FAIL scan chain scripts"; exit 1; }
