@@ -423,6 +423,11 @@ signoff: gds views-slice $(ECO_REVISIONS) retire
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# The Murphi models of the protocol and the slice pipeline (outside CI)
+.PHONY: model
+model:
+	$(MAKE) -C model model
+
 # Proof that the slice's tree-bit clock mutant equals the slice at its ports
 # (about half an hour on one thread, outside CI)
 .PHONY: plru-proof

@@ -701,8 +701,8 @@ with both resets held high. The slice has no synchronizer, so it takes
 ``scan_en`` alone. There are 20 chains: four in each slice, three in the top
 on ``core_clk`` and one on ``link_clk``. Chains never mix clock domains. On
 the routed netlists of every revision (run record *Scan shift check*) a
-slice chain holds 1,289 or 1,290 flops, the top's ``core_clk`` chains 2,312
-or 2,313 and its ``link_clk`` chain 686.
+slice chain holds 1,293 flops (1,289 or 1,290 up to release 1.3), the top's
+``core_clk`` chains 2,312 or 2,313 and its ``link_clk`` chain 686.
 
 940 MHz revision
 ----------------
@@ -1105,6 +1105,11 @@ pipeline  one slice cycle by cycle, with the forward register, PLRU bits,
 Both models pass with the design's rules (``messages`` with 7,383,424 states,
 a three-agent variant with 1,051,936, and ``pipeline`` with 6,033,588, each
 in under three minutes, as recorded in *Protocol models*, section Results).
+The pipeline model also holds a constant mask of retired ways, as the
+firmware rule writes it before the first request, with the masked flags and
+the steered tree bits of the way retirement: three ways with way 0 retired
+pass with 6,043,581 states, and two ways with way 1 retired and two recall
+indices with 108,678.
 With a rule switched off, each fails as it should:
 
 - An agent that keeps the copy that a late grant brings after it has
@@ -1118,6 +1123,9 @@ With a rule switched off, each fails as it should:
 - Without the same-set forward, the second of two back-to-back misses in a
   set allocates the way that the first has just taken, and without the PLRU
   forward it sees the old PLRU bits.
+- A slice that allocates retired ways, that does not steer the tree bits
+  of a grant, or that does not count a retired way as busy differs from the
+  sequential copy, or finds no way for an eviction.
 
 The models also show two things that stay as they are. An acknowledgment
 sent before two link resets can still be counted under the link rule, which

@@ -14,9 +14,10 @@ LDLIBS_MODEL = -lpthread
 # A pass run must end with "No error found"; a counterexample run
 # must stop on the named property, and fails the target otherwise.
 
-PASS_RUNS = messages messages-three pipeline
+PASS_RUNS = messages messages-three pipeline pipeline-retired pipeline-retired-two
 FAIL_RUNS = shared-ack exclusive-ack link-credit link-credit-copy early-ack \
-            writer-starved no-forward no-forward-plru
+            writer-starved no-forward no-forward-plru retired-allocate retired-steer \
+            retired-busy
 
 messages_SOURCE = messages.m
 messages_EDIT =
@@ -30,6 +31,21 @@ messages-three_DEADLOCK = stuck
 pipeline_SOURCE = pipeline.m
 pipeline_EDIT =
 pipeline_DEADLOCK = off
+
+# three ways with way 0 retired, so two ways in service still see evictions
+RETIRED_EDIT = -e 's/^  WAYS: 2;/  WAYS: 3;/' -e 's/^  RETIRED: 0;/  RETIRED: 1;/'
+
+pipeline-retired_SOURCE = pipeline.m
+pipeline-retired_EDIT = $(RETIRED_EDIT)
+pipeline-retired_DEADLOCK = off
+
+# two ways with way 1 retired and a second recall index, so that the one way
+# in service can be busy while an index is free
+RETIRED_TWO_EDIT = -e 's/^  RETIRED: 0;/  RETIRED: 2;/' -e 's/^  INDICES: 1;/  INDICES: 2;/'
+
+pipeline-retired-two_SOURCE = pipeline.m
+pipeline-retired-two_EDIT = $(RETIRED_TWO_EDIT)
+pipeline-retired-two_DEADLOCK = off
 
 shared-ack_SOURCE = messages.m
 shared-ack_EDIT = -e 's/^  SHARED_ACK_RULE: true;/  SHARED_ACK_RULE: false;/' -e 's/^  RESETS: 2;/  RESETS: 0;/'
@@ -72,6 +88,21 @@ no-forward-plru_SOURCE = pipeline.m
 no-forward-plru_EDIT = -e 's/^  FORWARD_PLRU: true;/  FORWARD_PLRU: false;/'
 no-forward-plru_DEADLOCK = off
 no-forward-plru_EXPECT = PLRU bits differ from the sequential reference
+
+retired-allocate_SOURCE = pipeline.m
+retired-allocate_EDIT = $(RETIRED_EDIT) -e 's/^  RETIRE_ALLOCATE: true;/  RETIRE_ALLOCATE: false;/'
+retired-allocate_DEADLOCK = off
+retired-allocate_EXPECT = row differs from the sequential reference
+
+retired-steer_SOURCE = pipeline.m
+retired-steer_EDIT = $(RETIRED_EDIT) -e 's/^  STEER: true;/  STEER: false;/'
+retired-steer_DEADLOCK = off
+retired-steer_EXPECT = PLRU bits differ from the sequential reference
+
+retired-busy_SOURCE = pipeline.m
+retired-busy_EDIT = $(RETIRED_TWO_EDIT) -e 's/^  RETIRE_BUSY: true;/  RETIRE_BUSY: false;/'
+retired-busy_DEADLOCK = off
+retired-busy_EXPECT = an eviction finds no way to take
 
 .PHONY: model pass fail clean tool $(PASS_RUNS) $(FAIL_RUNS)
 

@@ -2,15 +2,21 @@
 
 const
   AGENTS: 2;
+  -- the tree below covers two or three ways
   WAYS: 2;
+  -- retired ways, bit w for way w, written once at bring-up before any request
+  RETIRED: 0;
   INDICES: 1;
   DEFERRED: 1;
   EPOCHS: 2;
   RESETS: 0;
 
-  -- false only to show that the checker sees a stale read
+  -- false only to show that the checker sees a stale read or a mask not applied
   FORWARD: true;
   FORWARD_PLRU: true;
+  RETIRE_ALLOCATE: true;
+  RETIRE_BUSY: true;
+  STEER: true;
 
   -- true for the liveness pass, which runs far past five minutes
   CHECK_LIVENESS: false;
@@ -21,6 +27,7 @@ type
   line_t: 0..3;
   set_t: 0..1;
   way_t: 0..WAYS-1;
+  node_t: 0..WAYS-2;
   index_t: 0..INDICES-1;
   epoch_t: 0..EPOCHS-1;
   round_t: 0..RESETS;
@@ -40,7 +47,9 @@ type
   end;
 
   row_t: array [way_t] of entry_t;
-  plru_t: 0..1;
+  -- with three ways node 0 chooses ways 0 and 1 (0) or way 2 (1), and node WAYS-2
+  -- always chooses between ways 0 and 1
+  plru_t: array [node_t] of 0..1;
 
   request_t: record
     op: op_t;
@@ -83,6 +92,16 @@ type
     deferred: deferred_t;
     free: array [index_t] of boolean;
     places: 0..DEFERRED;
+    granted: boolean;
+  end;
+
+  -- per-way flags that the slice registers in stage 1
+  flags_t: record
+    hit: array [way_t] of boolean;
+    busy: array [way_t] of boolean;
+    free: array [way_t] of boolean;
+    busy_invalid: array [way_t] of boolean;
+    eligible: array [way_t] of boolean;
   end;
 
   directory_t: record
@@ -175,13 +194,106 @@ begin
   o.deferred.agent := 0;
   o.deferred.line := 0;
   o.deferred.sequence := 0;
+  o.granted := false;
   return o;
 end;
 
--- one lookup on a set as the directory table gives it, with one pointer per entry
+function retired(k: way_t): boolean;
+begin
+  return ((RETIRED >> k) & 1) = 1;
+end;
 
-function lookup(q: request_t; r: row_t; p: plru_t; f: array [index_t] of boolean; n: 0..DEFERRED): outcome_t;
+-- way that the bits name
+function named_way(p: plru_t): way_t;
+begin
+  if WAYS = 3 & p[0] = 1 then
+    return WAYS - 1;
+  end;
+  return p[WAYS - 2];
+end;
+
+-- bits after a grant of way w, pointing away from it
+function granted_bits(p: plru_t; w: way_t): plru_t;
+var b: plru_t;
+begin
+  b := p;
+  if WAYS = 3 then
+    b[0] := (w = WAYS - 1) ? 0 : 1;
+  end;
+  if w < 2 then
+    b[WAYS - 2] := 1 - w;
+  end;
+  return b;
+end;
+
+-- a node whose one side holds only retired ways, and its other side a way in
+-- service, points to the other side
+function steered_bits(p: plru_t): plru_t;
+var b: plru_t;
+    pair_out: boolean;
+begin
+  b := p;
+  if retired(0) & !retired(1) then
+    b[WAYS - 2] := 1;
+  elsif retired(1) & !retired(0) then
+    b[WAYS - 2] := 0;
+  end;
+  if WAYS = 3 then
+    pair_out := retired(0) & retired(1);
+    if pair_out & !retired(WAYS - 1) then
+      b[0] := 1;
+    elsif retired(WAYS - 1) & !pair_out then
+      b[0] := 0;
+    end;
+  end;
+  return b;
+end;
+
+-- the slice steers the bits in its write stage, the reference as it grants
+function grant_bits(p: plru_t; w: way_t; slice: boolean): plru_t;
+begin
+  if slice then
+    return granted_bits(p, w);
+  end;
+  return steered_bits(granted_bits(p, w));
+end;
+
+-- stage 1 flags, with those of a retired way forced as they are registered
+function stage_flags(q: request_t; r: row_t): flags_t;
+var g: flags_t;
+begin
+  for k: way_t do
+    if q.op = COMPLETE then
+      g.hit[k] := r[k].busy & r[k].index = q.index & r[k].line = q.line;
+    else
+      g.hit[k] := (r[k].state != D_I | r[k].busy) & r[k].line = q.line;
+    end;
+    g.busy[k] := r[k].busy;
+    g.free[k] := r[k].state = D_I & !r[k].busy;
+    g.busy_invalid[k] := r[k].busy & r[k].state = D_I;
+    g.eligible[k] := !r[k].busy;
+    if retired(k) then
+      g.hit[k] := false;
+      g.busy[k] := RETIRE_BUSY;
+      if RETIRE_ALLOCATE then
+        g.free[k] := false;
+      end;
+      g.busy_invalid[k] := false;
+      g.eligible[k] := false;
+    end;
+  end;
+  return g;
+end;
+
+-- one lookup on a set as the directory table gives it, with one pointer per entry
+-- The slice decides from its stage 1 flags and leaves the steering of the bits
+-- to the write stage. The reference applies the retired ways as the interface
+-- states them, steering included.
+
+function lookup(q: request_t; r: row_t; p: plru_t; f: array [index_t] of boolean; n: 0..DEFERRED;
+                slice: boolean): outcome_t;
 var o: outcome_t;
+    g: flags_t;
     hit: boolean;
     w: way_t;
     v: way_t;
@@ -194,11 +306,15 @@ begin
   o.plru := p;
   o.free := f;
   o.places := n;
+  if slice then
+    g := stage_flags(q, r);
+  end;
 
   if q.op = COMPLETE then
     found := false;
     for k: way_t do
-      if r[k].busy & r[k].index = q.index & r[k].line = q.line then
+      if slice ? g.hit[k]
+               : (!retired(k) & r[k].busy & r[k].index = q.index & r[k].line = q.line) then
         w := k;
         found := true;
       end;
@@ -208,7 +324,8 @@ begin
       o.row[w].busy := false;
       o.row[w].owner := q.agent;
       undefine o.row[w].index;
-      o.plru := (w = 0) ? 1 : 0;
+      o.plru := grant_bits(p, w, slice);
+      o.granted := true;
       o.response.valid := true;
       o.response.code := GRANT_S;
       o.response.agent := q.agent;
@@ -221,7 +338,8 @@ begin
 
   hit := false;
   for k: way_t do
-    if (r[k].state != D_I | r[k].busy) & r[k].line = q.line then
+    if slice ? g.hit[k]
+             : (!retired(k) & (r[k].state != D_I | r[k].busy) & r[k].line = q.line) then
       hit := true;
       w := k;
     end;
@@ -250,7 +368,8 @@ begin
   end;
 
   if hit then
-    o.plru := (w = 0) ? 1 : 0;
+    o.plru := grant_bits(p, w, slice);
+    o.granted := true;
     if q.op = RD_SHARED | q.op = REPLAY then
       if r[w].owner = q.agent then
         o.response.code := GRANT_S;
@@ -266,6 +385,7 @@ begin
         end;
         if !found then
           o.plru := p;
+          o.granted := false;
           o.response.code := RETRY;
         else
           o.response.valid := false;
@@ -282,6 +402,7 @@ begin
           o.descriptor.requester := q.agent;
           -- no grant yet, so the bits stay
           o.plru := p;
+          o.granted := false;
         end;
       end;
     elsif q.op = RD_EXCL then
@@ -290,6 +411,7 @@ begin
       o.response.code := GRANT_E;
     else
       o.plru := p;
+      o.granted := false;
       if r[w].owner = q.agent then
         clear_entry(o.row[w]);
       end;
@@ -305,7 +427,7 @@ begin
   end;
   freeway := false;
   for k: way_t do
-    if !freeway & r[k].state = D_I & !r[k].busy then
+    if !freeway & (slice ? g.free[k] : (!retired(k) & r[k].state = D_I & !r[k].busy)) then
       w := k;
       freeway := true;
     end;
@@ -316,16 +438,19 @@ begin
     o.row[w].busy := false;
     o.row[w].state := (q.op = RD_EXCL) ? D_E : D_S;
     o.response.code := (q.op = RD_EXCL) ? GRANT_E : GRANT_S;
-    o.plru := (w = 0) ? 1 : 0;
+    o.plru := grant_bits(p, w, slice);
+    o.granted := true;
     return o;
   end;
   o.response.code := RETRY;
+
+  -- an eviction in flight, or every way in service busy
   freeway := false;
   for k: way_t do
-    if r[k].busy & r[k].state = D_I then
+    if slice ? g.busy_invalid[k] : (r[k].busy & r[k].state = D_I) then
       return o;
     end;
-    if !r[k].busy then
+    if slice ? !g.busy[k] : (!retired(k) & !r[k].busy) then
       freeway := true;
     end;
   end;
@@ -343,16 +468,17 @@ begin
   if !found then
     return o;
   end;
-  -- victim: the way the bits name unless busy, else the lowest way not busy
-  v := p;
-  if r[v].busy then
+  -- victim: the way the bits name if in service and not busy, else the lowest such way
+  v := named_way(p);
+  if slice ? !g.eligible[v] : (retired(v) | r[v].busy) then
     found := false;
     for k: way_t do
-      if !found & !r[k].busy then
+      if !found & (slice ? g.eligible[k] : (!retired(k) & !r[k].busy)) then
         v := k;
         found := true;
       end;
     end;
+    assert found "an eviction finds no way to take";
   end;
   o.free[i] := false;
   o.row[v].state := D_I;
@@ -369,12 +495,15 @@ end;
 
 startstate
 begin
+  assert WAYS = 2 | WAYS = 3 "the PLRU tree covers two or three ways";
   phase := false;
   for s: set_t do
     for k: way_t do
       clear_entry(sram[s][k]);
     end;
-    plru[s] := 0;
+    for n: node_t do
+      plru[s][n] := 0;
+    end;
   end;
   read_valid := false;
   undefine read_request;
@@ -581,15 +710,22 @@ ruleset op: op_t; agent: agent_t; line: line_t; ack: 0..INDICES; early: boolean 
             use_plru := forward_plru;
           end;
         end;
-        o := lookup(c1_request, use_row, use_plru, free, places);
+        o := lookup(c1_request, use_row, use_plru, free, places, true);
+
+        -- write stage steers the bits of a grant, for the array and the forward register alike
+        if STEER & o.granted then
+          o.plru := steered_bits(o.plru);
+        end;
 
         -- sequential reference: the same request on the directory as it stands
-        e := lookup(c1_request, reference.row[s], reference.plru[s], reference.free, reference.places);
+        e := lookup(c1_request, reference.row[s], reference.plru[s], reference.free, reference.places, false);
         assert o.row = e.row "row differs from the sequential reference";
         assert o.plru = e.plru "PLRU bits differ from the sequential reference";
         assert o.response = e.response "response differs from the sequential reference";
         assert o.descriptor = e.descriptor "recall descriptor differs from the sequential reference";
         assert o.deferred = e.deferred "deferral differs from the sequential reference";
+        assert !e.granted | !retired(named_way(e.plru))
+          "a grant leaves the bits naming a retired way";
         reference.row[s] := e.row;
         reference.plru[s] := e.plru;
         reference.free := e.free;
@@ -707,6 +843,11 @@ invariant "a line sits in one way of its set"
 invariant "a busy entry holds an index that is not free"
   forall s: set_t do forall k: way_t do
     reference.row[s][k].busy -> !reference.free[reference.row[s][k].index]
+  endforall endforall;
+
+invariant "a retired way holds no line"
+  forall s: set_t do forall k: way_t do
+    retired(k) -> (reference.row[s][k].state = D_I & !reference.row[s][k].busy)
   endforall endforall;
 
 invariant "memory matches the reference after each write edge"
