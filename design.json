@@ -86,7 +86,8 @@
       "+test=link",
       "+test=order",
       "+test=lockline",
-      "+test=plru"
+      "+test=plru",
+      "+test=retire"
     ],
     "timescale": "1ns/1ps"
   },

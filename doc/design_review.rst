@@ -634,7 +634,7 @@ findings and what became of them are below.
      - A run ``test=retire``, written from the interface, and the
        reference model's rules for the mask.
      - bench ``test=retire``, sign-off ``mutants`` and ``coverage``
-     - open
+     - fixed
    * - 12
      - The plan called each way's parity one net; in release 1.3's netlist
        way 0 has it as two halves, and the proof route was not stated.
@@ -644,7 +644,7 @@ findings and what became of them are below.
        by the equivalence tool, from the reset, and sign-off compares it
        with a synthesis of the changed RTL.
      - ``make equiv-retire``, sign-off ``equiv`` and ``rtl``
-     - open
+     - fixed
    * - 13
      - The plan said the frozen check would list the new flops, but that
        check fails on any change to a kept item.
@@ -671,3 +671,46 @@ findings and what became of them are below.
        ``core_rst_n`` a rule for the home agent.
      - integration notes, section Bring-up
      - listed
+
+The testbench gained the run ``retire`` and the reference model's rules for
+the mask, written from the interface. The diff of tb/ adds lines, and eight
+lines of the reference model change, each because an interface rule now
+excludes retired ways. Every earlier run keeps every check it made, and the
+``latency`` run's operation 4 packet (a read, ``[56]`` clear) is now
+answered ``DONE`` with mask 0, as the model expects without a change to the
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - line of the reference model
+     - change and reason
+   * - ``uncorr_max++``, ``if (isolated) uncorr_min++``
+     - only for a way in service: uncorrectable errors of retired ways are
+       not counted
+   * - ``if (c == 1) corr_cnt++``
+     - only for a way in service: corrected errors of retired ways are not
+       counted
+   * - the hit search of a lookup
+     - ``!retired[w]`` added: a retired way is never hit
+   * - the named way of ``choose_victim``
+     - ``!retired[v]`` added: a named retired way falls back to the lowest
+       eligible way
+   * - the fallback of ``choose_victim``
+     - ``!retired[w]`` added: the fallback never takes a retired way
+   * - a completion's way search
+     - ``!retired[k]`` added: a completion never hits a retired way
+   * - a completion's "finds no way" check
+     - ``!retired[c.way]`` added: a completion into a retired way is allowed
+       and answers ``ERROR`` reason 3
+
+The run was seen to fail on eleven broken copies of the RTL (allocation,
+read-back, counts, steering, a write that replaces the mask, busy, hit,
+eligible, uncorrectable and busy-invalid flags not masked, and a core reset
+that keeps the mask). The eligible mutant first passed, because the run
+compared evictions against the model's own choice; the run now checks each
+eviction against the recall message on the link. The ``resets`` and
+``link`` runs still drop a recall message that no lookup explains at a core
+reset, and mask writes at one port against requests at another are not
+run, so the free order between ports is not exercised.

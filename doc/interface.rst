@@ -417,8 +417,8 @@ Miss (no healthy way matches):
   service: the lowest such way is allocated, as shared with pointer R (count 1) or as
   exclusive owned by R, with victim slot 0. ``GRANT_S`` or ``GRANT_E`` with a
   miss image.
-- No such way, and a way of the set is busy invalid (an eviction in flight):
-  ``RETRY`` reason 3.
+- No such way, and a way of the set in service is busy invalid (an
+  eviction in flight): ``RETRY`` reason 3.
 - No such way, every way in service busy: ``RETRY`` reason 0.
 - Otherwise an eviction starts if a local recall index is free (else
   ``RETRY`` reason 1). The victim is the way that the set's pseudo-LRU bits
@@ -552,9 +552,10 @@ error, and an injection into it inverts the named bits of its stored word.
 None of this shows at the ports while the way is retired.
 
 The pseudo-LRU bits steer around retired ways. When a lookup that grants a
-way writes the set's bits, every used node whose one side holds only
-retired ways, while its other side holds a way in service, points to the
-other side, after the update of `Pseudo-LRU`_. Bits that no grant has
+way writes the set's bits, each of the nine bits ``p[8:0]`` whose one side
+holds only retired ways, while its other side holds a way in service, is
+set to point to the other side, after the update of `Pseudo-LRU`_, whether
+or not the bit lies on the granted way's path. Bits that no grant has
 written since the mask changed still name what they named, and when they
 name a retired way, the victim is the lowest way in service that is
 healthy and not busy, as for a named way that is busy. For example, with

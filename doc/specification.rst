@@ -1221,7 +1221,24 @@ run             what it does               figure and target
                 many agents poll
 ``plru``        ten evictions in every     every victim as the tree bits name
                 set of every slice
+``retire``      masks of one way, of one   every response, recall and mask as
+                SRAM's ways, of all but    the reference model says; the
+                one and of every way,      random part must reach an eviction
+                with the tree bits         and an overflow recall
+                steered and falling back,
+                errors in retired ways,
+                recalls in flight over a
+                retired way, writes on
+                either side of requests,
+                both resets, random
+                traffic with four masks
 ==============  =========================  ====================================
+
+``+retire_mask=HEX`` on the ``workload`` run writes that mask to every slice
+by the bring-up sequence before the traffic, for the workload's figures
+with ways retired, which are reported and not judged. The workload puts at
+most six lines in a set, so with eight ways in service it evicts no more
+than with ten, and these figures do not measure the lost capacity.
 
 Mutation testing starts once the testbench passes on the RTL, and coverage is
 collected from RTL freeze on. Sign-off runs the testbench on RTL and netlists,

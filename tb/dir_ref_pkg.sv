@@ -274,6 +274,46 @@ package dir_ref_pkg;
     return p;
   endfunction
 
+  // A grant steers every node whose one side holds only retired ways, while
+  // the other holds a way in service, to that other side.
+  function automatic bit [8:0] plru_steer(bit [8:0] p, bit [WAYS-1:0] retired);
+    bit [WAYS-1:0] low[9];
+    bit [WAYS-1:0] high[9];
+    low[0] = 10'h0FF;
+    high[0] = 10'h300;
+    low[1] = 10'h00F;
+    high[1] = 10'h0F0;
+    low[2] = 10'h003;
+    high[2] = 10'h00C;
+    low[3] = 10'h030;
+    high[3] = 10'h0C0;
+    for (int j = 0; j < 4; j++) begin
+      low[4 + j] = 10'd1 << (2 * j);
+      high[4 + j] = 10'd1 << (2 * j + 1);
+    end
+    low[8] = 10'h100;
+    high[8] = 10'h200;
+    for (int k = 0; k < 9; k++) begin
+      if ((low[k] & ~retired) == '0 && (high[k] & ~retired) != '0) p[k] = 1'b1;
+      else if ((high[k] & ~retired) == '0 && (low[k] & ~retired) != '0) p[k] = 1'b0;
+    end
+    return p;
+  endfunction
+
+  function automatic bit [PLRU_STATES-1:0] plru_set_steer(bit [PLRU_STATES-1:0] s, bit [WAYS-1:0] retired);
+    bit [PLRU_STATES-1:0] r;
+    bit [8:0] v9;
+    if (retired == '0) return s;
+    r = '0;
+    for (int v = 0; v < PLRU_STATES; v++) begin
+      if (s[v]) begin
+        v9 = v[8:0];
+        r[plru_steer(v9, retired)] = 1'b1;
+      end
+    end
+    return r;
+  endfunction
+
   function automatic bit [PLRU_STATES-1:0] plru_set_touch(bit [PLRU_STATES-1:0] s, int w);
     bit [PLRU_STATES-1:0] r;
     bit [8:0] v9;
@@ -412,6 +452,10 @@ package dir_ref_pkg;
     int      ordinal_of[longint];
     dir_scoreboard sb;
 
+    // ways out of service, written by configuration operation 4
+    bit [WAYS-1:0] retired;
+    bit [WAYS-1:0] undo_retired;
+
     // retry reservation: one line and requester per slice
     bit        resv_valid;
     bit [33:0] resv_line;
@@ -481,6 +525,7 @@ package dir_ref_pkg;
       inj_bit1 = 0;
       inj_bit2 = 0;
       inj_two = 1'b0;
+      retired = '0;
       ordinal_of.delete();
       tracking = 1'b0;
       undo_sets.delete();
@@ -506,6 +551,7 @@ package dir_ref_pkg;
       inj_bit1 = o.inj_bit1;
       inj_bit2 = o.inj_bit2;
       inj_two = o.inj_two;
+      retired = o.retired;
       ordinal_of = o.ordinal_of;
       resv_valid = o.resv_valid;
       resv_line = o.resv_line;
@@ -536,6 +582,7 @@ package dir_ref_pkg;
       end
       if (resv_valid) h = (h ^ longint'(resv_line) ^ (longint'(resv_agent) << 40)) * 64'd1099511628211;
       h = (h ^ longint'(indices_used) ^ (longint'(deferred_used) << 8) ^ (corr_cnt << 16) ^ (uncorr_max << 40)) * 64'd1099511628211;
+      h = (h ^ longint'(retired)) * 64'd1099511628211;
       return h;
     endfunction
 
@@ -553,6 +600,7 @@ package dir_ref_pkg;
       undo_umin = uncorr_min;
       undo_umax = uncorr_max;
       undo_inj_armed = inj_armed;
+      undo_retired = retired;
       undo_ordinal_keys.delete();
       undo_ordinal_counts.delete();
       undo_resv_valid = resv_valid;
@@ -574,6 +622,7 @@ package dir_ref_pkg;
       uncorr_min = undo_umin;
       uncorr_max = undo_umax;
       inj_armed = undo_inj_armed;
+      retired = undo_retired;
       for (int k = undo_ordinal_keys.size() - 1; k >= 0; k--) begin
         if (undo_ordinal_counts[k] < 0) ordinal_of.delete(undo_ordinal_keys[k]);
         else ordinal_of[undo_ordinal_keys[k]] = undo_ordinal_counts[k];
@@ -627,6 +676,7 @@ package dir_ref_pkg;
           if (c == 2) bad[w] = 1'b1;
           else if (s.w[w].flip != '0) unsupported = 1'b1;
         end
+        bad = bad & ~retired;
         return;
       end
 
@@ -636,17 +686,20 @@ package dir_ref_pkg;
         c = ecc_class(s.w[w].flip);
         if (c == 2) begin
           bad[w] = 1'b1;
-          uncorr_max++;
-          if (isolated) uncorr_min++;
+          if (!retired[w]) uncorr_max++;
+          if (isolated && !retired[w]) uncorr_min++;
         end else if (s.w[w].flip != '0) begin
           entry_t n;
           n = ecc_read(s.w[w].e, s.w[w].flip);
           if (n != s.w[w].e && (n.busy || s.w[w].e.busy)) unsupported = 1'b1;
-          if (c == 1) corr_cnt++;
+          if (c == 1 && !retired[w]) corr_cnt++;
           s.w[w].e = n;
           s.w[w].flip = '0;
         end
       end
+
+      // a retired way is still corrected and written back, but neither counted nor trusted
+      bad = bad & ~retired;
     endfunction
 
     // write side: the armed injection lands on this row write
@@ -673,6 +726,7 @@ package dir_ref_pkg;
       end
       if (ambiguous) s.plru = '1;
       s.plru = plru_set_touch(s.plru, w);
+      s.plru = plru_set_steer(s.plru, retired);
       s.grants.push_back('{stream: op.stream, lo: op.lo, hi: op.hi});
       if (s.grants.size() > 12) void'(s.grants.pop_front());
     endfunction
@@ -808,6 +862,12 @@ package dir_ref_pkg;
         r.corr = int'(sat16(corr_cnt));
         r.umin = int'(sat16(uncorr_min));
         r.umax = int'(sat16(uncorr_max));
+      end else if (cop == 3'd4) begin
+        bit [33:0] payload;
+        payload = '0;
+        payload[11:2] = retired;
+        if (op.data[56]) retired = retired | op.data[45:36];
+        respond(r, op, RSP_DONE, payload);
       end else begin
         respond(r, op, RSP_ERROR, 34'd2);
       end
@@ -843,7 +903,7 @@ package dir_ref_pkg;
 
       hit = -1;
       for (int w = 0; w < WAYS; w++) begin
-        if (hit < 0 && !bad[w] && s.w[w].e.tag == atag && (s.w[w].e.state != 0 || s.w[w].e.busy)) hit = w;
+        if (hit < 0 && !bad[w] && !retired[w] && s.w[w].e.tag == atag && (s.w[w].e.state != 0 || s.w[w].e.busy)) hit = w;
       end
 
       if (hit >= 0 && s.w[hit].e.busy) begin
@@ -995,6 +1055,7 @@ package dir_ref_pkg;
         any_busy_inv = 1'b0;
         all_busy = 1'b1;
         for (int w = 0; w < WAYS; w++) begin
+          if (retired[w]) continue;
           if (free < 0 && s.w[w].e.state == 0 && !s.w[w].e.busy) free = w;
           if (s.w[w].e.state == 0 && s.w[w].e.busy) any_busy_inv = 1'b1;
           if (!s.w[w].e.busy) all_busy = 1'b0;
@@ -1109,8 +1170,8 @@ package dir_ref_pkg;
     function int choose_victim(set_t s, bit [8:0] p);
       int v;
       v = plru_victim(p);
-      if (!s.w[v].e.busy) return v;
-      for (int w = 0; w < WAYS; w++) if (!s.w[w].e.busy) return w;
+      if (!s.w[v].e.busy && !retired[v]) return v;
+      for (int w = 0; w < WAYS; w++) if (!s.w[w].e.busy && !retired[w]) return w;
       return 0;
     endfunction
 
@@ -1143,9 +1204,9 @@ package dir_ref_pkg;
       end
       w = -1;
       for (int k = 0; k < WAYS; k++) begin
-        if (w < 0 && !bad[k] && s.w[k].e.busy && s.w[k].e.tag == addr_tag(c.line)) w = k;
+        if (w < 0 && !bad[k] && !retired[k] && s.w[k].e.busy && s.w[k].e.tag == addr_tag(c.line)) w = k;
       end
-      if (w < 0 && !bad[c.way]) begin
+      if (w < 0 && !bad[c.way] && !retired[c.way]) begin
         r.bad = 1'b1;
         r.why = "completion finds no busy way of its line";
       end

@@ -812,6 +812,9 @@ module dir_tb;
     core_in_reset = 1'b0;
   endtask
 
+  // masks of retired ways as the bench wrote them
+  bit [WAYS-1:0] mask_now[4];
+
   // everything that the home agent had in flight is lost with a core reset
   function void drop_core_side();
     for (int p = 0; p < 4; p++) sendq[p].delete();
@@ -822,6 +825,7 @@ module dir_tb;
     sb = chk.primary();
     link_ignore = 1'b1;
     blocked_cycles = 0;
+    for (int q = 0; q < 4; q++) mask_now[q] = '0;
   endfunction
 
   task automatic wait_ready();
@@ -952,6 +956,56 @@ module dir_tb;
   function int cfg_counters(int port, int slice);
     return send_raw(port, cfg_word(slice, 3'd3));
   endfunction
+
+  function int cfg_retire(int port, int slice, bit write, bit [WAYS-1:0] mask);
+    bit [63:0] d;
+    d = cfg_word(slice, 3'd4);
+    d[56] = write;
+    d[45:36] = mask;
+    return send_raw(port, d);
+  endfunction
+
+  // the answer to a mask write or read: DONE with the mask as it was before
+  function void check_mask(int c, int slice, bit [WAYS-1:0] mask, string what);
+    bit [33:0] payload;
+    payload = '0;
+    payload[11:2] = mask;
+    if (chain_rsp[c][63:60] != RSP_DONE || chain_rsp[c][33:0] != payload)
+      bench_fail($sformatf("slice %0d: %s of the retired ways answered %016h, expected DONE with mask %03h", slice, what, chain_rsp[c], mask));
+  endfunction
+
+  // add ways to one slice's mask, then read it back
+  task automatic retire(int port, int slice, bit [WAYS-1:0] ways);
+    int c;
+    c = cfg_retire(port, slice, 1'b1, ways);
+    wait_chain(c);
+    check_mask(c, slice, mask_now[slice], "write");
+    mask_now[slice] = mask_now[slice] | ways;
+    c = cfg_retire(port, slice, 1'b0, '0);
+    wait_chain(c);
+    check_mask(c, slice, mask_now[slice], "read-back");
+  endtask
+
+  task automatic read_masks(string what);
+    int c;
+    for (int s = 0; s < 4; s++) begin
+      c = cfg_retire(s, s, 1'b0, '0);
+      wait_chain(c);
+      check_mask(c, s, mask_now[s], what);
+    end
+  endtask
+
+  // bring-up after a core reset: every mask written, then every mask read back
+  task automatic bring_up(bit [WAYS-1:0] masks[4]);
+    int c;
+    for (int s = 0; s < 4; s++) begin
+      c = cfg_retire(0, s, 1'b1, masks[s]);
+      wait_chain(c);
+      check_mask(c, s, mask_now[s], "bring-up write");
+      mask_now[s] = mask_now[s] | masks[s];
+    end
+    read_masks("bring-up read-back");
+  endtask
 
   // --------------------------------------------------------------------------
   // defaults of a run
@@ -1130,6 +1184,15 @@ module dir_tb;
     int f;
     int rate;
     int imax;
+    int retire_mask;
+    // +retire_mask=HEX: the same ways retired in every slice before any traffic
+    if ($value$plusargs("retire_mask=%h", retire_mask)) begin
+      bit [WAYS-1:0] masks[4];
+      phase($sformatf("bring-up with ways %03h retired in every slice", retire_mask));
+      for (int s = 0; s < 4; s++) masks[s] = retire_mask[WAYS-1:0];
+      bring_up(masks);
+      wait_quiet();
+    end
     phase("balanced traffic, no overflow");
     balanced_phase(1500, f);
     $display("FIGURE responses_per_kcycle %0d", f);
@@ -3162,6 +3225,561 @@ module dir_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // way retirement: masks written by configuration operation 4
+  function void check_answer(int c, bit [3:0] code, bit [33:0] care, bit [33:0] payload, string what);
+    if (chain_rsp[c][63:60] != code || ((chain_rsp[c][33:0] ^ payload) & care) != 34'd0)
+      bench_fail($sformatf("%s: answer %016h, expected code %0d with payload %09h in bits %09h", what, chain_rsp[c], code, payload, care));
+  endfunction
+
+  // a grant with a miss image names the allocated way
+  function void check_alloc(int c, int way, string what);
+    check_answer(c, (req_op(chain_req[c]) == OP_RD_EXCL) ? RSP_GRANT_E : RSP_GRANT_S, '1, 34'(way), what);
+  endfunction
+
+  function void check_hit(int c, bit [3:0] code, int way, string what);
+    check_answer(c, code, 34'h3_0000_000F, {2'd1, 28'd0, 4'(way)}, what);
+  endfunction
+
+  function void check_retry(int c, int reason, string what);
+    check_answer(c, RSP_RETRY, '1, 34'(reason), what);
+  endfunction
+
+  // a request sent once, whose answer the caller checks
+  function int once(int p, bit [3:0] op, bit [33:0] a, int agent);
+    return send(p, op, a, 6'(agent), 1'b0, 1'b1);
+  endfunction
+
+  // Ways whose grant sets the lowest tree bit on the target's path that is
+  // still wrong. A grant writes the bits on its own way's path and steers
+  // nodes only away from retired ways, so fixing the bits from the leaf up
+  // never undoes a lower one.
+  function void tree_fix(int pl, int target, ref int cand[$]);
+    bit [8:0] p;
+    int a;
+    int b;
+    int c;
+    p = pl[8:0];
+    cand.delete();
+    if (target >= 8) begin
+      if (p[8] != target[0]) cand.push_back(target ^ 1);
+      else if (!p[0]) for (int w = 0; w < 8; w++) cand.push_back(w);
+      return;
+    end
+    a = (target >> 2) & 1;
+    b = (target >> 1) & 1;
+    c = target & 1;
+    if (p[4 + 2 * a + b] != c[0]) cand.push_back(target ^ 1);
+    else if (p[2 + a] != b[0]) for (int x = 0; x < 2; x++) cand.push_back(4 * a + 2 * (1 - b) + x);
+    else if (p[1] != a[0]) for (int x = 0; x < 4; x++) cand.push_back(4 * (1 - a) + x);
+    else if (p[0]) begin
+      cand.push_back(8);
+      cand.push_back(9);
+    end
+  endfunction
+
+  // hit ways in service until the tree bits of a set name the target
+  task automatic point_tree(int s, int set, int target);
+    for (int n = 0; n < 8; n++) begin
+      int pl;
+      int cand[$];
+      int touch;
+      set_t st;
+      wait_quiet(4000);
+      st = sb.m[s].sets[set];
+      pl = single_plru(st.plru);
+      if (pl < 0) begin
+        bench_fail($sformatf("tree bits of slice %0d set %0d not known exactly", s, set));
+        return;
+      end
+      if (plru_victim(pl[8:0]) == target) return;
+      tree_fix(pl, target, cand);
+      touch = -1;
+      foreach (cand[k]) begin
+        if (touch < 0 && !mask_now[s][cand[k]] && st.w[cand[k]].e.state != 0 && !st.w[cand[k]].e.busy && ecc_class(st.w[cand[k]].flip) != 2)
+          touch = cand[k];
+      end
+      if (touch < 0) break;
+      step(owner(set), OP_RD_SHARED, mk_addr(s, set, st.w[touch].e.tag), holder(st.w[touch].e));
+    end
+    bench_fail($sformatf("could not point the tree bits of slice %0d set %0d at way %0d", s, set, target));
+  endtask
+
+  // misses that fill the ways in service of an empty set, lowest first
+  task automatic fill_set(int s, int set, bit [23:0] base, int agent);
+    int c;
+    for (int w = 0; w < WAYS; w++) begin
+      if (mask_now[s][w]) continue;
+      c = send(owner(set), OP_RD_SHARED, line_of(s, set, base + 24'(w)), 6'(agent));
+      wait_chain(c);
+      check_alloc(c, w, $sformatf("slice %0d set %0d: fill with ways %03h retired", s, set, mask_now[s]));
+    end
+  endtask
+
+  // every eviction recall that the link saw for a set since generation first names the wanted line
+  function void check_eviction_msgs(int s, int set, int first, bit [33:0] want, string what);
+    int seen;
+    seen = 0;
+    foreach (sb.gens[g]) begin
+      if (g < first || sb.gens[g].kind != 1'b1 || addr_slice(sb.gens[g].line) != s || addr_set(sb.gens[g].line) != set) continue;
+      seen++;
+      if (sb.gens[g].line != want) bench_fail($sformatf("%s: eviction recall of line %0h, expected line %0h", what, sb.gens[g].line, want));
+    end
+    if (seen == 0) bench_fail($sformatf("%s: no eviction recall of line %0h on the link", what, want));
+  endfunction
+
+  // a quiet point: everything answered, every recall message explained and completed
+  task automatic quiet_check();
+    wait_quiet();
+    chk.final_check($realtime);
+    sb = chk.primary();
+  endtask
+
+  // a miss that evicts: the victim's line, then the grant of the freed way
+  task automatic evict_check(int s, int set, bit [33:0] miss, int agent, int way, bit held);
+    int c;
+    int first;
+    bit found;
+    bit [33:0] v;
+    bit [33:0] want;
+    sb = chk.primary();
+    want = line_of(s, set, sb.m[s].sets[set].w[way].e.tag);
+    first = sb.next_gen;
+    c = send(owner(set), OP_RD_SHARED, miss, 6'(agent));
+    found = 1'b0;
+    for (int n = 0; n < 400 && !found; n++) begin
+      @(posedge core_clk);
+      v = evicting(s, set, found);
+    end
+    if (!found) bench_fail($sformatf("slice %0d set %0d: miss started no eviction", s, set));
+    else if (v != want) bench_fail($sformatf("slice %0d set %0d: eviction of line %0h, expected way %0d (line %0h) with ways %03h retired", s, set, v, way, want, mask_now[s]));
+    if (held) ack_release[v] = 1'b1;
+    wait_chain(c, 3000);
+    check_alloc(c, way, $sformatf("slice %0d set %0d: miss after the eviction", s, set));
+    sb = chk.primary();
+    check_eviction_msgs(s, set, first, want, $sformatf("slice %0d set %0d", s, set));
+  endtask
+
+  task automatic counts(int p, int s, output int corrected, output int uncorrectable);
+    int c;
+    cycles(6);
+    c = cfg_counters(p, s);
+    wait_chain(c);
+    corrected = int'(chain_rsp[c][33:18]);
+    uncorrectable = int'(chain_rsp[c][17:2]);
+    cycles(6);
+  endtask
+
+  task automatic expect_counts(int p, int s, int corrected, int uncorrectable, string what);
+    int oc;
+    int ou;
+    counts(p, s, oc, ou);
+    if (oc != corrected || ou != uncorrectable)
+      bench_fail($sformatf("slice %0d: %s: counters %0d corrected and %0d uncorrectable, expected %0d and %0d", s, what, oc, ou, corrected, uncorrectable));
+  endtask
+
+  // Slice 0 retires way 0 over its line while the tree bits name it and way
+  // 1 is busy, so the eviction takes way 2. Later grants steer the tree off
+  // way 0, and a new set fills from way 1.
+  task automatic retire_named_way();
+    int set;
+    int c;
+    bit [33:0] l;
+    int ag[$];
+    set = 4 * 3;
+    l = line_of(0, set, 24'h800301);
+    c = send(0, OP_RD_SHARED, line_of(0, set, 24'h000300), 6'd20);
+    wait_chain(c);
+    check_alloc(c, 0, "slice 0: first miss");
+    c = send(0, OP_RD_SHARED, l, 6'd1);
+    wait_chain(c);
+    check_alloc(c, 1, "slice 0: second miss");
+    ag = '{2, 3, 4};
+    readers(l, ag);
+    for (int w = 2; w < WAYS; w++) begin
+      c = send(0, OP_RD_SHARED, line_of(0, set, 24'h000300 + 24'(w)), 6'(20 + w));
+      wait_chain(c);
+      check_alloc(c, w, "slice 0: fill");
+    end
+    point_tree(0, set, 0);
+
+    ack_hold = 1'b1;
+    c = send(0, OP_RD_SHARED, l, 6'd5);
+    wait_gen(l, 1'b0);
+    cycles(10);
+    retire(0, 0, 10'h001);
+    evict_check(0, set, line_of(0, set, 24'h000350), 30, 2, 1'b1);
+    ack_hold = 1'b0;
+    ack_release.delete();
+    wait_chain(c);
+    if (chain_rsp[c][63:60] != RSP_GRANT_R) bench_fail($sformatf("slice 0: overflow beside the retired way answered %016h", chain_rsp[c]));
+    wait_quiet();
+
+    phase("way 0 retired in slice 0: a new set fills from way 1, the tree names ways in service");
+    set = 4 * 6;
+    fill_set(0, set, 24'h000360, 21);
+    point_tree(0, set, 6);
+    evict_check(0, set, line_of(0, set, 24'h000370), 31, 6, 1'b0);
+    wait_quiet();
+  endtask
+
+  // Ways 4 and 5 (one SRAM) retired in slice 1. A grant of way 6 points
+  // p[3] at them, the steering turns it back, and the eviction takes way 7
+  // where unsteered bits would name way 4 and fall back to way 0.
+  task automatic retire_sram();
+    int set;
+    set = 4 * 3 + 1;
+    fill_set(1, set, 24'h000400, 9);
+    point_tree(1, set, 7);
+    evict_check(1, set, line_of(1, set, 24'h000450), 30, 7, 1'b0);
+    wait_quiet();
+  endtask
+
+  // Ways 8 and 9 retired in slice 3: every grant leaves p[0] at ways 0 to 7.
+  task automatic retire_high_pair();
+    int set;
+    set = 4 * 3 + 3;
+    fill_set(3, set, 24'h000460, 11);
+    point_tree(3, set, 5);
+    evict_check(3, set, line_of(3, set, 24'h000470), 32, 5, 1'b0);
+    wait_quiet();
+  endtask
+
+  // Injections into the retired ways 4 and 5 of slice 1 change their stored
+  // words but show neither in answers nor in counts. The uncorrectable way 1
+  // in service is answered and counted until it is retired too.
+  task automatic retire_errors();
+    bit [33:0] a;
+    bit [33:0] b;
+    int s;
+    int p;
+    int set;
+    int corrected;
+    int uncorrectable;
+    int c;
+    s = 1;
+    p = 1;
+    set = 4 * 5 + 1;
+    a = line_of(s, set, 24'h000500);
+    b = line_of(s, set, 24'h000501);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    step_iso(p, OP_RD_SHARED, b, 2);
+    wait_quiet();
+    counts(p, s, corrected, uncorrectable);
+
+    phase("errors injected into retired ways: not answered, not counted");
+    inject(p, s, 4, 5, 0, 1'b0);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    step_iso(p, OP_RD_SHARED, b, 2);
+    inject(p, s, 5, 10, 40, 1'b1);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    c = send(p, OP_RD_SHARED, line_of(s, set, 24'h000502), 6'd3, 1'b1);
+    wait_chain(c);
+    check_alloc(c, 2, "slice 1: miss in a set whose retired way 5 is uncorrectable");
+    cycles(6);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    expect_counts(p, s, corrected, uncorrectable, "after errors in retired ways");
+
+    phase("errors injected into ways in service: counted");
+    inject(p, s, 0, 7, 0, 1'b0);
+    step_iso(p, OP_RD_SHARED, b, 2);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    inject(p, s, 1, 12, 44, 1'b1);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    c = send(p, OP_RD_SHARED, line_of(s, set, 24'h000503), 6'd4, 1'b1, 1'b1);
+    wait_chain(c);
+    check_answer(c, RSP_ERROR, '1, 34'd0, "slice 1: miss in a set whose way 1 in service is uncorrectable");
+    cycles(6);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    expect_counts(p, s, corrected + 1, uncorrectable + 2, "after errors in ways in service");
+
+    phase("the uncorrectable way retired: no longer answered or counted");
+    retire(p, s, 10'h002);
+    c = send(p, OP_RD_SHARED, line_of(s, set, 24'h000503), 6'd4, 1'b1);
+    wait_chain(c);
+    check_alloc(c, 3, "slice 1: miss after its uncorrectable way 1 was retired");
+    cycles(6);
+    step_iso(p, OP_RD_SHARED, a, 1);
+    expect_counts(p, s, corrected + 1, uncorrectable + 2, "after the uncorrectable way was retired");
+  endtask
+
+  // only way 7 in service in slice 2
+  task automatic retire_all_but_one();
+    int set;
+    int c;
+    int r;
+    bit [33:0] l;
+    int ag[$];
+    set = 4 * 3 + 2;
+    l = line_of(2, set, 24'h800340);
+    c = send(2, OP_RD_SHARED, l, 6'd1);
+    wait_chain(c);
+    check_alloc(c, 7, "slice 2: miss with only way 7 in service");
+    wait_quiet();
+    evict_check(2, set, line_of(2, set, 24'h000341), 9, 7, 1'b0);
+    wait_quiet();
+    ag = '{1, 2, 3, 4};
+    readers(l, ag);
+    wait_quiet();
+
+    // way 7 busy: every way in service is busy
+    ack_hold = 1'b1;
+    c = send(2, OP_RD_SHARED, l, 6'd5);
+    wait_gen(l, 1'b0);
+    cycles(10);
+    r = once(2, OP_RD_SHARED, line_of(2, set, 24'h000342), 9);
+    wait_chain(r, 3000);
+    check_retry(r, 0, "slice 2: read miss while the only way in service is busy");
+    r = once(2, OP_RD_EXCL, line_of(2, set, 24'h000343), 10);
+    wait_chain(r, 3000);
+    check_retry(r, 0, "slice 2: write miss while the only way in service is busy");
+    ack_hold = 1'b0;
+    wait_chain(c, 3000);
+    if (chain_rsp[c][63:60] != RSP_GRANT_R) bench_fail($sformatf("slice 2: overflow in the only way in service answered %016h", chain_rsp[c]));
+    wait_quiet();
+  endtask
+
+  // every way of slice 3 retired over the lines it holds; a write of no way changes nothing
+  task automatic retire_every_way();
+    int set;
+    int c;
+    bit [33:0] l;
+    set = 4 * 3 + 3;
+    l = line_of(3, set, 24'h000460);
+    retire(3, 3, 10'h0FF);
+    c = once(3, OP_RD_SHARED, l, 11);
+    wait_chain(c, 3000);
+    check_retry(c, 0, "slice 3: read of a line held in a retired way");
+    c = once(3, OP_RD_SHARED, line_of(3, set + 4, 24'h000480), 8);
+    wait_chain(c, 3000);
+    check_retry(c, 0, "slice 3: read with every way retired");
+    c = once(3, OP_RD_EXCL, line_of(3, set + 8, 24'h000481), 9);
+    wait_chain(c, 3000);
+    check_retry(c, 0, "slice 3: write with every way retired");
+    c = once(3, OP_EVICT, l, 11);
+    wait_chain(c, 3000);
+    check_answer(c, RSP_DONE, '1, 34'd0, "slice 3: eviction with every way retired");
+    retire(3, 3, 10'h000);
+    c = once(3, OP_RD_SHARED, l, 11);
+    wait_chain(c, 3000);
+    check_retry(c, 0, "slice 3: read after a write of no way");
+    wait_quiet();
+  endtask
+
+  // A recall in flight whose way is then retired: its completion finds no
+  // way, frees its index, replays its deferred reads, and the waiting
+  // reader of an overflow gets ERROR reason 3.
+  task automatic retire_in_flight();
+    bit [33:0] l;
+    bit [33:0] v;
+    bit found;
+    int set;
+    int c;
+    int d;
+    int m;
+    int first;
+    int ag[$];
+
+    phase("an overflow in flight whose way is retired");
+    set = 4 * 4;
+    l = line_of(0, set, 24'h800400);
+    ag = '{1, 2, 3, 4};
+    readers(l, ag);
+    wait_quiet();
+    ack_hold = 1'b1;
+    c = send(0, OP_RD_SHARED, l, 6'd5);
+    wait_gen(l, 1'b0);
+    cycles(10);
+    d = send(0, OP_RD_SHARED, l, 6'd6);
+    cycles(30);
+    retire(0, 0, 10'h001);
+    ack_hold = 1'b0;
+    wait_chain(c, 3000);
+    wait_chain(d, 3000);
+    check_answer(c, RSP_ERROR, '1, 34'd3, "slice 0: reader of an overflow whose way was retired");
+    check_alloc(d, 1, "slice 0: read deferred on an overflow whose way was retired");
+    wait_quiet();
+
+    phase("an eviction in flight whose way is retired");
+    set = 4 * 5;
+    fill_set(0, set, 24'h000600, 20);
+    point_tree(0, set, 3);
+    ack_hold = 1'b1;
+    sb = chk.primary();
+    first = sb.next_gen;
+    m = send(0, OP_RD_SHARED, line_of(0, set, 24'h000650), 6'd30);
+    found = 1'b0;
+    for (int n = 0; n < 400 && !found; n++) begin
+      @(posedge core_clk);
+      v = evicting(0, set, found);
+    end
+    if (!found || v != line_of(0, set, 24'h000603)) bench_fail($sformatf("slice 0: eviction of line %0h, expected way 3", v));
+    d = send(0, OP_RD_SHARED, v, 6'd31);
+    cycles(30);
+    sb = chk.primary();
+    check_eviction_msgs(0, set, first, line_of(0, set, 24'h000603), "slice 0: eviction before its way is retired");
+    retire(0, 0, 10'h008);
+    ack_hold = 1'b0;
+    wait_chain(m, 4000);
+    wait_chain(d, 4000);
+    for (int k = 0; k < 2; k++) begin
+      int x;
+      x = (k == 0) ? m : d;
+      if (chain_rsp[x][63:60] != RSP_GRANT_S || chain_rsp[x][33:4] != 30'd0 || mask_now[0][chain_rsp[x][3:0]])
+        bench_fail($sformatf("slice 0: %s answered %016h, expected a grant of a way in service with a miss image",
+                             (k == 0) ? "miss whose eviction way was retired" : "read deferred on that eviction", chain_rsp[x]));
+    end
+    wait_quiet();
+
+    // both completions gave their indices back: 32 overflows fit, the 33rd is retried
+    phase("every recall index of slice 0 free after the completions into retired ways");
+    for (int j = 0; j < 33; j++) begin
+      for (int a = 1; a <= 4; a++) void'(send(0, OP_RD_SHARED, line_of(0, 4 * (24 + j), 24'h800700), 6'(a)));
+    end
+    wait_quiet();
+    ack_hold = 1'b1;
+    for (int j = 0; j < 32; j++) void'(send(0, OP_RD_SHARED, line_of(0, 4 * (24 + j), 24'h800700), 6'd10));
+    for (int n = 0; n < 600 && sb.inflight_slice[0] < 32; n++) @(posedge core_clk);
+    if (sb.inflight_slice[0] != 32) bench_fail($sformatf("32 overflows in slice 0, %0d recalls started", sb.inflight_slice[0]));
+    c = once(0, OP_RD_SHARED, line_of(0, 4 * 56, 24'h800700), 10);
+    wait_chain(c);
+    check_retry(c, 1, "slice 0: 33rd overflow");
+    ack_hold = 1'b0;
+    wait_quiet();
+  endtask
+
+  // Mask writes queued between requests of one port to one slice. A request
+  // right behind a write sees the new mask and one right before it the old
+  // one, also when lookups of one set run back to back across the write.
+  task automatic retire_edge();
+    bit [33:0] ta;
+    bit [33:0] tc;
+    bit [33:0] td;
+    bit [33:0] te;
+    int ch[$];
+    int w[$];
+    ta = line_of(2, 4 * 7 + 2, 24'h000A70);
+    tc = line_of(2, 4 * 7 + 2, 24'h000A71);
+    td = line_of(2, 4 * 7 + 2, 24'h000A72);
+    te = line_of(2, 4 * 7 + 2, 24'h000A73);
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b1;
+    ch.push_back(send(2, OP_RD_SHARED, ta, 6'd1));
+    w.push_back(cfg_retire(2, 2, 1'b1, 10'h001));
+    ch.push_back(send(2, OP_RD_SHARED, ta, 6'd2));
+    ch.push_back(send(2, OP_RD_SHARED, tc, 6'd3));
+    w.push_back(cfg_retire(2, 2, 1'b0, '0));
+    ch.push_back(send(2, OP_EVICT, ta, 6'd2));
+    ch.push_back(send(2, OP_RD_SHARED, td, 6'd4));
+    w.push_back(cfg_retire(2, 2, 1'b1, 10'h002));
+    ch.push_back(send(2, OP_RD_SHARED, te, 6'd5));
+    ch.push_back(send(2, OP_RD_SHARED, td, 6'd4));
+    w.push_back(cfg_retire(2, 2, 1'b0, '0));
+    w.push_back(cfg_retire(2, 2, 1'b1, 10'h000));
+    ch.push_back(send(2, OP_RD_SHARED, ta, 6'd1));
+    w.push_back(cfg_retire(2, 2, 1'b0, '0));
+    w.push_back(cfg_retire(2, 2, 1'b1, 10'h3FC));
+    ch.push_back(send(2, OP_RD_SHARED, line_of(2, 4 * 8 + 2, 24'h000A80), 6'd6, 1'b0, 1'b1));
+    ch.push_back(send(2, OP_EVICT, tc, 6'd3));
+    w.push_back(cfg_retire(2, 2, 1'b0, '0));
+    foreach (ch[k]) wait_chain(ch[k], 3000);
+    foreach (w[k]) wait_chain(w[k], 3000);
+
+    check_alloc(ch[0], 0, "slice 2: read right before the write of way 0");
+    check_mask(w[0], 2, 10'h000, "write of way 0");
+    check_alloc(ch[1], 1, "slice 2: read of the same line right behind that write");
+    check_alloc(ch[2], 2, "slice 2: read of the same set back to back behind it");
+    check_mask(w[1], 2, 10'h001, "read-back");
+    check_hit(ch[3], RSP_DONE, 1, "slice 2: eviction of the line from way 1");
+    check_alloc(ch[4], 1, "slice 2: read right before the write of way 1");
+    check_mask(w[2], 2, 10'h001, "write of way 1");
+    check_alloc(ch[5], 3, "slice 2: read of the same set right behind that write");
+    check_alloc(ch[6], 4, "slice 2: read of the line held in way 1, back to back behind it");
+    check_mask(w[3], 2, 10'h003, "read-back");
+    check_mask(w[4], 2, 10'h003, "write of no way");
+    check_alloc(ch[7], 5, "slice 2: read of the line held in way 0 right behind the write of no way");
+    check_mask(w[5], 2, 10'h003, "read-back");
+    check_mask(w[6], 2, 10'h003, "write of every other way");
+    check_retry(ch[8], 0, "slice 2: read right behind the write of every other way");
+    check_answer(ch[9], RSP_DONE, '1, 34'd0, "slice 2: eviction of a line held in a retired way");
+    check_mask(w[7], 2, 10'h3FF, "read-back");
+    mask_now[2] = 10'h3FF;
+    for (int q = 0; q < 4; q++) force_ready[q] = 1'b0;
+    wait_quiet();
+  endtask
+
+  task automatic test_retire();
+    int c[4];
+    int f;
+    int evictions;
+    int overflows;
+    bit [WAYS-1:0] masks[4];
+
+    phase("no way retired after the power-up reset");
+    read_masks("read after power-up");
+
+    phase("bring-up: one SRAM in slices 1 and 3, all but one way in slice 2");
+    masks = '{10'h000, 10'h030, 10'h37F, 10'h300};
+    bring_up(masks);
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    phase("way 0 of slice 0 retired over its line while the tree bits name it and way 1 is busy");
+    retire_named_way();
+    phase("ways 4 and 5 retired in slice 1: fill and a grant that the steering turns off them");
+    retire_sram();
+    retire_errors();
+    phase("only way 7 in service in slice 2");
+    retire_all_but_one();
+    phase("ways 8 and 9 retired in slice 3: fill and evictions among ways 0 to 7");
+    retire_high_pair();
+    phase("every way of slice 3 retired over the lines it holds");
+    retire_every_way();
+
+    quiet_check();
+    phase("a link reset keeps the masks");
+    retire(1, 1, 10'h300);
+    link_reset_pulse(min_reset_ns);
+    wait_link_up();
+    read_masks("read after a link reset");
+
+    // requests wait at every port, so each is taken in the first cycle that its port accepts
+    phase("a core reset clears every mask: misses in the first cycle after it");
+    core_reset_pulse(min_reset_ns);
+    for (int p = 0; p < 4; p++) c[p] = once(p, OP_RD_SHARED, line_of(p, 4 * 9 + p, 24'h000390), p + 1);
+    for (int p = 0; p < 4; p++) begin
+      wait_chain(c[p]);
+      check_alloc(c[p], 0, $sformatf("slice %0d: first request after the core reset", p));
+    end
+    wait_link_up();
+    read_masks("read after a core reset");
+
+    void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    retire_in_flight();
+    phase("mask writes between requests of one port, lookups of one set back to back across them");
+    retire_edge();
+
+    quiet_check();
+    phase("random traffic with a different mask in each slice");
+    core_reset_pulse(min_reset_ns);
+    wait_ready();
+    wait_link_up();
+    masks = '{10'h003, 10'h030, 10'h300, 10'h0A6};
+    bring_up(masks);
+    void'(cfg_region(1, 2, 1, 22'h100000, 22'h1FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    sb = chk.primary();
+    evictions = sb.evictions;
+    overflows = sb.overflows;
+    random_traffic(800, 10, 30, 8, 20, f);
+    wait_quiet();
+    sb = chk.primary();
+    evictions = sb.evictions - evictions;
+    overflows = sb.overflows - overflows;
+    $display("bench: random traffic with ways retired: %0d responses per 1000 cycles, %0d evictions, %0d overflow recalls", f, evictions, overflows);
+    if (evictions == 0 || overflows == 0) bench_fail("random traffic with ways retired reached no eviction or no overflow recall");
+    read_masks("read after random traffic");
+  endtask
+
+  // --------------------------------------------------------------------------
   // run control
   initial begin
     string t;
@@ -3226,6 +3844,7 @@ module dir_tb;
     sb.core_period = core_period;
     min_reset_ns = 16.0 * ((core_period > link_period) ? core_period : link_period) + 0.05;
     max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 40000 : (test == "order") ? 24000 : (test == "plru") ? 40000 : (test == "ecc") ? 12000 : (test == "recall") ? 12000 : (test == "link") ? 16000 : 8000;
+    if (test == "retire") max_cycles = 16000;
 
     // both resets at their minimum length from power-up
     phase("both resets at their minimum length from power-up");
@@ -3245,6 +3864,7 @@ module dir_tb;
       "order":    test_order();
       "lockline": test_lockline();
       "plru":     test_plru();
+      "retire":   test_retire();
       default:    bench_fail($sformatf("unknown test %s", test));
     endcase
 
