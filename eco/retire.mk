@@ -105,6 +105,6 @@ endef
 $(foreach revision,$(REVISIONS),$(eval $(call retire_revision,$(revision))))
 
 .PHONY: retire equiv-retire touched-retire
-retire: $(foreach revision,$(REVISIONS),retire-$(revision))
+retire: $(foreach revision,$(REVISIONS),retire-$(revision)) $(RETIRE_SYNTH)/dir_slice.v
 equiv-retire: $(foreach revision,$(REVISIONS),equiv-retire-$(revision))
 touched-retire: $(foreach revision,$(REVISIONS),touched-retire-$(revision))
