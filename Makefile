@@ -306,6 +306,7 @@ LEVELS_base := $(BUILD)
 LEVELS_eco940 := $(BUILD)/eco940
 LEVELS_bin1000 := $(BUILD)/bin1000
 RETIRE := $(BUILD)/retire
+RETIRE_SYNTH := $(RETIRE)/synth
 CHECK_LEVELS := $(if $(filter final,$(CHECK_STAGE)),$(RETIRE)/$(VARIANT),$(LEVELS_$(VARIANT)))
 CHECK_SLICE := $(CHECK_LEVELS)/dir_slice
 CHECK_TOP := $(CHECK_LEVELS)/dir_top

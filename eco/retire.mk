@@ -1,7 +1,6 @@
 # Way retirement, a functional ECO on release 1.3's routed slice of each
 # revision, included by the Makefile. The top's layouts stay release 1.3's.
 
-RETIRE_SYNTH := $(RETIRE)/synth
 RETIRE_START_base := $(SLICE)
 RETIRE_START_eco940 := $(ECO_SLICE)
 RETIRE_START_bin1000 := $(BIN_SLICE)
@@ -108,3 +107,10 @@ $(foreach revision,$(REVISIONS),$(eval $(call retire_revision,$(revision))))
 retire: $(foreach revision,$(REVISIONS),retire-$(revision)) $(RETIRE_SYNTH)/dir_slice.v
 equiv-retire: $(foreach revision,$(REVISIONS),equiv-retire-$(revision))
 touched-retire: $(foreach revision,$(REVISIONS),touched-retire-$(revision))
+
+# Where the patch lies in the 1.0 GHz slice, for the run record
+.PHONY: retire-picture
+retire-picture: $(RETIRE)/bin1000/dir_slice/final.gds $(RETIRE)/bin1000/dir_slice/reports/flops_added.txt
+	klayout -zz -r scripts/retire_picture.py -rd gds=$(RETIRE)/bin1000/dir_slice/final.gds \
+	  -rd layout_def=$(RETIRE)/bin1000/dir_slice/final.def -rd flops=$(RETIRE)/bin1000/dir_slice/reports/flops_added.txt \
+	  -rd out=runs/dir_slice_retire.png -rd width=900
