@@ -74,7 +74,8 @@
       "+test=link",
       "+test=order",
       "+test=lockline",
-      "+test=plru"
+      "+test=plru",
+      "+test=retire"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

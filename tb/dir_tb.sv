@@ -3706,6 +3706,167 @@ module dir_tb;
     wait_quiet();
   endtask
 
+  // Bit 56 and bits 45:36 of a request write the mask only in operation 4.
+  // Elsewhere they are a region number, base, limit or injection field, or
+  // the tag bits addr[30] and addr[19:10], and every read-back must find the
+  // mask as it was.
+  task automatic stray_packets(int s);
+    bit [63:0] d;
+    int pk[8];
+    int rd[8];
+    for (int op = 0; op < 8; op++) begin
+      d = cfg_word(s, 3'(op));
+      d[56] = (op != 4);
+      case (op)
+        0: begin
+          d[55:54] = 2'(s);
+          d[53] = 1'b1;
+          d[52] = 1'b1;
+          d[51:30] = 22'h0403C0;
+        end
+        1: begin
+          d[55:54] = 2'(s);
+          d[51:30] = 22'h04FFFF;
+        end
+        2: begin
+          d[51:48] = 4'hF;
+          d[47:42] = 6'h2A;
+          d[41:36] = 6'h15;
+          d[35] = 1'b1;
+        end
+        3: d[45:36] = 10'h155;
+        4: d[45:36] = 10'h3FF;
+        5: d[45:36] = 10'h2AA;
+        6: d[45:36] = 10'h0F0;
+        7: d[45:36] = 10'h30F;
+      endcase
+      pk[op] = send_raw(s, d);
+      rd[op] = cfg_retire(s, s, 1'b0, '0);
+    end
+    for (int op = 0; op < 8; op++) begin
+      string what;
+      what = $sformatf("slice %0d: operation %0d with bits 45:36 set", s, op);
+      wait_chain(pk[op], 3000);
+      wait_chain(rd[op], 3000);
+      if (op == 3) check_answer(pk[op], RSP_DONE, 34'h3, 34'd0, what);
+      else if (op == 4) check_mask(pk[op], s, mask_now[s], "read with bits 45:36 set");
+      else if (op >= 5) check_answer(pk[op], RSP_ERROR, '1, 34'd2, what);
+      else check_answer(pk[op], RSP_DONE, '1, 34'd0, what);
+      check_mask(rd[op], s, mask_now[s], $sformatf("read-back after operation %0d", op));
+    end
+  endtask
+
+  // tag of the fill of way w: addr[30] set and addr[19:10] naming the ways above w
+  function bit [23:0] stray_tag(int w);
+    bit [9:0] above;
+    above = 10'h3FF << (w + 1);
+    if (above == '0) above = 10'h001;
+    return {4'h1, 4'(w + 1), 6'd0, above};
+  endfunction
+
+  task automatic retire_stray_fields();
+    int c[4][$];
+    int o[4];
+    int d[4];
+    bit [33:0] l[4];
+
+    for (int s = 0; s < 4; s++) stray_packets(s);
+
+    phase("reads, writes and evictions with addr[30] set leave the mask alone");
+    for (int s = 0; s < 4; s++) begin
+      bit [33:0] a1;
+      bit [33:0] a2;
+      a1 = line_of(s, 4 * 60 + s, 24'h100201);
+      a2 = line_of(s, 4 * 60 + s, 24'h100302);
+      c[s].push_back(once(s, OP_RD_SHARED, a1, 1));
+      c[s].push_back(once(s, OP_RD_SHARED, a1, 2));
+      c[s].push_back(once(s, OP_RD_EXCL, a2, 3));
+      c[s].push_back(once(s, OP_RD_EXCL, a1, 4));
+      c[s].push_back(once(s, OP_EVICT, a1, 4));
+      c[s].push_back(once(s, OP_EVICT, a2, 3));
+      c[s].push_back(once(s, OP_EVICT, line_of(s, 4 * 60 + s, 24'h1000F0), 5));
+      c[s].push_back(cfg_retire(s, s, 1'b0, '0));
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < c[s].size(); k++) wait_chain(c[s][k], 3000);
+      check_alloc(c[s][0], 0, $sformatf("slice %0d: read miss with addr[30] set", s));
+      check_hit(c[s][1], RSP_GRANT_S, 0, $sformatf("slice %0d: read hit behind it", s));
+      check_alloc(c[s][2], 1, $sformatf("slice %0d: write miss with addr[30] set", s));
+      check_hit(c[s][3], RSP_GRANT_E, 0, $sformatf("slice %0d: write hit on a shared line", s));
+      check_answer(c[s][4], RSP_DONE, 34'h3_0000_000F, {2'd2, 28'd0, 4'd0}, $sformatf("slice %0d: eviction by the owner in way 0", s));
+      check_answer(c[s][5], RSP_DONE, 34'h3_0000_000F, {2'd2, 28'd0, 4'd1}, $sformatf("slice %0d: eviction by the owner in way 1", s));
+      check_answer(c[s][6], RSP_DONE, 34'h3_FFFF_FFF0, 34'd0, $sformatf("slice %0d: eviction miss", s));
+      check_mask(c[s][7], s, mask_now[s], "read-back after requests with addr[30] set");
+      c[s].delete();
+    end
+
+    // Each fill names the ways above its own, so a stray write would turn
+    // the next fill away from its way.
+    phase("a set filled by reads whose addr[19:10] names the ways not yet filled");
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < WAYS; w++) c[s].push_back(once(s, OP_RD_SHARED, line_of(s, 4 * 61 + s, stray_tag(w)), 8 + w));
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        wait_chain(c[s][w], 3000);
+        check_alloc(c[s][w], w, $sformatf("slice %0d: fill of way %0d with addr[30] set", s, w));
+      end
+      c[s].delete();
+    end
+
+    // an eviction miss whose addr[19:10] names the victim, then the miss that evicts it
+    phase("evictions of the way that the tree bits name, after a miss whose addr[19:10] names it");
+    for (int s = 0; s < 4; s++) begin
+      int pl;
+      int v;
+      int e;
+      wait_quiet();
+      sb = chk.primary();
+      pl = single_plru(sb.m[s].sets[4 * 61 + s].plru);
+      if (pl < 0) begin
+        bench_fail($sformatf("tree bits of slice %0d set %0d not known exactly", s, 4 * 61 + s));
+        continue;
+      end
+      v = sb.m[s].choose_victim(sb.m[s].sets[4 * 61 + s], pl[8:0]);
+      e = once(s, OP_EVICT, line_of(s, 4 * 62 + s, {4'h1, 4'hE, 6'd0, 10'(1 << v)}), 30);
+      wait_chain(e);
+      check_answer(e, RSP_DONE, 34'h3_FFFF_FFF0, 34'd0, $sformatf("slice %0d: eviction miss naming way %0d", s, v));
+      evict_check(s, 4 * 61 + s, line_of(s, 4 * 61 + s, {4'h1, 4'hF, 6'd0, 10'(1 << v)}), 31, v, 1'b0);
+    end
+    wait_quiet();
+
+    // regions 4 to 7 make these lines recall on overflow
+    phase("overflow recalls, completions and replays of lines with addr[30] set");
+    for (int s = 0; s < 4; s++) begin
+      l[s] = line_of(s, 4 * 63 + s, 24'h111F05);
+      for (int a = 1; a <= 4; a++) void'(send(s, OP_RD_SHARED, l[s], 6'(a)));
+    end
+    wait_quiet();
+    ack_hold = 1'b1;
+    for (int s = 0; s < 4; s++) o[s] = send(s, OP_RD_SHARED, l[s], 6'd5);
+    for (int s = 0; s < 4; s++) wait_gen(l[s], 1'b0);
+    cycles(10);
+    for (int s = 0; s < 4; s++) d[s] = send(s, OP_RD_SHARED, l[s], 6'd6);
+    cycles(30);
+    ack_hold = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      wait_chain(o[s], 3000);
+      wait_chain(d[s], 3000);
+      if (chain_rsp[o[s]][63:60] != RSP_GRANT_R) bench_fail($sformatf("slice %0d: overflow of a line with addr[30] set answered %016h", s, chain_rsp[o[s]]));
+      if (chain_rsp[d[s]][63:60] != RSP_GRANT_R) bench_fail($sformatf("slice %0d: replay of a read deferred on it answered %016h", s, chain_rsp[d[s]]));
+    end
+    wait_quiet();
+    read_masks("read-back after recalls of lines with addr[30] set");
+
+    // addr[19:10] of the recalled lines names way 0
+    for (int s = 0; s < 4; s++) o[s] = once(s, OP_RD_SHARED, line_of(s, 4 * 62 + s, 24'h000C00), 7);
+    for (int s = 0; s < 4; s++) begin
+      wait_chain(o[s], 3000);
+      check_alloc(o[s], 0, $sformatf("slice %0d: miss in an empty set after the recalls", s));
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_retire();
     int c[4];
     int f;
@@ -3750,6 +3911,9 @@ module dir_tb;
     end
     wait_link_up();
     read_masks("read after a core reset");
+
+    phase("bit 56 and bits 45:36 set in packets and requests that write no mask");
+    retire_stray_fields();
 
     void'(cfg_region(0, 0, 0, 22'h200000, 22'h2FFFFF, 1'b1, 1'b1));
     wait_quiet();
