@@ -732,18 +732,12 @@ hand-off netlist of the release it tests.
      - clock
      - flops
      - inverting
-   * - 0, 4, 8, 12
+   * - 0 to 15
      - ``scan_in``, ``scan_out`` of the same index
-     - chain 0 of slice 0 to 3
+     - chains 0 to 3 of slice 0 to 3
      - ``core_clk``
-     - 1,289
+     - 1,293
      - yes
-   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
-     - same
-     - chains 1 to 3 of each slice
-     - ``core_clk``
-     - 1,290
-     - no
    * - 16, 17
      - same
      - top
@@ -763,19 +757,23 @@ hand-off netlist of the release it tests.
      - 686
      - no
 
-The block holds 28,259 scan flops (5,159 in each slice and 7,623 in the
+The block holds 28,311 scan flops (5,172 in each slice and 7,623 in the
 top), every one on exactly one chain. A full load takes 2,313 shift cycles,
 23.1 us at 100 MHz.
 
-The chains of ``eco940`` and ``bin1000`` are the same as the base's. The
-ECO rounds swap the Vt of logic cells only, and the scan shift check on the
-netlists of each ECO revision (``make scan-shift CHECK_STAGE=final
-VARIANT=eco940`` and ``VARIANT=bin1000``, 26 passed in each) gives the
-lengths and inversions above. ``make scan-chains`` walks the base's final
-DEFs from each ``scan_in`` through SI, QN and the buffers between them, and
-compares the chains in the final DEFs of each ECO revision with them. It
-finds the same flops, in the same order and on the same SDFH cells, on every
-chain.
+The way retirement (release 1.4) adds 21 flops to each slice and removes 8,
+and the patch puts the new flops into the slice's chains so that each holds
+1,293, which makes all four inverting. Up to release 1.3 chain 0 of each
+slice held 1,289 flops (inverting) and chains 1 to 3 held 1,290 (not
+inverting). The three revisions have the same chains: the timing rounds
+swap the Vt of logic cells only, and the patch is the same in each. The
+scan shift check on the final netlists of each revision (``make scan-shift
+CHECK_STAGE=final VARIANT=...``) gives the lengths and inversions above.
+``make scan-chains`` walks the final DEFs from each ``scan_in`` through SI,
+QN and the buffers between them. It compares the chains of each timing
+round with the base's, and the patched slice's chains of each revision
+with release 1.3's, which must differ by exactly the added and removed
+flops, with every other flop in the same order on the same SDFH cell.
 
 .. list-table::
    :header-rows: 1

@@ -153,6 +153,7 @@ Weaknesses that stay:
 |---|---|
 | doc/ | specification, interface, review table, integration notes |
 | rtl/ | SystemVerilog RTL: lib/ shared units, slice/ the partition, top/ the top level |
+| frozen/ | the slice's synthesized netlist at the RTL freeze, from which release 1.3's layouts are rebuilt (`make frozen-check` compares it with a synthesis of that commit) |
 | models/ | the project's own models of the three SRAM macros |
 | tb/ | top-level testbench and reference model |
 | tests/ | unit benches and the unknown-value check; tests/cases/ for inputs the project writes |
@@ -160,7 +161,7 @@ Weaknesses that stay:
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts, one per stage, and settings per level |
 | scripts/ | own checks (floorplan and scan targets, scan shift, flat timing, level figures), hand-off views, ECO touch count, pictures |
-| eco/ | the ECO rounds of the 940 MHz and 1.0 GHz revisions, the read at 1.000 ns, and their make includes |
+| eco/ | the ECO rounds of the 940 MHz and 1.0 GHz revisions, the read at 1.000 ns, the way retirement's gate-level patch and its repair, and their make includes |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | runs/ | run table, run records and layout pictures |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
@@ -181,13 +182,15 @@ installed `signoff` command, which is the project's sign-off.
 | `make place-slice`, `make detail-slice`, `make place-top`, `make gds` | the flow of each level |
 | `make eco940` | the 940 MHz ECO rounds on the base layouts, to GDS and the slice's views (`make equiv-eco940`, `make touched-eco940` for the proofs and counts) |
 | `make bin1000` | the 1.0 GHz round on the 940 MHz layouts, to GDS and the slice's views (`make equiv-bin1000`, `make touched-bin1000`; `make read-bin1000` times release 1.2's layouts at 1.000 ns by path class) |
+| `make retire` | the way retirement patched into release 1.3's slice of each revision, repaired, to GDS and views, with the top's GDS streamed again (`make equiv-retire`, `make touched-retire`; `retire-base` and so on for one revision) |
+| `make frozen-check` | synthesizes the slice from the RTL freeze, read from the repository's history, and compares it with frozen/dir_slice.v |
 | `make signoff` | rebuilds every level of the three revisions to GDS, runs the sign-off command and the own checks on each, the ECOs' proofs and counts, the chain walk, and the hand-off views (`SIGNOFF_FLAGS=--release` applies the release bars; `BIN1000=0` leaves out the 1.0 GHz revision; about 2.5 hours on 15 cores) |
 | `make handoff` | the hand-off views of every revision in build/handoff, each read back, with a manifest (`REVISIONS=base` for one) |
 | `make trial` | the cell-count trial at 6, 8 and 10 ways |
 | `make scan-shift`, `make xcheck`, `make scan-chains` | own scan, unknown-value and chain-walk checks |
 | `make hold-buffers`, `make hold-agreement`, `make power-split` | hold buffers of the routed layouts by class, the flow's last hold repair against sign-off endpoint by endpoint, sign-off power by group and kind |
 | `make RECOVERY=0 BIN1000=0 ...` | release 1.1's flow, without the hold recovery |
-| `make script-tests`, `make drc-windows-test` | the project's scripts on good and bad inputs (hand-off, ECO touch count, chain walk, floorplan check, power split; the DRC window count) |
+| `make script-tests`, `make drc-windows-test` | the project's scripts on good and bad inputs (hand-off, ECO touch count, chain walk and comparison, the retirement patch generator, floorplan check, power split; the DRC window count) |
 | `make plru-proof` | the proof that the surviving slice mutant equals the slice at its ports (about 30 minutes, needs Yosys and SymbiYosys) |
 | `make model` | the Murphi models (needs the rumur package) |
 
