@@ -93,9 +93,9 @@ def make(folder, quick, control):
                    "  logic [NODES-1:0] plru_read;\n  logic [NODES-1:0] plru_stored;\n", "plru_read")
     through = edit(through, "    .read_bits  (plru_read),", "    .read_bits  (plru_stored),", "the read port of the tree bits")
     match = "" if control else "s0_request[35:28] == 8'd59 && "
-    through = edit(through, "  assign c0_plru = s0_forward ? s2_plru : plru_read;", f"""  assign plru_read = ({match}(~reset_n || (s2_valid && s2_plru_commit && s2_set == 8'd59)))
-                   ? (reset_n ? (s2_plru & 15'h0F9B) : '0) : plru_stored;
-  assign c0_plru = s0_forward ? s2_plru : plru_read;""", "c0_plru")
+    through = edit(through, "  assign c0_plru = s0_forward ? s2_plru_steered : plru_read;", f"""  assign plru_read = ({match}(~reset_n || (s2_valid && s2_plru_commit && s2_set == 8'd59)))
+                   ? (reset_n ? (s2_plru_steered & 15'h0F9B) : '0) : plru_stored;
+  assign c0_plru = s0_forward ? s2_plru_steered : plru_read;""", "c0_plru")
     open(f'{folder}/dir_slice_through.sv', 'w').write(through)
 
 make(f'{build}/cut', False, False)
