@@ -705,6 +705,14 @@ run.
      - ``!retired[c.way]`` added: a completion into a retired way is allowed
        and answers ``ERROR`` reason 3
 
+A twelfth mutant, sign-off's draw 107 in the slice (a mask write by any
+lookup whose request has ``[56]`` set, which for an ordinary request is
+``addr[30]``), survived the slice's mutant check, because the slice's bench
+list still held release 1.3's eleven runs. The slice now runs ``retire``
+too, and the run sends requests, replays, completions and configuration
+packets with the mask's bits set in their other fields, each followed by a
+read-back, which catch that mutant alone.
+
 The run was seen to fail on eleven broken copies of the RTL (allocation,
 read-back, counts, steering, a write that replaces the mask, busy, hit,
 eligible, uncorrectable and busy-invalid flags not masked, and a core reset

@@ -77,11 +77,11 @@ Sign-off results
      - ``dir_top-bin1000``
    * - verdict
      - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
-     - SIGNOFF PASS, 31 passed
-     - SIGNOFF PASS, 30 passed
-     - SIGNOFF PASS, 31 passed
    * - ``core_clk`` period
      - 1,111 ps
      - 1,111 ps
@@ -90,46 +90,61 @@ Sign-off results
      - 1,000 ps
      - 1,000 ps
    * - setup WNS at SS, both modes
-     - +48.4 ps
+     - +13.7 ps
      - +104.4 ps
-     - +50.3 ps
+     - +9.8 ps
      - +67.5 ps
-     - +21.5 ps
+     - +7.6 ps
      - +30.7 ps
    * - hold WNS at FF, both modes
-     - +9.1 ps
+     - +9.2 ps
      - +7.8 ps
-     - +9.1 ps
+     - +9.6 ps
      - +7.8 ps
-     - +9.1 ps
+     - +9.3 ps
      - +7.8 ps
-   * - instances touched by the ECO rounds
+   * - instances touched by the timing rounds
      - 
      - 
      - 140 of 28,441 (0.49%)
      - 1 of 43,648 (0.002%)
      - 618 of 28,441 (2.17%)
      - 14 of 43,648 (0.03%)
+   * - instances touched by the way retirement
+     - 455 of 28,441 (1.60%)
+     - none
+     - 454 (1.60%)
+     - none
+     - 535 (1.88%)
+     - none
    * - power at TT, workload
-     - 35.09 mW
-     - 170.17 mW
-     - 35.92 mW
-     - 174.46 mW
-     - 37.26 mW
-     - 181.24 mW
+     - 35.11 mW
+     - 170.25 mW
+     - 35.94 mW
+     - 174.54 mW
+     - 37.28 mW
+     - 181.34 mW
    * - static IR drop on ``VDD``
      - 0.47%
      - 1.56%
      - 0.50%
-     - 1.59%
+     - 1.60%
      - 0.53%
      - 1.65%
 
+These figures come from ``make signoff SIGNOFF_FLAGS=--record`` on commit
+``a49df6f``, with the way retirement in every slice. The way retirement is
+counted against each revision's layout of release 1.3, which the slice's
+``frozen`` check reads, with the new and removed registers as the only
+changes to its clock tree. The top's layout is release 1.3's in every
+revision.
+
 Each top run takes the slice's run of the same revision for its ``levels``
-check and for the power of its four slices. The runs of both ECO revisions
-also pass the ``frozen`` check against the base: ports, pins, pin order,
-outline and clock tree are unchanged, and no cell is added, removed or moved.
-The touch count of ``bin1000`` includes the 140 and 1 instances of round 1.
+check and for the power of its four slices. The top runs of both ECO
+revisions also pass the ``frozen`` check against the base: ports, pins, pin
+order, outline and clock tree are unchanged, and no cell is added, removed
+or moved. The touch count of ``bin1000`` by the timing rounds includes the
+140 and 1 instances of round 1.
 
 The project's own checks read both levels together:
 
@@ -141,15 +156,15 @@ The project's own checks read both levels together:
      - ``eco940``
      - ``bin1000``
    * - flat timing, ``func`` (``flat-timing``)
-     - setup +47.3 ps at SS, hold +7.0 ps at FF
-     - setup +47.3 ps at SS, hold +7.0 ps at FF
-     - setup +20.4 ps at SS, hold +7.0 ps at FF
+     - setup +12.6 ps at SS, hold +7.0 ps at FF
+     - setup +9.4 ps at SS, hold +7.0 ps at FF
+     - setup +4.8 ps at SS, hold +7.0 ps at FF
    * - flat timing, ``shift``
-     - setup +4,062.3 ps at SS, hold +7.0 ps at FF
+     - setup +4,063.2 ps at SS, hold +7.0 ps at FF
      - the same
      - the same
    * - ``scan_en`` from its port in ``shift``
-     - core-clock enables +4,062.3 ps setup at SS, +157.2 ps hold at FF.
+     - core-clock enables +4,063.2 ps setup at SS, +157.0 ps hold at FF.
        Link-clock chain +4,589.9 ps against the 10 ns shift bound.
      - the same
      - the same

@@ -64,3 +64,14 @@ signoff_slice_bin1000,dir_slice,sign-off 1.0 GHz,10,21.54,0,9.14,0,0,4485.7,2844
 signoff_top_bin1000,dir_top,sign-off 1.0 GHz,10,30.75,0,7.76,0,0,6430.9,43648,SIGNOFF PASS recorded with --record; power 181.243 mW; IR 1.65%; flat +20.4 / +7.0 ps
 release13_slice_bin1000,dir_slice,release sign-off 1.0 GHz,10,21.54,0,9.14,0,0,4485.7,28441,make signoff from a clean checkout of afaef2b; SIGNOFF PASS under --release; 618 Vt swaps with round 1
 release13_top_bin1000,dir_top,release sign-off 1.0 GHz,10,30.75,0,7.76,0,0,6430.9,43648,make signoff from a clean checkout of afaef2b; SIGNOFF PASS under --release on all six runs; make signoff: every step passed
+retire_attempt1_bin1000,dir_slice,way retirement patch 1.0 GHz,10,-323.07,,10.1,0,not routed again,,,masks after the stage 1 registers and cells at their neighbours' centre; repair to 0 ps changed 2542 cells; not kept
+retire_attempt2_bin1000,dir_slice,way retirement repair 1.0 GHz,10,4.2,0,10.1,0,0,,,masks merged into the gates before stage 1 and cells at their registers; before repair -54.2 ps; 90 cells changed
+retire_base,dir_slice,way retirement repair 900 MHz,10,6.6,0,10.1,0,0,4507.7,28652,patch 303 cells and 21 scan buffers; 12 cells changed by the repair; touched 455 (1.60%)
+retire_eco940,dir_slice,way retirement repair 940 MHz,10,6.3,0,10.1,0,0,4508.0,28651,13 cells changed by the repair; touched 454 (1.60%)
+retire_bin1000,dir_slice,way retirement repair 1.0 GHz,10,5.0,0,10.1,0,0,4508.4,28651,104 cells changed by the repair; touched 535 (1.88%); 4.00% against release 1.2's base with both rounds
+signoff_slice_retire_base,dir_slice,sign-off 900 MHz,10,13.74,0,9.16,0,0,4507.7,28652,make signoff with --record from a clean checkout of a49df6f; SIGNOFF PASS; power 35.112 mW
+signoff_slice_retire_eco940,dir_slice,sign-off 940 MHz,10,9.84,0,9.64,0,0,4508.0,28651,make signoff with --record; SIGNOFF PASS; power 35.944 mW
+signoff_slice_retire_bin1000,dir_slice,sign-off 1.0 GHz,10,7.64,0,9.31,0,0,4508.4,28651,make signoff with --record; SIGNOFF PASS; power 37.285 mW
+signoff_top_retire_base,dir_top,sign-off 900 MHz,10,104.4,0,7.8,0,0,6430.9,43648,make signoff with --record; SIGNOFF PASS; power 170.252 mW with the patched slices
+signoff_top_retire_eco940,dir_top,sign-off 940 MHz,10,67.5,0,7.8,0,0,6430.9,43648,make signoff with --record; SIGNOFF PASS; power 174.543 mW
+signoff_top_retire_bin1000,dir_top,sign-off 1.0 GHz,10,30.7,0,7.8,0,0,6430.9,43648,make signoff with --record; SIGNOFF PASS; power 181.335 mW; flat +4.8 / +7.0 ps

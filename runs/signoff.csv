@@ -6,18 +6,18 @@ dir_slice-base,bench_random_responses_per_kcycle,1316
 dir_slice-base,bench_recalls_in_flight_max,128
 dir_slice-base,bench_recalls_per_kcycle,1000
 dir_slice-base,bench_responses_per_kcycle,1997
-dir_slice-base,cell_area_um2,4485.65
+dir_slice-base,cell_area_um2,4507.71
 dir_slice-base,core_area_um2,21256.5
 dir_slice-base,die_area_um2,21959.6
 dir_slice-base,excepted_endpoints,0
 dir_slice-base,exceptions,1
-dir_slice-base,hold_slack_ns,0.009135
+dir_slice-base,hold_slack_ns,0.009159
 dir_slice-base,period_ns,1.111
-dir_slice-base,power_mw,35.0928
-dir_slice-base,setup_slack_ns,0.048365
-dir_slice-base,synth_cells,25562
-dir_slice-base,timed_endpoints,28385
-dir_slice-base,wire_length_um,342930
+dir_slice-base,power_mw,35.1122
+dir_slice-base,setup_slack_ns,0.013743
+dir_slice-base,synth_cells,25758
+dir_slice-base,timed_endpoints,28450
+dir_slice-base,wire_length_um,349945
 dir_slice-bin1000,bench_cycles,4364
 dir_slice-bin1000,bench_idle_latency_cycles,10
 dir_slice-bin1000,bench_lock_write_retries,2
@@ -25,18 +25,18 @@ dir_slice-bin1000,bench_random_responses_per_kcycle,1316
 dir_slice-bin1000,bench_recalls_in_flight_max,128
 dir_slice-bin1000,bench_recalls_per_kcycle,1000
 dir_slice-bin1000,bench_responses_per_kcycle,1997
-dir_slice-bin1000,cell_area_um2,4485.65
+dir_slice-bin1000,cell_area_um2,4508.38
 dir_slice-bin1000,core_area_um2,21256.5
 dir_slice-bin1000,die_area_um2,21959.6
 dir_slice-bin1000,excepted_endpoints,0
 dir_slice-bin1000,exceptions,1
-dir_slice-bin1000,hold_slack_ns,0.009135
+dir_slice-bin1000,hold_slack_ns,0.009306
 dir_slice-bin1000,period_ns,1
-dir_slice-bin1000,power_mw,37.2617
-dir_slice-bin1000,setup_slack_ns,0.021542
-dir_slice-bin1000,synth_cells,25562
-dir_slice-bin1000,timed_endpoints,28385
-dir_slice-bin1000,wire_length_um,342930
+dir_slice-bin1000,power_mw,37.2847
+dir_slice-bin1000,setup_slack_ns,0.00764
+dir_slice-bin1000,synth_cells,25758
+dir_slice-bin1000,timed_endpoints,28450
+dir_slice-bin1000,wire_length_um,349892
 dir_slice-eco940,bench_cycles,4364
 dir_slice-eco940,bench_idle_latency_cycles,10
 dir_slice-eco940,bench_lock_write_retries,2
@@ -44,18 +44,18 @@ dir_slice-eco940,bench_random_responses_per_kcycle,1316
 dir_slice-eco940,bench_recalls_in_flight_max,128
 dir_slice-eco940,bench_recalls_per_kcycle,1000
 dir_slice-eco940,bench_responses_per_kcycle,1997
-dir_slice-eco940,cell_area_um2,4485.65
+dir_slice-eco940,cell_area_um2,4508
 dir_slice-eco940,core_area_um2,21256.5
 dir_slice-eco940,die_area_um2,21959.6
 dir_slice-eco940,excepted_endpoints,0
 dir_slice-eco940,exceptions,1
-dir_slice-eco940,hold_slack_ns,0.009135
+dir_slice-eco940,hold_slack_ns,0.009636
 dir_slice-eco940,period_ns,1.064
-dir_slice-eco940,power_mw,35.9232
-dir_slice-eco940,setup_slack_ns,0.050288
-dir_slice-eco940,synth_cells,25562
-dir_slice-eco940,timed_endpoints,28385
-dir_slice-eco940,wire_length_um,342930
+dir_slice-eco940,power_mw,35.944
+dir_slice-eco940,setup_slack_ns,0.009841
+dir_slice-eco940,synth_cells,25758
+dir_slice-eco940,timed_endpoints,28450
+dir_slice-eco940,wire_length_um,349955
 dir_top-base,bench_cycles,4364
 dir_top-base,bench_idle_latency_cycles,10
 dir_top-base,bench_lock_write_retries,2
@@ -71,7 +71,7 @@ dir_top-base,exceptions,8
 dir_top-base,hold_slack_ns,0.007761
 dir_top-base,max_delays_ns,11
 dir_top-base,period_ns,1.111
-dir_top-base,power_mw,170.175
+dir_top-base,power_mw,170.252
 dir_top-base,setup_slack_ns,0.104437
 dir_top-base,synth_cells,29892
 dir_top-base,timed_endpoints,41254
@@ -91,7 +91,7 @@ dir_top-bin1000,exceptions,8
 dir_top-bin1000,hold_slack_ns,0.007761
 dir_top-bin1000,max_delays_ns,11
 dir_top-bin1000,period_ns,1
-dir_top-bin1000,power_mw,181.243
+dir_top-bin1000,power_mw,181.335
 dir_top-bin1000,setup_slack_ns,0.030746
 dir_top-bin1000,synth_cells,29892
 dir_top-bin1000,timed_endpoints,41254
@@ -111,7 +111,7 @@ dir_top-eco940,exceptions,8
 dir_top-eco940,hold_slack_ns,0.007761
 dir_top-eco940,max_delays_ns,11
 dir_top-eco940,period_ns,1.064
-dir_top-eco940,power_mw,174.459
+dir_top-eco940,power_mw,174.543
 dir_top-eco940,setup_slack_ns,0.067503
 dir_top-eco940,synth_cells,29892
 dir_top-eco940,timed_endpoints,41254

@@ -21,85 +21,118 @@ recall engine with its two regfiles and the recall queue and link logic
 
 ## Status
 
-Release 1.3 is commit `afaef2b`. It adds a third speed bin, `bin1000`,
-with `core_clk` at 1.0 GHz on the same die, pins and package footprint as
-the other two. `bin1000` is a second round of Vt swaps on the 940 MHz
-layouts: a read of release 1.2's layouts at 1.000 ns found 33 endpoints
-missing in the 940 MHz slice with 423 cells on their paths and 4 at the
-top, which fits the late-change budget of 3% of each level's instances
-(the specification, section 1.0 GHz revision; run record *1.0 GHz revision,
-ECO round 2*). The round swapped 478 cells in the slice and 13 at the top,
-618 (2.17%) and 14 (0.03%) touched against the base together with the
-940 MHz round, and both final netlists are proved equal to the frozen RTL by
-the equivalence tool. All three revisions pass sign-off at both levels:
-`signoff run --release` gives SIGNOFF PASS on `dir_slice-base`,
-`dir_top-base`, `dir_slice-eco940`, `dir_top-eco940`, `dir_slice-bin1000`
-and `dir_top-bin1000`, in a `make signoff` run from a clean checkout of that
-commit that rebuilt every level of every revision from the committed files
-and ended with every step passed (run record *Release 1.3*). `base` and
-`eco940` are release 1.2's, their final DEFs and netlists byte for byte and
-their sign-off figures those of runs/signoff.csv. The RTL is frozen at
-commit `27dd7ff` (the specification, section RTL freeze), and the testbench
-is release 1.1's, unchanged.
+Release 1.3 (commit `afaef2b`) is the released design. Main holds release
+1.4, the way retirement, which `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit `a49df6f` built and signed off: SIGNOFF PASS on
+all six runs, recorded in runs/signoff.csv, and every own check, proof,
+count and the chain walk passed. Its hand-off step read back every view of
+the base revision and then stopped at the manifest, on a quoting fault in
+the hand-off's make include, which commit `8cc98e3` mends; `make handoff`
+then ran again on the same build (run record *Way retirement ECO*, section
+make signoff). Release 1.4 is not declared yet: the six runs under the
+release bars (`--release`) and a `make signoff` that ends with every step
+passed are still to come.
 
-Release 1.2 stays buildable: `git checkout 947c9de` and `make signoff`, or
-`make BIN1000=0 signoff` on this commit for its two revisions. Release 1.1
-is `git checkout dd32e8f`, or `make RECOVERY=0 BIN1000=0` for its layouts.
+The way retirement lets firmware take ways of a slice out of service when
+memory test finds a hard defect in an SRAM, so that such a part still ships
+at every speed bin (the specification, section Way retirement; the
+interface, section Way retirement; the integration notes, section
+Bring-up). Configuration operation 4 adds ways to a slice's mask of retired
+ways, which only `core_rst_n` clears, or reads it. A retired way is never
+hit, allocated or chosen as a victim, its errors are neither answered nor
+counted, and the pseudo-LRU bits that a grant writes steer around it. With
+no mask written the slice behaves as in release 1.3, and every earlier
+bench run passes unchanged.
 
-Release 1.2's one missed target stays: the slice draws 0.011 mW more than
-in release 1.1 in the base (35.093 against 35.082 mW, 0.03%) and 0.007 mW
-more in the 940 MHz revision (35.923 against 35.916 mW). Its hold buffers
-drew only 0.024 mW, and the logic around the reordered chains draws
-0.024 mW more after setup repair (run record *Hold recovery*, section
-Power). The top, slices included, draws less than in release 1.1.
+The RTL changed once after the freeze of commit `27dd7ff`, in the slice
+alone (commit `e31eebe`; the specification, section RTL freeze). The change
+went into release 1.3's routed slice of each revision as a gate-level
+functional ECO (`make retire`): 303 cells and 21 flops added, 8 count flops
+and 113 cells of their adder trees removed, placed by the registers they
+serve, routed incrementally and repaired by size, buffer and Vt swap. Each
+patched slice is proved EQUIVALENT to the changed RTL (`make
+equiv-retire`), and the patch touches 1.60%, 1.60% and 1.88% of the slice's
+instances against release 1.3's layout of its revision. The top's RTL,
+netlist and layout are release 1.3's (a synthesis of the top with the
+changed slice RTL gives its netlist byte for byte); its GDS holds the
+patched slice. Release 1.3's layouts are rebuilt from the committed frozen
+slice netlist (frozen/dir_slice.v, equal to a synthesis of `27dd7ff` by
+`make frozen-check`), byte for byte as in release 1.3's release run.
 
-Figures come from the release run of commit `afaef2b` unless the last
-column names another run, and they equal those recorded in
-runs/signoff.csv. Release 1.1's figure follows a figure of the first two
-revisions that moved in release 1.2.
+Release 1.3 stays buildable with `git checkout afaef2b` and `make signoff`;
+release 1.2 is `git checkout 947c9de`, release 1.1 `git checkout dd32e8f`.
+
+Missed and open:
+
+- The slice draws more than in release 1.1, the hold recovery's target
+  (base 35.112 against 35.082 mW, 940 MHz 35.944 against 35.916 mW): the
+  patch adds 0.019 and 0.021 mW to release 1.3's miss. The top with its
+  slices stays below release 1.1's (170.252 against 170.258 mW, 174.543
+  against 174.566 mW).
+- The slices keep less setup slack than in release 1.3 (+13.7, +9.8 and
+  +7.6 ps against +48.4, +50.3 and +21.5 ps): the repair aims for 5 ps,
+  which keeps the touch count low.
+- Counted from release 1.2's base with both timing rounds, as the 1.0 GHz
+  round itself was, the patched 1.0 GHz slice has 4.00% of its instances
+  touched; the request counts the patch against release 1.3's layout
+  (1.88%).
+- `make plru-proof` no longer closes on the changed RTL: the full search
+  ends undecided and the short one finds a difference at step 11 in its
+  model of the mutated set's write-through, so the proof of the one slice
+  mutant that survives is open.
+
+Figures come from the `make signoff` run of commit `a49df6f`, with
+`--record`, unless the last column names another run, and they equal those
+recorded in runs/signoff.csv. Release 1.3's figure follows a figure that
+the way retirement moved.
 
 | target | specification | 900 MHz base | 940 MHz ECO | 1.0 GHz ECO | run |
 |---|---|---|---|---|---|
-| core clock, slice, extracted | slack >= 0 at SS and FF | setup +48.4 ps (1.1: +57.5), hold +9.1 ps (+8.6) | setup +50.3 ps (+51.4), hold +9.1 ps (+8.6) | setup +21.5 ps, hold +9.1 ps | `dir_slice-base`, `dir_slice-eco940`, `dir_slice-bin1000` |
-| core clock, top, extracted | slack >= 0 at SS and FF | setup +104.4 ps (+90.1), hold +7.8 ps (+8.5) | setup +67.5 ps (+62.1), hold +7.8 ps (+8.5) | setup +30.7 ps, hold +7.8 ps | `dir_top-base`, `dir_top-eco940`, `dir_top-bin1000` |
-| flat timing across the hierarchy, both modes | slack >= 0 | setup +47.3 ps at SS (+53.0), hold +7.0 ps at FF (+8.5) | setup +47.3 ps at SS (+49.1), hold +7.0 ps at FF (+8.5) | setup +20.4 ps at SS, hold +7.0 ps at FF | own check `flat-timing` |
-| `scan_en` in the top's shift mode | slack >= 0 | core-clock enables +4,053 ps setup (+4,008; flat: +157 ps hold at FF); link chain +4,590 ps flat against the 10 ns shift bound | the same | the same | `dir_top-base`, `dir_top-eco940`, own check `flat-timing` |
-| hold buffers | at most half of release 1.1's | slice 375 (1,695), top 1,294 (2,931) | the same | the same | `make hold-buffers` |
+| core clock, slice, extracted | slack >= 0 at SS and FF | setup +13.7 ps (1.3: +48.4), hold +9.2 ps (+9.1) | setup +9.8 ps (+50.3), hold +9.6 ps (+9.1) | setup +7.6 ps (+21.5), hold +9.3 ps (+9.1) | `dir_slice-base`, `dir_slice-eco940`, `dir_slice-bin1000` |
+| core clock, top, extracted | slack >= 0 at SS and FF | setup +104.4 ps, hold +7.8 ps | setup +67.5 ps, hold +7.8 ps | setup +30.7 ps, hold +7.8 ps | `dir_top-base`, `dir_top-eco940`, `dir_top-bin1000` |
+| flat timing across the hierarchy, both modes | slack >= 0 | setup +12.6 ps at SS (+47.3), hold +7.0 ps at FF | setup +9.4 ps at SS (+47.3), hold +7.0 ps at FF | setup +4.8 ps at SS (+20.4), hold +7.0 ps at FF | own check `flat-timing` |
+| `scan_en` in the top's shift mode | slack >= 0 | core-clock enables +4,053 ps setup (flat: +157 ps hold at FF); link chain +4,590 ps flat against the 10 ns shift bound | the same | the same | `dir_top-base`, `dir_top-eco940`, own check `flat-timing` |
+| hold buffers | at most half of release 1.1's | slice 375, top 1,294 | the same | the same | `make hold-buffers` |
 | home-agent ports outside the block | 40% of the period | 444 ps | 426 ps | 400 ps | constraints |
 | link ports outside the block | 450 ps | 450 ps | 450 ps | 450 ps | constraints |
-| ECO instances touched | at most 3% per level | | slice 140 (0.49%; 1.1: 296), top 1 (0.002%; 5) | slice 618 (2.17%), top 14 (0.03%), both rounds | `make touched-eco940`, `make touched-bin1000` |
+| way retirement, slice instances touched | at most 3% against release 1.3's layout | 455 (1.60%): 332 added, 121 removed, 2 resized; 1,174 nets routed again | 454 (1.60%); 1,186 nets | 535 (1.88%): 331 added, 121 removed, 83 resized or swapped, 9 moved; 1,441 nets | `make touched-retire`, sign-off `frozen` |
+| timing ECO instances touched | at most 3% per level | | slice 140 (0.49%), top 1 (0.002%) | slice 618 (2.17%), top 14 (0.03%), both rounds | `make touched-eco940`, `make touched-bin1000` |
+| equivalence of the patched slice with the RTL | proved | EQUIVALENT | EQUIVALENT | EQUIVALENT | `make equiv-retire`, sign-off `equiv`, `rtl` |
 | responses per 1,000 cycles, balanced traffic | >= 1,990 | 1,997 | 1,997 | 1,997 | bench `test=workload` |
 | recalls per 1,000 cycles | >= 990 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | recalls in flight | 128 | 128 | 128 | 128 | bench `test=workload` |
+| with ways 0 and 1 retired in every slice | reported | 2,000 responses and 1,000 recalls per 1,000 cycles, 128 in flight | the same RTL | the same RTL | bench `test=workload +retire_mask=3` |
 | idle latency | <= 10 cycles | 10 | 10 | 10 | bench `test=latency` |
 | random-address responses per 1,000 cycles | derived about 1,320 | 1,316 and 1,296 | the same RTL | the same RTL | run record *Random-address throughput* |
-| core insertion, flat, SS with derates | <= 595 ps, skew <= 100 ps | 482.6 ps (431), 67.3 ps (34) | the same | the same | own check `clock-insertion` |
-| link insertion | <= 350 ps, skew <= 80 ps | 163.1 ps (157), 7.3 ps (10) | the same | the same | own check `clock-insertion` |
-| slice cells (estimate 26,000) | limit 52,000; below release 1.1's | 25,562 synthesized, 28,441 routed (29,779) | 28,441 routed | 28,441 routed | `dir_slice-base` |
-| top cells (estimate 16,000) | limit 32,000 planned, 48,000 synthesized; below release 1.1's | 29,892 synthesized, 43,648 routed (45,099) | 43,648 routed | 43,648 routed | `dir_top-base` |
-| cell area | below release 1.1's | slice 4,485.7 um2 (4,585.6), top 6,430.9 um2 (6,552.6) | the same | the same | `dir_slice-base`, `dir_top-base` |
-| wire length | reported | slice 342,930 um (339,688), top 425,119 um (423,882) | the same | the same | sign-off `routing` |
+| core insertion, flat, SS with derates | <= 595 ps, skew <= 100 ps | 482.6 ps, 66.9 ps (67.3) | 482.6 ps, 67.1 ps (67.3) | 482.6 ps, 67.0 ps (67.3) | own check `clock-insertion` |
+| link insertion | <= 350 ps, skew <= 80 ps | 163.1 ps, 7.3 ps | the same | the same | own check `clock-insertion` |
+| slice cells (estimate 26,000) | limit 52,000 | 25,758 synthesized from the changed RTL, 28,652 routed (28,441) | 28,651 routed (28,441) | 28,651 routed (28,441) | `dir_slice-base` |
+| top cells (estimate 16,000) | limit 32,000 planned, 48,000 synthesized | 29,892 synthesized, 43,648 routed | 43,648 routed | 43,648 routed | `dir_top-base` |
+| cell area | reported | slice 4,507.7 um2 (4,485.7), top 6,430.9 um2 | slice 4,508.0 um2 | slice 4,508.4 um2 | `dir_slice-base`, `dir_top-base` |
+| wire length | reported | slice 349,945 um (342,930), top 425,119 um | slice 349,955 um | slice 349,892 um | sign-off `routing` |
 | outline | slice <= 22,000 um2, top <= 113,000 um2 | 21,960 and 112,756 um2 (481.68 x 234.09 um, 2.06:1) | the same | the same | sign-off goals |
-| slice utilization | 54% | 54.49% (54.96%) | 54.49% | 54.49% | own check `level-figures` |
-| SLVT share | cap 28% | slice 1.2% (0.7%), top 5.4% (4.6%) | slice 1.7% (1.6%), top 5.4% (4.6%) | slice 3.4%, top 5.5% | own check `level-figures` |
-| static IR drop | slice 1.0%, top 2.0%, sum 3% | slice 0.47% (0.39%), top 1.56%, sum 2.03% (1.94%) | slice 0.50% (0.41%), top 1.59%, sum 2.09% (2.00%) | slice 0.53%, top 1.65%, sum 2.18% | sign-off `ir` |
-| power at TT, workload run | below release 1.1's | slice 35.093 mW (35.082, missed), top with slices 170.175 mW (170.258) | slice 35.923 mW (35.916, missed), top 174.459 mW (174.566) | slice 37.262 mW, top with slices 181.243 mW (reported) | sign-off `power`, `make power-split` |
+| slice utilization | 54% | 54.59% (54.49%) | 54.59% | 54.59% | own check `level-figures` |
+| SLVT share | cap 28% | slice 1.3% (1.2%), top 5.4% | slice 1.7%, top 5.4% | slice 3.6% (3.4%), top 5.5% | own check `level-figures` |
+| static IR drop | slice 1.0%, top 2.0%, sum 3% | slice 0.47%, top 1.56%, sum 2.03% | slice 0.50%, top 1.60% (1.59%), sum 2.09% | slice 0.53%, top 1.65%, sum 2.18% | sign-off `ir` |
+| power at TT, workload run | below release 1.1's | slice 35.112 mW (35.093; 1.1: 35.082, missed), top with slices 170.252 mW (170.175; 1.1: 170.258) | slice 35.944 mW (35.923; 1.1: 35.916, missed), top 174.543 mW (174.459; 1.1: 174.566) | slice 37.285 mW (37.262), top with slices 181.335 mW (181.243) (reported) | sign-off `power`, `make power-split` |
 | DRC, LVS | clean | clean at both levels | clean at both levels | clean at both levels | sign-off |
-| gate-level simulation | every run from random starts | 22 of 22 items at each level | 22 of 22 | 22 of 22 | sign-off `gatesim` |
+| gate-level simulation | every run from random starts | 24 of 24 items at each level (twelve runs) | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | the same | the same | sign-off `coverage` |
-| mutants caught | 85% of all, 70% of control | slice 97% and 100% (29 of 30, 20 of 20; the survivor proved equal at the ports), top 100% and 95% (30 of 30, 19 of 20) | the same | the same | sign-off `mutants`, `make plru-proof` |
-| hand-off views, each read back | every view | 68 files, 19 read-back checks pass | 68 files, 19 read-back checks pass | 68 files, 19 read-back checks pass | `make handoff` |
+| mutants caught | 85% of all, 70% of control | slice 97% and 100% (29 of 30, 20 of 20; the survivor's proof open), top 100% and 95% (30 of 30, 19 of 20) | the same | the same | sign-off `mutants` |
+| hand-off views, each read back | every view | HANDOFFB | HANDOFFE | HANDOFFN | `make handoff` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review tables and integration notes
-(doc/), the two protocol models (model/), the RTL of both levels at full
-size, frozen, the self-checking testbench with its reference model (tb/,
-eleven runs, locked at release 1.1's), constraints by mode and revision,
-the flow from synthesis to GDS of both levels with the hold recovery, the
-940 MHz ECO round and the 1.0 GHz round with their proofs and touch counts
-(eco/), the whole sign-off of both levels of all three revisions under the
-release bars, the
+(doc/), the two protocol models (model/, the pipeline model with retired
+ways), the RTL of both levels at full size, frozen at `27dd7ff` and changed
+once since for the way retirement, the self-checking testbench with its
+reference model (tb/, twelve runs, the `retire` run added to release 1.1's
+eleven), constraints by mode and revision, the flow from synthesis to GDS of
+both levels with the hold recovery, the 940 MHz ECO round and the 1.0 GHz
+round with their proofs and touch counts, the way retirement's patch of all
+three revisions with its proofs and counts (eco/), the whole sign-off of
+both levels of all three revisions with `--record`, the
 project's own checks (flat timing, clock insertion and skew, scan shift
 through every chain, the unknown-value check after reset, the level
 figures, the chain walk on the routed DEFs, the hold-buffer classes, the
@@ -107,8 +140,10 @@ power split, the hold agreement of the flow with sign-off), and the
 hand-off views of all three revisions (`make handoff`), each read back by a
 tool that would consume it.
 
-Open: nothing in signoff/pending. The slice's power target of the hold
-recovery is missed by 0.03% (section Status).
+Open: nothing in signoff/pending. The six runs under the release bars and
+the declaration of release 1.4; the slice's power target of the hold
+recovery, missed by 0.09%; the proof of the surviving slice mutant on the
+changed RTL (section Status).
 
 Weaknesses that stay:
 
@@ -135,10 +170,25 @@ Weaknesses that stay:
   reads hold up to 6.5 ps worse than the flow's last repair.
 - The idle latency sits exactly at its 10-cycle budget.
 - One slice mutant of sign-off's draw survives: the clock gate of one
-  PLRU set on the inverted clock. It can't be seen at the ports, and
-  `make plru-proof` proves it equal from reset (PDR for the set, k-induction
-  for the slice), with `scan_en` held low and the memories replaced by one
-  free read word that both copies share (tests/plru/README.rst).
+  PLRU set on the inverted clock. Up to release 1.3, `make plru-proof`
+  proved it equal at the ports from reset (PDR for the set, k-induction for
+  the slice), with `scan_en` held low and the memories replaced by one free
+  read word that both copies share (tests/plru/README.rst). On the changed
+  RTL the proof does not close (section Status).
+- The way retirement's pseudo-LRU steering acts when a grant writes a set's
+  bits, so a set that no grant has written since the mask was written can
+  still name a retired way once, and its victim then falls back to the
+  lowest eligible way. Under the firmware rule every set is granted before
+  it is full.
+- The workload puts at most six lines in a set, so its figures with two
+  ways retired do not show the lost capacity. Mask writes at one port
+  against requests at another are not run, and the `resets` and `link`
+  runs drop a recall message that no lookup explains at a core reset.
+- The way retirement's taps into the read cycle (each way's parity, the
+  reset register's output) are found by simulating the routed netlist,
+  with a check that each tap's cone holds only its sources; the
+  equivalence proof of each patched slice covers them. `make frozen-check`
+  needs the repository's history.
 - The random run's second phase reaches recalls, retries and replays, but
   no eviction.
 - The DRC deck samples windows (run record *DRC windows of the 940 MHz
