@@ -119,7 +119,7 @@ the way retirement moved.
 | gate-level simulation | every run from random starts | 24 of 24 items at each level (twelve runs) | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | the same | the same | sign-off `coverage` |
 | mutants caught | 85% of all, 70% of control | slice 97% and 100% (29 of 30, 20 of 20; the survivor's proof open), top 100% and 95% (30 of 30, 19 of 20) | the same | the same | sign-off `mutants` |
-| hand-off views, each read back | every view | HANDOFFB | HANDOFFE | HANDOFFN | `make handoff` |
+| hand-off views, each read back | every view | 68 files, 19 read-back checks pass (manifest of `8cc98e3`) | 68 files, 19 read-back checks pass | 68 files, 19 read-back checks pass | `make handoff` |
 
 ## What is closed and what is open
 
