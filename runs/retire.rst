@@ -11,6 +11,14 @@ stage 1 hit registers and +20.8 ps out of them, so each attempt was judged
 there first. All figures below are setup and hold on the flow's extraction,
 at SS and FF, unless a line names sign-off.
 
+.. image:: dir_slice_retire.png
+
+The 1.0 GHz slice after the patch (``make retire-picture``): its GDS in
+grey, the patch's gates in blue and its new flops in red, where the DEF
+places them. The five SRAMs stand along the top edge; the masks sit by the
+stage 1 registers of each way, the counts and the mask's decode in the
+middle region, and the response bits by the port registers at the east end.
+
 Attempt 1: masks after the stage 1 registers
 --------------------------------------------
 

@@ -10,7 +10,8 @@ recall region, asks one sharer to drop its copy through a shared recall
 engine that talks to the link layer on its own clock. The design is
 implemented in ASAP7 in three revisions on one die: the 900 MHz base, a
 940 MHz timing ECO on the frozen base layouts, and a 1.0 GHz ECO round on
-the 940 MHz layouts.
+the 940 MHz layouts. Release 1.4 adds way retirement to all three as a
+functional ECO on their routed slices.
 
 ![Top level, routed](runs/dir_top_routed.png)
 
@@ -47,8 +48,8 @@ bench run passes unchanged.
 The RTL changed once after the freeze of commit `27dd7ff`, in the slice
 alone (commit `e31eebe`; the specification, section RTL freeze). The change
 went into release 1.3's routed slice of each revision as a gate-level
-functional ECO (`make retire`): 303 cells and 21 flops added, 8 count flops
-and 113 cells of their adder trees removed, placed by the registers they
+functional ECO (`make retire`): 303 cells (21 of them flops) and 21 scan
+buffers added, 8 count flops and 113 cells of their adder trees removed, placed by the registers they
 serve, routed incrementally and repaired by size, buffer and Vt swap. Each
 patched slice is proved EQUIVALENT to the changed RTL (`make
 equiv-retire`), and the patch touches 1.60%, 1.60% and 1.88% of the slice's
