@@ -14,10 +14,9 @@ at SS and FF, unless a line names sign-off.
 .. image:: dir_slice_retire.png
 
 The 1.0 GHz slice after the patch (``make retire-picture``): its GDS in
-grey, the patch's gates in blue and its new flops in red, where the DEF
-places them. The five SRAMs stand along the top edge; the masks sit by the
-stage 1 registers of each way, the counts and the mask's decode in the
-middle region, and the response bits by the port registers at the east end.
+grey (the SRAMs are abstracts, so only their pins are drawn), the patch's
+gates in blue and its new flops in red, where the DEF places them, each by
+the register that it serves or among the cells that it connects.
 
 Attempt 1: masks after the stage 1 registers
 --------------------------------------------
