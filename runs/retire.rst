@@ -160,5 +160,21 @@ of 30, 19 of 20). Gate-level simulation passes 24 of 24 items at each level,
 with the twelve bench runs on the synthesized and the final netlists.
 
 What was not run here: the six runs under ``--release``, and ``make
-hold-agreement``. ``make plru-proof`` was run on the changed RTL and does
-not close (README, section Status).
+hold-agreement``.
+
+``make plru-proof`` on the changed RTL first did not close: the slice proof
+ended UNKNOWN and the short search failed at step 11. The failing
+assertion compared the two copies' ``s2_plru_steered``, a wire new in this
+change that only carries the write stage's tree bits, which the proof
+renames because the early write may change them where no lookup uses them.
+The harness now hides that wire as it hides the others that only carry
+them; the write stage's bits stay compared wherever a lookup or the array
+write uses them. With that, in build/plru_proof on the RTL of ``e31eebe``
+(26 min, one thread)::
+
+    PASS set lemma: PASS as expected
+    PASS set lemma covers a write while the sets differ: PASS as expected
+    PASS set lemma without the write-through (control): FAIL as expected
+    PASS slice with set 59 written through equals the slice: PASS as expected
+    PASS short search on the copies without the sweep: PASS as expected
+    PASS write-through into every set, outputs only (control): FAIL as expected

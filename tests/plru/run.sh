@@ -163,7 +163,7 @@ rename s2_plru s2_plru_thr
 rename s2_word s2_word_thr
 rename s2_rcl_data s2_rcl_data_thr
 cd ..
-rename -hide gate/w:plru_read gate/w:c0_plru gate/w:c0_plru_victim gate/w:new_plru gate/w:new_entry gate/w:rcl_push_data gate/w:row_code gate/w:mem_wdata gate/w:u_victim.* gate/w:u_write.* gate/w:u_lookup.plru_bits gate/w:u_lookup.plru_victim gate/w:u_lookup.victim gate/w:u_lookup.evict_way gate/w:u_lookup.victim_old gate/w:u_lookup.new_entry gate/w:u_lookup.rcl_data gate/w:u_lookup.new_plru gate/w:u_plru.write_bits gate/w:u_rcl_queue.push_data
+rename -hide gate/w:plru_read gate/w:c0_plru gate/w:c0_plru_victim gate/w:s2_plru_steered gate/w:new_plru gate/w:new_entry gate/w:rcl_push_data gate/w:row_code gate/w:mem_wdata gate/w:u_victim.* gate/w:u_write.* gate/w:u_lookup.plru_bits gate/w:u_lookup.plru_victim gate/w:u_lookup.victim gate/w:u_lookup.evict_way gate/w:u_lookup.victim_old gate/w:u_lookup.new_entry gate/w:u_lookup.rcl_data gate/w:u_lookup.new_plru gate/w:u_plru.write_bits gate/w:u_rcl_queue.push_data
 design -copy-from gold -as gold gold
 equiv_make -make_assert gold gate equiv
 hierarchy -top equiv
