@@ -10,15 +10,18 @@ for flat timing and for checks at the chip level. The protocol at the ports,
 and the rules that the home agent, the agents and the link layer must keep,
 are in *Interface of the sparse coherence directory*.
 
-These notes describe release 1.3, commit ``afaef2b``, whose ``make signoff``
+These notes describe release 1.4, commit ``95849f9``, whose ``make signoff``
 run from a clean checkout gave SIGNOFF PASS under the release bars for both
 levels of all three revisions, ended with every step passed and built every
-view below (run record *Release 1.3*). Release 1.3 adds the 1.0 GHz revision
-``bin1000`` (*Specification of the sparse coherence directory*, section
-1.0 GHz revision). The RTL, pins, outlines and ports are unchanged, and
-``base`` and ``eco940`` keep the layouts and constraints of release 1.2, in
-which most of release 1.1's hold buffers were taken out (same document,
-section Hold recovery).
+view below (run record *Release 1.4*). Release 1.4 adds way retirement
+(*Specification of the sparse coherence directory*, section Way retirement;
+section Bring-up below) to the slice of every revision as a functional ECO
+on its routed layout of release 1.3. Pins, outlines, ports and the clock
+tree's buffers are unchanged, and the top's netlist and layout are release
+1.3's. Release 1.3 added the 1.0 GHz revision ``bin1000`` (same document,
+section 1.0 GHz revision), and ``base`` and ``eco940`` keep the constraints
+of release 1.2, in which most of release 1.1's hold buffers were taken out
+(same document, section Hold recovery).
 
 Three revisions are delivered, and each serves one speed bin of the part.
 All three have the same RTL, netlist function, clock tree, floorplan, macros,
@@ -60,7 +63,7 @@ and layers below holds for each of them.
 
 Every figure below names the run that made it. The sign-off runs are those
 recorded in ``runs/signoff.csv``. The project's own checks ran on the same
-layouts in the same ``make signoff`` run (run record *Release 1.3*).
+layouts in the same ``make signoff`` run (run record *Release 1.4*).
 
 Sign-off results
 ----------------
@@ -75,13 +78,13 @@ Sign-off results
      - ``dir_top-eco940``
      - ``dir_slice-bin1000``
      - ``dir_top-bin1000``
-   * - verdict
-     - SIGNOFF PASS, 29 checks passed
-     - SIGNOFF PASS, 29 passed
-     - SIGNOFF PASS, 29 passed
+   * - verdict under the release bars
+     - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS, 30 passed
-     - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
    * - ``core_clk`` period
      - 1,111 ps
      - 1,111 ps
@@ -132,8 +135,10 @@ Sign-off results
      - 0.53%
      - 1.65%
 
-These figures come from ``make signoff SIGNOFF_FLAGS=--record`` on commit
-``a49df6f``, with the way retirement in every slice. The way retirement is
+The verdicts are those of the release run of ``95849f9``. The figures come
+from ``make signoff SIGNOFF_FLAGS=--record`` on commit ``a49df6f``, whose
+layouts the release run rebuilt byte for byte and whose recorded figures
+its ``record`` check found equal, with the way retirement in every slice. The way retirement is
 counted against each revision's layout of release 1.3, which the slice's
 ``frozen`` check reads, with the new and removed registers as the only
 changes to its clock tree. The top's layout is release 1.3's in every

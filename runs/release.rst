@@ -1,3 +1,113 @@
+Release 1.4
+===========
+
+Release 1.4 is commit ``95849f9``. It was cloned into an empty folder beside
+the project's own checkout, its build/ was linked to an empty folder under
+/var/cache, and the command run there was
+
+    make signoff SIGNOFF_FLAGS=--release
+
+which rebuilt release 1.3's layouts of all three revisions from the
+committed frozen slice netlist, patched the way retirement into the slice of
+each (``make retire``), ran ``signoff run --release`` on each level and
+revision, the own checks of each revision, the equivalence proofs and touch
+counts of the timing rounds and of the way retirement, ``make
+frozen-check``, the chain walk of the routed DEFs and the hand-off views of
+all three revisions. It took 2 h 9 min of wall time on 15 cores and ended
+with ``make signoff: every step passed``.
+
+Verdicts::
+
+    SIGNOFF PASS dir_slice-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dir_slice-eco940: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-eco940: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dir_slice-bin1000: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-bin1000: 31 passed; not applicable: antenna, rebuilt, faults
+    make signoff: every step passed
+
+The ``lock`` check passed in each run, and the ``record`` check of each run
+found its figures equal to the rows that ``--record`` wrote from commit
+``a49df6f`` (runs/signoff.csv). The slice runs now include the ``frozen``
+check against release 1.3's layout of their revision. All three hand-off
+manifests name commit ``95849f9`` and sign-off runs made under the release
+bars with verdict PASS (68 files each, 19 read-back checks passing).
+
+The layouts are those of the recorded run: the final DEFs, netlists and GDS
+of both levels of all three revisions are byte for byte those of the
+``--record`` run of ``a49df6f``, and the release 1.3 layouts rebuilt on the
+way, byte for byte those of release 1.3's release run.
+
+What changed from release 1.3 is the way retirement (run record *Way
+retirement ECO*): the slice's RTL (commit ``e31eebe``), the testbench's
+``retire`` run and the reference model's rules, the pipeline model, the
+patch flow in eco/, the committed frozen slice netlist from which release
+1.3's layouts are rebuilt, and the sign-off configurations, which now read
+the patched layouts and freeze release 1.3's. The top's RTL, netlist and
+layout are release 1.3's; its GDS holds the patched slice.
+
+Figures that moved, with release 1.3's beside them:
+
+===========================  ==================  ===================  ==================
+figure                       dir_slice-base      dir_slice-eco940     dir_slice-bin1000
+===========================  ==================  ===================  ==================
+setup WNS, SS                +13.7 ps (+48.4)    +9.8 ps (+50.3)      +7.6 ps (+21.5)
+hold WNS, FF                 +9.2 ps (+9.1)      +9.6 ps (+9.1)       +9.3 ps (+9.1)
+cells                        28,652 (28,441)     28,651 (28,441)      28,651 (28,441)
+cell area                    4,507.7 um2         4,508.0 um2          4,508.4 um2
+                             (4,485.7)           (4,485.7)            (4,485.7)
+way retirement touch count   455 (1.60%)         454 (1.60%)          535 (1.88%)
+SLVT share                   1.3% (1.2%)         1.7% (1.7%)          3.6% (3.4%)
+power at TT, workload        35.112 mW           35.944 mW            37.285 mW
+                             (35.093)            (35.923)             (37.262)
+flat setup WNS, SS           +12.6 ps (+47.3)    +9.4 ps (+47.3)      +4.8 ps (+20.4)
+top with slices, power       170.252 mW          174.543 mW           181.335 mW
+                             (170.175)           (174.459)            (181.243)
+===========================  ==================  ===================  ==================
+
+The top's own timing is release 1.3's (setup +104.4, +67.5 and +30.7 ps,
+hold +7.8 ps), and so are its cells, the clock insertion (482.6 ps) and the
+link clock (163.1 and 7.3 ps). Core skew reads 66.9, 67.1 and 67.0 ps
+(67.3 ps in release 1.3). Static IR drop is 2.03%, 2.09% and 2.18% summed
+over both levels, as in release 1.3.
+
+The own checks and steps of ``make signoff``:
+
+==========================  ====================  ====================  ====================
+check                       base                  eco940                bin1000
+==========================  ====================  ====================  ====================
+scan shift                  26 passed             26 passed             26 passed
+unknown values after reset  pass                  pass                  pass
+clock insertion and skew    11 passed             11 passed             11 passed
+flat timing                 22 of 22 (+12.6 /     22 of 22 (+9.4 /      22 of 22 (+4.8 /
+                            +7.0 ps)              +7.0 ps)              +7.0 ps)
+level figures               8 passed (IR sum      6 passed (2.09%)      6 passed (2.18%)
+                            2.03%)
+hold buffers                375 and 1,294         the same              the same
+power split                 pass                  pass                  pass
+timing ECO equivalence      \                     both levels           both levels
+timing ECO touch count      \                     140 (0.49%), 1        618 (2.17%), 14
+                                                  (0.002%)              (0.03%)
+way retirement equivalence  EQUIVALENT            EQUIVALENT            EQUIVALENT
+way retirement touch count  455 (1.60%)           454 (1.60%)           535 (1.88%)
+frozen netlist              equal to a synthesis  \                     \
+                            of ``27dd7ff``
+chain walk                  pass                  equal to the base     equal to the base
+hand-off views              68 files              68 files              68 files
+==========================  ====================  ====================  ====================
+
+Not run or not applicable: ``--record`` can't go with ``--release``, so the
+figures were recorded by the ``make signoff SIGNOFF_FLAGS=--record`` run of
+``a49df6f`` (run record *Way retirement ECO*, section make signoff). ``make
+plru-proof`` ran on the slice RTL of this release with the harness of
+``168f3fb``, which follows the RTL's new steered tree-bit wire, and passed
+(run record *Way retirement ECO*). ``make hold-agreement`` was not run on
+the patched layouts: it compares the flow's global-route stage, where the
+base flow's last hold repair ran, with sign-off, while the patch's hold
+repair ran on an extraction of the routed layout (eco/retire_repair.tcl). ASAP7 has no
+antenna rules and no LVS deck with device extraction, the DRC deck runs on
+sampled windows, and the SRAM and regfile views are typical only.
+
 Release 1.3
 ===========
 

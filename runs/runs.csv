@@ -75,3 +75,5 @@ signoff_slice_retire_bin1000,dir_slice,sign-off 1.0 GHz,10,7.64,0,9.31,0,0,4508.
 signoff_top_retire_base,dir_top,sign-off 900 MHz,10,104.4,0,7.8,0,0,6430.9,43648,make signoff with --record; SIGNOFF PASS; power 170.252 mW with the patched slices
 signoff_top_retire_eco940,dir_top,sign-off 940 MHz,10,67.5,0,7.8,0,0,6430.9,43648,make signoff with --record; SIGNOFF PASS; power 174.543 mW
 signoff_top_retire_bin1000,dir_top,sign-off 1.0 GHz,10,30.7,0,7.8,0,0,6430.9,43648,make signoff with --record; SIGNOFF PASS; power 181.335 mW; flat +4.8 / +7.0 ps
+release14_slice_base,dir_slice,release sign-off 900 MHz,10,13.74,0,9.16,0,0,4507.7,28652,make signoff from a clean checkout of 95849f9; SIGNOFF PASS under --release; way retirement patched; layouts byte for byte those of the --record run
+release14_top_bin1000,dir_top,release sign-off 1.0 GHz,10,30.75,0,7.76,0,0,6430.9,43648,make signoff from a clean checkout of 95849f9; SIGNOFF PASS under --release on all six runs; make signoff: every step passed

@@ -22,17 +22,16 @@ recall engine with its two regfiles and the recall queue and link logic
 
 ## Status
 
-Release 1.3 (commit `afaef2b`) is the released design. Main holds release
-1.4, the way retirement, which `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit `a49df6f` built and signed off: SIGNOFF PASS on
-all six runs, recorded in runs/signoff.csv, and every own check, proof,
-count and the chain walk passed. Its hand-off step read back every view of
-the base revision and then stopped at the manifest, on a quoting fault in
-the hand-off's make include, which commit `8cc98e3` mends; `make handoff`
-then ran again on the same build (run record *Way retirement ECO*, section
-make signoff). Release 1.4 is not declared yet: the six runs under the
-release bars (`--release`) and a `make signoff` that ends with every step
-passed are still to come.
+Release 1.4 (commit `95849f9`) is the released design. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt every
+layout, patched the way retirement into the slice of all three revisions,
+gave SIGNOFF PASS under the release bars on all six runs (slice 30, 30 and
+30 checks passed, top 30, 31 and 31), and ended with `make signoff: every
+step passed` in 2 h 9 min (run record *Release 1.4*). Its layouts are byte
+for byte those on which the figures below were recorded, and its hand-off
+manifests name `95849f9`. Nothing is open in signoff/pending. Later commits
+add the release's records, documents and the fix of the PLRU proof's
+harness (section What is closed and what is open).
 
 The way retirement lets firmware take ways of a slice out of service when
 memory test finds a hard defect in an SRAM, so that such a part still ships
@@ -60,8 +59,9 @@ patched slice. Release 1.3's layouts are rebuilt from the committed frozen
 slice netlist (frozen/dir_slice.v, equal to a synthesis of `27dd7ff` by
 `make frozen-check`), byte for byte as in release 1.3's release run.
 
-Release 1.3 stays buildable with `git checkout afaef2b` and `make signoff`;
-release 1.2 is `git checkout 947c9de`, release 1.1 `git checkout dd32e8f`.
+Release 1.3, without the way retirement, stays buildable with `git
+checkout afaef2b` and `make signoff`; release 1.2 is `git checkout
+947c9de`, release 1.1 `git checkout dd32e8f`.
 
 Missed and open:
 
@@ -79,8 +79,9 @@ Missed and open:
   (1.88%).
 
 Figures come from the `make signoff` run of commit `a49df6f`, with
-`--record`, unless the last column names another run, and they equal those
-recorded in runs/signoff.csv. Release 1.3's figure follows a figure that
+`--record`, unless the last column names another run; they equal those
+recorded in runs/signoff.csv, which the release run of `95849f9` found
+equal to its own. Release 1.3's figure follows a figure that
 the way retirement moved.
 
 | target | specification | 900 MHz base | 940 MHz ECO | 1.0 GHz ECO | run |
@@ -116,7 +117,7 @@ the way retirement moved.
 | gate-level simulation | every run from random starts | 24 of 24 items at each level (twelve runs) | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | the same | the same | sign-off `coverage` |
 | mutants caught | 85% of all, 70% of control | slice 97% and 100% (29 of 30, 20 of 20; the survivor proved equal by `make plru-proof`), top 100% and 95% (30 of 30, 19 of 20) | the same | the same | sign-off `mutants` |
-| hand-off views, each read back | every view | 68 files, 19 read-back checks pass (manifest of `8cc98e3`) | 68 files, 19 read-back checks pass | 68 files, 19 read-back checks pass | `make handoff` |
+| hand-off views, each read back | every view | 68 files, 19 read-back checks pass (release run, manifest of `95849f9`) | 68 files, 19 read-back checks pass | 68 files, 19 read-back checks pass | `make handoff` |
 
 ## What is closed and what is open
 
@@ -129,7 +130,7 @@ eleven), constraints by mode and revision, the flow from synthesis to GDS of
 both levels with the hold recovery, the 940 MHz ECO round and the 1.0 GHz
 round with their proofs and touch counts, the way retirement's patch of all
 three revisions with its proofs and counts (eco/), the whole sign-off of
-both levels of all three revisions with `--record`, the
+both levels of all three revisions under the release bars, the
 project's own checks (flat timing, clock insertion and skew, scan shift
 through every chain, the unknown-value check after reset, the level
 figures, the chain walk on the routed DEFs, the hold-buffer classes, the
@@ -137,10 +138,8 @@ power split, the hold agreement of the flow with sign-off), and the
 hand-off views of all three revisions (`make handoff`), each read back by a
 tool that would consume it.
 
-Open: nothing in signoff/pending. The six runs under the release bars and
-the declaration of release 1.4; the slice's power target of the hold
-recovery, missed by 0.09%; the proof of the surviving slice mutant on the
-changed RTL (section Status).
+Open: nothing in signoff/pending. The slice's power target of the hold
+recovery stays missed, by 0.09% with the way retirement (section Status).
 
 Weaknesses that stay:
 
