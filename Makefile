@@ -299,15 +299,16 @@ routed-pictures: $(SLICE)/final.odb $(TOP)/final.odb
 .PHONY: scan-shift xcheck unit
 CHECK_STAGE ?= 6_detail_place
 # The revision whose layouts the own checks read: base, or an ECO revision
-# (final only). The final layouts of each revision are those with the way
-# retirement (eco/retire.mk), whose top is release 1.3's.
+# (final only). The final layouts of each revision are those with the spare
+# cells (eco/spares.mk), on the way retirement's (eco/retire.mk).
 VARIANT ?= base
 LEVELS_base := $(BUILD)
 LEVELS_eco940 := $(BUILD)/eco940
 LEVELS_bin1000 := $(BUILD)/bin1000
 RETIRE := $(BUILD)/retire
 RETIRE_SYNTH := $(RETIRE)/synth
-CHECK_LEVELS := $(if $(filter final,$(CHECK_STAGE)),$(RETIRE)/$(VARIANT),$(LEVELS_$(VARIANT)))
+SPARES := $(BUILD)/spares
+CHECK_LEVELS := $(if $(filter final,$(CHECK_STAGE)),$(SPARES)/$(VARIANT),$(LEVELS_$(VARIANT)))
 CHECK_SLICE := $(CHECK_LEVELS)/dir_slice
 CHECK_TOP := $(CHECK_LEVELS)/dir_top
 scan-shift: $(CHECK_SLICE)/$(CHECK_STAGE).odb $(CHECK_TOP)/$(CHECK_STAGE).odb
@@ -374,6 +375,12 @@ scan-chains:
 	  --removed $(RETIRE)/$(revision)/dir_slice/reports/flops_removed.txt && \
 	python3 scripts/compare_chains.py $(LEVELS_$(revision))/dir_top/final.def $(RETIRE)/$(revision)/dir_top/final.def \
 	  $(LEVELS_$(revision))/dir_slice/final.def $(RETIRE)/$(revision)/dir_slice/final.def &&) true
+	$(foreach revision,$(REVISIONS),\
+	python3 scripts/def_chains.py $(SPARES)/$(revision)/dir_slice/final.def && \
+	python3 scripts/def_chains.py $(SPARES)/$(revision)/dir_top/final.def $(SPARES)/$(revision)/dir_slice/final.def && \
+	python3 scripts/compare_chains.py $(RETIRE)/$(revision)/dir_slice/final.def $(SPARES)/$(revision)/dir_slice/final.def && \
+	python3 scripts/compare_chains.py $(RETIRE)/$(revision)/dir_top/final.def $(SPARES)/$(revision)/dir_top/final.def \
+	  $(RETIRE)/$(revision)/dir_slice/final.def $(SPARES)/$(revision)/dir_slice/final.def &&) true
 
 drc-windows-test:
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/drc_windows/run.sh $(BUILD)/tests/drc_windows
@@ -398,6 +405,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/bin1000.mk
 include eco/retire.mk
+include eco/spares.mk
 include scripts/handoff.mk
 
 # ---------------------------------------------------------------- sign-off
@@ -406,7 +414,7 @@ include scripts/handoff.mk
 # proofs and counts, the chain walk, and the hand-off views. Every step runs, and the target
 # fails if any of them failed.
 SIGNOFF_OWN_CHECKS := scan-shift xcheck clock-insertion flat-timing level-figures hold-buffers power-split
-signoff: gds views-slice $(ECO_REVISIONS) retire
+signoff: gds views-slice $(ECO_REVISIONS) retire spares
 	@failed=""; \
 	for revision in $(REVISIONS); do \
 	  for level in dir_slice dir_top; do \
@@ -418,7 +426,9 @@ signoff: gds views-slice $(ECO_REVISIONS) retire
 	  done; \
 	done; \
 	for step in $(foreach revision,$(ECO_REVISIONS),equiv-$(revision) touched-$(revision)) \
-	    $(foreach revision,$(REVISIONS),equiv-retire-$(revision) touched-retire-$(revision)) frozen-check scan-chains handoff; do \
+	    $(foreach revision,$(REVISIONS),equiv-retire-$(revision) touched-retire-$(revision)) \
+	    $(foreach revision,$(REVISIONS),equiv-spares-$(revision) touched-spares-$(revision) spare-report-$(revision) \
+	      spare-lef-pins-$(revision)) frozen-check scan-chains handoff; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

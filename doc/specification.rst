@@ -1081,6 +1081,116 @@ DRC and LVS. With no way retired, latency and throughput are release
 1.3's. With ways 0 and 1 (one SRAM) retired in every slice, the workload's
 figures are reported and not judged.
 
+Spare cells
+-----------
+
+A functional fix or a timing repair found after the base layers are
+released must not need new base masks. Release 1.5 therefore adds a fabric
+of spare cells to both levels of ``base``, ``eco940`` and ``bin1000``, on
+release 1.4's routed layouts, so that such a change can be made in the
+metal and via layers alone. The function, the ports and the testbench stay
+release 1.4's.
+
+**Mix.** The spares sit in islands of fifteen cells, each island with the
+whole mix. The mix follows the fixes that we expect after a release:
+
+================================  ==========================  =====
+fix                               cells                       count
+================================  ==========================  =====
+gate added to a decode or an      ``NAND2x1``, ``NOR2x1``,    4
+enable                            ``AND2x2``, ``OR2x2``
+register's clear, term added to   ``AO21x1``, ``AOI22x1``     2
+a response field, select
+parity or check bit of a field    ``XOR2x1``                  1
+flop added on a path              ``SDFHx1``                  1
+buffer for slew                   ``BUFx4``                   1
+buffer for hold or a short net    ``BUFx2``                   2
+constant flipped, polarity        ``INVx1``                   2
+spare constants                   ``TIEHIx1``, ``TIELOx1``    2
+================================  ==========================  =====
+
+All are LVT, the level's base Vt, in which the flops and clock buffers are
+built; ``SDFHx1`` is the scan flop that both levels use. A fix that needs
+SLVT speed can still swap a spare's master to its SLVT twin, which has the
+same footprint, but that changes the Vt layer and is not metal-only. The
+island's ``TIELOx1`` ties every input of its other cells. The ``TIEHIx1``
+and the AND, OR and inverter cells give a constant of either polarity. An
+island is 106 sites wide in all (5.72 um) and covers 1.55 um2.
+
+**Amount.** The slice gets 40 islands (600 cells, 61.8 um2) and the top
+60 (900 cells, 92.7 um2), 1.37% and 1.44% of the level's standard-cell
+area. The spares count in the slice's utilization, which moves from
+54.59% to 54.88%, inside the window of 54% within a point. More islands
+would push the slice past 55%, and fewer would leave registers in the
+SRAM channels farther than the bound below.
+
+**Placement.** ``eco/spare_sites.py`` picks the sites of each level from
+the routed DEFs of all three revisions. A site is free when a fill or
+decap cell holds it in every revision, so the way retirement's repair,
+which placed cells differently in each slice, leaves only sites that all
+three share. Sites inside the soft blockages of the slice's channels,
+within the 2 um macro halo, or between two macros closer than 12 um (the
+top's centre channel) are not used. One island goes to the middle register
+of each unit. After that, each new island goes as close as it fits to the
+register that is then farthest from an island, until the level has its
+count. A register that no new island brings closer (one in a channel) is
+left where it is. Within an island the widest cells are placed first, each
+in the free run nearest the island's centre, within 4 um on either side
+and four rows up or down. The same islands, cell for cell, are then placed
+in all three revisions of the level.
+
+==========  =====================================================
+level       units that get the first islands
+==========  =====================================================
+slice       lookup and correction, pointer update and decision,
+            pseudo-LRU flops, configuration, counters, retired-way
+            mask, queues
+top         ingress and configuration, crossbars, recall engine and
+            its context, link logic, recall queue
+==========  =====================================================
+
+**Bound.** No register of either level may stand more than 24 um
+(Manhattan, centre to centre) from the centre of an island with the whole
+mix. A spare gate then drives at most about 30 um of wire to reach a
+register, about 10 ps at SS. ``make spare-report`` measures the distance
+of every register of each level and revision, gives the largest and the
+95th percentile per unit, and fails on a register out of reach, an island
+with a missing or wrong cell, a floating spare input or a loaded spare
+output.
+
+**Ties.** Inside an island, one net (``spare_NN_lo``, where ``NN`` is the
+island's number) joins the ``TIELOx1`` output to every input of the other
+cells: the flop's clock, data, scan input and scan enable as well. So no
+spare toggles, the flop is never clocked, and no clock tree sees it. The
+outputs stay unconnected, which keeps the spares off every functional net.
+Every spare is named ``spare_NN_KIND`` (for example ``spare_07_nand2``), so
+that scripts find them by name, and is placed FIRM, so that later placement
+steps leave it where it is.
+
+**Scan.** The spare flops stay out of the scan chains. Chain count,
+lengths, order and ports are those of release 1.4. The scan-shift check,
+the chain walk and the unknown-value check name the spare flops and pass.
+
+**Insertion.** ``make spares`` runs after the way retirement. On each
+routed layout it removes the fill and decap cells under the islands,
+places the spares, ties them, routes the tie nets incrementally, fills the
+rows again and streams the GDS. Nothing functional is added, removed,
+moved or resized, which ``make touched-spares`` counts against release
+1.4's layout of the level and revision. The insertion is a layout change
+of this release, not a timing-ECO round, and its counts stand beside the
+rounds'. Each level's netlist with its spares is proved equivalent to the
+RTL by ``make equiv-spares``.
+
+**Metal-only changes.** A later fix may change the metal and via layers
+(M1 to M9 and V1 to V9 of the kit's layer map). Every layer below the
+first routing metal stays as drawn: wells, fins, gates, gate cut, active,
+implants, local interconnect (LIG, LISD), V0, the Vt layers and the cell
+boundary. ``make metal-only-check`` compares two layouts of one level and
+revision. It fails if any instance (fill, decap and tap cells included) is
+added, removed, moved, flipped or has another master, or if the XOR of any
+base layer of the flattened GDS is not empty, and it lists the metal and
+via layers that changed.
+
 Verification
 ------------
 

@@ -46,7 +46,7 @@ block = args.defs[2:] or [None, None]
 results = []
 for path, block_path in ((base, block[0]), (eco, block[-1])):
     block_chains = def_chains.chains_of(block_path)[0] if block_path else None
-    chains, _, errors = def_chains.chains_of(path, block_chains)
+    chains, _, errors, _ = def_chains.chains_of(path, block_chains)
     masters = def_chains.read_def(path)[0]
     if errors:
         sys.exit("FAIL %s: %s" % (path, errors))

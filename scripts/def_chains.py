@@ -143,9 +143,20 @@ def chains_of(path, block_chains=None):
     if len(set(on_chains)) != len(on_chains):
         errors.append("a flop stands on two chains")
     missing = set(scan_flops) - set(on_chains)
+    # Spare flops stay off the chains, with every input on their island's tie net
+    spares = sorted(name for name in missing if tied_spare(name, pin_net))
+    missing -= set(spares)
     if missing:
         errors.append("%d of %d scan flops on no chain, e.g. %s" % (len(missing), len(scan_flops), sorted(missing)[0]))
-    return result, len(scan_flops), errors
+    return result, len(scan_flops), errors, spares
+
+
+def tied_spare(name, pin_net):
+    match = re.match(r"spare_(\d+)_", name)
+    if not match:
+        return False
+    tie = "spare_%s_lo" % match.group(1)
+    return all(pin_net.get((name, pin)) == tie for pin in ("CLK", "D", "SI", "SE")) and (name, "QN") not in pin_net
 
 
 def main():
@@ -154,11 +165,11 @@ def main():
     block = None
     failed = False
     if len(sys.argv) == 3:
-        block, _, block_errors = chains_of(sys.argv[2])
+        block, _, block_errors, _ = chains_of(sys.argv[2])
         for error in block_errors:
             print("FAIL block %s" % error)
             failed = True
-    chains, scan_flops, errors = chains_of(sys.argv[1], block)
+    chains, scan_flops, errors, spares = chains_of(sys.argv[1], block)
     for index in sorted(chains, key=int):
         chain = chains[index]
         parity = "inverting" if chain["inversions"] % 2 else "non-inverting"
@@ -169,6 +180,8 @@ def main():
         print("FAIL %s" % error)
         failed = True
     print("scan flops in the DEF: %d, on chains: %d" % (scan_flops, sum(len(c["own"]) for c in chains.values())))
+    if spares:
+        print("spare flops off the chains, tied: %d (%s)" % (len(spares), " ".join(spares)))
     print("def_chains: %s" % ("FAIL" if failed or not chains else "pass"))
     sys.exit(1 if failed or not chains else 0)
 

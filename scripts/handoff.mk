@@ -21,15 +21,15 @@ HANDOFF_SLACK_TOLERANCE := 2.0
 HANDOFF_NO_LAYOUT := fakeram_* fakeregfile_*
 
 # Inputs of each revision
-handoff_build.base := $(RETIRE)/base
-handoff_build.eco940 := $(RETIRE)/eco940
-handoff_build.bin1000 := $(RETIRE)/bin1000
+handoff_build.base := $(SPARES)/base
+handoff_build.eco940 := $(SPARES)/eco940
+handoff_build.bin1000 := $(SPARES)/bin1000
 handoff_func.base := func
 handoff_func.eco940 := func940
 handoff_func.bin1000 := func1000
-handoff_stage.base := way retirement ECO on the final stage of the layout flow
-handoff_stage.eco940 := way retirement ECO on the final round of the timing ECO
-handoff_stage.bin1000 := way retirement ECO on round 2 of the timing ECO
+handoff_stage.base := spare cells on the way retirement ECO of the final stage of the layout flow
+handoff_stage.eco940 := spare cells on the way retirement ECO of the final round of the timing ECO
+handoff_stage.bin1000 := spare cells on the way retirement ECO of round 2 of the timing ECO
 
 handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(handoff_build.$(1))/$(level)/final.odb \
 	$(handoff_build.$(1))/$(level)/final.gds) $(handoff_build.$(1))/dir_slice/views/dir_slice.lef \

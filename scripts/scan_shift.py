@@ -329,6 +329,14 @@ class Level:
         return {"length": length, "parity": parity, "clocks": clocks, "source": source,
                 "flops": flops, "blocks": blocks, "problems": problems}
 
+    def tied_spare(self, flop):
+        match = re.match(r"spare_(\d+)_", flop)
+        if not match:
+            return False
+        tie = f"spare_{match.group(1)}_lo"
+        return all(self.pin_net(flop, pin) == tie for pin in ("CLK", "D", "SI", "SE")) \
+            and self.pin_net(flop, "QN") is None
+
     def check(self):
         scan_out = self.module.bits("scan_out") if "scan_out" in self.module.ports else []
         if not scan_out or "scan_in" not in self.module.ports:
@@ -343,6 +351,9 @@ class Level:
                 on_chain.setdefault(flop, []).append(index)
         state = [instance for instance, (cell, _) in self.cells.items() if STATE_CELL.match(base_cell(cell))]
         self.off_chain = [flop for flop in state if flop not in on_chain]
+        # Spare flops stay off the chains, with every input on their island's tie net
+        self.spares = [flop for flop in self.off_chain if self.tied_spare(flop)]
+        self.off_chain = [flop for flop in self.off_chain if flop not in self.spares]
         self.twice = [flop for flop, chains in on_chain.items() if len(chains) > 1]
         self.state_count = len(state)
         self.clock_ports = sorted({clock for chain in self.chains.values() for clock in chain["clocks"]
@@ -541,7 +552,11 @@ def main():
                   f"{len(level.twice)} on two ({shown})")
         else:
             passed += 1
-            print(f"pass {name} coverage: every one of {level.state_count} flops on exactly one chain")
+            spares = f", {len(level.spares)} tied spare flops off the chains" if level.spares else ""
+            print(f"pass {name} coverage: every one of {level.state_count - len(level.spares)} flops on exactly "
+                  f"one chain{spares}")
+            if level.spares:
+                print(f"  spare flops of {name}: {' '.join(level.spares)}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

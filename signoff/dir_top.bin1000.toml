@@ -13,7 +13,8 @@ max = 1.000
 [frozen]
 start = "build/dir_top/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "only sizes, Vt swaps and buffers may change in the ECO rounds"
+except = ["spare_*"]
+reason = "only sizes, Vt swaps and buffers may change in the ECO rounds; the spare islands add flops whose clock is tied low, on no tree"
 
 # Power at the revision's period
 [power]
@@ -23,8 +24,8 @@ workload = "test=workload +period_ns=1.000"
 # the GDS holds the slice with the way retirement
 [files]
 synth = "build/dir_top/synth/dir_top.v"
-def = "build/retire/bin1000/dir_top/final.def"
-gds = "build/retire/bin1000/dir_top/final.gds"
+def = "build/spares/bin1000/dir_top/final.def"
+gds = "build/spares/bin1000/dir_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -32,6 +33,6 @@ sdc = ["constraints/dir_top.func1000.sdc"]
 
 [[macro]]
 name = "dir_slice"
-lef = "build/retire/bin1000/dir_slice/views/dir_slice.lef"
-gds = "build/retire/bin1000/dir_slice/final.gds"
-lib = { slow = "build/retire/bin1000/dir_slice/views/dir_slice_SS.lib", typical = "build/retire/bin1000/dir_slice/views/dir_slice_TT.lib", fast = "build/retire/bin1000/dir_slice/views/dir_slice_FF.lib" }
+lef = "build/spares/bin1000/dir_slice/views/dir_slice.lef"
+gds = "build/spares/bin1000/dir_slice/final.gds"
+lib = { slow = "build/spares/bin1000/dir_slice/views/dir_slice_SS.lib", typical = "build/spares/bin1000/dir_slice/views/dir_slice_TT.lib", fast = "build/spares/bin1000/dir_slice/views/dir_slice_FF.lib" }

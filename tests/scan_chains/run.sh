@@ -22,6 +22,8 @@ expect() {
 
 expect pass walk 'chain 0: 2 flops' python3 scripts/def_chains.py $here/chain.def
 expect fail walk_broken 'on no chain' python3 scripts/def_chains.py $here/broken.def
+expect pass walk_spare 'spare flops off the chains, tied: 1 (spare_00_flop)' python3 scripts/def_chains.py $here/spare.def
+expect fail walk_spare_untied 'on no chain' python3 scripts/def_chains.py $here/spare_loose.def
 expect pass compare 'compare_chains: pass' python3 scripts/compare_chains.py $here/chain.def $here/chain.def
 expect fail compare_resized 'chains differ' python3 scripts/compare_chains.py $here/chain.def $here/resized.def
 expect pass compare_listed 'compare_chains: pass' python3 scripts/compare_chains.py $here/chain.def $here/added.def \

@@ -79,6 +79,36 @@ run slice_netlist pass xcheck_slice "$build/netlist/dir_slice_rvt.v" "$root/mode
   "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$cells/empty.v" "$benches/xcheck_slice.sv"
 
+# Spare flops
+# They are never clocked, so they stay unknown. Each must drive nothing, and a
+# copy in which one drives a net must be caught.
+spare_flops() {
+  python3 - "$1" <<'END'
+import re, sys
+text = open(sys.argv[1]).read()
+flops = re.findall(r"\bSDFH\w+\s+(spare_\d+_flop)\s*\((.*?)\);", text, re.S)
+loaded = [name for name, pins in flops if re.search(r"\.QN\s*\(\s*\S", pins)]
+if loaded:
+    print(f"spare flops driving a net: {' '.join(loaded)}")
+    sys.exit(1)
+print(f"{len(flops)} spare flops, unknown by design, drive nothing: {' '.join(name for name, _ in flops)}")
+END
+}
+if output=$(spare_flops "$build/netlist/dir_slice_placed.v"); then
+  pass "slice_netlist spares: $output"
+else
+  fail "slice_netlist spares: $output"
+fi
+printf '%s\n' 'module spare_fault (output q);' ' wire spare_00_lo;' \
+  ' TIELOx1_ASAP7_75t_L spare_00_tielo (.L(spare_00_lo));' \
+  ' SDFHx1_ASAP7_75t_L spare_00_flop (.CLK(spare_00_lo), .D(spare_00_lo), .SE(spare_00_lo), .SI(spare_00_lo),' \
+  '    .QN(q));' 'endmodule' > "$build/netlist/spare_fault.v"
+if output=$(spare_flops "$build/netlist/spare_fault.v"); then
+  fail "spare fault was not caught: $output"
+else
+  pass "spare fault fails as it must: $output"
+fi
+
 # Seeded fault
 # A copy of the slice without the reset of req_held must be caught: the
 # held flag stays unknown, and so does req_ready once the sweep ends.

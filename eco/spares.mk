@@ -1,0 +1,140 @@
+# Spare-cell islands in both levels of every revision, on release 1.4's
+# routed layouts (eco/retire.mk), included by the Makefile.
+
+SPARE_ISLANDS_dir_slice := 40
+SPARE_ISLANDS_dir_top := 60
+# Farthest that a register may stand from the centre of a full island, um
+SPARE_BOUND_UM := 24
+SPARE_TOP_SDC_base := constraints/dir_top.func.sdc
+SPARE_TOP_SDC_eco940 := constraints/dir_top.func940.sdc
+SPARE_TOP_SDC_bin1000 := constraints/dir_top.func1000.sdc
+
+# Islands of each level, at sites that are free in every revision
+$(SPARES)/sites/dir_slice.tcl: $(foreach revision,$(REVISIONS),$(RETIRE)/$(revision)/dir_slice/final.odb) eco/spare_sites.py
+	@mkdir -p $(@D)
+	python3 eco/spare_sites.py --level dir_slice --islands $(SPARE_ISLANDS_dir_slice) \
+	  $(foreach revision,$(REVISIONS),--def $(RETIRE)/$(revision)/dir_slice/final.def) \
+	  $(foreach lef,$(CELL_LEFS) $(SLICE_MACRO_LEFS),--lef $(lef)) --tcl $@ --report $(@D)/dir_slice.txt
+
+$(SPARES)/sites/dir_top.tcl: $(foreach revision,$(REVISIONS),$(RETIRE)/$(revision)/dir_top/final.def \
+		$(RETIRE)/$(revision)/dir_slice/views/dir_slice.lef) eco/spare_sites.py
+	@mkdir -p $(@D)
+	python3 eco/spare_sites.py --level dir_top --islands $(SPARE_ISLANDS_dir_top) \
+	  $(foreach revision,$(REVISIONS),--def $(RETIRE)/$(revision)/dir_top/final.def) \
+	  $(foreach lef,$(CELL_LEFS) $(TOP_MACRO_LEFS) $(RETIRE)/base/dir_slice/views/dir_slice.lef,--lef $(lef)) \
+	  --tcl $@ --report $(@D)/dir_top.txt
+
+# One revision: $(1) revision
+define spare_revision
+SPARE_SLICE_ENV_$(1) = $$(SLICE_ROUTE_ENV) SDC_FILE=$$(RETIRE_SDC_$(1)) REPORTS=$(SPARES)/$(1)/dir_slice/reports
+SPARE_SLICE_FLOW_$(1) := flow/load.tcl flow/settings/dir_slice.tcl $$(RETIRE_SDC_$(1)) $(SLICE_SDC) \
+	$(SPARES)/sites/dir_slice.tcl
+$(SPARES)/$(1)/dir_slice/stamps/1_spares.sha: $(SPARES)/sites/dir_slice.tcl
+$$(eval $$(call layout_stage,$(SPARES)/$(1)/dir_slice,1_spares,eco/spares.tcl,$(RETIRE)/$(1)/dir_slice/final.odb,\
+	$$(SPARE_SLICE_ENV_$(1)) SPARE_SITES=$(SPARES)/sites/dir_slice.tcl,SPARE_SLICE_FLOW_$(1)))
+$$(eval $$(call layout_stage,$(SPARES)/$(1)/dir_slice,final,eco/spares_final.tcl,$(SPARES)/$(1)/dir_slice/1_spares.odb,\
+	$$(SPARE_SLICE_ENV_$(1)),SPARE_SLICE_FLOW_$(1)))
+
+$(SPARES)/$(1)/dir_slice/final.gds: $(SPARES)/$(1)/dir_slice/final.odb flow/stream_gds.py
+	$$(call stream,$(SPARES)/$(1)/dir_slice/final.def,$$@,$(SLICE_MACRO_LEFS),,$(SPARES)/$(1)/dir_slice/logs/gds.log)
+
+# Views for the top, one corner a session, from the revision's SDC
+$(SPARES)/$(1)/dir_slice/views/dir_slice.lef: $(SPARES)/$(1)/dir_slice/final.odb flow/slice_views.tcl
+	@mkdir -p $$(@D)
+	$$(SLICE_LAYOUT_ENV) SDC_FILE=$$(RETIRE_SDC_$(1)) REPORTS=$(SPARES)/$(1)/dir_slice/reports \
+	INPUT_DB=$$< OUTPUT_DB=$$(@D)/views.odb VIEW=lef VIEWS=$$(@D) SDC_NO_DRIVERS=1 CLOCK_TREE_BUILT=1 \
+	$$(call layout,flow/slice_views.tcl,$(SPARES)/$(1)/dir_slice/logs/views_lef.log)
+
+$(SPARES)/$(1)/dir_slice/views/dir_slice_%.lib: $(SPARES)/$(1)/dir_slice/final.odb flow/slice_views.tcl
+	@mkdir -p $$(@D)
+	$$(SLICE_LAYOUT_ENV) SDC_FILE=$$(RETIRE_SDC_$(1)) REPORTS=$(SPARES)/$(1)/dir_slice/reports \
+	INPUT_DB=$$< OUTPUT_DB=$$(@D)/views_$$*.odb VIEW=$$* VIEWS=$$(@D) SDC_NO_DRIVERS=1 CLOCK_TREE_BUILT=1 \
+	SLOW_LIBS="$$(call corner_libs,$$*)" \
+	$$(call layout,flow/slice_views.tcl,$(SPARES)/$(1)/dir_slice/logs/views_$$*.log)
+
+# The top on its release 1.3 layout, timed with the slice's new views
+SPARE_VIEWS_$(1) := $(SPARES)/$(1)/dir_slice/views
+SPARE_TOP_ENV_$(1) = DESIGN=dir_top SETTINGS=flow/settings/dir_top.tcl \
+	SDC_FILE=$$(SPARE_TOP_SDC_$(1)) SDC_SCAN_FREE=1 \
+	MACRO_LEFS="$(TOP_MACRO_LEFS) $$(SPARE_VIEWS_$(1))/dir_slice.lef" \
+	MACRO_LIBS="$(TOP_MACRO_LIBS) $$(SPARE_VIEWS_$(1))/dir_slice_SS.lib" \
+	FAST_MACRO_LIBS="$(TOP_MACRO_LIBS) $$(SPARE_VIEWS_$(1))/dir_slice_FF.lib" \
+	CORNERS="slow fast" CLOCK_TREE_BUILT=1 REPORTS=$(SPARES)/$(1)/dir_top/reports
+SPARE_TOP_FLOW_$(1) := flow/load.tcl flow/settings/dir_top.tcl $$(SPARE_TOP_SDC_$(1)) $(TOP_SDC) \
+	$(SPARES)/sites/dir_top.tcl $$(SPARE_VIEWS_$(1))/dir_slice.lef \
+	$$(SPARE_VIEWS_$(1))/dir_slice_SS.lib $$(SPARE_VIEWS_$(1))/dir_slice_FF.lib
+$(SPARES)/$(1)/dir_top/stamps/1_spares.sha: $(SPARES)/sites/dir_top.tcl $$(SPARE_VIEWS_$(1))/dir_slice.lef \
+	$$(SPARE_VIEWS_$(1))/dir_slice_SS.lib $$(SPARE_VIEWS_$(1))/dir_slice_FF.lib
+$$(eval $$(call layout_stage,$(SPARES)/$(1)/dir_top,1_spares,eco/spares.tcl,$(RETIRE)/$(1)/dir_top/final.odb,\
+	$$(SPARE_TOP_ENV_$(1)) SPARE_SITES=$(SPARES)/sites/dir_top.tcl,SPARE_TOP_FLOW_$(1)))
+$$(eval $$(call layout_stage,$(SPARES)/$(1)/dir_top,final,eco/spares_final.tcl,$(SPARES)/$(1)/dir_top/1_spares.odb,\
+	$$(SPARE_TOP_ENV_$(1)),SPARE_TOP_FLOW_$(1)))
+
+$(SPARES)/$(1)/dir_top/final.gds: $(SPARES)/$(1)/dir_top/final.odb $(SPARES)/$(1)/dir_slice/final.gds \
+		$$(SPARE_VIEWS_$(1))/dir_slice.lef flow/stream_gds.py
+	$$(call stream,$(SPARES)/$(1)/dir_top/final.def,$$@,$(TOP_MACRO_LEFS) $$(SPARE_VIEWS_$(1))/dir_slice.lef,\
+	  $(SPARES)/$(1)/dir_slice/final.gds,$(SPARES)/$(1)/dir_top/logs/gds.log)
+
+# Each level's netlist with its spares against the RTL
+$(SPARES)/$(1)/dir_slice/equiv/pass: $(SPARES)/$(1)/dir_slice/final.odb
+	$$(call equivalence,$(SPARES)/$(1)/dir_slice/equiv,dir_slice,$(SLICE_RTL),WAYS=$(WAYS),$$<,,core_clk,$(SLICE_MACRO_LIBS))
+	touch $$@
+
+$(SPARES)/$(1)/dir_top/equiv/pass: $(SPARES)/$(1)/dir_top/final.odb
+	$$(call equivalence,$(SPARES)/$(1)/dir_top/equiv,dir_top,$(ECO_TOP_OWN_RTL),,$$<,$(TOP)/synth/stages,core_clk link_clk,\
+	  $(TOP_MACRO_LIBS) $$(abspath $$(SPARE_VIEWS_$(1))/dir_slice_SS.lib))
+	touch $$@
+
+# The slice's pins as the top sees them, against release 1.4's abstract
+spare-lef-pins-$(1): $$(SPARE_VIEWS_$(1))/dir_slice.lef
+	awk '/^ *PIN /,/^ *END /' $(RETIRE)/$(1)/dir_slice/views/dir_slice.lef > $(SPARES)/$(1)/dir_slice/reports/pins_before.lef
+	awk '/^ *PIN /,/^ *END /' $$< > $(SPARES)/$(1)/dir_slice/reports/pins_after.lef
+	test -s $(SPARES)/$(1)/dir_slice/reports/pins_before.lef
+	cmp $(SPARES)/$(1)/dir_slice/reports/pins_before.lef $(SPARES)/$(1)/dir_slice/reports/pins_after.lef
+	@echo "spare-lef-pins-$(1): $$$$(grep -c '^ *PIN ' $$<) pins, unchanged"
+
+.PHONY: spares-$(1) equiv-spares-$(1) touched-spares-$(1) spare-report-$(1) views-spares-$(1) spare-lef-pins-$(1)
+views-spares-$(1): $$(SPARE_VIEWS_$(1))/dir_slice.lef $(foreach corner,SS TT FF,$$(SPARE_VIEWS_$(1))/dir_slice_$(corner).lib)
+spares-$(1): $(SPARES)/$(1)/dir_slice/final.gds $(SPARES)/$(1)/dir_top/final.gds views-spares-$(1)
+equiv-spares-$(1): $(SPARES)/$(1)/dir_slice/equiv/pass $(SPARES)/$(1)/dir_top/equiv/pass
+
+# What the insertion changed against release 1.4's layouts of the revision
+touched-spares-$(1): $(SPARES)/$(1)/dir_slice/final.odb $(SPARES)/$(1)/dir_top/final.odb
+	python3 scripts/spare_touched.py $(RETIRE)/$(1)/dir_slice/final.def $(SPARES)/$(1)/dir_slice/final.def \
+	  --report $(SPARES)/$(1)/dir_slice/reports/touched.txt
+	python3 scripts/spare_touched.py $(RETIRE)/$(1)/dir_top/final.def $(SPARES)/$(1)/dir_top/final.def \
+	  --report $(SPARES)/$(1)/dir_top/reports/touched.txt
+
+spare-report-$(1): $(SPARES)/$(1)/dir_slice/final.odb $(SPARES)/$(1)/dir_top/final.odb
+	python3 scripts/spare_report.py $(SPARES)/$(1)/dir_slice/final.def --units dir_slice --bound-um $(SPARE_BOUND_UM) \
+	  --report $(SPARES)/$(1)/dir_slice/reports/spares.txt
+	python3 scripts/spare_report.py $(SPARES)/$(1)/dir_top/final.def --units dir_top --bound-um $(SPARE_BOUND_UM) \
+	  --report $(SPARES)/$(1)/dir_top/reports/spares.txt
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call spare_revision,$(revision))))
+
+.PHONY: spares equiv-spares touched-spares spare-report
+spares: $(foreach revision,$(REVISIONS),spares-$(revision))
+equiv-spares: $(foreach revision,$(REVISIONS),equiv-spares-$(revision))
+touched-spares: $(foreach revision,$(REVISIONS),touched-spares-$(revision))
+spare-report: $(foreach revision,$(REVISIONS),spare-report-$(revision))
+
+# Trial of a metal-only change on a scratch copy of the 1.0 GHz slice with
+# its spares, recorded and not shipped
+TRIAL := $(BUILD)/trial/bin1000/dir_slice
+TRIAL_ENV = $(SPARE_SLICE_ENV_bin1000) REPORTS=$(TRIAL)/reports
+TRIAL_FLOW := $(SPARE_SLICE_FLOW_bin1000)
+$(eval $(call layout_stage,$(TRIAL),1_metal,eco/metal_trial.tcl,$(SPARES)/bin1000/dir_slice/final.odb,\
+	$(TRIAL_ENV) TRIAL_REACH_UM=$(SPARE_BOUND_UM),TRIAL_FLOW))
+$(eval $(call layout_stage,$(TRIAL),final,eco/spares_final.tcl,$(TRIAL)/1_metal.odb,$(TRIAL_ENV),TRIAL_FLOW))
+
+$(TRIAL)/final.gds: $(TRIAL)/final.odb flow/stream_gds.py
+	$(call stream,$(TRIAL)/final.def,$@,$(SLICE_MACRO_LEFS),,$(TRIAL)/logs/gds.log)
+
+$(TRIAL)/equiv/pass: $(TRIAL)/final.odb
+	$(call equivalence,$(TRIAL)/equiv,dir_slice,$(SLICE_RTL),WAYS=$(WAYS),$<,,core_clk,$(SLICE_MACRO_LIBS))
+	touch $@
+
+.PHONY: metal-trial
+metal-trial: $(TRIAL)/final.gds $(TRIAL)/equiv/pass
