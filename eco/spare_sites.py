@@ -39,9 +39,9 @@ UNITS = {
         ("pseudo-LRU", r"u_plru"),
         ("retired-way mask", r"retired"),
         ("counters", r"corrected_count|uncorrectable_count|place_count|s2_corrected_errors|s2_uncorrectable_errors"),
-        ("configuration", r"init_|inject_"),
-        ("lookup and correction", r"s0_|s1_|req_word|req_source|s2_raw"),
-        ("pointer update and decision", r"s2_|cpl_word|write_slot|u_reservation|u_pool|deferred"),
+        ("configuration", r"init_|inject_|reset_n"),
+        ("lookup and correction", r"s0_|s1_|req_|s2_raw"),
+        ("pointer update and decision", r"s2_|cpl_|write_slot|u_reservation|u_pool|deferred"),
         ("queues", r"u_rcl_queue|u_def_queue|u_rsp_queue"),
     ],
     "dir_top": [

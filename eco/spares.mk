@@ -138,3 +138,37 @@ $(TRIAL)/equiv/pass: $(TRIAL)/final.odb
 
 .PHONY: metal-trial
 metal-trial: $(TRIAL)/final.gds $(TRIAL)/equiv/pass
+
+# The trial against the 1.0 GHz slice with its spares, unless told two other
+# layouts of one level and revision
+METAL_BEFORE ?= $(SPARES)/bin1000/dir_slice
+METAL_AFTER ?= $(TRIAL)
+.PHONY: metal-only-check metal-only-test spare-tests spare-pictures trial-timing
+metal-only-check: $(METAL_BEFORE)/final.gds $(METAL_AFTER)/final.gds
+	@mkdir -p $(METAL_AFTER)/reports
+	$(KLAYOUT_PYTHON) scripts/metal_only.py --before-def $(METAL_BEFORE)/final.def --before-gds $(METAL_BEFORE)/final.gds \
+	  --after-def $(METAL_AFTER)/final.def --after-gds $(METAL_AFTER)/final.gds --report $(METAL_AFTER)/reports/metal_only.txt
+
+# The check on a moved cell, a changed master, a removed filler and broken inputs
+metal-only-test: $(SPARES)/bin1000/dir_slice/final.gds
+	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/metal_only/run.sh $(BUILD)/tests/metal_only \
+	  $(SPARES)/bin1000/dir_slice/final.def $(SPARES)/bin1000/dir_slice/final.gds
+
+# The report, count and picture scripts on each level's base layout and on faults put into copies
+spare-tests: $(SPARES)/base/dir_slice/final.gds $(SPARES)/base/dir_top/final.gds
+	SPARE_BOUND_UM=$(SPARE_BOUND_UM) bash tests/spares/run.sh $(BUILD)/tests/spares_slice \
+	  $(SPARES)/base/dir_slice/final.def $(RETIRE)/base/dir_slice/final.def
+	SPARE_BOUND_UM=$(SPARE_BOUND_UM) bash tests/spares/run.sh $(BUILD)/tests/spares_top \
+	  $(SPARES)/base/dir_top/final.def $(RETIRE)/base/dir_top/final.def
+
+# Islands of each level, for the run record
+spare-pictures: $(SPARES)/bin1000/dir_slice/final.gds $(SPARES)/bin1000/dir_top/final.gds
+	klayout -zz -r scripts/spare_picture.py -rd gds=$(SPARES)/bin1000/dir_slice/final.gds \
+	  -rd layout_def=$(SPARES)/bin1000/dir_slice/final.def -rd out=runs/dir_slice_spares.png -rd width=900
+	klayout -zz -r scripts/spare_picture.py -rd gds=$(SPARES)/bin1000/dir_top/final.gds \
+	  -rd layout_def=$(SPARES)/bin1000/dir_top/final.def -rd out=runs/dir_top_spares.png -rd width=900
+
+# Sign-off's timing and frozen checks of the trial, in a folder of their own
+trial-timing: $(TRIAL)/final.gds
+	$(SIGNOFF) run signoff/dir_slice.toml -D variant=trial -j $(SIGNOFF_JOBS) --only timing,frozen \
+	  --out $(BUILD)/signoff/dir_slice-trial
