@@ -411,7 +411,8 @@ include scripts/handoff.mk
 # ---------------------------------------------------------------- sign-off
 # Both levels of every revision to GDS, the whole sign-off of each level, one
 # at a time, then the project's own checks on the routed layouts, the ECOs'
-# proofs and counts, the chain walk, and the hand-off views. Every step runs, and the target
+# proofs and counts, the spare islands' report, counts and pins, the trial of
+# a metal-only change, the chain walk, and the hand-off views. Every step runs, and the target
 # fails if any of them failed.
 SIGNOFF_OWN_CHECKS := scan-shift xcheck clock-insertion flat-timing level-figures hold-buffers power-split
 signoff: gds views-slice $(ECO_REVISIONS) retire spares
@@ -428,7 +429,9 @@ signoff: gds views-slice $(ECO_REVISIONS) retire spares
 	for step in $(foreach revision,$(ECO_REVISIONS),equiv-$(revision) touched-$(revision)) \
 	    $(foreach revision,$(REVISIONS),equiv-retire-$(revision) touched-retire-$(revision)) \
 	    $(foreach revision,$(REVISIONS),equiv-spares-$(revision) touched-spares-$(revision) spare-report-$(revision) \
-	      spare-lef-pins-$(revision)) frozen-check scan-chains handoff; do \
+	      spare-lef-pins-$(revision)) spare-tests \
+	    $(if $(filter bin1000,$(REVISIONS)),metal-trial metal-only-check metal-only-test trial-timing) \
+	    frozen-check scan-chains handoff; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -846,6 +846,69 @@ sooner than one shift period after the ``core_clk`` edge that launched the
 change meets it with 4.6 ns to spare. The capture cycle has been timed but
 not simulated, and no test patterns have been generated.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.5 both levels of every revision carry islands of spare
+cells, so that a fix found after the base layers are released can be made
+in the metal and via layers alone (*Specification of the sparse coherence
+directory*, section Spare cells). The islands stand at the same sites in all
+three revisions of a level, so one metal fix can be drawn once for a level
+and applied to each revision's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - cells
+     - area
+     - farthest register from a full island
+   * - ``dir_slice``
+     - 40, numbered 00 to 39
+     - 600
+     - 61.8 um2 (1.37% of the cells)
+     - 20.8 um, 95% within 14.4 um
+   * - ``dir_top``
+     - 60, numbered 00 to 59
+     - 900
+     - 92.7 um2 (1.44% of the cells)
+     - 16.5 um, 95% within 13.8 um
+
+Every island holds the same fifteen LVT cells: ``SDFHx1``, ``XOR2x1``,
+``AOI22x1``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+``AO21x1``, two ``BUFx2``, two ``INVx1``, ``TIELOx1`` and ``TIEHIx1``.
+Instance names are ``spare_NN_KIND``, with ``NN`` the island and ``KIND``
+one of ``flop``, ``xor2``, ``aoi22``, ``bufx4``, ``nand2``, ``nor2``,
+``and2``, ``or2``, ``ao21``, ``buf0``, ``buf1``, ``inv0``, ``inv1``,
+``tielo`` and ``tiehi``. The island's net ``spare_NN_lo`` joins the
+``TIELOx1`` output to every input of the other cells, the flop's ``CLK``,
+``D``, ``SI`` and ``SE`` included. Outputs are unconnected. The spares are
+placed FIRM. The islands' sites and centres are listed in
+``build/spares/sites/LEVEL.tcl`` and ``LEVEL.txt``, which ``make spares``
+writes, and the hand-off DEF holds them.
+
+The spare flops are on no scan chain and no clock tree. The chains, their
+ports, lengths and order are release 1.4's, and the hand-off netlist names
+the spare flops beside the chain flops, so a test program that takes its
+chains from the netlist must walk them from ``scan_in`` (the spare flops'
+``SI`` is tied low). The slice's abstract and pins are unchanged. The
+spares draw leakage only. The decap that gave way to them is 62.8 um2 of
+the slice's 8,242 um2 and 94.7 um2 of the top's 9,781 um2.
+
+A metal-only fix is made on the routed database of the revision: disconnect
+the spare inputs that it uses from their tie net, connect them and the
+spare outputs to the nets of the fix, destroy the wires of every changed net,
+route those nets incrementally, and stream the GDS, with no placement step
+and no fill step. ``eco/metal_trial.tcl`` is an example that keeps the
+function. ``make metal-only-check METAL_BEFORE=DIR METAL_AFTER=DIR``
+compares two layouts of one level and revision (each folder holding
+``final.def`` and ``final.gds``). It fails on any instance added, removed,
+moved, flipped or with another master, fill, decap and taps included, or on
+any difference in the layers below M1 of the flattened GDS, and it lists the
+metal and via layers that changed. The trial on the 1.0 GHz slice is in the
+run record *Spare cells*.
+
 Power
 -----
 

@@ -22,7 +22,12 @@ recall engine with its two regfiles and the recall queue and link logic
 
 ## Status
 
-Release 1.4 (commit `95849f9`) is the released design. `make signoff
+Release 1.4 (commit `95849f9`) is the released design. Main adds the
+spare-cell islands of release 1.5 (the specification, section Spare cells)
+to both levels of all three revisions, which are not yet signed off as a
+release; until then the figures below are release 1.4's.
+
+Release 1.4's `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit rebuilt every
 layout, patched the way retirement into the slice of all three revisions,
 gave SIGNOFF PASS under the release bars on all six runs (slice 30, 30 and
