@@ -93,6 +93,7 @@ foreach net [$block getNets] {
   if {$worst < 150} continue
   set wide $net
   set wide_loads $loads
+  set wide_worst $worst
   set wide_spare $spare
 }
 if {$wide eq ""} {
@@ -112,6 +113,7 @@ foreach inst [$block getInsts] {
   if {[distance $inst $spare] > $reach} continue
   set short $pin
   set short_slack $slack
+  set short_setup [pin_slack $pin max]
   set short_spare $spare
 }
 if {$short eq ""} {
@@ -134,6 +136,7 @@ reconnect [$wide_spare findITerm A] $wide
 foreach load $moved {
   reconnect $load $split
 }
+puts [format "TRIAL split %s: worst setup slack of its loads %.1f ps before" [$wide getName] $wide_worst]
 puts [format "TRIAL split %s: %d loads, %d behind %s at %.1f um from the driver" [$wide getName] \
   [llength $wide_loads] [llength $moved] [$wide_spare getName] \
   [expr {double([distance [[lindex $wide_loads 0] getInst] $wide_spare]) / $dbu}]]
@@ -154,8 +157,9 @@ reconnect [$first findITerm A] $source
 [$first findITerm Y] connect $middle
 reconnect [$second findITerm A] $middle
 [$second findITerm Y] connect $last
-puts [format "TRIAL hold %s: %.1f ps at FF before, through %s and %s at %.1f um" [pin_name $short] \
-  $short_slack [$first getName] [$second getName] [expr {double([distance [$short getInst] $first]) / $dbu}]]
+puts [format "TRIAL hold %s: %.1f ps hold, %.1f ps setup before, through %s and %s at %.1f um" [pin_name $short] \
+  $short_slack $short_setup [$first getName] [$second getName] \
+  [expr {double([distance [$short getInst] $first]) / $dbu}]]
 foreach net [list $source $middle $last $tie] {
   set touched([$net getName]) 1
 }
@@ -170,5 +174,15 @@ foreach name [array names touched] {
 puts "TRIAL [array size touched] nets routed again: [lsort [array names touched]]"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS)/trial_drc.rpt -verbose 1
+
+# Slack where the trial changed the paths, on a fresh extraction
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set worst 1e9
+foreach load [concat $wide_loads [list [$wide_spare findITerm A]]] {
+  set worst [expr {min($worst, [pin_slack $load max])}]
+}
+puts [format "TRIAL split %s: worst setup slack of its loads %.1f ps after" [$wide getName] $worst]
+puts [format "TRIAL hold %s: %.1f ps hold, %.1f ps setup after" [pin_name $short] [pin_slack $short min] \
+  [pin_slack $short max]]
 check_placement -verbose
 save_stage
