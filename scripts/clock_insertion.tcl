@@ -68,10 +68,18 @@ if {[info exists ::env(FLAT_SESSION)]} {
       }
     }
     set unclocked {}
+    set spares 0
     set found {}
     dict for {name pin} $sinks {
       set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
       if {![llength $clocks]} {
+        # Spare flops are clocked from their island's tie net on purpose
+        set net [get_nets -quiet -of_objects $pin]
+        if {[regexp {^(.*/)?spare_([0-9]+)_flop/CLK$} $name -> path island]
+            && $net ne "" && [string match "*spare_${island}_lo" [get_full_name $net]]} {
+          incr spares
+          continue
+        }
         lappend unclocked $name
         continue
       }
@@ -84,7 +92,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
     if {[llength $unclocked]} {
       flat::item 0 sinks/unclocked "[llength $unclocked] clock pins get no clock, first [lrange $unclocked 0 4]"
     } else {
-      flat::item 1 sinks/unclocked "every one of [dict size $sinks] flop and macro clock pins gets a clock"
+      flat::item 1 sinks/unclocked "every one of [expr {[dict size $sinks] - $spares}] flop and macro clock pins gets a clock, and $spares spare flops are tied"
     }
     dict for {clock limit} $limits {
       lassign $limit insertion_limit skew_limit

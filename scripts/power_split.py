@@ -429,6 +429,16 @@ def read_blocks(entries):
 
 
 # Clock network
+def tied_spare(name, pins, find):
+    """A spare flop whose clock, data, scan input and scan enable are on its island's tie net."""
+    match = re.match(r"spare_(\d+)_flop$", name)
+    if not match:
+        return False
+    tie = find(f"spare_{match.group(1)}_lo")
+    return all(len(pins.get(pin, [])) == 1 and pins[pin][0] is not None and find(pins[pin][0]) == tie
+               for pin in ("CLK", "D", "SI", "SE"))
+
+
 def trace_clocks(module, find, ports, liberty, is_macro):
     """Instances on the clock nets from the ports through buffers, inverters and clock gates."""
     loads = defaultdict(list)
@@ -555,6 +565,11 @@ def split_power(arguments):
         name for name, (cell, _) in instances.items()
         if liberty.get(cell, {}).get("sequential") and not liberty[cell]["clock_gate"] and name not in clocked
     )
+    # Spare flops are clocked from their island's tie net on purpose
+    spares = [name for name in unclocked if tied_spare(name, module["instances"][name][1], find)]
+    unclocked = [name for name in unclocked if name not in spares]
+    if spares:
+        print(f"note: {len(spares)} spare flops with their clock tied low are left out of the clock trace")
     for name in unclocked[:10]:
         problems.append(f"register {name} is clocked from none of {', '.join(arguments.clock)}")
     if len(unclocked) > 10:

@@ -86,6 +86,13 @@ variant stray_text dir_slice "sed -i 's/^ wire n3;/ wire n3 @;/' layout/final.v"
 expect fail stray_text "final.v:[0-9]*: unparsed text" "$work/stray_text" "${slice_options[@]}"
 
 # Table and netlist disagree
+# A spare flop tied low stands outside the clock trace; one with a loose input does not
+spare_flop=' SDFHx1_ASAP7_75t_L spare_00_flop (.CLK(spare_00_lo), .D(spare_00_lo), .SE(spare_00_lo), .SI(SCAN));'
+spare_row='spare_00_flop\tSDFHx1_ASAP7_75t_L\t0.0\t0.0\t0.0\t0.0\n'
+variant spare_tied dir_slice "sed -i 's/^ wire net4;/ wire net4;\n wire spare_00_lo;/; s/^endmodule/${spare_flop/SCAN/spare_00_lo}\nendmodule/' layout/final.v && printf '$spare_row' >> power/instances.tsv"
+expect pass spare_tied "$work/spare_tied" "${slice_options[@]}"
+variant spare_loose dir_slice "sed -i 's/^ wire net4;/ wire net4;\n wire spare_00_lo;/; s/^endmodule/${spare_flop/SCAN/d}\nendmodule/' layout/final.v && printf '$spare_row' >> power/instances.tsv"
+expect fail spare_loose "register spare_00_flop is clocked from none" "$work/spare_loose" "${slice_options[@]}"
 variant only_in_table dir_slice "printf 'spare_1\tBUFx2_ASAP7_75t_L\t0.0\t0.0\t1e-06\t1e-06\n' >> power/instances.tsv"
 expect fail only_in_table "spare_1 (BUFx2_ASAP7_75t_L) is in instances.tsv, not in the netlist" "$work/only_in_table" "${slice_options[@]}"
 variant only_in_netlist dir_slice "sed -i '/^hold1\t/d' power/instances.tsv"
