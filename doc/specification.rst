@@ -1119,10 +1119,12 @@ island is 106 sites wide in all (5.72 um) and covers 1.55 um2.
 
 **Amount.** The slice gets 40 islands (600 cells, 61.8 um2) and the top
 60 (900 cells, 92.7 um2), 1.37% and 1.44% of the level's standard-cell
-area. The spares count in the slice's utilization, which moves from
-54.59% to 54.88%, inside the window of 54% within a point. More islands
-would push the slice past 55%, and fewer would leave registers in the
-SRAM channels farther than the bound below.
+area, inside the 1 to 2% that the fixes above call for. The spares count
+in the slice's utilization, which moves from 54.59% to 54.88%, inside the
+window of 54% within a point, which would take up to 56 islands. The
+farthest register stands in the channel under the SRAMs, 20.8 um from an
+island with any count from 32 up, so the count beyond that sets how many
+fixes a region can take, not the reach.
 
 **Placement.** ``eco/spare_sites.py`` picks the sites of each level from
 the routed DEFs of all three revisions. A site is free when a fill or
@@ -1155,8 +1157,8 @@ mix. A spare gate then drives at most about 30 um of wire to reach a
 register, about 10 ps at SS. ``make spare-report`` measures the distance
 of every register of each level and revision, gives the largest and the
 95th percentile per unit, and fails on a register out of reach, an island
-with a missing or wrong cell, a floating spare input or a loaded spare
-output.
+with a missing or wrong cell, an island spread over more than 10 x 3 um, a
+floating spare input or a loaded spare output.
 
 **Ties.** Inside an island, one net (``spare_NN_lo``, where ``NN`` is the
 island's number) joins the ``TIELOx1`` output to every input of the other
@@ -1169,14 +1171,24 @@ steps leave it where it is.
 
 **Scan.** The spare flops stay out of the scan chains. Chain count,
 lengths, order and ports are those of release 1.4. The scan-shift check,
-the chain walk and the unknown-value check name the spare flops and pass.
+the chain walk, the clock-insertion check, the power split and the
+unknown-value check name the spare flops, or count them apart, and pass. A
+fix that puts a spare flop on a path must also stitch it into a chain, as
+the way retirement did with its flops: its scan input from a chain flop's
+output through a buffer, its scan enable from that flop's, and its clock
+from the nearest leaf of the ungated tree. Otherwise the chain walk fails
+on a flop that is on no chain and no longer tied.
 
 **Insertion.** ``make spares`` runs after the way retirement. On each
 routed layout it removes the fill and decap cells under the islands,
 places the spares, ties them, routes the tie nets incrementally, fills the
 rows again and streams the GDS. Nothing functional is added, removed,
 moved or resized, which ``make touched-spares`` counts against release
-1.4's layout of the level and revision. The insertion is a layout change
+1.4's layout of the level and revision. The router reroutes some
+neighbouring nets where the tie nets need room (about 100 in the slice and
+190 at the top), two clock nets of the slice and three of the top among
+them. The clock trees keep their buffers, and the sign-off clock checks
+and the clock-insertion check judge the rerouted clock wires. The insertion is a layout change
 of this release, not a timing-ECO round, and its counts stand beside the
 rounds'. Each level's netlist with its spares is proved equivalent to the
 RTL by ``make equiv-spares``.

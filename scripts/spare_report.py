@@ -15,6 +15,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_touched import ParseError, read_components  # noqa: E402
 
 # Island mix: kind in the instance name, and its master
+# Largest width and height of an island, um: the site picker keeps its cells
+# within 4 um of the centre and four rows up or down
+ISLAND_SPAN_UM = (10.0, 3.0)
 MIX = {
     "flop": "SDFHx1_ASAP7_75t_L",
     "nand2": "NAND2x1_ASAP7_75t_L",
@@ -286,6 +289,12 @@ def main():
         centre = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                   (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
         full = kinds == set(MIX)
+        width = max(box[2] for box in boxes) - min(box[0] for box in boxes)
+        height = max(box[3] for box in boxes) - min(box[1] for box in boxes)
+        if width > ISLAND_SPAN_UM[0] or height > ISLAND_SPAN_UM[1]:
+            report.fault(f"island {number} spans {width:.2f} x {height:.2f} um, over the "
+                         f"{ISLAND_SPAN_UM[0]:.0f} x {ISLAND_SPAN_UM[1]:.0f} um that an island may cover")
+            full = False
         if full:
             centres[number] = centre
         missing = ", ".join(kind for kind in MIX if kind not in kinds)

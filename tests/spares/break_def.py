@@ -4,7 +4,7 @@
 import re
 import sys
 
-CASES = ("moved", "flipped", "resized", "swapped", "floating", "wrong_master", "loaded", "wrong_tie", "tie_stranger", "rerouted")
+CASES = ("moved", "flipped", "resized", "swapped", "floating", "wrong_master", "loaded", "wrong_tie", "tie_stranger", "rerouted", "scattered")
 PLACEMENT = re.compile(r"^(\s*- (\S+) (\S+) .*\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\S+)( ;.*)$")
 FLIPS = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
 
@@ -83,6 +83,11 @@ def main():
         lines[index] = lines[index].replace(f" {master} ", f" {new_master} ", 1)
     elif case == "floating":
         drop_pin(lines, f"spare_{island}_lo", f"( spare_{island}_flop SE )")
+    elif case == "scattered":
+        index = next(index for index, line in enumerate(lines) if f"- spare_{island}_xor2 " in line)
+        found = re.search(r"\( (-?\d+) (-?\d+) \)", lines[index])
+        x = int(found.group(1)) + 30 * 1000 // row_step * row_step
+        lines[index] = lines[index].replace(found.group(0), f"( {x} {found.group(2)} )", 1)
     elif case == "wrong_master":
         index = next(index for index, line in enumerate(lines) if f"- spare_{island}_nand2 " in line)
         lines[index] = lines[index].replace(" NAND2x1_ASAP7_75t_L ", " NOR2x1_ASAP7_75t_L ", 1)

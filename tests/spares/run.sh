@@ -31,7 +31,7 @@ expect() {
 }
 
 # Faulty copies of the good DEF
-for case in moved flipped resized swapped floating wrong_master loaded wrong_tie tie_stranger rerouted; do
+for case in moved flipped resized swapped floating wrong_master loaded wrong_tie tie_stranger rerouted scattered; do
   python3 $here/break_def.py "$good" "$work/$case.def" $case > "$work/break_$case.log" 2>&1 \
     || { echo "MISS could not write $case.def: $(tail -1 "$work/break_$case.log")"; missed=$((missed + 1)); }
 done
@@ -44,6 +44,7 @@ expect pass report_good 'PASS spare_report' report "$good" --bound-um "$bound" \
   --report "$work/report.txt" --csv "$work/distances.csv"
 expect fail report_before 'no spare cell' report "$before"
 expect fail report_floating '_flop SE is floating' report "$work/floating.def"
+expect fail report_scattered 'over the 10 x 3 um that an island may cover' report "$work/scattered.def"
 expect fail report_wrong_master 'is NOR2x1_ASAP7_75t_L, the mix gives NAND2x1_ASAP7_75t_L' report "$work/wrong_master.def"
 expect fail report_loaded 'Y is loaded' report "$work/loaded.def"
 expect fail report_wrong_tie 'not on spare_' report "$work/wrong_tie.def"
