@@ -722,3 +722,93 @@ eviction against the recall message on the link. The ``resets`` and
 ``link`` runs still drop a recall message that no lookup explains at a core
 reset, and mask writes at one port against requests at another are not
 run, so the free order between ports is not exercised.
+
+Review of the spare cells
+-------------------------
+
+The plan for the spare cells (*Specification of the sparse coherence
+directory*, section Spare cells) and its first layouts of all three
+revisions were reviewed against the requirements before the release's
+sign-off runs, by probes of the routed DEFs, netlists and GDS, the
+project's own checks run as ``make signoff`` runs them, the equivalence
+tool, the kit's DRC deck on nine island windows, and faults put into copies
+of the layouts. Ties, loads, reach, sites, legality, the utilization window
+and the metal-only check held. The findings and what became of them are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - The clock-insertion check took every register clock pin as a sink
+       and failed on the layouts with spares: 220 clock pins get no clock
+       in the flat top (four slices of 40 and the top's 60), against none
+       in release 1.4.
+     - high
+     - A flop named ``spare_NN_flop`` whose clock pin is on its island's
+       tie net is left out and counted, as the chain walk does.
+     - ``make clock-insertion`` on each revision in ``make signoff``
+     - fixed
+   * - 2
+     - The power split traced the clocks and failed on the 40 and 60 spare
+       flops that no clock reaches.
+     - high
+     - The same rule: a spare flop with clock, data, scan input and scan
+       enable on its tie net is left out of the trace and counted.
+     - ``make power-split`` on each revision; script tests
+       ``spare_tied`` (passes) and ``spare_loose`` (fails)
+     - fixed
+   * - 3
+     - The plan gave no scan rule for a spare flop that a fix uses. With
+       its output connected, the chain walk fails on a flop that is on no
+       chain.
+     - medium
+     - The specification says that such a flop is stitched into a chain
+       as the way retirement's flops were, with its clock from the nearest
+       leaf of the ungated tree.
+     - chain walk case ``walk_spare_untied``; the trial does not use a
+       spare flop
+     - plan changed
+   * - 4
+     - The spare report passed an island whose XOR was moved 30 um away,
+       since the bound is measured to the island's centre.
+     - medium
+     - The report fails an island that spreads over more than 10 x 3 um.
+     - spare-script case ``report_scattered``
+     - fixed
+   * - 5
+     - The plan's reasons for 40 islands did not hold: 56 islands stay
+       under 55% utilization, and 32 islands already give the farthest
+       register's 20.8 um.
+     - low
+     - The specification gives the measured ceiling and reach, and why 40
+       were chosen.
+     - the site picker run at 32 and 40 islands
+     - plan changed
+   * - 6
+     - The incremental route rerouted two clock nets of the slice and
+       three of the top (latency moved by 0.01 ps at the top), and the
+       count did not show them as clock nets.
+     - low
+     - The specification says that clock wires near islands may move,
+       and ``make touched-spares`` lists the clock nets apart. The trees'
+       buffers are unchanged.
+     - ``make touched-spares``, sign-off ``clocks``, ``make
+       clock-insertion``
+     - fixed
+   * - 7
+     - Counted with the way retirement against release 1.3's 1.0 GHz
+       slice, the spares bring the touched instances to 3.99%.
+     - low
+     - The insertion is a layout change of its own release and is counted
+       against release 1.4's layout; the cumulative figure is listed in
+       the README.
+     - ``make touched-spares`` beside ``make touched-retire``
+     - listed

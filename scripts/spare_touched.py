@@ -138,8 +138,11 @@ def main():
     for group in ("spare", "functional"):
         lines.append(f"  {group:<16}{counts[group + ' added']:>9}{counts[group + ' removed']:>9}"
                      f"{counts[group + ' reconnected']:>13}{counts[group + ' rerouted']:>10}")
+    # Clock nets are those of the built trees, which the tree builder names clknet_*
+    clocks = [name for name in rerouted if name.startswith("clknet")]
+    lines.append(f"  functional nets rerouted: {len(rerouted)}, {len(clocks)} of them clock nets")
     for name in rerouted:
-        lines.append(f"    rerouted {name}")
+        lines.append(f"    rerouted {'clock net ' if name in clocks else ''}{name}")
     for entry in reconnected:
         lines.append(f"    reconnected {entry}")
     if reconnected:
