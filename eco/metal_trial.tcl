@@ -172,6 +172,9 @@ foreach name [array names touched] {
   }
 }
 puts "TRIAL [array size touched] nets routed again: [lsort [array names touched]]"
+set channel [open $::env(REPORTS)/trial_nets.txt w]
+puts $channel [join [lsort [array names touched]] \n]
+close $channel
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS)/trial_drc.rpt -verbose 1
 

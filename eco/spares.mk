@@ -143,7 +143,7 @@ metal-trial: $(TRIAL)/final.gds $(TRIAL)/equiv/pass
 # layouts of one level and revision
 METAL_BEFORE ?= $(SPARES)/bin1000/dir_slice
 METAL_AFTER ?= $(TRIAL)
-.PHONY: metal-only-check metal-only-test spare-tests spare-pictures trial-timing
+.PHONY: metal-only-check metal-only-test spare-tests spare-pictures trial-timing trial-drc
 metal-only-check: $(METAL_BEFORE)/final.gds $(METAL_AFTER)/final.gds
 	@mkdir -p $(METAL_AFTER)/reports
 	$(KLAYOUT_PYTHON) scripts/metal_only.py --before-def $(METAL_BEFORE)/final.def --before-gds $(METAL_BEFORE)/final.gds \
@@ -172,3 +172,11 @@ spare-pictures: $(SPARES)/bin1000/dir_slice/final.gds $(SPARES)/bin1000/dir_top/
 trial-timing: $(TRIAL)/final.gds
 	$(SIGNOFF) run signoff/dir_slice.toml -D variant=trial -j $(SIGNOFF_JOBS) --only timing,frozen \
 	  --out $(BUILD)/signoff/dir_slice-trial
+
+# The kit's DRC deck on the windows of the nets that the trial rerouted,
+# against the same windows before it
+trial-drc: $(TRIAL)/final.gds
+	$(KLAYOUT_PYTHON) scripts/window_drc.py --before-gds $(SPARES)/bin1000/dir_slice/final.gds --after-gds $(TRIAL)/final.gds \
+	  --after-def $(TRIAL)/final.def --nets $(TRIAL)/reports/trial_nets.txt \
+	  --deck $(PLATFORM_DIR)/drc/asap7.lydrc --work $(TRIAL)/window_drc | tee $(TRIAL)/reports/window_drc.txt; \
+	  exit $${PIPESTATUS[0]}
