@@ -13,7 +13,7 @@ rm -rf "$work" && mkdir -p "$work"
 echo "$net" > "$work/nets.txt"
 missed=0
 
-# A small M2 square at the middle of the net's first wire
+# A 10 nm strip of M7, which the slice does not route, over the net's first wire
 "$python" - "$after" "$def" "$net" "$work/stray.gds" <<'END'
 import re, sys
 import klayout.db as db
@@ -25,7 +25,7 @@ x, y = (int(value) / units for value in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", st
 layout = db.Layout()
 layout.read(gds)
 top = layout.top_cells()[0]
-top.shapes(layout.layer(20, 0)).insert(db.DBox(x + 0.3, y + 0.3, x + 0.33, y + 0.33))
+top.shapes(layout.layer(70, 0)).insert(db.DBox(x + 0.15, y + 0.019, x + 0.35, y + 0.029))
 layout.write(out)
 END
 
