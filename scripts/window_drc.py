@@ -56,6 +56,8 @@ def clip(gds, box, path):
 
 
 def markers(deck, gds, report):
+    # The deck takes relative paths from elsewhere than the working folder.
+    gds, report = os.path.abspath(gds), os.path.abspath(report)
     result = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={gds}", "-rd", f"report_file={report}"],
                             capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(report):
