@@ -77,3 +77,8 @@ signoff_top_retire_eco940,dir_top,sign-off 940 MHz,10,67.5,0,7.8,0,0,6430.9,4364
 signoff_top_retire_bin1000,dir_top,sign-off 1.0 GHz,10,30.7,0,7.8,0,0,6430.9,43648,make signoff with --record; SIGNOFF PASS; power 181.335 mW; flat +4.8 / +7.0 ps
 release14_slice_base,dir_slice,release sign-off 900 MHz,10,13.74,0,9.16,0,0,4507.7,28652,make signoff from a clean checkout of 95849f9; SIGNOFF PASS under --release; way retirement patched; layouts byte for byte those of the --record run
 release14_top_bin1000,dir_top,release sign-off 1.0 GHz,10,30.75,0,7.76,0,0,6430.9,43648,make signoff from a clean checkout of 95849f9; SIGNOFF PASS under --release on all six runs; make signoff: every step passed
+spares_sites_first,dir_slice,spare islands,10,,,,,,,,site picker with farthest register first; 7 of 40 islands piled up by a register in the SRAM channel; not kept
+spares_sites_settled,dir_slice,spare islands,10,,,,,,,,site picker leaves a register that a new island brings under 1 um closer; 40 islands reach every register within 20.8 um (top: 60 within 16.5 um)
+spares_insert_bin1000,dir_slice,spare insertion 1.0 GHz,10,7.61,0,9.64,0,0,4570.2,29251,600 spare cells in 40 islands; no functional instance changed; 101 nets rerouted; sign-off timing as release 1.4 within 0.4 ps
+spares_insert_top_bin1000,dir_top,spare insertion 1.0 GHz,10,30.75,0,7.76,0,0,6523.6,44548,900 spare cells in 60 islands; no functional instance changed; 186 nets rerouted
+metal_trial_bin1000,dir_slice,metal-only trial 1.0 GHz,10,7.60,0,9.64,0,0,4570.2,29251,spare BUFx4 splits net1615 and two spare BUFx2 lengthen a hold path (12.2 to 40.1 ps at FF); metal-only check and sign-off frozen base_layers pass; not shipped
