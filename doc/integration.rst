@@ -10,17 +10,20 @@ for flat timing and for checks at the chip level. The protocol at the ports,
 and the rules that the home agent, the agents and the link layer must keep,
 are in *Interface of the sparse coherence directory*.
 
-These notes describe release 1.4, commit ``95849f9``, whose ``make signoff``
-run from a clean checkout gave SIGNOFF PASS under the release bars for both
-levels of all three revisions, ended with every step passed and built every
-view below (run record *Release 1.4*). Release 1.4 adds way retirement
-(*Specification of the sparse coherence directory*, section Way retirement;
-section Bring-up below) to the slice of every revision as a functional ECO
-on its routed layout of release 1.3. Pins, outlines, ports and the clock
-tree's buffers are unchanged, and the top's netlist and layout are release
-1.3's. Release 1.3 added the 1.0 GHz revision ``bin1000`` (same document,
-section 1.0 GHz revision), and ``base`` and ``eco940`` keep the constraints
-of release 1.2, in which most of release 1.1's hold buffers were taken out
+These notes describe release 1.5, commit ``7d8b586``, whose layouts a
+``make signoff`` run from a clean checkout rebuilt, with every step passed,
+and whose six sign-off runs passed under the release bars (run record
+*Release 1.5*). Release 1.5 adds islands of spare cells to both levels of
+every revision, on release 1.4's routed layouts (section Spare cells and
+metal-only changes below). Release 1.4 added way retirement
+(*Specification of the sparse coherence directory*, section Way
+retirement; section Bring-up below) to the slice of every revision as a
+functional ECO on its routed layout of release 1.3. Pins, outlines, ports,
+the slice's abstract and the clock tree's buffers are unchanged throughout,
+and the top's netlist and layout are release 1.3's with the spares added.
+Release 1.3 added the 1.0 GHz revision ``bin1000`` (same document, section
+1.0 GHz revision), and ``base`` and ``eco940`` keep the constraints of
+release 1.2, in which most of release 1.1's hold buffers were taken out
 (same document, section Hold recovery).
 
 Three revisions are delivered, and each serves one speed bin of the part.
@@ -63,7 +66,7 @@ and layers below holds for each of them.
 
 Every figure below names the run that made it. The sign-off runs are those
 recorded in ``runs/signoff.csv``. The project's own checks ran on the same
-layouts in the same ``make signoff`` run (run record *Release 1.4*).
+layouts in the same ``make signoff`` run (run record *Release 1.5*).
 
 Sign-off results
 ----------------
@@ -93,18 +96,18 @@ Sign-off results
      - 1,000 ps
      - 1,000 ps
    * - setup WNS at SS, both modes
-     - +13.7 ps
+     - +13.8 ps
      - +104.4 ps
      - +9.8 ps
      - +67.5 ps
      - +7.6 ps
      - +30.7 ps
    * - hold WNS at FF, both modes
-     - +9.2 ps
+     - +9.4 ps
+     - +7.8 ps
+     - +9.1 ps
      - +7.8 ps
      - +9.6 ps
-     - +7.8 ps
-     - +9.3 ps
      - +7.8 ps
    * - instances touched by the timing rounds
      - 
@@ -120,12 +123,19 @@ Sign-off results
      - none
      - 535 (1.88%)
      - none
+   * - spare cells added, functional instances changed
+     - 600, none
+     - 900, none
+     - 600, none
+     - 900, none
+     - 600, none
+     - 900, none
    * - power at TT, workload
      - 35.11 mW
-     - 170.25 mW
-     - 35.94 mW
-     - 174.54 mW
-     - 37.28 mW
+     - 170.26 mW
+     - 35.95 mW
+     - 174.55 mW
+     - 37.29 mW
      - 181.34 mW
    * - static IR drop on ``VDD``
      - 0.47%
@@ -135,10 +145,12 @@ Sign-off results
      - 0.53%
      - 1.65%
 
-The verdicts are those of the release run of ``95849f9``. The figures come
-from ``make signoff SIGNOFF_FLAGS=--record`` on commit ``a49df6f``, whose
-layouts the release run rebuilt byte for byte and whose recorded figures
-its ``record`` check found equal, with the way retirement in every slice. The way retirement is
+The verdicts are those of the release runs of release 1.5. The figures
+come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit ``4bc9f72``, whose recorded figures the release runs' ``record``
+check found equal, with the way retirement in every slice and the spares
+at both levels. The spares are counted against release 1.4's layout of the
+level and revision (``make touched-spares``). The way retirement is
 counted against each revision's layout of release 1.3, which the slice's
 ``frozen`` check reads, with the new and removed registers as the only
 changes to its clock tree. The top's layout is release 1.3's in every
@@ -266,10 +278,13 @@ The manifest of each revision lists 68 files: 14 views of the slice, 10 of
 the top, and the 19 read-back results and 25 session logs that the target
 leaves. Every read-back passed in all three revisions, and ``make handoff
 REVISIONS=bin1000`` builds one revision alone. Each manifest names the
-revision's two sign-off runs, all six with verdict PASS, with the checksums
-of their reports. The DEFs and GDS in it are the files that those runs
-checked. The routed databases are the final ones of the flow in ``base`` and
-of the revision's last ECO round in ``eco940`` and ``bin1000``.
+revision's two sign-off runs of the recorded ``make signoff`` run of
+``4bc9f72``, all six with verdict PASS, with the checksums of their
+reports, and the commit. The DEFs and GDS in it are the files that those
+runs, and the release runs after them, checked. The routed databases are
+those with the spares, on the way retirement's layouts of the flow's final
+stage in ``base`` and of the revision's last ECO round in ``eco940`` and
+``bin1000``.
 
 Outline and macros
 ------------------

@@ -1,3 +1,150 @@
+Release 1.5
+===========
+
+Release 1.5 is commit ``7d8b586``. Commit ``4bc9f72``, to which the
+release adds only records, documents and a fix of the trial's window DRC
+script (not run by ``make signoff``), was cloned into an empty folder under /var/cache, its build/ was
+linked to an empty folder there, and the command run in it was
+
+    make signoff SIGNOFF_FLAGS=--record
+
+which rebuilt release 1.3's layouts of all three revisions from the
+committed files, patched the way retirement into the slice of each, added
+the spare islands to both levels of each (``make spares``), ran the sign-off
+command on each level and revision, the own checks of each revision, the
+proofs and counts of the timing rounds, of the way retirement and of the
+spares, the spare report, the LEF pin comparison, the spare scripts' tests,
+the metal-only trial with its check, the check's tests and the trial's
+sign-off timing, ``make frozen-check``, the chain walk and the hand-off
+views of all three revisions. It took 2 h 42 min of wall time on 15 cores,
+beside the release runs below, and ended with ``make signoff: every step
+passed``. That clone lay outside the folder that holds the specification's
+locked limits, so its ``lock`` check found nothing to compare and printed
+N/A; ``--record`` wrote the six runs' figures into runs/signoff.csv.
+
+The six runs were then made again under the release bars, one at a time,
+from a second checkout beside the project's own, of commit ``677299a`` with
+the recorded rows (those of ``7d8b586``, which differs from ``677299a`` in
+documents and records alone), on the same build folder::
+
+    signoff run signoff/LEVEL.toml -D variant=REVISION -j 8 --release --out build/signoff/release-LEVEL-REVISION
+
+Verdicts of the recorded run, then of the release runs::
+
+    SIGNOFF PASS dir_slice-base: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dir_top-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dir_slice-eco940: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dir_top-eco940: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS dir_slice-bin1000: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dir_top-bin1000: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    make signoff: every step passed
+
+    SIGNOFF PASS dir_slice-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dir_slice-eco940: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-eco940: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dir_slice-bin1000: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dir_top-bin1000: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ``lock`` check passed in each release run, and each ``record`` check
+found the run's figures equal to the recorded rows. The hand-off manifests
+name commit ``4bc9f72`` and the recorded runs (68 files each, 19 read-back
+checks passing).
+
+The layouts are release 1.4's with the spares: the way retirement's final
+DEFs, netlists and GDS of both levels of all three revisions are byte for
+byte those of release 1.4's release run, and the layouts with spares byte
+for byte those of the runs on which the spares were developed (run record
+*Spare cells*).
+
+What changed from release 1.4 is the spare fabric: the specification's
+section Spare cells, the site picker, insertion and trial in eco/, the
+spare report, count, picture and metal-only check in scripts/ with their
+tests, the own checks that name or count the spare flops, the sign-off
+configurations, which now read the layouts with spares and except the
+spare flops from the frozen clock tree, and the integration notes. The RTL,
+the ports and the testbench are release 1.4's.
+
+Figures that moved, with release 1.4's beside them:
+
+===========================  ==================  ===================  ==================
+figure                       base                eco940               bin1000
+===========================  ==================  ===================  ==================
+slice setup WNS, SS          +13.8 ps (+13.7)    +9.8 ps (+9.8)       +7.6 ps (+7.6)
+slice hold WNS, FF           +9.4 ps (+9.2)      +9.1 ps (+9.6)       +9.6 ps (+9.3)
+slice cells                  29,252 (28,652)     29,251 (28,651)      29,251 (28,651)
+slice cell area              4,569.5 um2         4,569.8 um2          4,570.2 um2
+                             (4,507.7)           (4,508.0)            (4,508.4)
+slice wire length            350,279 um          350,287 um           350,224 um
+                             (349,945)           (349,955)            (349,892)
+slice utilization            54.88% (54.59%)     54.88% (54.59%)      54.89% (54.59%)
+slice power at TT            35.113 mW           35.945 mW            37.286 mW
+                             (35.112)            (35.944)             (37.285)
+top cells                    44,548 (43,648)     44,548 (43,648)      44,548 (43,648)
+top cell area                6,523.6 um2         6,523.6 um2          6,523.6 um2
+                             (6,430.9)           (6,430.9)            (6,430.9)
+top wire length              425,612 um          425,612 um           425,609 um
+                             (425,119)           (425,119)            (425,119)
+top with slices, power       170.258 mW          174.548 mW           181.341 mW
+                             (170.252)           (174.543)            (181.335)
+SLVT share, slice / top      1.2% / 5.3%         1.7% / 5.3%          3.6% / 5.4%
+                             (1.3% / 5.4%)       (1.7% / 5.4%)        (3.6% / 5.5%)
+===========================  ==================  ===================  ==================
+
+The top's own timing is release 1.4's (setup +104.4, +67.5 and +30.7 ps,
+hold +7.8 ps), and so are the flat timing (setup +12.6, +9.4 and +4.8 ps at
+SS, hold +7.0 ps at FF), the clock insertion (482.6 ps), the core skew
+(66.9, 67.1 and 67.0 ps), the link clock (163.2 and 7.3 ps) and the static
+IR drop (2.03%, 2.09% and 2.18% summed over both levels). At 900 MHz the
+top with its slices now draws as much as in release 1.1 (170.258 mW at the
+recorded precision), which the hold recovery aimed to stay below.
+
+The own checks and steps of ``make signoff``:
+
+==========================  ====================  ====================  ====================
+check                       base                  eco940                bin1000
+==========================  ====================  ====================  ====================
+scan shift                  26 passed, 40 and 60  the same              the same
+                            spare flops named
+unknown values after reset  pass, 40 spare flops  pass                  pass
+                            drive nothing
+clock insertion and skew    11 passed, 220 spare  11 passed             11 passed
+                            flops tied
+flat timing                 22 of 22              22 of 22              22 of 22
+level figures               8 passed (IR sum      6 passed (2.09%)      6 passed (2.18%)
+                            2.03%)
+hold buffers                375 and 1,294         the same              the same
+power split                 pass                  pass                  pass
+spares' equivalence         EQUIVALENT, both      EQUIVALENT, both      EQUIVALENT, both
+                            levels                levels                levels
+spares' count               600 and 900 added,    the same, 101 and     the same, 101 and
+                            no functional change  192 nets rerouted     186 nets rerouted
+                            (99 and 192 nets
+                            rerouted)
+spare report                every register        the same              the same
+                            within 20.8 and 16.5
+                            um
+slice LEF pins              375, unchanged        unchanged             unchanged
+way retirement proofs and   as release 1.4        as release 1.4        as release 1.4
+counts
+chain walk                  pass, spare flops     equal to release      equal to release
+                            off the chains        1.4's                 1.4's
+hand-off views              68 files              68 files              68 files
+==========================  ====================  ====================  ====================
+
+Beside them ran the spare scripts' tests on both levels, the metal-only
+trial on the 1.0 GHz slice (EQUIVALENT), its metal-only check (V1 to M6
+changed, no base layer), the check's 14 cases and the trial's sign-off
+timing and frozen checks (SIGNOFF PARTIAL, 9 of 9 passed), all passing.
+
+Not run or not applicable: ``make hold-agreement`` was not run on these
+layouts, for the reason given under release 1.4. ``make trial-drc`` and the
+trial's sign-off ``routing`` and ``drc`` ran outside this run, on the same
+trial (run record *Spare cells*). ASAP7 has no antenna rules and no LVS deck
+with device extraction, the DRC deck runs on sampled windows, and the SRAM
+and regfile views are typical only.
+
+
 Release 1.4
 ===========
 

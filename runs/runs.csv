@@ -82,3 +82,6 @@ spares_sites_settled,dir_slice,spare islands,10,,,,,,,,site picker leaves a regi
 spares_insert_bin1000,dir_slice,spare insertion 1.0 GHz,10,7.61,0,9.64,0,0,4570.2,29251,600 spare cells in 40 islands; no functional instance changed; 101 nets rerouted; sign-off timing as release 1.4 within 0.4 ps
 spares_insert_top_bin1000,dir_top,spare insertion 1.0 GHz,10,30.75,0,7.76,0,0,6523.6,44548,900 spare cells in 60 islands; no functional instance changed; 186 nets rerouted
 metal_trial_bin1000,dir_slice,metal-only trial 1.0 GHz,10,7.60,0,9.64,0,0,4570.2,29251,spare BUFx4 splits net1615 and two spare BUFx2 lengthen a hold path (12.2 to 40.1 ps at FF); metal-only check and sign-off frozen base_layers pass; not shipped
+release15_record,dir_slice,release record run,10,13.76,0,9.44,0,0,4569.5,29252,make signoff SIGNOFF_FLAGS=--record from a clean checkout of 4bc9f72; six runs SIGNOFF PASS; make signoff: every step passed in 2 h 42 min; layouts of release 1.4 byte for byte
+release15_slice_base,dir_slice,release sign-off 900 MHz,10,13.76,0,9.44,0,0,4569.5,29252,signoff run --release beside the project on the recorded build; SIGNOFF PASS (30); spares 600 cells in 40 islands
+release15_top_bin1000,dir_top,release sign-off 1.0 GHz,10,30.75,0,7.76,0,0,6523.6,44548,signoff run --release on all six runs SIGNOFF PASS (slice 30/30/30, top 30/31/31); lock and record pass in each
