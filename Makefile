@@ -68,8 +68,7 @@ all: detail-slice
 SLICE := $(BUILD)/dir_slice
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 SLICE_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef
-# Release 1.2's hold recovery; RECOVERY=0 gives release 1.1's flow and
-# layouts, byte for byte
+# Release 1.2's hold recovery; RECOVERY=0 gives release 1.1's flow
 RECOVERY ?= 1
 RECOVERY_ENV := $(if $(filter 1,$(RECOVERY)),FLOW_RECOVERY=1)
 SLICE_LAYOUT_ENV = DESIGN=dir_slice SETTINGS=flow/settings/dir_slice.tcl $(RECOVERY_ENV) \
@@ -92,25 +91,11 @@ DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(patsubst %/,%,$(dir $(1))))
 @grep -h "^cells\|^area\|^worst" $(dir $(1))reports/results.txt
 endef
 
-# The layouts of release 1.3 start from the slice's netlist at the RTL
-# freeze, which is committed, since rtl/ holds the way retirement.
-# frozen-check synthesizes that commit's RTL, from the repository's history,
-# and compares the netlist with the committed one.
-FROZEN_COMMIT := 27dd7ff
-FROZEN_SLICE := frozen/dir_slice.v
-$(SLICE)/synth/dir_slice.v: $(FROZEN_SLICE)
-	@mkdir -p $(@D)
-	cp $< $@
+$(SLICE)/stamps/synth.sha: FORCE
+	$(call stamp,$(SLICE_RTL) tools/synth.tcl $(SLICE_SDC),$(SLICE_RTL) $(WAYS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
 
-.PHONY: frozen-check
-frozen-check:
-	rm -rf $(BUILD)/frozen && mkdir -p $(BUILD)/frozen/source
-	git archive $(FROZEN_COMMIT) rtl/lib rtl/slice | tar -x -C $(BUILD)/frozen/source
-	$(call synthesize_slice,$(BUILD)/frozen/dir_slice.v,$$(ls $(BUILD)/frozen/source/rtl/lib/*.sv $(BUILD)/frozen/source/rtl/slice/*.sv))
-	tail -n +2 $(BUILD)/frozen/dir_slice.v > $(BUILD)/frozen/fresh.v
-	tail -n +2 $(FROZEN_SLICE) > $(BUILD)/frozen/committed.v
-	cmp $(BUILD)/frozen/fresh.v $(BUILD)/frozen/committed.v
-	@echo "frozen-check: the committed netlist equals a synthesis of $(FROZEN_COMMIT)"
+$(SLICE)/synth/dir_slice.v: $(SLICE)/stamps/synth.sha
+	$(call synthesize_slice,$@,$(SLICE_RTL))
 
 # One layout stage: $(1) level folder, $(2) stage, $(3) script, $(4) input, $(5) environment
 define layout_stage
@@ -155,7 +140,7 @@ clean-slice:
 equiv-slice: $(SLICE)/equiv/pass
 
 $(SLICE)/equiv/pass: $(SLICE)/6_detail_place.odb
-	$(call equivalence,$(SLICE)/equiv,dir_slice,$(FROZEN_SLICE),,$(SLICE)/6_detail_place.odb,,core_clk,$(SLICE_MACRO_LIBS))
+	$(call equivalence,$(SLICE)/equiv,dir_slice,$(SLICE_RTL),WAYS=$(WAYS),$(SLICE)/6_detail_place.odb,,core_clk,$(SLICE_MACRO_LIBS))
 	touch $@
 
 # ---------------------------------------------------------------- top
@@ -300,13 +285,11 @@ routed-pictures: $(SLICE)/final.odb $(TOP)/final.odb
 CHECK_STAGE ?= 6_detail_place
 # The revision whose layouts the own checks read: base, or an ECO revision
 # (final only). The final layouts of each revision are those with the spare
-# cells (eco/spares.mk), on the way retirement's (eco/retire.mk).
+# cells (eco/spares.mk).
 VARIANT ?= base
 LEVELS_base := $(BUILD)
 LEVELS_eco940 := $(BUILD)/eco940
 LEVELS_bin1000 := $(BUILD)/bin1000
-RETIRE := $(BUILD)/retire
-RETIRE_SYNTH := $(RETIRE)/synth
 SPARES := $(BUILD)/spares
 CHECK_LEVELS := $(if $(filter final,$(CHECK_STAGE)),$(SPARES)/$(VARIANT),$(LEVELS_$(VARIANT)))
 CHECK_SLICE := $(CHECK_LEVELS)/dir_slice
@@ -352,14 +335,13 @@ script-tests: floorplan-test
 	bash tests/handoff/run.sh $(BUILD)/tests/handoff
 	bash tests/eco_touched/run.sh
 	bash tests/scan_chains/run.sh
-	bash tests/retire_patch/run.sh $(BUILD)/tests/retire_patch
 	bash tests/power_split/run.sh $(BUILD)/tests/power_split
 floorplan-test: $(SLICE)/6_detail_place.odb
 	bash tests/floorplan/run.sh $(BUILD)/tests/floorplan $(SLICE)/6_detail_place.def
 # Scan chains of the routed DEFs, walked from scan_in to scan_out, the timing
-# ECOs' chains against the base's, and each revision's patched slice chains
-# against its release 1.3 layout, which may differ by the flops that the patch
-# adds and removes. At the top a slice's chain counts as its flops alone.
+# ECOs' chains against the base's, and each revision's chains with spares
+# against its layout without them. At the top a slice's chain counts as its
+# flops alone.
 .PHONY: scan-chains
 scan-chains:
 	python3 scripts/def_chains.py $(BUILD)/dir_slice/final.def
@@ -369,23 +351,16 @@ scan-chains:
 	python3 scripts/compare_chains.py $(BUILD)/dir_top/final.def $(LEVELS_$(revision))/dir_top/final.def \
 	  $(BUILD)/dir_slice/final.def $(LEVELS_$(revision))/dir_slice/final.def &&) true
 	$(foreach revision,$(REVISIONS),\
-	python3 scripts/def_chains.py $(RETIRE)/$(revision)/dir_slice/final.def && \
-	python3 scripts/compare_chains.py $(LEVELS_$(revision))/dir_slice/final.def $(RETIRE)/$(revision)/dir_slice/final.def \
-	  --added $(RETIRE)/$(revision)/dir_slice/reports/flops_added.txt \
-	  --removed $(RETIRE)/$(revision)/dir_slice/reports/flops_removed.txt && \
-	python3 scripts/compare_chains.py $(LEVELS_$(revision))/dir_top/final.def $(RETIRE)/$(revision)/dir_top/final.def \
-	  $(LEVELS_$(revision))/dir_slice/final.def $(RETIRE)/$(revision)/dir_slice/final.def &&) true
-	$(foreach revision,$(REVISIONS),\
 	python3 scripts/def_chains.py $(SPARES)/$(revision)/dir_slice/final.def && \
 	python3 scripts/def_chains.py $(SPARES)/$(revision)/dir_top/final.def $(SPARES)/$(revision)/dir_slice/final.def && \
-	python3 scripts/compare_chains.py $(RETIRE)/$(revision)/dir_slice/final.def $(SPARES)/$(revision)/dir_slice/final.def && \
-	python3 scripts/compare_chains.py $(RETIRE)/$(revision)/dir_top/final.def $(SPARES)/$(revision)/dir_top/final.def \
-	  $(RETIRE)/$(revision)/dir_slice/final.def $(SPARES)/$(revision)/dir_slice/final.def &&) true
+	python3 scripts/compare_chains.py $(LEVELS_$(revision))/dir_slice/final.def $(SPARES)/$(revision)/dir_slice/final.def && \
+	python3 scripts/compare_chains.py $(LEVELS_$(revision))/dir_top/final.def $(SPARES)/$(revision)/dir_top/final.def \
+	  $(LEVELS_$(revision))/dir_slice/final.def $(SPARES)/$(revision)/dir_slice/final.def &&) true
 
 drc-windows-test:
 	PYTHON_EXE=$(KLAYOUT_PYTHON) bash tests/drc_windows/run.sh $(BUILD)/tests/drc_windows
 
-$(CI_SIGNOFF): place-slice equiv-slice check-floorplan-slice $(TOP)/synth/dir_top.v $(RETIRE_SYNTH)/dir_slice.v
+$(CI_SIGNOFF): place-slice equiv-slice check-floorplan-slice $(TOP)/synth/dir_top.v
 ci-source-slice:
 	$(SIGNOFF) run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_source_slice
 ci-source-top:
@@ -404,7 +379,6 @@ ECO_REVISIONS := $(filter-out base,$(REVISIONS))
 include scripts/checks.mk
 include eco/eco.mk
 include eco/bin1000.mk
-include eco/retire.mk
 include eco/spares.mk
 include scripts/handoff.mk
 
@@ -415,7 +389,7 @@ include scripts/handoff.mk
 # a metal-only change, the chain walk, and the hand-off views. Every step runs, and the target
 # fails if any of them failed.
 SIGNOFF_OWN_CHECKS := scan-shift xcheck clock-insertion flat-timing level-figures hold-buffers power-split
-signoff: gds views-slice $(ECO_REVISIONS) retire spares
+signoff: gds views-slice $(ECO_REVISIONS) spares
 	@failed=""; \
 	for revision in $(REVISIONS); do \
 	  for level in dir_slice dir_top; do \
@@ -427,11 +401,10 @@ signoff: gds views-slice $(ECO_REVISIONS) retire spares
 	  done; \
 	done; \
 	for step in $(foreach revision,$(ECO_REVISIONS),equiv-$(revision) touched-$(revision)) \
-	    $(foreach revision,$(REVISIONS),equiv-retire-$(revision) touched-retire-$(revision)) \
 	    $(foreach revision,$(REVISIONS),equiv-spares-$(revision) touched-spares-$(revision) spare-report-$(revision) \
 	      spare-lef-pins-$(revision)) spare-tests \
 	    $(if $(filter bin1000,$(REVISIONS)),metal-trial metal-only-check metal-only-test trial-timing) \
-	    frozen-check scan-chains handoff; do \
+	    scan-chains handoff; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -91,12 +91,12 @@ bin1000-top: $(BIN_TOP)/final.gds
 bin1000: bin1000-slice bin1000-top
 
 # ---------------------------------------------------------------- proofs and counts
-# Each level's final netlist against the frozen RTL, and the instances that
-# both rounds touched against release 1.2's base
+# Each level's final netlist against the RTL, and the instances that both
+# rounds touched against the base
 equiv-bin1000: $(BIN_SLICE)/equiv/pass $(BIN_TOP)/equiv/pass
 
 $(BIN_SLICE)/equiv/pass: $(BIN_SLICE)/final.odb
-	$(call equivalence,$(BIN_SLICE)/equiv,dir_slice,$(FROZEN_SLICE),,$<,,core_clk,$(SLICE_MACRO_LIBS))
+	$(call equivalence,$(BIN_SLICE)/equiv,dir_slice,$(SLICE_RTL),WAYS=$(WAYS),$<,,core_clk,$(SLICE_MACRO_LIBS))
 	touch $@
 
 $(BIN_TOP)/equiv/pass: $(BIN_TOP)/final.odb

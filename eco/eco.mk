@@ -1,4 +1,4 @@
-# 940 MHz revision: timing ECO rounds on the frozen base layouts, included by
+# 940 MHz revision: timing ECO rounds on the base layouts, included by
 # the Makefile. Each round reads the routed database of the step before and
 # writes its own; the base's folders are only read.
 
@@ -69,20 +69,20 @@ eco940-top: $(ECO_TOP)/final.gds
 eco940: eco940-slice eco940-top
 
 # ---------------------------------------------------------------- proofs and counts
-# Each level's final ECO netlist against the frozen RTL. At the top the
+# Each level's final ECO netlist against the RTL. At the top the
 # slices are black boxes, given by their view.
 ECO_TOP_OWN_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 equiv-eco940: $(ECO_SLICE)/equiv/pass $(ECO_TOP)/equiv/pass
 
 $(ECO_SLICE)/equiv/pass: $(ECO_SLICE)/final.odb
-	$(call equivalence,$(ECO_SLICE)/equiv,dir_slice,$(FROZEN_SLICE),,$<,,core_clk,$(SLICE_MACRO_LIBS))
+	$(call equivalence,$(ECO_SLICE)/equiv,dir_slice,$(SLICE_RTL),WAYS=$(WAYS),$<,,core_clk,$(SLICE_MACRO_LIBS))
 	touch $@
 
 $(ECO_TOP)/equiv/pass: $(ECO_TOP)/final.odb
 	$(call equivalence,$(ECO_TOP)/equiv,dir_top,$(ECO_TOP_OWN_RTL),,$<,$(TOP)/synth/stages,core_clk link_clk,$(TOP_MACRO_LIBS) $(abspath $(ECO_VIEWS)/dir_slice_SS.lib))
 	touch $@
 
-# Instances each level's ECO touched, against the frozen base
+# Instances each level's ECO touched, against the base
 touched-eco940: $(ECO_SLICE)/final.odb $(ECO_TOP)/final.odb
 	python3 scripts/eco_touched.py $(SLICE)/final.def $(ECO_SLICE)/final.def --max-share 3 | tee $(ECO_SLICE)/reports/touched.txt
 	python3 scripts/eco_touched.py $(TOP)/final.def $(ECO_TOP)/final.def --max-share 3 | tee $(ECO_TOP)/reports/touched.txt

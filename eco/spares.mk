@@ -1,36 +1,39 @@
-# Spare-cell islands in both levels of every revision, on release 1.4's
-# routed layouts (eco/retire.mk), included by the Makefile.
+# Spare-cell islands in both levels of every revision, on the routed layouts
+# of the flow and the timing ECO rounds, included by the Makefile.
 
 SPARE_ISLANDS_dir_slice := 40
 SPARE_ISLANDS_dir_top := 60
 # Farthest that a register may stand from the centre of a full island, um
 SPARE_BOUND_UM := 24
+SPARE_SLICE_SDC_base := constraints/dir_slice.func.sdc
+SPARE_SLICE_SDC_eco940 := constraints/dir_slice.func940.sdc
+SPARE_SLICE_SDC_bin1000 := constraints/dir_slice.func1000.sdc
 SPARE_TOP_SDC_base := constraints/dir_top.func.sdc
 SPARE_TOP_SDC_eco940 := constraints/dir_top.func940.sdc
 SPARE_TOP_SDC_bin1000 := constraints/dir_top.func1000.sdc
 
 # Islands of each level, at sites that are free in every revision
-$(SPARES)/sites/dir_slice.tcl: $(foreach revision,$(REVISIONS),$(RETIRE)/$(revision)/dir_slice/final.odb) eco/spare_sites.py
+$(SPARES)/sites/dir_slice.tcl: $(foreach revision,$(REVISIONS),$(LEVELS_$(revision))/dir_slice/final.odb) eco/spare_sites.py
 	@mkdir -p $(@D)
 	python3 eco/spare_sites.py --level dir_slice --islands $(SPARE_ISLANDS_dir_slice) \
-	  $(foreach revision,$(REVISIONS),--def $(RETIRE)/$(revision)/dir_slice/final.def) \
+	  $(foreach revision,$(REVISIONS),--def $(LEVELS_$(revision))/dir_slice/final.def) \
 	  $(foreach lef,$(CELL_LEFS) $(SLICE_MACRO_LEFS),--lef $(lef)) --tcl $@ --report $(@D)/dir_slice.txt
 
-$(SPARES)/sites/dir_top.tcl: $(foreach revision,$(REVISIONS),$(RETIRE)/$(revision)/dir_top/final.def \
-		$(RETIRE)/$(revision)/dir_slice/views/dir_slice.lef) eco/spare_sites.py
+$(SPARES)/sites/dir_top.tcl: $(foreach revision,$(REVISIONS),$(LEVELS_$(revision))/dir_top/final.odb \
+		$(LEVELS_$(revision))/dir_slice/views/dir_slice.lef) eco/spare_sites.py
 	@mkdir -p $(@D)
 	python3 eco/spare_sites.py --level dir_top --islands $(SPARE_ISLANDS_dir_top) \
-	  $(foreach revision,$(REVISIONS),--def $(RETIRE)/$(revision)/dir_top/final.def) \
-	  $(foreach lef,$(CELL_LEFS) $(TOP_MACRO_LEFS) $(RETIRE)/base/dir_slice/views/dir_slice.lef,--lef $(lef)) \
+	  $(foreach revision,$(REVISIONS),--def $(LEVELS_$(revision))/dir_top/final.def) \
+	  $(foreach lef,$(CELL_LEFS) $(TOP_MACRO_LEFS) $(SLICE)/views/dir_slice.lef,--lef $(lef)) \
 	  --tcl $@ --report $(@D)/dir_top.txt
 
 # One revision: $(1) revision
 define spare_revision
-SPARE_SLICE_ENV_$(1) = $$(SLICE_ROUTE_ENV) SDC_FILE=$$(RETIRE_SDC_$(1)) REPORTS=$(SPARES)/$(1)/dir_slice/reports
-SPARE_SLICE_FLOW_$(1) := flow/load.tcl flow/settings/dir_slice.tcl $$(RETIRE_SDC_$(1)) $(SLICE_SDC) \
+SPARE_SLICE_ENV_$(1) = $$(SLICE_ROUTE_ENV) SDC_FILE=$$(SPARE_SLICE_SDC_$(1)) REPORTS=$(SPARES)/$(1)/dir_slice/reports
+SPARE_SLICE_FLOW_$(1) := flow/load.tcl flow/settings/dir_slice.tcl $$(SPARE_SLICE_SDC_$(1)) $(SLICE_SDC) \
 	$(SPARES)/sites/dir_slice.tcl
 $(SPARES)/$(1)/dir_slice/stamps/1_spares.sha: $(SPARES)/sites/dir_slice.tcl
-$$(eval $$(call layout_stage,$(SPARES)/$(1)/dir_slice,1_spares,eco/spares.tcl,$(RETIRE)/$(1)/dir_slice/final.odb,\
+$$(eval $$(call layout_stage,$(SPARES)/$(1)/dir_slice,1_spares,eco/spares.tcl,$(LEVELS_$(1))/dir_slice/final.odb,\
 	$$(SPARE_SLICE_ENV_$(1)) SPARE_SITES=$(SPARES)/sites/dir_slice.tcl,SPARE_SLICE_FLOW_$(1)))
 $$(eval $$(call layout_stage,$(SPARES)/$(1)/dir_slice,final,eco/spares_final.tcl,$(SPARES)/$(1)/dir_slice/1_spares.odb,\
 	$$(SPARE_SLICE_ENV_$(1)),SPARE_SLICE_FLOW_$(1)))
@@ -41,18 +44,18 @@ $(SPARES)/$(1)/dir_slice/final.gds: $(SPARES)/$(1)/dir_slice/final.odb flow/stre
 # Views for the top, one corner a session, from the revision's SDC
 $(SPARES)/$(1)/dir_slice/views/dir_slice.lef: $(SPARES)/$(1)/dir_slice/final.odb flow/slice_views.tcl
 	@mkdir -p $$(@D)
-	$$(SLICE_LAYOUT_ENV) SDC_FILE=$$(RETIRE_SDC_$(1)) REPORTS=$(SPARES)/$(1)/dir_slice/reports \
+	$$(SLICE_LAYOUT_ENV) SDC_FILE=$$(SPARE_SLICE_SDC_$(1)) REPORTS=$(SPARES)/$(1)/dir_slice/reports \
 	INPUT_DB=$$< OUTPUT_DB=$$(@D)/views.odb VIEW=lef VIEWS=$$(@D) SDC_NO_DRIVERS=1 CLOCK_TREE_BUILT=1 \
 	$$(call layout,flow/slice_views.tcl,$(SPARES)/$(1)/dir_slice/logs/views_lef.log)
 
 $(SPARES)/$(1)/dir_slice/views/dir_slice_%.lib: $(SPARES)/$(1)/dir_slice/final.odb flow/slice_views.tcl
 	@mkdir -p $$(@D)
-	$$(SLICE_LAYOUT_ENV) SDC_FILE=$$(RETIRE_SDC_$(1)) REPORTS=$(SPARES)/$(1)/dir_slice/reports \
+	$$(SLICE_LAYOUT_ENV) SDC_FILE=$$(SPARE_SLICE_SDC_$(1)) REPORTS=$(SPARES)/$(1)/dir_slice/reports \
 	INPUT_DB=$$< OUTPUT_DB=$$(@D)/views_$$*.odb VIEW=$$* VIEWS=$$(@D) SDC_NO_DRIVERS=1 CLOCK_TREE_BUILT=1 \
 	SLOW_LIBS="$$(call corner_libs,$$*)" \
 	$$(call layout,flow/slice_views.tcl,$(SPARES)/$(1)/dir_slice/logs/views_$$*.log)
 
-# The top on its release 1.3 layout, timed with the slice's new views
+# The top on its routed layout, timed with the slice's new views
 SPARE_VIEWS_$(1) := $(SPARES)/$(1)/dir_slice/views
 SPARE_TOP_ENV_$(1) = DESIGN=dir_top SETTINGS=flow/settings/dir_top.tcl \
 	SDC_FILE=$$(SPARE_TOP_SDC_$(1)) SDC_SCAN_FREE=1 \
@@ -65,7 +68,7 @@ SPARE_TOP_FLOW_$(1) := flow/load.tcl flow/settings/dir_top.tcl $$(SPARE_TOP_SDC_
 	$$(SPARE_VIEWS_$(1))/dir_slice_SS.lib $$(SPARE_VIEWS_$(1))/dir_slice_FF.lib
 $(SPARES)/$(1)/dir_top/stamps/1_spares.sha: $(SPARES)/sites/dir_top.tcl $$(SPARE_VIEWS_$(1))/dir_slice.lef \
 	$$(SPARE_VIEWS_$(1))/dir_slice_SS.lib $$(SPARE_VIEWS_$(1))/dir_slice_FF.lib
-$$(eval $$(call layout_stage,$(SPARES)/$(1)/dir_top,1_spares,eco/spares.tcl,$(RETIRE)/$(1)/dir_top/final.odb,\
+$$(eval $$(call layout_stage,$(SPARES)/$(1)/dir_top,1_spares,eco/spares.tcl,$(LEVELS_$(1))/dir_top/final.odb,\
 	$$(SPARE_TOP_ENV_$(1)) SPARE_SITES=$(SPARES)/sites/dir_top.tcl,SPARE_TOP_FLOW_$(1)))
 $$(eval $$(call layout_stage,$(SPARES)/$(1)/dir_top,final,eco/spares_final.tcl,$(SPARES)/$(1)/dir_top/1_spares.odb,\
 	$$(SPARE_TOP_ENV_$(1)),SPARE_TOP_FLOW_$(1)))
@@ -85,9 +88,9 @@ $(SPARES)/$(1)/dir_top/equiv/pass: $(SPARES)/$(1)/dir_top/final.odb
 	  $(TOP_MACRO_LIBS) $$(abspath $$(SPARE_VIEWS_$(1))/dir_slice_SS.lib))
 	touch $$@
 
-# The slice's pins as the top sees them, against release 1.4's abstract
+# The slice's pins as the top sees them, against the abstract without spares
 spare-lef-pins-$(1): $$(SPARE_VIEWS_$(1))/dir_slice.lef
-	awk '/^ *PIN /,/^ *END /' $(RETIRE)/$(1)/dir_slice/views/dir_slice.lef > $(SPARES)/$(1)/dir_slice/reports/pins_before.lef
+	awk '/^ *PIN /,/^ *END /' $(LEVELS_$(1))/dir_slice/views/dir_slice.lef > $(SPARES)/$(1)/dir_slice/reports/pins_before.lef
 	awk '/^ *PIN /,/^ *END /' $$< > $(SPARES)/$(1)/dir_slice/reports/pins_after.lef
 	test -s $(SPARES)/$(1)/dir_slice/reports/pins_before.lef
 	cmp $(SPARES)/$(1)/dir_slice/reports/pins_before.lef $(SPARES)/$(1)/dir_slice/reports/pins_after.lef
@@ -98,11 +101,11 @@ views-spares-$(1): $$(SPARE_VIEWS_$(1))/dir_slice.lef $(foreach corner,SS TT FF,
 spares-$(1): $(SPARES)/$(1)/dir_slice/final.gds $(SPARES)/$(1)/dir_top/final.gds views-spares-$(1)
 equiv-spares-$(1): $(SPARES)/$(1)/dir_slice/equiv/pass $(SPARES)/$(1)/dir_top/equiv/pass
 
-# What the insertion changed against release 1.4's layouts of the revision
+# What the insertion changed against the revision's layouts without spares
 touched-spares-$(1): $(SPARES)/$(1)/dir_slice/final.odb $(SPARES)/$(1)/dir_top/final.odb
-	python3 scripts/spare_touched.py $(RETIRE)/$(1)/dir_slice/final.def $(SPARES)/$(1)/dir_slice/final.def \
+	python3 scripts/spare_touched.py $(LEVELS_$(1))/dir_slice/final.def $(SPARES)/$(1)/dir_slice/final.def \
 	  --report $(SPARES)/$(1)/dir_slice/reports/touched.txt
-	python3 scripts/spare_touched.py $(RETIRE)/$(1)/dir_top/final.def $(SPARES)/$(1)/dir_top/final.def \
+	python3 scripts/spare_touched.py $(LEVELS_$(1))/dir_top/final.def $(SPARES)/$(1)/dir_top/final.def \
 	  --report $(SPARES)/$(1)/dir_top/reports/touched.txt
 
 spare-report-$(1): $(SPARES)/$(1)/dir_slice/final.odb $(SPARES)/$(1)/dir_top/final.odb
@@ -157,9 +160,9 @@ metal-only-test: $(SPARES)/bin1000/dir_slice/final.gds
 # The report, count and picture scripts on each level's base layout and on faults put into copies
 spare-tests: $(SPARES)/base/dir_slice/final.gds $(SPARES)/base/dir_top/final.gds
 	SPARE_BOUND_UM=$(SPARE_BOUND_UM) bash tests/spares/run.sh $(BUILD)/tests/spares_slice \
-	  $(SPARES)/base/dir_slice/final.def $(RETIRE)/base/dir_slice/final.def
+	  $(SPARES)/base/dir_slice/final.def $(BUILD)/dir_slice/final.def
 	SPARE_BOUND_UM=$(SPARE_BOUND_UM) bash tests/spares/run.sh $(BUILD)/tests/spares_top \
-	  $(SPARES)/base/dir_top/final.def $(RETIRE)/base/dir_top/final.def
+	  $(SPARES)/base/dir_top/final.def $(BUILD)/dir_top/final.def
 
 # Islands of each level, for the run record
 spare-pictures: $(SPARES)/bin1000/dir_slice/final.gds $(SPARES)/bin1000/dir_top/final.gds

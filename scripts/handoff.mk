@@ -27,9 +27,9 @@ handoff_build.bin1000 := $(SPARES)/bin1000
 handoff_func.base := func
 handoff_func.eco940 := func940
 handoff_func.bin1000 := func1000
-handoff_stage.base := spare cells on the way retirement ECO of the final stage of the layout flow
-handoff_stage.eco940 := spare cells on the way retirement ECO of the final round of the timing ECO
-handoff_stage.bin1000 := spare cells on the way retirement ECO of round 2 of the timing ECO
+handoff_stage.base := spare cells on the final stage of the layout flow
+handoff_stage.eco940 := spare cells on the final round of the timing ECO
+handoff_stage.bin1000 := spare cells on round 2 of the timing ECO
 
 handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(handoff_build.$(1))/$(level)/final.odb \
 	$(handoff_build.$(1))/$(level)/final.gds) $(handoff_build.$(1))/dir_slice/views/dir_slice.lef \

@@ -1,4 +1,4 @@
-# 940 MHz revision of the slice, a timing ECO on the frozen base layout
+# 940 MHz revision of the slice, a timing ECO on the base layout
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
@@ -12,17 +12,16 @@ max = 1.064
 [frozen]
 start = "build/eco940/dir_slice/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["retired*", "s1_single*", "s1_forward*", "s1_corrected_errors*", "s1_uncorrectable_errors*", "spare_*"]
-reason = "the way retirement adds the mask, parity and forward registers to the clock tree and removes the read cycle's error counts; the spare islands add flops whose clock is tied low, on no tree; nothing else may change but sizes, Vt swaps and buffers"
+except = ["spare_*"]
+reason = "the spare islands add flops whose clock is tied low, on no tree; nothing else may change but sizes, Vt swaps and buffers"
 
 # Power at the revision's period
 [power]
 workload = "test=workload +period_ns=1.064"
 
-# The layout is release 1.3's with the way retirement patched in and the
-# spare islands added, and its synthesized netlist that of the changed RTL.
+# The routed layout with the spare islands added
 [files]
-synth = "build/retire/synth/dir_slice.v"
+synth = "build/dir_slice/synth/dir_slice.v"
 def = "build/spares/eco940/dir_slice/final.def"
 gds = "build/spares/eco940/dir_slice/final.gds"
 

@@ -19,7 +19,7 @@ reason = "the trial rewires spare cells in metal and via layers alone"
 workload = "test=workload +period_ns=1.000"
 
 [files]
-synth = "build/retire/synth/dir_slice.v"
+synth = "build/dir_slice/synth/dir_slice.v"
 def = "build/trial/bin1000/dir_slice/final.def"
 gds = "build/trial/bin1000/dir_slice/final.gds"
 

@@ -1,6 +1,6 @@
 # 900 MHz base revision of the top
 
-# The layout is release 1.3's; the GDS holds the slice with the way retirement
+# The routed layout with the spare islands added
 [files]
 synth = "build/dir_top/synth/dir_top.v"
 def = "build/spares/base/dir_top/final.def"

@@ -1,4 +1,4 @@
-# 940 MHz revision of the top, a timing ECO on the frozen base layout
+# 940 MHz revision of the top, a timing ECO on the base layout
 # The locked home-agent budget of 40% of the period gives 426 ps here.
 [[timing.clock]]
 name = "core_clk"
@@ -20,8 +20,8 @@ reason = "only sizes, Vt swaps and buffers may change in the ECO rounds; the spa
 [power]
 workload = "test=workload +period_ns=1.064"
 
-# The synthesized netlist is the frozen base's and the layout release 1.3's;
-# the GDS holds the slice with the way retirement
+# The synthesized netlist is the base's; the routed layout has the spare
+# islands added
 [files]
 synth = "build/dir_top/synth/dir_top.v"
 def = "build/spares/eco940/dir_top/final.def"
