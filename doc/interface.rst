@@ -12,7 +12,9 @@ left free, it says so.
 All numbers here are binding for verification. Bit ranges are written
 ``[high:low]``. The trial synthesis set the slice at ten ways (see the
 specification, section Size), and every format here is that of the ten-way
-slice.
+slice. Only the ten-way slice is specified. Other values of the way count
+serve the size trial, and their pseudo-LRU tree and mask bits are not
+specified.
 
 Top-level ports
 ---------------
@@ -210,7 +212,8 @@ A line address splits into slice ``addr[1:0]`` (request bits ``[27:26]``), set
      - configuration packet, see `Configuration packets`_
    * - others
      - 
-     - answered with ``ERROR``, reason 1; the directory is unchanged
+     - answered with ``ERROR``, reason 1. It reads and writes no set, like
+       a configuration packet
 
 Response format
 ---------------
@@ -280,8 +283,9 @@ the home agent knows whom to snoop or invalidate.
    * - ``[3:0]``
      - way of the entry in its set, 0 to 9 (the allocated way on a miss)
 
-On a miss the image is state 0, format 0, count 0, sharer field 0, and the
-way that was allocated.
+In pointer format the slots from the count up carry no meaning (this design
+returns them as zero). On a miss the image is state 0,
+format 0, count 0, sharer field 0, and the way that was allocated.
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +415,9 @@ Hit on a healthy way that is not busy:
 
 Miss (no healthy way matches):
 
-- ``EVICT``: ``DONE`` with a miss image, nothing allocated.
-- If the set holds a way with an uncorrectable error: ``ERROR`` reason 0.
+- If the set holds a way with an uncorrectable error: ``ERROR`` reason 0,
+  for ``EVICT`` too.
+- ``EVICT``: ``DONE`` with a miss image of way 0, nothing allocated.
 - ``RD_SHARED`` or ``RD_EXCL`` with an invalid, healthy, not busy way in
   service: the lowest such way is allocated, as shared with pointer R (count 1) or as
   exclusive owned by R, with victim slot 0. ``GRANT_S`` or ``GRANT_E`` with a
@@ -520,7 +525,10 @@ ahead normally. A lookup that matches none is answered with ``ERROR`` reason
 which always frees its index and tells the engine that it is done if needed.
 If the completion's own way is the uncorrectable one, the waiting requester
 gets ``ERROR`` reason 3. An uncorrectable way is neither allocated nor chosen
-as a victim, and stays until the next reset.
+as a victim, and stays until the next reset. Errors of three or more bits in
+one word are beyond the code, which can take such a word for another valid
+entry. An injection into a way whose stored word still holds an earlier
+injected error can make one, and is not allowed.
 
 Errors are counted per way and per read, only from reads whose data the
 lookup uses, and only in ways in service. A lookup of the same set right after another one takes the
@@ -539,8 +547,8 @@ alone. A lookup uses the mask as it is when the lookup is decided. A write
 applies to every lookup of that slice that starts after the packet's own
 lookup, and to none before it. At the ports, every request that a home
 agent sends to the slice after the write's ``DONE`` has left sees the new
-mask, and a request accepted at any port before the packet sees the old
-one. Between the two the order is free.
+mask, and a request accepted at the packet's own port before it sees the
+old mask. Between the two the order is free.
 
 A retired way is never hit, by a request or by a completion lookup. It is
 never allocated and never chosen as a victim. It counts as busy when the
@@ -634,11 +642,19 @@ Both counters are 16 bits, saturate at 65,535, and are cleared only by reset.
 
 A region write applies to every request accepted at any port in a later cycle
 than the packet. A request accepted at another port in the same cycle sees
-the old setting. An injection applies to the next row write of that slice
-after the packet's own lookup: the two bits of the named way's stored word
-are inverted as it is written. A second bit equal to the first inverts that
-bit once, so the word then holds a single-bit error. Registers reset to zero: every region
-disabled, no injection armed, counters zero, no way retired.
+the old setting. When packets accepted at different ports in the same cycle
+write the same register (the base or the limit of one region), the write of
+the higher-numbered port is kept. An injection applies to the next row write
+of that slice after the packet's own lookup: the two bits of the named way's
+stored word are inverted as it is written. A second bit equal to the first
+inverts that bit once, so the word then holds a single-bit error. An
+injection packet for a slice that already has one armed replaces it, even
+one that names way 10 to 15 and so inverts nothing. A lookup of the same set
+right after the one whose row write took the injection reads the row from
+the forward register, which holds it without the inverted bits, so that
+lookup neither sees nor keeps them and the injection is lost. Registers
+reset to zero: every region disabled, no injection armed, counters zero, no
+way retired.
 
 Recall message
 --------------

@@ -305,14 +305,13 @@ response register                     1
 response queue in the crossbar        1
 response crossbar                     1
 response port register                1
-total                                 10 or 11
+total                                 9 or 10
 ====================================  =======
 
 The response queues, which keep ``rsp_ready`` off the crossbar's
 arbitration, add one cycle. The testbench's ``idle`` run measured 10 cycles
 at most. Its requests are evenly spaced, so they may all meet the same phase
-of the read slot, and a request that waits for the slot can take 11 cycles
-by this count. The idle run must therefore offer requests in both phases.
+of the read slot. The idle run must therefore offer requests in both phases.
 
 Memories
 --------
