@@ -83,6 +83,9 @@ BIN_TOP_ROUND2 = $(BIN_TOP_ENV) REPORT_TAG=round2 ROUND_TARGET_PS=$(BIN_TOP_TARG
 $(eval $(call layout_stage,$(BIN_TOP),2_vt_swap,eco/vt_swap.tcl,$(ECO_TOP)/final.odb,$(BIN_TOP_ROUND2),BIN_TOP_FLOW))
 $(eval $(call layout_stage,$(BIN_TOP),final,flow/final.tcl,$(BIN_TOP)/2_vt_swap.odb,$(BIN_TOP_ENV),BIN_TOP_FLOW))
 
+# The slice's views are inputs of the round, as of every top stage
+$(BIN_TOP)/stamps/2_vt_swap.sha: $(BIN_VIEWS)/dir_slice.lef $(BIN_VIEWS)/dir_slice_SS.lib $(BIN_VIEWS)/dir_slice_FF.lib
+
 $(BIN_TOP)/final.gds: $(BIN_TOP)/final.odb $(BIN_SLICE)/final.gds flow/stream_gds.py
 	$(call stream,$(BIN_TOP)/final.def,$@,$(TOP_MACRO_LEFS) $(BIN_VIEWS)/dir_slice.lef,$(BIN_SLICE)/final.gds,$(BIN_TOP)/logs/gds.log)
 

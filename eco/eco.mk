@@ -62,6 +62,9 @@ ECO_TOP_ROUND1 = $(ECO_TOP_ENV) REPORT_TAG=round1 ROUND_TARGET_PS=50 ROUND_SWAP_
 $(eval $(call layout_stage,$(ECO_TOP),1_vt_swap,eco/vt_swap.tcl,$(TOP)/final.odb,$(ECO_TOP_ROUND1),ECO_TOP_FLOW))
 $(eval $(call layout_stage,$(ECO_TOP),final,flow/final.tcl,$(ECO_TOP)/1_vt_swap.odb,$(ECO_TOP_ENV),ECO_TOP_FLOW))
 
+# The slice's views are inputs of the round, as of every top stage
+$(ECO_TOP)/stamps/1_vt_swap.sha: $(ECO_VIEWS)/dir_slice.lef $(ECO_VIEWS)/dir_slice_SS.lib $(ECO_VIEWS)/dir_slice_FF.lib
+
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.gds flow/stream_gds.py
 	$(call stream,$(ECO_TOP)/final.def,$@,$(TOP_MACRO_LEFS) $(ECO_VIEWS)/dir_slice.lef,$(ECO_SLICE)/final.gds,$(ECO_TOP)/logs/gds.log)
 
