@@ -915,6 +915,7 @@ package dir_ref_pkg;
             ctx_t c;
             lk_op_t d;
             deferred_used++;
+            // the replay keeps the region policy that its read was accepted with
             d = op;
             d.kind = LK_REPLAY;
             d.rid = s.w[hit].rid;
@@ -1519,7 +1520,6 @@ package dir_ref_pkg;
             op.stream = 4;
             op.lo = m[s].ctx[rid].t_done;
             op.hi = T_NEVER;
-            op.policy = regions.lookup(req_addr(op.data));
             e.push_back(op);
           end
         end
@@ -1805,7 +1805,6 @@ package dir_ref_pkg;
                     ro.stream = 4;
                     ro.lo = m[s].ctx[rid].t_done;
                     ro.hi = (ro.req_id == x) ? t : T_NEVER;
-                    ro.policy = regions.lookup(req_addr(ro.data));
                     if (ro.req_id == x) reached = 1'b1;
                     ok = trial_step(s, ro, steps, blocked);
                   end
@@ -2217,11 +2216,15 @@ package dir_ref_pkg;
       check_msg(g, mm);
     endfunction
 
-    // an acknowledgment slot that the link model delivered
+    // An acknowledgment slot that the link model delivered. It counts only for
+    // a round whose messages have left since the last link reset, because the
+    // link layer returns no credit before every acknowledgment from before
+    // that reset has arrived.
     function void ack_delivered(int gidx, bit epoch, int count, real t);
       int g;
       g = cur_gen[gidx];
       if (g < 0) return;
+      if (gens[g].resets_at_round != link_resets) return;
       if (gens[g].epoch != epoch || gens[g].owed == 0) return;
       if (count >= gens[g].owed) begin
         gens[g].owed = 0;
@@ -2309,7 +2312,9 @@ package dir_ref_pkg;
       errors = 0;
       forks = 0;
       most = 1;
-      limit = 24;
+      // The link run's background traffic needs more than 24 explanations at
+      // once, or the true order of a deferral and a replay can be dropped.
+      limit = 48;
       merges = 0;
       crowded = 0;
       since_merge = 0;

@@ -377,6 +377,7 @@ module dir_tb;
   // link layer and agents
   typedef struct {
     bit [63:0] d;
+    longint    due;
   } lbuf_t;
 
   typedef struct {
@@ -427,6 +428,21 @@ module dir_tb;
   int     slow_agent_lat;
   int     partner_gidx;
 
+  // link layer and agents of the directed cases
+  int     credit_budget;
+  bit     credit_keep;
+  bit     pre_deliver;
+  bit     agent_hold[64];
+  int     link_delay_max;
+  int     link_delay_once[64][$];
+  int     ack_lat_once[64][$];
+  int     msgs_to_agent[64];
+  bit [63:0] last_msg_to[64];
+  int     acks_from_agent[64];
+  longint ack_cycle_agent[64];
+  int     line_msgs[bit [33:0]];
+  int     credit_count;
+
   function void lk_deliver(bit [63:0] d);
     ackp_t a;
     a.gidx = int'(d[23:17]);
@@ -444,6 +460,8 @@ module dir_tb;
       a.at = lcyc + 1;
     end else if (shared_out.exists(a.key) && shared_out[a.key] > 0) begin
       a.at = lcyc + 1;
+    end else if (ack_lat_once[a.agent].size() > 0) begin
+      a.at = lcyc + ack_lat_once[a.agent].pop_front();
     end else if (slow_agent_armed) begin
       a.at = lcyc + slow_agent_lat;
       slow_agent_armed = 1'b0;
@@ -451,10 +469,27 @@ module dir_tb;
       a.at = lcyc + urange(ack_lat_min, ack_lat_max);
     end
     ackq.push_back(a);
+    msgs_to_agent[a.agent]++;
+    last_msg_to[a.agent] = d;
+  endfunction
+
+  // An agent has produced its acknowledgment once its latency has passed and
+  // nothing holds it back.
+  function bit ack_made(ackp_t a);
+    if (a.at > lcyc || agent_hold[a.agent]) return 1'b0;
+    if (a.hold && (excl_answers.exists(a.key) ? excl_answers[a.key] : 0) <= a.hold_count) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // time a message spends in the link layer before it reaches its agent
+  function longint msg_delay(bit [5:0] agent);
+    if (link_delay_once[agent].size() > 0) return link_delay_once[agent].pop_front();
+    if (link_delay_max > 0) return urange(1, link_delay_max);
+    return 0;
   endfunction
 
   function bit ack_ready(ackp_t a);
-    if (a.pre || a.at > lcyc) return 1'b0;
+    if ((a.pre && !pre_deliver) || a.at > lcyc || agent_hold[a.agent]) return 1'b0;
     if (a.hold && (excl_answers.exists(a.key) ? excl_answers[a.key] : 0) <= a.hold_count) return 1'b0;
     if (ack_hold && !ack_release.exists(a.line) && ack_budget <= 0) return 1'b0;
     return 1'b1;
@@ -475,11 +510,15 @@ module dir_tb;
     a = ackq[first];
     ackq.delete(first);
     count = 1;
+    acks_from_agent[a.agent]++;
+    ack_cycle_agent[a.agent] = cyc;
     if (ack_hold && !ack_release.exists(a.line)) begin
       ack_budget--;
     end else if (chance(join_pct)) begin
       for (int i = ackq.size() - 1; i >= 0; i--) begin
         if (count < 64 && ack_ready(ackq[i]) && ackq[i].gidx == a.gidx && ackq[i].epoch == a.epoch) begin
+          acks_from_agent[ackq[i].agent]++;
+          ack_cycle_agent[ackq[i].agent] = cyc;
           ackq.delete(i);
           count++;
         end
@@ -568,9 +607,12 @@ module dir_tb;
       end
       lk_active_q = (lk_active === 1'b1);
 
-      // pre-reset acknowledgments are dropped once the agent produces them
+      // Pre-reset acknowledgments are dropped once the agent produces them.
+      // With pre_deliver the link layer drops only those produced while
+      // lk_active is low, and delivers the others as the link rule allows.
       for (int i = ackq.size() - 1; i >= 0; i--) begin
-        if (ackq[i].pre && ackq[i].at <= lcyc) ackq.delete(i);
+        if (!pre_deliver && ackq[i].pre && ackq[i].at <= lcyc) ackq.delete(i);
+        else if (pre_deliver && ackq[i].pre && lk_active !== 1'b1 && ack_made(ackq[i])) ackq.delete(i);
       end
 
       if (lk_active === 1'b1) begin
@@ -604,8 +646,10 @@ module dir_tb;
           if (rcl_held <= 0) bench_fail($sformatf("recall message %016h sent without a credit", lk_rcl_data));
           else rcl_held--;
           b.d = lk_rcl_data;
+          b.due = lcyc + msg_delay(lk_rcl_data[29:24]);
           lbuf.push_back(b);
           msg_count++;
+          line_msgs[lk_rcl_data[63:30]] = (line_msgs.exists(lk_rcl_data[63:30]) ? line_msgs[lk_rcl_data[63:30]] : 0) + 1;
           if (trace) $display("bench: link cycle %0d: recall message %016h", lcyc, lk_rcl_data);
           if (!link_ignore) begin
             chk.observe_msg(lk_rcl_data, $realtime);
@@ -613,10 +657,17 @@ module dir_tb;
           end
         end
 
+        // the oldest message whose time in the link layer has passed
         if (lbuf.size() > 0 && chance(lk_drain_pct)) begin
-          lbuf_t b;
-          b = lbuf.pop_front();
-          lk_deliver(b.d);
+          int k;
+          k = -1;
+          foreach (lbuf[i]) if (k < 0 && lbuf[i].due <= lcyc) k = i;
+          if (k >= 0) begin
+            lbuf_t b;
+            b = lbuf[k];
+            lbuf.delete(k);
+            lk_deliver(b.d);
+          end
         end
 
         if (wait_rule) begin
@@ -629,14 +680,16 @@ module dir_tb;
         // a credit for every free place of the recall buffer
         if (!wait_rule) begin
           int free;
-          free = lk_depth - (rcl_held + lbuf.size() + credits_to_return);
+          free = lk_depth - (rcl_held + (credit_keep ? 0 : lbuf.size()) + credits_to_return);
           if (free > 0) credits_to_return += free;
         end
 
-        if (!wait_rule && credits_to_return > 0) begin
+        if (!wait_rule && credits_to_return > 0 && credit_budget != 0) begin
           lk_rcl_credit <= 1'b1;
           credits_to_return--;
           rcl_held++;
+          credit_count++;
+          if (credit_budget > 0) credit_budget--;
         end else begin
           lk_rcl_credit <= 1'b0;
         end
@@ -1027,6 +1080,15 @@ module dir_tb;
     zero_pct = 0;
     ack_hold = 1'b0;
     auto_resend = 1'b1;
+    credit_budget = -1;
+    credit_keep = 1'b0;
+    pre_deliver = 1'b0;
+    link_delay_max = 0;
+    for (int a = 0; a < 64; a++) begin
+      agent_hold[a] = 1'b0;
+      link_delay_once[a].delete();
+      ack_lat_once[a].delete();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -3944,7 +4006,536 @@ module dir_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // acknowledgments from before a reset, and the recall rounds after it
+
+  // wait until lk_active has risen the given number of times and the credit burst is over
+  task automatic wait_link_active(int ups);
+    int n;
+    n = 0;
+    while (!(lk_up_count >= ups && lk_active_q && burst_state == 0)) begin
+      @(posedge link_clk);
+      n++;
+      if (n > 4000) begin
+        bench_fail("lk_active did not rise after the reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(int agent, int count, string what);
+    int n;
+    n = 0;
+    while (msgs_to_agent[agent] < count) begin
+      @(posedge core_clk);
+      n++;
+      if (n > 4000) begin
+        bench_fail($sformatf("%s: no recall message reached agent %0d", what, agent));
+        return;
+      end
+    end
+  endtask
+
+  // An eviction of two recipients is sent again after two link resets. The
+  // epoch bit has come round, and an acknowledgment of the first message
+  // arrives after the second reset but before any recall credit. It must not
+  // stand in for the agent whose message was lost in the first reset.
+  task automatic stale_two_resets();
+    bit [33:0] miss;
+    bit [33:0] victim;
+    int c;
+    int ups;
+    int answered;
+    int got;
+    longint released;
+
+    pre_deliver = 1'b1;
+    join_pct = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      step(1, OP_RD_SHARED, line_of(0, 17, 24'h000600 + 24'(w)), 2 * w);
+      step(1, OP_RD_SHARED, line_of(0, 17, 24'h000600 + 24'(w)), 2 * w + 1);
+    end
+    wait_quiet();
+
+    // agent 0 takes its message and keeps its answer, agent 1's stays in the link layer
+    victim = line_of(0, 17, 24'h000600);
+    miss = line_of(0, 17, 24'h000650);
+    agent_hold[0] = 1'b1;
+    link_delay_once[1].push_back(1000000);
+    got = msgs_to_agent[0];
+    c = send(1, OP_RD_SHARED, miss, 6'd60);
+    wait_delivered(0, got + 1, "eviction of way 0");
+    for (int n = 0; n < 200 && lbuf.size() == 0; n++) @(posedge core_clk);
+    if (last_msg_to[0][63:30] != victim || last_msg_to[0][23:17] != 7'd0 || last_msg_to[0][16] != 1'b0 ||
+        lbuf.size() != 1 || lbuf[0].d[29:24] != 6'd1) begin
+      bench_fail($sformatf("eviction in slice 0 set 17: first message %016h and %0d in the link layer, expected line %0h, index 0, epoch 0, to agents 0 and 1",
+                           last_msg_to[0], lbuf.size(), victim));
+    end
+
+    // two link resets 30 cycles apart bring the epoch of index 0 back to 0
+    ups = lk_up_count;
+    cycles(10);
+    link_reset_pulse(min_reset_ns);
+    wait_link_active(ups + 1);
+    cycles(30);
+    link_reset_pulse(min_reset_ns);
+    wait_link_active(ups + 2);
+    cycles(30);
+    if (rcl_held != 0 || !wait_rule) bench_fail("link layer returned recall credits before agent 0 answered");
+
+    // agent 0's answer from before the resets, then credits in the next link cycle
+    ack_lat_once[0].push_back(5);
+    link_delay_once[1].push_back(600);
+    answered = acks_from_agent[1];
+    released = cyc;
+    agent_hold[0] = 1'b0;
+    wait_chain(c, 4000);
+    if (chain_rsp[c][63:60] != RSP_GRANT_S) begin
+      bench_fail($sformatf("agent 60's read of line %0h answered %016h, expected GRANT_S once the eviction is complete", miss, chain_rsp[c]));
+    end else if (acks_from_agent[1] == answered) begin
+      bench_fail($sformatf("eviction of line %0h completed without agent 1, whose message was sent again: agent 60 granted %0d cycles after agent 0's acknowledgment from before both link resets, agent 1 holds its copy untracked",
+                           victim, chain_rsp_cycle[c] - released));
+    end else begin
+      $display("bench: eviction completed %0d cycles after agent 1 acknowledged the message sent again",
+               chain_rsp_cycle[c] - ack_cycle_agent[1]);
+    end
+    wait_quiet();
+  endtask
+
+  // After a core reset an overflow reuses local index 0 of slice s with epoch
+  // 0 while its message waits for a credit. The acknowledgment of the
+  // message sent to agent 1 before the reset must not complete it.
+  task automatic stale_core_reset(int s);
+    bit [33:0] l1;
+    bit [33:0] l2;
+    int c;
+    int ups;
+    int got;
+    int answered;
+    int sent;
+    int left;
+    longint released;
+
+    pre_deliver = 1'b1;
+    join_pct = 0;
+    c = cfg_region(s, s, 0, 22'h000000, 22'h3FFFFF, 1'b1, 1'b1);
+    wait_chain(c);
+    l1 = line_of(s, 4 * 7 + s, 24'h000710);
+    l2 = line_of(s, 4 * 8 + s, 24'h000720);
+    for (int a = 0; a < 4; a++) step(s, OP_RD_SHARED, l1, a);
+    wait_quiet();
+    agent_hold[1] = 1'b1;
+    got = msgs_to_agent[1];
+    c = send(s, OP_RD_SHARED, l1, 6'd10);
+    wait_delivered(1, got + 1, "overflow of line L1");
+    if (last_msg_to[1][63:30] != l1 || last_msg_to[1][23:17] != 7'(32 * s) || last_msg_to[1][16] != 1'b0)
+      bench_fail($sformatf("overflow of line %0h: message %016h, expected index %0d, epoch 0, to agent 1", l1, last_msg_to[1], 32 * s));
+
+    // core reset; the link layer holds the credits while agent 1 may still answer
+    ups = lk_up_count;
+    cycles(10);
+    core_reset_pulse(min_reset_ns);
+    wait_ready();
+    wait_link_active(ups + 1);
+    c = cfg_region(s, s, 0, 22'h000000, 22'h3FFFFF, 1'b1, 1'b1);
+    wait_chain(c);
+    for (int a = 20; a < 24; a++) step(s, OP_RD_SHARED, l2, a);
+    c = send(s, OP_RD_SHARED, l2, 6'd30);
+    cycles(40);
+    if (chain_done[c]) bench_fail($sformatf("overflow of line %0h answered %016h before any recall credit", l2, chain_rsp[c]));
+
+    // agent 1's old answer: index 32s, epoch 0, count 1
+    ack_lat_once[21].push_back(150);
+    answered = acks_from_agent[21];
+    sent = line_msgs.exists(l2) ? line_msgs[l2] : 0;
+    released = cyc;
+    agent_hold[1] = 1'b0;
+    left = 0;
+    for (int n = 0; n < 4000 && !chain_done[c]; n++) begin
+      @(posedge core_clk);
+      if (!chain_done[c]) left = (line_msgs.exists(l2) ? line_msgs[l2] : 0) - sent;
+    end
+    wait_chain(c, 10);
+    if (acks_from_agent[21] == answered) begin
+      bench_fail($sformatf("overflow of line %0h completed by the acknowledgment from before the core reset: agent 30 got %016h %0d cycles after it, when %0d recall messages for the line had left and agent 21 had not answered",
+                           l2, chain_rsp[c], chain_rsp_cycle[c] - released, left));
+    end else if (chain_rsp_cycle[c] < ack_cycle_agent[21]) begin
+      bench_fail($sformatf("overflow of line %0h: agent 30 got %016h before agent 21 answered", l2, chain_rsp[c]));
+    end else begin
+      $display("bench: overflow completed %0d cycles after agent 21 answered its own message", chain_rsp_cycle[c] - ack_cycle_agent[21]);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_stale();
+    phase("eviction sent again after two link resets, acknowledgment from before both");
+    stale_two_resets();
+    restart();
+    phase("overflow on an index reused after a core reset, acknowledgment from before it");
+    stale_core_reset(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // lookups while the recall queue has no room
+
+  // 32 lines in each slice with agents 0 to 3, in sets 8j + s
+  function bit [33:0] queue_line(int s, int j, bit [23:0] base);
+    return line_of(s, 8 * j + s, base + 24'(j));
+  endfunction
+
+  task automatic queue_setup(int per_slice, bit [23:0] base);
+    void'(cfg_region(0, 0, 0, 22'h000000, 22'h3FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < per_slice; j++) begin
+        for (int a = 0; a < 4; a++) void'(send(s, OP_RD_SHARED, queue_line(s, j, base), 6'(a)));
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // 128 overflows wait for credits that the link layer does not return. Misses
+  // in sets with free ways must still be answered as usual.
+  task automatic queue_freeze();
+    int ups;
+    int worst;
+    int stuck;
+    queue_setup(32, 24'h900000);
+
+    // a link reset with nothing in flight takes the credits, and none come back
+    credit_budget = 0;
+    ups = lk_up_count;
+    link_reset_pulse(min_reset_ns);
+    wait_link_active(ups + 1);
+    for (int j = 0; j < 32; j++) begin
+      for (int s = 0; s < 4; s++) void'(send(s, OP_RD_SHARED, queue_line(s, j, 24'h900000), 6'(4 + j)));
+    end
+    cycles(300);
+
+    // misses one at a time, every slice from every port
+    worst = 0;
+    stuck = 0;
+    for (int k = 0; k < 32; k++) begin
+      int c;
+      int p;
+      int s;
+      longint sent;
+      s = k % 4;
+      p = (k / 4) % 4;
+      sent = cyc;
+      c = send(p, OP_RD_SHARED, line_of(s, 8 * (k / 4) + s + 4, 24'h000900 + 24'(k)), 6'(40 + k % 16));
+      for (int n = 0; n < 400 && !chain_done[c]; n++) @(posedge core_clk);
+      if (!chain_done[c]) begin
+        longint freed;
+        stuck++;
+        bench_fail($sformatf("miss in slice %0d at port %0d not answered within 400 cycles while 128 overflows wait for recall credits", s, p));
+        freed = cyc;
+        credit_budget = -1;
+        wait_chain(c, 8000);
+        $display("bench: that miss was answered %0d cycles after the link layer returned credits", chain_rsp_cycle[c] - freed);
+      end else begin
+        if (chain_rsp_cycle[c] - sent > worst) worst = int'(chain_rsp_cycle[c] - sent);
+      end
+    end
+    if (stuck == 0) $display("bench: 32 misses behind 128 overflows without credits answered in at most %0d cycles", worst);
+    if (worst > 40) bench_fail($sformatf("a miss behind 128 overflows without credits took %0d cycles", worst));
+    credit_budget = -1;
+    wait_quiet(8000);
+  endtask
+
+  // Two credits, a slow message to agent 41, overflows that fill the recall
+  // queue, and a write of agent 41 to the line under recall. After a link
+  // reset the link layer returns credits only once agent 41 has answered,
+  // which it does after the answer to its write. The message needs only to
+  // reach agent 41 after its write has been sent, so it stays 1 us in the
+  // link layer.
+  task automatic queue_deadlock();
+    bit [33:0] l;
+    int c9;
+    int c41;
+    int ups;
+    int got;
+    int sent;
+    int credits;
+    int msgs;
+    int answers;
+    longint key;
+    longint reset_cycle;
+    queue_setup(30, 24'hB00000);
+    l = line_of(0, 252, 24'hB10000);
+    for (int a = 40; a < 44; a++) step(0, OP_RD_SHARED, l, a);
+    wait_quiet();
+
+    credit_budget = 2;
+    ups = lk_up_count;
+    link_reset_pulse(min_reset_ns);
+    wait_link_active(ups + 1);
+    link_delay_once[41].push_back(1000);
+    got = msgs_to_agent[41];
+    sent = line_msgs.exists(l) ? line_msgs[l] : 0;
+    c9 = send(0, OP_RD_SHARED, l, 6'd9);
+    for (int n = 0; n < 500 && (line_msgs.exists(l) ? line_msgs[l] : 0) == sent; n++) @(posedge core_clk);
+    if ((line_msgs.exists(l) ? line_msgs[l] : 0) == sent) bench_fail($sformatf("no recall message for line %0h", l));
+
+    // 120 overflows, one per line, on the port of the line's slice
+    for (int j = 0; j < 30; j++) begin
+      for (int s = 0; s < 4; s++) void'(send(s, OP_RD_SHARED, queue_line(s, j, 24'hB00000), 6'(10 + (4 * j + s) % 30)));
+    end
+    cycles(300);
+    key = agent_key(6'd41, l);
+    c41 = send(0, OP_RD_EXCL, l, 6'd41);
+    wait_delivered(41, got + 1, "overflow of line L");
+    repeat (4) @(posedge link_clk);
+
+    // link reset; credits only as the link rule allows
+    answers = excl_answers.exists(key) ? excl_answers[key] : 0;
+    ups = lk_up_count;
+    link_reset_pulse(min_reset_ns);
+    reset_cycle = cyc;
+    credits = credit_count;
+    msgs = msg_count;
+    credit_budget = -1;
+    for (int n = 0; n < 3000 && open_chains > 0; n++) @(posedge core_clk);
+    if (open_chains > 0) begin
+      bench_fail($sformatf("directory stopped after the link reset: %0d requests open after %0d cycles, agent 41's RD_EXCL answered %0d times since, %0d recall credits returned and %0d recall messages sent",
+                           open_chains, cyc - reset_cycle, (excl_answers.exists(key) ? excl_answers[key] : 0) - answers,
+                           credit_count - credits, msg_count - msgs));
+      // both resets clear the stopped directory so that the run can end
+      pre_deliver = 1'b0;
+      ackq.delete();
+      lbuf.delete();
+      both_reset_pulse(min_reset_ns);
+      wait_ready();
+      wait_link_up();
+    end else begin
+      $display("bench: every request answered %0d cycles after the link reset, agent 41's RD_EXCL %0d times",
+               last_rsp_cycle - reset_cycle, (excl_answers.exists(key) ? excl_answers[key] : 0) - answers);
+    end
+    wait_quiet(8000);
+  endtask
+
+  task automatic test_queue();
+    pre_deliver = 1'b1;
+    phase("128 overflows without recall credits, then misses in sets with free ways");
+    queue_freeze();
+    restart();
+    pre_deliver = 1'b1;
+    phase("recall queue full, a write of the recalled agent, a link reset");
+    queue_deadlock();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // recall rate with every lookup an overflow or a completion
+  task automatic test_rate();
+    int warm;
+    int window;
+    int msgs0;
+    int grants;
+    int rate;
+    longint wait_sum;
+    int wait_max;
+    warm = 600;
+    window = 3000;
+    void'(cfg_region(0, 0, 0, 22'h000000, 22'h3FFFFF, 1'b1, 1'b1));
+    wait_quiet();
+    rl_next_agent = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 32; j++) begin
+        rl_vslot[s][j] = 0;
+        rl_chain[s][j] = 0;
+        for (int k = 0; k < 4; k++) begin
+          rl_ptr[s][j][k] = (16 * s + 4 * j + k) % 64;
+          void'(send(s, OP_RD_SHARED, rl_line(s, j), 6'(rl_ptr[s][j][k])));
+        end
+      end
+    end
+    wait_quiet();
+
+    // 127 credits held, each message at its agent within 3 ns and answered within 3 ns
+    lk_depth = 127;
+    credit_keep = 1'b1;
+    link_delay_max = 3;
+    ack_lat_min = 1;
+    ack_lat_max = 3;
+    cycles(160);
+
+    // every line has a read waiting from an agent without a pointer
+    phase("32 lines a slice, each read again as soon as its read is granted");
+    for (int s = 0; s < 4; s++) for (int j = 0; j < 32; j++) rl_overflow(s, j);
+    grants = 0;
+    wait_sum = 0;
+    wait_max = 0;
+    msgs0 = msg_count;
+    for (int n = 0; n < warm + window; n++) begin
+      @(posedge core_clk);
+      if (n == warm) msgs0 = msg_count;
+      for (int s = 0; s < 4; s++) begin
+        for (int j = 0; j < 32; j++) begin
+          if (rl_chain[s][j] > 0 && chain_done[rl_chain[s][j]]) begin
+            if (n >= warm) begin
+              int w;
+              w = int'(chain_rsp_cycle[rl_chain[s][j]] - chain_acc_cycle[rl_chain[s][j]]);
+              grants++;
+              wait_sum += w;
+              if (w > wait_max) wait_max = w;
+            end
+            rl_collect(s, j);
+            rl_overflow(s, j);
+          end
+        end
+      end
+    end
+    rate = (msg_count - msgs0) * 1000 / window;
+    $display("bench: %0d recall messages per 1000 cycles over %0d cycles, %0d grants, %0d cycles from acceptance to GRANT_R on average and %0d at most",
+             rate, window, grants, (grants > 0) ? int'(wait_sum / grants) : 0, wait_max);
+    if (rate < 990) bench_fail($sformatf("recall rate %0d per 1000 cycles with every lookup an overflow or a completion, below 990", rate));
+    wait_quiet(8000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // replays take the region policy of their read's acceptance
+
+  // An overflow is in flight. The region is rewritten as convert, and a
+  // read accepted after that is deferred: its replay converts the entry.
+  task automatic replay_convert(int s);
+    bit [33:0] l;
+    bit [63:0] d;
+    int c10;
+    int c11;
+    int c;
+    int got;
+    int sent;
+    l = line_of(s, 4 * 40 + s, 24'h000E40);
+    c = cfg_region(s, s, 0, 22'h000000, 22'h3FFFFF, 1'b1, 1'b1);
+    wait_chain(c);
+    for (int a = 1; a <= 4; a++) step(s, OP_RD_SHARED, l, a);
+    wait_quiet();
+    agent_hold[2] = 1'b1;
+    got = msgs_to_agent[2];
+    c10 = send(s, OP_RD_SHARED, l, 6'd10);
+    wait_delivered(2, got + 1, "overflow of line L");
+
+    // region 0 rewritten as convert, then a read that is deferred
+    d = cfg_word((s + 1) % 4, 3'd0);
+    d[56:54] = 3'd0;
+    d[53] = 1'b0;
+    d[52] = 1'b1;
+    d[51:30] = 22'h000000;
+    c = send_raw((s + 1) % 4, d);
+    wait_chain(c);
+    c11 = send((s + 2) % 4, OP_RD_SHARED, l, 6'd11);
+    cycles(40);
+    if (chain_done[c11]) bench_fail($sformatf("read of line %0h under recall answered %016h, expected a deferral", l, chain_rsp[c11]));
+    sent = line_msgs[l];
+    agent_hold[2] = 1'b0;
+    wait_chain(c10);
+    wait_chain(c11, 4000);
+    if (chain_rsp[c11][63:60] != RSP_GRANT_S || line_msgs[l] != sent)
+      bench_fail($sformatf("slice %0d: replay of a read accepted in a convert region answered %016h after %0d more recall messages, expected GRANT_S and none",
+                           s, chain_rsp[c11], line_msgs[l] - sent));
+    c = send((s + 3) % 4, OP_RD_SHARED, l, 6'd12);
+    wait_chain(c);
+    if (chain_rsp[c][63:60] != RSP_GRANT_S || chain_rsp[c][31] != 1'b1)
+      bench_fail($sformatf("slice %0d: read after the replay answered %016h, expected GRANT_S with a coarse vector", s, chain_rsp[c]));
+    wait_quiet();
+  endtask
+
+  // A read accepted in a recall region is deferred, and the region is then
+  // rewritten as convert: its replay still recalls.
+  task automatic replay_recall(int s);
+    bit [33:0] l;
+    bit [63:0] d;
+    int c10;
+    int c11;
+    int c;
+    int got;
+    int sent;
+    l = line_of(s, 4 * 41 + s, 24'h000E41);
+    c = cfg_region(s, s, 0, 22'h000000, 22'h3FFFFF, 1'b1, 1'b1);
+    wait_chain(c);
+    for (int a = 1; a <= 4; a++) step(s, OP_RD_SHARED, l, a);
+    wait_quiet();
+    agent_hold[2] = 1'b1;
+    got = msgs_to_agent[2];
+    c10 = send(s, OP_RD_SHARED, l, 6'd10);
+    wait_delivered(2, got + 1, "overflow of line L");
+    c11 = send((s + 2) % 4, OP_RD_SHARED, l, 6'd11);
+    cycles(40);
+    d = cfg_word((s + 1) % 4, 3'd0);
+    d[56:54] = 3'd0;
+    d[53] = 1'b0;
+    d[52] = 1'b1;
+    d[51:30] = 22'h000000;
+    c = send_raw((s + 1) % 4, d);
+    wait_chain(c);
+    sent = line_msgs[l];
+    agent_hold[2] = 1'b0;
+    wait_chain(c10);
+    wait_chain(c11, 4000);
+    if (chain_rsp[c11][63:60] != RSP_GRANT_R || line_msgs[l] != sent + 1)
+      bench_fail($sformatf("slice %0d: replay of a read accepted in a recall region answered %016h after %0d more recall messages, expected GRANT_R after one",
+                           s, chain_rsp[c11], line_msgs[l] - sent));
+    wait_quiet();
+  endtask
+
+  // Five reads of a convert region wait on an eviction and replay onto the
+  // freed way: the first allocates it, three add pointers, the fifth converts.
+  task automatic replay_eviction(int s);
+    int set;
+    int c;
+    int cr[5];
+    int sent;
+    int got;
+    bit [33:0] v;
+    bit found;
+    set = 4 * 42 + s;
+
+    // a reservation in another set, so that the eviction's own miss takes none
+    for (int w = 0; w < WAYS; w++) step(s, OP_RD_SHARED, line_of(s, set + 4, 24'h000E00 + 24'(w)), 5);
+    c = send(s, OP_RD_SHARED, line_of(s, set + 4, 24'h000E60), 6'd6, 1'b0, 1'b1);
+    wait_chain(c);
+    if (chain_rsp[c][63:60] != RSP_RETRY) bench_fail($sformatf("miss in a full set answered %016h, expected RETRY", chain_rsp[c]));
+    wait_quiet();
+
+    for (int w = 0; w < WAYS; w++) step(s, OP_RD_SHARED, line_of(s, set, 24'h000E10 + 24'(w)), 7);
+    agent_hold[7] = 1'b1;
+    got = msgs_to_agent[7];
+    c = send(s, OP_RD_SHARED, line_of(s, set, 24'h000E70), 6'd8, 1'b0, 1'b1);
+    wait_chain(c);
+    v = evicting(s, set, found);
+    if (!found) begin
+      bench_fail($sformatf("slice %0d: no eviction started in set %0d", s, set));
+      agent_hold[7] = 1'b0;
+      wait_quiet();
+      return;
+    end
+    wait_delivered(7, got + 1, "eviction");
+    for (int k = 0; k < 5; k++) cr[k] = send(k % 4, OP_RD_SHARED, v, 6'(50 + k));
+    cycles(60);
+    sent = line_msgs[v];
+    agent_hold[7] = 1'b0;
+    for (int k = 0; k < 5; k++) wait_chain(cr[k], 4000);
+    for (int k = 0; k < 5; k++) begin
+      if (chain_rsp[cr[k]][63:60] != RSP_GRANT_S)
+        bench_fail($sformatf("slice %0d: replay %0d of line %0h after its eviction answered %016h, expected GRANT_S", s, k, v, chain_rsp[cr[k]]));
+    end
+    if (line_msgs[v] != sent)
+      bench_fail($sformatf("slice %0d: %0d recall messages for line %0h after its replays in a convert region", s, line_msgs[v] - sent, v));
+    wait_quiet();
+  endtask
+
+  task automatic test_replay();
+    phase("replay of a read accepted after its region became convert");
+    replay_convert(1);
+    phase("replay of a read accepted before its region became convert");
+    replay_recall(2);
+    phase("five reads of a convert region replayed onto a way freed by an eviction");
+    replay_eviction(3);
+  endtask
+
+  // --------------------------------------------------------------------------
   // run control
+  string tests[$];
+
   initial begin
     string t;
     core_rst_n = 1'b0;
@@ -3979,6 +4570,13 @@ module dir_tb;
     link_ignore = 1'b0;
     slow_agent_armed = 1'b0;
     partner_gidx = -1;
+    credit_count = 0;
+    for (int a = 0; a < 64; a++) begin
+      msgs_to_agent[a] = 0;
+      last_msg_to[a] = '0;
+      acks_from_agent[a] = 0;
+      ack_cycle_agent[a] = 0;
+    end
     core_low_cycles = 0;
     init_measure = 1'b0;
     init_cycles = 0;
@@ -4007,8 +4605,21 @@ module dir_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
     sb.core_period = core_period;
     min_reset_ns = 16.0 * ((core_period > link_period) ? core_period : link_period) + 0.05;
-    max_cycles = (test == "workload") ? 9000 : (test == "resets") ? 40000 : (test == "order") ? 24000 : (test == "plru") ? 40000 : (test == "ecc") ? 12000 : (test == "recall") ? 12000 : (test == "link") ? 16000 : 8000;
-    if (test == "retire") max_cycles = 16000;
+
+    // +test=A,B runs A and then B, each from both resets
+    tests.delete();
+    t = "";
+    for (int i = 0; i < test.len(); i++) begin
+      if (test[i] == ",") begin
+        tests.push_back(t);
+        t = "";
+      end else begin
+        t = {t, test.substr(i, i)};
+      end
+    end
+    tests.push_back(t);
+    max_cycles = 0;
+    foreach (tests[i]) max_cycles += cycle_budget(tests[i]) + ((i > 0) ? 1000 : 0);
 
     // both resets at their minimum length from power-up
     phase("both resets at their minimum length from power-up");
@@ -4017,23 +4628,62 @@ module dir_tb;
     wait_ready();
     wait_link_up();
 
-    case (test)
-      "workload": test_workload();
-      "latency":  test_latency();
-      "random":   test_random();
-      "recall":   test_recall();
-      "ecc":      test_ecc();
-      "resets":   test_resets();
-      "link":     test_link();
-      "order":    test_order();
-      "lockline": test_lockline();
-      "plru":     test_plru();
-      "retire":   test_retire();
-      default:    bench_fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        phase($sformatf("test %s from both resets", tests[i]));
+        restart();
+      end
+      case (tests[i])
+        "workload": test_workload();
+        "latency":  test_latency();
+        "random":   test_random();
+        "recall":   test_recall();
+        "ecc":      test_ecc();
+        "resets":   test_resets();
+        "link":     test_link();
+        "order":    test_order();
+        "lockline": test_lockline();
+        "plru":     test_plru();
+        "retire":   test_retire();
+        "stale":    test_stale();
+        "queue":    test_queue();
+        "rate":     test_rate();
+        "replay":   test_replay();
+        default:    bench_fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
 
     finish_run();
   end
+
+  function longint cycle_budget(string name);
+    case (name)
+      "workload": return 9000;
+      "resets":   return 40000;
+      "order":    return 24000;
+      "plru":     return 40000;
+      "ecc":      return 12000;
+      "recall":   return 12000;
+      "link":     return 16000;
+      "retire":   return 16000;
+      "stale":    return 9000;
+      "queue":    return 20000;
+      "rate":     return 9000;
+      "replay":   return 8000;
+      default:    return 8000;
+    endcase
+  endfunction
+
+  // the next test of a list starts from a quiet, fully checked directory and both resets
+  task automatic restart();
+    wait_quiet();
+    chk.final_check($realtime);
+    sb = chk.primary();
+    set_defaults();
+    both_reset_pulse(min_reset_ns);
+    wait_ready();
+    wait_link_up();
+  endtask
 
   task automatic finish_run();
     wait_quiet();
