@@ -58,17 +58,18 @@ exclusive-ack_DEADLOCK = stuck
 exclusive-ack_EXPECT = every copy is tracked, under recall or about to be snooped
 
 link-credit_SOURCE = messages.m
-link-credit_EDIT = -e 's/^  LINK_RULE: true;/  LINK_RULE: false;/'
+link-credit_EDIT = -e 's/^  LINK_RULE: true;/  LINK_RULE: false;/' -e 's/^  EARLY_ACK_CHECK: true;/  EARLY_ACK_CHECK: false;/'
 link-credit_DEADLOCK = stuck
 link-credit_EXPECT = an acknowledgment of an earlier recall on the index is counted
 
 link-credit-copy_SOURCE = messages.m
-link-credit-copy_EDIT = -e 's/^  LINK_RULE: true;/  LINK_RULE: false;/' -e 's/^  REUSE_CHECK: true;/  REUSE_CHECK: false;/'
+link-credit-copy_EDIT = -e 's/^  LINK_RULE: true;/  LINK_RULE: false;/' -e 's/^  REUSE_CHECK: true;/  REUSE_CHECK: false;/' \
+  -e 's/^  EARLY_ACK_CHECK: true;/  EARLY_ACK_CHECK: false;/'
 link-credit-copy_DEADLOCK = stuck
 link-credit-copy_EXPECT = every copy is tracked, under recall or about to be snooped
 
 early-ack_SOURCE = messages.m
-early-ack_EDIT = -e 's/^  EARLY_ACK_CHECK: false;/  EARLY_ACK_CHECK: true;/'
+early-ack_EDIT = -e 's/^  EARLY_ACK_DROP: true;/  EARLY_ACK_DROP: false;/'
 early-ack_DEADLOCK = stuck
 early-ack_EXPECT = an acknowledgment sent before a link reset is counted
 

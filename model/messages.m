@@ -17,11 +17,15 @@ const
   EXCLUSIVE_ACK_RULE: true;
   LINK_RULE: true;
 
+  -- false to count the acknowledgments that arrive after a link reset and
+  -- before the first recall credit
+  EARLY_ACK_DROP: true;
+
   -- false to let an acknowledgment of an earlier recall count and see what it breaks
   REUSE_CHECK: true;
 
   -- true to flag an acknowledgment sent before a link reset that is counted after it
-  EARLY_ACK_CHECK: false;
+  EARLY_ACK_CHECK: true;
 
   -- true to look for a writer retried round a cycle of readers
   STARVE_WITNESS: false;
@@ -142,6 +146,7 @@ type
     memory: array [line_t] of version_t;
     written: array [line_t] of version_t;
     link_active: boolean;
+    credit_seen: boolean;
     resets: round_t;
     sequence: sequence_t;
   end;
@@ -557,6 +562,7 @@ begin
     s.written[l] := 0;
   end;
   s.link_active := true;
+  s.credit_seen := false;
   s.resets := 0;
   s.sequence := 0;
   undefine snapshot;
@@ -743,7 +749,7 @@ end;
 ruleset i: index_t; x: agent_t do
 
   rule "engine sends a recall message"
-    s.context[i].valid & s.context[i].unsent[x] & credit() & s.agent[x].inbox_count < INBOX
+    s.context[i].valid & s.context[i].unsent[x] & s.credit_seen & s.agent[x].inbox_count < INBOX
   ==>
   var n: inbox_n;
   begin
@@ -761,6 +767,19 @@ ruleset i: index_t; x: agent_t do
 
 end;
 
+-- the first recall credit after a reset, after which credits are taken as given
+
+rule "link layer returns the first recall credit"
+  !s.credit_seen & credit()
+==>
+begin
+  s.credit_seen := true;
+end;
+
+-- an acknowledgment that arrives before the first recall credit after a
+-- reset is dropped, since by the link rule it answers a message sent before
+-- the reset
+
 rule "engine takes an acknowledgment"
   s.ack_count > 0
 ==>
@@ -774,7 +793,8 @@ begin
   end;
   undefine s.ack[ACKS - 1];
   s.ack_count := s.ack_count - 1;
-  if s.context[m.index].valid & s.context[m.index].epoch = m.epoch & s.context[m.index].owed > 0 then
+  if (s.credit_seen | !EARLY_ACK_DROP)
+     & s.context[m.index].valid & s.context[m.index].epoch = m.epoch & s.context[m.index].owed > 0 then
     if REUSE_CHECK then
       assert m.generation = s.context[m.index].generation
         "an acknowledgment of an earlier recall on the index is counted";
@@ -846,6 +866,7 @@ rule "link reset falls"
 var n: inbox_n;
 begin
   s.link_active := false;
+  s.credit_seen := false;
   s.resets := s.resets + 1;
   for a: agent_t do
     n := 0;

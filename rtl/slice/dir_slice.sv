@@ -28,6 +28,7 @@ module dir_slice #(
   input  logic         rcl_ready,
   output logic         def_valid,
   output logic [71:0]  def_data,
+  output logic         def_policy,
   input  logic         def_ready,
   input  logic         cpl_valid,
   input  logic [72:0]  cpl_data,
@@ -162,7 +163,8 @@ module dir_slice #(
   assign candidate_completion = pick_cpl & cpl_word[72];
   assign candidate_replay = pick_cpl & ~cpl_word[72];
 
-  // A replay carries no region policy, so it is looked up as a recall region.
+  // A replay carries the region policy that its read had when accepted, and a
+  // completion, which the policy does not steer, is looked up as a recall region.
   always_comb begin
     if (!pick_cpl) begin
       candidate_request = req_word;
@@ -175,7 +177,7 @@ module dir_slice #(
     end else begin
       candidate_request = cpl_word[65:2];
       candidate_port = cpl_word[1:0];
-      candidate_policy = 1'b1;
+      candidate_policy = cpl_word[66];
     end
   end
 
@@ -188,12 +190,16 @@ module dir_slice #(
   logic [$clog2(QUEUE_DEPTH+1)-1:0] rcl_count;
   logic [$clog2(QUEUE_DEPTH+1)-1:0] def_count;
   logic                             s1_valid;
+  logic                             s1_may_recall;
   logic                             room;
   logic                             start;
 
-  // The lookup in its decision cycle has not pushed yet, so it holds a place too.
+  // The lookup in its decision cycle has not pushed yet, so it holds a place
+  // too, in the descriptor queue only if it reads a set, since no other
+  // lookup can start a recall. At one recall a cycle half of the lookups are
+  // completions, and a place held for them cost the slice read slots.
   assign room = (32'(rsp_count) + 32'(s1_valid) < QUEUE_DEPTH)
-              & (32'(rcl_count) + 32'(s1_valid) < QUEUE_DEPTH)
+              & (32'(rcl_count) + 32'(s1_may_recall) < QUEUE_DEPTH)
               & (32'(def_count) + 32'(s1_valid) < QUEUE_DEPTH);
   assign start = init_done & ~write_slot & candidate & room;
   assign req_start = start & ~pick_cpl;
@@ -439,6 +445,7 @@ module dir_slice #(
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       s1_valid <= 1'b0;
+      s1_may_recall <= 1'b0;
       s1_row <= 1'b0;
       s1_completion <= 1'b0;
       s1_completion_eviction <= 1'b0;
@@ -469,6 +476,7 @@ module dir_slice #(
       s1_forward <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
+      s1_may_recall <= s0_row & (s0_read_shared | s0_read_exclusive);
       s1_row <= s0_row;
       s1_completion <= s0_completion;
       s1_completion_eviction <= s0_completion_eviction;
@@ -706,6 +714,7 @@ module dir_slice #(
   logic [73:0]       s2_rcl_data;
   logic              s2_def_push;
   logic [71:0]       s2_def_data;
+  logic              s2_def_policy;
   logic [COUNT_BITS-1:0] s2_corrected_errors;
   logic [COUNT_BITS-1:0] s2_uncorrectable_errors;
 
@@ -725,6 +734,7 @@ module dir_slice #(
       s2_rcl_data <= '0;
       s2_def_push <= 1'b0;
       s2_def_data <= '0;
+      s2_def_policy <= 1'b0;
       s2_corrected_errors <= '0;
       s2_uncorrectable_errors <= '0;
     end else begin
@@ -744,6 +754,7 @@ module dir_slice #(
       s2_rcl_data <= rcl_push_data;
       s2_def_push <= def_push;
       s2_def_data <= def_push_data;
+      s2_def_policy <= s1_policy & ~def_push_data[71];
       s2_corrected_errors <= counted_read ? corrected_errors : '0;
       s2_uncorrectable_errors <= counted_read ? uncorrectable_errors : '0;
     end
@@ -835,15 +846,15 @@ module dir_slice #(
   );
 
   slice_output_queue #(
-    .WIDTH (72),
+    .WIDTH (73),
     .DEPTH (QUEUE_DEPTH)
   ) u_def_queue (
     .clk       (core_clk),
     .rst_n     (reset_n),
     .push      (s2_def_push),
-    .push_data (s2_def_data),
+    .push_data ({s2_def_policy, s2_def_data}),
     .out_valid (def_valid),
-    .out_data  (def_data),
+    .out_data  ({def_policy, def_data}),
     .out_ready (def_ready),
     .count     (def_count)
   );
@@ -863,6 +874,11 @@ module dir_slice #(
     @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on) (init_done && mem_ce && !mem_we) |-> !write_slot;
   endproperty
   assert property (read_only_in_read_slot);
+
+  property descriptor_only_where_held;
+    @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on) rcl_push |-> s1_may_recall;
+  endproperty
+  assert property (descriptor_only_where_held);
 
   property places_bounded;
     @(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_on) (place_count <= 5'd16) && !(place_release && !defer_mark && place_count == 5'd0);

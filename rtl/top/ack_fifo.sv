@@ -1,10 +1,13 @@
 // Acknowledgment FIFO from the link layer to the engine
 //
-// Flits are captured from the link pins and written into 16 flop entries on
-// link_clk, one clock gate per entry. The core side compares Gray pointers
-// for emptiness and moves the oldest entry into a head register, which the
-// engine pops. An entry counts as read when it moves into the head register,
-// and the link side returns its credit from the synchronized Gray read pointer.
+// Flits from the link pins are written into 16 flop entries on link_clk, the
+// core side moves the oldest into a head register that the engine pops, and
+// an entry's credit returns through the Gray pointers once it has moved
+// there. Until the first recall credit since lk_active rose, a flit keeps its
+// place and its credit but its two slots lose their valid bits, because by
+// the link layer's credit rule such a flit can only acknowledge a message
+// sent before the reset. So every slot that reaches the engine answers a
+// message of its recall's current round.
 
 module ack_fifo (
   // Link side
@@ -14,6 +17,7 @@ module ack_fifo (
   input  logic        scan_en,
   input  logic        lk_ack_valid,
   input  logic [31:0] lk_ack_data,
+  input  logic        lk_rcl_credit,
   output logic [4:0]  read_gray_link,
 
   // Core side
@@ -40,6 +44,18 @@ module ack_fifo (
     .seen  (core_checks_on)
   );
 
+  // First recall credit since the link side left reset
+  logic credit_seen;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_reset_n) begin
+      credit_seen <= 1'b0;
+    end
+    else if (lk_rcl_credit && link_active) begin
+      credit_seen <= 1'b1;
+    end
+  end
+
   // Input registers
   logic        flit_valid;
   logic [31:0] flit_data;
@@ -53,8 +69,9 @@ module ack_fifo (
     end
   end
 
+  // A flit in the cycle of the first credit is still before it
   always_ff @(posedge link_clk) begin
-    flit_data <= lk_ack_data;
+    flit_data <= {lk_ack_data[31] && credit_seen, lk_ack_data[30:16], lk_ack_data[15] && credit_seen, lk_ack_data[14:0]};
   end
 
   // Write pointer

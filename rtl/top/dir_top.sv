@@ -115,6 +115,7 @@ module dir_top (
   logic [3:0]       rcl_ready;
   logic [3:0]       def_valid;
   logic [3:0][71:0] def_data;
+  logic [3:0]       def_policy;
   logic [3:0]       def_ready;
   logic [3:0]       cpl_valid;
   logic [3:0][72:0] cpl_data;
@@ -176,6 +177,7 @@ module dir_top (
     .rcl_ready  (rcl_ready[0]),
     .def_valid  (def_valid[0]),
     .def_data   (def_data[0]),
+    .def_policy (def_policy[0]),
     .def_ready  (def_ready[0]),
     .cpl_valid  (cpl_valid[0]),
     .cpl_data   (cpl_data[0]),
@@ -202,6 +204,7 @@ module dir_top (
     .rcl_ready  (rcl_ready[1]),
     .def_valid  (def_valid[1]),
     .def_data   (def_data[1]),
+    .def_policy (def_policy[1]),
     .def_ready  (def_ready[1]),
     .cpl_valid  (cpl_valid[1]),
     .cpl_data   (cpl_data[1]),
@@ -228,6 +231,7 @@ module dir_top (
     .rcl_ready  (rcl_ready[2]),
     .def_valid  (def_valid[2]),
     .def_data   (def_data[2]),
+    .def_policy (def_policy[2]),
     .def_ready  (def_ready[2]),
     .cpl_valid  (cpl_valid[2]),
     .cpl_data   (cpl_data[2]),
@@ -254,6 +258,7 @@ module dir_top (
     .rcl_ready  (rcl_ready[3]),
     .def_valid  (def_valid[3]),
     .def_data   (def_data[3]),
+    .def_policy (def_policy[3]),
     .def_ready  (def_ready[3]),
     .cpl_valid  (cpl_valid[3]),
     .cpl_data   (cpl_data[3]),
@@ -287,25 +292,26 @@ module dir_top (
   logic        ack_ready;
 
   recall_engine u_engine (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .scan_en   (scan_en),
-    .link_up   (link_up),
-    .rcl_valid (rcl_valid),
-    .rcl_data  (rcl_data),
-    .rcl_ready (rcl_ready),
-    .def_valid (def_valid),
-    .def_data  (def_data),
-    .def_ready (def_ready),
-    .cpl_valid (cpl_valid),
-    .cpl_data  (cpl_data),
-    .cpl_ready (cpl_ready),
-    .rq_valid  (rq_valid),
-    .rq_data   (rq_data),
-    .rq_ready  (rq_ready),
-    .ack_valid (ack_valid),
-    .ack_data  (ack_data),
-    .ack_ready (ack_ready)
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
+    .link_up    (link_up),
+    .rcl_valid  (rcl_valid),
+    .rcl_data   (rcl_data),
+    .rcl_ready  (rcl_ready),
+    .def_valid  (def_valid),
+    .def_data   (def_data),
+    .def_policy (def_policy),
+    .def_ready  (def_ready),
+    .cpl_valid  (cpl_valid),
+    .cpl_data   (cpl_data),
+    .cpl_ready  (cpl_ready),
+    .rq_valid   (rq_valid),
+    .rq_data    (rq_data),
+    .rq_ready   (rq_ready),
+    .ack_valid  (ack_valid),
+    .ack_data   (ack_data),
+    .ack_ready  (ack_ready)
   );
 
   // Link crossings
@@ -333,6 +339,7 @@ module dir_top (
     .scan_en           (scan_en),
     .lk_ack_valid      (lk_ack_valid),
     .lk_ack_data       (lk_ack_data),
+    .lk_rcl_credit     (lk_rcl_credit),
     .read_gray_link   (read_gray_link),
     .core_clk          (core_clk),
     .core_link_reset_n (core_link_reset_n),

@@ -1,12 +1,13 @@
 // Recall contexts of the recall engine
 //
 // The context memory holds the 64-bit context word of each recall index,
-// written with the first message of the recall and read when it completes or
-// is re-issued. The state that changes with the acknowledgments (in flight,
-// completion pending, epoch, owed count, kind, source port) sits in flops
-// beside it, and takes the start of a recall one cycle after its first
-// message, well before any acknowledgment can arrive. The read port serves
-// completions first and the re-issue walk otherwise.
+// written when the intake takes the descriptor and read when the recall
+// completes or issues from the walk, completions first. The state that
+// changes with the acknowledgments (in flight, completion pending, epoch,
+// owed count, kind, source port, whether it has sent) sits in flops beside
+// it and takes each update a cycle after its cause, well before any
+// acknowledgment can arrive. A link rise toggles the epoch of every recall
+// in flight that has sent messages.
 
 module recall_context (
   input  logic               clk,
@@ -14,15 +15,19 @@ module recall_context (
   input  logic               scan_en,
   input  logic               link_rise,
 
-  // Start of a recall or of its re-issue
+  // Allocation from the intake
   input  logic               alloc_valid,
   input  logic               alloc_empty,
-  input  logic               restart_valid,
+  input  logic [6:0]         alloc_index,
+  input  logic               alloc_kind,
+  input  logic [1:0]         alloc_source,
+  input  logic [63:0]        alloc_context,
+
+  // First message of a recall, with an owed count reset when it issues from the walk
+  input  logic               start_valid,
+  input  logic               start_restart,
   input  logic [6:0]         start_index,
-  input  logic               start_kind,
-  input  logic [1:0]         start_source,
   input  logic [6:0]         start_recipients,
-  input  logic [63:0]        start_context,
 
   // Owed count updates from the acknowledgments
   input  logic               write0_valid,
@@ -46,7 +51,12 @@ module recall_context (
   output logic [127:0]       inflight,
   output logic [127:0]       pending,
   output logic [127:0]       epoch,
+  output logic [127:0]       sent,
   output logic [127:0][6:0]  owed,
+
+  // Start registered, whose sent bit is set at the next edge
+  output logic               sent_valid,
+  output logic [6:0]         sent_index,
 
   // Read data
   output logic               return_valid,
@@ -66,53 +76,104 @@ module recall_context (
     .seen  (checks_on)
   );
 
-  // Start registered for the flop updates
-  logic       alloc_q;
-  logic       alloc_empty_q;
+  // Allocation registered, for the flop updates and in front of the macro's
+  // write port
+  logic        alloc_q;
+  logic        alloc_empty_q;
+  logic [6:0]  alloc_index_q;
+  logic        alloc_kind_q;
+  logic [1:0]  alloc_source_q;
+  logic [63:0] alloc_context_q;
+  logic        alloc_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_q <= 1'b0;
+    end
+    else begin
+      alloc_q <= alloc_valid;
+    end
+  end
+
+  clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (alloc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
+    alloc_empty_q <= alloc_empty;
+    alloc_index_q <= alloc_index;
+    alloc_kind_q <= alloc_kind;
+    alloc_source_q <= alloc_source;
+    alloc_context_q <= alloc_context;
+  end
+
+  // Recipients of the allocated recall: the victim of an overflow, every
+  // pointer of an eviction or four agents for each marked group
+  logic [4:0] group_count;
+  logic [6:0] alloc_recipients;
+
+  always_comb begin
+    group_count = '0;
+    for (int group = 0; group < 16; group++) begin
+      group_count = group_count + {4'd0, alloc_context_q[8 + group]};
+    end
+    if (!alloc_kind_q) begin
+      alloc_recipients = 7'd1;
+    end
+    else if (alloc_context_q[7]) begin
+      alloc_recipients = {group_count, 2'b00};
+    end
+    else begin
+      alloc_recipients = {4'd0, alloc_context_q[6:4]};
+    end
+  end
+
+  // Start registered
+  logic       start_q;
   logic       restart_q;
   logic [6:0] start_index_q;
-  logic       start_kind_q;
-  logic [1:0] start_source_q;
   logic [6:0] start_recipients_q;
   logic       start_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_q <= 1'b0;
-      restart_q <= 1'b0;
+      start_q <= 1'b0;
     end
     else begin
-      alloc_q <= alloc_valid;
-      restart_q <= restart_valid;
+      start_q <= start_valid;
     end
   end
 
   clock_gate u_start_gate (
     .clk         (clk),
-    .enable      (alloc_valid | restart_valid),
+    .enable      (start_valid),
     .test_enable (scan_en),
     .gated_clk   (start_clk)
   );
 
   always_ff @(posedge start_clk) begin
-    alloc_empty_q <= alloc_empty;
+    restart_q <= start_restart;
     start_index_q <= start_index;
-    start_kind_q <= start_kind;
-    start_source_q <= start_source;
     start_recipients_q <= start_recipients;
   end
 
+  assign sent_valid = start_q;
+  assign sent_index = start_index_q;
+
   // Decoded updates
   logic [127:0] alloc_hit;
-  logic [127:0] set_hit;
+  logic [127:0] start_hit;
+  logic [127:0] restart_hit;
   logic [127:0] write0_hit;
   logic [127:0] write1_hit;
   logic [127:0] done_hit;
-  logic         set_valid;
 
-  assign set_valid = alloc_q | restart_q;
-  assign alloc_hit = alloc_q ? (128'd1 << start_index_q) : '0;
-  assign set_hit = set_valid ? (128'd1 << start_index_q) : '0;
+  assign alloc_hit = alloc_q ? (128'd1 << alloc_index_q) : '0;
+  assign start_hit = start_q ? (128'd1 << start_index_q) : '0;
+  assign restart_hit = start_hit & {128{restart_q}};
   assign write0_hit = write0_valid ? (128'd1 << write0_index) : '0;
   assign write1_hit = write1_valid ? (128'd1 << write1_index) : '0;
   assign done_hit = (write0_hit & {128{write0_done}}) | (write1_hit & {128{write1_done}});
@@ -129,7 +190,18 @@ module recall_context (
     end
   end
 
-  // Epochs, toggled for every recall in flight at a link rise
+  // Recalls that have sent a message since their allocation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= '0;
+    end
+    else begin
+      sent <= (sent & ~alloc_hit) | start_hit;
+    end
+  end
+
+  // Epochs, toggled at a link rise for every recall in flight that has sent
+  // messages, so that its acknowledgments of the earlier round differ
   logic epoch_clk;
 
   clock_gate u_epoch_gate (
@@ -144,7 +216,7 @@ module recall_context (
       epoch <= '0;
     end
     else begin
-      epoch <= epoch ^ inflight;
+      epoch <= epoch ^ (inflight & sent);
     end
   end
 
@@ -160,13 +232,16 @@ module recall_context (
 
     clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (set_hit[index] | write0_hit[index] | write1_hit[index]),
+      .enable      (alloc_hit[index] | restart_hit[index] | write0_hit[index] | write1_hit[index]),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
     );
 
     always_ff @(posedge bank_clk) begin
-      if (set_hit[index]) begin
+      if (alloc_hit[index]) begin
+        owed_q <= alloc_recipients;
+      end
+      else if (restart_hit[index]) begin
         owed_q <= start_recipients_q;
       end
       else if (write0_hit[index]) begin
@@ -176,8 +251,8 @@ module recall_context (
         owed_q <= write1_owed;
       end
       if (alloc_hit[index]) begin
-        kind_q <= start_kind_q;
-        source_q <= start_source_q;
+        kind_q <= alloc_kind_q;
+        source_q <= alloc_source_q;
       end
     end
 
@@ -187,33 +262,6 @@ module recall_context (
 
     owed_not_zero_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       inflight[index] |-> (owed_q != 7'd0));
-  end
-
-  // Context memory write, registered in front of the macro
-  logic        write_enable_q;
-  logic [6:0]  write_address_q;
-  logic [63:0] write_data_q;
-  logic        write_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_enable_q <= 1'b0;
-    end
-    else begin
-      write_enable_q <= alloc_valid;
-    end
-  end
-
-  clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (alloc_valid),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_address_q <= start_index;
-    write_data_q <= start_context;
   end
 
   // Read port, completions first
@@ -251,9 +299,9 @@ module recall_context (
 
   rf_128x64 u_context_memory (
     .clk   (clk),
-    .wen   (write_enable_q),
-    .waddr (write_address_q),
-    .wdata (write_data_q),
+    .wen   (alloc_q),
+    .waddr (alloc_index_q),
+    .wdata (alloc_context_q),
     .ren   (read_enable_q),
     .raddr (read_address_q),
     .rdata (read_data)
@@ -310,13 +358,13 @@ module recall_context (
 
   // Checks
   allocated_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    alloc_q |-> !(inflight[start_index_q] || pending[start_index_q]));
+    alloc_q |-> !(inflight[alloc_index_q] || pending[alloc_index_q]));
 
-  restart_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    restart_q |-> inflight[start_index_q]);
+  start_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    start_q |-> inflight[start_index_q]);
 
-  single_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    !(alloc_valid && restart_valid));
+  alloc_apart_from_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    (alloc_q && start_q) |-> (alloc_index_q != start_index_q));
 
   write0_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     write0_valid |-> inflight[write0_index]);
@@ -327,8 +375,11 @@ module recall_context (
   writes_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (write0_valid && write1_valid) |-> (write0_index != write1_index));
 
-  start_apart_from_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    set_valid |-> !((write0_valid && write0_index == start_index_q) || (write1_valid && write1_index == start_index_q)));
+  alloc_apart_from_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    alloc_q |-> !((write0_valid && write0_index == alloc_index_q) || (write1_valid && write1_index == alloc_index_q)));
+
+  restart_apart_from_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    (start_q && restart_q) |-> !((write0_valid && write0_index == start_index_q) || (write1_valid && write1_index == start_index_q)));
 
   pick_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pick_valid |-> pending[pick_index]);
@@ -337,6 +388,6 @@ module recall_context (
     pick_hit == ({127'd0, pick_valid} << pick_index));
 
   no_read_of_word_being_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    (read_enable_q && write_enable_q) |-> (read_address_q != write_address_q));
+    (read_enable_q && alloc_q) |-> (read_address_q != alloc_index_q));
 
 endmodule

@@ -1,8 +1,8 @@
 // Deferred reads of the recall engine
 //
 // Each slice owns 16 places of the deferred memory, which holds the request,
-// and the index and source port of each place sit in flops beside an age
-// matrix per slice. A done marks every read then deferred on its index as
+// and the index, source port and region policy of each place sit in flops
+// beside an age matrix per slice. A done marks every read then deferred on its index as
 // releasing, and the oldest releasing place of a slice is replayed first, so
 // that reads leave in order of deferral. Replays are picked in the cycles in
 // which the completion picker picks nothing, and a replay that loses a cycle
@@ -17,6 +17,7 @@ module recall_deferred (
   input  logic        deferred_valid,
   input  logic [1:0]  deferred_slice,
   input  logic [71:0] deferred_data,
+  input  logic        deferred_policy,
 
   // Completion queue places and the completion pick
   input  logic [3:0]  credit_ok,
@@ -45,6 +46,7 @@ module recall_deferred (
   logic [63:0]      place_releasing;
   logic [63:0][4:0] place_index;
   logic [63:0][1:0] place_source;
+  logic [63:0]      place_policy;
 
   // Intake decode
   logic        is_deferral;
@@ -113,11 +115,12 @@ module recall_deferred (
     end
   end
 
-  // Index and source port, one gated bank per place
+  // Index, source port and policy, one gated bank per place
   for (genvar index = 0; index < 64; index++) begin : g_place
     logic       bank_clk;
     logic [4:0] index_q;
     logic [1:0] source_q;
+    logic       policy_q;
 
     clock_gate u_bank_gate (
       .clk         (clk),
@@ -129,10 +132,12 @@ module recall_deferred (
     always_ff @(posedge bank_clk) begin
       index_q <= local_index;
       source_q <= deferred_data[1:0];
+      policy_q <= deferred_policy;
     end
 
     assign place_index[index] = index_q;
     assign place_source[index] = source_q;
+    assign place_policy[index] = policy_q;
   end
 
   // Deferred memory write, registered in front of the macro
@@ -166,6 +171,7 @@ module recall_deferred (
   logic [3:0]      candidate_valid;
   logic [3:0][3:0] candidate_place;
   logic [3:0][1:0] candidate_source;
+  logic [3:0]      candidate_policy;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     logic [15:0][15:0] older;
@@ -244,6 +250,7 @@ module recall_deferred (
     always_ff @(posedge clk) begin
       candidate_place[slice] <= oldest_place;
       candidate_source[slice] <= place_source[16 * slice + 32'(oldest_place)];
+      candidate_policy[slice] <= place_policy[16 * slice + 32'(oldest_place)];
     end
 
     // Deferral order: no older read of the same index is left behind
@@ -305,6 +312,7 @@ module recall_deferred (
   logic       read_enable_q;
   logic [5:0] read_address_q;
   logic [1:0] read_source_q;
+  logic       read_policy_q;
   logic       address_clk;
 
   always_ff @(posedge clk) begin
@@ -326,6 +334,7 @@ module recall_deferred (
   always_ff @(posedge address_clk) begin
     read_address_q <= {pick_slice, candidate_place[pick_slice]};
     read_source_q <= candidate_source[pick_slice];
+    read_policy_q <= candidate_policy[pick_slice];
   end
 
   logic [63:0] read_data;
@@ -344,9 +353,11 @@ module recall_deferred (
   logic       access_valid;
   logic [1:0] access_slice;
   logic [1:0] access_source;
+  logic       access_policy;
   logic       access_clk;
   logic       return_clk;
   logic [1:0] return_source;
+  logic       return_policy;
   logic [63:0] return_request;
 
   always_ff @(posedge clk) begin
@@ -370,6 +381,7 @@ module recall_deferred (
   always_ff @(posedge access_clk) begin
     access_slice <= read_address_q[5:4];
     access_source <= read_source_q;
+    access_policy <= read_policy_q;
   end
 
   clock_gate u_return_gate (
@@ -382,10 +394,11 @@ module recall_deferred (
   always_ff @(posedge return_clk) begin
     replay_slice <= access_slice;
     return_source <= access_source;
+    return_policy <= access_policy;
     return_request <= read_data;
   end
 
-  assign replay_data = {2'b00, 5'd0, return_request, return_source};
+  assign replay_data = {2'b00, 4'd0, return_policy, return_request, return_source};
 
   // Checks
   place_left_for_deferral: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)

@@ -1,12 +1,13 @@
 // Recall engine shared by the four directory slices
 //
 // The engine takes one recall descriptor and one deferred read or done a
-// cycle, issues one recall message a cycle into the recall queue, counts the
-// acknowledgments against each recall index and sends completions and
-// replays back to the slices. A recall index is {slice, local index}; its
-// context word is in the context memory and its changing state in flops. On
-// each rising edge of link_up every recall in flight is issued again with its
-// epoch toggled, ahead of new descriptors.
+// cycle and never holds a slice back: each descriptor owns its recall index,
+// so its context is written at once. One recall message a cycle goes into
+// the recall queue, straight from the descriptor while the queue of new
+// recalls and the link allow, and otherwise from the context memory through
+// a walk, which after each link rise also sends again every recall that had
+// sent messages. Acknowledgments are counted against each recall index, and
+// completions and replays go back to the slices.
 
 module recall_engine (
   input  logic              clk,
@@ -18,6 +19,7 @@ module recall_engine (
   output logic [3:0]        rcl_ready,
   input  logic [3:0]        def_valid,
   input  logic [3:0][71:0]  def_data,
+  input  logic [3:0]        def_policy,
   output logic [3:0]        def_ready,
   output logic [3:0]        cpl_valid,
   output logic [3:0][72:0]  cpl_data,
@@ -46,50 +48,70 @@ module recall_engine (
   assign link_rise = link_up & ~link_ok;
 
   // Intake
+  logic        alloc_valid;
+  logic        alloc_empty;
+  logic [6:0]  alloc_index;
+  logic        alloc_kind;
+  logic [1:0]  alloc_source;
+  logic [63:0] alloc_context;
   logic        head_valid;
-  logic [73:0] head_entry;
+  logic [68:0] head_entry;
   logic        head_pop;
+  logic [1:0]       queued_valid;
+  logic [1:0][6:0]  queued_index;
   logic        deferred_valid;
   logic [1:0]  deferred_slice;
   logic [71:0] deferred_data;
+  logic        deferred_policy;
 
   recall_intake u_intake (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .rcl_valid      (rcl_valid),
-    .rcl_data       (rcl_data),
-    .rcl_ready      (rcl_ready),
-    .def_valid      (def_valid),
-    .def_data       (def_data),
-    .def_ready      (def_ready),
-    .head_valid     (head_valid),
-    .head_entry     (head_entry),
-    .head_pop       (head_pop),
-    .deferred_valid (deferred_valid),
-    .deferred_slice (deferred_slice),
-    .deferred_data  (deferred_data)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .link_ok          (link_ok),
+    .rcl_valid        (rcl_valid),
+    .rcl_data         (rcl_data),
+    .rcl_ready        (rcl_ready),
+    .def_valid        (def_valid),
+    .def_data         (def_data),
+    .def_policy       (def_policy),
+    .def_ready        (def_ready),
+    .alloc_valid      (alloc_valid),
+    .alloc_empty      (alloc_empty),
+    .alloc_index      (alloc_index),
+    .alloc_kind       (alloc_kind),
+    .alloc_source     (alloc_source),
+    .alloc_context    (alloc_context),
+    .head_valid       (head_valid),
+    .head_entry       (head_entry),
+    .head_pop         (head_pop),
+    .queued_valid     (queued_valid),
+    .queued_index     (queued_index),
+    .deferred_valid   (deferred_valid),
+    .deferred_slice   (deferred_slice),
+    .deferred_data    (deferred_data),
+    .deferred_policy  (deferred_policy)
   );
 
   // Issue
   logic               reissue_mode;
   logic               buffer_valid;
+  logic               buffer_valid_next;
   logic [6:0]         buffer_index;
   logic               buffer_kind;
-  logic [63:0]        buffer_context;
+  logic [63:3]        buffer_context;
   logic               buffer_taken;
   logic [127:0]       inflight;
   logic [127:0]       pending;
   logic [127:0]       epoch;
+  logic [127:0]       sent;
+  logic               sent_valid;
+  logic [6:0]         sent_index;
   logic [127:0][6:0]  owed;
-  logic               alloc_valid;
-  logic               alloc_empty;
-  logic               restart_valid;
+  logic               start_valid;
+  logic               start_restart;
   logic [6:0]         start_index;
-  logic               start_kind;
-  logic [1:0]         start_source;
   logic [6:0]         start_recipients;
-  logic [63:0]        start_context;
 
   recall_issue u_issue (
     .clk               (clk),
@@ -102,25 +124,22 @@ module recall_engine (
     .head_pop          (head_pop),
     .reissue_mode      (reissue_mode),
     .buffer_valid      (buffer_valid),
+    .buffer_valid_next (buffer_valid_next),
     .buffer_index      (buffer_index),
     .buffer_kind       (buffer_kind),
     .buffer_context    (buffer_context),
     .buffer_taken      (buffer_taken),
     .epoch             (epoch),
-    .alloc_valid       (alloc_valid),
-    .alloc_empty       (alloc_empty),
-    .restart_valid     (restart_valid),
+    .start_valid       (start_valid),
+    .start_restart     (start_restart),
     .start_index       (start_index),
-    .start_kind        (start_kind),
-    .start_source      (start_source),
     .start_recipients  (start_recipients),
-    .start_context     (start_context),
     .rq_valid          (rq_valid),
     .rq_data           (rq_data),
     .rq_ready          (rq_ready)
   );
 
-  // Re-issue after a link reset
+  // Walk over the recalls that issue from the context memory
   logic        reissue_request;
   logic [6:0]  reissue_index;
   logic        reissue_grant;
@@ -138,15 +157,21 @@ module recall_engine (
     .link_ok           (link_ok),
     .link_rise         (link_rise),
     .inflight          (inflight),
+    .sent              (sent),
+    .queued_valid      (queued_valid),
+    .queued_index      (queued_index),
+    .sent_valid        (sent_valid),
+    .sent_index        (sent_index),
     .read_request      (reissue_request),
     .read_index        (reissue_index),
     .read_grant        (reissue_grant),
     .return_valid      (return_valid & return_reissue),
     .return_index      (return_index),
     .return_kind       (return_kind),
-    .return_context    (return_context),
+    .return_context    (return_context[63:3]),
     .reissue_mode      (reissue_mode),
     .buffer_valid      (buffer_valid),
+    .buffer_valid_next (buffer_valid_next),
     .buffer_index      (buffer_index),
     .buffer_kind       (buffer_kind),
     .buffer_context    (buffer_context),
@@ -197,12 +222,14 @@ module recall_engine (
     .link_rise        (link_rise),
     .alloc_valid      (alloc_valid),
     .alloc_empty      (alloc_empty),
-    .restart_valid    (restart_valid),
+    .alloc_index      (alloc_index),
+    .alloc_kind       (alloc_kind),
+    .alloc_source     (alloc_source),
+    .alloc_context    (alloc_context),
+    .start_valid      (start_valid),
+    .start_restart    (start_restart),
     .start_index      (start_index),
-    .start_kind       (start_kind),
-    .start_source     (start_source),
     .start_recipients (start_recipients),
-    .start_context    (start_context),
     .write0_valid     (write0_valid),
     .write0_index     (write0_index),
     .write0_owed      (write0_owed),
@@ -220,7 +247,10 @@ module recall_engine (
     .inflight         (inflight),
     .pending          (pending),
     .epoch            (epoch),
+    .sent             (sent),
     .owed             (owed),
+    .sent_valid       (sent_valid),
+    .sent_index       (sent_index),
     .return_valid     (return_valid),
     .return_reissue   (return_reissue),
     .return_index     (return_index),
@@ -274,6 +304,7 @@ module recall_engine (
     .deferred_valid        (deferred_valid),
     .deferred_slice        (deferred_slice),
     .deferred_data         (deferred_data),
+    .deferred_policy       (deferred_policy),
     .credit_ok             (credit_ok),
     .completion_pick_valid (completion_pick_valid),
     .completion_hold       (completion_hold),

@@ -1,11 +1,13 @@
 // Recall message issue of the recall engine
 //
-// One recall message a cycle goes into a two-entry output queue, taken from
-// the descriptor queue head or, in re-issue mode, from the re-issue buffer. A
-// cursor steps through the recipients of an eviction, and the first message
-// of a new recall also allocates its context. When the link goes down we
-// drop a recall that has already sent messages, since the re-issue after the
-// rise sends all of them again.
+// One recall message a cycle goes into a two-entry output queue, from the
+// head of the queue of new recalls or from the buffer that the walk loads
+// from the context memory, the buffer first and only the buffer while
+// recalls are sent again after a link reset. A cursor steps through the
+// recipients of an eviction, and the source stays the same from a recall's
+// first message to its last. When the link goes down we drop a recall that
+// has already sent messages, since the walk after the rise sends all of
+// them again.
 
 module recall_issue (
   input  logic          clk,
@@ -14,31 +16,28 @@ module recall_issue (
   input  logic          link_up,
   input  logic          link_ok,
 
-  // Descriptor queue head
+  // Queue of new recalls
   input  logic          head_valid,
-  input  logic [73:0]   head_entry,
+  input  logic [68:0]   head_entry,
   output logic          head_pop,
 
-  // Re-issue buffer
+  // Buffer of the walk
   input  logic          reissue_mode,
   input  logic          buffer_valid,
+  input  logic          buffer_valid_next,
   input  logic [6:0]    buffer_index,
   input  logic          buffer_kind,
-  input  logic [63:0]   buffer_context,
+  input  logic [63:3]   buffer_context,
   output logic          buffer_taken,
 
   // Epoch of every index
   input  logic [127:0]  epoch,
 
-  // Context allocation and owed count reset
-  output logic          alloc_valid,
-  output logic          alloc_empty,
-  output logic          restart_valid,
+  // First message of a recall, and the owed count reset of one from the buffer
+  output logic          start_valid,
+  output logic          start_restart,
   output logic [6:0]    start_index,
-  output logic          start_kind,
-  output logic [1:0]    start_source,
   output logic [6:0]    start_recipients,
-  output logic [63:0]   start_context,
 
   // Recall queue
   output logic          rq_valid,
@@ -55,17 +54,21 @@ module recall_issue (
     .seen  (checks_on)
   );
 
-  // Source of the current recall
+  // Source of the current recall, kept from its first message to its last.
+  // Between recalls it follows the buffer, which goes first. It is a register
+  // so that the wide source multiplexer starts at a flop.
+  logic        first;
+  logic        select_buffer;
   logic        source_valid;
   logic [6:0]  source_index;
   logic        source_kind;
-  logic [63:0] source_context;
+  logic [63:3] source_context;
   logic        coarse;
   logic [2:0]  pointer_count;
   logic [15:0] vector;
 
   always_comb begin
-    if (reissue_mode) begin
+    if (select_buffer) begin
       source_valid = buffer_valid;
       source_index = buffer_index;
       source_kind = buffer_kind;
@@ -73,9 +76,9 @@ module recall_issue (
     end
     else begin
       source_valid = head_valid;
-      source_index = head_entry[72:66];
-      source_kind = head_entry[73];
-      source_context = head_entry[65:2];
+      source_index = head_entry[67:61];
+      source_kind = head_entry[68];
+      source_context = head_entry[60:0];
     end
   end
 
@@ -105,14 +108,12 @@ module recall_issue (
 
   // Cursor: the message number, and for a coarse vector the current group,
   // the agent in it and the groups still to come
-  logic        first;
   logic [5:0]  number;
   logic [1:0]  agent_in_group;
   logic [3:0]  group_now;
   logic [15:0] groups_left;
   logic [3:0]  first_group;
   logic        last;
-  logic        empty_recall;
 
   always_comb begin
     first_group = 4'd0;
@@ -126,15 +127,12 @@ module recall_issue (
   always_comb begin
     if (!source_kind) begin
       last = 1'b1;
-      empty_recall = 1'b0;
     end
     else if (coarse) begin
       last = ~first & (agent_in_group == 2'd3) & (groups_left == 16'd0);
-      empty_recall = (vector == 16'd0);
     end
     else begin
       last = ({3'd0, pointer_count} == number + 6'd1);
-      empty_recall = (pointer_count == 3'd0);
     end
   end
 
@@ -163,7 +161,6 @@ module recall_issue (
   // Issue decision
   logic        room;
   logic        fire;
-  logic        send;
   logic        finish;
   logic        abort;
   logic        next_group;
@@ -172,14 +169,14 @@ module recall_issue (
   logic        queue_head_valid;
   logic [63:0] message;
 
+  // While recalls are sent again the queue of new recalls waits
   assign room = (queue_count != 2'd2);
-  assign fire = source_valid & link_ok & room;
-  assign send = fire & ~empty_recall;
-  assign finish = fire & (empty_recall | last);
+  assign fire = source_valid & link_ok & room & (select_buffer | ~reissue_mode);
+  assign finish = fire & last;
   assign abort = ~link_ok & ~first;
 
-  assign head_pop = (finish | abort) & ~reissue_mode;
-  assign buffer_taken = finish & reissue_mode;
+  assign head_pop = finish & ~select_buffer;
+  assign buffer_taken = finish & select_buffer;
 
   always_ff @(posedge clk) begin
     if (!rst_n || finish || abort) begin
@@ -187,10 +184,19 @@ module recall_issue (
       number <= 6'd0;
       agent_in_group <= 2'd0;
     end
-    else if (send) begin
+    else if (fire) begin
       first <= 1'b0;
       number <= number + 6'd1;
       agent_in_group <= coarse ? agent_in_group + 2'd1 : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_buffer <= 1'b0;
+    end
+    else if (finish || abort || (first && !fire)) begin
+      select_buffer <= buffer_valid_next;
     end
   end
 
@@ -199,16 +205,16 @@ module recall_issue (
   assign groups_from = first ? vector : groups_left;
 
   always_ff @(posedge clk) begin
-    if (send && coarse && next_group) begin
+    if (fire && coarse && next_group) begin
       groups_left <= groups_from & (groups_from - 16'd1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send && coarse && first) begin
+    if (fire && coarse && first) begin
       group_now <= first_group;
     end
-    else if (send && coarse && next_group) begin
+    else if (fire && coarse && next_group) begin
       group_now <= 4'd0;
       for (int index = 15; index >= 0; index--) begin
         if (groups_left[index]) begin
@@ -218,15 +224,11 @@ module recall_issue (
     end
   end
 
-  // Allocation with the first message of a new recall
-  assign alloc_valid = fire & first & ~reissue_mode;
-  assign alloc_empty = empty_recall;
-  assign restart_valid = fire & first & reissue_mode;
+  // First message
+  assign start_valid = fire & first;
+  assign start_restart = select_buffer;
   assign start_index = source_index;
-  assign start_kind = source_kind;
-  assign start_source = head_entry[1:0];
   assign start_recipients = recipients;
-  assign start_context = source_context;
 
   // Message
   assign message = {source_context[63:32], source_index[6:5], target, source_index, epoch[source_index],
@@ -239,7 +241,7 @@ module recall_issue (
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .flush      (~link_ok),
-    .push       (send),
+    .push       (fire),
     .push_data  (message),
     .pop        (rq_valid & rq_ready),
     .head_valid (queue_head_valid),
@@ -254,10 +256,16 @@ module recall_issue (
     (fire && source_kind && !source_context[7]) |-> (pointer_count <= 3'd4));
 
   number_below_recipients: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    send |-> ({1'b0, number} < recipients));
+    fire |-> ({1'b0, number} < recipients));
 
   last_at_final_number: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    send |-> (last == ({1'b0, number} == recipients - 7'd1)));
+    fire |-> (last == ({1'b0, number} == recipients - 7'd1)));
+
+  buffer_only_while_sending_again: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    (fire && reissue_mode) |-> select_buffer);
+
+  buffer_first_between_recalls: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    first |-> (select_buffer == buffer_valid));
 
   no_push_while_link_down: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !link_up |-> !rq_valid);

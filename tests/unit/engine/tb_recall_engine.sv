@@ -10,6 +10,7 @@ module tb_recall_engine;
   logic [3:0]        rcl_ready;
   logic [3:0]        def_valid;
   logic [3:0][71:0]  def_data;
+  logic [3:0]        def_policy;
   logic [3:0]        def_ready;
   logic [3:0]        cpl_valid;
   logic [3:0][72:0]  cpl_data;
@@ -22,25 +23,26 @@ module tb_recall_engine;
   logic              ack_ready;
 
   recall_engine u_engine (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (1'b0),
-    .link_up   (link_up),
-    .rcl_valid (rcl_valid),
-    .rcl_data  (rcl_data),
-    .rcl_ready (rcl_ready),
-    .def_valid (def_valid),
-    .def_data  (def_data),
-    .def_ready (def_ready),
-    .cpl_valid (cpl_valid),
-    .cpl_data  (cpl_data),
-    .cpl_ready (cpl_ready),
-    .rq_valid  (rq_valid),
-    .rq_data   (rq_data),
-    .rq_ready  (rq_ready),
-    .ack_valid (ack_valid),
-    .ack_data  (ack_data),
-    .ack_ready (ack_ready)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .link_up    (link_up),
+    .rcl_valid  (rcl_valid),
+    .rcl_data   (rcl_data),
+    .rcl_ready  (rcl_ready),
+    .def_valid  (def_valid),
+    .def_data   (def_data),
+    .def_policy (def_policy),
+    .def_ready  (def_ready),
+    .cpl_valid  (cpl_valid),
+    .cpl_data   (cpl_data),
+    .cpl_ready  (cpl_ready),
+    .rq_valid   (rq_valid),
+    .rq_data    (rq_data),
+    .rq_ready   (rq_ready),
+    .ack_valid  (ack_valid),
+    .ack_data   (ack_data),
+    .ack_ready  (ack_ready)
   );
 
   initial clk = 1'b0;
@@ -148,14 +150,16 @@ module tb_recall_engine;
     rcl_valid[slice] = 1'b0;
   endtask
 
-  task automatic send_deferred(input int slice, input logic [71:0] word);
+  task automatic send_deferred(input int slice, input logic [71:0] word, input logic policy = 1'b0);
     def_valid[slice] = 1'b1;
     def_data[slice] = word;
+    def_policy[slice] = policy;
     do begin
       @(posedge clk);
     end while (!def_ready[slice]);
     #1;
     def_valid[slice] = 1'b0;
+    def_policy[slice] = 1'b0;
   endtask
 
   task automatic send_ack(input logic [15:0] slot0, input logic [15:0] slot1);
@@ -226,8 +230,8 @@ module tb_recall_engine;
     return {1'b1, local_index, 66'd0};
   endfunction
 
-  function automatic logic [72:0] replay(input logic [63:0] request, input logic [1:0] port);
-    return {7'd0, request, port};
+  function automatic logic [72:0] replay(input logic [63:0] request, input logic [1:0] port, input logic policy);
+    return {6'd0, policy, request, port};
   endfunction
 
   function automatic logic [33:0] line_of(input int slice, input int salt);
@@ -439,29 +443,29 @@ module tb_recall_engine;
     expect_messages(expected, "recalls for the deferred test");
 
     // Reads A, B, C deferred, B released first, then D takes B's place
-    send_deferred(3, deferred_read(5'd9, request[0], 2'd1));
-    send_deferred(3, deferred_read(5'd10, request[1], 2'd2));
-    send_deferred(3, deferred_read(5'd9, request[2], 2'd3));
+    send_deferred(3, deferred_read(5'd9, request[0], 2'd1), 1'b1);
+    send_deferred(3, deferred_read(5'd10, request[1], 2'd2), 1'b1);
+    send_deferred(3, deferred_read(5'd9, request[2], 2'd3), 1'b0);
     send_ack(slot(1'b0, 7'd106, 7'd1), 16'd0);
     expected_output.push_back(overflow_completion(5'd10, line_b, 6'd13, 6'd14, 20'h88888, 2'd1));
     expect_completions(3, expected_output, "completion of the second recall");
     send_deferred(3, done_word(5'd10));
-    expected_output.push_back(replay(request[1], 2'd2));
+    expected_output.push_back(replay(request[1], 2'd2, 1'b1));
     expect_completions(3, expected_output, "replay of the read on the second recall");
-    send_deferred(3, deferred_read(5'd9, request[3], 2'd0));
-    send_deferred(3, deferred_read(5'd9, request[4], 2'd2));
+    send_deferred(3, deferred_read(5'd9, request[3], 2'd0), 1'b1);
+    send_deferred(3, deferred_read(5'd9, request[4], 2'd2), 1'b0);
     expect_quiet(10, "deferred reads before the done");
 
     send_ack(slot(1'b0, 7'd105, 7'd1), 16'd0);
     expected_output.push_back(overflow_completion(5'd9, line_a, 6'd11, 6'd12, 20'h77777, 2'd0));
     expect_completions(3, expected_output, "completion of the first recall");
     send_deferred(3, done_word(5'd9));
-    expected_output.push_back(replay(request[0], 2'd1));
-    expected_output.push_back(replay(request[2], 2'd3));
-    expected_output.push_back(replay(request[3], 2'd0));
-    expected_output.push_back(replay(request[4], 2'd2));
+    expected_output.push_back(replay(request[0], 2'd1, 1'b1));
+    expected_output.push_back(replay(request[2], 2'd3, 1'b0));
+    expected_output.push_back(replay(request[3], 2'd0, 1'b1));
+    expected_output.push_back(replay(request[4], 2'd2, 1'b0));
     expect_completions(3, expected_output, "replays in order of deferral");
-    finish_test("deferred reads and done with replays in order", errors_before);
+    finish_test("deferred reads and done with replays in order, each with its policy", errors_before);
   endtask
 
   task automatic test_full_load();
@@ -552,6 +556,7 @@ module tb_recall_engine;
     rcl_data = '0;
     def_valid = '0;
     def_data = '0;
+    def_policy = '0;
     cpl_ready = 4'b1111;
     rq_ready = 1'b1;
     ack_valid = 1'b0;

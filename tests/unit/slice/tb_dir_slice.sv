@@ -31,6 +31,7 @@ module tb_dir_slice;
   logic        rcl_ready = 1'b1;
   logic        def_valid;
   logic [71:0] def_data;
+  logic        def_policy;
   logic        def_ready = 1'b1;
   logic        cpl_valid = 1'b0;
   logic [72:0] cpl_data = '0;
@@ -59,6 +60,7 @@ module tb_dir_slice;
     .rcl_ready  (rcl_ready),
     .def_valid  (def_valid),
     .def_data   (def_data),
+    .def_policy (def_policy),
     .def_ready  (def_ready),
     .cpl_valid  (cpl_valid),
     .cpl_data   (cpl_data),
@@ -72,7 +74,7 @@ module tb_dir_slice;
   logic [65:0] rsp_log[$];
   int          rsp_cycle[$];
   logic [73:0] rcl_log[$];
-  logic [71:0] def_log[$];
+  logic [72:0] def_log[$];
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -84,7 +86,7 @@ module tb_dir_slice;
       rcl_log.push_back(rcl_data);
     end
     if (def_valid && def_ready) begin
-      def_log.push_back(def_data);
+      def_log.push_back({def_policy, def_data});
     end
     if (u_dut.s0_valid && u_dut.s0_forward) begin
       forwards <= forwards + 1;
@@ -231,7 +233,7 @@ module tb_dir_slice;
     end
   endtask
 
-  task automatic expect_def(string name, logic [71:0] expected);
+  task automatic expect_def(string name, logic [72:0] expected);
     int waited;
     waited = 0;
     while (def_log.size() == 0 && waited < 100) begin
@@ -243,7 +245,7 @@ module tb_dir_slice;
       $display("FAIL %s: no deferred message", name);
       errors++;
     end else begin
-      logic [71:0] seen;
+      logic [72:0] seen;
       seen = def_log.pop_front();
       if (seen !== expected) begin
         $display("FAIL %s: deferred message %h, expected %h", name, seen, expected);
@@ -414,7 +416,7 @@ module tb_dir_slice;
     deferred_read = request(RD_SHARED, line_c, 6'd15, 20'h00045);
     send(deferred_read, 2'd3, 1'b1);
     expect_silence("read of a busy line is deferred", 12);
-    expect_def("deferred read message", {1'b0, 5'd0, deferred_read, 2'd3});
+    expect_def("deferred read message", {1'b1, 1'b0, 5'd0, deferred_read, 2'd3});
     send(request(EVICT, line_c, 6'd10, 20'h00046), 2'd0, 1'b1);
     expect_response("evict of a busy line retries",
                     response(2'd0, RETRY, 20'h00046, 6'd10, 34'd0));
@@ -423,8 +425,8 @@ module tb_dir_slice;
     expect_response("overflow completion answers the waiting read with GRANT_R",
                     response(2'd2, GRANT_R, 20'h00044, 6'd14,
                              image(2'd1, 1'b0, 3'd4, pointers(6'd10, 6'd14, 6'd12, 6'd13), 4'd0)));
-    expect_def("completion done", {1'b1, 5'd0, 66'd0});
-    send_cpl({2'd0, 5'd0, deferred_read, 2'd3});
+    expect_def("completion done", {1'b0, 1'b1, 5'd0, 66'd0});
+    send_cpl({2'd0, 4'd0, 1'b1, deferred_read, 2'd3});
     expect_silence("replay overflows again", 12);
     expect_rcl("second overflow descriptor",
                {1'b0, 5'd0, line_c, 6'd12, 6'd15, 20'h00045, 2'd3});
@@ -597,15 +599,15 @@ module tb_dir_slice;
           u_dut.reservation_held && u_dut.reserved_line == line_r[33:2] && u_dut.reserved_requester == 6'd50);
     deferred_read = request(RD_SHARED, line_r, 6'd45, 20'h00406);
     send(deferred_read, 2'd3, 1'b1);
-    expect_def("a read of the busy reserved line is still deferred", {1'b0, 5'd0, deferred_read, 2'd3});
+    expect_def("a read of the busy reserved line is still deferred", {1'b1, 1'b0, 5'd0, deferred_read, 2'd3});
     send_cpl({2'd2, 5'd0, line_r[33:2], 6'd41, 6'd44, 20'h00404, 2'd1});
     expect_response("completion on the reserved line is not held back",
                     response(2'd1, GRANT_R, 20'h00404, 6'd44,
                              image(2'd1, 1'b0, 3'd4, pointers(6'd40, 6'd44, 6'd42, 6'd43), 4'd0)));
-    expect_def("completion done on the reserved line", {1'b1, 5'd0, 66'd0});
+    expect_def("completion done on the reserved line", {1'b0, 1'b1, 5'd0, 66'd0});
     check("the completion leaves the reservation held", u_dut.reservation_held);
     plru_before = u_dut.u_plru.bits[20];
-    send_cpl({2'd0, 5'd0, deferred_read, 2'd3});
+    send_cpl({2'd0, 4'd0, 1'b1, deferred_read, 2'd3});
     expect_response("replay that would overflow the reserved line retries with reason 0",
                     response(2'd3, RETRY, 20'h00406, 6'd45, 34'd0));
     send(request(RD_SHARED, line_r, 6'd46, 20'h00407), 2'd0, 1'b1);
@@ -727,7 +729,7 @@ module tb_dir_slice;
       send(request(RD_SHARED, line_limit[i], 6'd6, 20'h00300 + 20'(i)), 2'd2, 1'b1);
       if (i < 16) begin
         expect_def($sformatf("deferral %0d", i),
-                   {1'b0, 5'(i), request(RD_SHARED, line_limit[i], 6'd6, 20'h00300 + 20'(i)), 2'd2});
+                   {1'b1, 1'b0, 5'(i), request(RD_SHARED, line_limit[i], 6'd6, 20'h00300 + 20'(i)), 2'd2});
       end
     end
     expect_response("read of a busy line with every place in use retries",
@@ -736,8 +738,8 @@ module tb_dir_slice;
     expect_response("completion with every index in use",
                     response(2'd1, GRANT_R, 20'h00200, 6'd5,
                              image(2'd1, 1'b0, 3'd4, pointers(6'd1, 6'd5, 6'd3, 6'd4), 4'd0)));
-    expect_def("done of the completed index", {1'b1, 5'd0, 66'd0});
-    send_cpl({2'd0, 5'd0, request(RD_SHARED, line_limit[0], 6'd6, 20'h00300), 2'd2});
+    expect_def("done of the completed index", {1'b0, 1'b1, 5'd0, 66'd0});
+    send_cpl({2'd0, 4'd0, 1'b1, request(RD_SHARED, line_limit[0], 6'd6, 20'h00300), 2'd2});
     expect_rcl("replay takes the freed index",
                {1'b0, 5'd0, line_limit[0], 6'd3, 6'd6, 20'h00300, 2'd2});
 

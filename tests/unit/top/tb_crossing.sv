@@ -75,6 +75,7 @@ module tb_crossing;
     .scan_en           (1'b0),
     .lk_ack_valid      (lk_ack_valid),
     .lk_ack_data       (lk_ack_data),
+    .lk_rcl_credit     (lk_rcl_credit),
     .read_gray_link   (read_gray_link),
     .core_clk          (core_clk),
     .core_link_reset_n (core_link_reset_n),
