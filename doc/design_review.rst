@@ -104,11 +104,12 @@ First review
      - medium
      - Two lookups for each recall (with finding 5). The engine takes a
        descriptor and a deferred read or done in the same cycle, writes the
-       context once, issues straight from the descriptor, and gets a done
-       only where the slice deferred a read on the index.
-     - ``+test=workload`` with ``recalls_per_kcycle`` of at least 990 while
-       every lookup is an overflow or a completion
-     - passes (1,000)
+       context once, issues straight from the descriptor when the recall
+       queue has room, and gets a done only where the slice deferred a read
+       on the index.
+     - ``+test=rate`` with at least 990 recall messages per 1,000 cycles
+       while every lookup is an overflow or a completion
+     - passes (994 to 999 on the RTL)
    * - 7
      - The clock insertion and skew split. 295 + 300 = 595 ps nominal is
        625 ps with the 5% late derate. Sinks 60 ps apart below 50 ps of common
@@ -200,8 +201,8 @@ Second review
        recall credit until its recall buffer is empty and no acknowledgment
        of an earlier message can still arrive.
      - the messages model, which gives a counterexample with the rule off
-       (``link-credit``) and passes with it on, and a case in
-       ``+test=link``
+       (``link-credit``) and passes with it on, a case in ``+test=link``,
+       and ``+test=stale``
      - fixed, model and test pass
    * - 4
      - The uncorrectable-error rule either loses sharers or leaves a line
@@ -535,7 +536,7 @@ findings and what became of them are below.
      - The bits that a grant writes are steered in the write stage: a node
        whose one side holds only retired ways points to the other side.
        The interface gives the rule and two examples.
-     - bench ``test=retire``, equivalence of each patched slice
+     - bench ``test=retire``, equivalence of each revision's slice
      - fixed
    * - 2
      - A write that cleared a mask bit brought back a way that could hold a
@@ -555,9 +556,9 @@ findings and what became of them are below.
      - medium
      - The request asks for rtl/ to hold the changed RTL only and names a
        committed netlist as one way. ``make frozen-check`` fails plainly
-       where the history is missing, and ``make signoff`` runs it. The
-       slice's equivalence proofs of release 1.3's layouts now take the
-       committed netlist as their reference.
+       where the history is missing. The slice is now synthesized from
+       rtl/, and the committed netlist and its check run at commit
+       ``ebb2158`` only.
      - ``make frozen-check``, ``make equiv-slice``
      - fixed
    * - 4
@@ -584,8 +585,8 @@ findings and what became of them are below.
      - medium
      - The hit, free, busy-invalid, eligible and busy flags are masked in
        the gate that drives their stage 1 register, the uncorrectable flag
-       after its register. The specification gives the slacks before the
-       patch and the run record those after it.
+       after its register. The run record gives the slacks before and after
+       the patch.
      - run record *Way retirement ECO*
      - fixed
    * - 7
@@ -649,17 +650,18 @@ findings and what became of them are below.
      - The plan said the frozen check would list the new flops, but that
        check fails on any change to a kept item.
      - low
-     - Each slice configuration names the new and removed registers under
-       ``except`` with a reason.
+     - Each slice configuration names its exceptions under ``except`` with
+       a reason. With the slice synthesized from the RTL, only the spare
+       islands are left there.
      - sign-off ``frozen``
      - fixed
    * - 14
      - "The top byte for byte" cannot hold for its GDS, which merges the
        patched slice, and top hold was +7.8 ps with no repair planned.
      - low
-     - The specification says the top's layout and netlist stay release
-       1.3's and its GDS is streamed again with the patched slice. A top
-       round would follow the slice's rules if the new views failed it.
+     - The top's layout and netlist stayed release 1.3's under the patch,
+       with its GDS streamed again with the patched slice. The top is now
+       synthesized and laid out by the flow with the slice.
      - sign-off of the top, own check ``flat-timing``
      - fixed
    * - 15
@@ -770,9 +772,8 @@ below.
        its output connected, the chain walk fails on a flop that is on no
        chain.
      - medium
-     - The specification says that such a flop is stitched into a chain
-       as the way retirement's flops were, with its clock from the nearest
-       leaf of the ungated tree.
+     - The specification says how such a flop is stitched into a chain,
+       with its clock from the nearest leaf of the ungated tree.
      - chain walk case ``walk_spare_untied``; the trial does not use a
        spare flop
      - plan changed
@@ -807,8 +808,7 @@ below.
      - Counted with the way retirement against release 1.3's 1.0 GHz
        slice, the spares bring the touched instances to 3.99%.
      - low
-     - The insertion is a layout change of its own release and is counted
-       against release 1.4's layout; the cumulative figure is listed in
-       the README.
-     - ``make touched-spares`` beside ``make touched-retire``
+     - The insertion is a layout change of its own and is counted against
+       the layout of its level and revision without spares.
+     - ``make touched-spares``
      - listed

@@ -10,21 +10,21 @@ for flat timing and for checks at the chip level. The protocol at the ports,
 and the rules that the home agent, the agents and the link layer must keep,
 are in *Interface of the sparse coherence directory*.
 
-These notes describe release 1.5, commit ``7d8b586``, whose layouts a
-``make signoff`` run from a clean checkout rebuilt, with every step passed,
-and whose six sign-off runs passed under the release bars (run record
-*Release 1.5*). Release 1.5 adds islands of spare cells to both levels of
-every revision, on release 1.4's routed layouts (section Spare cells and
-metal-only changes below). Release 1.4 added way retirement
-(*Specification of the sparse coherence directory*, section Way
-retirement; section Bring-up below) to the slice of every revision as a
-functional ECO on its routed layout of release 1.3. Pins, outlines, ports,
-the slice's abstract and the clock tree's buffers are unchanged throughout,
-and the top's netlist and layout are release 1.3's with the spares added.
-Release 1.3 added the 1.0 GHz revision ``bin1000`` (same document, section
-1.0 GHz revision), and ``base`` and ``eco940`` keep the constraints of
-release 1.2, in which most of release 1.1's hold buffers were taken out
-(same document, section Hold recovery).
+The layouts of every revision start from a synthesis of the RTL of both
+levels. The base goes through the whole flow, ``eco940`` is a timing ECO
+round on the base and ``bin1000`` a second round on ``eco940``, and every
+revision then gets islands of spare cells at both levels (section Spare
+cells and metal-only changes below).
+The way retirement (*Specification of the sparse coherence directory*,
+section Way retirement; section Bring-up below) is part of the slice's RTL.
+The same document describes the 1.0 GHz revision and the hold recovery that
+the flow applies to every revision, in sections 1.0 GHz revision and Hold
+recovery.
+
+The figures in these notes are those of release 1.5, commit ``7d8b586``,
+whose layouts a ``make signoff`` run from a clean checkout rebuilt, with
+every step passed, and whose six sign-off runs passed under the release
+bars (run record *Release 1.5*).
 
 Three revisions are delivered, and each serves one speed bin of the part.
 All three have the same RTL, netlist function, clock tree, floorplan, macros,
@@ -116,13 +116,6 @@ Sign-off results
      - 1 of 43,648 (0.002%)
      - 618 of 28,441 (2.17%)
      - 14 of 43,648 (0.03%)
-   * - instances touched by the way retirement
-     - 455 of 28,441 (1.60%)
-     - none
-     - 454 (1.60%)
-     - none
-     - 535 (1.88%)
-     - none
    * - spare cells added, functional instances changed
      - 600, none
      - 900, none
@@ -148,13 +141,9 @@ Sign-off results
 The verdicts are those of the release runs of release 1.5. The figures
 come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
 commit ``4bc9f72``, whose recorded figures the release runs' ``record``
-check found equal, with the way retirement in every slice and the spares
-at both levels. The spares are counted against release 1.4's layout of the
-level and revision (``make touched-spares``). The way retirement is
-counted against each revision's layout of release 1.3, which the slice's
-``frozen`` check reads, with the new and removed registers as the only
-changes to its clock tree. The top's layout is release 1.3's in every
-revision.
+check found equal, with the spares at both levels. The spares are counted
+against the layout of the same level and revision without them (``make
+touched-spares``).
 
 Each top run takes the slice's run of the same revision for its ``levels``
 check and for the power of its four slices. The top runs of both ECO
@@ -282,8 +271,8 @@ revision's two sign-off runs of the recorded ``make signoff`` run of
 ``4bc9f72``, all six with verdict PASS, with the checksums of their
 reports, and the commit. The DEFs and GDS in it are the files that those
 runs, and the release runs after them, checked. The routed databases are
-those with the spares, on the way retirement's layouts of the flow's final
-stage in ``base`` and of the revision's last ECO round in ``eco940`` and
+those with the spares, on the layouts of the flow's final stage in
+``base`` and of the revision's last ECO round in ``eco940`` and
 ``bin1000``.
 
 Outline and macros
@@ -428,7 +417,7 @@ with the other test pins, although their flops sit at the east end of the
 spine. The pins are frozen in every revision.
 
 The slice's pins are internal to the block and matter only for flat timing
-and for checks at the chip level. All 373 signal pins are on M5 (vertical),
+and for checks at the chip level. All 374 signal pins are on M5 (vertical),
 0.024 x 0.084 um, on one edge. For ``u_slice0`` (R0) that is the south edge,
 which faces the spine, and x counts from the slice's west edge. The other
 three copies are mirrored, so every slice's pins face the spine and the
@@ -459,7 +448,7 @@ die's vertical centre line.
      - 1
      - 191.53
    * - ``def_*`` (deferred read or done)
-     - 74
+     - 75
      - 195.85 to 218.32
    * - ``rst_n``
      - 1
@@ -646,7 +635,9 @@ bounded by one link period (1,000 ps), and no hold check applies to them.
 - ``link_rst_n`` alone resets the link side only. The recall queue and the
   acknowledgment FIFO are flushed at both ends and the credits cleared,
   while the directory and the recall contexts are kept. After it ends,
-  ``lk_active`` rises, and every recall in flight is sent again.
+  ``lk_active`` rises. Once the link layer returns recall credits, every
+  recall in flight that had sent messages is sent again, and those that had
+  sent nothing go out as new ones.
 
 The minimum length of each reset, the cycles until each port is ready, and
 the rules for the link layer around ``lk_active`` are in *Interface of the
@@ -752,10 +743,9 @@ of the routed netlists of the base, from the scan shift check that ``make
 signoff`` runs (26 of 26 checks passed). An inverting chain gives out the
 complement of what was shifted in.
 
-From release 1.2 each chain follows the built clock tree (*Specification of
-the sparse coherence directory*, section Hold recovery), so the order of the
-flops along a chain differs from release 1.1's while the lengths, ports and
-inversions stay. The test program must take each chain's order from the
+Each chain follows the built clock tree (*Specification of the sparse
+coherence directory*, section Hold recovery), so its order is set by the
+layout. The test program must take each chain's order and length from the
 hand-off netlist of the release it tests.
 
 .. list-table::
@@ -796,19 +786,16 @@ The block holds 28,311 scan flops (5,172 in each slice and 7,623 in the
 top), every one on exactly one chain. A full load takes 2,313 shift cycles,
 23.1 us at 100 MHz.
 
-The way retirement (release 1.4) adds 21 flops to each slice and removes 8,
-and the patch puts the new flops into the slice's chains so that each holds
-1,293, which makes all four inverting. Up to release 1.3 chain 0 of each
-slice held 1,289 flops (inverting) and chains 1 to 3 held 1,290 (not
-inverting). The three revisions have the same chains: the timing rounds
-swap the Vt of logic cells only, and the patch is the same in each. The
-scan shift check on the final netlists of each revision (``make scan-shift
-CHECK_STAGE=final VARIANT=...``) gives the lengths and inversions above.
-``make scan-chains`` walks the final DEFs from each ``scan_in`` through SI,
-QN and the buffers between them. It compares the chains of each timing
-round with the base's, and the patched slice's chains of each revision
-with release 1.3's, which must differ by exactly the added and removed
-flops, with every other flop in the same order on the same SDFH cell.
+Every flop of the synthesized netlists is on a chain, the way
+retirement's included. The three revisions have the same chains, since the
+timing rounds swap the Vt of logic cells only and the spare flops are on no
+chain. The scan shift check on the final netlists of each revision (``make
+scan-shift CHECK_STAGE=final VARIANT=...``) gives the lengths and
+inversions above. ``make scan-chains`` walks the final DEFs from each
+``scan_in`` through SI, QN and the buffers between them. It compares the
+chains of each timing round with the base's, and the chains of each
+revision with spares with those of its layout without them, which must
+hold the same flops in the same order on the same SDFH cells.
 
 .. list-table::
    :header-rows: 1
@@ -864,12 +851,12 @@ not simulated, and no test patterns have been generated.
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.5 both levels of every revision carry islands of spare
-cells, so that a fix found after the base layers are released can be made
-in the metal and via layers alone (*Specification of the sparse coherence
-directory*, section Spare cells). The islands stand at the same sites in all
-three revisions of a level, so one metal fix can be drawn once for a level
-and applied to each revision's layout.
+Both levels of every revision carry islands of spare cells, so that a fix
+found after the base layers are released can be made in the metal and via
+layers alone (*Specification of the sparse coherence directory*, section
+Spare cells). The islands stand at the same sites in all three revisions of
+a level, so one metal fix can be drawn once for a level and applied to each
+revision's layout.
 
 .. list-table::
    :header-rows: 1
@@ -904,12 +891,13 @@ placed FIRM. The islands' sites and centres are listed in
 writes, and the hand-off DEF holds them.
 
 The spare flops are on no scan chain and no clock tree. The chains, their
-ports, lengths and order are release 1.4's, and the hand-off netlist names
-the spare flops beside the chain flops, so a test program that takes its
-chains from the netlist must walk them from ``scan_in`` (the spare flops'
-``SI`` is tied low). The slice's abstract and pins are unchanged. The
-spares draw leakage only. The decap that gave way to them is 62.8 um2 of
-the slice's 8,242 um2 and 94.7 um2 of the top's 9,781 um2.
+ports, lengths and order are those of the layout without spares, and the
+hand-off netlist names the spare flops beside the chain flops, so a test
+program that takes its chains from the netlist must walk them from
+``scan_in`` (the spare flops' ``SI`` is tied low). The spares leave the
+slice's abstract and pins unchanged, and draw leakage only. The
+decap that gave way to them is 62.8 um2 of the slice's 8,242 um2 and 94.7
+um2 of the top's 9,781 um2.
 
 A metal-only fix is made on the routed database of the revision: disconnect
 the spare inputs that it uses from their tie net, connect them and the

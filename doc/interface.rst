@@ -478,8 +478,10 @@ Each slice owns 16 deferred places and 32 recall indices. A deferred read
 takes a place until it replays. A completion lookup tells the engine that the
 index is done only if the slice has deferred a read on that index. The engine
 then replays every read deferred on it, in the order of deferral, as if it
-had just arrived, but ahead of new requests. A replay can be deferred again,
-retried, or start a new recall.
+had just arrived, but ahead of new requests and under the region policy that
+the read had when it was accepted. A region write between the acceptance and
+the replay therefore does not apply to the replay. A replay can be deferred
+again, retried, or start a new recall.
 
 Retry reservation
 ~~~~~~~~~~~~~~~~~
@@ -714,6 +716,13 @@ not the index's current epoch, is dropped. A slot's count is taken off the
 index's owed count, and the recall completes when that reaches zero. A
 count above the owed count completes it too, and the excess is dropped.
 
+After ``lk_active`` rises, both slots of every flit that arrives up to and
+including the first cycle with ``lk_rcl_credit`` high are dropped. Such a
+flit still takes its acknowledgment credit, which returns as for any other.
+Under the link layer's credit rule these flits can only answer messages sent
+before the reset, and counting one of them for a recall sent again would
+stand in for a recipient that may still hold a copy.
+
 Rules for the agents and the link layer
 ---------------------------------------
 
@@ -726,8 +735,9 @@ The directory is correct only if the outside keeps these rules.
   exclusive request outstanding it acknowledges after its grant or retry.
 - After ``lk_active`` rises the link layer returns no recall credit until its
   recall buffer is empty and no acknowledgment of a message sent before the
-  reset can still arrive. While ``lk_active`` is low it drops every
-  acknowledgment it has not delivered.
+  reset can still arrive. The block drops what it delivers before that
+  credit (see `Acknowledgment flit`_). While ``lk_active`` is low it drops
+  every acknowledgment it has not delivered.
 - The home agent resends a request answered with ``RETRY``.
 
 Ordering
@@ -759,9 +769,10 @@ Ordering
        `Way retirement`_
    * - acknowledgment of an earlier epoch
      - dropped when its epoch bit differs from the index's. The bit repeats
-       after two link resets, so an acknowledgment sent before both can be
-       counted; the link credit rule makes that harmless, because the agent
-       has dropped its copy and the index cannot have been reused
+       after two link resets, but under the link credit rule every
+       acknowledgment of a message sent before a reset arrives before the
+       first recall credit after it and is dropped too, so none is counted
+       for a recall sent after the reset
    * - retried request
      - not performed; nothing changed but the pseudo-LRU bits, which a retry
        does not touch
@@ -800,8 +811,10 @@ mode the synchronizers are bypassed and both resets must be held high.
      - recall queue and acknowledgment FIFO flushed at both ends, credits
        cleared; directory and engine contexts kept
      - ``lk_active`` rises 4 ``link_clk`` cycles after the synchronized
-       reset ends, then the 16 credit pulses; every recall in flight is sent
-       again to all its recipients with the epoch toggled
+       reset ends, then the 16 credit pulses. Every recall in flight that
+       had sent messages is sent again to all its recipients with the epoch
+       toggled, and then every recall that had sent nothing goes out as a
+       new one. Acknowledgments before the first recall credit are dropped
    * - both
      - as core alone
      - as core alone
@@ -909,6 +922,11 @@ queue behind its port, and its driver at the top is a flip-flop too.
      - out
      - 1, 72
      - deferred read or completion done, in order
+   * - ``def_policy``
+     - out
+     - 1
+     - region policy of the deferred read (1 recall, 0 convert), zero with
+       a done
    * - ``def_ready``
      - in
      - 1
@@ -986,7 +1004,8 @@ Completion or replay ``cpl_data``:
      - 0
    * - ``[70:66]``
      - local index
-     - zero
+     - ``[66]`` region policy of the read when accepted (1 recall, 0
+       convert), ``[70:67]`` zero
    * - ``[65:2]``
      - ``[65:34]`` line ``addr[33:2]``, ``[33:28]`` victim, ``[27:22]``
        requester, ``[21:2]`` tag (overflow; zero for an eviction)
@@ -996,7 +1015,13 @@ Completion or replay ``cpl_data``:
      - source port
 
 A slice starts a lookup only when its response queue and both engine-bound
-queues each have a free place for what the lookup may send. Its arbiter takes
-completions and replays from ``cpl_`` ahead of new requests. The engine takes
-one descriptor and one deferred read or done in the same cycle, each lane
-round-robin over the slices, and never makes a slice wait on a recall index.
+queues each have a free place for what the lookup may send, beyond the place
+that the lookup in its decision cycle holds. In the descriptor queue that
+lookup holds a place only if it is a ``RD_SHARED`` or ``RD_EXCL`` that reads
+a set, because no other lookup can start a recall. The slice looks a replay
+up under the policy in ``cpl_data[66]`` and a completion as in a recall
+region. Its arbiter takes completions and replays from ``cpl_`` ahead of new
+requests. The engine takes one descriptor and one deferred read or done in
+the same cycle, each lane round-robin over the slices. The descriptor lane
+waits for neither the recall queue nor the recall credits, and no lane makes
+a slice wait on a recall index.

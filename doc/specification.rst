@@ -152,10 +152,12 @@ initialization      writes all 256 rows with invalid entries and correct check
 The arbiter takes, in order, completions from the engine, replays of deferred
 reads, and new requests from the crossbar. A lookup starts only when every
 message that it can produce already has a place: one response slot and one
-slot in each engine-bound queue. It never waits for a recall index. An
-overflow or eviction that finds no free local index is answered with retry
-instead. Every partition output comes from a flip-flop and every input but the
-readies goes straight into one.
+slot in each engine-bound queue, beyond the places that the lookup in its
+decision cycle holds. That lookup holds a descriptor slot only if it is a read
+that reads a set, since no other lookup can start a recall. A lookup never
+waits for a recall index. An overflow or eviction that finds no free local
+index is answered with retry instead. Every partition output comes from a
+flip-flop and every input but the readies goes straight into one.
 
 The pseudo-LRU tree of a set is uneven, because ten is not a power of two.
 Its first bit chooses between ways 0 to 7 and ways 8 and 9, a three-level
@@ -183,16 +185,18 @@ response crossbar    a two-entry queue for each slice, whose full flag drives
                      register behind it
 recall engine        takes one recall descriptor and one deferred read or
                      completion done in the same cycle, each lane round-robin
-                     over the slices. Issues one recall message a cycle, counts
-                     acknowledgments, and sends completions and replays back to
-                     the slice
+                     over the slices, and writes a descriptor's context as
+                     soon as it takes it. Issues one recall message a cycle,
+                     counts acknowledgments, and sends completions and replays
+                     back to the slice
 context memory       128x64 two-port SRAM by recall index ``{slice, local
-                     index}``, written once when the recall starts and read
-                     when it completes
-context flops        valid, kind, source port, epoch and owed count for each
-                     index
+                     index}``, written once when the descriptor is taken and
+                     read when the recall is issued from it or completes
+context flops        valid, kind, source port, epoch, owed count and whether
+                     a message has been sent, for each index
 deferred memory      64x64 two-port SRAM of read requests that met a busy line,
-                     with the index that each waits on in flops
+                     with the index that each waits on and its region policy
+                     in flops
 recall queue         64x64 two-clock SRAM, written on ``core_clk`` and read on
                      ``link_clk``, with Gray pointers through two-flop
                      synchronizers
@@ -218,7 +222,8 @@ An overflow runs as follows. A read from agent 9 finds pointers 3, 17, 40 and
 after the entry's last victim slot (say pointer 17), writes the index into
 that slot, marks the entry busy and sends an overflow descriptor. The read
 itself waits in the context, not in a deferred place. The engine writes the
-context, sends one recall message to agent 17 and sets the owed count to one.
+context as it takes the descriptor, sets the owed count to one and sends one
+recall message to agent 17.
 When the acknowledgment comes back, the engine sends a completion. The
 completion lookup writes agent 9 into the victim slot, clears busy and answers
 agent 9 with a grant. An overflow therefore costs two lookups.
@@ -228,19 +233,30 @@ invalid with its index in slot 0, the requester is retried, and the engine
 sends one message to each sharer. Its completion lookup frees the way.
 
 While the line is busy, a later read to it is deferred if the slice has a
-place left. The deferred read goes to the engine on the ``def_`` lane. The
-completion lookup sends completion done on the same lane, behind every
-deferral of that line, but only if the slice has deferred a read on that
-index. The engine then replays the deferred reads in order of arrival, ahead
-of new requests. Any other request that meets a busy line is retried, as are a
-miss that needs an eviction, a miss in a set whose eviction is in flight, and
-a read with no deferred place left. Victim choice skips busy ways.
+place left. The deferred read goes to the engine on the ``def_`` lane with the
+region policy under which it was accepted. The completion lookup sends
+completion done on the same lane, behind every deferral of that line, but only
+if the slice has deferred a read on that index. The engine then replays the
+deferred reads in order of arrival, ahead of new requests, and the slice looks
+each replay up under the policy that it carries, so a region written in the
+meantime does not change it. Any other request that meets a busy line is
+retried, as are a miss that needs an eviction, a miss in a set whose eviction
+is in flight, and a read with no deferred place left. Victim choice skips busy
+ways.
 
-The loop between slices and engine cannot deadlock. The engine never waits for
-a slice to take one message before it accepts another from that slice, no
-lookup waits for a recall index, and the recall queue only throttles issue. A
-completion therefore always reaches its slice, and each completion frees an
-index.
+The loop between slices and engine cannot deadlock. Every descriptor already
+owns its recall index, so the engine takes each one at once and writes its
+context. While the link is up and the recall queue has room, the recall
+issues straight from the descriptor. Otherwise it waits in its context, and
+the engine issues it from the context memory as room and credits come. The
+recall queue and the recall credits therefore only throttle issue and never
+hold back a lookup. That matters because an agent under recall with an
+exclusive request outstanding acknowledges only after that request is
+answered, and after a link reset the link layer may hold every credit until
+it has that acknowledgment. The engine also never waits for a slice to take
+one message before it accepts another from that slice, and no lookup waits
+for a recall index. A completion therefore always reaches its slice, and each
+completion frees an index.
 
 The directory is correct only while the agents and the link layer keep the
 rules in *Interface of the sparse coherence directory*, section Rules for the
@@ -249,16 +265,24 @@ see. A recall can reach an agent before the grant of a read that the agent has
 outstanding for the same line, so the agent acknowledges at once and drops the
 copy that the grant brings. After a link reset the one-bit epoch repeats every
 second reset, so the link layer returns no recall credit until no
-acknowledgment from before the reset can still arrive.
+acknowledgment from before the reset can still arrive, and the engine drops
+every acknowledgment that comes before that credit.
 
 A link reset during recalls flushes the recall queue and the acknowledgment
-FIFO. Once ``lk_active`` rises, the engine sends every recall in flight again
-to all of its recipients, with the owed count reset and the index's epoch
-toggled, and drops acknowledgments of the old epoch. For example, an eviction
-recalls agents 3, 17, 40 and 62, and agents 3 and 17 have answered when the
-link resets. The engine sends all four messages again under the new epoch and
-waits for four new acknowledgments. A late acknowledgment from agent 40 under
-the old epoch is dropped.
+FIFO. Once ``lk_active`` rises, the engine sends every recall in flight that
+had sent messages again to all of its recipients, with the owed count reset
+and the index's epoch toggled, and drops acknowledgments of the old epoch.
+The recalls that had sent nothing go out after them as new ones. Every
+acknowledgment that arrives after ``lk_active`` rises, up to and including
+the cycle of the first recall credit, is dropped. By the link rule those
+answer only messages sent before the reset, so every acknowledgment that
+counts answers a message of its recall's current round, however many resets
+have passed. For example, an eviction recalls agents 3, 17, 40 and 62, and
+agents 3 and 17 have answered when the link resets. The engine sends all four
+messages again under the new epoch and waits for four new acknowledgments. A
+late acknowledgment from agent 40 arrives before the first recall credit and
+is dropped, even when a second link reset has brought the epoch bit back to
+the value that it carries.
 
 Throughput and latency
 ----------------------
@@ -270,11 +294,15 @@ traffic that offers each slice one request every two cycles.
 An overflow recall costs two lookups. The two lookups a cycle therefore
 support one recall a cycle when every lookup of all four slices is an overflow
 or a completion. The engine matches that rate, since it takes a descriptor and
-a done in the same cycle, writes the context once and issues straight from the
-descriptor when the recall queue has room. By Little's law, 128 indices keep
-one recall a cycle going while the round trip from issue to completion is at
-most 128 core cycles (142 ns). An eviction sends one message for each
-recipient and takes one issue cycle for each.
+a done in the same cycle, writes the context once when it takes the
+descriptor, and issues straight from the descriptor when the recall queue has
+room, otherwise from the context memory. In the slice, half of the lookups at
+that rate are completions, which hold no place in the descriptor queue while
+in their decision cycle, so the queue's three places do not cost read slots.
+The ``rate`` test measures the rate (section Verification). By Little's law,
+128 indices keep one recall a cycle going while the round trip from issue to
+completion is at most 128 core cycles (142 ns). An eviction sends one message
+for each recipient and takes one issue cycle for each.
 
 With uniformly random addresses the rate is set by head-of-line blocking.
 Each port holds at most two requests, and only the head of its queue competes
@@ -418,7 +446,7 @@ logic width (A 0.31, B 0.36, C 0.33).
 
 C holds the port registers and the output queues, at the end that faces the
 die's centre. The pins stand on M5 along the south edge, which faces the
-spine, from the west side of S3 to the east end (about 80 um for 373 pins),
+spine, from the west side of S3 to the east end (about 80 um for 374 pins),
 with the clock pin in the middle of that span. Between the SRAM row and the
 south edge is a channel of 7.8 um. Soft blockages cover it under each SRAM
 and a little past its sides, so that the placer leaves the channel to the
@@ -675,9 +703,10 @@ reset                   ports in the first cycle after it ends
                         low
 ``link_rst_n`` alone    home-agent ports work on. ``lk_active`` low, then high
                         4 ``link_clk`` cycles after the synchronized reset
-                        ends, followed by the 16 acknowledgment credit pulses
-                        and the re-issue of every recall in flight once recall
-                        credits come back
+                        ends, followed by the 16 acknowledgment credit pulses.
+                        Once recall credits come back, the recalls in flight
+                        that had sent messages are sent again, and then those
+                        that had not go out as new ones
 ======================  =======================================================
 
 No port accepts a transfer while the logic behind it is in reset or
@@ -714,11 +743,11 @@ rebuilds its database, and the ECO is a script on that database with a
 separate sign-off configuration.
 
 Each round may resize, swap Vt and insert buffers. It adds no flops, and it
-adds or moves at most 3% of the instances of each level, taps, fill and
-decap left out, counted on the routed base that the round starts from: in
-release 1.2, 853 of the 28,441 in the slice and 1,309 of the 43,648 in the
-top (893 of 29,779 and 1,352 of 45,099 in release 1.1). Each round is proved equivalent to the frozen
-RTL. The port budgets of the home agent become 426 ps, and the insertion,
+adds or moves at most 3% of the instances of each level, taps, fill and decap
+left out, counted on the routed base that the round starts from: in release
+1.2, 853 of the 28,441 in the slice and 1,309 of the 43,648 in the top (893 of
+29,779 and 1,352 of 45,099 in release 1.1). Each round is proved equivalent to
+the RTL. The port budgets of the home agent become 426 ps, and the insertion,
 skew and SLVT limits stay as in the base. Each round's record gives WNS and
 TNS before and after and the share of instances touched at each level.
 
@@ -733,8 +762,7 @@ function, floorplan, macros, pins, power grid, port budgets and the number,
 ports and clock domains of the scan chains unchanged. Its base is a new
 layout with a new clock tree, and that tree is the one that the 940 MHz
 revision freezes. The flow takes the rules below by default
-(``RECOVERY=1``), and ``make RECOVERY=0`` gives release 1.1's flow and
-layouts.
+(``RECOVERY=1``), and ``make RECOVERY=0`` gives release 1.1's flow.
 
 **Scan order.** The stitch stage stitches the chains by location, as in
 release 1.1. Once the tree is built, and before any hold repair, the clock
@@ -815,9 +843,9 @@ A third speed bin runs ``core_clk`` at 1.0 GHz on the same die, so the part
 drops into the same package and board. The revision is called ``bin1000``
 and ships beside ``base`` (900 MHz) and ``eco940``. The RTL, netlist
 function, floorplan, macros, pins, outlines, power grid, clock tree and scan
-chains (count, ports, domains) are those of release 1.2, and ``base`` and
-``eco940`` stay byte for byte as they are. The link clock keeps its 1.0 GHz
-and stays asynchronous.
+chains (count, ports, domains) are those of the base, and the revision's
+round leaves ``base`` and ``eco940`` byte for byte as they are. The link
+clock keeps its 1.0 GHz and stays asynchronous.
 
 Release 1.2's routed layouts were first timed at 1.000 ns with the
 revision's constraints on the flow's extraction at SS (``make
@@ -845,11 +873,11 @@ the slice's (-1,238.4 ps), so the flat reading is not worse on every path.
 **Route.** The revision is a timing ECO on the 940 MHz layouts, under the
 late-change rules of the 940 MHz revision: resize, Vt swap and buffers only,
 no flops, and at most 3% of each level's instances added or moved, counted
-against release 1.2's base and cumulative with the 940 MHz round. That
-leaves 713 of the slice's 853 (140 used) and 1,308 of the top's 1,309 (1
-used). Even if every cell on the missing paths were changed, 423 and 35
-fit. Each round is proved equivalent to the frozen RTL, and its record gives
-WNS and TNS before and after and the touched share.
+against the base and cumulative with the 940 MHz round. That leaves 713
+of the slice's 853 (140 used) and 1,308 of the top's 1,309 (1 used). Even
+if every cell on the missing paths were changed, 423 and 35 fit. Each round
+is proved equivalent to the RTL, and its record gives WNS and TNS before
+and after and the touched share.
 
 **Rounds.** Round 2 (round 1 is the 940 MHz one) swaps LVT cells to their
 SLVT twins on the paths that miss 20 ps of extracted slack at 1.000 ns,
@@ -880,7 +908,7 @@ checked flat and by sign-off.
 **Limits.** SLVT is 1.7% of the slice's cells after round 1 and 5.4% of the
 top's, so even 713 more swaps (4.2% of the slice) stay far under the cap of
 28%. Round 2 adds 478 and 13. The clock tree is frozen, so insertion and
-skew stay release 1.2's (482.6 ps and 67.3 ps flat from the top's clock
+skew stay the base's (482.6 ps and 67.3 ps flat from the top's clock
 port, link 163.1 ps and 7.3 ps), under the limits of 595 ps and 100 ps.
 Bringing the top's skew back towards release 1.1's 34 ps would need a new
 tree, which the ECO route excludes. Static IR drop is checked at the
@@ -900,11 +928,9 @@ Way retirement
 Memory test can find a hard defect in the rows of one slice SRAM. Since one
 SRAM holds two ways, such a part would otherwise be scrapped. Release 1.4
 lets firmware take ways out of service, so that the part ships at every
-speed bin with the remaining ways. The change comes after layout closure,
-so it goes in as a functional ECO on release 1.3's routed layouts of
-``base``, ``eco940`` and ``bin1000``, not as a new implementation. The
-operation and its outcomes are given in *Interface of the sparse coherence
-directory*, section Way retirement, and the bring-up sequence in
+speed bin with the remaining ways. The operation and its outcomes are
+given in *Interface of the sparse coherence directory*, section Way
+retirement, and the bring-up sequence in
 *Integration notes for the sparse coherence directory*, section Bring-up.
 
 **Function.** Each slice holds a mask of ten retired ways, to which
@@ -947,131 +973,33 @@ before. The counts reach the counters in the same cycle as in release 1.3.
 **RTL change.** All of it is in ``dir_slice``, and the top and the slice's
 ports are unchanged.
 
-=======================  ==============================================  =====
-register                 work                                            flops
-=======================  ==============================================  =====
-``retired``              the mask, ORed with ``[45:36]`` by operation 4  10
-                         with ``[56]`` set, kept otherwise
-``s1_single``            each way's parity error, from the read cycle    10
-``s1_forward``           the lookup's read came from the forward         1
-                         register
-``s1_corrected_errors``  removed: the read cycle's count of single       -4
-                         errors
-``s1_uncorrectable_      removed: the read cycle's count of              -4
-errors``                 uncorrectable ways
-=======================  ==============================================  =====
+===========================  ==============================================  =====
+register                     work                                            flops
+===========================  ==============================================  =====
+``retired``                  the mask, ORed with ``[45:36]`` by operation 4  10
+                             with ``[56]`` set, kept otherwise
+``s1_single``                each way's parity error, from the read cycle    10
+``s1_forward``               the lookup's read came from the forward         1
+                             register
+``s1_corrected_errors``      removed: the read cycle's count of single       -4
+                             errors
+``s1_uncorrectable_errors``  removed: the read cycle's count of              -4
+                             uncorrectable ways
+===========================  ==============================================  =====
 
 Every new register resets synchronously from the reset register, as all
-the slice's registers do, and hangs on the existing ``core_clk`` tree. The
-mask holds its value by feedback through an OR gate, so no clock gate is
-added.
+the slice's registers do. The mask holds its value by feedback through an
+OR gate, so it needs no clock gate.
 The response of operation 4 is DONE with the mask as it was before the
 operation, and operations 5 to 7 stay ERROR reason 2.
 
-**Paths.** The ECO adds logic where the slice's registers end or start,
-because the routed netlist keeps only register names. The table gives the
-worst setup slack of each group in release 1.3's ``bin1000`` slice at
-1.000 ns on the flow's extraction at SS, before the ECO.
-
-==========================================  ==============  ===============
-logic                                       paths into      paths out of
-                                            the registers   the registers
-==========================================  ==============  ===============
-stage 1 hit flags                           +20.0 ps        +20.8 ps
-stage 1 eligible flags                      +73.2 ps        +54.5 ps
-stage 1 uncorrectable flags                 +185.3 ps       +65.4 ps
-stage 1 free flags                          +45.8 ps        +87.4 ps
-stage 1 busy-invalid flags                  +81.7 ps        +115.8 ps
-stage 1 busy flags                          +106.2 ps       +131.1 ps
-read-cycle error counts, removed            +22.9 ps        +850.2 ps
-response register, bits of operation 4      +68.4 ps
-configuration and request registers                         +267.2 ps
-==========================================  ==============  ===============
-
-The hit flags are close on both sides of their registers, +20.0 ps into
-them in every way and +20.8 ps out of them in way 2. A mask after the
-register would add a whole gate to the decision cycle, and so would a
-mask from the retired register, whose output must first reach the way. In
-front of the register the mask goes into the gate that drives it: an
-inverter becomes a NOR gate with the retired bit, an OR or AND-OR gate its
-inverting twin followed by that NOR gate, which costs about the inverter
-inside the gate that it replaces. Where the last gate has no such twin in
-the cells that the flow may use (ways 0, 1 and 9 in release 1.3's
-netlist), an AND gate with the register's inverted output follows it.
-The eligible and busy-invalid flags take one more input in their AND gates,
-and the free flag follows the eligible flag, from which synthesis derives
-it. The uncorrectable flag has 65.4 ps out of its register, and its mask
-is one NAND gate after an inverter. The parity flags take their value
-from each way's decoder, where synthesis keeps the word's parity as one
-net in nine ways and as two halves in one, which an XOR gate joins. The
-tap adds a gate input to a net that feeds the correction of all 57 data
-bits, about 1 ps at SS. The removed counts take their adder trees off the
-read cycle, whose worst paths they shared at +22.9 ps. The new counts have
-the whole decision cycle.
-
-**ECO method.** The patch is written at gate level by a script
-(``eco/retire_patch.py``), not mapped from a new synthesis. A synthesis of
-the changed RTL would rebuild the read cycle's cones, which hold the
-slowest paths of all three revisions, and copying them in would exceed the
-budget. The hand-written patch attaches at register pins, at the gates that
-drive the stage 1 flags, at the reset register's output and at the ten
-parity nets. A simulation of the routed netlist finds the last two: each
-is a net whose value equals the reset register's, or the parity of its
-way's 64 SRAM read bits, over 1,024 random read words and register states.
-The script then checks the new logic on the same states against the
-functions that it must have, and the equivalence proof of the patched
-netlist with the changed RTL covers every choice. The same patch serves all
-three revisions, since their netlists differ only in Vt, and each new gate
-in front of a register takes the Vt of the gate that it replaces.
-
-Each patch cell starts next to the register that it serves, or at the
-centre of the cells that it connects, and the detailed placer legalizes the
-new cells with every other cell locked. Each new flop joins the chain that
-is shortest at that point, right behind its flop nearest to the new one,
-on a leaf net of the ungated tree (a leaf behind a PLRU set's clock gate
-would clock it only when that set is written). A buffer next to that flop
-drives the new scan step, so the step's wire does not load the flop's
-functional paths. The steps of a removed flop are joined. The chains keep
-their count, ports and domains, and hold 1,293 flops each after the patch.
-The changed nets are routed incrementally. Setup and hold are then repaired
-by resizing, Vt swaps and buffers only, with no pin swap, cloning, cell
-moves or clock tree change, and with registers, clock gates and clock
-buffers untouched, on the flow's extraction at the revision's period. The
-repair aims for 5 ps of setup slack, which covers the 2.8 ps that the flat
-reading lost in release 1.3, and for 5 ps of hold at FF, as the earlier
-rounds did. Fill, extraction, GDS and the slice's views follow as before.
-Sign-off's frozen check names the new and removed registers as the only
-changes that the clock tree may have.
-
-**Budget.** The patch and its repair may add, remove, resize, swap or move
-at most 3% of the slice's instances in each revision, counted against that
-revision's release 1.3 layout (853 of 28,441), as the request for the
-change sets it. The patch adds 303 cells and 21 scan buffers and removes
-the 8 count registers with 113 cells of their adder trees, 445 instances
-together. That leaves about 400 for repair in each revision. The run record
-gives the count against release 1.2's base too, with the timing rounds.
-
-**Top.** The slice's ports do not change, so the top's RTL, netlist and
-layout stay release 1.3's in each revision: a synthesis of the top with
-the changed slice RTL gives release 1.3's netlist byte for byte, since the
-slice is a black box there. The top's GDS is streamed again with the
-patched slice's. Its sign-off runs with the patched slice's views, its
-netlist is proved equal to its RTL again, and the flat timing check is
-repeated. Should the new views fail the top, a round at the top would
-follow the slice's rules.
-
-**Frozen source.** ``rtl/`` holds the changed RTL only. Release 1.3's
-layouts are still rebuilt by make from the RTL of commit ``27dd7ff``,
-through its synthesized slice netlist, which is committed as
-``frozen/dir_slice.v``, with a first line that names the synthesis script
-that wrote it. ``make frozen-check`` synthesizes the slice from that
-commit's RTL, read from the repository's history, and compares the result
-with the committed netlist byte for byte below the first line, and it
-fails where the history is missing. The proofs of release 1.3's slice
-layouts take the committed netlist as their reference. The top's RTL is unchanged, so its layouts
-are rebuilt from ``rtl/`` as before. Each revision's patched slice netlist
-is proved equivalent to the changed RTL by the equivalence tool, and
-sign-off compares it with a synthesis of the changed RTL.
+**Implementation.** The way retirement is synthesized from the RTL with
+the rest of the slice, and the flow and the ECO rounds carry it into every
+revision like any other logic. The gate-level patch of release 1.3's
+layouts (``make retire``, with ``eco/retire.mk`` and its scripts), the
+committed frozen slice netlist (``frozen/``) and ``make frozen-check`` are
+no longer part of the build or CI. They stay in the tree and run at commit
+``ebb2158``.
 
 **Targets.** Those of release 1.3 for all three revisions at both levels:
 setup and hold at each revision's period and port budgets, insertion,
@@ -1084,11 +1012,10 @@ Spare cells
 -----------
 
 A functional fix or a timing repair found after the base layers are
-released must not need new base masks. Release 1.5 therefore adds a fabric
-of spare cells to both levels of ``base``, ``eco940`` and ``bin1000``, on
-release 1.4's routed layouts, so that such a change can be made in the
-metal and via layers alone. The function, the ports and the testbench stay
-release 1.4's.
+released must not need new base masks. The flow therefore adds a fabric of
+spare cells to both levels of ``base``, ``eco940`` and ``bin1000``, on the
+routed layouts of the flow and of the ECO rounds, so that such a change can
+be made in the metal and via layers alone. The spares add no function.
 
 **Mix.** The spares sit in islands of fifteen cells, each island with the
 whole mix. The mix follows the fixes that we expect after a release:
@@ -1127,9 +1054,8 @@ fixes a region can take, not the reach.
 
 **Placement.** ``eco/spare_sites.py`` picks the sites of each level from
 the routed DEFs of all three revisions. A site is free when a fill or
-decap cell holds it in every revision, so the way retirement's repair,
-which placed cells differently in each slice, leaves only sites that all
-three share. Sites inside the soft blockages of the slice's channels,
+decap cell holds it in every revision, so that the same islands fit all
+three. Sites inside the soft blockages of the slice's channels,
 within the 2 um macro halo, or between two macros closer than 12 um (the
 top's centre channel) are not used. One island goes to the middle register
 of each unit. After that, each new island goes as close as it fits to the
@@ -1169,26 +1095,27 @@ that scripts find them by name, and is placed FIRM, so that later placement
 steps leave it where it is.
 
 **Scan.** The spare flops stay out of the scan chains. Chain count,
-lengths, order and ports are those of release 1.4. The scan-shift check,
-the chain walk, the clock-insertion check, the power split and the
-unknown-value check name the spare flops, or count them apart, and pass. A
-fix that puts a spare flop on a path must also stitch it into a chain, as
-the way retirement did with its flops: its scan input from a chain flop's
-output through a buffer, its scan enable from that flop's, and its clock
-from the nearest leaf of the ungated tree. Otherwise the chain walk fails
-on a flop that is on no chain and no longer tied.
+lengths, order and ports are those of the layout without spares. The
+scan-shift check, the chain walk, the clock-insertion check, the power
+split and the unknown-value check name the spare flops, or count them
+apart, and pass. A fix that puts a spare flop on a path must also stitch it
+into a chain: its scan input from a chain flop's output through a buffer,
+its scan enable from that flop's, and its clock from the nearest leaf of
+the ungated tree. Otherwise the chain walk fails on a flop that is on no
+chain and no longer tied.
 
-**Insertion.** ``make spares`` runs after the way retirement. On each
-routed layout it removes the fill and decap cells under the islands,
-places the spares, ties them, routes the tie nets incrementally, fills the
-rows again and streams the GDS. Nothing functional is added, removed,
-moved or resized, which ``make touched-spares`` counts against release
-1.4's layout of the level and revision. The router reroutes some
-neighbouring nets where the tie nets need room (about 100 in the slice and
-190 at the top), two clock nets of the slice and three of the top among
-them. The clock trees keep their buffers, and the sign-off clock checks
-and the clock-insertion check judge the rerouted clock wires. The insertion is a layout change
-of this release, not a timing-ECO round, and its counts stand beside the
+**Insertion.** ``make spares`` runs on the routed layout of each level and
+revision, that of the flow's final stage in ``base`` and of the last ECO
+round in ``eco940`` and ``bin1000``. It removes the fill and decap cells
+under the islands, places the spares, ties them, routes the tie nets
+incrementally, fills the rows again and streams the GDS. Nothing functional
+is added, removed, moved or resized, which ``make touched-spares`` counts
+against the layout without spares. The router reroutes some neighbouring
+nets where the tie nets need room (about 100 in the slice and 190 at the
+top), two clock nets of the slice and three of the top among them. The
+clock trees keep their buffers, and the sign-off clock checks and the
+clock-insertion check judge the rerouted clock wires. The insertion is a
+layout change, not a timing-ECO round, and its counts stand beside the
 rounds'. Each level's netlist with its spares is proved equivalent to the
 RTL by ``make equiv-spares``.
 
@@ -1240,7 +1167,11 @@ With a rule switched off, each fails as it should:
 - A link layer that returns recall credits at once after a reset lets an
   acknowledgment from before two resets, whose epoch bit has come round
   again, complete a later recall on the reused index while an agent still
-  holds the line. The link credit rule closes it.
+  holds the line. Under the link credit rule the same acknowledgment
+  arrives before the first recall credit, and an engine that counted it
+  there would let it stand in for another recipient of the recall sent
+  again. The link credit rule together with the engine's drop of every
+  acknowledgment before that credit closes both.
 - Without the same-set forward, the second of two back-to-back misses in a
   set allocates the way that the first has just taken, and without the PLRU
   forward it sees the old PLRU bits.
@@ -1248,11 +1179,8 @@ With a rule switched off, each fails as it should:
   of a grant, or that does not count a retired way as busy differs from the
   sequential copy, or finds no way for an eviction.
 
-The models also show two things that stay as they are. An acknowledgment
-sent before two link resets can still be counted under the link rule, which
-is harmless because the agent has dropped its copy and the index cannot be
-reused before it arrives. The testbench must accept that completion. And a
-writer can be retried for ever: while readers keep a line busy with
+The models also show one thing that stays as it is. A writer can be
+retried for ever: while readers keep a line busy with
 overflow recalls, every ``RD_EXCL`` meets a busy entry and is retried, and
 the model finds a cycle back to the first retry on which every other request
 is answered. That is a liveness hole. The design has no fix for it, and the
@@ -1285,21 +1213,32 @@ rules out a request retried for ever on a fair path.
 
 The reference model is a SystemVerilog package that the self-checking
 top-level testbench uses as its scoreboard. The testbench is written from this
-specification and the interface, independently of the RTL. Its runs are
-selected with ``+test=``:
+specification and the interface, independently of the RTL. Its tests are
+selected with ``+test=``, which may name several, separated by commas. Each
+test then starts from both resets once the test before it has been fully
+checked, and every test also runs alone.
 
 ==============  =========================  ====================================
-run             what it does               figure and target
+test            what it does               figure and target
 ==============  =========================  ====================================
 ``workload``    sustained traffic,         ``responses_per_kcycle`` at least
-                balanced over the slices,  1,990, ``recalls_per_kcycle`` at
-                then all overflows and     least 990, ``recalls_in_flight_max``
+                balanced over the slices,  1,990, ``recalls_per_kcycle``
+                then all overflows and     reported, ``recalls_in_flight_max``
                 completions. Gives the     128
                 activity for power
 ``latency``     single requests without    ``idle_latency_cycles`` at most 10,
                 contention, accepted in    the worse of both read-slot phases
                 both phases of the read
                 slot
+``rate``        32 lines of four sharers   at least 990 recall messages per
+                in each slice, each read   1,000 cycles over 3,000 cycles after
+                again by an agent without  600 of warm-up
+                a pointer as soon as its
+                read is granted. The link
+                layer keeps the block at
+                127 recall credits and
+                delivers and acknowledges
+                each message within 3 ns
 ``random``      uniformly random           ``random_responses_per_kcycle``,
                 addresses, two seeds,      reported; the second phase fails
                 then back pressure on      unless it reaches overflow
@@ -1312,6 +1251,19 @@ run             what it does               figure and target
                 deferral and replay        reference model says
                 order, index and deferred
                 place exhaustion
+``queue``       128 overflows without      every miss answered within 40
+                recall credits, then 32    cycles, and every request within
+                misses in sets with free   3,000 cycles of the link reset
+                ways, one at a time, to
+                every slice from every
+                port. Then two credits,
+                121 overflows that fill
+                the recall queue, a write
+                from the agent under
+                recall, and a link reset
+                after which credits
+                return only as the link
+                rule allows
 ``ecc``         error injection by         counts and responses as specified;
                 configuration packet,      a bit named twice in one
                 counters read back, an     injection is inverted once
@@ -1334,10 +1286,30 @@ run             what it does               figure and target
                 recalls, stale and joined
                 acknowledgments, two
                 resets in a row
+``stale``       an eviction of two         each recall completes only once
+                recipients sent again      every recipient has acknowledged a
+                after two link resets,     message of its current round
+                with an acknowledgment of
+                its first round arriving
+                after the second reset
+                and before any recall
+                credit. After a core
+                reset, an overflow on a
+                reused index while an
+                acknowledgment from
+                before the reset is still
+                to come
 ``order``       ordering cases of the      as the reference model says
                 interface, the recall
                 that overtakes a grant,
                 the retry reservation
+``replay``      a read deferred on an      the first converts the entry
+                overflow after its region  (``GRANT_S``, no recall), the second
+                was rewritten as convert,  gets ``GRANT_R`` after one recall
+                a read deferred before     message, and all five get
+                the rewrite, and five      ``GRANT_S`` without a recall
+                reads of a convert region
+                deferred on an eviction
 ``lockline``    a write to a line that     ``lock_write_retries``, reported
                 many agents poll
 ``plru``        ten evictions in every     every victim as the tree bits name
@@ -1354,6 +1326,11 @@ run             what it does               figure and target
                 both resets, random
                 traffic with four masks
 ==============  =========================  ====================================
+
+The testbench is run twelve times, with ``+test=`` set to ``workload``,
+``latency,rate``, ``random`` (seeds 1 and 2), ``recall,queue``, ``ecc``,
+``resets`` (seed 3), ``link,stale``, ``order,replay``, ``lockline``,
+``plru`` and ``retire``.
 
 ``+retire_mask=HEX`` on the ``workload`` run writes that mask to every slice
 by the bring-up sequence before the traffic, for the workload's figures
@@ -1372,12 +1349,12 @@ across the hierarchy, and the flat clock insertion and skew measurement.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``27dd7ff`` ("Arm the RTL
+The RTL of both levels was frozen at commit ``27dd7ff`` ("Arm the RTL
 assertions only after a full reset"). By then both levels had been routed to
 GDS and through the whole sign-off, and coverage had reached 90% of lines and
 branches at both levels in CI. A later RTL change needs a reason from a
-report, a review finding or a failing test, and is added to the table below
-with it. The 940 MHz ECO changes no RTL.
+report, a review finding or a failing test, and is added to a table below
+with it. The timing ECO rounds change no RTL.
 
 The RTL changes made during the first full pass, each with its reason:
 
@@ -1401,8 +1378,8 @@ assertions armed by ``reset_seen``     gate-level simulation: assertions of the 
 The last one changes assertions only, and the synthesized netlists of both
 levels are the same before and after it, byte for byte.
 
-After the freeze the RTL changed once, in the slice alone, and the change
-went into the routed layouts as a functional ECO (section Way retirement):
+After the freeze the RTL changed twice. The first change, in the slice
+alone, added the way retirement:
 
 =====================================  ==========================================================
 change                                 reason
@@ -1413,3 +1390,32 @@ ways, the error counts in the          defect in its SRAM, so that such a part s
 decision cycle, steered pseudo-LRU     speed bin (release 1.4)
 bits
 =====================================  ==========================================================
+
+The second change, in the slice and the top, mends four failures that tests
+of the testbench showed at the top-level ports, each against a rule of the
+interface or of this specification:
+
+=====================================  ==========================================================
+change                                 reason
+=====================================  ==========================================================
+acknowledgment slots dropped from the  test ``stale``: an eviction completed on an acknowledgment
+rise of ``lk_active`` to the first     sent before two link resets, and an overflow on a reused
+recall credit (acknowledgment FIFO)    index on one sent before a core reset, while a recipient
+                                       kept its copy. Interface, section Acknowledgment flit: a
+                                       recall completes once every recipient has acknowledged it
+every descriptor taken at once with    test ``queue``: misses unanswered behind 128 overflows
+its context written, the recall        waiting for recall credits, and with the agent and link
+issued from the descriptor or later    rules the directory stopped for good after a link reset.
+from its context (recall engine)       Section Recall and deferral flow: the recall queue only
+                                       throttles issue
+a place in the descriptor queue held   test ``rate``: fewer than 990 recall messages per 1,000
+by the lookup in its decision cycle    cycles with every lookup an overflow or a completion.
+only if it is a read of a set (slice)  Section Throughput and latency: one recall a cycle
+region policy kept by a deferred read  test ``replay``: a read accepted after its region was
+for its replay (``def_policy``,        rewritten as convert started a recall when it replayed.
+``cpl_data[66]``)                      Interface, sections Configuration packets and Deferred
+                                       reads and replays
+=====================================  ==========================================================
+
+Both changes go through the whole flow from synthesis, at both levels and
+in every revision, and not as an ECO of the routed layouts.
