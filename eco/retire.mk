@@ -1,5 +1,7 @@
 # Way retirement, a functional ECO on release 1.3's routed slice of each
-# revision, included by the Makefile. The top's layouts stay release 1.3's.
+# revision. The top's layouts stay release 1.3's. The Makefile no longer
+# includes this file, since the flow synthesizes the way retirement with the
+# slice; it runs at commit ebb2158.
 
 RETIRE_START_base := $(SLICE)
 RETIRE_START_eco940 := $(ECO_SLICE)
