@@ -5,16 +5,16 @@ The sparse coherence directory of a multi-socket node controller, in four
 slices with a shared recall engine, built in ASAP7 at 900 MHz and taken to
 940 MHz and to 1.0 GHz by timing ECOs on the same die.
 
-Release 1.5 is commit ``7d8b586``. It adds islands of spare cells to both
-levels of every revision, so that a fix found after the base layers are
-released can be made in metal alone, on release 1.4's layouts, which added
-way retirement as a functional ECO on release 1.3's routed slices. All three
-revisions, the 900 MHz base, the 940 MHz ECO and the 1.0 GHz ECO, pass the
-sign-off command under its release bars at both levels, after a ``make
-signoff`` run from a clean checkout that ended with every step passed.
-Nothing is open in sign-off. The slice's power stays 0.09% over release
-1.1's, which release 1.2's hold recovery aimed to bring under, and the top's
-900 MHz power is now level with release 1.1's.
+Release 1.5 (commit ``7d8b586``) is the last declared release. The design
+after it mends four defects of the recall engine and the slice: stale
+acknowledgments after a reset, lookups stopped by a full recall queue, a
+recall rate under 990 per 1,000 cycles, and replays that ignored the
+convert policy. Both levels of all three revisions, the 900 MHz base, the
+940 MHz ECO and the 1.0 GHz ECO, went through the flow again from synthesis
+with the way retirement and the spare islands, and each passes the sign-off
+command (without its release bars). The slice's utilization (55.34%)
+misses its 54% target, and both levels miss the hold recovery's power
+target of release 1.1.
 
 .. toctree::
    :maxdepth: 2

@@ -21,10 +21,8 @@ The same document describes the 1.0 GHz revision and the hold recovery that
 the flow applies to every revision, in sections 1.0 GHz revision and Hold
 recovery.
 
-The figures in these notes are those of release 1.5, commit ``7d8b586``,
-whose layouts a ``make signoff`` run from a clean checkout rebuilt, with
-every step passed, and whose six sign-off runs passed under the release
-bars (run record *Release 1.5*).
+The figures in these notes are those of the ``make signoff`` run of commit
+``981308a`` (run record *Recall engine and slice mends*).
 
 Three revisions are delivered, and each serves one speed bin of the part.
 All three have the same RTL, netlist function, clock tree, floorplan, macros,
@@ -50,23 +48,24 @@ and layers below holds for each of them.
      - 940 MHz (1,064 ps)
      - 1.0 GHz
      - fast
-     - one timing ECO round on the base layouts, in which 140 LVT cells of
-       the slice and 1 of the top were swapped to their SLVT twins, proved
+     - one timing ECO round on the base layouts, in which 331 LVT cells of
+       the slice and 4 of the top were swapped to their SLVT twins, proved
        equivalent to the RTL
      - ``dir_slice-eco940`` and ``dir_top-eco940``, both SIGNOFF PASS
    * - ``bin1000``
      - 1.0 GHz (1,000 ps)
      - 1.0 GHz
      - top
-     - a second Vt-swap round on the ``eco940`` layouts, in which 478 LVT
-       cells of the slice and 13 of the top were swapped to their SLVT
-       twins, proved equivalent to the RTL. With round 1 it touches 618
-       instances of the slice (2.17%) and 14 of the top (0.03%).
+     - a second Vt-swap round on the ``eco940`` layouts, in which 465 LVT
+       cells of the slice and 64 of the top were swapped to their SLVT
+       twins, proved equivalent to the RTL. With round 1 it touches 796
+       instances of the slice (2.72%) and 68 of the top (0.14%).
      - ``dir_slice-bin1000`` and ``dir_top-bin1000``, both SIGNOFF PASS
 
 Every figure below names the run that made it. The sign-off runs are those
 recorded in ``runs/signoff.csv``. The project's own checks ran on the same
-layouts in the same ``make signoff`` run (run record *Release 1.5*).
+layouts in the same ``make signoff`` run (run record *Recall engine and
+slice mends*).
 
 Sign-off results
 ----------------
@@ -81,13 +80,13 @@ Sign-off results
      - ``dir_top-eco940``
      - ``dir_slice-bin1000``
      - ``dir_top-bin1000``
-   * - verdict under the release bars
-     - SIGNOFF PASS, 30 checks passed
+   * - verdict
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
-     - SIGNOFF PASS, 31 passed
-     - SIGNOFF PASS, 30 passed
-     - SIGNOFF PASS, 31 passed
    * - ``core_clk`` period
      - 1,111 ps
      - 1,111 ps
@@ -96,26 +95,26 @@ Sign-off results
      - 1,000 ps
      - 1,000 ps
    * - setup WNS at SS, both modes
-     - +13.8 ps
-     - +104.4 ps
-     - +9.8 ps
-     - +67.5 ps
-     - +7.6 ps
-     - +30.7 ps
+     - +34.6 ps
+     - +88.4 ps
+     - +48.6 ps
+     - +61.9 ps
+     - +16.0 ps
+     - +28.8 ps
    * - hold WNS at FF, both modes
-     - +9.4 ps
-     - +7.8 ps
-     - +9.1 ps
-     - +7.8 ps
-     - +9.6 ps
-     - +7.8 ps
+     - +8.9 ps
+     - +5.7 ps
+     - +8.9 ps
+     - +5.7 ps
+     - +8.9 ps
+     - +5.7 ps
    * - instances touched by the timing rounds
      - 
      - 
-     - 140 of 28,441 (0.49%)
-     - 1 of 43,648 (0.002%)
-     - 618 of 28,441 (2.17%)
-     - 14 of 43,648 (0.03%)
+     - 331 of 29,218 (1.13%)
+     - 4 of 47,155 (0.008%)
+     - 796 of 29,218 (2.72%)
+     - 68 of 47,155 (0.14%)
    * - spare cells added, functional instances changed
      - 600, none
      - 900, none
@@ -124,24 +123,22 @@ Sign-off results
      - 600, none
      - 900, none
    * - power at TT, workload
-     - 35.11 mW
-     - 170.26 mW
-     - 35.95 mW
-     - 174.55 mW
-     - 37.29 mW
-     - 181.34 mW
+     - 35.85 mW
+     - 173.72 mW
+     - 36.72 mW
+     - 178.17 mW
+     - 38.12 mW
+     - 185.21 mW
    * - static IR drop on ``VDD``
-     - 0.47%
-     - 1.56%
+     - 0.48%
+     - 1.59%
      - 0.50%
-     - 1.60%
+     - 1.63%
      - 0.53%
-     - 1.65%
+     - 1.69%
 
-The verdicts are those of the release runs of release 1.5. The figures
-come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-commit ``4bc9f72``, whose recorded figures the release runs' ``record``
-check found equal, with the spares at both levels. The spares are counted
+The verdicts and figures are those of the ``make signoff`` run of commit
+``981308a``, with the spares at both levels. The spares are counted
 against the layout of the same level and revision without them (``make
 touched-spares``).
 
@@ -150,7 +147,7 @@ check and for the power of its four slices. The top runs of both ECO
 revisions also pass the ``frozen`` check against the base: ports, pins, pin
 order, outline and clock tree are unchanged, and no cell is added, removed
 or moved. The touch count of ``bin1000`` by the timing rounds includes the
-140 and 1 instances of round 1.
+331 and 4 instances of round 1.
 
 The project's own checks read both levels together:
 
@@ -162,16 +159,16 @@ The project's own checks read both levels together:
      - ``eco940``
      - ``bin1000``
    * - flat timing, ``func`` (``flat-timing``)
-     - setup +12.6 ps at SS, hold +7.0 ps at FF
-     - setup +9.4 ps at SS, hold +7.0 ps at FF
-     - setup +4.8 ps at SS, hold +7.0 ps at FF
+     - setup +44.4 ps at SS, hold +7.6 ps at FF
+     - setup +51.1 ps at SS, hold +7.6 ps at FF
+     - setup +11.5 ps at SS, hold +7.6 ps at FF
    * - flat timing, ``shift``
-     - setup +4,063.2 ps at SS, hold +7.0 ps at FF
+     - setup +4,448.7 ps at SS, hold +7.6 ps at FF
      - the same
      - the same
    * - ``scan_en`` from its port in ``shift``
-     - core-clock enables +4,063.2 ps setup at SS, +157.0 ps hold at FF.
-       Link-clock chain +4,589.9 ps against the 10 ns shift bound.
+     - core-clock enables +4,448.7 ps setup at SS, +159.5 ps hold at FF.
+       Link-clock chain +4,600.4 ps against the 10 ns shift bound.
      - the same
      - the same
    * - clock insertion and skew (``clock-insertion``)
@@ -187,21 +184,22 @@ The project's own checks read both levels together:
      - pass
      - pass
    * - utilization, SLVT share, IR split (``level-figures``)
-     - 8 of 8
-     - 6 of 6
-     - 6 of 6
+     - 7 of 8, the slice's utilization of 55.34% fails
+     - 5 of 6, the same utilization fails
+     - 5 of 6, the same utilization fails
    * - hold buffers by class (``hold-buffers``)
-     - 375 in the slice, 1,294 at the top, all classified
+     - 536 in the slice, 1,459 at the top, all classified
      - the same
      - the same
    * - power by group and kind (``power-split``)
-     - sums to sign-off's power at both levels (hold buffers 0.009 and
-       0.042 mW)
-     - the same, hold buffers 0.009 and 0.044 mW
-     - the same, hold buffers 0.010 and 0.046 mW
+     - sums to sign-off's power at both levels (hold buffers 0.015 and
+       0.063 mW)
+     - the same, hold buffers 0.016 and 0.065 mW
+     - the same, hold buffers 0.017 and 0.069 mW
 
-Every own check passes in all three revisions, the flat timing check with 22
-of 22 items.
+The level figures check fails in every revision on the slice's
+utilization (55.34% against 54% within a point). Every other own check
+passes in all three, the flat timing check with 22 of 22 items.
 
 Hand-off views
 --------------
@@ -245,7 +243,7 @@ Hand-off views
      - both
      - one file for each corner of the sign-off run (SS, TT and FF). The
        kit has one set of extraction rules, so the three are the same file
-       and hold the same wire capacitance (76.1 pF in the top and 60.4 pF in
+       and hold the same wire capacitance (82.7 pF in the top and 57.4 pF in
        a slice in the sign-off runs of every revision).
    * - SDC
      - both
@@ -267,10 +265,9 @@ The manifest of each revision lists 68 files: 14 views of the slice, 10 of
 the top, and the 19 read-back results and 25 session logs that the target
 leaves. Every read-back passed in all three revisions, and ``make handoff
 REVISIONS=bin1000`` builds one revision alone. Each manifest names the
-revision's two sign-off runs of the recorded ``make signoff`` run of
-``4bc9f72``, all six with verdict PASS, with the checksums of their
-reports, and the commit. The DEFs and GDS in it are the files that those
-runs, and the release runs after them, checked. The routed databases are
+revision's two sign-off runs of the ``make signoff`` run of ``981308a``,
+all six with verdict PASS, with the checksums of their reports, and the
+commit. The DEFs and GDS in it are the files that those runs checked. The routed databases are
 those with the spares, on the layouts of the flow's final stage in
 ``base`` and of the revision's last ECO round in ``eco940`` and
 ``bin1000``.
@@ -354,12 +351,12 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
      - 264
      - west
      - M4, M6
-     - 115.34 to 135.28
+     - 112.62 to 134.93
    * - ``ha_rsp<i>_valid``, ``ha_rsp<i>_data``, ``ha_rsp<i>_ready``
      - 264
      - west
      - M4, M6
-     - 97.93 to 113.96
+     - 97.36 to 117.52
    * - ``core_clk``
      - 1
      - west
@@ -368,18 +365,18 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
    * - ``scan_en``
      - 1
      - west
-     - M6
-     - 117.904
+     - M4
+     - 132.876
    * - ``scan_mode``
      - 1
      - west
-     - M4
-     - 125.580
+     - M6
+     - 121.488
    * - ``core_rst_n``
      - 1
      - west
-     - M6
-     - 125.712
+     - M4
+     - 122.412
    * - ``scan_in[19:0]``
      - 20
      - west
@@ -389,7 +386,7 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
      - 20
      - west
      - M4, M6
-     - 94.57 to 137.49
+     - 96.49 to 139.98
    * - ``link_clk``
      - 1
      - east
@@ -398,13 +395,13 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
    * - ``link_rst_n``
      - 1
      - east
-     - M6
-     - 125.456
+     - M4
+     - 120.780
    * - ``lk_rcl_*``, ``lk_ack_*``, ``lk_active``
      - 101
      - east
      - M4, M6
-     - 103.31 to 124.33
+     - 103.40 to 126.48
    * - ``VDD``, ``VSS``
      - 88, 89 straps
      - whole die
@@ -412,7 +409,7 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
      - vertical straps, see `Power grid and bumps`_
 
 Note that the ports of the link-clock chain (``scan_in[19]`` at y = 87.056
-um on M6 and ``scan_out[19]`` at y = 94.572 um on M4) stand on the west edge
+um on M6 and ``scan_out[19]`` at y = 139.980 um on M4) stand on the west edge
 with the other test pins, although their flops sit at the east end of the
 spine. The pins are frozen in every revision.
 
@@ -431,31 +428,31 @@ die's vertical centre line.
      - x (um)
    * - ``rcl_*`` (recall descriptor)
      - 76
-     - 152.46 to 207.18
+     - 152.46 to 204.11
    * - ``rsp_*`` (response)
      - 68
-     - 155.53 to 210.35
+     - 154.19 to 210.44
+   * - ``rst_n``
+     - 1
+     - 157.84
    * - ``scan_en``
      - 1
-     - 156.59
+     - 157.93
+   * - ``def_*`` (deferred read or done)
+     - 75
+     - 180.30 to 216.20
    * - ``cpl_*`` (completion or replay)
      - 75
-     - 184.43 to 216.01
+     - 183.85 to 209.68
    * - ``req_*`` (request)
      - 69
-     - 187.50 to 214.48
+     - 186.54 to 211.40
    * - ``core_clk``
      - 1
      - 191.53
-   * - ``def_*`` (deferred read or done)
-     - 75
-     - 195.85 to 218.32
-   * - ``rst_n``
-     - 1
-     - 204.88
    * - ``scan_out[3:0]``
      - 4
-     - 217.07 to 217.74
+     - 213.32 to 213.80
    * - ``scan_in[3:0]``
      - 4
      - 230.32 to 230.60
@@ -492,7 +489,7 @@ Layers
        the spine
    * - M7
      - not used
-     - signals (6,381 um of wire in all), supply straps 0.544 um wide on a
+     - signals (9,799 um of wire in all), supply straps 0.544 um wide on a
        5.4 um pitch over the whole die
    * - M8
      - not used
@@ -564,45 +561,45 @@ count from.
      - run
    * - ``core_clk`` insertion, latest sink
      - 595 ps
-     - 482.6 ps (earliest 361.2 ps), 27,598 sinks
-     - 482.6 ps (earliest 361.2 ps), 27,598 sinks
-     - 482.6 ps (earliest 361.2 ps), 27,598 sinks
+     - 432.5 ps (earliest 350.5 ps), 27,856 sinks
+     - 432.5 ps (earliest 350.5 ps), 27,856 sinks
+     - 432.5 ps (earliest 350.5 ps), 27,856 sinks
      - own check ``clock-insertion`` on each revision
    * - ``core_clk`` skew
      - 100 ps
-     - 67.3 ps
-     - 67.3 ps
-     - 67.3 ps
+     - 26.1 ps
+     - 26.1 ps
+     - 26.1 ps
      - same
    * - ``link_clk`` insertion, latest sink
      - 350 ps
-     - 163.1 ps (earliest 132.8 ps), 687 sinks
-     - 163.1 ps (earliest 132.8 ps), 687 sinks
-     - 163.1 ps (earliest 132.8 ps), 687 sinks
+     - 233.7 ps (earliest 161.6 ps), 688 sinks
+     - 233.7 ps (earliest 161.6 ps), 688 sinks
+     - 233.7 ps (earliest 161.6 ps), 688 sinks
      - same
    * - ``link_clk`` skew
      - 80 ps
-     - 7.3 ps
-     - 7.3 ps
-     - 7.3 ps
+     - 46.8 ps
+     - 46.8 ps
+     - 46.8 ps
      - same
    * - ``core_clk`` mean arrival at the top's registers, SS / TT / FF
      - 
-     - 418.3 / 316.9 / 258.6 ps
-     - 418.3 / 316.9 / 258.6 ps
-     - 418.3 / 316.9 / 258.6 ps
+     - 394.7 / 299.4 / 245.2 ps
+     - 394.7 / 299.4 / 245.2 ps
+     - 394.7 / 299.4 / 245.2 ps
      - sign-off runs ``dir_top-base``, ``dir_top-eco940`` and
        ``dir_top-bin1000``
    * - ``link_clk`` mean arrival, SS / TT / FF
      - 
-     - 148.0 / 108.1 / 86.2 ps
-     - 148.0 / 108.1 / 86.2 ps
-     - 148.0 / 108.1 / 86.2 ps
+     - 191.1 / 143.7 / 117.4 ps
+     - 191.1 / 143.7 / 117.4 ps
+     - 191.1 / 143.7 / 117.4 ps
      - same
    * - port registers off the mean arrival, SS
      - 5% of the period (55.6 ps, 53.2 ps at 940 MHz, 50 ps at 1.0 GHz and
        on ``link_clk``)
-     - 32.5 ps (788 registers) on ``core_clk``, 3.1 ps (102) on ``link_clk``
+     - 4.7 ps (790 registers) on ``core_clk``, 26.6 ps (103) on ``link_clk``
      - the same
      - the same
      - same
@@ -757,34 +754,40 @@ hand-off netlist of the release it tests.
      - clock
      - flops
      - inverting
-   * - 0 to 15
+   * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
      - ``scan_in``, ``scan_out`` of the same index
-     - chains 0 to 3 of slice 0 to 3
+     - chains 0 to 2 of slice 0 to 3
      - ``core_clk``
-     - 1,293
+     - 1,294
+     - no
+   * - 3, 7, 11, 15
+     - same
+     - chain 3 of slice 0 to 3
+     - ``core_clk``
+     - 1,295
      - yes
    * - 16, 17
      - same
      - top
      - ``core_clk``
-     - 2,312
+     - 2,374
      - no
    * - 18
      - same
      - top
      - ``core_clk``
-     - 2,313
+     - 2,375
      - yes
    * - 19
      - same
      - top, east end of the spine
      - ``link_clk``
-     - 686
-     - no
+     - 687
+     - yes
 
-The block holds 28,311 scan flops (5,172 in each slice and 7,623 in the
-top), every one on exactly one chain. A full load takes 2,313 shift cycles,
-23.1 us at 100 MHz.
+The block holds 28,518 scan flops (5,177 in each slice and 7,810 in the
+top), every one on exactly one chain. A full load takes 2,375 shift cycles,
+23.8 us at 100 MHz.
 
 Every flop of the synthesized netlists is on a chain, the way
 retirement's included. The three revisions have the same chains, since the
@@ -825,13 +828,13 @@ hold the same flops in the same order on the same SDFH cells.
 open while it is high. In the ``shift`` constraints ``scan_mode`` is held at
 1, and ``scan_en`` is timed at both levels as an input on ``core_clk`` with
 the scan ports' budget, so its tree to every scan enable is timed at 100
-MHz. At the top it also reaches the 686 enables of the link-clock chain.
+MHz. At the top it also reaches the 687 enables of the link-clock chain.
 That path is a crossing, and in shift every crossing is bounded by one
 period of the mode's link clock, 10 ns (1 ns in functional mode). In every
-revision the core-clock enables, the slices' included, meet setup by 4,053
+revision the core-clock enables, the slices' included, meet setup by 4,423
 ps at SS in the top's sign-off timing check, and the link chain's enables
-meet the shift bound by 4,588 ps. The flat timing check reads 4,062 and
-4,590 ps for the same paths, and 157 ps of hold at FF from ``scan_en`` to
+meet the shift bound by 4,596 ps. The flat timing check reads 4,449 and
+4,600 ps for the same paths, and 160 ps of hold at FF from ``scan_en`` to
 the nearest enable. ``scan_en`` reaches the slices through their own
 ``scan_en`` pins.
 
@@ -839,8 +842,8 @@ The tester drives ``scan_en`` as a ``core_clk`` input. It may change up to
 4,000 ps after a rising edge of ``core_clk`` (40% of the shift period,
 counted from the mean clock arrival at the block's registers) and must hold
 for 0 ps after it. From the port, the change reaches the last of the link
-chain's flops in 911 ps at SS, and they need 41 ps of setup. The chain's
-clock gates are reached in 868 ps and need 87 ps. The link chain therefore
+chain's flops in 881 ps at SS, and they need 49 ps of setup. The chain's
+clock gates are reached in 888 ps and need 89 ps. The link chain therefore
 needs ``scan_en`` settled about 1.0 ns ahead of the ``link_clk`` edge that is
 to shift or capture with it. Sign-off checks this against the 10 ns bound, so a
 tester that changes ``scan_en`` within the budget and clocks ``link_clk`` no
@@ -869,13 +872,13 @@ revision's layout.
    * - ``dir_slice``
      - 40, numbered 00 to 39
      - 600
-     - 61.8 um2 (1.37% of the cells)
-     - 20.8 um, 95% within 14.4 um
+     - 61.8 um2 (1.34% of the cells)
+     - 16.8 um, 95% within 12.4 um
    * - ``dir_top``
      - 60, numbered 00 to 59
      - 900
-     - 92.7 um2 (1.44% of the cells)
-     - 16.5 um, 95% within 13.8 um
+     - 92.7 um2 (1.36% of the cells)
+     - 17.2 um, 95% within 13.9 um
 
 Every island holds the same fifteen LVT cells: ``SDFHx1``, ``XOR2x1``,
 ``AOI22x1``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
@@ -896,8 +899,8 @@ hand-off netlist names the spare flops beside the chain flops, so a test
 program that takes its chains from the netlist must walk them from
 ``scan_in`` (the spare flops' ``SI`` is tied low). The spares leave the
 slice's abstract and pins unchanged, and draw leakage only. The
-decap that gave way to them is 62.8 um2 of the slice's 8,242 um2 and 94.7
-um2 of the top's 9,781 um2.
+decap that gave way to them is 62.9 um2 of the slice's 8,174 um2 and 95.1
+um2 of the top's 9,389 um2.
 
 A metal-only fix is made on the routed database of the revision: disconnect
 the spare inputs that it uses from their tie net, connect them and the
@@ -935,61 +938,62 @@ round 1* and *1.0 GHz revision, ECO round 2*).
      - ``dir_top-eco940``, slices included
      - ``dir_top-bin1000``, slices included
    * - total
-     - 35.09 mW
-     - 35.92 mW
-     - 37.26 mW
-     - 170.17 mW
-     - 174.46 mW
-     - 181.24 mW
+     - 35.85 mW
+     - 36.72 mW
+     - 38.12 mW
+     - 173.72 mW
+     - 178.17 mW
+     - 185.21 mW
    * - macros
-     - 27.83 mW (five 256x128 SRAMs)
+     - 27.82 mW (five 256x128 SRAMs)
      - 28.37 mW
-     - 29.19 mW
-     - 160.05 mW (four slices and three two-port SRAMs)
-     - 163.92 mW
-     - 170.08 mW
+     - 29.18 mW
+     - 163.10 mW (four slices and three two-port SRAMs)
+     - 167.11 mW
+     - 173.50 mW
    * - clock tree
-     - 2.39 mW
-     - 2.50 mW
-     - 2.66 mW
-     - 3.69 mW
-     - 3.84 mW
-     - 4.06 mW
+     - 3.17 mW
+     - 3.31 mW
+     - 3.52 mW
+     - 3.92 mW
+     - 4.07 mW
+     - 4.31 mW
    * - other sequential cells
-     - 3.58 mW
-     - 3.73 mW
-     - 3.97 mW
-     - 3.94 mW
-     - 4.10 mW
-     - 4.35 mW
+     - 3.59 mW
+     - 3.74 mW
+     - 3.99 mW
+     - 4.07 mW
+     - 4.24 mW
+     - 4.50 mW
    * - combinational cells
+     - 1.27 mW
      - 1.30 mW
-     - 1.32 mW
-     - 1.44 mW
-     - 2.50 mW
-     - 2.60 mW
+     - 1.42 mW
+     - 2.63 mW
      - 2.75 mW
+     - 2.91 mW
    * - leakage, included above
      - 0.69 mW
-     - 0.69 mW
      - 0.70 mW
-     - 0.48 mW (the top's own cells and SRAMs)
-     - 0.48 mW
-     - 0.48 mW
+     - 0.70 mW
+     - 0.49 mW (the top's own cells and SRAMs)
+     - 0.49 mW
+     - 0.49 mW
    * - current on each rail at 0.70 V
-     - 50 mA
      - 51 mA
-     - 53 mA
-     - 243 mA
-     - 249 mA
-     - 259 mA
+     - 52 mA
+     - 54 mA
+     - 248 mA
+     - 255 mA
+     - 265 mA
 
-The 940 MHz revision draws 2.4% more than the base in the slice and 2.5%
+The 940 MHz revision draws 2.4% more than the base in the slice and 2.6%
 more at the top. It finishes the same workload in 4.3% less time, so the
-energy of the run falls a little (166.8 nJ against 170.3 nJ in a slice). The
-1.0 GHz revision draws 6.2% more than the base in the slice and 6.5% more at
-the top, and takes 10.0% less time, so a slice spends 162.8 nJ on the run.
-The leakage that the SLVT swaps add is under 0.01 mW in either ECO revision.
+energy of the run falls a little (170.5 nJ against 174.0 nJ in a slice). The
+1.0 GHz revision draws 6.3% more than the base in the slice and 6.6% more at
+the top, and takes 10.0% less time, so a slice spends 166.5 nJ on the run.
+The leakage that the SLVT swaps add is 0.011 mW in the slice of ``bin1000``
+and under 0.01 mW elsewhere.
 
 The analysis adds the specification's macro power to each SRAM's own power
 from its Liberty view: 3 mW to every 256x128 SRAM and 1.5 mW to every
@@ -1009,8 +1013,8 @@ same six runs.
      - 5.56 to 5.57 / 5.67 to 5.68 / 5.83 to 5.84 mW each
    * - 128x64 two-port SRAM (recall contexts)
      - 1
-     - 4.98 / 5.19 / 5.52 mW
-     - 6.48 / 6.69 / 7.02 mW
+     - 4.98 / 5.20 / 5.52 mW
+     - 6.48 / 6.70 / 7.02 mW
    * - 64x64 two-port SRAM (deferred reads)
      - 1
      - 4.97 / 5.18 / 5.51 mW
@@ -1033,28 +1037,28 @@ revisions keep these limits.
      - ``dir_top`` (limit 2.0%)
      - sum (limit 3%)
    * - ``VDD``, ``base``
-     - 0.47% (3.32 mV at a leaf clock buffer)
-     - 1.56% (10.9 mV at ``u_slice3``)
-     - 2.03%
+     - 0.48% (3.37 mV at a leaf clock buffer)
+     - 1.59% (11.1 mV at ``u_slice3``)
+     - 2.07%
    * - ``VDD``, ``eco940``
-     - 0.50% (3.47 mV at the same buffer)
-     - 1.59% (11.2 mV at the same point)
-     - 2.09%
+     - 0.50% (3.52 mV at the same buffer)
+     - 1.63% (11.4 mV at the same point)
+     - 2.13%
    * - ``VDD``, ``bin1000``
-     - 0.53% (3.68 mV at the same buffer)
-     - 1.65% (11.6 mV at the same point)
-     - 2.18%
+     - 0.53% (3.74 mV at the same buffer)
+     - 1.69% (11.8 mV at the same point)
+     - 2.23%
    * - ``VSS``, ``base``
-     - 0.46%
-     - 1.36%
+     - 0.43%
+     - 1.39%
      - 1.82%
    * - ``VSS``, ``eco940``
-     - 0.48%
-     - 1.39%
+     - 0.45%
+     - 1.42%
      - 1.87%
    * - ``VSS``, ``bin1000``
-     - 0.51%
-     - 1.44%
+     - 0.47%
+     - 1.48%
      - 1.95%
 
 The slice is fed over its M6 supply pins, and the top from the bump array
@@ -1072,15 +1076,15 @@ revision. The ECO rounds use Vt swaps, so the share is the figure to watch.
      - ``eco940``
      - ``bin1000``
      - limit
-   * - ``dir_slice``, 28,441 cells
-     - 1.2%
-     - 1.7%
-     - 3.4%
+   * - ``dir_slice``, 29,818 cells
+     - 1.1%
+     - 2.2%
+     - 3.7%
      - 28%
-   * - ``dir_top``, 43,648 cells
+   * - ``dir_top``, 48,055 cells
+     - 5.3%
+     - 5.3%
      - 5.4%
-     - 5.4%
-     - 5.5%
      - 28%
 
 The shares are those of the level figures check on each revision.

@@ -119,7 +119,7 @@ The read cycle is the slice's critical path. It runs from the SRAM output
 (240 ps with the 10% derate) through the syndrome, the correction and the
 24-bit tag compare of each way, 19 cells after the SRAM. That is more than
 the 12 to 15 levels a cycle usually holds at SS with LVT cells, but the
-routed slice meets it with 57.5 ps to spare at 900 MHz and 51.4 ps at
+routed slice meets it with 49.2 ps to spare at 900 MHz and 54.6 ps at
 940 MHz (sign-off runs ``dir_slice-base`` and ``dir_slice-eco940``), so the
 tag compare stays in the read cycle. The decision cycle only reduces the ten
 ways' flags and selects, which keeps the wide merge out of the read cycle.
@@ -399,29 +399,29 @@ trial*, (2) run ``slice_ten_way`` in the run table, (3) the run record *Top,
 placement with the ten-way slice* and (4) run ``top_ten_way``. The cells
 setting is twice each estimate, and sign-off allows synthesized cells up to
 1.5 times it. The slice came out at its estimate. The top's own logic is
-1.9 times its estimate, mostly in flops (7,623 on its chains, most of them
+1.9 times its estimate, mostly in flops (7,810 on its chains, most of them
 in the recall engine and the ingress). Its synthesis is still well inside
 the 48,000 cells that sign-off allows there.
 
 The largest items in a slice are the PLRU (2,304 flops with their read
 multiplexer and clock gates) and the ten SEC-DED decoders. The slice holds
-5,159 flops in all, every one a scan flop (sign-off run ``dir_slice-base``).
+5,177 flops in all, every one a scan flop (sign-off run ``dir_slice-base``).
 
 Floorplan
 ---------
 
 Utilization here means standard cells, taps and macros over the core area, as
 sign-off reports it. The floorplan takes the synthesized cell area with the
-scan flops swapped in (4,127 um2 in the final netlist), adds 7.5% for the
+scan flops swapped in (4,141 um2 in the final netlist), adds 7.5% for the
 taps and repair that placement added, and counts the five SRAMs (7,022 um2).
-That gives about 4,437 um2 of cells and taps, so at 54% the slice core is
+That gives about 4,452 um2 of cells and taps, so at 54% the slice core is
 
-   (4,437 + 7,022) / 0.54 = 21,220 um2.
+   (4,452 + 7,022) / 0.54 = 21,248 um2.
 
 The SRAMs stand in one row, and their 84 um height sets the core at 340 rows
-of 0.27 um, or 91.8 um. The core is then 231.2 um wide, which the floorplan
+of 0.27 um, or 91.8 um. The core is then 231.5 um wide, which the floorplan
 rounds up to a whole number of eight-site steps, 231.552 um. With 1.08 um
-margins the slice is 233.712 x 93.96 um. Routed, it holds 54.96% (sign-off
+margins the slice is 233.712 x 93.96 um. Routed, it holds 55.34% (sign-off
 run ``dir_slice-base`` and the level figures check).
 
 Slice
@@ -729,8 +729,8 @@ with both resets held high. The slice has no synchronizer, so it takes
 ``scan_en`` alone. There are 20 chains: four in each slice, three in the top
 on ``core_clk`` and one on ``link_clk``. Chains never mix clock domains. On
 the routed netlists of every revision (run record *Scan shift check*) a
-slice chain holds 1,293 flops (1,289 or 1,290 up to release 1.3), the top's
-``core_clk`` chains 2,312 or 2,313 and its ``link_clk`` chain 686.
+slice chain holds 1,294 or 1,295 flops (1,289 or 1,290 up to release 1.3),
+the top's ``core_clk`` chains 2,374 or 2,375 and its ``link_clk`` chain 687.
 
 940 MHz revision
 ----------------
@@ -744,10 +744,10 @@ separate sign-off configuration.
 
 Each round may resize, swap Vt and insert buffers. It adds no flops, and it
 adds or moves at most 3% of the instances of each level, taps, fill and decap
-left out, counted on the routed base that the round starts from: in release
-1.2, 853 of the 28,441 in the slice and 1,309 of the 43,648 in the top (893 of
-29,779 and 1,352 of 45,099 in release 1.1). Each round is proved equivalent to
-the RTL. The port budgets of the home agent become 426 ps, and the insertion,
+left out, counted on the routed base that the round starts from: 876 of
+the 29,218 in the slice and 1,414 of the 47,155 in the top (853 of 28,441
+and 1,309 of 43,648 in release 1.2, 893 of 29,779 and 1,352 of 45,099 in
+release 1.1). Each round is proved equivalent to the RTL. The port budgets of the home agent become 426 ps, and the insertion,
 skew and SLVT limits stay as in the base. Each round's record gives WNS and
 TNS before and after and the share of instances touched at each level.
 
@@ -873,8 +873,8 @@ the slice's (-1,238.4 ps), so the flat reading is not worse on every path.
 **Route.** The revision is a timing ECO on the 940 MHz layouts, under the
 late-change rules of the 940 MHz revision: resize, Vt swap and buffers only,
 no flops, and at most 3% of each level's instances added or moved, counted
-against the base and cumulative with the 940 MHz round. That leaves 713
-of the slice's 853 (140 used) and 1,308 of the top's 1,309 (1 used). Even
+against the base and cumulative with the 940 MHz round. That leaves 545
+of the slice's 876 (331 used) and 1,410 of the top's 1,414 (4 used). Even
 if every cell on the missing paths were changed, 423 and 35 fit. Each round
 is proved equivalent to the RTL, and its record gives WNS and TNS before
 and after and the touched share.
@@ -885,12 +885,12 @@ first in the slice, then at the top against the slice views of the swapped
 slice. A swap keeps footprint, pins and wiring, so nothing is placed or
 routed again. The 20 ps cover the 2.8 ps that the flat reading loses and what
 sign-off's extraction reads differently from the flow's. After the 940 MHz
-round sign-off read the slice 0.2 ps better than the flow and the top
-8.6 ps better. A target of 30 ps was planned first. In the slice
+round sign-off read the slice 1.4 ps worse than the flow and the top
+11.0 ps better. A target of 30 ps was planned first. In the slice
 it took 660 swaps, left three endpoints with nothing more to swap at
 +23.3 ps, and would have used 800 of the 853 instances of the budget, so
-no later round would have had room. At 20 ps the slice takes 478 swaps
-(618 with round 1, 2.17%) and the top 13 (14, 0.03%). If a swap round
+no later round would have had room. At 20 ps the slice takes 465 swaps
+(796 with round 1, 2.72%) and the top 64 (68, 0.14%). If a swap round
 leaves an endpoint that misses, a further round resizes cells on those
 paths and legalizes and routes them again, counting every moved instance.
 Flops, clock gates and clock buffers keep their cells.
@@ -898,20 +898,20 @@ Flops, clock gates and clock buffers keep their cells.
 **Hold.** A faster cell can shorten a hold path that shares it. After each
 round the worst hold slack at FF on extracted parasitics must stay at 5 ps or
 more, as in the 940 MHz round, or the round's stage fails and writes no
-layout. Before round 2 it is 10.1 ps in the slice and 7.3 ps at the top, and
+layout. Before round 2 it is 8.6 ps in the slice and 8.9 ps at the top, and
 one LVT to SLVT swap takes about 1.4 to 2.9 ps off a path at FF, so the top
-has room for about one swapped cell on its worst hold path. Sign-off times
+has room for one or two swapped cells on its worst hold path. Sign-off times
 hold at FF with the 8 ps uncertainty in both modes. Shift mode keeps its
 10 ns period, so the round only adds setup slack there, and its hold is
 checked flat and by sign-off.
 
-**Limits.** SLVT is 1.7% of the slice's cells after round 1 and 5.4% of the
-top's, so even 713 more swaps (4.2% of the slice) stay far under the cap of
-28%. Round 2 adds 478 and 13. The clock tree is frozen, so insertion and
-skew stay the base's (482.6 ps and 67.3 ps flat from the top's clock
-port, link 163.1 ps and 7.3 ps), under the limits of 595 ps and 100 ps.
-Bringing the top's skew back towards release 1.1's 34 ps would need a new
-tree, which the ECO route excludes. Static IR drop is checked at the
+**Limits.** SLVT is 2.2% of the slice's cells after round 1 and 5.4% of the
+top's, so even 545 more swaps (4.1% of the slice) stay far under the cap of
+28%. Round 2 adds 465 and 64. The clock tree is frozen, so insertion and
+skew stay the base's (432.5 ps and 26.1 ps flat from the top's clock
+port, link 233.7 ps and 46.8 ps), under the limits of 595 ps and 100 ps.
+The top's skew is already below release 1.1's 34 ps, so no new tree, which
+the ECO route excludes, is needed for it. Static IR drop is checked at the
 revision's own activity, the workload run at 1.000 ns, within 1.0% in the
 slice and 2.0% at the top.
 
@@ -1044,13 +1044,15 @@ and the AND, OR and inverter cells give a constant of either polarity. An
 island is 106 sites wide in all (5.72 um) and covers 1.55 um2.
 
 **Amount.** The slice gets 40 islands (600 cells, 61.8 um2) and the top
-60 (900 cells, 92.7 um2), 1.37% and 1.44% of the level's standard-cell
+60 (900 cells, 92.7 um2), 1.34% and 1.36% of the level's standard-cell
 area, inside the 1 to 2% that the fixes above call for. The spares count
-in the slice's utilization, which moves from 54.59% to 54.88%, inside the
-window of 54% within a point, which would take up to 56 islands. The
-farthest register stands in the channel under the SRAMs, 20.8 um from an
-island with any count from 32 up, so the count beyond that sets how many
-fixes a region can take, not the reach.
+in the slice's utilization, which moves from 55.05% to 55.34%. The layout
+without spares already lies outside the window of 54% within a point, and
+the level figures check fails on the slice's utilization. The
+farthest register stands in region B beside S2, 16.8 um from an island, and
+every island up to the 40th still brings the farthest register closer
+(19.3 um at 32 islands), so the count sets the reach as well as how many
+fixes a region can take.
 
 **Placement.** ``eco/spare_sites.py`` picks the sites of each level from
 the routed DEFs of all three revisions. A site is free when a fill or
@@ -1111,8 +1113,8 @@ under the islands, places the spares, ties them, routes the tie nets
 incrementally, fills the rows again and streams the GDS. Nothing functional
 is added, removed, moved or resized, which ``make touched-spares`` counts
 against the layout without spares. The router reroutes some neighbouring
-nets where the tie nets need room (about 100 in the slice and 190 at the
-top), two clock nets of the slice and three of the top among them. The
+nets where the tie nets need room (about 125 in the slice and 140 at the
+top), six clock nets of the slice and six of the top among them. The
 clock trees keep their buffers, and the sign-off clock checks and the
 clock-insertion check judge the rerouted clock wires. The insertion is a
 layout change, not a timing-ECO round, and its counts stand beside the
@@ -1150,9 +1152,10 @@ pipeline  one slice cycle by cycle, with the forward register, PLRU bits,
           directory
 ========  =====================================================================
 
-Both models pass with the design's rules (``messages`` with 7,383,424 states,
-a three-agent variant with 1,051,936, and ``pipeline`` with 6,033,588, each
-in under three minutes, as recorded in *Protocol models*, section Results).
+Both models pass with the design's rules (``messages`` with 8,427,808 states,
+a three-agent variant with 1,214,250, and ``pipeline`` with 6,033,588, each
+in under three and a half minutes, as recorded in *Protocol models*, section
+Results).
 The pipeline model also holds a constant mask of retired ways, as the
 firmware rule writes it before the first request, with the masked flags and
 the steered tree bits of the way retirement: three ways with way 0 retired
