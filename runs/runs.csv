@@ -85,3 +85,15 @@ metal_trial_bin1000,dir_slice,metal-only trial 1.0 GHz,10,7.60,0,9.64,0,0,4570.2
 release15_record,dir_slice,release record run,10,13.76,0,9.44,0,0,4569.5,29252,make signoff SIGNOFF_FLAGS=--record from a clean checkout of 4bc9f72; six runs SIGNOFF PASS; make signoff: every step passed in 2 h 42 min; layouts of release 1.4 byte for byte
 release15_slice_base,dir_slice,release sign-off 900 MHz,10,13.76,0,9.44,0,0,4569.5,29252,signoff run --release beside the project on the recorded build; SIGNOFF PASS (30); spares 600 cells in 40 islands
 release15_top_bin1000,dir_top,release sign-off 1.0 GHz,10,30.75,0,7.76,0,0,6523.6,44548,signoff run --release on all six runs SIGNOFF PASS (slice 30/30/30, top 30/31/31); lock and record pass in each
+flow_r15rtl_slice,dir_slice,flow to spares (release 1.5 RTL),10,40.90,0,,0,0,,,release 1.5's RTL through the flow that synthesizes the slice; flow extraction setup at 900 MHz; 940 MHz +50.2 and 1.0 GHz +15.7 ps; hold not kept
+flow_r15rtl_top,dir_top,flow to spares (release 1.5 RTL),10,116.45,0,,0,0,,,as above; 940 MHz +76.8 and 1.0 GHz +20.1 ps
+flow_snapshot_top,dir_top,flow to 1.0 GHz round (changed RTL snapshot),10,105.28,0,6.33,0,0,5665.2,33811,snapshot of the engine change before its last edits; 940 MHz +58.4 and 1.0 GHz +20.9 ps; stopped once: the top's 940 MHz round started before its slice views (dependency added)
+flow_mends_slice,dir_slice,flow to spares,10,37.52,0,8.63,0,0,,25780,changed RTL; flow extraction; 940 MHz +50.0 and 1.0 GHz +10.5 ps after 331 and 465 Vt swaps
+flow_mends_top,dir_top,flow to spares,10,80.67,0,8.91,0,0,,31954,changed RTL; flow extraction; 940 MHz +50.8 and 1.0 GHz +20.0 ps after 4 and 64 Vt swaps
+signoff_mends_top_base_1,dir_top,sign-off 900 MHz,10,,,,,,,,FAIL crossings: reset pins to u_reset.link_reset_n in func mode through the bypass muxes' consensus terms (new mapping); listed with its reason; make signoff started again
+signoff_mends_slice_base,dir_slice,sign-off 900 MHz,10,34.64,0,8.93,0,0,4666.3,29818,make signoff --record at 981308a; SIGNOFF PASS (29); utilization 55.34% fails the own level-figures check; 35.853 mW
+signoff_mends_top_base,dir_top,sign-off 900 MHz,10,88.40,0,5.68,0,0,6889.5,48055,SIGNOFF PASS (29); 173.719 mW with slices; 1459 hold buffers
+signoff_mends_slice_eco940,dir_slice,sign-off 940 MHz,10,48.60,0,8.93,0,0,4666.3,29818,SIGNOFF PASS (29); 331 swaps (1.13%); 36.720 mW
+signoff_mends_top_eco940,dir_top,sign-off 940 MHz,10,61.90,0,5.68,0,0,6889.5,48055,SIGNOFF PASS (30); 4 swaps; 178.172 mW
+signoff_mends_slice_bin1000,dir_slice,sign-off 1.0 GHz,10,16.00,0,8.93,0,0,4666.3,29818,SIGNOFF PASS (29); 796 swaps over both rounds (2.72%); 38.115 mW
+signoff_mends_top_bin1000,dir_top,sign-off 1.0 GHz,10,28.80,0,5.68,0,0,6889.5,48055,SIGNOFF PASS (30); 68 swaps (0.14%); 185.212 mW
