@@ -916,11 +916,12 @@ revision's own activity, the workload run at 1.000 ns, within 1.0% in the
 slice and 2.0% at the top.
 
 **Ports.** The home agent gets 400 ps outside the block, 40% of the period,
-and the slice's ports keep 40% inside it, 400 ps. At 1.000 ns the slice's
-worst port path has 25.5 ps of slack before any round. At the top the
-worst home-agent port path has 71.4 ps, and the worst path into or out of a
-slice, from a slice's output to the recall engine, 61.4 ps (``make
-read-bin1000`` with a margin of 250 ps). The link ports keep 450 ps.
+and the slice's ports keep 40% inside it, 400 ps. Read at 1.000 ns before
+any round, release 1.2's layouts gave the slice's worst port path 25.5 ps
+of slack, the top's worst home-agent port path 71.4 ps, and the worst path
+into or out of a slice, from a slice's output to the recall engine, 61.4
+ps (``make read-bin1000`` with a margin of 250 ps); the present layouts
+were not read this way. The link ports keep 450 ps.
 
 Way retirement
 --------------
