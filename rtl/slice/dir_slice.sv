@@ -191,16 +191,26 @@ module dir_slice #(
   logic [$clog2(QUEUE_DEPTH+1)-1:0] def_count;
   logic                             s1_valid;
   logic                             s1_may_recall;
+  logic                             candidate_may_respond;
+  logic                             candidate_may_recall;
+  logic                             candidate_may_defer;
   logic                             room;
   logic                             start;
 
-  // The lookup in its decision cycle has not pushed yet, so it holds a place
-  // too, in the descriptor queue only if it reads a set, since no other
-  // lookup can start a recall. At one recall a cycle half of the lookups are
-  // completions, and a place held for them cost the slice read slots.
-  assign room = (32'(rsp_count) + 32'(s1_valid) < QUEUE_DEPTH)
-              & (32'(rcl_count) + 32'(s1_may_recall) < QUEUE_DEPTH)
-              & (32'(def_count) + 32'(s1_valid) < QUEUE_DEPTH);
+  // A candidate waits only for the queues that it can push into: every
+  // lookup but the completion of an eviction's recall may respond, only a
+  // read that looks up a set may send a descriptor, and only a shared read
+  // or a completion may put a read back into the deferred queue. The lookup
+  // in its decision cycle has not pushed yet, so it holds a place too, in the
+  // descriptor queue only if it reads a set, since no other lookup can start
+  // a recall. At one recall a cycle half of the lookups are completions, and
+  // a place held for them cost the slice read slots.
+  assign candidate_may_respond = ~(candidate_completion & cpl_word[71]);
+  assign candidate_may_recall = ~candidate_completion & (candidate_opcode == 4'd0 || candidate_opcode == 4'd1);
+  assign candidate_may_defer = candidate_completion | (candidate_opcode == 4'd0);
+  assign room = (~candidate_may_respond | (32'(rsp_count) + 32'(s1_valid) < QUEUE_DEPTH))
+              & (~candidate_may_recall | (32'(rcl_count) + 32'(s1_may_recall) < QUEUE_DEPTH))
+              & (~candidate_may_defer | (32'(def_count) + 32'(s1_valid) < QUEUE_DEPTH));
   assign start = init_done & ~write_slot & candidate & room;
   assign req_start = start & ~pick_cpl;
   assign cpl_start = start & pick_cpl;
