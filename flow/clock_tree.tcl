@@ -80,6 +80,30 @@ if {$recovery} {
   stitch_chains $orders $reports/7_scan_chains.rpt
   estimate_parasitics -placement
 }
+# Late clock for chosen registers
+# Each group of the named registers on one leaf net gets its clock through
+# one more buffer, so that the paths into them gain what their fanout can
+# spare.
+if {[info exists skewed_registers]} {
+  set groups {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $skewed_registers {
+      if {[string match $pattern $name]} {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $name/CLK
+        break
+      }
+    }
+  }
+  set index 0
+  dict for {net pins} $groups {
+    insert_buffer -buffer_cell $skew_buffer -load_pins $pins \
+      -buffer_name clkskew_$index -net_name clkskew_net_$index
+    incr index
+  }
+  puts "Late clock: [llength [concat {*}[dict values $groups]]] registers behind $index buffers"
+  estimate_parasitics -placement
+}
 assign_ndr -ndr clock_double -all_clocks
 
 report_cts -out_file $reports/7_clock_tree_cts.rpt

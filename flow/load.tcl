@@ -52,6 +52,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # and M6 (19 and 12), so clock estimates take M5's values.
 set_wire_rc -clock -layer M5
 set_dont_use $::env(LAYOUT_DONT_USE)
+if {[info exists clock_gate_dont_use]} {
+  set_dont_use $clock_gate_dont_use
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -68,8 +68,19 @@ set clock_layers M5-M6
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 12
+# The pseudo-LRU array's 256 set clock gates drive nine flops each. Given the
+# larger gates, the tree builder sized most of them ICGx4DC to ICGx8DC, which
+# took about 100 um2 and clock power, since a gate's clock pin switches every
+# cycle. The plain gates up to ICGx3 balance the tree as well.
+set clock_gate_dont_use {ICGx2p67DC* ICGx4* ICGx5* ICGx6* ICGx8*}
 # Hold slack kept at both corners, in ps
 set hold_margin 10
+# The SRAM reads into the stage-1 hit registers are the slice's longest paths,
+# and at 1.0 GHz the threshold swaps of the timing rounds ran out of cells on
+# them, while the paths out of those registers kept about 26 ps. Their clock
+# comes one buffer later.
+set skewed_registers {s1_hit*}
+set skew_buffer BUFx4f_ASAP7_75t_L
 
 # Routing
 set route_adjustment 0.25
