@@ -80,30 +80,6 @@ if {$recovery} {
   stitch_chains $orders $reports/7_scan_chains.rpt
   estimate_parasitics -placement
 }
-# Late clock for chosen registers
-# Each group of the named registers on one leaf net gets its clock through
-# one more buffer, so that the paths into them gain what their fanout can
-# spare.
-if {[info exists skewed_registers]} {
-  set groups {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach pattern $skewed_registers {
-      if {[string match $pattern $name]} {
-        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $name/CLK
-        break
-      }
-    }
-  }
-  set index 0
-  dict for {net pins} $groups {
-    insert_buffer -buffer_cell $skew_buffer -load_pins $pins \
-      -buffer_name clkskew_$index -net_name clkskew_net_$index
-    incr index
-  }
-  puts "Late clock: [llength [concat {*}[dict values $groups]]] registers behind $index buffers"
-  estimate_parasitics -placement
-}
 assign_ndr -ndr clock_double -all_clocks
 
 report_cts -out_file $reports/7_clock_tree_cts.rpt
@@ -113,11 +89,11 @@ report_clock_latency -corner slow > $reports/7_clock_tree_latency.rpt
 # Hold is repaired at both corners with a margin, because sign-off times one
 # corner a session and the top's flat timing reads a few ps worse.
 repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_setup
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_repair_options
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_setup
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_repair_options
 detailed_placement
 check_placement -verbose

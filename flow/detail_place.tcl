@@ -14,13 +14,13 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 # Setup repair
 # Sizing and buffering only: pin swaps and restructuring stay out, so that
 # the netlist keeps the logic of synthesis.
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_setup
 detailed_placement
 
 # Legalizing took back about 35 ps on the slice, so a second round repairs
 # from the legal placement.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -18,7 +18,7 @@ report_worst_slack -min
 # The repaired netlist is routed again from scratch, which took a second
 # here and leaves no net without a guide.
 repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_setup
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_repair_options
 detailed_placement
 check_placement -verbose

@@ -73,6 +73,34 @@ proc check_constraints {} {
   }
 }
 
+# Reads into stage 1
+# Setup repair with the logic from the SRAM reads to the stage-1 registers
+# that the settings name taken as slower than it is, and without threshold
+# swaps, so that the base leaves those paths margin and cells to swap for
+# the later revisions. Sign-off's constraints are unchanged.
+proc repair_setup {} {
+  if {![info exists ::read_cone_endpoints]} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap
+    return
+  }
+  set block [ord::get_db_block]
+  set pins [get_pins [lmap pattern $::read_cone_endpoints {string cat $pattern /D}]]
+  set cells {}
+  foreach cell [get_fanin -to $pins -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [get_property $cell is_sequential]} {
+      continue
+    }
+    lappend cells $cell
+  }
+  set_timing_derate -late -cell_delay $::read_cone_derate $cells
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_vt_swap
+
+  # Back to the constraints' late derate of 5%
+  set_timing_derate -late -cell_delay 1.05 $cells
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+}
+
 proc save_stage {} {
   write_db $::env(OUTPUT_DB)
 }

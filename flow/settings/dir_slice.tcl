@@ -75,12 +75,12 @@ set clock_max_skew 12
 set clock_gate_dont_use {ICGx2p67DC* ICGx4* ICGx5* ICGx6* ICGx8*}
 # Hold slack kept at both corners, in ps
 set hold_margin 10
-# The SRAM reads into the stage-1 hit registers are the slice's longest paths,
-# and at 1.0 GHz the threshold swaps of the timing rounds ran out of cells on
-# them, while the paths out of those registers kept about 26 ps. Their clock
-# comes one buffer later.
-set skewed_registers {s1_hit*}
-set skew_buffer BUFx4f_ASAP7_75t_L
+# The SRAM reads into the stage-1 hit and sharer registers are the slice's
+# longest paths, and at 1.0 GHz the threshold swaps of the timing rounds ran
+# out of cells on them. Setup repair sees their logic this much slower and
+# mends it by size and buffers alone, and the rounds keep the swaps.
+set read_cone_endpoints {s1_hit* s1_sharer_match*}
+set read_cone_derate 1.25
 
 # Routing
 set route_adjustment 0.25
