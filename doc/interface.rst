@@ -1018,7 +1018,8 @@ A slice starts a lookup only when its response queue and both engine-bound
 queues each have a free place for what the lookup may send, beyond the place
 that the lookup in its decision cycle holds. In the descriptor queue that
 lookup holds a place only if it is a ``RD_SHARED`` or ``RD_EXCL`` that reads
-a set, because no other lookup can start a recall. The slice looks a replay
+a set, because no other lookup can start a recall. A completion never waits
+for the descriptor queue, since it sends no descriptor. The slice looks a replay
 up under the policy in ``cpl_data[66]`` and a completion as in a recall
 region. Its arbiter takes completions and replays from ``cpl_`` ahead of new
 requests. The engine takes one descriptor and one deferred read or done in

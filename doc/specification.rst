@@ -151,10 +151,13 @@ initialization      writes all 256 rows with invalid entries and correct check
 
 The arbiter takes, in order, completions from the engine, replays of deferred
 reads, and new requests from the crossbar. A lookup starts only when every
-message that it can produce already has a place: one response slot and one
-slot in each engine-bound queue, beyond the places that the lookup in its
-decision cycle holds. That lookup holds a descriptor slot only if it is a read
-that reads a set, since no other lookup can start a recall. A lookup never
+queue that it can push into already has a place, beyond the places that the
+lookup in its decision cycle holds. Every lookup but the completion of an
+eviction's recall may answer, only a read that reads a set may send a
+descriptor, and only a shared read or a completion may defer a read, so a
+completion never waits for the descriptor queue. The lookup in its decision
+cycle holds a descriptor slot only if it is a read that reads a set, since no
+other lookup can start a recall. A lookup never
 waits for a recall index. An overflow or eviction that finds no free local
 index is answered with retry instead. Every partition output comes from a
 flip-flop and every input but the readies goes straight into one.
@@ -297,8 +300,9 @@ or a completion. The engine matches that rate, since it takes a descriptor and
 a done in the same cycle, writes the context once when it takes the
 descriptor, and issues straight from the descriptor when the recall queue has
 room, otherwise from the context memory. In the slice, half of the lookups at
-that rate are completions, which hold no place in the descriptor queue while
-in their decision cycle, so the queue's three places do not cost read slots.
+that rate are completions, which neither wait for the descriptor queue nor
+hold a place in it while in their decision cycle, so the queue's three places
+do not cost read slots.
 The ``rate`` test measures the rate (section Verification). By Little's law,
 128 indices keep one recall a cycle going while the round trip from issue to
 completion is at most 128 core cycles (142 ns). An eviction sends one message
@@ -1382,7 +1386,7 @@ assertions armed by ``reset_seen``     gate-level simulation: assertions of the 
 The last one changes assertions only, and the synthesized netlists of both
 levels are the same before and after it, byte for byte.
 
-After the freeze the RTL changed twice. The first change, in the slice
+After the freeze the RTL changed three times. The first change, in the slice
 alone, added the way retirement:
 
 =====================================  ==========================================================
@@ -1421,5 +1425,19 @@ for its replay (``def_policy``,        rewritten as convert started a recall whe
                                        reads and replays
 =====================================  ==========================================================
 
-Both changes go through the whole flow from synthesis, at both levels and
-in every revision, and not as an ECO of the routed layouts.
+The third change, in the slice alone, lets a lookup wait only for the
+queues that it can push into:
+
+=====================================  ==========================================================
+change                                 reason
+=====================================  ==========================================================
+admission: each queue's term applies   test ``rate``: fewer than 990 recall messages per 1,000
+only to a lookup that can push into    cycles in some draws of the delays, since a completion
+that queue, so a completion never      waited for a descriptor place that it never uses while the
+waits for the descriptor queue         queue held two descriptors and the lookup in its decision
+(slice)                                cycle was a read. Section Throughput and latency: one
+                                       recall a cycle
+=====================================  ==========================================================
+
+The second and third changes went through the whole flow from synthesis, at
+both levels and in every revision, and not as an ECO of the routed layouts.
