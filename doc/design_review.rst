@@ -108,8 +108,9 @@ First review
        queue has room, and gets a done only where the slice deferred a read
        on the index.
      - ``+test=rate`` with at least 990 recall messages per 1,000 cycles
-       while every lookup is an overflow or a completion
-     - passes (994 to 999 on the RTL)
+       while every lookup is an overflow or a completion, in each of four
+       windows with the delays drawn at random
+     - passes (997 to 999 on the RTL)
    * - 7
      - The clock insertion and skew split. 295 + 300 = 595 ps nominal is
        625 ps with the 5% late derate. Sinks 60 ps apart below 50 ps of common

@@ -1240,13 +1240,18 @@ test            what it does               figure and target
                 slot
 ``rate``        32 lines of four sharers   at least 990 recall messages per
                 in each slice, each read   1,000 cycles over 3,000 cycles after
-                again by an agent without  600 of warm-up
-                a pointer as soon as its
-                read is granted. The link
+                again by an agent without  600 of warm-up, in each of four
+                a pointer as soon as its   windows that start from a quiet
+                read is granted. The link  directory
                 layer keeps the block at
-                127 recall credits and
-                delivers and acknowledges
-                each message within 3 ns
+                127 recall credits. Each
+                message reaches its agent
+                after a delay drawn
+                uniformly from 0 to 3 ns,
+                and the agent
+                acknowledges it after
+                another such delay, with
+                one slot in each flit
 ``random``      uniformly random           ``random_responses_per_kcycle``,
                 addresses, two seeds,      reported; the second phase fails
                 then back pressure on      unless it reaches overflow

@@ -378,6 +378,7 @@ module dir_tb;
   typedef struct {
     bit [63:0] d;
     longint    due;
+    longint    arrive_ps;
   } lbuf_t;
 
   typedef struct {
@@ -399,6 +400,7 @@ module dir_tb;
   int     ack_lat_min;
   int     ack_lat_max;
   int     join_pct;
+  int     ack_slots;
   int     stale_pct;
   int     excess_pct;
   int     zero_pct;
@@ -434,6 +436,7 @@ module dir_tb;
   bit     pre_deliver;
   bit     agent_hold[64];
   int     link_delay_max;
+  int     agent_delay_ps;
   int     link_delay_once[64][$];
   int     ack_lat_once[64][$];
   int     msgs_to_agent[64];
@@ -443,7 +446,7 @@ module dir_tb;
   int     line_msgs[bit [33:0]];
   int     credit_count;
 
-  function void lk_deliver(bit [63:0] d);
+  function void lk_deliver(bit [63:0] d, longint arrive_ps = 0);
     ackp_t a;
     a.gidx = int'(d[23:17]);
     a.epoch = d[16];
@@ -465,6 +468,8 @@ module dir_tb;
     end else if (slow_agent_armed) begin
       a.at = lcyc + slow_agent_lat;
       slow_agent_armed = 1'b0;
+    end else if (agent_delay_ps > 0) begin
+      a.at = link_edge(arrive_ps + urange(0, agent_delay_ps));
     end else begin
       a.at = lcyc + urange(ack_lat_min, ack_lat_max);
     end
@@ -479,6 +484,15 @@ module dir_tb;
     if (a.at > lcyc || agent_hold[a.agent]) return 1'b0;
     if (a.hold && (excl_answers.exists(a.key) ? excl_answers[a.key] : 0) <= a.hold_count) return 1'b0;
     return 1'b1;
+  endfunction
+
+  // The agents act only at link clock edges, so a time drawn in picoseconds
+  // takes effect at the first edge at or after it. Both delays of a message
+  // are added before that rounding, to avoid rounding twice.
+  function longint link_edge(longint t_ps);
+    longint period_ps;
+    period_ps = longint'(link_period * 1000.0);
+    return (t_ps + period_ps - 1) / period_ps;
   endfunction
 
   // time a message spends in the link layer before it reaches its agent
@@ -646,7 +660,13 @@ module dir_tb;
           if (rcl_held <= 0) bench_fail($sformatf("recall message %016h sent without a credit", lk_rcl_data));
           else rcl_held--;
           b.d = lk_rcl_data;
-          b.due = lcyc + msg_delay(lk_rcl_data[29:24]);
+          if (agent_delay_ps > 0) begin
+            b.arrive_ps = lcyc * longint'(link_period * 1000.0) + urange(0, agent_delay_ps);
+            b.due = link_edge(b.arrive_ps);
+          end else begin
+            b.arrive_ps = 0;
+            b.due = lcyc + msg_delay(lk_rcl_data[29:24]);
+          end
           lbuf.push_back(b);
           msg_count++;
           line_msgs[lk_rcl_data[63:30]] = (line_msgs.exists(lk_rcl_data[63:30]) ? line_msgs[lk_rcl_data[63:30]] : 0) + 1;
@@ -657,8 +677,17 @@ module dir_tb;
           end
         end
 
-        // the oldest message whose time in the link layer has passed
-        if (lbuf.size() > 0 && chance(lk_drain_pct)) begin
+        // the oldest message whose time in the link layer has passed, or
+        // with drawn delays every such message, each at its own agent
+        if (agent_delay_ps > 0) begin
+          for (int i = 0; i < lbuf.size(); i++) begin
+            if (lbuf[i].due <= lcyc) begin
+              lk_deliver(lbuf[i].d, lbuf[i].arrive_ps);
+              lbuf.delete(i);
+              i--;
+            end
+          end
+        end else if (lbuf.size() > 0 && chance(lk_drain_pct)) begin
           int k;
           k = -1;
           foreach (lbuf[i]) if (k < 0 && lbuf[i].due <= lcyc) k = i;
@@ -714,7 +743,7 @@ module dir_tb;
           e1 = 1'b0;
           c1 = 0;
           s0 = build_slot(used, r0, g0, e0, c0);
-          if (used > 0 && partner_gidx < 0) s1 = build_slot(used, r1, g1, e1, c1);
+          if (used > 0 && partner_gidx < 0 && ack_slots > 1) s1 = build_slot(used, r1, g1, e1, c1);
           if (used > 0 && partner_gidx >= 0) begin
             bit partner_epoch;
             void'(sb.owed_of(partner_gidx, partner_epoch));
@@ -1075,6 +1104,7 @@ module dir_tb;
     ack_lat_min = 4;
     ack_lat_max = 20;
     join_pct = 50;
+    ack_slots = 2;
     stale_pct = 0;
     excess_pct = 0;
     zero_pct = 0;
@@ -1084,6 +1114,7 @@ module dir_tb;
     credit_keep = 1'b0;
     pre_deliver = 1'b0;
     link_delay_max = 0;
+    agent_delay_ps = 0;
     for (int a = 0; a < 64; a++) begin
       agent_hold[a] = 1'b0;
       link_delay_once[a].delete();
@@ -4325,12 +4356,15 @@ module dir_tb;
 
   // --------------------------------------------------------------------------
   // recall rate with every lookup an overflow or a completion
+  localparam int RATE_WINDOWS = 4;
+
   task automatic test_rate();
     int warm;
     int window;
     int msgs0;
     int grants;
     int rate;
+    int worst;
     longint wait_sum;
     int wait_max;
     warm = 600;
@@ -4350,44 +4384,54 @@ module dir_tb;
     end
     wait_quiet();
 
-    // 127 credits held, each message at its agent within 3 ns and answered within 3 ns
+    // 127 credits held, 0 to 3 ns to the agent and as long again to its acknowledgment, one slot a flit
     lk_depth = 127;
     credit_keep = 1'b1;
-    link_delay_max = 3;
-    ack_lat_min = 1;
-    ack_lat_max = 3;
+    agent_delay_ps = 3000;
+    ack_slots = 1;
     cycles(160);
 
-    // every line has a read waiting from an agent without a pointer
-    phase("32 lines a slice, each read again as soon as its read is granted");
-    for (int s = 0; s < 4; s++) for (int j = 0; j < 32; j++) rl_overflow(s, j);
-    grants = 0;
-    wait_sum = 0;
-    wait_max = 0;
-    msgs0 = msg_count;
-    for (int n = 0; n < warm + window; n++) begin
-      @(posedge core_clk);
-      if (n == warm) msgs0 = msg_count;
-      for (int s = 0; s < 4; s++) begin
-        for (int j = 0; j < 32; j++) begin
-          if (rl_chain[s][j] > 0 && chain_done[rl_chain[s][j]]) begin
-            if (n >= warm) begin
-              int w;
-              w = int'(chain_rsp_cycle[rl_chain[s][j]] - chain_acc_cycle[rl_chain[s][j]]);
-              grants++;
-              wait_sum += w;
-              if (w > wait_max) wait_max = w;
+    // Every window starts from a quiet directory with a read waiting on every
+    // line, so that its count does not depend on the schedule that the window
+    // before it settled into.
+    worst = 1000;
+    for (int w = 0; w < RATE_WINDOWS; w++) begin
+      phase($sformatf("window %0d: 32 lines a slice, each read again as soon as its read is granted", w + 1));
+      for (int s = 0; s < 4; s++) for (int j = 0; j < 32; j++) rl_overflow(s, j);
+      grants = 0;
+      wait_sum = 0;
+      wait_max = 0;
+      msgs0 = msg_count;
+      for (int n = 0; n < warm + window; n++) begin
+        @(posedge core_clk);
+        if (n == warm) msgs0 = msg_count;
+        for (int s = 0; s < 4; s++) begin
+          for (int j = 0; j < 32; j++) begin
+            if (rl_chain[s][j] > 0 && chain_done[rl_chain[s][j]]) begin
+              if (n >= warm) begin
+                int c;
+                c = int'(chain_rsp_cycle[rl_chain[s][j]] - chain_acc_cycle[rl_chain[s][j]]);
+                grants++;
+                wait_sum += c;
+                if (c > wait_max) wait_max = c;
+              end
+              rl_collect(s, j);
+              rl_overflow(s, j);
             end
-            rl_collect(s, j);
-            rl_overflow(s, j);
           end
         end
       end
+      rate = (msg_count - msgs0) * 1000 / window;
+      if (rate < worst) worst = rate;
+      $display("bench: %0d recall messages per 1000 cycles over %0d cycles, %0d grants, %0d cycles from acceptance to GRANT_R on average and %0d at most (window %0d)",
+               rate, window, grants, (grants > 0) ? int'(wait_sum / grants) : 0, wait_max, w + 1);
+      if (rate < 990) bench_fail($sformatf("recall rate %0d per 1000 cycles in window %0d with every lookup an overflow or a completion, below 990", rate, w + 1));
+
+      // last reads of the window answered, no new ones
+      wait_quiet();
+      for (int s = 0; s < 4; s++) for (int j = 0; j < 32; j++) rl_collect(s, j);
     end
-    rate = (msg_count - msgs0) * 1000 / window;
-    $display("bench: %0d recall messages per 1000 cycles over %0d cycles, %0d grants, %0d cycles from acceptance to GRANT_R on average and %0d at most",
-             rate, window, grants, (grants > 0) ? int'(wait_sum / grants) : 0, wait_max);
-    if (rate < 990) bench_fail($sformatf("recall rate %0d per 1000 cycles with every lookup an overflow or a completion, below 990", rate));
+    $display("bench: lowest recall rate %0d per 1000 cycles in %0d windows", worst, RATE_WINDOWS);
     wait_quiet(8000);
   endtask
 
@@ -4668,7 +4712,7 @@ module dir_tb;
       "retire":   return 16000;
       "stale":    return 9000;
       "queue":    return 20000;
-      "rate":     return 9000;
+      "rate":     return 6000 + 4000 * RATE_WINDOWS;
       "replay":   return 8000;
       default:    return 8000;
     endcase
