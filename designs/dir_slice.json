@@ -65,14 +65,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,rate",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=recall",
+      "+test=recall,queue",
       "+test=ecc",
       "+test=resets +seed=3",
-      "+test=link",
-      "+test=order",
+      "+test=link,stale",
+      "+test=order,replay",
       "+test=lockline",
       "+test=plru",
       "+test=retire"
