@@ -97,3 +97,16 @@ signoff_mends_slice_eco940,dir_slice,sign-off 940 MHz,10,48.60,0,8.93,0,0,4666.3
 signoff_mends_top_eco940,dir_top,sign-off 940 MHz,10,61.90,0,5.68,0,0,6889.5,48055,SIGNOFF PASS (30); 4 swaps; 178.172 mW
 signoff_mends_slice_bin1000,dir_slice,sign-off 1.0 GHz,10,16.00,0,8.93,0,0,4666.3,29818,SIGNOFF PASS (29); 796 swaps over both rounds (2.72%); 38.115 mW
 signoff_mends_top_bin1000,dir_top,sign-off 1.0 GHz,10,28.80,0,5.68,0,0,6889.5,48055,SIGNOFF PASS (30); 68 swaps (0.14%); 185.212 mW
+cts_gates_r16_placement,dir_slice,clock tree (mends' placement),10,40.89,0,10.11,,,,,clock gates free: 457 clock buffers; gates 172.6 um2 (ICGx4DC to ICGx8DC); stage added 208 um2
+cts_gates_r16_small,dir_slice,clock tree (mends' placement),10,35.38,0,10.21,,,,,clock gates ICGx3 at most: 323 clock buffers; gates 73.4 um2; stage added 77 um2; skew 12.8 ps
+cts_gates_r15_placement,dir_slice,clock tree (release 1.5 placement),10,43.03,0,10.07,,,,,clock gates free: 354 clock buffers; gates 93.3 um2; with ICGx3 at most 370 buffers
+cts_gates_notiming,dir_slice,clock tree (mends' placement),10,,,,,,,,built with -no_timing: 201 gates ICGx8DC; the gate sizes follow the builder's balancing
+cts_slew45,dir_slice,clock tree (new placement),10,,,,,,,,slew aim 45 ps: 223 clock buffers; at FF with default activity the clock group drew 12% less but sequential 6% and combinational 12% more; not kept
+flow_gates_slice,dir_slice,flow to 1.0 GHz round,10,29.19,0,9.76,0,0,,,clock gates ICGx3 at most; utilization 54.78%; 1.0 GHz round -14.7 ps at s1_hit[6] with nothing left to swap (867 swaps)
+flow_derate12_vt,dir_slice,flow to 1.0 GHz round,10,,,,0,0,,,read cones repaired 12% slower with Vt swaps: 1.0 GHz -22.8 ps; 124 swaps; two endpoints all SLVT
+flow_late_hit,dir_slice,flow to 1.0 GHz round,10,40.61,0,9.65,0,0,,,s1_hit registers one clock buffer later: 1.0 GHz +6.0 ps (sign-off +12.7); 583 swaps; top then 1922 hold buffers; not kept
+flow_no_late_hit_top,dir_top,flow to final,10,,,,0,0,,,clock gates ICGx3 at most and no late clock: top 1281 hold buffers
+flow_hoist_sram,dir_slice,flow to 1.0 GHz round,10,19.83,0,10.25,0,0,,,SRAM clock pins moved up past their own buffer: 940 MHz -27.1 ps before round 1; 1.0 GHz +1.3 ps on 883 swaps (3.0%); not kept
+flow_derate12_size,dir_slice,flow to 1.0 GHz round,10,53.49,0,8.05,0,0,,,read cones repaired 12% slower by size and buffers: 1.0 GHz -6.9 ps; 768 swaps
+flow_derate18_size,dir_slice,flow to 1.0 GHz round,10,38.55,0,7.65,0,0,,,read cones 18% slower: 1.0 GHz +2.9 ps; 830 swaps
+flow_derate25_size,dir_slice,flow to 1.0 GHz round,10,53.32,0,6.49,0,0,,,read cones 25% slower (kept): 1.0 GHz +6.2 ps (sign-off +12.5); 679 swaps (2.34%); utilization 54.73%; top 1667 hold buffers
