@@ -25,7 +25,9 @@ recall engine with its two regfiles and the recall queue and link logic
 Release 1.5 (commit `7d8b586`) is the last declared release. The design at
 this commit mends four defects of the recall engine and the slice that were
 seen at the top-level ports of release 1.5's RTL (the specification,
-section RTL freeze; run record *Recall engine and slice mends*):
+section RTL freeze; run record *Recall engine and slice mends*), and then
+the slice's admission and the slice's flow (run record *Slice admission,
+clock gates and read paths*):
 
 - An acknowledgment sent before a link or core reset could complete a later
   round of recall, so a sharer kept a copy that the directory no longer
@@ -37,37 +39,52 @@ section RTL freeze; run record *Recall engine and slice mends*):
   credits only throttle issue.
 - The recall rate stayed at 948 to 965 per 1,000 cycles, under the
   specification's 990. A lookup now holds a descriptor place only if it
-  reads a set, and the rate is 994 to 999.
+  reads a set, and a lookup waits only for the queues that it can push
+  into, so a completion never waits for the descriptor queue. With the
+  delays drawn at random within their 3 ns, as the specification states,
+  the rate is 997 to 999 in every window.
 - A replayed read was looked up as a recall region whatever its region's
   policy. The deferred read now carries its policy (`def_policy`,
   `cpl_data[66]`).
 
-Each has a bench test that fails on release 1.5's RTL and passes now
-(`stale`, `queue`, `rate` and `replay`, which run in four of the twelve
+Each has a bench test that fails on the RTL before its change and passes
+now (`stale`, `queue`, `rate` and `replay`, which run in four of the twelve
 bench runs: `link,stale`, `recall,queue`, `latency,rate` and
-`order,replay`). The changes reach the engine's intake and context flops,
-the acknowledgment FIFO and the slice's partition ports, so both levels of
-all three revisions went through the whole flow again from synthesis: the
-900 MHz base, the 940 MHz ECO round on it, the 1.0 GHz round on that, and
-the spare islands at the same sites in all three. The way retirement is
-now synthesized with the rest of the slice. Its gate-level patch of release
+`order,replay`). The `rate` test measures four windows with the delays
+drawn at random and failed with 982 to 990 before the admission change.
+The changes reach the engine's intake and context flops, the
+acknowledgment FIFO and the slice's partition ports, so both levels of all
+three revisions went through the whole flow again from synthesis: the 900
+MHz base, the 940 MHz ECO round on it, the 1.0 GHz round on that, and the
+spare islands at the same sites in all three. The way retirement is now
+synthesized with the rest of the slice. Its gate-level patch of release
 1.3's layouts (`make retire`, eco/retire*), the frozen slice netlist
 (frozen/) and `make frozen-check` are no longer part of the build or CI;
 they stay in the tree and run at commit `ebb2158`.
 
-`make signoff SIGNOFF_FLAGS=--record` at commit `981308a` built every
-layout of the three revisions and gave SIGNOFF PASS on all six runs (slice
-29, 29 and 29 checks passed, top 29, 30 and 30). It ended with `make
-signoff: failed: level-figures-base level-figures-eco940
-level-figures-bin1000`, the slice's utilization (below). Every other step
-passed: the own checks, both timing rounds' proofs and touch counts, the
+The slice's flow changed twice in this round. The tree builder may no
+longer size clock gates past ICGx3: it had sized most of the pseudo-LRU
+array's 256 set gates to ICGx4DC through ICGx8DC, which put the slice's
+utilization at 55.34%, outside its window, and raised its clock power.
+And the base's setup repair takes the logic from the SRAM reads to the
+stage-1 hit and sharer registers as 25% slower and mends it by size and
+buffers alone, since the 1.0 GHz round, which only swaps thresholds, had
+no cell left to swap on `s1_hit[6]`.
+
+`make signoff SIGNOFF_FLAGS=--record` at commit `5db865c` gave SIGNOFF
+PASS on all six runs (slice 29, 29 and 29 checks passed, top 29, 30 and
+30), and every own check passed in all three revisions, the level figures
+with the slice's utilization at 54.73%. It ended with `make signoff:
+every step passed`: both timing rounds' proofs and touch counts, the
 spares' proofs, counts, report and pins, the metal-only trial with its
 check and sign-off timing, the chain walk and the hand-off views (68 files
-and 19 read-back checks per revision, manifests naming `172dd39`, which
-differs from `981308a` in documents and pictures alone), in 2 h 51 min. A
-first start stopped on the new top's crossings check, whose reset crossing
-is now listed (run record *Recall engine and slice mends*). `.ci/run` on a
-clean clone of `981308a` passed. Nothing is open in signoff/pending.
+and 19 read-back checks per revision, manifests naming `e9dbe2e`, which
+differs from `5db865c` in documents, pictures and records alone). The run
+took 3 h 2 min from layouts already built by the same commit's flow. A first start was
+stopped after the slice's base run, when the slice's design file was seen
+to leave the four new tests out of the slice's bench runs; `5db865c` adds
+them. Nothing is open in signoff/pending. Later commits change documents,
+pictures and records only.
 
 Release 1.5, with the patched slices, stays buildable with `git checkout
 ebb2158` and `make signoff`; release 1.4 is `git checkout 95849f9`,
@@ -97,70 +114,68 @@ no mask written the slice behaves as in release 1.3.
 
 Missed and open:
 
-- The slice's utilization is 55.34% in all three revisions, against the
-  54% that the requirements set and the own check's window of one point
-  (release 1.5: 54.88%). The layout has 566 more cells than release 1.5's
-  (29,818 against 29,252): 536 hold buffers against 375 and 457 clock
-  buffers against 354, with the way retirement now synthesized with the
-  slice and repaired by the flow rather than patched into a finished
-  layout. The level-figures check fails on it in each revision.
-- Power misses the hold recovery's target of staying below release 1.1 at
-  both levels: slice 35.853 mW against 35.082 (+2.2%), top with slices
-  173.719 against 170.258 mW (+2.0%) at 900 MHz, and 36.720 against 35.916
-  and 178.172 against 174.566 mW at 940 MHz. Nearly all of the slice's
-  increase is its clock network, 3.168 mW against 2.392 mW in release 1.2's
-  split: a rebuild of release 1.5's base slice to the clock tree gave 354
-  clock buffers for 5,164 sinks, this slice's tree has 457 for 5,182, and
-  the flat insertion fell from 482.6 to 432.5 ps with the skew from 66.9 to
-  26.1 ps. The tree was not tuned back in this round.
-- The top has 1,459 hold buffers, 6 under its bound of 1,465 (half of
-  release 1.1's); the slice has 536 of its 847.
+- Power stays above release 1.5's: the 900 MHz slice draws 35.214 mW
+  against 35.113 (+0.3%), nearly all of the difference in its clock
+  network, and the top with its slices 170.429 mW against 170.258; at 940
+  MHz 36.050 against 35.945 mW and 174.728 against 174.548 mW. Both levels
+  also stay above release 1.1's, the hold recovery's target (35.082 and
+  170.258 mW at 900 MHz, 35.916 and 174.566 mW at 940 MHz). This round took back 0.64 of the 0.74 mW that the recall
+  mends had added to the slice, most of it with the smaller clock gates
+  (run record *Slice admission, clock gates and read paths*).
+- The top has 1,666 hold buffers against the hold recovery's bound of
+  1,465 (half of release 1.1's). The top's RTL is unchanged, but its layout
+  follows the slice's views: global routing found hold misses at the
+  engine's memory inputs and added 342 buffers, where earlier builds added
+  91 to 133. The slice has 295 of its 847.
+- The 1.0 GHz slice closes by little: the SRAM read into `s1_hit[6]` ends
+  at +6.2 ps in the flow with every cell on it SLVT.
 - The release bars (`signoff run --release`) were not applied at this
-  commit, so it is not declared a release.
+  commit, so it is not declared a release. `make hold-agreement` and
+  `make read-bin1000` were not run on these layouts.
 
-Figures come from the `make signoff` run of commit `981308a` with
+Figures come from the `make signoff` run of commit `5db865c` with
 `--record` (runs/signoff.csv) unless the last column names another run.
 Release 1.5's figure follows a figure that moved.
 
 | target | specification | 900 MHz base | 940 MHz ECO | 1.0 GHz ECO | run |
 |---|---|---|---|---|---|
-| core clock, slice, extracted | slack >= 0 at SS and FF | setup +34.6 ps (1.5: +13.8), hold +8.9 ps (+9.4) | setup +48.6 ps (+9.8), hold +8.9 ps (+9.1) | setup +16.0 ps (+7.6), hold +8.9 ps (+9.6) | `dir_slice-base`, `dir_slice-eco940`, `dir_slice-bin1000` |
-| core clock, top, extracted | slack >= 0 at SS and FF | setup +88.4 ps (1.5: +104.4), hold +5.7 ps (+7.8) | setup +61.9 ps (+67.5), hold +5.7 ps (+7.8) | setup +28.8 ps (+30.7), hold +5.7 ps (+7.8) | `dir_top-base`, `dir_top-eco940`, `dir_top-bin1000` |
-| flat timing across the hierarchy, both modes | slack >= 0 | setup +44.4 ps at SS, hold +7.6 ps at FF | setup +51.1 ps at SS, hold +7.6 ps at FF | setup +11.5 ps at SS, hold +7.6 ps at FF | own check `flat-timing` |
-| `scan_en` in the top's shift mode | slack >= 0 | core-clock enables +4,449 ps setup at SS (flat: +160 ps hold at FF); link chain +4,600 ps flat against the 10 ns shift bound | the same | the same | own check `flat-timing` |
-| hold buffers | at most half of release 1.1's (slice 847, top 1,465) | slice 536 (1.5: 375), top 1,459 (1,294) | the same | the same | `make hold-buffers` |
+| core clock, slice, extracted | slack >= 0 at SS and FF | setup +61.2 ps (1.5: +13.8), hold +9.6 ps (+9.4) | setup +54.4 ps (+9.8), hold +9.6 ps (+9.1) | setup +12.5 ps (+7.6), hold +9.6 ps (+9.6) | `dir_slice-base`, `dir_slice-eco940`, `dir_slice-bin1000` |
+| core clock, top, extracted | slack >= 0 at SS and FF | setup +78.9 ps (1.5: +104.4), hold +2.9 ps (+7.8) | setup +59.6 ps (+67.5), hold +3.3 ps (+7.8) | setup +28.3 ps (+30.7), hold +2.9 ps (+7.8) | `dir_top-base`, `dir_top-eco940`, `dir_top-bin1000` |
+| flat timing across the hierarchy, both modes | slack >= 0 | setup +54.5 ps at SS, hold +2.9 ps at FF | setup +53.7 ps at SS, hold +3.4 ps at FF | setup +6.4 ps at SS, hold +2.9 ps at FF | own check `flat-timing` |
+| `scan_en` in the top's shift mode | slack >= 0 | core-clock enables +4,397 ps setup at SS (flat: +167 ps hold at FF); link chain +4,667 ps flat against the 10 ns shift bound | the same | the same | own check `flat-timing` |
+| hold buffers | at most half of release 1.1's (slice 847, top 1,465) | slice 295 (1.5: 375), top 1,666 (1,294), missed at the top | the same | the same | `make hold-buffers` |
 | home-agent ports outside the block | 40% of the period | 444 ps | 426 ps | 400 ps | constraints |
 | link ports outside the block | 450 ps | 450 ps | 450 ps | 450 ps | constraints |
-| timing ECO instances touched | at most 3% per level | | slice 331 (1.13%), top 4 (0.01%) | slice 796 (2.72%), top 68 (0.14%), both rounds | `make touched-eco940`, `make touched-bin1000` |
+| timing ECO instances touched | at most 3% per level |  | slice 250 (0.86%), top 5 (0.01%) | slice 679 (2.34%), top 51 (0.11%), both rounds | `make touched-eco940`, `make touched-bin1000` |
 | equivalence of each revision's layout with the RTL | proved | EQUIVALENT at both levels (placed slice: `make equiv-slice`) | EQUIVALENT at both levels | EQUIVALENT at both levels | `make equiv-eco940`, `make equiv-bin1000`, sign-off `equiv`, `rtl` |
-| spare islands, each level | 1 to 2% of the cells, same sites in every revision | slice 40 (600 cells, 61.8 um2, 1.34% of the cell area), top 60 (900 cells, 92.7 um2, 1.36%)) | the same sites | the same sites | `make spares`, `make spare-report` |
-| farthest register from a full island | <= 24 um | slice 16.8 um, top 17.2 um | the same | the same | `make spare-report` |
-| spare insertion, functional instances changed | none | slice 0 (123 nets routed again), top 0 (138) | slice 0 (129), top 0 (136) | slice 0 (123), top 0 (136) | `make touched-spares` |
+| spare islands, each level | 1 to 2% of the cells, same sites in every revision | slice 40 (600 cells, 61.8 um2, 1.36% of the cell area), top 60 (900 cells, 92.7 um2, 1.35%) | the same sites | the same sites | `make spares`, `make spare-report` |
+| farthest register from a full island | <= 24 um | slice 16.5 um, top 17.3 um | the same | the same | `make spare-report` |
+| spare insertion, functional instances changed | none | slice 0 (112 nets routed again), top 0 (140) | slice 0 (112), top 0 (139) | slice 0 (115), top 0 (144) | `make touched-spares` |
 | equivalence of each level with its spares with the RTL | proved | EQUIVALENT at both levels | EQUIVALENT at both levels | EQUIVALENT at both levels | `make equiv-spares`, sign-off `equiv`, `rtl` |
-| metal-only change on the spares | base layers unchanged | | | trial: a spare buffer takes 37 of a 75-load net's loads, two spare buffers lengthen a hold path (13.1 to 36.4 ps at FF); metal-only check passes, V1 to M6 changed; sign-off `frozen` (`base_layers`) passes 7 of 7 and its timing 36 of 36 (setup +16.0, hold +8.9 ps) | `make metal-trial`, `make metal-only-check`, `make trial-timing` |
+| metal-only change on the spares | base layers unchanged |  |  | trial: a spare buffer takes 35 of a 70-load net's loads, two spare buffers lengthen a hold path (14.3 to 36.1 ps at FF); metal-only check passes, V1 to M6 changed; sign-off `frozen` (`base_layers`) passes 7 of 7 and its timing 36 of 36 (setup +12.5, hold +8.6 ps) | `make metal-trial`, `make metal-only-check`, `make trial-timing` |
 | responses per 1,000 cycles, balanced traffic | >= 1,990 | 1,997 | 1,997 | 1,997 | bench `test=workload` |
-| recalls per 1,000 cycles | >= 990 | 994 to 999 (five seeds; 1.5's RTL: 948 to 965); the workload run reports 1,000 | the same RTL | the same RTL | bench `test=rate` (run `latency,rate`) |
+| recalls per 1,000 cycles | >= 990 | 999 in each of four windows with random delays (before the admission change: 982 to 990); the workload run reports 1,000 | the same RTL | the same RTL | bench `test=rate` (run `latency,rate`) |
 | recalls in flight | 128 | 128 | 128 | 128 | bench `test=workload` |
 | stale acknowledgments, full recall queue, replay policy | as the interface states | pass (1.5's RTL fails each) | the same RTL | the same RTL | bench `test=stale`, `test=queue`, `test=replay` |
 | with ways 0 and 1 retired in every slice | reported | 2,000 responses and 1,000 recalls per 1,000 cycles, 128 in flight (release 1.5's RTL) | the same RTL | the same RTL | bench `test=workload +retire_mask=3` |
 | idle latency | <= 10 cycles | 10 | 10 | 10 | bench `test=latency` |
 | random-address responses per 1,000 cycles | derived about 1,320 | 1,316 and 1,296 | the same RTL | the same RTL | bench `test=random` |
-| core insertion, flat, SS with derates | <= 595 ps, skew <= 100 ps | 432.5 ps, 26.1 ps (1.5: 482.6, 66.9) | 432.5 ps, 26.1 ps | the same | own check `clock-insertion` |
-| link insertion | <= 350 ps, skew <= 80 ps | 233.7 ps, 46.8 ps (1.5: 163.1, 7.3) | the same | the same | own check `clock-insertion` |
-| slice cells (estimate 26,000) | limit 52,000 | 25,775 synthesized, 29,818 routed with 600 spares (1.5: 25,758, 29,252) | 29,818 routed | 29,818 routed | `dir_slice-base` |
-| top cells (estimate 16,000) | limit 32,000 planned, 48,000 synthesized | 31,947 synthesized, 48,055 routed with 900 spares (1.5: 29,892, 44,548) | 48,055 routed | 48,055 routed | `dir_top-base` |
-| cell area | reported | slice 4,666.3 um2 (1.5: 4,569.5), top 6,889.5 um2 (6,523.6) | the same | the same | `dir_slice-base`, `dir_top-base` |
-| wire length | reported | slice 329,072 um (1.5: 350,279), top 457,777 um (425,612) | slice 329,072 um | slice 329,072 um | sign-off `routing` |
+| core insertion, flat, SS with derates | <= 595 ps, skew <= 100 ps | 486.6 ps, 49.4 ps (1.5: 482.6, 66.9) | the same | the same | own check `clock-insertion` |
+| link insertion | <= 350 ps, skew <= 80 ps | 190.7 ps, 13.4 ps (1.5: 163.1, 7.3) | the same | the same | own check `clock-insertion` |
+| slice cells (estimate 26,000) | limit 52,000 | 25,788 synthesized, 29,581 routed with 600 spares (1.5: 25,758, 29,252) | 29,581 routed | 29,581 routed | `dir_slice-base` |
+| top cells (estimate 16,000) | limit 32,000 planned, 48,000 synthesized | 31,947 synthesized, 48,165 routed with 900 spares (1.5: 29,892, 44,548) | 48,165 routed | 48,165 routed | `dir_top-base` |
+| cell area | reported | slice 4,536.7 um2 (1.5: 4,569.5), top 6,853.1 um2 (6,523.6) | the same | the same | `dir_slice-base`, `dir_top-base` |
+| wire length | reported | slice 338,077 um (1.5: 350,279), top 461,215 um (425,612) | slice 338,077 um | slice 338,077 um | sign-off `routing` |
 | outline | slice <= 22,000 um2, top <= 113,000 um2 | 21,960 and 112,756 um2 (481.68 x 234.09 um, 2.06:1) | the same | the same | sign-off goals |
-| slice utilization | 54% (own check: within a point) | 55.34%, missed (1.5: 54.88%) | 55.34%, missed | 55.34%, missed | own check `level-figures` |
-| SLVT share | cap 28% | slice 1.1%, top 5.3% | slice 2.2%, top 5.3% | slice 3.7%, top 5.4% | own check `level-figures` |
-| static IR drop | slice 1.0%, top 2.0%, sum 3% | slice 0.48%, top 1.59%, sum 2.07% | slice 0.50%, top 1.63%, sum 2.13% | slice 0.53%, top 1.69%, sum 2.23% | sign-off `ir` |
-| power at TT, workload run | below release 1.1's | slice 35.853 mW (1.5: 35.113; 1.1: 35.082, missed), top with slices 173.719 mW (170.258; 1.1: 170.258, missed) | slice 36.720 mW (35.945; 1.1: 35.916, missed), top 178.172 mW (174.548; 1.1: 174.566, missed) | slice 38.115 mW (1.5: 37.286), top with slices 185.212 mW (181.341) (reported) | sign-off `power`, `make power-split` |
+| slice utilization | 54% (own check: within a point) | 54.73% (1.5: 54.88%) | 54.73% | 54.73% | own check `level-figures` |
+| SLVT share | cap 28% | slice 0.8%, top 4.5% | slice 1.6%, top 4.5% | slice 3.0%, top 4.6% | own check `level-figures` |
+| static IR drop | slice 1.0%, top 2.0%, sum 3% | slice 0.44%, top 1.56%, sum 2.00% | slice 0.46%, top 1.60%, sum 2.06% | slice 0.49%, top 1.66%, sum 2.14% | sign-off `ir` |
+| power at TT, workload run | at most release 1.5's; below release 1.1's | slice 35.214 mW (1.5: 35.113; 1.1: 35.082, missed), top with slices 170.429 mW (170.258; 1.1: 170.258, missed) | slice 36.050 mW (35.945; 1.1: 35.916, missed), top 174.728 mW (174.548; 1.1: 174.566, missed) | slice 37.403 mW (1.5: 37.286), top with slices 181.556 mW (181.341) (reported) | sign-off `power`, `make power-split` |
 | DRC, LVS | clean | clean at both levels | clean at both levels | clean at both levels | sign-off |
 | gate-level simulation | every run from random starts | 24 of 24 items at each level (twelve runs) | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | coverage of lines and branches | 90% | slice 100% and 98%, top 100% and 99% | the same | the same | sign-off `coverage` |
-| mutants caught | 85% of all, 70% of control | slice 97% and 100% (29 of 30, 20 of 20; the survivor, the clock gate of tree-bit set 59 on the inverted clock, proved equal at the ports by `make plru-proof` on this RTL), top 100% and 95% (30 of 30, 19 of 20) | the same | the same | sign-off `mutants` |
-| hand-off views, each read back | every view | 68 files, 19 read-back checks pass (manifest of `172dd39`) | 68 files, 19 read-back checks pass | 68 files, 19 read-back checks pass | `make handoff` |
+| mutants caught | 85% of all, 70% of control | slice 97% and 100% (29 of 30, 20 of 20; the survivor, the clock gate of tree-bit set 59 on the inverted clock, proved equal at the ports by `make plru-proof`'s main proof on this RTL, though the target fails on a search step without verdict), top 100% and 95% (30 of 30, 19 of 20) | the same | the same | sign-off `mutants` |
+| hand-off views, each read back | every view | 68 files, 19 read-back checks pass (manifest of `e9dbe2e`) | 68 files, 19 read-back checks pass | 68 files, 19 read-back checks pass | `make handoff` |
 
 ## What is closed and what is open
 
@@ -168,12 +183,14 @@ Closed: the specification, interface, review tables and integration notes
 (doc/), the two protocol models (model/, the pipeline model with retired
 ways, the messages model with the drop of early acknowledgments; every run
 of `make model` gives its expected result), the RTL of both levels at full
-size, frozen at `27dd7ff` and changed twice since, for the way retirement
-and for the recall engine's and the slice's four defects, the
+size, frozen at `27dd7ff` and changed three times since, for the way
+retirement, for the recall engine's and the slice's four defects, and for
+the slice's admission, the
 self-checking testbench with its reference model (tb/, twelve runs, four
 of which now also run the tests `stale`, `queue`, `rate` and `replay`),
 constraints by mode and revision, the flow from synthesis to GDS of both
-levels with the hold recovery, the 940 MHz ECO round and the 1.0 GHz round
+levels with the hold recovery, the slice's clock-gate sizes and its
+read-path repair, the 940 MHz ECO round and the 1.0 GHz round
 with their proofs and touch counts, the spare islands of both levels of
 all three revisions with their proofs, counts, report and the metal-only
 check and trial (eco/), sign-off of both levels of all three revisions
@@ -184,9 +201,9 @@ power split, the hold agreement of the flow with sign-off), and the
 hand-off views of all three revisions (`make handoff`), each read back by a
 tool that would consume it.
 
-Open: nothing in signoff/pending. The slice's utilization misses its
-target, and the power targets of the hold recovery are missed at both
-levels (section Status).
+Open: nothing in signoff/pending. The power targets of release 1.5 and
+of the hold recovery are missed at both levels, and the top's hold buffers
+exceed their bound (section Status).
 
 Weaknesses that stay:
 
@@ -212,8 +229,7 @@ Weaknesses that stay:
   that the typical-only views ask. At the top's memory inputs sign-off
   reads hold up to 6.5 ps worse than the flow's last repair.
 - The idle latency sits exactly at its 10-cycle budget.
-- The `rate` test clears its 990 recalls per 1,000 cycles by little (994
-  to 999 over five seeds). Dropping early acknowledgments is safe only
+- Dropping early acknowledgments is safe only
   under the link layer's credit rule, which the interface states; a link
   layer that returned a recall credit before every acknowledgment from
   before the reset had arrived would let one count again.
@@ -222,7 +238,12 @@ Weaknesses that stay:
   ports from reset (PDR for the set, k-induction for the slice), with
   `scan_en` held low and the memories replaced by one free read word that
   both copies share (tests/plru/README.rst).
-  It passes again on this commit's RTL, every step as expected.
+  On this commit's RTL the proof that the mutant slice equals the slice
+  passes again, and so do the set lemma and both controls, but `make
+  plru-proof` fails: its short search on the copies without the
+  initialization sweep (12 steps of bounded model checking) found no
+  verdict within its 30 minutes, with sign-off running beside it. A rerun
+  of that step alone, outside the target, gave PASS after 64 minutes.
 - The way retirement's pseudo-LRU steering acts when a grant writes a set's
   bits, so a set that no grant has written since the mask was written can
   still name a retired way once, and its victim then falls back to the
