@@ -11,10 +11,14 @@ acknowledgments after a reset, lookups stopped by a full recall queue, a
 recall rate under 990 per 1,000 cycles, and replays that ignored the
 convert policy. Both levels of all three revisions, the 900 MHz base, the
 940 MHz ECO and the 1.0 GHz ECO, went through the flow again from synthesis
-with the way retirement and the spare islands, and each passes the sign-off
-command (without its release bars). The slice's utilization (55.34%)
-misses its 54% target, and both levels miss the hold recovery's power
-target of release 1.1.
+with the way retirement and the spare islands. In the ``make signoff`` run
+of commit ``5db865c``, which ended with every step passed, each level of
+each revision passes the sign-off command (without its release bars), and
+the slice's utilization of 54.73% is within a point of its 54% target. The
+top carries 1,666 hold buffers, over the hold recovery's bound of 1,465.
+Both levels also draw a little more than in release 1.1 (35.21 against
+35.08 mW in the slice and 170.43 against 170.26 mW at the top, at 900 MHz),
+so they miss the hold recovery's power target.
 
 .. toctree::
    :maxdepth: 2

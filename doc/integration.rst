@@ -22,7 +22,8 @@ the flow applies to every revision, in sections 1.0 GHz revision and Hold
 recovery.
 
 The figures in these notes are those of the ``make signoff`` run of commit
-``981308a`` (run record *Recall engine and slice mends*).
+``5db865c`` (run record *Slice admission, clock gates and read paths*),
+which ended with ``make signoff: every step passed``.
 
 Three revisions are delivered, and each serves one speed bin of the part.
 All three have the same RTL, netlist function, clock tree, floorplan, macros,
@@ -48,24 +49,23 @@ and layers below holds for each of them.
      - 940 MHz (1,064 ps)
      - 1.0 GHz
      - fast
-     - one timing ECO round on the base layouts, in which 331 LVT cells of
-       the slice and 4 of the top were swapped to their SLVT twins, proved
+     - one timing ECO round on the base layouts, in which 250 LVT cells of
+       the slice and 5 of the top were swapped to their SLVT twins, proved
        equivalent to the RTL
      - ``dir_slice-eco940`` and ``dir_top-eco940``, both SIGNOFF PASS
    * - ``bin1000``
      - 1.0 GHz (1,000 ps)
      - 1.0 GHz
      - top
-     - a second Vt-swap round on the ``eco940`` layouts, in which 465 LVT
-       cells of the slice and 64 of the top were swapped to their SLVT
-       twins, proved equivalent to the RTL. With round 1 it touches 796
-       instances of the slice (2.72%) and 68 of the top (0.14%).
+     - a second Vt-swap round on the ``eco940`` layouts, in which 429 LVT
+       cells of the slice and 46 of the top were swapped to their SLVT
+       twins, proved equivalent to the RTL. With round 1 it touches 679
+       instances of the slice (2.34%) and 51 of the top (0.11%).
      - ``dir_slice-bin1000`` and ``dir_top-bin1000``, both SIGNOFF PASS
 
 Every figure below names the run that made it. The sign-off runs are those
 recorded in ``runs/signoff.csv``. The project's own checks ran on the same
-layouts in the same ``make signoff`` run (run record *Recall engine and
-slice mends*).
+layouts in the same ``make signoff`` run.
 
 Sign-off results
 ----------------
@@ -95,26 +95,26 @@ Sign-off results
      - 1,000 ps
      - 1,000 ps
    * - setup WNS at SS, both modes
-     - +34.6 ps
-     - +88.4 ps
-     - +48.6 ps
-     - +61.9 ps
-     - +16.0 ps
-     - +28.8 ps
+     - +61.2 ps
+     - +78.9 ps
+     - +54.4 ps
+     - +59.6 ps
+     - +12.5 ps
+     - +28.3 ps
    * - hold WNS at FF, both modes
-     - +8.9 ps
-     - +5.7 ps
-     - +8.9 ps
-     - +5.7 ps
-     - +8.9 ps
-     - +5.7 ps
+     - +9.6 ps
+     - +2.9 ps
+     - +9.6 ps
+     - +3.3 ps
+     - +9.6 ps
+     - +2.9 ps
    * - instances touched by the timing rounds
      - 
      - 
-     - 331 of 29,218 (1.13%)
-     - 4 of 47,155 (0.008%)
-     - 796 of 29,218 (2.72%)
-     - 68 of 47,155 (0.14%)
+     - 250 of 28,981 (0.86%)
+     - 5 of 47,265 (0.011%)
+     - 679 of 28,981 (2.34%)
+     - 51 of 47,265 (0.11%)
    * - spare cells added, functional instances changed
      - 600, none
      - 900, none
@@ -123,22 +123,22 @@ Sign-off results
      - 600, none
      - 900, none
    * - power at TT, workload
-     - 35.85 mW
-     - 173.72 mW
-     - 36.72 mW
-     - 178.17 mW
-     - 38.12 mW
-     - 185.21 mW
+     - 35.21 mW
+     - 170.43 mW
+     - 36.05 mW
+     - 174.73 mW
+     - 37.40 mW
+     - 181.56 mW
    * - static IR drop on ``VDD``
+     - 0.44%
+     - 1.56%
+     - 0.46%
+     - 1.60%
      - 0.48%
-     - 1.59%
-     - 0.50%
-     - 1.63%
-     - 0.53%
-     - 1.69%
+     - 1.66%
 
 The verdicts and figures are those of the ``make signoff`` run of commit
-``981308a``, with the spares at both levels. The spares are counted
+``5db865c``, with the spares at both levels. The spares are counted
 against the layout of the same level and revision without them (``make
 touched-spares``).
 
@@ -147,7 +147,7 @@ check and for the power of its four slices. The top runs of both ECO
 revisions also pass the ``frozen`` check against the base: ports, pins, pin
 order, outline and clock tree are unchanged, and no cell is added, removed
 or moved. The touch count of ``bin1000`` by the timing rounds includes the
-331 and 4 instances of round 1.
+250 and 5 instances of round 1.
 
 The project's own checks read both levels together:
 
@@ -159,16 +159,16 @@ The project's own checks read both levels together:
      - ``eco940``
      - ``bin1000``
    * - flat timing, ``func`` (``flat-timing``)
-     - setup +44.4 ps at SS, hold +7.6 ps at FF
-     - setup +51.1 ps at SS, hold +7.6 ps at FF
-     - setup +11.5 ps at SS, hold +7.6 ps at FF
+     - setup +54.5 ps at SS, hold +2.9 ps at FF
+     - setup +53.7 ps at SS, hold +3.4 ps at FF
+     - setup +6.4 ps at SS, hold +2.9 ps at FF
    * - flat timing, ``shift``
-     - setup +4,448.7 ps at SS, hold +7.6 ps at FF
-     - the same
-     - the same
+     - setup +4,397.1 ps at SS, hold +2.9 ps at FF
+     - setup +4,397.1 ps at SS, hold +3.4 ps at FF
+     - setup +4,397.1 ps at SS, hold +2.9 ps at FF
    * - ``scan_en`` from its port in ``shift``
-     - core-clock enables +4,448.7 ps setup at SS, +159.5 ps hold at FF.
-       Link-clock chain +4,600.4 ps against the 10 ns shift bound.
+     - core-clock enables +4,397.1 ps setup at SS, +166.7 ps hold at FF.
+       Link-clock chain +4,667.4 ps against the 10 ns shift bound.
      - the same
      - the same
    * - clock insertion and skew (``clock-insertion``)
@@ -184,22 +184,27 @@ The project's own checks read both levels together:
      - pass
      - pass
    * - utilization, SLVT share, IR split (``level-figures``)
-     - 7 of 8, the slice's utilization of 55.34% fails
-     - 5 of 6, the same utilization fails
-     - 5 of 6, the same utilization fails
+     - 8 of 8, the slice's utilization at 54.73%
+     - 6 of 6, the same utilization
+     - 6 of 6, the same utilization
    * - hold buffers by class (``hold-buffers``)
-     - 536 in the slice, 1,459 at the top, all classified
+     - 295 in the slice, 1,666 at the top, all classified. The top misses
+       its bound of 1,465.
      - the same
      - the same
    * - power by group and kind (``power-split``)
-     - sums to sign-off's power at both levels (hold buffers 0.015 and
-       0.063 mW)
-     - the same, hold buffers 0.016 and 0.065 mW
-     - the same, hold buffers 0.017 and 0.069 mW
+     - sums to sign-off's power at both levels (hold buffers 0.008 and
+       0.071 mW)
+     - the same, hold buffers 0.008 and 0.073 mW
+     - the same, hold buffers 0.008 and 0.078 mW
 
-The level figures check fails in every revision on the slice's
-utilization (55.34% against 54% within a point). Every other own check
-passes in all three, the flat timing check with 22 of 22 items.
+Every own check passes in all three revisions, the flat timing check with
+22 of 22 items. The level figures check passes the slice's utilization of
+54.73% against 54% within a point. The hold buffer check passes, since it
+classifies the buffers and does not hold their number to a bound. The top
+carries 1,666 hold buffers, 201 over the hold recovery's bound of 1,465
+(half of release 1.1's 2,931), so the top misses that target. The slice's
+295 are well within its bound of 847.
 
 Hand-off views
 --------------
@@ -243,7 +248,7 @@ Hand-off views
      - both
      - one file for each corner of the sign-off run (SS, TT and FF). The
        kit has one set of extraction rules, so the three are the same file
-       and hold the same wire capacitance (82.7 pF in the top and 57.4 pF in
+       and hold the same wire capacitance (83.4 pF in the top and 60.0 pF in
        a slice in the sign-off runs of every revision).
    * - SDC
      - both
@@ -265,12 +270,14 @@ The manifest of each revision lists 68 files: 14 views of the slice, 10 of
 the top, and the 19 read-back results and 25 session logs that the target
 leaves. Every read-back passed in all three revisions, and ``make handoff
 REVISIONS=bin1000`` builds one revision alone. Each manifest names the
-revision's two sign-off runs of the ``make signoff`` run of ``981308a``,
+revision's two sign-off runs of the ``make signoff`` run of ``5db865c``,
 all six with verdict PASS, with the checksums of their reports, and the
-commit. The DEFs and GDS in it are the files that those runs checked. The routed databases are
-those with the spares, on the layouts of the flow's final stage in
-``base`` and of the revision's last ECO round in ``eco940`` and
-``bin1000``.
+commit checked out when the views were built. In that run this is
+``e9dbe2e``, which adds only run records and pictures to ``5db865c``. The
+DEFs and GDS in the manifest are the files that those runs checked. The
+routed databases are those with the spares, on the layouts of the flow's
+final stage in ``base`` and of the revision's last ECO round in ``eco940``
+and ``bin1000``.
 
 Outline and macros
 ------------------
@@ -351,12 +358,12 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
      - 264
      - west
      - M4, M6
-     - 112.62 to 134.93
+     - 109.07 to 134.89
    * - ``ha_rsp<i>_valid``, ``ha_rsp<i>_data``, ``ha_rsp<i>_ready``
      - 264
      - west
      - M4, M6
-     - 97.36 to 117.52
+     - 97.68 to 121.49
    * - ``core_clk``
      - 1
      - west
@@ -365,18 +372,18 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
    * - ``scan_en``
      - 1
      - west
-     - M4
-     - 132.876
+     - M6
+     - 132.880
    * - ``scan_mode``
      - 1
      - west
-     - M6
-     - 121.488
+     - M4
+     - 123.468
    * - ``core_rst_n``
      - 1
      - west
      - M4
-     - 122.412
+     - 124.620
    * - ``scan_in[19:0]``
      - 20
      - west
@@ -386,7 +393,7 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
      - 20
      - west
      - M4, M6
-     - 96.49 to 139.98
+     - 96.59 to 139.40
    * - ``link_clk``
      - 1
      - east
@@ -396,12 +403,12 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
      - 1
      - east
      - M4
-     - 120.780
+     - 122.796
    * - ``lk_rcl_*``, ``lk_ack_*``, ``lk_active``
      - 101
      - east
      - M4, M6
-     - 103.40 to 126.48
+     - 103.40 to 126.61
    * - ``VDD``, ``VSS``
      - 88, 89 straps
      - whole die
@@ -409,7 +416,7 @@ clocks), and an M6 pin 0.069 x 0.032 um. Positions are the pin centres.
      - vertical straps, see `Power grid and bumps`_
 
 Note that the ports of the link-clock chain (``scan_in[19]`` at y = 87.056
-um on M6 and ``scan_out[19]`` at y = 139.980 um on M4) stand on the west edge
+um on M6 and ``scan_out[19]`` at y = 139.404 um on M4) stand on the west edge
 with the other test pins, although their flops sit at the east end of the
 spine. The pins are frozen in every revision.
 
@@ -426,33 +433,33 @@ die's vertical centre line.
    * - slice pins
      - count
      - x (um)
-   * - ``rcl_*`` (recall descriptor)
-     - 76
-     - 152.46 to 204.11
    * - ``rsp_*`` (response)
      - 68
-     - 154.19 to 210.44
-   * - ``rst_n``
-     - 1
-     - 157.84
-   * - ``scan_en``
-     - 1
-     - 157.93
+     - 152.46 to 203.34
+   * - ``rcl_*`` (recall descriptor)
+     - 76
+     - 155.24 to 196.72
    * - ``def_*`` (deferred read or done)
      - 75
-     - 180.30 to 216.20
+     - 160.62 to 209.87
    * - ``cpl_*`` (completion or replay)
      - 75
-     - 183.85 to 209.68
+     - 173.29 to 205.07
+   * - ``scan_en``
+     - 1
+     - 174.73
    * - ``req_*`` (request)
      - 69
-     - 186.54 to 211.40
+     - 183.95 to 206.80
    * - ``core_clk``
      - 1
      - 191.53
+   * - ``rst_n``
+     - 1
+     - 199.60
    * - ``scan_out[3:0]``
      - 4
-     - 213.32 to 213.80
+     - 209.00 to 209.29
    * - ``scan_in[3:0]``
      - 4
      - 230.32 to 230.60
@@ -489,8 +496,8 @@ Layers
        the spine
    * - M7
      - not used
-     - signals (9,799 um of wire in all), supply straps 0.544 um wide on a
-       5.4 um pitch over the whole die
+     - signals (10,775 um of wire in all in ``base``), supply straps 0.544
+       um wide on a 5.4 um pitch over the whole die
    * - M8
      - not used
      - supply straps 1.6 um wide on a 5.4 um pitch over the whole die, no
@@ -503,7 +510,7 @@ Layers
 The block's top grid uses M8 and M9 over the whole die, so the chip can
 route no signal across the block. Wire lengths are from the sign-off runs
 ``dir_top-base``, ``dir_top-eco940`` and ``dir_top-bin1000``, which agree
-because the ECO rounds route no wire again, and the straps were read from the
+within 2 um (10,777 um in ``bin1000``), and the straps were read from the
 routed DEF.
 
 Power grid and bumps
@@ -561,45 +568,45 @@ count from.
      - run
    * - ``core_clk`` insertion, latest sink
      - 595 ps
-     - 432.5 ps (earliest 350.5 ps), 27,856 sinks
-     - 432.5 ps (earliest 350.5 ps), 27,856 sinks
-     - 432.5 ps (earliest 350.5 ps), 27,856 sinks
+     - 486.6 ps (earliest 381.0 ps), 27,856 sinks
+     - 486.6 ps (earliest 381.0 ps), 27,856 sinks
+     - 486.6 ps (earliest 381.0 ps), 27,856 sinks
      - own check ``clock-insertion`` on each revision
    * - ``core_clk`` skew
      - 100 ps
-     - 26.1 ps
-     - 26.1 ps
-     - 26.1 ps
+     - 49.4 ps
+     - 49.4 ps
+     - 49.4 ps
      - same
    * - ``link_clk`` insertion, latest sink
      - 350 ps
-     - 233.7 ps (earliest 161.6 ps), 688 sinks
-     - 233.7 ps (earliest 161.6 ps), 688 sinks
-     - 233.7 ps (earliest 161.6 ps), 688 sinks
+     - 190.7 ps (earliest 151.3 ps), 688 sinks
+     - 190.7 ps (earliest 151.3 ps), 688 sinks
+     - 190.7 ps (earliest 151.3 ps), 688 sinks
      - same
    * - ``link_clk`` skew
      - 80 ps
-     - 46.8 ps
-     - 46.8 ps
-     - 46.8 ps
+     - 13.4 ps
+     - 13.4 ps
+     - 13.4 ps
      - same
    * - ``core_clk`` mean arrival at the top's registers, SS / TT / FF
      - 
-     - 394.7 / 299.4 / 245.2 ps
-     - 394.7 / 299.4 / 245.2 ps
-     - 394.7 / 299.4 / 245.2 ps
+     - 434.9 / 326.4 / 265.0 ps
+     - 434.9 / 326.4 / 265.0 ps
+     - 434.9 / 326.4 / 265.0 ps
      - sign-off runs ``dir_top-base``, ``dir_top-eco940`` and
        ``dir_top-bin1000``
    * - ``link_clk`` mean arrival, SS / TT / FF
      - 
-     - 191.1 / 143.7 / 117.4 ps
-     - 191.1 / 143.7 / 117.4 ps
-     - 191.1 / 143.7 / 117.4 ps
+     - 169.5 / 128.8 / 106.5 ps
+     - 169.5 / 128.8 / 106.5 ps
+     - 169.5 / 128.8 / 106.5 ps
      - same
    * - port registers off the mean arrival, SS
      - 5% of the period (55.6 ps, 53.2 ps at 940 MHz, 50 ps at 1.0 GHz and
        on ``link_clk``)
-     - 4.7 ps (790 registers) on ``core_clk``, 26.6 ps (103) on ``link_clk``
+     - 12.7 ps (789 registers) on ``core_clk``, 8.2 ps (104) on ``link_clk``
      - the same
      - the same
      - same
@@ -831,10 +838,10 @@ the scan ports' budget, so its tree to every scan enable is timed at 100
 MHz. At the top it also reaches the 687 enables of the link-clock chain.
 That path is a crossing, and in shift every crossing is bounded by one
 period of the mode's link clock, 10 ns (1 ns in functional mode). In every
-revision the core-clock enables, the slices' included, meet setup by 4,423
+revision the core-clock enables, the slices' included, meet setup by 4,359
 ps at SS in the top's sign-off timing check, and the link chain's enables
-meet the shift bound by 4,596 ps. The flat timing check reads 4,449 and
-4,600 ps for the same paths, and 160 ps of hold at FF from ``scan_en`` to
+meet the shift bound by 4,654 ps. The flat timing check reads 4,397 and
+4,667 ps for the same paths, and 167 ps of hold at FF from ``scan_en`` to
 the nearest enable. ``scan_en`` reaches the slices through their own
 ``scan_en`` pins.
 
@@ -842,14 +849,15 @@ The tester drives ``scan_en`` as a ``core_clk`` input. It may change up to
 4,000 ps after a rising edge of ``core_clk`` (40% of the shift period,
 counted from the mean clock arrival at the block's registers) and must hold
 for 0 ps after it. From the port, the change reaches the last of the link
-chain's flops in 881 ps at SS, and they need 49 ps of setup. The chain's
-clock gates are reached in 888 ps and need 89 ps. The link chain therefore
-needs ``scan_en`` settled about 1.0 ns ahead of the ``link_clk`` edge that is
-to shift or capture with it. Sign-off checks this against the 10 ns bound, so a
-tester that changes ``scan_en`` within the budget and clocks ``link_clk`` no
-sooner than one shift period after the ``core_clk`` edge that launched the
-change meets it with 4.6 ns to spare. The capture cycle has been timed but
-not simulated, and no test patterns have been generated.
+chain's flops in 840 ps at SS, and they need 39 ps of setup. The chain's
+clock gates need 855 ps for the path and their setup together. The link
+chain therefore needs ``scan_en`` settled about 0.9 ns ahead of the
+``link_clk`` edge that is to shift or capture with it. Sign-off checks this
+against the 10 ns bound, so a tester that changes ``scan_en`` within the
+budget and clocks ``link_clk`` no sooner than one shift period after the
+``core_clk`` edge that launched the change meets it with 4.7 ns to spare.
+The capture cycle has been timed but not simulated, and no test patterns
+have been generated.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -872,13 +880,13 @@ revision's layout.
    * - ``dir_slice``
      - 40, numbered 00 to 39
      - 600
-     - 61.8 um2 (1.34% of the cells)
-     - 16.8 um, 95% within 12.4 um
+     - 61.8 um2 (1.38% of the cells)
+     - 16.5 um, 95% within 13.1 um
    * - ``dir_top``
      - 60, numbered 00 to 59
      - 900
-     - 92.7 um2 (1.36% of the cells)
-     - 17.2 um, 95% within 13.9 um
+     - 92.7 um2 (1.37% of the cells)
+     - 17.3 um, 95% within 13.3 um
 
 Every island holds the same fifteen LVT cells: ``SDFHx1``, ``XOR2x1``,
 ``AOI22x1``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
@@ -899,8 +907,8 @@ hand-off netlist names the spare flops beside the chain flops, so a test
 program that takes its chains from the netlist must walk them from
 ``scan_in`` (the spare flops' ``SI`` is tied low). The spares leave the
 slice's abstract and pins unchanged, and draw leakage only. The
-decap that gave way to them is 62.9 um2 of the slice's 8,174 um2 and 95.1
-um2 of the top's 9,389 um2.
+decap that gave way to them is 63.5 um2 of the slice's 8,311 um2 and 94.4
+um2 of the top's 9,428 um2.
 
 A metal-only fix is made on the routed database of the revision: disconnect
 the spare inputs that it uses from their tie net, connect them and the
@@ -938,62 +946,62 @@ round 1* and *1.0 GHz revision, ECO round 2*).
      - ``dir_top-eco940``, slices included
      - ``dir_top-bin1000``, slices included
    * - total
-     - 35.85 mW
-     - 36.72 mW
-     - 38.12 mW
-     - 173.72 mW
-     - 178.17 mW
-     - 185.21 mW
+     - 35.21 mW
+     - 36.05 mW
+     - 37.40 mW
+     - 170.43 mW
+     - 174.73 mW
+     - 181.56 mW
    * - macros
      - 27.82 mW (five 256x128 SRAMs)
      - 28.37 mW
      - 29.18 mW
-     - 163.10 mW (four slices and three two-port SRAMs)
-     - 167.11 mW
-     - 173.50 mW
+     - 160.54 mW (four slices and three two-port SRAMs)
+     - 164.43 mW
+     - 170.65 mW
    * - clock tree
-     - 3.17 mW
-     - 3.31 mW
-     - 3.52 mW
-     - 3.92 mW
-     - 4.07 mW
-     - 4.31 mW
-   * - other sequential cells
-     - 3.59 mW
-     - 3.74 mW
-     - 3.99 mW
-     - 4.07 mW
-     - 4.24 mW
-     - 4.50 mW
-   * - combinational cells
-     - 1.27 mW
-     - 1.30 mW
-     - 1.42 mW
+     - 2.52 mW
      - 2.63 mW
-     - 2.75 mW
+     - 2.80 mW
+     - 3.18 mW
+     - 3.30 mW
+     - 3.49 mW
+   * - other sequential cells
+     - 3.62 mW
+     - 3.77 mW
+     - 4.03 mW
+     - 4.08 mW
+     - 4.25 mW
+     - 4.51 mW
+   * - combinational cells
+     - 1.25 mW
+     - 1.27 mW
+     - 1.39 mW
+     - 2.63 mW
+     - 2.74 mW
      - 2.91 mW
    * - leakage, included above
      - 0.69 mW
-     - 0.70 mW
+     - 0.69 mW
      - 0.70 mW
      - 0.49 mW (the top's own cells and SRAMs)
      - 0.49 mW
      - 0.49 mW
    * - current on each rail at 0.70 V
-     - 51 mA
+     - 50 mA
      - 52 mA
-     - 54 mA
-     - 248 mA
-     - 255 mA
-     - 265 mA
+     - 53 mA
+     - 243 mA
+     - 250 mA
+     - 259 mA
 
-The 940 MHz revision draws 2.4% more than the base in the slice and 2.6%
+The 940 MHz revision draws 2.4% more than the base in the slice and 2.5%
 more at the top. It finishes the same workload in 4.3% less time, so the
-energy of the run falls a little (170.5 nJ against 174.0 nJ in a slice). The
-1.0 GHz revision draws 6.3% more than the base in the slice and 6.6% more at
-the top, and takes 10.0% less time, so a slice spends 166.5 nJ on the run.
-The leakage that the SLVT swaps add is 0.011 mW in the slice of ``bin1000``
-and under 0.01 mW elsewhere.
+energy of the run falls a little (167.4 nJ against 170.9 nJ in a slice). The
+1.0 GHz revision draws 6.2% more than the base in the slice and 6.5% more at
+the top, and takes 10.0% less time, so a slice spends 163.4 nJ on the run.
+The leakage that the SLVT swaps add is 0.0095 mW in the slice of
+``bin1000`` and less elsewhere.
 
 The analysis adds the specification's macro power to each SRAM's own power
 from its Liberty view: 3 mW to every 256x128 SRAM and 1.5 mW to every
@@ -1037,29 +1045,29 @@ revisions keep these limits.
      - ``dir_top`` (limit 2.0%)
      - sum (limit 3%)
    * - ``VDD``, ``base``
-     - 0.48% (3.37 mV at a leaf clock buffer)
-     - 1.59% (11.1 mV at ``u_slice3``)
-     - 2.07%
+     - 0.44% (3.05 mV at a leaf clock buffer)
+     - 1.56% (10.9 mV at ``u_slice3``)
+     - 2.00%
    * - ``VDD``, ``eco940``
-     - 0.50% (3.52 mV at the same buffer)
-     - 1.63% (11.4 mV at the same point)
-     - 2.13%
+     - 0.46% (3.18 mV at the same buffer)
+     - 1.60% (11.2 mV at the same point)
+     - 2.05%
    * - ``VDD``, ``bin1000``
-     - 0.53% (3.74 mV at the same buffer)
-     - 1.69% (11.8 mV at the same point)
-     - 2.23%
+     - 0.48% (3.39 mV at the same buffer)
+     - 1.66% (11.6 mV at the same point)
+     - 2.14%
    * - ``VSS``, ``base``
-     - 0.43%
-     - 1.39%
-     - 1.82%
+     - 0.44%
+     - 1.36%
+     - 1.80%
    * - ``VSS``, ``eco940``
-     - 0.45%
-     - 1.42%
-     - 1.87%
+     - 0.46%
+     - 1.40%
+     - 1.85%
    * - ``VSS``, ``bin1000``
-     - 0.47%
-     - 1.48%
-     - 1.95%
+     - 0.49%
+     - 1.45%
+     - 1.93%
 
 The slice is fed over its M6 supply pins, and the top from the bump array
 above. The drops are those of the ``ir`` check of each sign-off run, and the
@@ -1076,15 +1084,15 @@ revision. The ECO rounds use Vt swaps, so the share is the figure to watch.
      - ``eco940``
      - ``bin1000``
      - limit
-   * - ``dir_slice``, 29,818 cells
-     - 1.1%
-     - 2.2%
-     - 3.7%
+   * - ``dir_slice``, 29,581 cells
+     - 0.8%
+     - 1.6%
+     - 3.0%
      - 28%
-   * - ``dir_top``, 48,055 cells
-     - 5.3%
-     - 5.3%
-     - 5.4%
+   * - ``dir_top``, 48,165 cells
+     - 4.5%
+     - 4.5%
+     - 4.6%
      - 28%
 
 The shares are those of the level figures check on each revision.

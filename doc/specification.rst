@@ -425,7 +425,7 @@ That gives about 4,452 um2 of cells and taps, so at 54% the slice core is
 The SRAMs stand in one row, and their 84 um height sets the core at 340 rows
 of 0.27 um, or 91.8 um. The core is then 231.5 um wide, which the floorplan
 rounds up to a whole number of eight-site steps, 231.552 um. With 1.08 um
-margins the slice is 233.712 x 93.96 um. Routed, it holds 55.34% (sign-off
+margins the slice is 233.712 x 93.96 um. Routed, it holds 54.73% (sign-off
 run ``dir_slice-base`` and the level figures check).
 
 Slice
@@ -541,6 +541,11 @@ builds the tree below its pin. The trunk runs unbranched from the port to the
 die centre before it fans out, so that most of it is common to every sink.
 Clock trees use LVT or SLVT buffers on M5 and M6 with double spacing. The
 insertion cap leaves little useful skew, so the trees are built balanced.
+In the slice the tree builder may size clock gates up to ICGx3 only. Left
+free, it sized most of the pseudo-LRU array's 256 set gates, each of which
+drives nine flops, to ICGx4DC through ICGx8DC, which cost the slice a third
+of a point of utilization and clock power, since a gate's clock pin switches
+in every cycle.
 
 Insertion and skew are measured at SS with the 5% late and early derates, from
 the top clock port to every flop and macro clock pin, partitions included.
@@ -748,8 +753,8 @@ separate sign-off configuration.
 
 Each round may resize, swap Vt and insert buffers. It adds no flops, and it
 adds or moves at most 3% of the instances of each level, taps, fill and decap
-left out, counted on the routed base that the round starts from: 876 of
-the 29,218 in the slice and 1,414 of the 47,155 in the top (853 of 28,441
+left out, counted on the routed base that the round starts from: 869 of
+the 28,981 in the slice and 1,417 of the 47,265 in the top (853 of 28,441
 and 1,309 of 43,648 in release 1.2, 893 of 29,779 and 1,352 of 45,099 in
 release 1.1). Each round is proved equivalent to the RTL. The port budgets of the home agent become 426 ps, and the insertion,
 skew and SLVT limits stay as in the base. Each round's record gives WNS and
@@ -877,9 +882,8 @@ the slice's (-1,238.4 ps), so the flat reading is not worse on every path.
 **Route.** The revision is a timing ECO on the 940 MHz layouts, under the
 late-change rules of the 940 MHz revision: resize, Vt swap and buffers only,
 no flops, and at most 3% of each level's instances added or moved, counted
-against the base and cumulative with the 940 MHz round. That leaves 545
-of the slice's 876 (331 used) and 1,410 of the top's 1,414 (4 used). Even
-if every cell on the missing paths were changed, 423 and 35 fit. Each round
+against the base and cumulative with the 940 MHz round. That leaves 619
+of the slice's 869 (250 used) and 1,412 of the top's 1,417 (5 used). Each round
 is proved equivalent to the RTL, and its record gives WNS and TNS before
 and after and the touched share.
 
@@ -893,31 +897,44 @@ round sign-off read the slice 1.4 ps worse than the flow and the top
 11.0 ps better. A target of 30 ps was planned first. In the slice
 it took 660 swaps, left three endpoints with nothing more to swap at
 +23.3 ps, and would have used 800 of the 853 instances of the budget, so
-no later round would have had room. At 20 ps the slice takes 465 swaps
-(796 with round 1, 2.72%) and the top 64 (68, 0.14%). If a swap round
+no later round would have had room. At 20 ps the slice takes 429 swaps
+(679 with round 1, 2.34%) and the top 46 (51, 0.11%). One slice endpoint,
+``s1_hit[6]``, is left at +6.2 ps in the flow's extraction with nothing
+more to swap. If a swap round
 leaves an endpoint that misses, a further round resizes cells on those
 paths and legalizes and routes them again, counting every moved instance.
 Flops, clock gates and clock buffers keep their cells.
 
+**Base margin.** Swaps cannot mend a path whose cells are all SLVT already.
+On the SRAM reads through SEC-DED and the tag compare into ``s1_hit`` that
+happened in the slice: with the base repaired to its own period alone, round
+2 left ``s1_hit[6]`` at -14.7 ps with every cell on the path swapped. The
+base's setup repair at placement, on the clock tree and on global routes
+therefore first takes the cells from the SRAM outputs to the ``s1_hit`` and
+``s1_sharer_match`` registers, about 5,700, as 25% slower and mends them by
+size and buffers alone, and then repairs as before with the constraints'
+derates. The base keeps LVT cells on those paths for the rounds to swap, and
+its own slack on them rises. Sign-off's constraints are unchanged.
+
 **Hold.** A faster cell can shorten a hold path that shares it. After each
 round the worst hold slack at FF on extracted parasitics must stay at 5 ps or
 more, as in the 940 MHz round, or the round's stage fails and writes no
-layout. Before round 2 it is 8.6 ps in the slice and 8.9 ps at the top, and
-one LVT to SLVT swap takes about 1.4 to 2.9 ps off a path at FF, so the top
-has room for one or two swapped cells on its worst hold path. Sign-off times
+layout. Before round 2 it is 6.5 ps in the slice and 5.4 ps at the top, and
+one LVT to SLVT swap takes about 1.4 to 2.9 ps off a path at FF, so no swap
+may land on the top's worst hold path. After round 2 both are unchanged. Sign-off times
 hold at FF with the 8 ps uncertainty in both modes. Shift mode keeps its
 10 ns period, so the round only adds setup slack there, and its hold is
 checked flat and by sign-off.
 
-**Limits.** SLVT is 2.2% of the slice's cells after round 1 and 5.4% of the
-top's, so even 545 more swaps (4.1% of the slice) stay far under the cap of
-28%. Round 2 adds 465 and 64. The clock tree is frozen, so insertion and
-skew stay the base's (432.5 ps and 26.1 ps flat from the top's clock
-port, link 233.7 ps and 46.8 ps), under the limits of 595 ps and 100 ps.
-The top's skew is already below release 1.1's 34 ps, so no new tree, which
-the ECO route excludes, is needed for it. Static IR drop is checked at the
-revision's own activity, the workload run at 1.000 ns, within 1.0% in the
-slice and 2.0% at the top.
+**Limits.** SLVT is 1.6% of the slice's cells after round 1 and 4.5% of the
+top's, so even 619 more swaps (2.1% of the slice) stay far under the cap of
+28%. Round 2 adds 429 and 46. The clock tree is frozen, so insertion and
+skew stay the base's (486.6 ps and 49.4 ps flat from the top's clock
+port, link 190.7 ps and 13.4 ps), under the limits of 595 ps and 100 ps.
+The top's skew is above release 1.1's 34 ps but well within its limit, so
+no new tree, which the ECO route excludes, is needed for it. Static IR drop
+is checked at the revision's own activity, the workload run at 1.000 ns,
+within 1.0% in the slice and 2.0% at the top.
 
 **Ports.** The home agent gets 400 ps outside the block, 40% of the period,
 and the slice's ports keep 40% inside it, 400 ps. Read at 1.000 ns before
@@ -1049,15 +1066,13 @@ and the AND, OR and inverter cells give a constant of either polarity. An
 island is 106 sites wide in all (5.72 um) and covers 1.55 um2.
 
 **Amount.** The slice gets 40 islands (600 cells, 61.8 um2) and the top
-60 (900 cells, 92.7 um2), 1.34% and 1.36% of the level's standard-cell
+60 (900 cells, 92.7 um2), 1.38% and 1.37% of the level's standard-cell
 area, inside the 1 to 2% that the fixes above call for. The spares count
-in the slice's utilization, which moves from 55.05% to 55.34%. The layout
-without spares already lies outside the window of 54% within a point, and
-the level figures check fails on the slice's utilization. The
-farthest register stands in region B beside S2, 16.8 um from an island, and
-every island up to the 40th still brings the farthest register closer
-(19.3 um at 32 islands), so the count sets the reach as well as how many
-fixes a region can take.
+in the slice's utilization, which moves from 54.44% to 54.73%, inside the
+window of 54% within a point. The farthest register stands in region C
+beside S4, 16.5 um from an island, and every island up to the 40th still
+brings the farthest register closer (19.3 um at 32 islands), so the count
+sets the reach as well as how many fixes a region can take.
 
 **Placement.** ``eco/spare_sites.py`` picks the sites of each level from
 the routed DEFs of all three revisions. A site is free when a fill or
